@@ -1,0 +1,166 @@
+Kasungu-ATE interface
+=====================
+
+This is what the block shows at its ports and ring registers, stated fully
+enough to verify from. The behaviour behind it is in the specification
+(``doc/plan.rst``).
+
+Ports
+-----
+
+=================================== ===== ===== ======== ===========================================================
+port                                dir   width clock    use
+=================================== ===== ===== ======== ===========================================================
+``pix_clk``                         in    1              pixel clock, 140 MHz
+``ring_clk``                        in    1              ring clock, 25 MHz, asynchronous
+``pix_rst_n``                       in    1     async    pixel-side reset, active low
+``ring_rst_n``                      in    1     async    ring-side reset, active low
+``pixel0_tvalid``, ``pixel1_tvalid`` in   1     pix_clk  beat valid; there is no ``tready``
+``pixel0_tdata``, ``pixel1_tdata``  in    25    pix_clk  ``{segment[3:0], difference[10:0], gray[9:0]}``
+``pixel0_tuser``, ``pixel1_tuser``  in    1     pix_clk  first beat of a frame
+``pixel0_tlast``, ``pixel1_tlast``  in    1     pix_clk  last beat of a line
+``flag0_tvalid``, ``flag1_tvalid``  out   1     pix_clk  the input beat's valid, 8 cycles later
+``flag0_tdata``, ``flag1_tdata``    out   17    pix_clk  ``{flag, margin[15:0]}``, margin signed
+``flag0_tuser``, ``flag1_tuser``    out   1     pix_clk  the input beat's ``tuser``
+``flag0_tlast``, ``flag1_tlast``    out   1     pix_clk  the input beat's ``tlast``
+``ring_in_valid``                   in    1     ring_clk word valid
+``ring_in_first``                   in    1     ring_clk first word of a packet
+``ring_in_data``                    in    16    ring_clk word
+``ring_out_valid``                  out   1     ring_clk word valid
+``ring_out_first``                  out   1     ring_clk first word of a packet
+``ring_out_data``                   out   16    ring_clk word
+``scan_en``                         in    1              shift enable, also the clock gates' test enable
+``scan_mode``                       in    1              test mode: reset synchronizers bypassed
+``scan_in``                         in    8              chain inputs (7 is the ``ring_clk`` chain)
+``scan_out``                        out   8              chain outputs
+=================================== ===== ===== ======== ===========================================================
+
+Every input is registered before any logic, and every output comes from a
+flop. Flag outputs follow their input beat by exactly 8 ``pix_clk`` cycles,
+and ``flagN_tvalid`` is low in every other cycle. While ``pix_rst_n`` is low,
+and for the two cycles of its synchronizer after it rises, no beat is taken
+and the flag valids are low.
+
+Ring packets
+------------
+
+A packet is three words: a header with ``ring_in_first`` set, then two data
+words. Words of a packet may be separated by cycles without ``valid``. A word
+with ``first`` set always starts a new packet. A data word that arrives
+outside a packet is forwarded unchanged and sets status bit
+``malformed_packet``.
+
+======= ================ ==============================================================
+bits    field            meaning
+======= ================ ==============================================================
+15      write            1 for a write, 0 for a read
+14      response         set by the node that served the packet
+13      error            set by that node when the access failed
+12:8    hop              hops to go; the node that sees 0 serves the packet
+7:0     address          register address
+======= ================ ==============================================================
+
+The second word is ``data[31:16]`` and the third ``data[15:0]``.
+
+The slice forwards every word two ``ring_clk`` cycles after it arrives, with
+``valid`` and ``first`` unchanged. For a request (``response`` clear):
+
+* with ``hop`` not 0, the header leaves with ``hop - 1`` and the data words
+  unchanged,
+* with ``hop`` 0, the slice serves it. The header leaves with ``response``
+  set, ``hop`` 0 and ``error`` as below. A read replaces the data words with
+  the register's value, taken when the header arrives. A write takes its data
+  when the third word arrives and forwards the data words unchanged.
+
+A response (``response`` set) is forwarded unchanged. An access to an
+address not in the table, a write to a read-only register, or a read-back
+index write while the pixel side is in reset, gets ``error`` set and changes
+nothing; a read that fails returns 0.
+
+While ``ring_rst_n`` is low, and for the two cycles of its synchronizer after
+it rises, no word is taken and ``ring_out_valid`` is low.
+
+Registers
+---------
+
+======== ================ ====== ======= ===============================================================
+address  name             access reset   content
+======== ================ ====== ======= ===============================================================
+0x00     ``identity``     r      --      ``{16'h4B41, 8'(SEGMENTS), 8'h01}``
+0x01     ``k2``           rw     0x0900  k², unsigned, 8 fraction bits (bits 15:0)
+0x02     ``ratio``        rw     0x2000  rejection ratio, unsigned, 12 fraction bits (bits 15:0)
+0x03     ``min_count``    rw     16      minimum merged count for a bin to take part (bits 15:0)
+0x04     ``probe_bin``    rw     0       bin whose merged count and sum are kept (bits 7:0)
+0x05     ``rb_index``     rw     0       read-back item (bits 7:0); a write starts a read-back
+0x06     ``rb_data``      r      0       the item read back
+0x07     ``rb_status``    r      0       bit 0 ``ready``, bit 1 ``error``, bit 2 ``busy``
+0x08     ``ring_status``  r/w1c  0       sticky ring-side status, a write of 1 clears a bit
+======== ================ ====== ======= ===============================================================
+
+Only the listed bits of a register are kept; other bits read as 0. A write
+of k², ratio, minimum count or probe bin is sent to the pixel side, where the
+next fit to start uses it. A fit that has already started keeps the values it
+sampled.
+
+``ring_status`` bits: 0 ``pixel_reset_seen`` (the pixel side was in reset),
+1 ``readback_error`` (a read-back finished with ``error``), 2
+``malformed_packet``, 3 ``access_error`` (a request got ``error``).
+
+Read-back
+---------
+
+A write of ``rb_index`` (while the pixel side is out of reset) clears
+``ready`` and ``error``, sets ``busy``, and asks the pixel side for the item.
+When it returns, ``rb_data`` holds it, ``ready`` is set and ``busy`` clears.
+The round trip takes at most 24 ``ring_clk`` cycles. If the pixel side is reset
+while ``busy`` is set, the read-back ends with ``ready`` and ``error`` set and
+``rb_data`` 0. A write of ``rb_index`` while ``busy`` is set restarts the
+read-back with the new index; the older answer is discarded.
+
+============= ==================== ================================================================
+item          name                 content
+============= ==================== ================================================================
+0x00 + s      ``coef_a[s]``        ``a`` of segment ``s`` in the next set, sign-extended to 32 bits
+0x20 + s      ``coef_b[s]``        ``b`` of segment ``s`` in the next set, sign-extended
+0x40 + s      ``passes[s]``        pass count of segment ``s`` in the last fit (0 to 4)
+0x60          ``probe_count``      merged count of the probe bin in the last fit
+0x61          ``probe_sum_low``    merged sum of the probe bin, bits 31:0
+0x62          ``probe_sum_high``   merged sum of the probe bin, bit 32 (bit 0 of the item)
+0x63          ``fit_sequence``     fits completed since ``pix_rst_n``, 32 bits, wrapping
+0x64          ``fit_cycles_last``  fit time of the last fit, ``pix_clk`` cycles
+0x65          ``fit_cycles_max``   largest fit time since ``pix_rst_n``
+0x66          ``pixel_status``     the pixel-side status bits of the specification
+============= ==================== ================================================================
+
+``s`` runs from 0 to ``SEGMENTS - 1``. Any other item returns 0 with
+``error`` set. The next set is the most recent fit's set, which becomes
+active at the frame start given in the specification.
+
+The probe count, probe sum, pass counts and fit times change in the one
+cycle of *coefficients ready*, together with ``fit_sequence``. The fold writes
+the next set in the cycles just before, and read-back answers wait while it
+does, so a read-back sees all of these items change at once. A
+reader that reads ``fit_sequence``, then the items, then ``fit_sequence``
+again and finds it unchanged has read items of one fit.
+
+Where requests meet
+-------------------
+
+=============================================== ===================================================================
+case                                            outcome
+=============================================== ===================================================================
+two beats of one lane on one bin, in any        every beat is counted; the write of the younger reads the older's
+spacing                                         result through forwarding or the SRAM
+the two lanes on one bin in one cycle           each lane has its own banks, so both are counted; the merge adds them
+a bank swap with beats in flight                beats finish in the bank they entered with
+a frame end while the fit engine is busy        no swap; the next frame accumulates into the same bank, ``overrun``
+a ring write of the configuration during a fit  the running fit keeps its sampled values; the next fit uses the new
+a read-back of the next set while the engine    the item is captured in one ``pix_clk`` cycle and is either the old or
+folds                                           the new value; ``fit_sequence`` tells which fit it belongs to
+a read-back while ``pix_rst_n`` is low          the request gets an error response and changes nothing
+a pixel reset during a pending read-back        ``ready`` and ``error`` are set, ``rb_data`` is 0
+a ring reset during a read-back                 the read-back is lost with the ring registers; ``ready`` is 0
+a next set apply and an engine write            the engine never writes while a set waits to be applied, so the
+                                                apply always copies a complete set
+two writes of one register in one packet        not possible: a packet carries one access
+=============================================== ===================================================================

@@ -1,0 +1,385 @@
+Kasungu-ATE specification
+=========================
+
+Kasungu-ATE is the segmented auto-threshold engine of the inspection ASIC's
+image processor. For every segment of a wafer image it learns how the squared
+die-to-reference difference grows with the reference gray level, and it flags
+the pixels that lie above k² times that trend. Two pixel lanes arrive from the
+west at 140 MHz. Each pixel is squared and added into a per-bin histogram in
+SRAM, and in the same cycle it is compared with the thresholds of its segment.
+After each frame the fit engine reduces the histograms to one straight line
+per segment, and the new thresholds take over two frames later.
+
+The block is hardened once, flat, in IHP SG13G2, and the chip places four
+copies of it. The ports and ring registers are listed in the interface
+description (``doc/interface.rst``). This document gives the behaviour, the
+number formats and the derived sizes.
+
+Names and parameters
+--------------------
+
+============================ ================================ ==============================================
+item                         name                             value
+============================ ================================ ==============================================
+top module                   ``kasungu_ate``                  one flat block
+pixel clock                  ``pix_clk``                      7.142 ns (140 MHz)
+ring clock                   ``ring_clk``                     40 ns (25 MHz), asynchronous to ``pix_clk``
+modes                        ``func``, ``shift``              ``shift`` runs both clocks at 40 ns
+resets                       ``pix_rst_n``, ``ring_rst_n``    active low
+segments per engine          ``SEGMENTS``                     12 (8 to 16 allowed)
+gray bins per segment                                         16, bin index ``gray[9:6]``
+frame                                                         32 lines, nominally 512 beats a line
+pixel to flag latency                                         8 ``pix_clk`` cycles
+============================ ================================ ==============================================
+
+``SEGMENTS`` is a parameter of the top module. It is fixed for a hardened
+copy and can be read back through the ring (the identity register).
+
+Data flow
+---------
+
+.. code-block:: text
+
+   west pins -> front end --+--> accumulate lane 0 --> lane 0 banks --+
+                            |                                          +--> fit engine --> coefficient store
+                            +--> accumulate lane 1 --> lane 1 banks --+                           |
+                            |                                                                    v
+                            +-------------------------------------------> threshold lanes 0, 1 --> east pins
+
+Pixel format
+------------
+
+Each lane carries one beat a cycle, ``tdata = {segment[3:0], difference[10:0], gray[9:0]}``.
+The difference is two's complement. The front end forms:
+
+* ``magnitude = min(|difference|, 511)`` (so -1024 gives 511),
+* ``square = magnitude²``, 18 bits, at most 261,121,
+* ``bin = {segment, gray[9:6]}``, 8 bits,
+* ``segment_ok = segment < SEGMENTS``.
+
+A beat with ``segment_ok`` low is never accumulated and never flagged (flag 0,
+margin 0), and it sets status bit ``bad_segment``.
+
+Frames
+------
+
+Frame timing comes from lane 0. We keep an ``in_frame`` state and a line
+count, updated by lane 0 beats only:
+
+* A lane 0 beat with ``tuser`` starts a frame: the beat belongs to the frame
+  and the line count restarts at 0. If a frame was open (fewer than 32 lines
+  seen), status bit ``short_frame`` is set, and that frame's beats stay in the
+  bank: there is no frame end for it.
+* A lane 0 beat without ``tuser`` belongs to the frame if ``in_frame`` is set.
+* A lane 0 beat with ``tlast`` that belongs to a frame increments the line
+  count. The beat that brings it to 32 is the last beat of the frame. After
+  it, ``in_frame`` clears, and the *frame end* event occurs.
+* A beat that belongs to no frame is not accumulated, is still thresholded,
+  and sets status bit ``outside_frame``.
+
+Lane 1's beat in the same cycle belongs to the frame exactly when lane 0's
+does. A lane 1 beat in a cycle without a lane 0 beat uses ``in_frame`` as it
+stands. Whenever ``pixel1_tvalid`` differs from ``pixel0_tvalid``, or both are
+valid and ``tuser`` or ``tlast`` differ, status bit ``lane_misaligned`` is set.
+
+After ``pix_rst_n`` the eight SRAMs are cleared (256 cycles). ``in_frame``
+cannot be set before that clear has finished, so accumulation starts with the
+first ``tuser`` beat after it.
+
+Accumulation
+------------
+
+Each lane owns a count bank (256 x 16) and a sum bank (256 x 32), each built
+twice, as bank 0 and bank 1. Word ``bin`` of the count bank holds how many
+beats of that bin were accumulated, and of the sum bank the sum of their
+squares. The *open bank* (0 after reset) receives the beats; the other bank is
+the fit engine's.
+
+A lane accumulates its beat when all of these hold: the beat is valid, it
+belongs to a frame, ``segment_ok`` is set, and fewer than 16,384 beats have
+been accumulated into this lane's open bank since it was opened. A beat that
+fails only the last condition sets status bit ``guard``. The guard keeps
+``count`` within 16 bits and ``sum`` below 16,384 x 261,121 < 2³², so the
+adders never overflow.
+
+Every accumulated beat adds exactly 1 to the count and its square to the sum
+of its bin. Back-to-back beats on one bin lose nothing (see the pipeline
+below). The bank bit is fixed when a beat enters the lane, so beats in flight
+at a bank swap finish in their own bank.
+
+Pipeline of an accumulate lane
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+===== ==================================================================================
+stage work
+===== ==================================================================================
+A0    bin, square, bank bit and accumulate-enable from the front end
+A1    port A of the bank samples the bin address. The read is suppressed when port B
+      writes the same bin of the same bank on that edge
+A2    read data is registered at the macro pins, on the ungated SRAM clock
+A3    count + 1 and sum + square, each taken from the A2 register or from the youngest
+      in-flight write of the same bank and bin
+A4    port B writes the result
+===== ==================================================================================
+
+Beat p cannot see the writes of p-1, p-2 and p-3 in the SRAM, so A3 forwards
+from three write registers. A match needs both beats valid (accumulating),
+the same bank bit and the same bin. Matches are compared one stage early and
+registered, so the loop that closes in one cycle is the select and the adders
+(16 bits for the count, 32 for the sum).
+
+Bank swap and fit start
+~~~~~~~~~~~~~~~~~~~~~~~
+
+At a frame end, if the fit engine is idle, the open bank flips and the engine
+starts on the bank just closed, as soon as the beats of that frame have left
+both accumulate pipelines. If the engine is busy (merging, fitting, waiting,
+folding or clearing), the banks do not swap: the next frame accumulates into
+the same open bank, up to the guard, and status bit ``overrun`` is set. The
+16,384-beat guard count of a lane restarts only when its open bank flips.
+
+Fit engine
+----------
+
+The engine owns both ports of the closed bank's four SRAMs. It samples the
+pixel-side copy of the ring configuration (k², ratio, minimum count, probe
+bin) when it starts, and works in phases.
+
+Merge
+~~~~~
+
+For every bin of the segments in use (``SEGMENTS`` x 16 bins, in address
+order), with ``c0, s0`` and ``c1, s1`` the two lanes' count and sum:
+
+* ``C = c0 + c1`` (at most 32,768, 16 bits), ``S = s0 + s1`` (33 bits),
+* ``Y = floor(16 x S / C)`` when ``C >= 1``, else ``Y = 0`` with no division.
+  ``Y`` is the mean square with 4 fraction bits, at most 4,177,936 (22 bits).
+* Lane 0's count bank takes ``C`` and its sum bank takes ``Y``. Lane 1's words
+  of that bin are cleared.
+* When the bin is the probe bin, ``C`` and ``S`` go to the probe working
+  registers.
+
+Fit
+~~~
+
+Each segment is fitted on its own, in segment order. For bin ``j`` (0 to 15)
+the gray level is the bin centre ``g(j) = 64 j + 32``. A bin takes part in
+the first pass when ``C(j) >= max(minimum count, 1)``. With the set ``P`` of
+bins taking part, the engine forms over ``j`` in ``P``
+
+=========== =============================== ==============
+sum         definition                      bound
+=========== =============================== ==============
+``W``       Σ C(j)                          < 2^16
+``G``       Σ C(j) g(j)                     < 2^25
+``Q``       Σ C(j) g(j)²                    < 2^35
+``Y1``      Σ C(j) Y(j)                     < 2^37
+``P1``      Σ C(j) g(j) Y(j)                < 2^47
+=========== =============================== ==============
+
+and solves ``Y = α + β g`` by weighted least squares, in integers:
+
+* ``D = W Q - G²``, which is never negative and is a multiple of 1024.
+* ``Nb = W P1 - G Y1``, signed, below 2^61 in magnitude.
+* If ``P`` has fewer than two bins, or ``D = 0``, then ``βq = 0``.
+  Otherwise ``V0 = D / 256`` (exact), ``sh = max(0, bitlength(V0) - 33)``,
+  ``V = V0 >> sh``, ``X = |Nb| >> sh``, ``M = min(floor(X / V), 2^25 - 1)``,
+  and ``βq = M`` with the sign of ``Nb``. ``βq`` is the slope in ``Y`` units
+  per gray level with 8 fraction bits.
+* ``Na = 256 Y1 - βq G``, signed. ``M = min(floor(|Na| / (16 W)), 2^31 - 1)``,
+  and ``αq = M`` with the sign of ``Na``. ``αq`` is the intercept at gray 0 in
+  ``Y`` units with 4 fraction bits.
+
+Both divisions truncate toward zero. ``bitlength(x)`` is the position of the
+highest set bit plus one. The divisor of every division fits in 33 bits.
+
+Passes. Pass 1 fits the bins described above. Before pass ``p`` (2 to 4), the
+fit of pass ``p - 1`` gives ``F(j) = 16 αq + βq g(j)`` (8 fraction bits) and a
+bin of ``P`` is dropped when ``Y(j) x 2^20 > ratio x F(j)``, compared as
+signed integers (``ratio`` has 12 fraction bits). Dropped bins stay dropped.
+If no bin is dropped, or every bin is, the segment ends with the fit of pass
+``p - 1``. Otherwise pass ``p`` fits the remaining bins. A segment therefore
+ends after one to four fits, and its pass count is the number of fits made.
+A segment with no bin in the first pass gets no fit: its pass count is 0 and
+its coefficients in the next set are left as they are.
+
+Fold
+~~~~
+
+With ``k2`` the unsigned k² register (8 fraction bits),
+
+* ``a = sat24((k2 x αq + 2^11) >> 12)``, 4 fraction bits,
+* ``b = sat24((k2 x βq + 2^7) >> 8)``, 12 fraction bits,
+
+where ``>>`` is an arithmetic shift, so the rounding is half up, and
+``sat24`` clamps to -2^23 .. 2^23 - 1. The fold writes ``a`` and ``b`` of every
+fitted segment into the next coefficient set, then *coefficients ready*
+occurs: the fit sequence number increments, the probe count and sum and the
+pass counts are copied from their working registers to the readable ones, and
+the fit time is recorded.
+
+The engine never writes the next set while it holds a set that has not yet
+been applied. It waits before the fold, and resumes at the frame start that
+applies the older set. Back-to-back frames never wait.
+
+Clear
+~~~~~
+
+After the fold the engine zeroes every word of the closed bank's four SRAMs
+(256 cycles, both lanes at once), and is idle again.
+
+Fit time
+~~~~~~~~
+
+The fit time is counted in ``pix_clk`` cycles from the frame end to
+coefficients ready, waiting included. The largest and the last are readable.
+
+=============== ============ ============ ===================================
+phase           12 segments  16 segments  basis
+=============== ============ ============ ===================================
+merge           2,496        3,328        13 cycles a bin, 11 divider cycles
+fit             3,168        4,224        at most 66 cycles a segment and pass
+fold            64           64           about 4 cycles a segment
+total           5,728        7,616        against 9,000
+=============== ============ ============ ===================================
+
+The radix-4 divider retires two quotient bits a cycle as two chained
+restoring subtracts on a 34-bit partial remainder. The merge needs 22
+quotient bits (11 cycles), the slope 26 (13 cycles) and the intercept 32
+(16 cycles).
+
+Coefficient store and thresholds
+--------------------------------
+
+The store holds two sets, *next* and *active*, each ``SEGMENTS`` x (a, b).
+After ``pix_rst_n`` every entry of both sets is ``a = 2^23 - 1, b = 0``, so no
+pixel is flagged until a fit applies and a segment that no fit has reached
+stays that way.
+
+The next set replaces the active one when a lane 0 ``tuser`` beat reaches the
+lookup stage, provided that the fit that wrote it has completed and this is
+at least the second frame start since the frame end that began that fit. The
+``tuser`` beat itself uses the new set. For the fit of frame ``n`` that is the
+start of frame ``n + 2``, however far apart frames are. A fit that completes
+later applies at the first frame start after it completes.
+
+Each threshold lane looks up its beat's segment and forms, with the beat's
+own gray level ``g``,
+
+* ``T = 256 a + b g``, signed, 12 fraction bits,
+* ``flag = 4096 x square > T``,
+* ``margin = sat16((4096 x square - T) >> 12)``, the floor of the difference,
+  clamped to -32,768 .. 32,767.
+
+The output beat leaves exactly 8 cycles after the input beat, with the input
+beat's ``tuser`` and ``tlast``. Every input beat gives an output beat.
+
+Ring slice
+----------
+
+The slice is a node of the chip's register ring, on ``ring_clk``. It forwards
+every word with a fixed latency of two ring cycles. The packet format, the
+registers and the indirect read-back are in the interface description.
+
+Configuration crossing. A write of k², ratio, minimum count or probe bin
+updates a held copy and toggles a request. The pixel side synchronizes the
+toggle and takes the held copy into its own configuration registers. Writes
+come at most one a packet (three ring cycles), so the copy is stable for
+three ring cycles when it is sampled.
+
+Read-back crossing. A write of the read-back index clears ``ready``, marks a
+request pending and toggles a request toward the pixel side. The pixel side
+captures the item into a holding register and toggles an answer. The ring
+side copies the holding register into read-back data and sets ``ready``.
+
+Clocks, resets and crossings
+----------------------------
+
+``pix_clk`` runs everything but the ring slice. The SRAM clocks and the A2
+read registers are taken from ``pix_clk`` ahead of the clock gates, because
+the fit engine reads a bank while its lane is idle. Each accumulate lane, each
+threshold lane and the fit engine has its own clock gate
+(``sg13g2_slgcp_1``), enabled while it holds or receives work. The gates'
+test enable is ``scan_en``.
+
+Each reset is asserted asynchronously in its own domain and released through
+a two-flop synchronizer. Each reset also reaches the other domain through a
+two-flop synchronizer that is asserted and released synchronously, and there
+it clears the crossing ends synchronously. The toggles pass through three
+stages (two synchronizer flops and the edge detector), one more than the
+reset, so a clear always arrives ahead of a toggle that the reset caused.
+
+=============================== ==============================================================
+event                           outcome
+=============================== ==============================================================
+``pix_rst_n`` alone             pixel side: pipelines, fit engine, both coefficient sets,
+                                status and configuration copy return to reset values, then
+                                the SRAMs are cleared. Ring side: crossing ends cleared; a
+                                pending read-back completes with ``ready`` and ``error``;
+                                read-back requests get an error response until the pixel
+                                side is out of reset; then the configuration is sent again
+``ring_rst_n`` alone            ring side: registers to defaults, no word accepted, no word
+                                sent. Pixel side: its configuration copy returns to the
+                                defaults (a fit already running keeps what it sampled),
+                                crossing ends cleared, pixel traffic continues
+both                            both sides return to reset values; the ring side sends the
+                                configuration once both are released
+=============================== ==============================================================
+
+Each reset must be held low for at least four ``ring_clk`` cycles (160 ns,
+23 ``pix_clk`` cycles), so that the other domain's synchronizer sees it.
+No port accepts a beat or a word while its domain is in reset, and output
+valids are low then.
+
+In ``scan_mode`` the reset synchronizers are bypassed, so the tester controls
+the resets directly.
+
+Status
+------
+
+Pixel-side status bits are sticky until ``pix_rst_n``. They are read through
+the read-back item ``pixel_status``.
+
+======= ================== =========================================================
+bit     name               set when
+======= ================== =========================================================
+0       bad_segment        a valid beat's segment tag is at or above ``SEGMENTS``
+1       lane_misaligned    the lanes' valid or markers differ
+2       overrun            a frame ends while the fit engine is busy
+3       short_frame        a ``tuser`` beat arrives while a frame is open
+4       outside_frame      a valid beat belongs to no frame
+5       guard              a beat is not accumulated because of the 16,384 guard
+6       fit_waited         the engine waited for an older set to be applied
+======= ================== =========================================================
+
+Scan
+----
+
+Every flop is a scan flop. The ``pix_clk`` flops form seven chains (0 to 6)
+balanced within 5%. The ``ring_clk`` flops form chain 7. No chain mixes
+clocks, and no chain ends on a synchronizer's first stage. The scan ports are
+declared in the RTL, with ``scan_out`` tied low until the chains are stitched
+in the layout.
+
+Floorplan
+---------
+
+The outline follows from a starting utilization of 53% and an aspect of
+about 2.2:1. Each lane's four SRAMs form a 2 x 2 stack in the west half:
+sum bank and count bank side by side, bank 0 above bank 1, the two rows with
+their pin edges facing one channel of 140 µm. Lane 0's stack is on the north
+edge and lane 1's on the south edge. Halos are 10 µm on the channel sides and
+20 µm elsewhere. The centre band between the stacks carries the front end
+and the first threshold stages east. The east half holds the coefficient
+store, the threshold output stages, the fit engine and, under the north pins,
+the ring slice.
+
+Pins: pixels on the west edge in the centre band, flags on the east edge in
+the centre, ring, scan, clocks and resets on the north edge over the east
+half. Signals route on Metal1 to Metal5. The grid is Metal1 rails, Metal5
+horizontal straps over the cells and the SRAM supply pins, and TopMetal1
+vertical straps, which carry the block's supply pins. TopMetal2 is the chip's.
+Static IR drop is at most 3% per rail.
+
+The outline and its derivation from the first synthesis are recorded in the
+flow's floorplan script and the run records.
