@@ -115,7 +115,9 @@ When it returns, ``rb_data`` holds it, ``ready`` is set and ``busy`` clears.
 The round trip takes at most 24 ``ring_clk`` cycles. If the pixel side is reset
 while ``busy`` is set, the read-back ends with ``ready`` and ``error`` set and
 ``rb_data`` 0. A write of ``rb_index`` while ``busy`` is set restarts the
-read-back with the new index; the older answer is discarded.
+read-back with the new index. The older answer is discarded when it arrives
+and the new request is sent then, so a restarted read-back can take two
+round trips.
 
 ============= ==================== ================================================================
 item          name                 content

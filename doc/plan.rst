@@ -303,9 +303,10 @@ threshold lane and the fit engine has its own clock gate
 test enable is ``scan_en``.
 
 Each reset is asserted asynchronously in its own domain and released through
-a two-flop synchronizer. Each reset also reaches the other domain through a
-two-flop synchronizer that is asserted and released synchronously, and there
-it clears the crossing ends synchronously. The toggles pass through three
+a two-flop synchronizer. Each domain's local reset also reaches the other domain
+through a two-flop synchronizer that is asserted and released synchronously,
+and there it clears the crossing ends synchronously. A domain is therefore
+seen in reset by the other until its own synchronizer has released it. The toggles pass through three
 stages (two synchronizer flops and the edge detector), one more than the
 reset, so a clear always arrives ahead of a toggle that the reset caused.
 

@@ -1,0 +1,63 @@
+Design review
+=============
+
+The plan was reviewed before design work by engineers who had no part in it
+and saw only the requirements and the plan. They worked concrete cases
+through it and reported only faults they could show. A second reading of the
+plan and the requirements later added four cases (S1 to S4). Each row gives
+the failing case, its severity, the fix that went into the specification and
+the testbench run or layout run that covers it. Run names are the
+testbench's ``+test=`` names.
+
+First review
+------------
+
+==== ========================================================= ======== ============================================================ ==============================
+id   failing case                                              severity fix                                                          covered by
+==== ========================================================= ======== ============================================================ ==============================
+R1   With a gap between frames longer than the fit time, fit   high     The engine never writes the next set while an older one      ``gaps``
+     n+1 overwrote fit n before frame n+2 started, so fit n             waits to be applied. It waits before the fold and resumes
+     never applied, and repeated gaps kept the reset set.               at the frame start that applies the older set.
+R2   Toggle crossings ignored a reset of one side: a stale     high     Each reset reaches the other domain through a synchronizer   ``reset_pix``,
+     k² copy after a ring reset, a stale answer or a hung               and clears both ends of every crossing. The ring side        ``reset_ring``,
+     read-back after a pixel reset.                                     resends the configuration, and read-back requests during a   ``reset_both``
+                                                                        pixel reset get an error response.
+R3   The probe bin's merged sum reaches 8,556,412,928, which   high     Read-back items are 32 bits and the merged sum is two        ``one_bin``
+     needs 33 bits.                                                     items.
+R4   A2 read registers behind the lane clock gate read stale   medium   The A2 registers sit on the ungated SRAM clock and serve     ``one_bin`` (fit with idle
+     data when the lanes are idle during the fit.                       both the lanes and the fit engine.                           lanes), placed timing of the
+                                                                                                                                     SRAM read paths
+R5   A minimum count of 0 let empty bins take part (0/0), and  medium   A bin takes part only with a count of at least               ``min_count_zero``
+     a one-bin segment gave a zero determinant and saturated            max(minimum count, 1). Empty bins get Y = 0 without a
+     coefficients.                                                      division. Fewer than two bins or D = 0 take the β = 0 path.
+R6   A 120 µm channel with 40 µm halos left 40 µm of rows for  medium   Channel of 140 µm, halos of 10 µm on the channel sides and   first placement record,
+     the lane cells.                                                    20 µm elsewhere.                                             floorplan check in CI
+R7   SEGMENTS moves the count by only about ±1,200 instances,  medium   Count placed instances before setting SEGMENTS, share ties   first placement record
+     less than ties and repair buffers add.                             up to fanout 8, correct the planned size if needed.
+R8   A forwarding match on bank and address only forwards an  low      Valid is part of every match and of the read suppression.    ``forwarding``
+     empty slot between two beats of one bin.
+R9   Nothing readable changed at coefficients ready, so the    low      A fit sequence number increments at coefficients ready.      ``workload``
+     testbench could not bracket the engine's fit time.
+R10  The ring_clk flops cannot fill a chain equal to seven     low      Seven balanced pix_clk chains and one short ring_clk chain.  scan shift simulation,
+     pix_clk chains.                                                                                                                 floorplan check in CI
+==== ========================================================= ======== ============================================================ ==============================
+
+Second reading
+--------------
+
+==== ========================================================= ======== ============================================================ ==============================
+id   failing case                                              severity fix                                                          covered by
+==== ========================================================= ======== ============================================================ ==============================
+S1   An asynchronous clear of the configuration copy by        high     The other domain's reset is synchronized on assertion too    ``reset_ring``
+     ring_rst_n could land inside the fit's sampling window             and clears the crossing ends synchronously, ahead of any
+     and give a mixed k² (for example 0).                               toggle it causes.
+S2   A pixel reset during an accepted read-back lost the       high     The pending state lives in the ring domain. A pixel reset    ``reset_pix``
+     request and its answer, leaving ready low for ever.                seen while it is set ends the read-back with ready and
+                                                                        error.
+S3   The probe sum, pass counts and sequence number could mix  medium   Probe count, probe sum and pass counts are kept in working   ``random``, ``workload``
+     two fits: the high and low words of the sum from                   registers and copied to the readable ones in the cycle that
+     different fits with an unchanged sequence number.                  increments the sequence number. Read-back answers wait
+                                                                        while the fold writes the next set.
+S4   A segment absent from the first frame took the next       medium   Both coefficient sets reset to a = 2^23 - 1, b = 0.          ``late_segment``
+     set's reset value (zero) and flagged every pixel.
+==== ========================================================= ======== ============================================================ ==============================
