@@ -13,6 +13,7 @@
     "rtl/coefficient_store.sv",
     "rtl/fit_divider.sv",
     "rtl/fit_multiplier.sv",
+    "rtl/fit_accumulator.sv",
     "rtl/fit_engine.sv",
     "rtl/ring_slice.sv",
     "rtl/config_receiver.sv",
@@ -21,24 +22,61 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "pix_clk", "period_ns": 7.142, "target_ns": 7.142},
-    {"port": "ring_clk", "period_ns": 40.0, "target_ns": 40.0}
+    {
+      "port": "pix_clk",
+      "period_ns": 7.142,
+      "target_ns": 7.142
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 40.0,
+      "target_ns": 40.0
+    }
   ],
-  "reset": {"port": "pix_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "pix_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "kasungu_ate_tb",
-    "files": ["tb/kasungu_model.sv", "tb/kasungu_ate_tb.sv"],
+    "files": [
+      "tb/kasungu_model.sv",
+      "tb/kasungu_ate_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "tb/kasungu_model.sv",
-  "macros": ["RM_IHPSG13_2P_256x16_c2_bm_bist", "RM_IHPSG13_2P_256x32_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_2P_256x16_c2_bm_bist",
+    "RM_IHPSG13_2P_256x32_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/kasungu_ate.sdc"]},
-  "goal": {"figure": "bench_fit_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/kasungu_ate.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_fit_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

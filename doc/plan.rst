@@ -234,16 +234,18 @@ Fit time
 The fit time is counted in ``pix_clk`` cycles from the frame end to
 coefficients ready, waiting included. The largest and the last are readable.
 
-=============== ============ ============ ===================================
+=============== ============ ============ =======================================
 phase           12 segments  16 segments  basis
-=============== ============ ============ ===================================
-merge           2,496        3,328        13 cycles a bin, 11 divider cycles
-fit             3,168        4,224        at most 66 cycles a segment and pass
-fold            64           64           about 4 cycles a segment
-total           5,728        7,616        against 9,000
-=============== ============ ============ ===================================
+=============== ============ ============ =======================================
+drain           8            8            the accumulate pipelines empty
+merge           2,309        3,077        12 cycles a bin (load and 11 steps)
+fit             3,024        4,032        63 cycles a segment and pass, 4 passes
+fold            33           41           a copy of each fitted segment's a, b
+total           5,374        7,158        against 9,000
+=============== ============ ============ =======================================
 
-The radix-4 divider retires two quotient bits a cycle as two chained
+These are the worst cases, with every segment taking four passes and no
+wait. The radix-4 divider retires two quotient bits a cycle as two chained
 restoring subtracts on a 34-bit partial remainder. The merge needs 22
 quotient bits (11 cycles), the slope 26 (13 cycles) and the intercept 32
 (16 cycles).

@@ -1,0 +1,80 @@
+# Kasungu-ATE: synthesis, equivalence and the layout flow
+#
+#   make synth                    netlist and reports in build/synth
+#   make timing                   first timing estimate of that netlist at the slow corner
+#   make equivalence [NETLIST=file] proves a netlist (default: synthesis') equal to the RTL
+#   make layout                   the layout flow of flow/flow.mk
+#   make clean
+#
+# Each stage keeps a stamp of its inputs' content beside its results and is redone when that changes.
+# Tools and their options are in tools/ (tools/README.rst).
+
+SEGMENTS ?= 12
+RTL := $(sort $(wildcard rtl/*.sv))
+FLOW_SDC := constraints/kasungu_ate.sdc
+
+include tools/tools.mk
+
+.PHONY: all synth timing equivalence layout clean FORCE
+.DELETE_ON_ERROR:
+
+all: synth
+
+# Content stamps: the file is rewritten only when the sums or settings change, so its date moves only then
+define write_stamp
+@mkdir -p $(@D)
+@{ sha256sum $(sort $(filter-out FORCE,$^)); printf '%s\n' $(1); } > $@.new
+@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "inputs changed: $@"; fi
+endef
+
+# Synthesis
+synth: $(SYNTH_NETLIST) $(SYNTH_SDC)
+
+$(SYNTH_STAMP): $(RTL) $(wildcard constraints/*.sdc) $(SYNTH_SCRIPT) tools/tools.mk $(KIT_LIBS_SLOW) $(KIT_LEFS) FORCE
+	$(call write_stamp,'$(SYNTH_VERSION)' SEGMENTS=$(SEGMENTS))
+
+$(SYNTH_NETLIST): $(SYNTH_STAMP)
+	@test -n "$(RTL)" || { echo "no RTL in rtl/"; exit 1; }
+	$(call run_synthesis,$(FLOW_SDC),$(RTL))
+
+$(SYNTH_SDC): $(SYNTH_NETLIST)
+	cp $(FLOW_SDC) $@
+
+# First timing estimate
+TIMING_DIR := $(SYNTH_DIR)/timing
+
+timing: $(TIMING_DIR)/buffered.wns.rpt
+
+$(TIMING_DIR)/inputs.sha256: $(SYNTH_NETLIST) $(SYNTH_SDC) $(TIMING_SCRIPT) $(KIT_LIBS_SLOW) $(KIT_LEFS) FORCE
+	$(call write_stamp,)
+
+$(TIMING_DIR)/buffered.wns.rpt: $(TIMING_DIR)/inputs.sha256
+	$(call run_timing,$(SYNTH_NETLIST),$(SYNTH_SDC),$(TIMING_DIR))
+	cat $(TIMING_DIR)/placed.wns.rpt $@
+
+# Equivalence with the RTL, one work folder for each netlist
+NETLIST ?= $(SYNTH_NETLIST)
+EQUIVALENCE_WORK := $(EQUIVALENCE_DIR)/$(notdir $(basename $(NETLIST)))
+
+equivalence: $(EQUIVALENCE_WORK)/passed
+
+$(EQUIVALENCE_WORK)/inputs.sha256: $(NETLIST) $(SYNTH_NETLIST) $(RTL) $(EQUIVALENCE_SCRIPTS) tools/tools.mk $(KIT_LIBS_SLOW) FORCE
+	$(call write_stamp,'$(EQUIVALENCE_VERSION)' SEGMENTS=$(SEGMENTS))
+
+$(EQUIVALENCE_WORK)/passed: $(EQUIVALENCE_WORK)/inputs.sha256
+	$(call run_equivalence,$(NETLIST),$(EQUIVALENCE_WORK),$(RTL))
+
+# Layout flow, when present
+-include flow/flow.mk
+
+ifeq ($(wildcard flow/flow.mk),)
+layout:
+	@echo "no layout flow: flow/flow.mk is missing"; exit 1
+else
+layout: $(FLOW_TARGETS)
+endif
+
+all: $(FLOW_TARGETS)
+
+clean:
+	rm -rf $(SYNTH_DIR) $(EQUIVALENCE_DIR) $(FLOW_CLEAN)
