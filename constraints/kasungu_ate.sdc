@@ -1,0 +1,98 @@
+# Kasungu-ATE constraints for the layout flow; func.sdc and shift.sdc set sdc_mode and source this file
+
+if {![info exists sdc_mode]} {
+    set sdc_mode flow
+}
+
+# Clocks
+if {$sdc_mode eq "shift"} {
+    set pix_period 40.0
+} else {
+    set pix_period 7.142
+}
+create_clock -name pix_clk -period $pix_period [get_ports pix_clk]
+create_clock -name ring_clk -period 40.0 [get_ports ring_clk]
+set_clock_uncertainty -setup 0.21 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# On-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -late -net_delay 1.05
+
+# Test controls
+if {$sdc_mode eq "func"} {
+    # Functional mode: the scan multiplexers and clock-gate test enables stay on their functional inputs
+    set_case_analysis 0 [get_ports scan_en]
+    # Functional mode: resets pass through their synchronizers
+    set_case_analysis 0 [get_ports scan_mode]
+} elseif {$sdc_mode eq "shift"} {
+    # Shift mode: every flop loads from its scan input and every clock gate is open
+    set_case_analysis 1 [get_ports scan_en]
+    # Shift mode: the tester drives the resets directly
+    set_case_analysis 1 [get_ports scan_mode]
+}
+
+# Drive and load at the block edge
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.010 [all_outputs]
+set_max_fanout 8 [current_design]
+
+# Port budgets count from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+
+# pix_clk: pixel lanes from the west
+set pixel_side [at_mean_arrival pix_clk]
+set_input_delay {*}$pixel_side -max 3.2 [get_ports {pixel0_* pixel1_*}]
+set_input_delay {*}$pixel_side -min 0.0 [get_ports {pixel0_* pixel1_*}]
+
+# pix_clk: flags to the east
+set_output_delay {*}$pixel_side -max 2.9 [get_ports {flag0_* flag1_*}]
+set_output_delay {*}$pixel_side -min 0.0 [get_ports {flag0_* flag1_*}]
+
+# pix_clk: scan chains 0 to 6 and the test controls, on the pixel budgets
+set pixel_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_en scan_mode}]
+set pixel_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_input_delay {*}$pixel_side -max 3.2 $pixel_scan_inputs
+set_input_delay {*}$pixel_side -min 0.0 $pixel_scan_inputs
+set_output_delay {*}$pixel_side -max 2.9 $pixel_scan_outputs
+set_output_delay {*}$pixel_side -min 0.0 $pixel_scan_outputs
+
+# ring_clk: register ring on the north edge
+set ring_side [at_mean_arrival ring_clk]
+set_input_delay {*}$ring_side -max 16.0 [get_ports ring_in_*]
+set_input_delay {*}$ring_side -min 0.0 [get_ports ring_in_*]
+set_output_delay {*}$ring_side -max 16.0 [get_ports ring_out_*]
+set_output_delay {*}$ring_side -min 0.0 [get_ports ring_out_*]
+
+# ring_clk: scan chain 7
+set_input_delay {*}$ring_side -max 16.0 [get_ports {scan_in[7]}]
+set_input_delay {*}$ring_side -min 0.0 [get_ports {scan_in[7]}]
+set_output_delay {*}$ring_side -max 16.0 [get_ports {scan_out[7]}]
+set_output_delay {*}$ring_side -min 0.0 [get_ports {scan_out[7]}]
+
+# Crossings between pix_clk and ring_clk
+# The two clocks are asynchronous, so every path between them ends in a synchronizer or in a register that a
+# synchronized toggle loads. We bound each at one functional pix_clk period, which keeps the configuration copy
+# and the read-back holding register settled well before the toggle has passed its three stages.
+set crossing_bound 7.142
+# Data and toggles from the ring slice into the pixel side
+set_max_delay -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks pix_clk] $crossing_bound
+# Hold between asynchronous clocks has no meaning; the maximum delay above keeps the path bounded
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks pix_clk]
+# Read-back answers and reset copies from the pixel side into the ring slice
+set_max_delay -ignore_clock_latency -from [get_clocks pix_clk] -to [get_clocks ring_clk] $crossing_bound
+# Hold between asynchronous clocks has no meaning; the maximum delay above keeps the path bounded
+set_false_path -hold -from [get_clocks pix_clk] -to [get_clocks ring_clk]
+
+# Asynchronous resets
+# Each reset is referred to its own clock edge only so that the bound below has a start. It enters through
+# synchronizers, and in scan mode reaches every flop of its domain, so one pix_clk period bounds its spread.
+set_input_delay -clock pix_clk 0.0 [get_ports pix_rst_n]
+set_input_delay -clock ring_clk 0.0 [get_ports ring_rst_n]
+set reset_ports [get_ports {pix_rst_n ring_rst_n}]
+# The resets are asynchronous to both clocks; the bound replaces recovery against either clock
+set_max_delay -ignore_clock_latency -from $reset_ports $crossing_bound
+# Removal and hold of an asynchronous input have no meaning; the maximum delay above keeps the path bounded
+set_false_path -hold -from $reset_ports

@@ -1,0 +1,79 @@
+# Kasungu-ATE layout settings for OpenROAD-flow-scripts
+
+FLOW_ROOT := $(dir $(abspath $(lastword $(MAKEFILE_LIST))))
+PROJECT_ROOT := $(abspath $(FLOW_ROOT)..)
+
+export DESIGN_NAME = kasungu_ate
+export DESIGN_NICKNAME = kasungu_ate
+export PLATFORM = ihp-sg13g2
+
+# Netlist and constraints
+export SYNTH_NETLIST_FILES ?= $(PROJECT_ROOT)/build/synth/kasungu_ate.v
+export SDC_FILE = $(PROJECT_ROOT)/constraints/kasungu_ate.sdc
+export FLOW_SDC_FILE = $(SDC_FILE)
+
+# Macros
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_MACROS = RM_IHPSG13_2P_256x16_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+export ADDITIONAL_LEFS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_GDS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(macro).gds)
+
+# Corners
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                        $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                        $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_fast_1p32V_m55C.lib)
+export TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                       $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_typ_1p20V_25C.lib)
+export LIB_FILES = $(TYP_LIB_FILES)
+
+# Floorplan
+# The flow sizes a first core from these; flow/floorplan.tcl then redraws the outline around the SRAM stacks.
+export CORE_UTILIZATION = 53
+export CORE_ASPECT_RATIO = 0.4545
+export CORE_MARGIN = 10
+export LOAD_ADDITIONAL_FILES = 0
+export FOOTPRINT_TCL = $(FLOW_ROOT)floorplan.tcl
+export MAKE_TRACKS = $(FLOW_ROOT)make_tracks.tcl
+export FASTROUTE_TCL = $(FLOW_ROOT)fastroute.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_ROOT)scan_swap.tcl
+export PDN_TCL = $(FLOW_ROOT)pdn.tcl
+# The halos are drawn by flow/floorplan.tcl, so the macro placer must add no soft blockages of its own.
+export MACRO_PLACE_HALO = 0 0
+export CHANNEL_DENSITY = 50
+export PIN_LAYER_HORIZONTAL = Metal3
+export PIN_LAYER_VERTICAL = Metal4
+# The netlist's buffers are kept. Without them repair after placement started from bare high-fanout nets
+# and ended at -2.60 ns instead of -0.77 ns after detailed placement.
+export REMOVE_ABC_BUFFERS = 0
+
+# Scan
+export SCAN_CHAINS = 7
+export SCAN_BALANCE_PCT = 5
+export SCAN_ENABLE_FANOUT = 8
+
+# Placement
+export PLACE_DENSITY = 0.60
+# Timing-driven placement would strip the netlist's buffers (remove_buffers) before placing.
+export GPL_TIMING_DRIVEN = 0
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(FLOW_ROOT)scan_stitch.tcl
+
+# Clock tree
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_ROOT)post_cts.tcl
+
+# Timing repair
+export HOLD_SLACK_MARGIN = 0.1
+export TNS_END_PERCENT = 100
+
+# Routing
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# Finishing
+# Decap cells break rule M1.b once filled around, so only fill cells are used.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

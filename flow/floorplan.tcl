@@ -1,0 +1,183 @@
+# Outline, SRAM stacks, keep-outs and pins
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+foreach lib [$db getLibs] {
+  set site [$lib findSite $::env(PLACE_SITE)]
+  if {$site ne "NULL"} {
+    break
+  }
+}
+set site_width [expr {[$site getWidth] / double($dbu)}]
+set row_height [expr {[$site getHeight] / double($dbu)}]
+
+proc to_dbu {value} {
+  return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+# SRAMs by lane, kind and bank
+set srams [dict create]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] ne "BLOCK"} {
+    continue
+  }
+  if {![regexp {lane([01])_(count|sum)_bank([01])} [$inst getName] -> lane kind bank]} {
+    utl::error FLW 1 "Macro [$inst getName] ([$master getName]) belongs to no SRAM stack."
+  }
+  if {![string match RM_IHPSG13_2P_* [$master getName]]} {
+    utl::error FLW 2 "Macro [$inst getName] has master [$master getName], not a two-port SRAM."
+  }
+  dict set srams $lane $kind $bank $inst
+}
+foreach lane {0 1} {
+  foreach kind {count sum} {
+    foreach bank {0 1} {
+      if {![dict exists $srams $lane $kind $bank]} {
+        utl::error FLW 3 "SRAM of lane $lane, $kind bank $bank is missing."
+      }
+    }
+  }
+}
+
+set count_master [[dict get $srams 0 count 0] getMaster]
+set sum_master [[dict get $srams 0 sum 0] getMaster]
+set count_width [expr {[$count_master getWidth] / double($dbu)}]
+set sum_width [expr {[$sum_master getWidth] / double($dbu)}]
+set sram_height [expr {[$sum_master getHeight] / double($dbu)}]
+
+# Stack geometry
+set halo_outer 20.0
+set halo_channel 10.0
+set channel 140.0
+set west_column 80.0
+set centre_band_min 60.0
+set east_min 400.0
+set stack_width [expr {$count_width + $halo_outer + $sum_width}]
+set stack_height [expr {2 * $sram_height + $channel}]
+
+# Outline from the cell area
+# Flops are counted at the area of their scan twins, because scan_swap.tcl swaps them right after this step.
+set scan_twins {
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+  sg13g2_dfrbp_1 sg13g2_sdfrbp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+}
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[dict exists $scan_twins [$master getName]]} {
+    set master [$db findMaster [dict get $scan_twins [$master getName]]]
+  }
+  set area [expr {[$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]
+  if {[$master getType] eq "BLOCK"} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+
+set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
+set aspect [expr {1.0 / $::env(CORE_ASPECT_RATIO)}]
+set core_area [expr {($cell_area + $macro_area) / $utilization}]
+set core_width [expr {sqrt($core_area * $aspect)}]
+set core_height [expr {$core_area / $core_width}]
+
+set core_width_min [expr {$west_column + $stack_width + $halo_outer + $east_min}]
+set core_height_min [expr {2 * $stack_height + 2 * $halo_outer + $centre_band_min}]
+if {$core_width < $core_width_min || $core_height < $core_height_min} {
+  utl::warn FLW 4 [format "Outline %.1f x %.1f um is below the stacks' minimum %.1f x %.1f um and is enlarged." \
+    $core_width $core_height $core_width_min $core_height_min]
+  set core_width [expr {max($core_width, $core_width_min)}]
+  set core_height [expr {max($core_height, $core_height_min)}]
+}
+
+set core_width [expr {ceil($core_width / $site_width) * $site_width}]
+set core_height [expr {ceil($core_height / $row_height) * $row_height}]
+set margin $::env(CORE_MARGIN)
+set core_x0 [expr {ceil($margin / $site_width) * $site_width}]
+set core_y0 [expr {ceil($margin / $row_height) * $row_height}]
+set core_x1 [expr {$core_x0 + $core_width}]
+set core_y1 [expr {$core_y0 + $core_height}]
+set die_x1 [expr {ceil(($core_x1 + $margin) / $site_width) * $site_width}]
+set die_y1 [expr {ceil(($core_y1 + $margin) / $row_height) * $row_height}]
+
+utl::info FLW 5 [format "Cells %.0f um2 (scan flops), SRAMs %.0f um2, core %.2f x %.2f um, utilization %.1f%%." \
+  $cell_area $macro_area $core_width $core_height \
+  [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+
+initialize_floorplan -die_area "0 0 $die_x1 $die_y1" \
+  -core_area "$core_x0 $core_y0 $core_x1 $core_y1" -site [$site getName]
+source $::env(MAKE_TRACKS)
+
+# SRAM stacks
+# Each stack has bank 0 on top (R0, pins down) and bank 1 below it (MX, pins up), so both pin edges face the
+# channel. Lane 0 sits on the north edge and lane 1 on the south edge.
+set count_x [expr {$core_x0 + $west_column}]
+set sum_x [expr {$count_x + $count_width + $halo_outer}]
+set count_x [expr {round($count_x / $site_width) * $site_width}]
+set sum_x [expr {ceil($sum_x / $site_width) * $site_width}]
+set stack_bottom [dict create 0 [expr {$core_y1 - $stack_height}] 1 $core_y0]
+
+set keepouts {}
+set channels {}
+foreach lane {0 1} {
+  set lower_y [dict get $stack_bottom $lane]
+  set upper_y [expr {$lower_y + $sram_height + $channel}]
+  foreach {kind x width} [list count $count_x $count_width sum $sum_x $sum_width] {
+    place_macro -macro_name [[dict get $srams $lane $kind 0] getName] \
+      -location [list $x $upper_y] -orientation R0 -exact
+    place_macro -macro_name [[dict get $srams $lane $kind 1] getName] \
+      -location [list $x $lower_y] -orientation MX -exact
+    lappend keepouts [list [expr {$x - $halo_outer}] [expr {$upper_y - $halo_channel}] \
+      [expr {$x + $width + $halo_outer}] [expr {$upper_y + $sram_height + $halo_outer}]]
+    lappend keepouts [list [expr {$x - $halo_outer}] [expr {$lower_y - $halo_outer}] \
+      [expr {$x + $width + $halo_outer}] [expr {$lower_y + $sram_height + $halo_channel}]]
+  }
+  lappend channels [list $count_x [expr {$lower_y + $sram_height + $halo_channel}] \
+    [expr {$sum_x + $sum_width}] [expr {$upper_y - $halo_channel}]]
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "BLOCK"} {
+    $inst setPlacementStatus FIRM
+  }
+}
+
+# Halos
+foreach box $keepouts {
+  lassign $box x0 y0 x1 y1
+  set x0 [expr {max($x0, $core_x0)}]
+  set y0 [expr {max($y0, $core_y0)}]
+  set x1 [expr {min($x1, $core_x1)}]
+  set y1 [expr {min($y1, $core_y1)}]
+  odb::dbBlockage_create $block [to_dbu $x0] [to_dbu $y0] [to_dbu $x1] [to_dbu $y1]
+}
+
+# Channel density
+# The channels are capped below the placement density, so that the accumulate pipelines, which the SRAM pins
+# pull in, fill them and the rest of the logic settles in the centre band and the east half.
+set channel_density $::env(CHANNEL_DENSITY)
+foreach box $channels {
+  lassign $box x0 y0 x1 y1
+  set blockage [odb::dbBlockage_create $block [to_dbu $x0] [to_dbu $y0] [to_dbu $x1] [to_dbu $y1]]
+  $blockage setMaxDensity $channel_density
+}
+
+# Pins by edge
+set centre_y0 [expr {$core_y0 + $stack_height + $halo_outer}]
+set centre_y1 [expr {$core_y1 - $stack_height - $halo_outer}]
+set north_x0 [expr {max($die_x1 / 2.0, $sum_x + $sum_width + $halo_outer)}]
+
+set west_pins [get_ports {pixel0_* pixel1_*}]
+set east_pins [get_ports {flag0_* flag1_*}]
+set north_pins [get_ports {ring_in_* ring_out_* scan_* pix_clk ring_clk pix_rst_n ring_rst_n}]
+set placed_pins [expr {[llength $west_pins] + [llength $east_pins] + [llength $north_pins]}]
+if {$placed_pins != [llength [all_inputs]] + [llength [all_outputs]]} {
+  utl::error FLW 6 "$placed_pins of [expr {[llength [all_inputs]] + [llength [all_outputs]]}] ports have an edge."
+}
+
+set_io_pin_constraint -pin_names $west_pins -region [format "left:%.2f-%.2f" $centre_y0 $centre_y1]
+set_io_pin_constraint -pin_names $east_pins -region [format "right:%.2f-%.2f" $centre_y0 $centre_y1]
+set_io_pin_constraint -pin_names $north_pins -region [format "top:%.2f-%.2f" $north_x0 [expr {$die_x1 - $margin}]]
+place_pins -hor_layers $::env(PIN_LAYER_HORIZONTAL) -ver_layers $::env(PIN_LAYER_VERTICAL)
