@@ -3,7 +3,8 @@ lassign $argv out_dir sdc_file segments threads
 set rtl_files [lrange $argv 4 end]
 
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set cells $kit/sg13g2_stdcell
+# Standard cells as the flow platform ships them, the views that the layout and sign-off read
+set cells $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set srams $kit/sg13g2_sram
 set macros {RM_IHPSG13_2P_256x16_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist}
 
