@@ -9,7 +9,7 @@
 # Each stage keeps a stamp of its inputs' content beside its results and is redone when that changes.
 # Tools and their options are in tools/ (tools/README.rst).
 
-SEGMENTS ?= 12
+SEGMENTS ?= 8
 RTL := $(sort $(wildcard rtl/*.sv))
 FLOW_SDC := constraints/kasungu_ate.sdc
 
