@@ -4,6 +4,11 @@
 #   make timing                   first timing estimate of that netlist at the slow corner
 #   make equivalence [NETLIST=file] proves a netlist (default: synthesis') equal to the RTL
 #   make layout                   the layout flow of flow/flow.mk
+#   make checks                   the own checks below, beside sign-off
+#   make scan-check [SCAN_NETLIST=file] shifts a pattern through every scan chain of the final netlist
+#   make xcheck                   no unknown control output after reset, on the RTL and the synthesis netlist
+#   make tm2-check [TM2_GDS=file] TopMetal2 wide-line spacing of the final GDS
+#   make target-check             SEGMENTS, placed instance count and pixel-to-flag latency
 #   make clean
 #
 # Each stage keeps a stamp of its inputs' content beside its results and is redone when that changes.
@@ -78,3 +83,6 @@ all: $(FLOW_TARGETS)
 
 clean:
 	rm -rf $(SYNTH_DIR) $(EQUIVALENCE_DIR) $(FLOW_CLEAN)
+
+# Own checks
+-include tools/checks.mk

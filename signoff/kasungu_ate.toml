@@ -71,3 +71,34 @@ output_ns = [0.0, 16.0]
 name = "*"
 driver = "sg13g2_buf_4"
 load_ff = 10
+
+# Faults of the own checks
+# The scan and TopMetal2 faults use the stand-ins written from the placed database until the final netlist
+# and GDS exist.
+[[fault]]
+name = "scan_enable_open"
+build = "make build/checks/scan/place.v && sed -i '0,/[.]SCE(scan_en[^)]*)/s//.SCE(pixel0_tvalid)/' build/checks/scan/place.v"
+command = "make scan-check SCAN_NETLIST=build/checks/scan/place.v"
+needs = ["build/flow/place.odb"]
+says = "scan-check FAIL"
+
+[[fault]]
+name = "pixel_reset_open"
+build = "sed -i 's/[.]RESET_B(pix_rst_n)/.RESET_B(pix_rst_n_open)/' build/synth/kasungu_ate.v"
+command = "make xcheck"
+needs = ["build/synth/kasungu_ate.v"]
+says = "xcheck FAIL"
+
+[[fault]]
+name = "wide_topmetal2_lines_close"
+build = "mkdir -p build/checks/tm2 && python3 -c 'import klayout.db as db; layout = db.Layout(); top = layout.create_cell(\"kasungu_ate\"); layer = layout.layer(134, 0); [top.shapes(layer).insert(db.DBox(x, 0, x + 10, 100)) for x in (0, 13)]; layout.write(\"build/checks/tm2/place.gds\")'"
+command = "make tm2-check TM2_GDS=build/checks/tm2/place.gds"
+needs = ["build/flow/place.odb", "build/flow/place.def"]
+says = "tm2-check FAIL"
+
+[[fault]]
+name = "netlist_of_other_segments"
+build = "sed -i 's/^SEGMENTS=.*/SEGMENTS=12/' build/synth/inputs.sha256"
+command = "make target-check"
+needs = ["build/synth/kasungu_ate.v", "build/flow/place.def"]
+says = "target-check FAIL"

@@ -1,0 +1,118 @@
+#!/usr/bin/env python3
+"""Scan chain lengths of a flat netlist, as plusargs for the shift testbench."""
+
+import re
+import sys
+
+CHAINS = 8
+
+# Cells that timing repair may put between two flops of a chain: output pin and inversion
+PASS_CELLS = [
+    (re.compile(r"sg13g2_(buf|dlygate|dlyb)\w*"), "X", 0),
+    (re.compile(r"sg13g2_inv_\d+"), "Y", 1),
+]
+
+INSTANCE = re.compile(r"^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*?)\);", re.S | re.M)
+PIN = re.compile(r"\.(\w+)\(\s*(\\\S+|[^()\s]*)\s*\)")
+ASSIGN = re.compile(r"^\s*assign\s+(\\\S+|\S+)\s*=\s*(\\\S+|[^;\s]+)\s*;", re.M)
+
+
+def passes(cell):
+    for pattern, output, inversion in PASS_CELLS:
+        if pattern.fullmatch(cell):
+            return output, inversion
+    return None
+
+
+def forward(net, parity, loads, cells):
+    """Every net that a net reaches through pass cells, with its parity."""
+    reached = []
+    frontier = [(net, parity)]
+    seen = set()
+    while frontier:
+        current, current_parity = frontier.pop()
+        if current in seen:
+            continue
+        seen.add(current)
+        reached.append((current, current_parity))
+        for name, pin in loads.get(current, []):
+            cell, pins = cells[name]
+            through = passes(cell)
+            if pin == "A" and through and through[0] in pins:
+                frontier.append((pins[through[0]], current_parity ^ through[1]))
+    return reached
+
+
+def main():
+    if len(sys.argv) != 3:
+        sys.exit("usage: trace_chains.py NETLIST PLUSARGS_FILE")
+    netlist, plusargs_file = sys.argv[1:]
+    with open(netlist) as source:
+        text = source.read()
+
+    # Loads of each net
+    loads = {}
+    scan_flops = set()
+    cells = {}
+    for cell, name, body in INSTANCE.findall(text):
+        if cell in ("module", "input", "output", "wire"):
+            continue
+        pins = dict(PIN.findall(body))
+        cells[name] = (cell, pins)
+        if "SCD" in pins:
+            scan_flops.add(name)
+        for pin, net in pins.items():
+            loads.setdefault(net, []).append((name, pin))
+    ports = {}
+    for port, net in ASSIGN.findall(text):
+        ports.setdefault(net, []).append(port)
+
+    lengths = []
+    inversions = []
+    on_chains = set()
+    failed = False
+    for chain in range(CHAINS):
+        net, parity = f"scan_in[{chain}]", 0
+        length = 0
+        last = None
+        while True:
+            following = None
+            for current, current_parity in forward(net, parity, loads, cells):
+                for name, pin in loads.get(current, []):
+                    if pin == "SCD":
+                        following = (name, current_parity)
+            if following is None:
+                break
+            flop, parity = following
+            if flop in on_chains:
+                print(f"chain {chain} meets {flop} twice")
+                failed = True
+                break
+            on_chains.add(flop)
+            length += 1
+            last = flop
+            net = cells[flop][1]["Q"]
+
+        port = f"scan_out[{chain}]"
+        out_parity = [p for current, p in forward(net, parity, loads, cells)
+                      if current == port or port in ports.get(current, [])]
+        if not out_parity:
+            print(f"chain {chain} ends on {last} and does not reach {port}")
+            failed = True
+        lengths.append(length)
+        inversions.append(out_parity[0] if out_parity else 0)
+
+    print("chain lengths " + " ".join(str(length) for length in lengths))
+    if any(inversions):
+        print("inverting chains " + " ".join(str(chain) for chain in range(CHAINS) if inversions[chain]))
+    print(f"{len(on_chains)} of {len(scan_flops)} scan flops are on chains")
+    if len(on_chains) != len(scan_flops) or min(lengths) == 0:
+        failed = True
+    with open(plusargs_file, "w") as plusargs:
+        for chain in range(CHAINS):
+            plusargs.write(f"+chain{chain}_length={lengths[chain]}\n+chain{chain}_inverted={inversions[chain]}\n")
+    sys.exit(1 if failed else 0)
+
+
+if __name__ == "__main__":
+    main()
