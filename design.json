@@ -55,7 +55,18 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=one_bin",
+      "+test=gaps",
+      "+test=min_count_zero",
+      "+test=forwarding",
+      "+test=reset_pix",
+      "+test=reset_ring",
+      "+test=reset_both",
+      "+test=errors",
+      "+test=ring",
+      "+test=late_segment",
+      "+test=random"
     ]
   },
   "spec": "doc/plan.rst",
