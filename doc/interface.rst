@@ -39,7 +39,9 @@ Every input is registered before any logic, and every output comes from a
 flop. Flag outputs follow their input beat by exactly 8 ``pix_clk`` cycles,
 and ``flagN_tvalid`` is low in every other cycle. While ``pix_rst_n`` is low,
 and for the two cycles of its synchronizer after it rises, no beat is taken
-and the flag valids are low.
+and the flag valids are low. With ``scan_mode`` at 1 the reset synchronizers
+are bypassed, so a beat is taken in the first cycle after ``pix_rst_n`` rises,
+and a ring word in the first ``ring_clk`` cycle after ``ring_rst_n`` rises.
 
 Ring packets
 ------------
