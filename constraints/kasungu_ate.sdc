@@ -72,6 +72,13 @@ set_input_delay {*}$ring_side -min 0.0 [get_ports {scan_in[7]}]
 set_output_delay {*}$ring_side -max 16.0 [get_ports {scan_out[7]}]
 set_output_delay {*}$ring_side -min 0.0 [get_ports {scan_out[7]}]
 
+# ring_clk: test controls of chain 7
+# The tester drives scan_en and scan_mode for both domains, so they get a ring_clk budget as well, and the
+# ring flops' enable and reset pins are timed against their own clock instead of the pix_clk crossing bound.
+set ring_test_inputs [get_ports {scan_en scan_mode}]
+set_input_delay {*}$ring_side -max 16.0 -add_delay $ring_test_inputs
+set_input_delay {*}$ring_side -min 0.0 -add_delay $ring_test_inputs
+
 # Crossings between pix_clk and ring_clk
 # The two clocks are asynchronous, so every path between them ends in a synchronizer or in a register that a
 # synchronized toggle loads. We bound each at one functional pix_clk period, which keeps the configuration copy
@@ -85,6 +92,16 @@ set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks pix_clk]
 set_max_delay -ignore_clock_latency -from [get_clocks pix_clk] -to [get_clocks ring_clk] $crossing_bound
 # Hold between asynchronous clocks has no meaning; the maximum delay above keeps the path bounded
 set_false_path -hold -from [get_clocks pix_clk] -to [get_clocks ring_clk]
+
+# scan_en and scan_mode have a budget on each clock and are held constant in the modes that sign-off times,
+# so in the flow the two launches that would cross over are dropped. Each flop keeps the check against its
+# own clock above.
+if {$sdc_mode eq "flow"} {
+    # The pix_clk budget of the test controls does not apply at ring_clk flops, which have their own
+    set_false_path -from [get_clocks pix_clk] -through $ring_test_inputs -to [get_clocks ring_clk]
+    # The ring_clk budget of the test controls does not apply at pix_clk flops, which have their own
+    set_false_path -from [get_clocks ring_clk] -through $ring_test_inputs -to [get_clocks pix_clk]
+}
 
 # Asynchronous resets
 # Each reset is referred to its own clock edge only so that the bound below has a start. It enters through

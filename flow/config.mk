@@ -37,11 +37,12 @@ export LOAD_ADDITIONAL_FILES = 0
 export FOOTPRINT_TCL = $(FLOW_ROOT)floorplan.tcl
 export MAKE_TRACKS = $(FLOW_ROOT)make_tracks.tcl
 export FASTROUTE_TCL = $(FLOW_ROOT)fastroute.tcl
-export POST_FLOORPLAN_TCL = $(FLOW_ROOT)scan_swap.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_ROOT)post_floorplan.tcl
 export PDN_TCL = $(FLOW_ROOT)pdn.tcl
 # The halos are drawn by flow/floorplan.tcl, so the macro placer must add no soft blockages of its own.
 export MACRO_PLACE_HALO = 0 0
 export CHANNEL_DENSITY = 50
+export CENTRE_BAND_DENSITY = 30
 export PIN_LAYER_HORIZONTAL = Metal3
 export PIN_LAYER_VERTICAL = Metal4
 # The netlist's buffers are kept. Without them repair after placement started from bare high-fanout nets
@@ -59,20 +60,36 @@ export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_ROOT)scan_stitch.tcl
+export PRE_RESIZE_TCL = $(FLOW_ROOT)pre_resize.tcl
 
 # Clock tree
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
+# Without a bound the tree builder spends skew on setup, and the port budgets count from the mean arrival.
+export CTS_MAX_SKEW = 0.3
 export SKIP_CTS_REPAIR_TIMING = 1
+# SRAM clock pins ahead of the registers' mean latency, for the read path and the SRAMs' input hold
+export SRAM_CLOCK_ADVANCE = 0.5
 export POST_CTS_TCL = $(FLOW_ROOT)post_cts.tcl
 
 # Timing repair
+export LAYER_PARASITICS_FILE = $(FLOW_ROOT)layer_rc.tcl
 export HOLD_SLACK_MARGIN = 0.1
+# Sign-off's extraction reads the long fit-engine requests into the west SRAMs up to 0.5 ns slower than the
+# flow's estimate, so setup repair keeps some slack in hand.
+export SETUP_SLACK_MARGIN = 0.2
+# A weak gate that drives an SRAM input and its antenna diode ended 28% over the SRAM's slew limit after
+# detailed routing, so design repair keeps a fifth of every slew limit in hand.
+export SLEW_MARGIN = 20
+# The SRAM read outputs drive rd_data_q and an antenna diode each, and came out up to 9% over their 64 fF limit.
+export CAP_MARGIN = 20
 export TNS_END_PERCENT = 100
 
 # Routing
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_ROOT)sram_antennas.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_ROOT)post_grt.tcl
 
 # Finishing
 # Decap cells break rule M1.b once filled around, so only fill cells are used.

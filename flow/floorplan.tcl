@@ -156,7 +156,8 @@ foreach box $keepouts {
 
 # Channel density
 # The channels are capped below the placement density, so that the accumulate pipelines, which the SRAM pins
-# pull in, fill them and the rest of the logic settles in the centre band and the east half.
+# pull in, fill them and the rest of the logic settles in the centre band and the east half. The caps serve
+# global placement only and are made soft before detailed placement (pre_resize.tcl).
 set channel_density $::env(CHANNEL_DENSITY)
 foreach box $channels {
   lassign $box x0 y0 x1 y1
@@ -164,9 +165,17 @@ foreach box $channels {
   $blockage setMaxDensity $channel_density
 }
 
-# Pins by edge
+# Centre band density
+# Between the stacks the band is a tunnel whose only ways out run east over the band itself, so every cell that
+# the placer parks there from the east half brings its wires along. The band is capped west of the stacks'
+# east edge, which leaves room for the front end at the pixel pins and keeps the rest east.
 set centre_y0 [expr {$core_y0 + $stack_height + $halo_outer}]
 set centre_y1 [expr {$core_y1 - $stack_height - $halo_outer}]
+set band [odb::dbBlockage_create $block [to_dbu $core_x0] [to_dbu $centre_y0] \
+  [to_dbu [expr {$sum_x + $sum_width + $halo_outer}]] [to_dbu $centre_y1]]
+$band setMaxDensity $::env(CENTRE_BAND_DENSITY)
+
+# Pins by edge
 set north_x0 [expr {max($die_x1 / 2.0, $sum_x + $sum_width + $halo_outer)}]
 
 set west_pins [get_ports {pixel0_* pixel1_*}]

@@ -1,4 +1,4 @@
-# Layout flow on OpenROAD-flow-scripts, through global placement
+# Layout flow on OpenROAD-flow-scripts
 
 FLOW_HOME ?= /opt/orfs/flow
 OPENROAD ?= openroad
@@ -6,6 +6,8 @@ FLOW_SDC ?= constraints/kasungu_ate.sdc
 -include tools/flow_hooks.mk
 
 FLOW_WORK := build/flow
+# Pinned, because the placer and router give other results on another thread count
+FLOW_THREADS := 8
 FLOW_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/kasungu_ate/base
 FLOW_LOGS := $(FLOW_WORK)/logs/ihp-sg13g2/kasungu_ate/base
 FLOW_REPORTS := $(FLOW_WORK)/reports/ihp-sg13g2/kasungu_ate/base
@@ -13,7 +15,8 @@ FLOW_PICTURES := $(FLOW_WORK)/pictures
 
 FLOW_RUN = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   FLOW_HOME=$(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(FLOW_WORK) \
-  OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS) SYNTH_NETLIST_FILES=$(CURDIR)/$(SYNTH_NETLIST)
+  OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(FLOW_THREADS) SYNTH_NETLIST_FILES=$(CURDIR)/$(SYNTH_NETLIST) \
+  $(PNR_FLOW_SETTINGS)
 
 # Stage checks: $(call flow_check,STAGE,ODB)
 define flow_check
@@ -31,21 +34,31 @@ define flow_stamp
 @if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "inputs changed: $@"; fi
 endef
 
-FLOW_COMMON := flow/config.mk flow/flow.mk flow/stage_checks.tcl scripts/check_floorplan.tcl \
+FLOW_COMMON := flow/config.mk flow/flow.mk flow/layer_rc.tcl flow/stage_checks.tcl scripts/check_floorplan.tcl \
   $(wildcard tools/flow_hooks.mk)
 FLOORPLAN_INPUTS := $(SYNTH_NETLIST) $(FLOW_SDC) flow/floorplan.tcl flow/make_tracks.tcl flow/fastroute.tcl \
-  flow/scan_swap.tcl flow/pdn.tcl $(FLOW_COMMON)
+  flow/post_floorplan.tcl flow/scan_swap.tcl flow/sram_ties.tcl flow/pdn.tcl $(FLOW_COMMON)
 PLACE_INPUTS := $(FLOW_WORK)/floorplan.sha256 flow/scan_stitch.tcl $(FLOW_COMMON)
+CTS_INPUTS := $(FLOW_WORK)/place.sha256 flow/pre_resize.tcl flow/post_cts.tcl flow/timing_report.tcl \
+  tools/pnr_paths.tcl $(FLOW_COMMON)
+GRT_INPUTS := $(FLOW_WORK)/cts.sha256 flow/sram_antennas.tcl flow/post_grt.tcl $(FLOW_COMMON)
+ROUTE_INPUTS := $(FLOW_WORK)/grt.sha256 $(FLOW_COMMON)
+FINISH_INPUTS := $(FLOW_WORK)/route.sha256 flow/gds_pins.py $(FLOW_COMMON)
 
-.PHONY: floorplan place pictures FORCE
+.PHONY: floorplan place cts grt route finish gds pictures FORCE
 
 # Stages
 floorplan: $(FLOW_WORK)/floorplan.def
 place: $(FLOW_WORK)/place.def
+cts: $(FLOW_WORK)/cts.def
+grt: $(FLOW_WORK)/grt.def
+route: $(FLOW_WORK)/route.def
+finish: $(FLOW_WORK)/final.def
+gds: finish
 pictures: $(FLOW_PICTURES)/layout.png
 
 $(FLOW_WORK)/floorplan.sha256: $(FLOORPLAN_INPUTS) FORCE
-	$(call flow_stamp,'$(PNR_VERSION)' THREADS=$(THREADS))
+	$(call flow_stamp,'$(PNR_VERSION)' THREADS=$(FLOW_THREADS))
 
 $(FLOW_WORK)/floorplan.def: $(FLOW_WORK)/floorplan.sha256
 	rm -rf $(FLOW_RESULTS) $(FLOW_LOGS) $(FLOW_REPORTS)
@@ -57,13 +70,60 @@ $(FLOW_WORK)/floorplan.def: $(FLOW_WORK)/floorplan.sha256
 	cp $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_WORK)/floorplan.odb
 
 $(FLOW_WORK)/place.sha256: $(PLACE_INPUTS) FORCE
-	$(call flow_stamp,'$(PNR_VERSION)' THREADS=$(THREADS))
+	$(call flow_stamp,'$(PNR_VERSION)' THREADS=$(FLOW_THREADS))
 
 $(FLOW_WORK)/place.def: $(FLOW_WORK)/place.sha256 $(FLOW_WORK)/floorplan.def
 	rm -f $(FLOW_RESULTS)/3_* $(FLOW_LOGS)/3_*
 	$(FLOW_RUN) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	$(call flow_check,place,$(FLOW_RESULTS)/3_3_place_gp.odb)
 	cp $(FLOW_RESULTS)/3_3_place_gp.odb $(FLOW_WORK)/place.odb
+
+# Detailed placement, design rules, clock tree, and setup and hold repair in POST_CTS_TCL
+$(FLOW_WORK)/cts.sha256: $(CTS_INPUTS) FORCE
+	$(call flow_stamp,'$(PNR_VERSION)' THREADS=$(FLOW_THREADS) $(PNR_FLOW_SETTINGS))
+
+$(FLOW_WORK)/cts.def: $(FLOW_WORK)/cts.sha256 $(FLOW_WORK)/place.def
+	rm -f $(FLOW_RESULTS)/3_4_* $(FLOW_RESULTS)/3_5_* $(FLOW_RESULTS)/3_place.* $(FLOW_RESULTS)/4_* \
+	  $(FLOW_LOGS)/3_4_* $(FLOW_LOGS)/3_5_* $(FLOW_LOGS)/4_*
+	$(FLOW_RUN) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc do-4_1_cts do-4_cts
+	$(call flow_check,cts,$(FLOW_RESULTS)/4_cts.odb)
+	cp $(FLOW_RESULTS)/4_cts.odb $(FLOW_WORK)/cts.odb
+
+# Global route with SRAM input buffers and antenna diodes, and repair on its wires
+$(FLOW_WORK)/grt.sha256: $(GRT_INPUTS) FORCE
+	$(call flow_stamp,'$(PNR_VERSION)' THREADS=$(FLOW_THREADS))
+
+$(FLOW_WORK)/grt.def: $(FLOW_WORK)/grt.sha256 $(FLOW_WORK)/cts.def
+	rm -f $(FLOW_RESULTS)/5_* $(FLOW_RESULTS)/6_* $(FLOW_LOGS)/5_* $(FLOW_LOGS)/6_*
+	$(FLOW_RUN) do-5_1_grt
+	$(call flow_check,grt,$(FLOW_RESULTS)/5_1_grt.odb)
+	cp $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_WORK)/grt.odb
+
+# Detailed route and antenna repair
+$(FLOW_WORK)/route.sha256: $(ROUTE_INPUTS) FORCE
+	$(call flow_stamp,'$(PNR_VERSION)' THREADS=$(FLOW_THREADS))
+
+$(FLOW_WORK)/route.def: $(FLOW_WORK)/route.sha256 $(FLOW_WORK)/grt.def
+	rm -f $(FLOW_RESULTS)/5_2_* $(FLOW_RESULTS)/5_3_* $(FLOW_RESULTS)/5_route.* $(FLOW_RESULTS)/6_* \
+	  $(FLOW_LOGS)/5_2_* $(FLOW_LOGS)/5_3_* $(FLOW_LOGS)/6_*
+	$(FLOW_RUN) do-5_2_route
+	$(call flow_check,route,$(FLOW_RESULTS)/5_2_route.odb)
+	cp $(FLOW_RESULTS)/5_2_route.odb $(FLOW_WORK)/route.odb
+
+# Fill cells, final database, netlist and GDS
+# The top's pin shapes must lie on drawn metal in the merged GDS, which gds_pins.py checks before it is copied.
+$(FLOW_WORK)/finish.sha256: $(FINISH_INPUTS) FORCE
+	$(call flow_stamp,'$(PNR_VERSION)' THREADS=$(FLOW_THREADS) '$(shell klayout -v)')
+
+$(FLOW_WORK)/final.def: $(FLOW_WORK)/finish.sha256 $(FLOW_WORK)/route.def
+	rm -f $(FLOW_RESULTS)/5_3_* $(FLOW_RESULTS)/5_route.* $(FLOW_RESULTS)/6_* $(FLOW_LOGS)/5_3_* $(FLOW_LOGS)/6_*
+	$(FLOW_RUN) do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$(FLOW_RUN) do-gds
+	klayout -b -r flow/gds_pins.py -rd input=$(FLOW_RESULTS)/6_final.gds -rd output=$(FLOW_WORK)/final.gds
+	$(call flow_check,final,$(FLOW_RESULTS)/6_final.odb)
+	cp $(FLOW_RESULTS)/6_final.odb $(FLOW_WORK)/final.odb
+	cp $(FLOW_RESULTS)/6_final.v $(FLOW_WORK)/final.v
+	cp $(FLOW_RESULTS)/6_final.def $(FLOW_WORK)/final.def
 
 # Pictures
 $(FLOW_PICTURES)/layout.png: $(FLOW_WORK)/place.def scripts/layout_picture.tcl
@@ -73,4 +133,7 @@ $(FLOW_PICTURES)/layout.png: $(FLOW_WORK)/place.def scripts/layout_picture.tcl
 	  RUN_LOG_NAME_STEM=pictures
 
 FLOW_TARGETS := floorplan place pictures
+FINISH_TARGETS := $(FLOW_TARGETS) cts grt route finish
 FLOW_CLEAN := $(FLOW_WORK)
+
+all: $(FINISH_TARGETS)

@@ -1,8 +1,174 @@
-# Port budgets after the clock tree
+# Port budgets, clock nets and timing repair after the clock tree
 
 # The flow has dropped SDC_FILE by now, so the constraints are read again under the name the settings give them.
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FILE)
 estimate_parasitics -placement
-repair_timing -hold_margin $::env(HOLD_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT)
+
+# Clock nets without a tree
+# The tree builder can leave a small clock, or a gate with few registers, driving its sinks straight from the
+# root. Each such net gets one buffer, so that every sink sits behind a tree cell.
+set block [ord::get_db_block]
+set mended 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set root ""
+  if {[llength [$net getBTerms]] > 0} {
+    set root port
+  }
+  set sinks 0
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm isOutputSignal] && [string match sg13g2_slgcp* [$master getName]]} {
+      set root gate
+    }
+    if {[$iterm isInputSignal] && ([string match sg13g2_sdf* [$master getName]] || [$master getType] eq "BLOCK")} {
+      incr sinks
+    }
+  }
+  if {$root ne "" && $sinks > 0} {
+    set name [$net getName]
+    utl::info FLW 60 "Clock net $name drives $sinks sinks from its $root without a tree cell, buffered."
+    insert_buffer -net $name -buffer_cell sg13g2_buf_8 -buffer_name clock_root_buffer -net_name clock_root_net
+    incr mended
+  }
+}
+if {$mended > 0} {
+  estimate_parasitics -placement
+}
+
+# SRAM clocks
+# The tree builder brings the SRAM clock pins in up to 0.8 ns after the registers. On port A that costs the read
+# path from A_DOUT into rd_data_q, and on port B it makes hold repair pad the address, data and enable nets,
+# which the fit engine's requests from the east half then also pass through. Each SRAM clock pin gets a cell of
+# its own, whose input is moved up the tree to the net that puts the pin SRAM_CLOCK_ADVANCE ahead of the
+# registers' mean latency.
+proc clock_arrival {pin transition} {
+  return [get_property [get_pins $pin] arrival_max_$transition]
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc loads_of {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return [concat $loads [$net getBTerms]]
+}
+
+proc pin_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+proc inverting {inst} {
+  return [string match sg13g2_inv* [[$inst getMaster] getName]]
+}
+
+proc signal_input {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getSigType] eq "SIGNAL"} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+set target [expr {[mean_clock_arrival pix_clk slow] - $::env(SRAM_CLOCK_ADVANCE)}]
+set srams {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "BLOCK"} {
+    lappend srams $inst
+  }
+}
+foreach clock_pin [concat {*}[lmap sram $srams {list [$sram findITerm A_CLK] [$sram findITerm B_CLK]}]] {
+  set name [pin_name $clock_pin]
+  set before [clock_arrival $name rise]
+  if {[llength [loads_of [$clock_pin getNet]]] > 1} {
+    insert_buffer -load_pins [get_pins $name] -buffer_cell sg13g2_buf_8 -buffer_name sram_clock_buffer \
+      -net_name sram_clock_net
+  }
+  set leaf [[driver_of [$clock_pin getNet]] getInst]
+  set leaf_input [signal_input $leaf]
+  set old_net [$leaf_input getNet]
+
+  # Nets up the tree with the leaf's polarity and room for one more load, up to the port or a clock gate
+  set candidates [list $old_net]
+  set net $old_net
+  set inversions 0
+  while {1} {
+    set driver [driver_of $net]
+    if {$driver eq "" || [string match sg13g2_slgcp* [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    incr inversions [inverting [$driver getInst]]
+    set net [[signal_input [$driver getInst]] getNet]
+    if {$inversions % 2 == 0 && [llength [loads_of $net]] < 8} {
+      lappend candidates $net
+    }
+  }
+
+  # Each candidate is tried, and the one nearest the target without passing it by more than 50 ps is kept.
+  set best ""
+  foreach net $candidates {
+    $leaf_input disconnect
+    $leaf_input connect $net
+    estimate_parasitics -placement
+    set arrival [clock_arrival $name rise]
+    set late [expr {$arrival > $target + 0.05}]
+    set miss [expr {abs($arrival - $target)}]
+    if {$best eq "" || $late < $best_late || ($late == $best_late && $miss < $best_miss)} {
+      lassign [list $net $late $miss $arrival] best best_late best_miss best_arrival
+    }
+  }
+  $leaf_input disconnect
+  $leaf_input connect $best
+
+  # Cells left without loads on the old branch
+  while {$old_net ne $best && [llength [loads_of $old_net]] == 0} {
+    set driver [driver_of $old_net]
+    if {$driver eq ""} {
+      break
+    }
+    set cell [$driver getInst]
+    set next_net [[signal_input $cell] getNet]
+    odb::dbInst_destroy $cell
+    odb::dbNet_destroy $old_net
+    set old_net $next_net
+  }
+  estimate_parasitics -placement
+  utl::info FLW 62 [format "%s moved from %.2f to %.2f ns, registers' mean %.2f ns." $name $before \
+    [clock_arrival $name rise] [expr {$target + $::env(SRAM_CLOCK_ADVANCE)}]]
+}
+
+# SRAM clock drivers
+# An SRAM clock pin loads its driver with about 0.1 pF, and the tree builder sized some of these cells for a
+# register leaf: a buf_1 gave B_CLK a 0.73 ns edge against the SRAM's limit of 0.6 ns and a 1.4 ns hold time.
+set strong [dict create buf [[ord::get_db] findMaster sg13g2_buf_8] inv [[ord::get_db] findMaster sg13g2_inv_8]]
+foreach sram $srams {
+  foreach pin_name {A_CLK B_CLK} {
+    set driver [[driver_of [[$sram findITerm $pin_name] getNet]] getInst]
+    if {[regexp {^sg13g2_(buf|inv)_([0-9]+)$} [[$driver getMaster] getName] -> kind size] && $size < 8} {
+      $driver swapMaster [dict get $strong $kind]
+    }
+  }
+}
+estimate_parasitics -placement
+
+repair_timing_helper
 detailed_placement
+
+estimate_parasitics -placement
+set ::timing_stage cts
+source [file join [file dirname $::env(POST_CTS_TCL)] timing_report.tcl]

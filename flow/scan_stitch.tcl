@@ -100,7 +100,17 @@ for {set chain 0} {$chain < [llength $chains]} {incr chain} {
   set flops [move_off_end [lindex $chains $chain]]
   lset chains $chain $flops
 
-  set previous [net_of "scan_in\[$chain\]"]
+  # Scan input through its own buffer beside the port, kept from the repairs, which may remove a buffer
+  set port [$block findBTerm "scan_in\[$chain\]"]
+  set input_buffer [odb::dbInst_create $block $buffer_master "scan_in_$chain\_buffer"]
+  [$input_buffer findITerm A] connect [net_of "scan_in\[$chain\]"]
+  set previous [new_net "scan_in_$chain\_chain"]
+  [$input_buffer findITerm X] connect $previous
+  set pin_box [$port getBBox]
+  $input_buffer setLocation [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  $input_buffer setPlacementStatus PLACED
+  $input_buffer setDoNotTouch 1
+
   foreach flop $flops {
     set scan_input [$flop findITerm SCD]
     $scan_input disconnect

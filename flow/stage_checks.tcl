@@ -24,6 +24,9 @@ foreach command {get_ports get_pins get_cells get_nets get_clocks} {
     return $result
   }]
 }
+if {$::env(CHECK_STAGE) ni {floorplan place}} {
+  set ::clock_tree_built 1
+}
 read_sdc $::env(FLOW_SDC_FILE)
 foreach command {get_ports get_pins get_cells get_nets get_clocks} {
   rename $command {}
@@ -98,7 +101,7 @@ if {$open_supply > 10} {
   fail "$open_supply supply pins in all are not on a supply net"
 }
 # Globally placed cells sit off the rows, so after placement only the grid and the SRAMs are checked.
-set grid_scope [expr {$::env(CHECK_STAGE) eq "floorplan" ? {} : {-floorplanning}}]
+set grid_scope [expr {$::env(CHECK_STAGE) eq "place" ? {-floorplanning} : {}}]
 foreach net {VDD VSS} {
   if {[catch {check_power_grid -net $net {*}$grid_scope \
       -error_file $::env(CHECK_REPORT_DIR)/$::env(CHECK_STAGE)_$net.grid.rpt} message]} {

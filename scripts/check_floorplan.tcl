@@ -17,6 +17,11 @@ proc fail {message} {
   puts "FAIL: $message"
 }
 
+# Halos are hard blockages. The channel and band caps are partial ones until global placement ends and soft after.
+proc is_halo {blockage} {
+  return [expr {[$blockage getMaxDensity] == 0.0 && ![$blockage isSoft]}]
+}
+
 proc microns {value} {
   return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
 }
@@ -44,6 +49,9 @@ set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[$master getType] eq "CORE_SPACER"} {
+    continue
+  }
   set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
   if {[$master getType] eq "BLOCK"} {
     set macro_area [expr {$macro_area + $area}]
@@ -121,7 +129,7 @@ foreach inst [$block getInsts] {
   set wanted_y1 [expr {min([$core yMax], [$box yMax] + [dict get $reach north] * $dbu)}]
   set covered 0
   foreach blockage [$block getBlockages] {
-    if {[$blockage getMaxDensity] > 0.0} {
+    if {![is_halo $blockage]} {
       continue
     }
     set keepout [$blockage getBBox]
@@ -143,7 +151,7 @@ if {$stage eq "place"} {
   set on_sram 0
   set keepouts {}
   foreach blockage [$block getBlockages] {
-    if {[$blockage getMaxDensity] == 0.0} {
+    if {[is_halo $blockage]} {
       lappend keepouts [$blockage getBBox]
     }
   }
@@ -182,7 +190,7 @@ if {$stage eq "place"} {
 set channel_area 0.0
 set channel_cells 0.0
 foreach blockage [$block getBlockages] {
-  if {[$blockage getMaxDensity] == 0.0} {
+  if {[is_halo $blockage]} {
     continue
   }
   set box [$blockage getBBox]
@@ -200,8 +208,8 @@ foreach blockage [$block getBlockages] {
   }
 }
 if {$channel_area > 0} {
-  puts [format "channel density %.1f%% (cap %s%%)" [expr {100.0 * $channel_cells / $channel_area}] \
-    $::env(CHANNEL_DENSITY)]
+  puts [format "channel and band density %.1f%% (caps %s%% and %s%%)" \
+    [expr {100.0 * $channel_cells / $channel_area}] $::env(CHANNEL_DENSITY) $::env(CENTRE_BAND_DENSITY)]
 } else {
   fail "no channel density limit"
 }
@@ -275,6 +283,12 @@ if {$stage eq "place"} {
       dict set clocked [[sta::sta_to_db_inst $cell] getName] 1
     }
     set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    # Past the port's own buffer
+    foreach iterm [$net getITerms] {
+      if {[string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]] && [$iterm isInputSignal]} {
+        set net [[[$iterm getInst] findITerm X] getNet]
+      }
+    }
     set length 0
     set last ""
     while {1} {

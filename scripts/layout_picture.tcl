@@ -32,7 +32,7 @@ proc bins_of {box} {
 }
 
 foreach blockage [$block getBlockages] {
-  if {[$blockage getMaxDensity] > 0.0} {
+  if {[$blockage getMaxDensity] > 0.0 || [$blockage isSoft]} {
     continue
   }
   lassign [bins_of [$blockage getBBox]] x0 y0 x1 y1

@@ -3,8 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/synth/kasungu_ate.v"
-def = "build/flow/results/ihp-sg13g2/kasungu_ate/base/6_final.def"
-gds = "build/flow/results/ihp-sg13g2/kasungu_ate/base/6_final.gds"
+def = "build/flow/final.def"
+gds = "build/flow/final.gds"
 
 # Functional mode is the main one
 [[mode]]

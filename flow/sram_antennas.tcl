@@ -1,0 +1,71 @@
+# Buffers and antenna diodes at the SRAM pins
+
+# The SRAM abstracts carry no antenna values, so the router's own repair cannot see a long wire that ends on an
+# SRAM input or starts at an SRAM output. Each driven SRAM input gets a buffer of its own just past the halo,
+# which also keeps the pin under its 0.6 ns slew limit (a weak gate with a diode beside the pin went over it
+# after routing), and the long wire then ends on a cell whose antenna values the router knows. Every gate that
+# an SRAM output drives gets a diode beside it. Tie cells stand beside their pins and need neither.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set clearance 12.0
+
+# The hook is sourced inside a proc, so the count is kept in the global namespace.
+proc add_diode {net x y} {
+  set block [ord::get_db_block]
+  set diode [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_antennanp] "sram_antenna_$::diode_count"]
+  [$diode findITerm A] connect $net
+  $diode setLocation $x $y
+  $diode setPlacementStatus PLACED
+  incr ::diode_count
+}
+
+set ::diode_count 0
+set buffers 0
+set srams {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "BLOCK"} {
+    lappend srams $inst
+  }
+}
+foreach sram $srams {
+  set box [$sram getBBox]
+  foreach iterm [$sram getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$iterm getSigType] ne "SIGNAL" || [string match *CLK [[$iterm getMTerm] getName]]} {
+      continue
+    }
+    if {[$iterm isInputSignal]} {
+      set tied 0
+      foreach driver [$net getITerms] {
+        if {[$driver isOutputSignal] && [[[$driver getInst] getMaster] getName] in {sg13g2_tielo sg13g2_tiehi}} {
+          set tied 1
+        }
+      }
+      if {$tied} {
+        continue
+      }
+      # Bank 0 faces its pins down and bank 1 up, so the buffer goes just past the halo on the pin side.
+      set pin [$iterm getBBox]
+      set x [expr {([$pin xMin] + [$pin xMax]) / 2.0 / $dbu}]
+      if {[$pin yMin] - [$box yMin] < [$box yMax] - [$pin yMax]} {
+        set y [expr {[$box yMin] / double($dbu) - $clearance}]
+      } else {
+        set y [expr {[$box yMax] / double($dbu) + $clearance}]
+      }
+      insert_buffer -load_pins [get_pins "[$sram getName]/[[$iterm getMTerm] getName]"] -buffer_cell sg13g2_buf_4 \
+        -buffer_name sram_input_buffer -net_name sram_input_net -location [list $x $y]
+      incr buffers
+    } elseif {[$iterm isOutputSignal]} {
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal] && [[[$load getInst] getMaster] getType] ne "BLOCK"} {
+          lassign [[$load getInst] getLocation] x y
+          add_diode $net $x $y
+        }
+      }
+    }
+  }
+}
+utl::info FLW 50 "Added $buffers buffers at SRAM inputs and $::diode_count antenna diodes at the gates that SRAMs drive."
+
+global_connect
+detailed_placement
