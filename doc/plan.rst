@@ -141,7 +141,9 @@ the same open bank, up to the guard, and status bit ``overrun`` is set. The
 Fit engine
 ----------
 
-The engine owns both ports of the closed bank's four SRAMs. It samples the
+The engine owns both ports of the closed bank's four SRAMs. Its write
+requests are registered in each lane's channel, next to the SRAMs, so a write
+reaches port B one cycle after the engine issues it. It samples the
 pixel-side copy of the ring configuration (k², ratio, minimum count, probe
 bin) when it starts, and works in phases.
 
