@@ -102,3 +102,36 @@ build = "sed -i 's/^SEGMENTS=.*/SEGMENTS=12/' build/synth/inputs.sha256"
 command = "make target-check"
 needs = ["build/synth/kasungu_ate.v", "build/flow/place.def"]
 says = "target-check FAIL"
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_readback_responder.rb_ack_toggle", "u_ring_slice.cfg_toggle", "u_ring_slice.rb_req_toggle"]
+reason = "request and answer toggles of the configuration and read-back handshakes, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["pix_rst_n", "ring_rst_n"]
+reason = "reset pins, asserted asynchronously and released through a two-flop synchronizer in their own domain"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["u_reset_control.u_pix_release.second_stage", "u_reset_control.u_ring_release.second_stage"]
+reason = "each domain's released reset, seen in the other domain through a two-flop synchronizer that clears the crossing ends there"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_slice.k2", "u_ring_slice.ratio", "u_ring_slice.min_count", "u_ring_slice.probe_bin"]
+reason = "configuration held in the ring registers, taken by the pixel side on the synchronized configuration toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_slice.rb_index_held"]
+reason = "read-back index held on the ring side, used by the pixel side on the synchronized request toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_readback_responder.rb_hold_data", "u_readback_responder.rb_hold_error"]
+reason = "read-back answer held on the pixel side, copied by the ring side on the synchronized answer toggle"
