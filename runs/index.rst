@@ -1,0 +1,20 @@
+Runs
+====
+
+One line for every run that decided something. Slack figures are at the slow
+corner (``slow_1p08V_125C``) in the functional mode unless a column says
+otherwise. "Sign-off" figures come from the sign-off command on extracted
+parasitics; "flow" figures are the layout flow's own estimate. SRAM timing
+comes from the kit's Liberty views, which have slow, typical and fast corners.
+
+===== ========= ======================== ============ ========= ========= ========= ======== ===== ============== ================================
+run   commit    stage reached            instances    WNS (ns)  TNS (ns)  hold (ns) overflow DRC   core area µm²  record
+===== ========= ======================== ============ ========= ========= ========= ======== ===== ============== ================================
+001   b050cf3   global placement, S=12   35,767       --        --        --        --       --    2,305,105      `001 <001_first_placement.rst>`_
+002   d3e655c   global placement, S=8    33,574       --        --        --        --       --    2,233,884      `001 <001_first_placement.rst>`_
+003   476fc5e   GDS, sign-off layout     40,351       +0.021    0         +0.020    0        0     2,234,259      `002 <002_first_route.rst>`_
+004   476fc5e   full sign-off            40,351       +0.392    0         +0.010    0        open  2,234,259      `003 <003_full_signoff.rst>`_
+===== ========= ======================== ============ ========= ========= ========= ======== ===== ============== ================================
+
+Global placement slack is not listed, because the nets are not yet buffered
+at that stage (the reset and scan enable trees read -18 to -180 ns).
