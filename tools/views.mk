@@ -1,0 +1,107 @@
+# Hand-off views of the final layout, with flow/views.tcl run by the place and route program
+
+VIEWS_DIR := build/views
+VIEWS_WORK := build/views_work
+# A copy of the final files can stand in for the flow's, which another run may be rewriting
+VIEWS_FROM ?= $(or $(FLOW_WORK),build/flow)
+VIEWS_CHECKED ?= $(VIEWS_DIR)
+CHECK_PYTHON ?= python3
+VIEWS_RULES := $(PLATFORM_VIEWS)/rcx_patterns.rules
+VIEWS_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+VIEWS_LIBS_slow_1p08V_125C := $(KIT_LIBS_SLOW)
+VIEWS_LIBS_typ_1p20V_25C := $(KIT_LIBS_TYP)
+VIEWS_LIBS_fast_1p32V_m40C := $(KIT_LIBS_FAST)
+
+# Sign-off reads its one extraction at each corner with the capacitance unit scaled (1.12 pF for max RC, 0.88 for
+# min RC) and resistance as extracted. The corner SPEFs are made the same way, because laypnr has no adjust_rc.
+VIEWS_CAP_slow_1p08V_125C := 1.12
+VIEWS_CAP_typ_1p20V_25C := 1
+VIEWS_CAP_fast_1p32V_m40C := 0.88
+
+VIEWS_FINAL := $(VIEWS_FROM)/final.def $(VIEWS_FROM)/final.odb
+VIEWS_SDC_INPUTS := constraints/kasungu_ate.sdc constraints/func.sdc /opt/signoff/sdc.tcl
+VIEWS_MODEL_SDC := $(VIEWS_WORK)/sdc/func.sdc $(VIEWS_WORK)/sdc/kasungu_ate.sdc
+VIEWS := $(addprefix $(VIEWS_DIR)/kasungu_ate,.gds .lef .v .sdc $(foreach corner,$(VIEWS_CORNERS),_$(corner).spef _$(corner).lib))
+
+.PHONY: views views-check
+
+views: $(VIEWS)
+	@$(MAKE) --no-print-directory views-check VIEWS_CHECKED=$(VIEWS_DIR)
+
+# laypnr session: $(call run_views,JOB,LOG,SETTINGS)
+define run_views
+VIEWS_JOB=$(1) VIEWS_ODB=$(VIEWS_FROM)/final.odb VIEWS_OUT=$(VIEWS_WORK) $(3) \
+  $(PNR_EXE) -threads $(THREADS) -exit -no_splash flow/views.tcl > $(2) 2>&1 || { tail -n 20 $(2); exit 1; }
+endef
+
+# The flow writes the database, GDS and netlist together with the final DEF
+$(VIEWS_FROM)/final.odb $(VIEWS_FROM)/final.gds $(VIEWS_FROM)/final.v: $(VIEWS_FROM)/final.def ;
+
+# GDS and netlist
+$(VIEWS_WORK)/gds.sha256: $(VIEWS_FROM)/final.gds $(VIEWS_FINAL) tools/views.mk FORCE
+	$(call write_stamp,)
+
+$(VIEWS_DIR)/kasungu_ate.gds: $(VIEWS_WORK)/gds.sha256
+	@mkdir -p $(@D)
+	cp $(VIEWS_FROM)/final.gds $@
+
+$(VIEWS_WORK)/netlist.sha256: $(VIEWS_FROM)/final.v $(VIEWS_FINAL) tools/views.mk FORCE
+	$(call write_stamp,)
+
+$(VIEWS_DIR)/kasungu_ate.v: $(VIEWS_WORK)/netlist.sha256
+	@mkdir -p $(@D)
+	cp $(VIEWS_FROM)/final.v $@
+
+# Abstract and extraction
+$(VIEWS_WORK)/layout.sha256: $(VIEWS_FINAL) $(VIEWS_RULES) flow/views.tcl tools/views.mk FORCE
+	$(call write_stamp,'$(PNR_VERSION)')
+
+$(VIEWS_DIR)/kasungu_ate.lef $(VIEWS_WORK)/nominal.spef &: $(VIEWS_WORK)/layout.sha256
+	@mkdir -p $(VIEWS_DIR)
+	rm -f $(VIEWS_WORK)/kasungu_ate.lef $(VIEWS_WORK)/nominal.spef
+	$(call run_views,layout,$(VIEWS_WORK)/layout.log,VIEWS_LIBS= VIEWS_RULES=$(VIEWS_RULES))
+	cp $(VIEWS_WORK)/kasungu_ate.lef $(VIEWS_DIR)/kasungu_ate.lef
+
+$(VIEWS_DIR)/kasungu_ate_%.spef: $(VIEWS_WORK)/nominal.spef
+	@mkdir -p $(@D)
+	sed 's/^\*C_UNIT 1 PF$$/*C_UNIT $(VIEWS_CAP_$*) PF/' $< > $@
+	@grep -qx '\*C_UNIT $(VIEWS_CAP_$*) PF' $@ || { echo "$@: no capacitance unit to scale"; rm -f $@; exit 1; }
+
+# Constraints for the timing models
+# The driving cell is a slow-corner buffer, which write_timing_model would count into every arc at each corner.
+$(VIEWS_MODEL_SDC) &: $(VIEWS_SDC_INPUTS)
+	@mkdir -p $(@D)
+	sed '/^[[:space:]]*set_driving_cell/d' constraints/kasungu_ate.sdc > $(VIEWS_WORK)/sdc/kasungu_ate.sdc
+	cp constraints/func.sdc $(VIEWS_WORK)/sdc/func.sdc
+
+# Functional constraints of the block, written out at the slow corner
+$(VIEWS_WORK)/sdc.sha256: $(VIEWS_FINAL) $(VIEWS_DIR)/kasungu_ate_slow_1p08V_125C.spef $(VIEWS_SDC_INPUTS) \
+  $(KIT_LIBS_SLOW) flow/views.tcl tools/views.mk FORCE
+	$(call write_stamp,'$(PNR_VERSION)')
+
+$(VIEWS_DIR)/kasungu_ate.sdc: $(VIEWS_WORK)/sdc.sha256
+	$(call run_views,sdc,$(VIEWS_WORK)/sdc.log,VIEWS_LIBS="$(KIT_LIBS_SLOW)" \
+	  VIEWS_SPEF=$(VIEWS_DIR)/kasungu_ate_slow_1p08V_125C.spef VIEWS_SDC=constraints/func.sdc)
+	cp $(VIEWS_WORK)/kasungu_ate.sdc $@
+
+# Timing models, one session a corner
+define views_model
+$(VIEWS_WORK)/model_$(1).sha256: $(VIEWS_FINAL) $(VIEWS_DIR)/kasungu_ate_$(1).spef $(VIEWS_MODEL_SDC) \
+  /opt/signoff/sdc.tcl $(VIEWS_LIBS_$(1)) flow/views.tcl tools/views.mk FORCE
+	$$(call write_stamp,'$$(PNR_VERSION)')
+
+$(VIEWS_DIR)/kasungu_ate_$(1).lib: $(VIEWS_WORK)/model_$(1).sha256
+	$$(call run_views,model,$(VIEWS_WORK)/model_$(1).log,VIEWS_CORNER=$(1) VIEWS_LIBS="$(VIEWS_LIBS_$(1))" \
+	  VIEWS_SPEF=$(VIEWS_DIR)/kasungu_ate_$(1).spef VIEWS_SDC=$(VIEWS_WORK)/sdc/func.sdc)
+	cp $(VIEWS_WORK)/kasungu_ate_$(1).lib $$@
+endef
+$(foreach corner,$(VIEWS_CORNERS),$(eval $(call views_model,$(corner))))
+
+# Agreement of the views
+views-check:
+	@$(CHECK_PYTHON) scripts/check_views.py --netlist $(VIEWS_CHECKED)/kasungu_ate.v \
+	  --lef $(VIEWS_CHECKED)/kasungu_ate.lef --def $(VIEWS_FROM)/final.def \
+	  $(foreach corner,$(VIEWS_CORNERS),--liberty $(VIEWS_CHECKED)/kasungu_ate_$(corner).lib \
+	    --spef $(VIEWS_CHECKED)/kasungu_ate_$(corner).spef)
+
+FLOW_CLEAN += $(VIEWS_DIR) $(VIEWS_WORK)
