@@ -9,6 +9,8 @@
 #   make xcheck                   no unknown control output after reset, on the RTL and the synthesis netlist
 #   make tm2-check [TM2_GDS=file] TopMetal2 wide-line spacing of the final GDS
 #   make target-check             SEGMENTS, placed instance count and pixel-to-flag latency
+#   make views [VIEWS_FROM=dir]   GDS, abstract LEF, netlist, SPEF, Liberty and SDC of the final layout in build/views
+#   make signoff                  the flow to GDS, the full sign-off and the own checks
 #   make clean
 #
 # Each stage keeps a stamp of its inputs' content beside its results and is redone when that changes.
@@ -86,3 +88,20 @@ clean:
 
 # Own checks
 -include tools/checks.mk
+
+# Hand-off views
+-include tools/views.mk
+
+# Sign-off: the whole flow to GDS, the sign-off command, then the own checks on the final files.
+# The command's verdict and the checks' results are both kept, and either failing fails the target.
+SIGNOFF_OUT := build/signoff/kasungu_ate
+SIGNOFF_CORES ?= 10
+
+.PHONY: signoff
+signoff: $(FINISH_TARGETS)
+	signoff run signoff/kasungu_ate.toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_CORES); \
+	verdict=$$?; \
+	$(MAKE) --no-print-directory checks; \
+	checks=$$?; \
+	echo "sign-off command exit $$verdict, own checks exit $$checks"; \
+	test $$verdict -eq 0 -a $$checks -eq 0
