@@ -3,8 +3,11 @@
 PNR_VERSION ?= $(shell $(PNR_EXE) -version 2>/dev/null | head -n 1)
 
 # Clock tree options, passed on the sub-make's command line so that they take the values of flow/config.mk.
-# The full option list replaces the flow's own, which is why cluster size and buffer distance are repeated.
-PNR_FLOW_SETTINGS := 'CTS_ARGS=-sink_clustering_size $$(CTS_CLUSTER_SIZE) -distance_between_buffers $$(CTS_BUF_DISTANCE) -repair_clock_nets -max_skew $$(CTS_MAX_SKEW)'
+# The full option list replaces the flow's own, which is why cluster size, buffer distance and cells are repeated.
+PNR_FLOW_SETTINGS := 'CTS_ARGS=-sink_clustering_size $$(CTS_CLUSTER_SIZE) -distance_between_buffers $$(CTS_BUF_DISTANCE) -repair_clock_nets -max_skew $$(CTS_MAX_SKEW) -buf_list {$$(CTS_BUF_LIST)} -root_buf $$(CTS_ROOT_BUF)'
 
 # Breakdown of the worst paths, sourced by flow/timing_report.tcl after the tree and after global route
 export PNR_PATHS_TCL := $(CURDIR)/tools/pnr_paths.tcl
+
+# Repair rounds on the routed design, sourced by flow/eco.tcl
+export PNR_ECO_TCL := $(CURDIR)/tools/pnr_eco.tcl
