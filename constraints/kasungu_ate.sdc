@@ -39,6 +39,14 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
 set_max_fanout 8 [current_design]
 
+# Layout flow: slew aim of the repairs
+# A weak cell on a long net reads much slower at sign-off's maximum RC than on the flow's estimates (an
+# a22oi_1 on 720 um of wire took 1.8 ns there against 1.6 ns here, and its path lost 0.6 ns). The flow
+# therefore holds every net to a tenth of the period, and sign-off keeps the library's limits.
+if {$sdc_mode eq "flow"} {
+    set_max_transition 0.75 [current_design]
+}
+
 # Port budgets count from the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl
 

@@ -64,9 +64,15 @@ export PRE_RESIZE_TCL = $(FLOW_ROOT)pre_resize.tcl
 
 # Clock tree
 export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+# With every buffer and inverter size to choose from, the tree builder balanced the five gated branches with
+# chains of size 1 and 2 cells and reached 34 levels, 1,274 cells and 2.3 to 2.5 ns of latency. Cells of size
+# 8 and 16 only, and repeaters up to 250 um apart, gave 20 levels, 961 cells and 1.7 to 1.9 ns on the same
+# placement, so less of the clock path is open to on-chip variation.
+export CTS_BUF_DISTANCE = 250
+export CTS_BUF_LIST = sg13g2_buf_8 sg13g2_buf_16 sg13g2_inv_8 sg13g2_inv_16
+export CTS_ROOT_BUF = sg13g2_buf_16
 # Without a bound the tree builder spends skew on setup, and the port budgets count from the mean arrival.
-export CTS_MAX_SKEW = 0.3
+export CTS_MAX_SKEW = 0.2
 export SKIP_CTS_REPAIR_TIMING = 1
 # SRAM clock pins ahead of the registers' mean latency, for the read path and the SRAMs' input hold
 export SRAM_CLOCK_ADVANCE = 0.5
@@ -90,6 +96,15 @@ export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_ROOT)sram_antennas.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_ROOT)post_grt.tcl
+
+# Repair on the extracted routes
+# The extraction rules give nominal wires and sign-off reads the slow corner 12% heavier, so limits are repaired
+# with that much in hand. Before the slew aim of the SDC, sign-off read a path behind a long net 0.6 ns slower
+# than this extraction did. Setup is repaired to 0.3 ns, which leaves room for such paths.
+export ECO_ROUNDS = 3
+export ECO_SETUP_MARGIN = 0.3
+export ECO_HOLD_MARGIN = 0.05
+export ECO_LIMIT_MARGIN = 12
 
 # Finishing
 # Decap cells break rule M1.b once filled around, so only fill cells are used.

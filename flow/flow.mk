@@ -43,9 +43,10 @@ CTS_INPUTS := $(FLOW_WORK)/place.sha256 flow/pre_resize.tcl flow/post_cts.tcl fl
   tools/pnr_paths.tcl $(FLOW_COMMON)
 GRT_INPUTS := $(FLOW_WORK)/cts.sha256 flow/sram_antennas.tcl flow/post_grt.tcl $(FLOW_COMMON)
 ROUTE_INPUTS := $(FLOW_WORK)/grt.sha256 $(FLOW_COMMON)
-FINISH_INPUTS := $(FLOW_WORK)/route.sha256 flow/gds_pins.py $(FLOW_COMMON)
+ECO_INPUTS := $(FLOW_WORK)/route.sha256 flow/eco.tcl tools/pnr_eco.tcl $(FLOW_COMMON)
+FINISH_INPUTS := $(FLOW_WORK)/eco.sha256 flow/gds_pins.py $(FLOW_COMMON)
 
-.PHONY: floorplan place cts grt route finish gds pictures FORCE
+.PHONY: floorplan place cts grt route eco finish gds pictures FORCE
 
 # Stages
 floorplan: $(FLOW_WORK)/floorplan.def
@@ -53,6 +54,7 @@ place: $(FLOW_WORK)/place.def
 cts: $(FLOW_WORK)/cts.def
 grt: $(FLOW_WORK)/grt.def
 route: $(FLOW_WORK)/route.def
+eco: $(FLOW_WORK)/eco.def
 finish: $(FLOW_WORK)/final.def
 gds: finish
 pictures: $(FLOW_PICTURES)/layout.png
@@ -110,12 +112,25 @@ $(FLOW_WORK)/route.def: $(FLOW_WORK)/route.sha256 $(FLOW_WORK)/grt.def
 	$(call flow_check,route,$(FLOW_RESULTS)/5_2_route.odb)
 	cp $(FLOW_RESULTS)/5_2_route.odb $(FLOW_WORK)/route.odb
 
+# Repair on the extracted routes
+# The stage starts again from the routed database each time, and hands its result on under the router's name.
+$(FLOW_WORK)/eco.sha256: $(ECO_INPUTS) FORCE
+	$(call flow_stamp,'$(PNR_VERSION)' THREADS=$(FLOW_THREADS))
+
+$(FLOW_WORK)/eco.def: $(FLOW_WORK)/eco.sha256 $(FLOW_WORK)/route.def
+	rm -f $(FLOW_RESULTS)/5_3_* $(FLOW_RESULTS)/5_route.* $(FLOW_RESULTS)/6_* $(FLOW_LOGS)/5_2_eco* \
+	  $(FLOW_LOGS)/5_3_* $(FLOW_LOGS)/6_*
+	cp $(FLOW_WORK)/route.odb $(FLOW_RESULTS)/5_2_route_unrepaired.odb
+	$(FLOW_RUN) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco
+	$(call flow_check,eco,$(FLOW_RESULTS)/5_2_route.odb)
+	cp $(FLOW_RESULTS)/5_2_route.odb $(FLOW_WORK)/eco.odb
+
 # Fill cells, final database, netlist and GDS
 # The top's pin shapes must lie on drawn metal in the merged GDS, which gds_pins.py checks before it is copied.
 $(FLOW_WORK)/finish.sha256: $(FINISH_INPUTS) FORCE
 	$(call flow_stamp,'$(PNR_VERSION)' THREADS=$(FLOW_THREADS) '$(shell klayout -v)')
 
-$(FLOW_WORK)/final.def: $(FLOW_WORK)/finish.sha256 $(FLOW_WORK)/route.def
+$(FLOW_WORK)/final.def: $(FLOW_WORK)/finish.sha256 $(FLOW_WORK)/eco.def
 	rm -f $(FLOW_RESULTS)/5_3_* $(FLOW_RESULTS)/5_route.* $(FLOW_RESULTS)/6_* $(FLOW_LOGS)/5_3_* $(FLOW_LOGS)/6_*
 	$(FLOW_RUN) do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 	$(FLOW_RUN) do-gds
@@ -133,7 +148,7 @@ $(FLOW_PICTURES)/layout.png: $(FLOW_WORK)/place.def scripts/layout_picture.tcl
 	  RUN_LOG_NAME_STEM=pictures
 
 FLOW_TARGETS := floorplan place pictures
-FINISH_TARGETS := $(FLOW_TARGETS) cts grt route finish
+FINISH_TARGETS := $(FLOW_TARGETS) cts grt route eco finish
 FLOW_CLEAN := $(FLOW_WORK)
 
 all: $(FINISH_TARGETS)

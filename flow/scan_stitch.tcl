@@ -67,7 +67,8 @@ if {$both != $scan_flop_count} {
   utl::error FLW 21 "[expr {$scan_flop_count - $both}] of $scan_flop_count scan flops have no clock."
 }
 
-# Chains 0 to 6 take the pix_clk flops in seven slices of the serpentine order, balanced to one flop.
+# Chains 0 to 6 take the pix_clk flops in seven slices of the serpentine order, balanced to one flop before
+# their ends are chosen.
 set chain_count $::env(SCAN_CHAINS)
 set ordered [serpentine $pixel_flops [expr {40 * $dbu}]]
 set chains {}
@@ -80,25 +81,152 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 }
 lappend chains [serpentine $ring_flops [expr {40 * $dbu}]]
 
-# A synchronizer's first stage may go metastable, so it never drives a scan output.
-proc move_off_end {chain} {
-  set last [expr {[llength $chain] - 1}]
-  for {set index $last} {$index >= 0} {incr index -1} {
-    if {![string match *first_stage* [[lindex $chain $index] getName]]} {
-      break
+# Chain ends
+# The flop that drives a scan output is timed against the port budget from the mean clock arrival and must
+# hold a known value after reset. It is therefore taken from the registers that have an asynchronous reset, sit
+# on the ungated clock away from the SRAM leaves, and are neither a read register nor a synchronizer stage.
+set sram_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "BLOCK"} {
+    lappend sram_boxes [$inst getBBox]
+  }
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
     }
   }
-  if {$index < 0} {
-    utl::error FLW 22 "A chain holds only synchronizer first stages."
-  }
-  set flop [lindex $chain $index]
-  return [linsert [lreplace $chain $index $index] end $flop]
+  return ""
 }
+
+# Cell at the root of a net behind buffers and inverters: "port", "" for an undriven net, or the instance
+proc root_of {net} {
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+      return ""
+    }
+    set cell [$driver getInst]
+    if {![regexp {^sg13g2_(buf|inv)_} [[$cell getMaster] getName]]} {
+      return $cell
+    }
+    set net [[$cell findITerm A] getNet]
+  }
+  return [expr {$net eq "NULL" ? "" : "port"}]
+}
+
+proc on_free_clock {flop} {
+  return [expr {[root_of [[$flop findITerm CLK] getNet]] eq "port"}]
+}
+
+proc has_reset {flop} {
+  set reset [$flop findITerm RESET_B]
+  if {$reset eq "NULL"} {
+    return 0
+  }
+  set root [root_of [$reset getNet]]
+  return [expr {$root eq "port" || ($root ne "" && ![string match sg13g2_tie* [[$root getMaster] getName]])}]
+}
+
+proc can_end_chain {flop sram_boxes clearance} {
+  set name [$flop getName]
+  if {[string match *first_stage* $name] || [string match *second_stage* $name] || [string match *rd_data_q* $name]} {
+    return 0
+  }
+  if {![has_reset $flop] || ![on_free_clock $flop]} {
+    return 0
+  }
+  lassign [inst_centre $flop] x y
+  foreach box $sram_boxes {
+    if {$x > [$box xMin] - $clearance && $x < [$box xMax] + $clearance
+        && $y > [$box yMin] - $clearance && $y < [$box yMax] + $clearance} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# A chain whose last flop does not fit takes the nearest fitting flop of any chain of its clock. Each such
+# move changes two lengths by one flop.
+proc end_chains {chains first last sram_boxes clearance} {
+  set taken [dict create]
+  for {set chain $first} {$chain <= $last} {incr chain} {
+    dict set taken [lindex $chains $chain end] 1
+  }
+  for {set chain $first} {$chain <= $last} {incr chain} {
+    set flops [lindex $chains $chain]
+    if {[can_end_chain [lindex $flops end] $sram_boxes $clearance]} {
+      continue
+    }
+    lassign [inst_centre [lindex $flops end]] end_x end_y
+    set best ""
+    for {set other $first} {$other <= $last} {incr other} {
+      foreach flop [lindex $chains $other] {
+        if {[dict exists $taken $flop] || ![can_end_chain $flop $sram_boxes $clearance]} {
+          continue
+        }
+        lassign [inst_centre $flop] x y
+        set distance [expr {abs($x - $end_x) + abs($y - $end_y)}]
+        if {$best eq "" || $distance < $best_distance} {
+          lassign [list $flop $other $distance] best best_chain best_distance
+        }
+      }
+    }
+    if {$best eq ""} {
+      utl::error FLW 22 "No flop can end chain $chain."
+    }
+    set donor [lindex $chains $best_chain]
+    set index [lsearch -exact $donor $best]
+    lset chains $best_chain [lreplace $donor $index $index]
+    lset chains $chain [linsert [lindex $chains $chain] end $best]
+    dict set taken $best 1
+  }
+  return $chains
+}
+
+# Dead drivers of a scan output
+# The netlist holds each scan output low through a tie cell and a buffer until stitching. Once the port has
+# moved to its own net, these cells drive nothing and are removed, with every net they leave empty.
+proc remove_dead_drivers {net} {
+  while {$net ne "NULL"} {
+    set loads [llength [$net getBTerms]]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads > 0} {
+      return
+    }
+    set driver [driver_of $net]
+    set next "NULL"
+    if {$driver ne ""} {
+      set cell [$driver getInst]
+      if {![regexp {^sg13g2_(buf|inv|tiehi|tielo)} [[$cell getMaster] getName]]} {
+        return
+      }
+      set input [$cell findITerm A]
+      if {$input ne "NULL"} {
+        set next [$input getNet]
+      }
+      odb::dbInst_destroy $cell
+    }
+    odb::dbNet_destroy $net
+    set net $next
+  }
+}
+
+# The clearance is over half the 140 um channel of a stack, so no flop in a channel ends a chain. One there
+# (own_write of a bank multiplexer) was clocked 0.53 ns after the mean once the SRAM clocks were moved.
+set end_clearance [expr {80 * $dbu}]
+set chains [end_chains $chains 0 [expr {$chain_count - 1}] $sram_boxes $end_clearance]
+set chains [end_chains $chains $chain_count $chain_count $sram_boxes $end_clearance]
 
 set buffer_master [$db findMaster sg13g2_buf_2]
 for {set chain 0} {$chain < [llength $chains]} {incr chain} {
-  set flops [move_off_end [lindex $chains $chain]]
-  lset chains $chain $flops
+  set flops [lindex $chains $chain]
 
   # Scan input through its own buffer beside the port, kept from the repairs, which may remove a buffer
   set port [$block findBTerm "scan_in\[$chain\]"]
@@ -118,19 +246,14 @@ for {set chain 0} {$chain < [llength $chains]} {incr chain} {
     set previous [[$flop findITerm Q] getNet]
   }
 
-  # Scan output through its own buffer, freed from the tie cell that held it low
+  # Scan output through its own buffer
   set port [$block findBTerm "scan_out\[$chain\]"]
   set old_net [$port getNet]
   set port_net [new_net "scan_out_$chain\_port"]
+  $port disconnect
   $port connect $port_net
-  foreach iterm [$old_net getITerms] {
-    if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] in {sg13g2_tielo sg13g2_tiehi}
-        && [llength [$old_net getITerms]] == 1 && [llength [$old_net getBTerms]] == 0} {
-      odb::dbInst_destroy [$iterm getInst]
-    }
-  }
-  if {[llength [$old_net getITerms]] == 0 && [llength [$old_net getBTerms]] == 0} {
-    odb::dbNet_destroy $old_net
+  if {$old_net ne "NULL"} {
+    remove_dead_drivers $old_net
   }
   set buffer [odb::dbInst_create $block $buffer_master "scan_out_$chain\_buffer"]
   [$buffer findITerm A] connect $previous

@@ -314,8 +314,35 @@ if {$stage eq "place"} {
       set last $next
       set net [[$next findITerm Q] getNet]
     }
-    if {$last eq "" || [string match *first_stage* [$last getName]]} {
-      fail "chain $chain ends on '$last'"
+    if {$last eq ""} {
+      fail "chain $chain is empty"
+    } else {
+      set end_name [$last getName]
+      if {[string match *first_stage* $end_name] || [string match *second_stage* $end_name]} {
+        fail "chain $chain ends on the synchronizer stage $end_name"
+      }
+      if {[string match *rd_data_q* $end_name]} {
+        fail "chain $chain ends on the read register $end_name"
+      }
+      # Back through buffers to the reset logic, or to a tie cell for a flop without reset
+      set reset_net [[$last findITerm RESET_B] getNet]
+      set reset_driver ""
+      while {$reset_net ne "NULL" && [llength [$reset_net getBTerms]] == 0} {
+        set reset_driver ""
+        foreach iterm [$reset_net getITerms] {
+          if {[$iterm isOutputSignal]} {
+            set reset_driver [$iterm getInst]
+          }
+        }
+        if {$reset_driver eq "" || ![regexp {^sg13g2_(buf|inv)_} [[$reset_driver getMaster] getName]]} {
+          break
+        }
+        set reset_net [[$reset_driver findITerm A] getNet]
+      }
+      if {$reset_net eq "NULL" || ($reset_driver eq "" && [llength [$reset_net getBTerms]] == 0)
+          || ($reset_driver ne "" && [string match sg13g2_tie* [[$reset_driver getMaster] getName]])} {
+        fail "chain $chain ends on $end_name, which has no reset"
+      }
     }
     set reaches_port 0
     foreach iterm [$net getITerms] {
@@ -332,6 +359,18 @@ if {$stage eq "place"} {
     }
     if {!$reaches_port} {
       fail "chain $chain does not reach scan_out\[$chain\]"
+    }
+    set port_drivers 0
+    set port_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+    if {$port_net ne "NULL"} {
+      foreach iterm [$port_net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          incr port_drivers
+        }
+      }
+    }
+    if {$port_drivers != 1} {
+      fail "scan_out\[$chain\] has $port_drivers drivers"
     }
     lappend chain_lengths $length
   }

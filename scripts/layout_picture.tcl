@@ -9,6 +9,7 @@ read_def $::env(PICTURE_DEF)
 
 set directory $::env(PICTURE_DIR)
 save_image -width 2400 -display_option {Nets/Signal false} $directory/layout.png
+save_image -width 800 -display_option {Nets/Signal false} $directory/layout_small.png
 
 # Density map
 # The picture renderer fills no heat map without the GUI, and the GUI writes no image offscreen, so the
