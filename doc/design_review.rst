@@ -34,8 +34,8 @@ R6   A 120 µm channel with 40 µm halos left 40 µm of rows for  medium   Chann
      the lane cells.                                                    20 µm elsewhere.                                             floorplan check in CI
 R7   SEGMENTS moves the count by only about ±1,200 instances,  medium   Count placed instances before setting SEGMENTS, share ties   first placement record
      less than ties and repair buffers add.                             up to fanout 8, correct the planned size if needed.
-R8   A forwarding match on bank and address only forwards an  low      Valid is part of every match and of the read suppression.    ``forwarding``
-     empty slot between two beats of one bin.
+R8   A forwarding match on bank and address alone forwarded    low      Valid is part of every match and of the read suppression.    ``forwarding``
+     an empty slot between two beats of one bin.
 R9   Nothing readable changed at coefficients ready, so the    low      A fit sequence number increments at coefficients ready.      ``workload``
      testbench could not bracket the engine's fit time.
 R10  The ring_clk flops cannot fill a chain equal to seven     low      Seven balanced pix_clk chains and one short ring_clk chain.  scan shift simulation,

@@ -8,32 +8,32 @@ enough to verify from. The behaviour behind it is in the specification
 Ports
 -----
 
-=================================== ===== ===== ======== ===========================================================
-port                                dir   width clock    use
-=================================== ===== ===== ======== ===========================================================
-``pix_clk``                         in    1              pixel clock, 140 MHz
-``ring_clk``                        in    1              ring clock, 25 MHz, asynchronous
-``pix_rst_n``                       in    1     async    pixel-side reset, active low
-``ring_rst_n``                      in    1     async    ring-side reset, active low
-``pixel0_tvalid``, ``pixel1_tvalid`` in   1     pix_clk  beat valid; there is no ``tready``
-``pixel0_tdata``, ``pixel1_tdata``  in    25    pix_clk  ``{segment[3:0], difference[10:0], gray[9:0]}``
-``pixel0_tuser``, ``pixel1_tuser``  in    1     pix_clk  first beat of a frame
-``pixel0_tlast``, ``pixel1_tlast``  in    1     pix_clk  last beat of a line
-``flag0_tvalid``, ``flag1_tvalid``  out   1     pix_clk  the input beat's valid, 8 cycles later
-``flag0_tdata``, ``flag1_tdata``    out   17    pix_clk  ``{flag, margin[15:0]}``, margin signed
-``flag0_tuser``, ``flag1_tuser``    out   1     pix_clk  the input beat's ``tuser``
-``flag0_tlast``, ``flag1_tlast``    out   1     pix_clk  the input beat's ``tlast``
-``ring_in_valid``                   in    1     ring_clk word valid
-``ring_in_first``                   in    1     ring_clk first word of a packet
-``ring_in_data``                    in    16    ring_clk word
-``ring_out_valid``                  out   1     ring_clk word valid
-``ring_out_first``                  out   1     ring_clk first word of a packet
-``ring_out_data``                   out   16    ring_clk word
-``scan_en``                         in    1              shift enable, also the clock gates' test enable
-``scan_mode``                       in    1              test mode: reset synchronizers bypassed
-``scan_in``                         in    8              chain inputs (7 is the ``ring_clk`` chain)
-``scan_out``                        out   8              chain outputs
-=================================== ===== ===== ======== ===========================================================
+====================================== ===== ===== ======== ===========================================================
+port                                   dir   width clock    use
+====================================== ===== ===== ======== ===========================================================
+``pix_clk``                            in    1              pixel clock, 140 MHz
+``ring_clk``                           in    1              ring clock, 25 MHz, asynchronous
+``pix_rst_n``                          in    1     async    pixel-side reset, active low
+``ring_rst_n``                         in    1     async    ring-side reset, active low
+``pixel0_tvalid``, ``pixel1_tvalid``   in    1     pix_clk  beat valid; there is no ``tready``
+``pixel0_tdata``, ``pixel1_tdata``     in    25    pix_clk  ``{segment[3:0], difference[10:0], gray[9:0]}``
+``pixel0_tuser``, ``pixel1_tuser``     in    1     pix_clk  first beat of a frame
+``pixel0_tlast``, ``pixel1_tlast``     in    1     pix_clk  last beat of a line
+``flag0_tvalid``, ``flag1_tvalid``     out   1     pix_clk  the input beat's valid, 8 cycles later
+``flag0_tdata``, ``flag1_tdata``       out   17    pix_clk  ``{flag, margin[15:0]}``, margin signed
+``flag0_tuser``, ``flag1_tuser``       out   1     pix_clk  the input beat's ``tuser``
+``flag0_tlast``, ``flag1_tlast``       out   1     pix_clk  the input beat's ``tlast``
+``ring_in_valid``                      in    1     ring_clk word valid
+``ring_in_first``                      in    1     ring_clk first word of a packet
+``ring_in_data``                       in    16    ring_clk word
+``ring_out_valid``                     out   1     ring_clk word valid
+``ring_out_first``                     out   1     ring_clk first word of a packet
+``ring_out_data``                      out   16    ring_clk word
+``scan_en``                            in    1              shift enable, also the clock gates' test enable
+``scan_mode``                          in    1              test mode: reset synchronizers bypassed
+``scan_in``                            in    8              chain inputs (7 is the ``ring_clk`` chain)
+``scan_out``                           out   8              chain outputs
+====================================== ===== ===== ======== ===========================================================
 
 Every input is registered before any logic, and every output comes from a
 flop. Flag outputs follow their input beat by exactly 8 ``pix_clk`` cycles,

@@ -386,5 +386,28 @@ horizontal straps over the cells and the SRAM supply pins, and TopMetal1
 vertical straps, which carry the block's supply pins. TopMetal2 is the chip's.
 Static IR drop is at most 3% per rail.
 
-The outline and its derivation from the first synthesis are recorded in the
-flow's floorplan script and the run records.
+The sizes follow from the SRAMs and the cell area of the synthesized
+netlist, with flops counted at the area of their scan twins:
+
+=============================== ===================== =========================================
+item                            size                  derivation
+=============================== ===================== =========================================
+SRAM, count bank                419.95 x 136.97 µm    kit macro, 256 x 16
+SRAM, sum bank                  702.83 x 136.97 µm    kit macro, 256 x 32
+stack width                     1,142.78 µm           count + 20 µm halo + sum
+stack height                    413.94 µm             two SRAMs + the 140 µm channel
+rows in a channel               120 µm                140 µm less two 10 µm halos
+cells (scan flops)              572,695 µm²           synthesis at 8 segments
+SRAMs                           615,149 µm²           eight macros
+core                            2,220.96 x 1,013.04   (cells + SRAMs) / 0.53 at 2.2:1, rounded
+                                µm                    up to sites and rows; 52.8% at floorplan
+die                             2,241.12 x 1,035.72   core plus a 10 µm margin, on the grid
+                                µm
+centre band                     145.2 µm              core height less two stacks and their
+                                                      20 µm outer halos
+east half                       about 980 µm          core width less the 80 µm west column
+                                                      and the stacks with their halos
+=============================== ===================== =========================================
+
+The outline was fixed at RTL freeze and is kept by the floorplan script even
+if the cell area moves later.
