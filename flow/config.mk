@@ -31,6 +31,8 @@ export LIB_FILES = $(TYP_LIB_FILES)
 # Floorplan
 # The flow sizes a first core from these; flow/floorplan.tcl then redraws the outline around the SRAM stacks.
 export CORE_UTILIZATION = 53
+# Core fixed at RTL freeze (commit 2312e7c): 2220.96 x 1013.04 um, die 2241.12 x 1035.72 um, 52.8% at the floorplan
+export FROZEN_CORE_UM = 2220.96 1013.04
 export CORE_ASPECT_RATIO = 0.4545
 export CORE_MARGIN = 10
 export LOAD_ADDITIONAL_FILES = 0

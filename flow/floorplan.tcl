@@ -95,6 +95,17 @@ if {$core_width < $core_width_min || $core_height < $core_height_min} {
 
 set core_width [expr {ceil($core_width / $site_width) * $site_width}]
 set core_height [expr {ceil($core_height / $row_height) * $row_height}]
+
+# The outline is fixed at RTL freeze: the derivation above is kept as the record and a check
+if {[info exists ::env(FROZEN_CORE_UM)]} {
+  lassign $::env(FROZEN_CORE_UM) frozen_width frozen_height
+  if {abs($frozen_width - $core_width) > 0.01 || abs($frozen_height - $core_height) > 0.01} {
+    utl::warn FLW 6 [format "The cells would now give a core of %.2f x %.2f um; the frozen %.2f x %.2f um is kept." \
+      $core_width $core_height $frozen_width $frozen_height]
+  }
+  set core_width $frozen_width
+  set core_height $frozen_height
+}
 set margin $::env(CORE_MARGIN)
 set core_x0 [expr {ceil($margin / $site_width) * $site_width}]
 set core_y0 [expr {ceil($margin / $row_height) * $row_height}]
