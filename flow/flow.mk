@@ -147,8 +147,18 @@ $(FLOW_PICTURES)/layout.png: $(FLOW_WORK)/place.def scripts/layout_picture.tcl
 	  $(FLOW_RUN) OPENROAD_EXE=$(OPENROAD) run RUN_SCRIPT=$(CURDIR)/scripts/layout_picture.tcl \
 	  RUN_LOG_NAME_STEM=pictures
 
+# Pictures of the routed layout, which the run records keep
+$(FLOW_PICTURES)/final/layout.png: $(FLOW_WORK)/final.def scripts/layout_picture.tcl
+	mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(CURDIR)/$(FLOW_WORK)/final.def PICTURE_DIR=$(CURDIR)/$(@D) \
+	  $(FLOW_RUN) OPENROAD_EXE=$(OPENROAD) run RUN_SCRIPT=$(CURDIR)/scripts/layout_picture.tcl \
+	  RUN_LOG_NAME_STEM=final_pictures
+
+.PHONY: final-pictures
+final-pictures: $(FLOW_PICTURES)/final/layout.png
+
 FLOW_TARGETS := floorplan place pictures
-FINISH_TARGETS := $(FLOW_TARGETS) cts grt route eco finish
+FINISH_TARGETS := $(FLOW_TARGETS) cts grt route eco finish final-pictures
 FLOW_CLEAN := $(FLOW_WORK)
 
 all: $(FINISH_TARGETS)
