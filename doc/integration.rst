@@ -131,9 +131,9 @@ delay from the clock port to the registers:
 ==================== ========================= =========================
 corner               ``pix_clk`` (ns)          ``ring_clk`` (ns)
 ==================== ========================= =========================
-``slow_1p08V_125C``  1.95 to 3.79              0.36 to 0.70
-``typ_1p20V_25C``    1.20 to 2.31              0.23 to 0.46
-``fast_1p32V_m40C``  0.78 to 1.48              0.17 to 0.33
+``slow_1p08V_125C``  1.11 to 2.63              0.40 to 0.90
+``typ_1p20V_25C``    0.69 to 1.67              0.26 to 0.62
+``fast_1p32V_m40C``  0.46 to 1.13              0.18 to 0.44
 ==================== ========================= =========================
 
 The ranges run from ``min_clock_tree_path`` at the smallest input slew to
@@ -197,11 +197,12 @@ Known limits
   (LPN-0006). Those are the block's clock-crossing bounds, which lie on
   internal paths, so the port arcs are complete, but the models'
   ``minimum_period`` may be tighter than the block's real limit.
-* The largest input load is on ``pixel0_tvalid`` and ``pixel1_tvalid``,
-  0.16 to 0.21 pF at the slow corner, because the valid net is not buffered
-  at the port. The other inputs are below 0.09 pF.
-* The pixel inputs need up to 2.54 ns of hold at the block's clock port at the
-  slow corner (1.07 ns at the fast corner), because the data has a short way to
+* The largest input loads are ``pixel1_tvalid`` (0.092 pF) and
+  ``pixel0_tvalid`` (0.075 pF) at the slow corner, because their nets reach
+  many registers. The other pixel inputs are below 0.061 pF and the ring and
+  scan inputs about 0.004 pF.
+* The pixel inputs need up to 1.67 ns of hold at the block's clock port at the
+  slow corner (0.78 ns at the fast corner), because the data has a short way to
   its registers while the clock has the block's whole tree. The chip must
   account for the block's insertion delay on these paths.
 * The SPEFs scale capacitance only. Resistance does not change between
@@ -213,10 +214,9 @@ Known limits
 State of the views
 ------------------
 
-The figures above come from the views made on 25 December 2026 from the
-layout whose ``final.odb`` starts with sha256 ``53eff862a2dc`` (the layout
-flow then in progress on commit 554a3ad). Timed in one session at the slow
-corner with our extraction and the functional SDC, that layout read -0.67 ns
-of setup (at the address of an SRAM) and -0.35 ns of hold. These views
-serve for the chip's floorplan and first timing, and must be made again from
-the signed-off layout before the chip is signed off.
+The figures above come from the views of the layout of commit 44ddad3 (the
+outline frozen in the commit after it), made with ``make views``. The block's
+own sign-off of that layout (run 005 of the run records) passed every check
+but the control mutants, so the layout is not signed off, but its timing,
+DRC and LVS are clean: setup +0.681 ns and hold +0.099 ns at the worst corner,
+no DRC marker, LVS clean.
