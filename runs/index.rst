@@ -13,8 +13,10 @@ run   commit    stage reached            instances    WNS (ns)  TNS (ns)  hold (
 001   b050cf3   global placement, S=12   35,767       --        --        --        --       --    2,305,105      `001 <001_first_placement.rst>`_
 002   d3e655c   global placement, S=8    33,574       --        --        --        --       --    2,233,884      `001 <001_first_placement.rst>`_
 003   476fc5e   GDS, sign-off layout     40,351       +0.021    0         +0.020    0        0     2,234,259      `002 <002_first_route.rst>`_
-004   476fc5e   full sign-off            40,351       +0.392    0         +0.010    0        open  2,234,259      `003 <003_full_signoff.rst>`_
+004   476fc5e   full sign-off            40,345       +0.021    0         +0.020    0        0     2,234,259      `003 <003_full_signoff.rst>`_
+005   44ddad3   full sign-off            41,235       +0.681    0         +0.099    0        0     2,249,916      `004 <004_signoff_open.rst>`_
 ===== ========= ======================== ============ ========= ========= ========= ======== ===== ============== ================================
 
-Global placement slack is not listed, because the nets are not yet buffered
+Pictures are made from the DEF of each run by ``scripts/layout_picture.tcl``
+(``make final-pictures``) and kept in ``runs/pictures/``. Global placement slack is not listed, because the nets are not yet buffered
 at that stage (the reset and scan enable trees read -18 to -180 ns).
