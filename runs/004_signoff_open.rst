@@ -45,3 +45,10 @@ Not checked by this run: metal density (the command notes that density was
 not checked), and the scan shift and four-state checks, which ``make checks``
 runs (scan shift on the final netlist passed: 7 chains of 684 to 689 flops
 and chain 7 of 205, every bit returned).
+
+A second run of ``make signoff`` from a clean clone of the commit that froze
+the outline rebuilt every stage and gave a byte-identical ``final.def`` and
+``final.v``. Its sign-off ended with the same results (29 checks as above,
+DRC in 4,882 s, the own checks passed), except that the ``record`` check
+found no ``runs/signoff.csv`` yet, which this run then wrote and which is now
+committed.
