@@ -1,10 +1,10 @@
 Design review
 =============
 
-The plan was reviewed before design work by engineers who had no part in it
-and saw only the requirements and the plan. They worked concrete cases
-through it and reported only faults they could show. A second reading of the
-plan and the requirements later added four cases (S1 to S4). Each row gives
+The plan was reviewed before design work from the requirements and the plan
+alone. Concrete cases were worked through it, and only faults that a case
+could show were reported. A second reading of the
+plan and the requirements later added four cases (S1 to S4), and S1a was found after RTL freeze. Each row gives
 the failing case, its severity, the fix that went into the specification and
 the testbench run or layout run that covers it. Run names are the
 testbench's ``+test=`` names.
@@ -51,6 +51,11 @@ id   failing case                                              severity fix     
 S1   An asynchronous clear of the configuration copy by        high     The other domain's reset is synchronized on assertion too    ``reset_ring``
      ring_rst_n could land inside the fit's sampling window             and clears the crossing ends synchronously, ahead of any
      and give a mixed k² (for example 0).                               toggle it causes.
+S1a  Remainder of S1: a ring reset that lands on a legitimate  high     A capture is staged and committed three cycles later, and a  ``reset_ring`` (ring reset in
+     configuration capture clears the held copy while it is             ring reset seen by the pixel side in those cycles drops it.  each cycle around a capture).
+     sampled, so the copy can hold a mix of old and default             The fit then uses the configuration from before the write    Bits that resolve at
+     bits for up to three cycles, and a fit that starts then            or the defaults.                                             different times cannot be
+     uses it for a whole frame.                                                                                                      simulated.
 S2   A pixel reset during an accepted read-back lost the       high     The pending state lives in the ring domain. A pixel reset    ``reset_pix``
      request and its answer, leaving ready low for ever.                seen while it is set ends the read-back with ready and
                                                                         error.

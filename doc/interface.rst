@@ -37,7 +37,10 @@ port                                   dir   width clock    use
 
 Every input is registered before any logic, and every output comes from a
 flop. Flag outputs follow their input beat by exactly 8 ``pix_clk`` cycles,
-and ``flagN_tvalid`` is low in every other cycle. While ``pix_rst_n`` is low,
+and ``flagN_tvalid`` is low in every other cycle. ``flagN_tuser`` and
+``flagN_tlast`` are low in every cycle in which ``flagN_tvalid`` is low.
+``flagN_tdata`` is undefined while ``flagN_tvalid`` is low, as AXI4-Stream
+allows, and the defect-merge block takes it only with a beat. While ``pix_rst_n`` is low,
 and for the two cycles of its synchronizer after it rises, no beat is taken
 and the flag valids are low. With ``scan_mode`` at 1 the reset synchronizers
 are bypassed, so a beat is taken in the first cycle after ``pix_rst_n`` rises,
@@ -82,6 +85,15 @@ nothing; a read that fails returns 0.
 While ``ring_rst_n`` is low, and for the two cycles of its synchronizer after
 it rises, no word is taken and ``ring_out_valid`` is low.
 
+The ring outputs are defined in every cycle. A word is ``ring_in_valid``,
+``ring_in_first`` and ``ring_in_data`` together, valid or not. Every word that
+arrives while the slice is out of reset leaves two ``ring_clk`` cycles later,
+and only a valid word's data is ever changed, as above. So between packets
+``ring_out_first`` and ``ring_out_data`` repeat the input of two cycles
+earlier, and the chip's next node sees exactly what this node received. In
+the two output cycles that follow words that arrived during reset, all three
+outputs are 0.
+
 Registers
 ---------
 
@@ -103,6 +115,19 @@ Only the listed bits of a register are kept; other bits read as 0. A write
 of k², ratio, minimum count or probe bin is sent to the pixel side, where the
 next fit to start uses it. A fit that has already started keeps the values it
 sampled.
+
+The ring side toggles its request at the ``ring_clk`` edge after the one that
+takes the write's third word. Counting ``pix_clk`` edges strictly after that
+toggle edge, the pixel side captures the written value at the third edge and
+applies it at the sixth. A fit samples its configuration at the second
+``pix_clk`` edge after the edge that takes the frame's last beat (when the
+engine is idle), so a fit that samples at the sixth edge or later uses the
+new value. The pixel side sees a ring reset at the
+third ``pix_clk`` edge after ``ring_rst_n`` falls, and from that edge on its
+configuration holds the defaults. If that edge comes after the capture and
+no later than the apply, the capture is dropped. A fit therefore uses the
+configuration from before the write, the written one, or the defaults,
+never a mix of them.
 
 ``ring_status`` bits: 0 ``pixel_reset_seen`` (the pixel side was in reset),
 1 ``readback_error`` (a read-back finished with ``error``), 2

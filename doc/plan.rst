@@ -287,9 +287,25 @@ registers and the indirect read-back are in the interface description.
 
 Configuration crossing. A write of k², ratio, minimum count or probe bin
 updates a held copy and toggles a request. The pixel side synchronizes the
-toggle and takes the held copy into its own configuration registers. Writes
-come at most one a packet (three ring cycles), so the copy is stable for
-three ring cycles when it is sampled.
+toggle (two flops) and, in the cycle after the synchronized toggle changes,
+captures the held copy into a staged register. Three ``pix_clk`` cycles later
+the staged values are committed to the configuration that the fit engine
+reads. Writes come at most one a packet (three ring cycles), so the held copy
+is stable for three ring cycles when it is captured, and a capture is always
+committed before the next one.
+
+A ring reset clears the held copy asynchronously, so a capture that meets it
+can take some bits from the old values and some from the defaults. The
+pixel side sees the same reset through its own two-flop synchronizer within
+two cycles of that capture, or three when the first flop goes metastable. A
+ring reset seen in the three cycles between capture and commit therefore
+drops the staged values, and the configuration returns to the defaults
+instead. A fit that starts before the commit uses the configuration from
+before the write, and one that starts after the reset is seen uses the
+defaults, so no fit uses a mix. This holds as long as the ring-side reset
+reaches the held copy within one ``pix_clk`` period of the ring release flop,
+and the run record of the layout gives that delay. Simulation has no delays, so it shows the drop and the
+commit timing but not bits resolving at different times.
 
 Read-back crossing. A write of the read-back index clears ``ready``, marks a
 request pending and toggles a request toward the pixel side. The pixel side
@@ -326,6 +342,7 @@ event                           outcome
 ``ring_rst_n`` alone            ring side: registers to defaults, no word accepted, no word
                                 sent. Pixel side: its configuration copy returns to the
                                 defaults (a fit already running keeps what it sampled),
+                                a configuration capture not yet committed is dropped,
                                 crossing ends cleared, pixel traffic continues
 both                            both sides return to reset values; the ring side sends the
                                 configuration once both are released
