@@ -67,3 +67,6 @@ endef
 define run_equivalence
 tools/eqcheck/prove.sh $(1) $(2) $(SYNTH_DIR)/stages $(SEGMENTS) $(THREADS) $(EQUIVALENCE_BUDGET_S) $(KIT_LIBS_SLOW) -- $(3)
 endef
+
+# Registers that only the keep policy holds
+include tools/register_report.mk
