@@ -121,13 +121,14 @@ takes the write's third word. Counting ``pix_clk`` edges strictly after that
 toggle edge, the pixel side captures the written value at the third edge and
 applies it at the sixth. A fit samples its configuration at the second
 ``pix_clk`` edge after the edge that takes the frame's last beat (when the
-engine is idle), so a fit that samples at the sixth edge or later uses the
-new value. The pixel side sees a ring reset at the
-third ``pix_clk`` edge after ``ring_rst_n`` falls, and from that edge on its
-configuration holds the defaults. If that edge comes after the capture and
-no later than the apply, the capture is dropped. A fit therefore uses the
-configuration from before the write, the written one, or the defaults,
-never a mix of them.
+engine is idle), and it takes the value held before that edge. A fit that
+samples at the seventh edge or later therefore uses the new value. The pixel
+side sees a ring reset at the third ``pix_clk`` edge after ``ring_rst_n``
+falls, when its configuration returns to the defaults, so a fit that samples
+at the fourth edge after the fall or later uses the defaults. If the reset
+edge comes after the capture and no later than the apply, the capture is
+dropped. A fit therefore uses the configuration from before the write, the
+written one, or the defaults, never a mix of them.
 
 ``ring_status`` bits: 0 ``pixel_reset_seen`` (the pixel side was in reset),
 1 ``readback_error`` (a read-back finished with ``error``), 2
