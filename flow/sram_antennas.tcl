@@ -67,5 +67,26 @@ foreach sram $srams {
 }
 utl::info FLW 50 "Added $buffers buffers at SRAM inputs and $::diode_count antenna diodes at the gates that SRAMs drive."
 
+# The read registers stand at their SRAM pins since placement. The buffers and diodes added here crowd those
+# rows, and legalizing them once pushed two read registers 420 um away, which put 68 fF on an SRAM output (limit
+# 64 fF). The registers are held where they are, and the new cells legalize around them.
+set held 0
+foreach sram $srams {
+  foreach iterm [$sram getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![$iterm isOutputSignal] || [$iterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach load [$net getITerms] {
+      set cell [$load getInst]
+      if {[$load isInputSignal] && [string match sg13g2_sdf* [[$cell getMaster] getName]]} {
+        $cell setPlacementStatus FIRM
+        incr held
+      }
+    }
+  }
+}
+utl::info FLW 51 "Held $held read registers at their SRAM pins."
+
 global_connect
 detailed_placement
