@@ -1,12 +1,14 @@
 # Hand-off views of the final layout, with flow/views.tcl run by the place and route program
 
-VIEWS_DIR := build/views
-VIEWS_WORK := build/views_work
+VIEWS_DIR ?= build/views
+VIEWS_WORK ?= build/views_work
 # A copy of the final files can stand in for the flow's, which another run may be rewriting
 VIEWS_FROM ?= $(or $(FLOW_WORK),build/flow)
 VIEWS_CHECKED ?= $(VIEWS_DIR)
+VIEWS_REPORT ?= $(VIEWS_WORK)/report
 CHECK_PYTHON ?= python3
 VIEWS_RULES := $(PLATFORM_VIEWS)/rcx_patterns.rules
+VIEWS_MODES := func shift
 VIEWS_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 VIEWS_LIBS_slow_1p08V_125C := $(KIT_LIBS_SLOW)
 VIEWS_LIBS_typ_1p20V_25C := $(KIT_LIBS_TYP)
@@ -19,11 +21,12 @@ VIEWS_CAP_typ_1p20V_25C := 1
 VIEWS_CAP_fast_1p32V_m40C := 0.88
 
 VIEWS_FINAL := $(VIEWS_FROM)/final.def $(VIEWS_FROM)/final.odb
-VIEWS_SDC_INPUTS := constraints/kasungu_ate.sdc constraints/func.sdc /opt/signoff/sdc.tcl
+VIEWS_SDC_INPUTS := constraints/kasungu_ate.sdc /opt/signoff/sdc.tcl
 VIEWS_MODEL_SDC := $(VIEWS_WORK)/sdc/func.sdc $(VIEWS_WORK)/sdc/kasungu_ate.sdc
-VIEWS := $(addprefix $(VIEWS_DIR)/kasungu_ate,.gds .lef .v .sdc $(foreach corner,$(VIEWS_CORNERS),_$(corner).spef _$(corner).lib))
+VIEWS := $(addprefix $(VIEWS_DIR)/kasungu_ate,.gds .lef .v $(foreach mode,$(VIEWS_MODES),_$(mode).sdc) \
+  $(foreach corner,$(VIEWS_CORNERS),_$(corner).spef _$(corner).lib))
 
-.PHONY: views views-check
+.PHONY: views views-check views-report
 
 views: $(VIEWS)
 	@$(MAKE) --no-print-directory views-check VIEWS_CHECKED=$(VIEWS_DIR)
@@ -67,24 +70,27 @@ $(VIEWS_DIR)/kasungu_ate_%.spef: $(VIEWS_WORK)/nominal.spef
 	sed 's/^\*C_UNIT 1 PF$$/*C_UNIT $(VIEWS_CAP_$*) PF/' $< > $@
 	@grep -qx '\*C_UNIT $(VIEWS_CAP_$*) PF' $@ || { echo "$@: no capacitance unit to scale"; rm -f $@; exit 1; }
 
+# Constraints of each mode, written out at the slow corner
+define views_constraints
+$(VIEWS_WORK)/sdc_$(1).sha256: $(VIEWS_FINAL) $(VIEWS_DIR)/kasungu_ate_slow_1p08V_125C.spef constraints/$(1).sdc \
+  $(VIEWS_SDC_INPUTS) $(KIT_LIBS_SLOW) flow/views.tcl tools/views.mk FORCE
+	$$(call write_stamp,'$$(PNR_VERSION)')
+
+$(VIEWS_DIR)/kasungu_ate_$(1).sdc: $(VIEWS_WORK)/sdc_$(1).sha256
+	$$(call run_views,sdc,$(VIEWS_WORK)/sdc_$(1).log,VIEWS_MODE=$(1) VIEWS_LIBS="$(KIT_LIBS_SLOW)" \
+	  VIEWS_SPEF=$(VIEWS_DIR)/kasungu_ate_slow_1p08V_125C.spef VIEWS_SDC=constraints/$(1).sdc)
+	cp $(VIEWS_WORK)/kasungu_ate_$(1).sdc $$@
+endef
+$(foreach mode,$(VIEWS_MODES),$(eval $(call views_constraints,$(mode))))
+
 # Constraints for the timing models
 # The driving cell is a slow-corner buffer, which write_timing_model would count into every arc at each corner.
-$(VIEWS_MODEL_SDC) &: $(VIEWS_SDC_INPUTS)
+$(VIEWS_MODEL_SDC) &: constraints/func.sdc $(VIEWS_SDC_INPUTS)
 	@mkdir -p $(@D)
 	sed '/^[[:space:]]*set_driving_cell/d' constraints/kasungu_ate.sdc > $(VIEWS_WORK)/sdc/kasungu_ate.sdc
 	cp constraints/func.sdc $(VIEWS_WORK)/sdc/func.sdc
 
-# Functional constraints of the block, written out at the slow corner
-$(VIEWS_WORK)/sdc.sha256: $(VIEWS_FINAL) $(VIEWS_DIR)/kasungu_ate_slow_1p08V_125C.spef $(VIEWS_SDC_INPUTS) \
-  $(KIT_LIBS_SLOW) flow/views.tcl tools/views.mk FORCE
-	$(call write_stamp,'$(PNR_VERSION)')
-
-$(VIEWS_DIR)/kasungu_ate.sdc: $(VIEWS_WORK)/sdc.sha256
-	$(call run_views,sdc,$(VIEWS_WORK)/sdc.log,VIEWS_LIBS="$(KIT_LIBS_SLOW)" \
-	  VIEWS_SPEF=$(VIEWS_DIR)/kasungu_ate_slow_1p08V_125C.spef VIEWS_SDC=constraints/func.sdc)
-	cp $(VIEWS_WORK)/kasungu_ate.sdc $@
-
-# Timing models, one session a corner
+# Timing models of the functional mode, one session a corner
 define views_model
 $(VIEWS_WORK)/model_$(1).sha256: $(VIEWS_FINAL) $(VIEWS_DIR)/kasungu_ate_$(1).spef $(VIEWS_MODEL_SDC) \
   /opt/signoff/sdc.tcl $(VIEWS_LIBS_$(1)) flow/views.tcl tools/views.mk FORCE
@@ -97,11 +103,34 @@ $(VIEWS_DIR)/kasungu_ate_$(1).lib: $(VIEWS_WORK)/model_$(1).sha256
 endef
 $(foreach corner,$(VIEWS_CORNERS),$(eval $(call views_model,$(corner))))
 
+# Pins, port slack and clock insertion of the views, one session a corner, redone on every call
+VIEWS_REPORTS := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_REPORT)/$(corner).txt)
+
+views-report: $(VIEWS_REPORTS)
+
+$(VIEWS_REPORTS): $(VIEWS_REPORT)/%.txt: $(VIEWS_DIR)/kasungu_ate_%.spef FORCE
+	@mkdir -p $(@D)
+	$(call run_views,report,$(VIEWS_REPORT)/$*.log,VIEWS_CORNER=$* VIEWS_LIBS="$(VIEWS_LIBS_$*)" \
+	  VIEWS_SPEF=$< VIEWS_SDC=constraints/func.sdc VIEWS_REPORT=$(VIEWS_REPORT))
+	@cat $@
+
 # Agreement of the views
-views-check:
+# A set of views under build/checks that is not there yet starts as a copy of the built one, with links to the
+# large files, so that a check of one changed file needs no full copy.
+views-check: $(filter build/checks/%,$(VIEWS_CHECKED))
 	@$(CHECK_PYTHON) scripts/check_views.py --netlist $(VIEWS_CHECKED)/kasungu_ate.v \
 	  --lef $(VIEWS_CHECKED)/kasungu_ate.lef --def $(VIEWS_FROM)/final.def \
+	  $(foreach mode,$(VIEWS_MODES),--sdc $(mode)=$(VIEWS_CHECKED)/kasungu_ate_$(mode).sdc) \
 	  $(foreach corner,$(VIEWS_CORNERS),--liberty $(VIEWS_CHECKED)/kasungu_ate_$(corner).lib \
 	    --spef $(VIEWS_CHECKED)/kasungu_ate_$(corner).spef)
+
+ifneq ($(filter build/checks/%,$(VIEWS_CHECKED)),)
+$(VIEWS_CHECKED):
+	@mkdir -p $@
+	cp $(addprefix $(VIEWS_DIR)/kasungu_ate,.lef $(foreach mode,$(VIEWS_MODES),_$(mode).sdc) \
+	  $(foreach corner,$(VIEWS_CORNERS),_$(corner).lib)) $@/
+	for view in kasungu_ate.v $(foreach corner,$(VIEWS_CORNERS),kasungu_ate_$(corner).spef); do \
+	  ln -sfn "$$(realpath -m --relative-to=$@ $(VIEWS_DIR)/$$view)" $@/$$view; done
+endif
 
 FLOW_CLEAN += $(VIEWS_DIR) $(VIEWS_WORK)
