@@ -98,7 +98,7 @@ SIGNOFF_OUT := build/signoff/kasungu_ate
 SIGNOFF_CORES ?= 10
 
 .PHONY: signoff
-signoff: $(FINISH_TARGETS)
+signoff: $(FINISH_TARGETS) views
 	signoff run signoff/kasungu_ate.toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_CORES); \
 	verdict=$$?; \
 	$(MAKE) --no-print-directory checks; \

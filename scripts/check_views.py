@@ -10,6 +10,30 @@ SUPPLIES = {"VDD": "POWER", "VSS": "GROUND"}
 DIRECTIONS = {"input": "input", "output": "output", "inout": "inout",
               "INPUT": "input", "OUTPUT": "output", "INOUT": "inout"}
 
+# Test controls as each mode holds them
+MODE_CASES = {
+    "func": {"scan_en": "0", "scan_mode": "0"},
+    "shift": {"scan_en": "1", "scan_mode": "1"},
+}
+
+# Ports that a mode may leave without clock, delay or case analysis, each with its reason; none so far
+UNCONSTRAINED = {}
+
+# SDC commands that constrain ports, and those that may name ports but leave them unconstrained
+SDC_PORT_COMMANDS = {"create_clock", "set_input_delay", "set_output_delay", "set_case_analysis"}
+SDC_OTHER = {
+    "current_design", "set_units", "set_clock_uncertainty", "set_propagated_clock", "set_clock_latency",
+    "set_clock_transition", "set_clock_groups", "set_clock_sense", "set_max_delay", "set_min_delay",
+    "set_false_path", "set_multicycle_path", "set_disable_timing", "set_timing_derate", "set_max_fanout",
+    "set_max_transition", "set_max_capacitance", "set_driving_cell", "set_input_transition", "set_load",
+    "set_ideal_network", "set_operating_conditions", "group_path",
+}
+SDC_VALUED_OPTIONS = {"-name", "-period", "-waveform", "-clock", "-reference_pin", "-source", "-lib_cell", "-pin",
+                      "-from", "-to", "-through", "-comment", "-input_transition_rise", "-input_transition_fall",
+                      "-pin_load"}
+SDC_QUERIES = {"get_ports", "get_clocks", "get_pins", "get_cells", "get_nets", "get_lib_cells", "list",
+               "all_inputs", "all_outputs", "all_clocks", "all_registers", "current_design"}
+
 
 class ViewError(Exception):
     pass
@@ -148,6 +172,177 @@ def spef_ports(path):
     return {mapped.get(name, name) for name in names}
 
 
+def tcl_words(text, where):
+    """The words of one Tcl command; a bracketed word stays a ('[', words) pair."""
+    words = []
+    index = 0
+    while index < len(text):
+        if text[index].isspace():
+            index += 1
+            continue
+        if text[index] in "{[":
+            opening, closing = text[index], "}" if text[index] == "{" else "]"
+            depth = 0
+            for end in range(index, len(text)):
+                depth += {opening: 1, closing: -1}.get(text[end], 0)
+                if depth == 0:
+                    break
+            else:
+                raise ViewError(f"{where}: unbalanced {opening}")
+            inner = text[index + 1:end]
+            words.append(inner if opening == "{" else ("[", tcl_words(inner, where)))
+            index = end + 1
+        elif text[index] == '"':
+            end = text.find('"', index + 1)
+            if end < 0:
+                raise ViewError(f"{where}: unbalanced quote")
+            words.append(text[index + 1:end])
+            index = end + 1
+        else:
+            end = index
+            while end < len(text) and not text[end].isspace():
+                end += 1
+            words.append(text[index:end])
+            index = end
+    return words
+
+
+def sdc_commands(path):
+    """(line number, words) of each command, with continued lines joined and comments left out."""
+    commands = []
+    pending, start = "", 0
+    for number, line in enumerate(read(path).splitlines(), 1):
+        if not pending:
+            start = number
+            if not line.strip() or line.lstrip().startswith("#"):
+                continue
+        if line.endswith("\\"):
+            pending += line[:-1] + " "
+            continue
+        commands.append((start, tcl_words(pending + line, f"{path}:{start}")))
+        pending = ""
+    if pending:
+        raise ViewError(f"{path}:{start}: the file ends inside a continued line")
+    return commands
+
+
+def port_pattern(pattern):
+    return re.compile("".join(".*" if c == "*" else "." if c == "?" else re.escape(c) for c in pattern) + r"\Z")
+
+
+class SdcFile:
+    """Clocks, port delays and case analysis of one written SDC file."""
+
+    def __init__(self, path, ports):
+        self.path = path
+        self.ports = ports
+        self.clocks = {}
+        self.delays = {"input": {"max": set(), "min": set()}, "output": {"max": set(), "min": set()}}
+        self.cases = {}
+        self.named_clocks = []
+        for number, words in sdc_commands(path):
+            self.where = f"{path}:{number}"
+            self.command(words)
+        for name in self.named_clocks:
+            if name not in self.clocks:
+                raise ViewError(f"{path} names clock {name}, which it does not create")
+
+    def query(self, word):
+        """Ports, clocks or other objects that a bracketed word names, as (kind, names)."""
+        if not isinstance(word, tuple):
+            return ("word", [word])
+        command, *arguments = word[1]
+        if command not in SDC_QUERIES:
+            raise ViewError(f"{self.where}: unknown query [{command}]")
+        names = [name for argument in arguments if not isinstance(argument, tuple)
+                 and not argument.startswith("-") for name in argument.split()]
+        if command == "get_ports":
+            found = []
+            for name in names:
+                matched = [port for port in self.ports if port_pattern(name).match(port)]
+                if not matched:
+                    raise ViewError(f"{self.where}: get_ports {name} names no port of the LEF")
+                found += matched
+            return ("ports", found)
+        if command == "all_inputs":
+            return ("ports", [port for port, direction in self.ports.items() if direction != "output"])
+        if command == "all_outputs":
+            return ("ports", [port for port, direction in self.ports.items() if direction != "input"])
+        if command == "get_clocks":
+            self.named_clocks += names
+            return ("clocks", names)
+        if command == "list":
+            kinds = [self.query(argument) for argument in arguments]
+            return (kinds[0][0] if len({kind for kind, _ in kinds}) == 1 else "mixed",
+                    [name for _, found in kinds for name in found])
+        return ("other", names)
+
+    def command(self, words):
+        name, arguments = words[0], words[1:]
+        if isinstance(name, tuple) or name not in SDC_PORT_COMMANDS | SDC_OTHER:
+            raise ViewError(f"{self.where}: unparsed command {name if isinstance(name, str) else '[...]'}")
+        options, objects, values = {}, [], []
+        index = 0
+        while index < len(arguments):
+            word = arguments[index]
+            if isinstance(word, str) and word.startswith("-") and not re.fullmatch(r"-[\d.]+(e-?\d+)?", word):
+                takes_value = word in SDC_VALUED_OPTIONS
+                if takes_value and index + 1 >= len(arguments):
+                    raise ViewError(f"{self.where}: {word} without its value")
+                options[word] = arguments[index + 1] if takes_value else True
+                if takes_value and isinstance(options[word], tuple):
+                    self.query(options[word])
+                index += 2 if takes_value else 1
+                continue
+            kind, found = self.query(word)
+            (objects if kind == "ports" else values).append((kind, found))
+            index += 1
+        ports = [port for _, found in objects for port in found]
+
+        if name == "create_clock":
+            clock = options.get("-name")
+            if not isinstance(clock, str):
+                raise ViewError(f"{self.where}: create_clock without -name")
+            if clock in self.clocks:
+                raise ViewError(f"{self.where}: clock {clock} is created twice")
+            self.clocks[clock] = frozenset(ports)
+        elif name in ("set_input_delay", "set_output_delay"):
+            clock = options.get("-clock")
+            if clock is None:
+                raise ViewError(f"{self.where}: {name} without -clock")
+            if isinstance(clock, str):
+                self.named_clocks.append(clock)
+            direction = "input" if name == "set_input_delay" else "output"
+            sides = [side for side in ("max", "min") if f"-{side}" in options] or ["max", "min"]
+            for side in sides:
+                self.delays[direction][side].update(ports)
+        elif name == "set_case_analysis":
+            value = [found[0] for kind, found in values if kind == "word"]
+            if len(value) != 1:
+                raise ViewError(f"{self.where}: set_case_analysis without one value")
+            for port in ports:
+                self.cases[port] = value[0]
+
+    def clock_ports(self):
+        return {port for ports in self.clocks.values() for port in ports}
+
+    def unconstrained(self, mode):
+        """Ports with no clock, no case analysis and no delay of each side that their direction needs."""
+        missing = {}
+        held = self.clock_ports() | set(self.cases) | set(UNCONSTRAINED.get(mode, {}))
+        for port, direction in self.ports.items():
+            if port in held:
+                continue
+            lacking = []
+            for kind in {"input": ["input"], "output": ["output"]}.get(direction, ["input", "output"]):
+                sides = [side for side in ("max", "min") if port not in self.delays[kind][side]]
+                if sides:
+                    lacking.append(f"{kind} delay ({', '.join(sides)})")
+            if lacking:
+                missing[port] = lacking
+        return missing
+
+
 def compare(what, expected, found, problems):
     missing = sorted(set(expected) - set(found))
     extra = sorted(set(found) - set(expected))
@@ -171,12 +366,17 @@ def main():
     parser.add_argument("--def", dest="layout", required=True)
     parser.add_argument("--liberty", action="append", default=[])
     parser.add_argument("--spef", action="append", default=[])
+    parser.add_argument("--sdc", action="append", default=[], metavar="MODE=FILE")
     arguments = parser.parse_args()
     if not arguments.liberty:
         print("views-check FAIL: no Liberty file given")
         return 1
+    if not arguments.sdc:
+        print("views-check FAIL: no SDC file given")
+        return 1
 
     problems = []
+    size = pins = None
     try:
         ports = netlist_ports(arguments.netlist, arguments.top)
         size, pins = lef_macro(arguments.lef, arguments.top)
@@ -209,13 +409,52 @@ def main():
     except ViewError as error:
         problems.append(str(error))
 
+    # Constraints of each mode against the LEF
+    modes = {}
+    for argument in arguments.sdc:
+        mode, _, path = argument.partition("=")
+        try:
+            if not path:
+                raise ViewError(f"--sdc {argument} is not MODE=FILE")
+            if pins is None:
+                raise ViewError(f"{path} is not checked, because the LEF could not be read")
+            signals = {name: pin["direction"] for name, pin in pins.items()
+                       if pin["use"] not in ("POWER", "GROUND")}
+            sdc = modes[mode] = SdcFile(path, signals)
+            missing = sdc.unconstrained(mode)
+            if missing:
+                port = sorted(missing)[0]
+                problems.append(f"{path} leaves {len(missing)} port{'' if len(missing) == 1 else 's'} "
+                                f"unconstrained, first {port} (no {' and no '.join(missing[port])})")
+            if mode not in MODE_CASES:
+                raise ViewError(f"{path}: no test control settings are known for mode {mode}")
+            for port, value in MODE_CASES[mode].items():
+                if sdc.cases.get(port) != value:
+                    problems.append(f"{path} holds {port} at {sdc.cases.get(port, 'no value')}, "
+                                    f"not {value} as mode {mode} needs")
+        except ViewError as error:
+            problems.append(str(error))
+
+    # The same clocks on the same ports in every mode
+    reference = next(iter(modes.values()), None)
+    for sdc in modes.values():
+        for name, clock_ports in sorted(set(sdc.clocks.items()) - set(reference.clocks.items())):
+            problems.append(f"{sdc.path} creates clock {name} on {', '.join(sorted(clock_ports)) or 'no port'}, "
+                            f"which {reference.path} does not")
+        for name, clock_ports in sorted(set(reference.clocks.items()) - set(sdc.clocks.items())):
+            problems.append(f"{sdc.path} lacks clock {name} on {', '.join(sorted(clock_ports)) or 'no port'} "
+                            f"of {reference.path}")
+
     for problem in problems:
         print(f"views-check: {problem}")
     if problems:
         print(f"views-check FAIL: {len(problems)} disagreement{'' if len(problems) == 1 else 's'}")
         return 1
+    clocks = ", ".join(f"{name} on {', '.join(sorted(clock_ports))}"
+                       for name, clock_ports in sorted(reference.clocks.items()))
     print(f"views-check PASS: {len(ports)} ports in netlist, LEF, {len(arguments.liberty)} Liberty and "
-          f"{len(arguments.spef)} SPEF files; LEF {size[0]} by {size[1]} um, as the die")
+          f"{len(arguments.spef)} SPEF files; LEF {size[0]} by {size[1]} um, as the die; every port "
+          f"constrained in {' and '.join(modes)} SDC, with the same clocks ({clocks})")
     return 0
 
 
