@@ -103,6 +103,13 @@ command = "make target-check"
 needs = ["build/synth/kasungu_ate.v", "build/flow/place.def"]
 says = "target-check FAIL"
 
+[[fault]]
+name = "shift_clock_renamed"
+build = "rm -rf build/checks/views && make build/checks/views VIEWS_CHECKED=build/checks/views && sed -i -e 's/-name ring_clk /-name ring_clock /' -e 's/get_clocks {ring_clk}/get_clocks {ring_clock}/g' -e 's/ ring_clk$/ ring_clock/' build/checks/views/kasungu_ate_shift.sdc"
+command = "make views-check VIEWS_CHECKED=build/checks/views"
+needs = ["build/flow/final.def", "build/views/kasungu_ate.v", "build/views/kasungu_ate_slow_1p08V_125C.spef", "build/views/kasungu_ate_typ_1p20V_25C.spef", "build/views/kasungu_ate_fast_1p32V_m40C.spef"]
+says = "views-check FAIL"
+
 # Clock-domain crossings
 [[crossing]]
 scheme = "synchroniser"
