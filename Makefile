@@ -89,6 +89,9 @@ clean:
 # Own checks
 -include tools/checks.mk
 
+# Formal checks that stand in for the mutant analysis where it does not finish
+include tests/formal/formal.mk
+
 # Hand-off views
 -include tools/views.mk
 

@@ -110,6 +110,12 @@ command = "make views-check VIEWS_CHECKED=build/checks/views"
 needs = ["build/flow/final.def", "build/views/kasungu_ate.v", "build/views/kasungu_ate_slow_1p08V_125C.spef", "build/views/kasungu_ate_typ_1p20V_25C.spef", "build/views/kasungu_ate_fast_1p32V_m40C.spef"]
 says = "views-check FAIL"
 
+[[fault]]
+name = "mutant_proof_on_a_real_change"
+build = "cp tests/formal/accumulator_valid_reset/bad.patch tests/formal/accumulator_valid_reset/mutant.patch"
+command = "make mutant-proofs"
+says = "mutant-proofs FAIL"
+
 # Clock-domain crossings
 [[crossing]]
 scheme = "synchroniser"

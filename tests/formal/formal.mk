@@ -1,0 +1,28 @@
+# Formal proofs of the control mutants that the sign-off analysis leaves open
+# Each line: folder, mutated module, time limit in seconds
+
+FORMAL_CHECKS := \
+  accumulator_valid_reset:fit_accumulator:300 \
+  engine_pass_match:fit_engine:600 \
+  lane_read_enable:accumulate_lane:300 \
+  engine_fit_read:fit_engine:1200
+
+.PHONY: mutant-proofs mutant-proofs-bad
+
+# $(call run_formal_checks,VARIANT)
+define run_formal_checks
+@failed=""; \
+for check in $(FORMAL_CHECKS); do \
+  set -- $$(echo $$check | tr : ' '); \
+  bash tests/formal/prove.sh $$1 $$2 $$3 $(1) || failed="$$failed $$1"; \
+done; \
+if [ -n "$$failed" ]; then echo "$@ FAIL:$$failed"; exit 1; fi; \
+echo "$@ PASS"
+endef
+
+mutant-proofs:
+	$(call run_formal_checks,mutant)
+
+# Each check on a mutation that changes an output, so that it must fail
+mutant-proofs-bad:
+	$(call run_formal_checks,bad)
