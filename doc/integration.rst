@@ -2,36 +2,44 @@ Kasungu-ATE integration notes
 =============================
 
 Kasungu-ATE is one flat hardened block in IHP SG13G2, 2241.12 µm wide and
-1035.72 µm high, and the chip places four copies of it. It holds about 40,700
-cells and eight SRAMs (``RM_IHPSG13_2P_256x16_c2_bm_bist`` and
-``RM_IHPSG13_2P_256x32_c2_bm_bist``, two sum banks and two count banks for
-each of the two pixel lanes). Pixels come in from the west on ``pix_clk``,
-flags leave to the east eight cycles later, and a slice of the chip's
-register ring on ``ring_clk`` sits on the north edge. These notes tell the
-chip team what we hand over and what the block expects from the chip.
+1035.72 µm high, and the chip places four copies of it. It holds 40,782
+placed instances (run 006), among them eight SRAMs
+(``RM_IHPSG13_2P_256x16_c2_bm_bist`` and ``RM_IHPSG13_2P_256x32_c2_bm_bist``).
+Pixels come in from the west on ``pix_clk`` at 140 MHz, flags leave to the
+east eight cycles later, and a node of the chip's register ring on
+``ring_clk`` (25 MHz) sits on the north edge with the clocks, resets and scan
+ports. These notes give the chip team what we hand over and what the block
+expects from the chip.
+
+Unless a table says otherwise, every figure comes from run 006 of the run
+records, a ``make signoff`` of commit ea4f2e4 from a clean clone. That layout
+is not signed off (the control mutants are open), but its timing, DRC and LVS
+are clean.
 
 Views
 -----
 
-``make views`` builds every view into ``build/views`` from the final layout
-of the flow. ``VIEWS_FROM=DIR`` takes the final files (``final.odb``,
-``final.def``, ``final.gds`` and ``final.v``) from another folder, for
-example a copy of a layout that is kept while the flow runs again. Each view
-is written again only when the content of its inputs changes.
+``make views`` writes every view into ``build/views`` from the final layout
+and ends with ``make views-check``. ``VIEWS_FROM=DIR`` takes the final files
+(``final.odb``, ``final.def``, ``final.gds``, ``final.v``) from a copy, which
+we use when the flow may be running again. A view is written again only when
+the content of its inputs changes, and ``make signoff`` builds the views too.
 
 ================================= =========================================================================
 file                              contents
 ================================= =========================================================================
 ``kasungu_ate.gds``               final GDS with the SRAM and cell layouts merged, pins on metal
-``kasungu_ate.lef``               abstract: size, signal pins on their layers, ``VDD`` and ``VSS`` on
-                                  TopMetal1, antenna data, obstructions on Metal1 to TopMetal1
+``kasungu_ate.lef``               abstract with size, signal pins, ``VDD`` and ``VSS`` on TopMetal1,
+                                  antenna data, obstructions on Metal1 to TopMetal1 over the whole die
 ``kasungu_ate.v``                 final netlist, without supply connections, fill or antenna diodes
 ``kasungu_ate_<corner>.spef``     extracted parasitics of the whole block, for flat timing
-``kasungu_ate_<corner>.lib``      timing model of the block as one cell
-``kasungu_ate.sdc``               functional constraints of the block, written out as plain SDC
+``kasungu_ate_<corner>.lib``      timing model of the block as one cell, functional mode
+``kasungu_ate_func.sdc``          functional constraints (``scan_en`` and ``scan_mode`` held at 0)
+``kasungu_ate_shift.sdc``         scan shift constraints (``scan_en`` and ``scan_mode`` held at 1,
+                                  both clocks at 40 ns)
 ================================= =========================================================================
 
-The views are for these corners:
+The views are for three corners.
 
 ==================== ========================== ===================================== ====================
 corner               cells                      SRAMs (the kit's Liberty)             wires
@@ -41,137 +49,321 @@ corner               cells                      SRAMs (the kit's Liberty)       
 ``fast_1p32V_m40C``  fast, 1.32 V, -40 °C       fast, 1.32 V, -55 °C                  min RC
 ==================== ========================== ===================================== ====================
 
-The kit has no fast SRAM view at -40 °C, so the -55 °C one is used, as in
-the block's flow and sign-off. The SRAM timing inside the models and in
-any flat timing comes from the kit's Liberty views, never from a
-characterization of our own.
-
-Extraction uses the platform's RC rules, as the flow's final report does.
-The nominal extraction is the typical SPEF. The slow and fast SPEFs are the
+The kit has no fast SRAM view at -40 °C, so the -55 °C one is used, as in the
+block's flow and sign-off. Extraction uses the platform's RC rules. The
+typical SPEF is the nominal extraction, and the slow and fast SPEFs are the
 same file with the capacitance unit set to 1.12 pF and 0.88 pF, which is how
 sign-off reads max RC and min RC on IHP. Resistance is the same at all three
 corners.
 
-Each timing model is written in a session that has only its own corner's
-Liberty and SPEF loaded. With several corners in one session, the fast model
-would get the slow corner's clock-to-output and hide hold misses at the chip.
-The models are written from the functional constraints without the
-``set_driving_cell`` lines, because the writer would otherwise count the
-slow-corner buffer of the block's own SDC into every arc. Clocks are
-propagated and the source latency is zero, so the insertion delay of the
-block's clock trees is in the models as ``max_clock_tree_path`` and
-``min_clock_tree_path``.
-
-``kasungu_ate.sdc`` is the functional SDC as the chip's timing tools read it:
-the mode is fixed to functional (``scan_en`` and ``scan_mode`` held at 0),
-the procedures that place the port budgets are resolved, and every budget
-names the register clock pin that it counts from (``-reference_pin``). It is
-written at the slow corner. For a flat timing run of the chip, prefix the pin names with
+Both SDC files are the block's own constraints resolved to plain SDC at the
+slow corner. The procedures that place the port budgets are gone, and every
+budget names the register clock pin that it counts from
+(``-reference_pin``). For flat timing of the chip, prefix the pin names with
 the instance path of each copy.
 
-``make views`` ends with ``make views-check``. It fails unless the LEF pins
-and the netlist ports agree in name and direction, all three Liberty files
-have the same pins with the same directions, all three SPEF files list the
-same ports, ``VDD`` and ``VSS`` are on TopMetal1 only, and the LEF size
-equals the die of the final DEF. ``VIEWS_CHECKED=DIR`` checks another set of
-views.
+Each timing model is written in a session that has only its own corner's
+Liberty and SPEF loaded, because with several corners in one session the
+fast model would get the slow corner's clock-to-output and hide hold misses
+at the chip. The models are written from the functional constraints without
+the ``set_driving_cell`` lines, since the writer would otherwise count the
+slow-corner buffer into every arc. Clocks are propagated and the source
+latency is zero, so the block's clock trees are in the models as
+``min_clock_tree_path`` and ``max_clock_tree_path``, tables against the slew
+at the clock port.
+
+``make views-check`` fails unless all of these hold.
+
+* The LEF pins and the netlist ports agree in name and direction, and so do
+  the pins of all three Liberty files and the ports of all three SPEF files.
+* ``VDD`` and ``VSS`` lie on TopMetal1 only, and the LEF size equals the die
+  of the final DEF.
+* In each SDC file, every signal pin of the LEF carries a clock, an input or
+  output delay for both max and min, or a ``set_case_analysis``.
+* Each SDC file holds ``scan_en`` and ``scan_mode`` at the values of its mode.
+* Both SDC files create the same clocks on the same ports.
+
+A missing file or an SDC line that the check cannot read fails it too.
+``VIEWS_CHECKED=DIR`` checks another set of views. A set under
+``build/checks`` that does not exist yet is first made as a copy of
+``build/views``, so a single changed file can be checked, for example::
+
+  make build/checks/views VIEWS_CHECKED=build/checks/views
+  sed -i '/^set_input_delay .* -min .*{ring_in_data\[3\]}/d' build/checks/views/kasungu_ate_func.sdc
+  make views-check VIEWS_CHECKED=build/checks/views
+
+``make views-report`` writes the pin map, the port slack and the clock
+insertion of the views at each corner into ``build/views_work/report``. The
+tables below come from it.
 
 Pins
 ----
 
-Every signal pin is on the edge named below. The exact positions are in the
-LEF.
+Every signal pin is a 0.2 µm by 0.72 µm shape at the die edge. Positions are
+the pin centres in run 006, and the exact shapes are in the LEF.
 
-========= ================================================================= ===========
-edge      ports                                                             layer
-========= ================================================================= ===========
-west      ``pixel0_*``, ``pixel1_*``, in the centre band                     Metal3
-east      ``flag0_*``, ``flag1_*``, in the centre                            Metal3
-north     ``pix_clk``, ``ring_clk``, ``pix_rst_n``, ``ring_rst_n``,          Metal2
-          ``ring_in_*``, ``ring_out_*``, ``scan_*``, over the east half
-south     none
-========= ================================================================= ===========
+======= ================================================================ ======== ==========================
+edge    ports                                                            layer    position (µm)
+======= ================================================================ ======== ==========================
+west    ``pixel0_*``, ``pixel1_*``                                       Metal3   y = 445.6 to 530.5
+east    ``flag0_*``, ``flag1_*``                                         Metal3   y = 445.6 to 489.3
+north   ``pix_clk``                                                      Metal2   x = 1253.3
+north   ``ring_clk``                                                     Metal2   x = 1334.9
+north   ``pix_rst_n``, ``ring_rst_n``, ``scan_en``, ``scan_mode``        Metal2   x = 1276.3 to 1450.1
+north   ``ring_in_*``, ``ring_out_*``                                    Metal2   x = 1274.4 to 1333.0
+north   ``scan_out[0]`` to ``scan_out[7]``                               Metal2   x = 1327.2 to 1361.8
+north   ``scan_in[0]`` to ``scan_in[7]``                                 Metal2   x = 1254.2 to 2230.6
+south   none
+======= ================================================================ ======== ==========================
 
 Supply
 ------
 
-``VDD`` and ``VSS`` are pins on the block's TopMetal1 straps. The straps run
-north to south from y = 11.12 µm to 1024.6 µm. They are 4 µm wide and come
-in pairs, a ``VSS`` strap and a ``VDD`` strap 4 µm apart, every 100 µm. The
-``VDD`` strap at x = 517 µm, beside the SRAM stacks, is in four pieces.
-TopMetal2 is the chip's. Its straps can run east to west across the block
-and connect to the block's pins through TopVia2. The block draws no TopMetal2 and the LEF
-obstructs Metal1 to TopMetal1 over the whole die, so no chip wire may cross
-the block below TopMetal2. The static drop inside the block is held to 3%
-of the supply by the block's sign-off.
+``VDD`` and ``VSS`` are pins on the block's TopMetal1 straps, which run north
+to south from y = 11.12 µm to 1024.6 µm. The straps are 4 µm wide and come
+in pairs every 100 µm, a ``VSS`` strap and a ``VDD`` strap 4 µm apart.
 
-Clocks and resets
------------------
+=========== ================================================= ===========================================
+net         strap x (left edge, µm)                           shapes (run 006)
+=========== ================================================= ===========================================
+``VSS``     28.08 + 100 k, k = 0 to 22                        23, full height
+``VDD``     36.08 + 100 k, k = 0 to 21, and 517.02            26, as the strap at 517.02 is in four
+                                                              pieces, with gaps at y = 177.7 to 281.3,
+                                                              442.3 to 598.8 and 759.8 to 863.4
+=========== ================================================= ===========================================
 
-================ ========= =============================================================================
+TopMetal2 belongs to the chip, and the block draws nothing on it. The chip's
+grid crosses the block east to west on TopMetal2 and joins each TopMetal1
+strap of the same net with TopVia2 where they cross. Such straps must lie
+between y = 11.12 µm and 1024.6 µm to meet the straps, and a via array lands
+inside the 4 µm strap with the kit's 0.5 µm TopMetal1 enclosure, so it is two
+vias wide (0.9 µm vias, 1.06 µm apart).
+
+Over the block every TopMetal2 strap runs side by side with its neighbours
+for the whole 2241 µm, far over the 50 µm of rule TM2.bR. A strap wider than
+5 µm therefore needs at least 5 µm to every TopMetal2 line beside it, the
+chip's signal wires included, while straps of 5 µm or less keep the ordinary
+2 µm. For example, pairs of 15 µm straps 5 µm apart at a pitch of 100 µm keep
+the rule, cover 30% of the block in TopMetal2, and take seven rows of vias at
+each crossing.
+
+The supply share is 3% of 1.2 V per rail, 36 mV, from the chip's supply pads
+to every cell. The block's own static drop at the workload below is given
+here with what remains for the chip.
+
+======== ============================== ============================
+rail     block's own drop (run 006)     left for the chip's grid
+======== ============================== ============================
+``VDD``  2.66 mV (0.222%)               33.3 mV (2.78%)
+``VSS``  3.07 mV (0.256%)               32.9 mV (2.74%)
+======== ============================== ============================
+
+The block's figure holds every TopMetal1 pin shape at the ideal supply, so
+the chip's share covers its pads, its grid, the TopVia2 arrays and the
+TopMetal1 straps between two crossings. Each copy draws about 54 mA
+(64.94 mW at 1.2 V). With the example straps above, 10 pairs over a block,
+each strap carries 5.4 mA. Fed at both block edges, a strap of
+0.0145 Ω/square drops 5.4 mA x 0.0145 Ω x 2241 / 15 / 8 = 1.5 mV at its
+middle, and 5.8 mV when it is fed from one edge only. A TopMetal1 strap
+between crossings 100 µm apart adds under 0.1 mV.
+
+Clocks
+------
+
+================ ========= ==============================================================================
 port             period    notes
-================ ========= =============================================================================
-``pix_clk``      7.142 ns  140 MHz, pixels and flags
-``ring_clk``     40 ns     25 MHz, asynchronous to ``pix_clk`` (both run at 40 ns in scan shift)
-``pix_rst_n``    --        asynchronous, active low, held low for at least 160 ns
-``ring_rst_n``   --        asynchronous, active low, held low for at least 160 ns
-================ ========= =============================================================================
+================ ========= ==============================================================================
+``pix_clk``      7.142 ns  140 MHz, pixels and flags, and 40 ns in scan shift
+``ring_clk``     40 ns     25 MHz, asynchronous to ``pix_clk``
+================ ========= ==============================================================================
 
-A reset must stay low for four ``ring_clk`` cycles (23 ``pix_clk`` cycles),
-so that the other domain's synchronizer sees it. The resets may be asserted
-at any time, and are released through synchronizers inside the block. After
-a release, the block takes no beat for the two ``pix_clk`` cycles of the
-synchronizer, and no ring word for two ``ring_clk`` cycles. With
-``scan_mode`` at 1 the synchronizers are bypassed and the tester drives the
-resets directly.
+The clock trees are inside the block. The insertion delay below runs from the
+clock port to the clock pins, without derating and with the sign-off's
+``sg13g2_buf_4`` driving the port. It was measured with ``make
+views-report``, which reads each corner's SPEF with the router's static
+timing in a session of its own and takes the earliest and latest rising edge
+over the clock pins. Port registers are the registers that take an input or
+drive an output.
 
-The clock trees are inside the block. The models give their insertion
-delay from the clock port to the registers:
+=================== ========== ======================= ================= ================= ===========
+corner (run 006)    clock      every register (ns)     mean (ns)         SRAM clock pins   port
+                                                                         (ns)              registers
+                                                                                           (ns)
+=================== ========== ======================= ================= ================= ===========
+``slow_1p08V_125C`` pix_clk    1.629 to 2.132          1.745             1.075 to 1.256    1.669 to
+                                                                                           1.924
+``slow_1p08V_125C`` ring_clk   0.486 to 0.501          0.493             --                0.486 to
+                                                                                           0.497
+``typ_1p20V_25C``   pix_clk    1.025 to 1.309          1.092             0.669 to 0.774    1.038 to
+                                                                                           1.187
+``typ_1p20V_25C``   ring_clk   0.307 to 0.316          0.311             --                0.307 to
+                                                                                           0.313
+``fast_1p32V_m40C`` pix_clk    0.689 to 0.850          0.731             0.448 to 0.509    0.696 to
+                                                                                           0.784
+``fast_1p32V_m40C`` ring_clk   0.206 to 0.212          0.209             --                0.207 to
+                                                                                           0.211
+=================== ========== ======================= ================= ================= ===========
 
-==================== ========================= =========================
-corner               ``pix_clk`` (ns)          ``ring_clk`` (ns)
-==================== ========================= =========================
-``slow_1p08V_125C``  1.11 to 2.63              0.40 to 0.90
-``typ_1p20V_25C``    0.69 to 1.67              0.26 to 0.62
-``fast_1p32V_m40C``  0.46 to 1.13              0.18 to 0.44
-==================== ========================= =========================
-
-The ranges run from ``min_clock_tree_path`` at the smallest input slew to
-``max_clock_tree_path`` at the largest. The SRAM clock pins are fed 0.5 ns
-ahead of the registers, which makes the ``pix_clk`` range wide. The chip's
-tree should balance the block's clock port against the other blocks on the
-pixel path with these latencies, not with zero.
+The skew across the port registers is therefore 0.26 ns, 0.15 ns and 0.09 ns
+on ``pix_clk`` at the slow, typical and fast corners, and about 0.01 ns on
+``ring_clk``. The chip's tree should balance each block's clock port against
+the registers that talk to it with this latency, not with zero. The SRAM
+clock pins are fed ahead of the registers, which does not reach the ports.
 
 Port budgets
 ------------
 
-All budgets count from the mean clock arrival at the block's registers. An
-input budget is the time after the clock edge that the outside takes before
-the data reaches the port, and an output budget is the time that the
-outside needs after the port before the next edge. The block's sign-off
-assumes an ``sg13g2_buf_4`` driving each input and 10 fF on each output.
+All budgets count from the block's mean clock arrival, which the SDC files
+name as a reference register. An input budget is the time after the clock
+edge that the outside takes before the data reaches the pin, and an output
+budget is the time that the outside needs after the pin before the next edge.
+The block assumes an ``sg13g2_buf_4`` driving each input and 10 fF on each
+output. The slack is the worst of the port's paths inside the block in the
+functional mode, setup at the slow corner and hold at the fast corner, from
+``make views-report`` on run 006.
 
-================================================ ========== ============ ==========
-ports                                            clock      max (ns)     min (ns)
-================================================ ========== ============ ==========
-``pixel0_*``, ``pixel1_*`` (inputs)              pix_clk    3.2          0.0
-``flag0_*``, ``flag1_*`` (outputs)               pix_clk    2.9          0.0
-``ring_in_*`` (inputs)                           ring_clk   16.0         0.0
-``ring_out_*`` (outputs)                         ring_clk   16.0         0.0
-``scan_in[0]`` to ``[6]``, ``scan_en``,          pix_clk    3.2          0.0
-``scan_mode`` (inputs)
-``scan_out[0]`` to ``[6]`` (outputs)             pix_clk    2.9          0.0
-``scan_in[7]``, ``scan_en``, ``scan_mode``       ring_clk   16.0         0.0
-(inputs)
-``scan_out[7]`` (output)                         ring_clk   16.0         0.0
-================================================ ========== ============ ==========
+======= ================================== ========== =========== =========== ============ ===========
+edge    ports                              clock      max (ns)    min (ns)    setup slack  hold slack
+                                                                              (ns)         (ns)
+======= ================================== ========== =========== =========== ============ ===========
+west    ``pixel0_*``, ``pixel1_*`` (in)    pix_clk    3.2         0.0         2.286        0.139
+east    ``flag0_*``, ``flag1_*`` (out)     pix_clk    2.9         0.0         2.312        0.273
+north   ``ring_in_*`` (in)                 ring_clk   16.0        0.0         23.073       0.086
+north   ``ring_out_*`` (out)               ring_clk   16.0        0.0         23.040       0.132
+north   ``scan_in[0]`` to ``[6]`` (in)     pix_clk    3.2         0.0         1.623        0.156
+north   ``scan_in[7]`` (in)                ring_clk   16.0        0.0         23.092       0.117
+north   ``scan_out[0]`` to ``[6]`` (out)   pix_clk    2.9         0.0         2.585        0.255
+north   ``scan_out[7]`` (out)              ring_clk   16.0        0.0         22.980       0.213
+north   ``pix_rst_n`` (in)                 --         7.142 to    --          6.479        --
+                                                      every flop
+north   ``ring_rst_n`` (in)                --         7.142 to    --          6.623        --
+                                                      every flop
+======= ================================== ========== =========== =========== ============ ===========
 
-For example, a pixel launched by a chip register on the same ``pix_clk``
-edge must reach the west pins within 3.2 ns of that edge, measured at the
-block's mean register arrival. The block then has 7.142 - 3.2 = 3.94 ns,
-less uncertainty, to its first register. The resets are bounded at one
-``pix_clk`` period (7.142 ns) from the port to every flop of their domain,
-with no hold check.
+For example, a pixel launched by a chip register on a ``pix_clk`` edge must
+reach the west pins within 3.2 ns of that edge, counted at the block's mean
+register arrival (1.745 ns after the clock port at the slow corner). The
+block's own path from the pin to its first register then still has 2.286 ns
+of slack at that corner. The resets are bounded at one ``pix_clk`` period from the pin to every flop of
+their domain, with no hold check. ``scan_en`` and ``scan_mode`` are held
+constant in both modes, so no mode times a change of either, and the models
+give them no arcs.
+
+Resets
+------
+
+Both resets are asynchronous and active low. Each is asserted at once in its
+own domain and released through a two-flop synchronizer there. Each domain
+also sees the other's reset through a synchronizer of its own, which clears
+the crossing ends.
+
+================================ ==========================================================================
+rule                             value
+================================ ==========================================================================
+minimum length of either reset   160 ns, four ``ring_clk`` cycles (23 ``pix_clk`` cycles)
+clocks during a reset            both running, so that the other domain sees the reset and the own
+                                 domain can release it
+after ``pix_rst_n`` rises        no beat for two ``pix_clk`` cycles, and accumulation starts with the
+                                 first frame start after the 256-cycle SRAM clear
+after ``ring_rst_n`` rises       no ring word for two ``ring_clk`` cycles
+================================ ==========================================================================
+
+A reset of one domain alone is allowed.
+
+``pix_rst_n`` alone
+  The pixel side returns to its reset values (pipelines, fit engine, both
+  coefficient sets, status and configuration copy) and clears the SRAMs. No
+  pixel is flagged until a new fit applies. The ring node keeps forwarding
+  words, ends a pending read-back with ``ready`` and ``error``, answers
+  read-backs with an error until the pixel side is out of reset, and then
+  sends the configuration again.
+
+``ring_rst_n`` alone
+  The ring registers return to their defaults and the node neither takes nor
+  sends a word, so the chip's ring is broken at this node while the reset
+  lasts. Pixel traffic continues. The pixel side's configuration returns to
+  the defaults, and a fit that has already started keeps what it sampled.
+
+The chip must hold ``scan_mode`` at 0 in functional operation, because at 1
+the synchronizers are bypassed and a reset is released asynchronously.
+
+A ring reset may land at any time, also just after the chip writes k², ratio,
+minimum count or probe bin. The pixel side commits a captured write only
+three ``pix_clk`` cycles after the capture and drops it if it sees the ring
+reset first, so a fit uses the old configuration, the written one or the
+defaults, never a mix.
+
+Scan
+----
+
+Every flop is a scan flop on one of eight chains. No chain mixes clocks, no
+chain has a lockup latch and no chain inverts. The lengths come from ``make
+scan-check`` on the final netlist of run 006, which shifted a pattern through
+every chain.
+
+======= ========== =============== ================ ========
+chain   clock      input           output           flops
+======= ========== =============== ================ ========
+0       pix_clk    ``scan_in[0]``  ``scan_out[0]``  683
+1       pix_clk    ``scan_in[1]``  ``scan_out[1]``  682
+2       pix_clk    ``scan_in[2]``  ``scan_out[2]``  679
+3       pix_clk    ``scan_in[3]``  ``scan_out[3]``  683
+4       pix_clk    ``scan_in[4]``  ``scan_out[4]``  682
+5       pix_clk    ``scan_in[5]``  ``scan_out[5]``  682
+6       pix_clk    ``scan_in[6]``  ``scan_out[6]``  684
+7       ring_clk   ``scan_in[7]``  ``scan_out[7]``  205
+======= ========== =============== ================ ========
+
+============== ============== ================ ===========================================
+use            ``scan_mode``  ``scan_en``      clocks
+============== ============== ================ ===========================================
+function       0              0                ``pix_clk`` 7.142 ns, ``ring_clk`` 40 ns
+shift          1              1                both 40 ns (25 MHz)
+capture        1              0                as the tester drives them
+============== ============== ================ ===========================================
+
+``scan_en`` is also the test enable of the clock gates, so every gate is open
+while it is 1, and with ``scan_mode`` at 1 the tester drives the resets
+directly. The block's sign-off times the functional and shift modes. Capture
+has no constraints of its own.
+
+The timing models cover the functional mode only. Their ``scan_in`` setup
+and hold and ``scan_out`` clock-to-output arcs do not depend on the mode, so
+the chip can time shift through a model with its own shift constraints (a
+shift-mode model of the slow corner of run 005, written once for this
+comparison, gave the same scan arcs within 0.3 ps). For flat timing of shift, read the netlist and the corner's
+SPEF with ``kasungu_ate_shift.sdc``.
+
+Power
+-----
+
+================================ =========================================================================
+item                             value (run 006)
+================================ =========================================================================
+total                            64.94 mW
+internal, switching, leakage     52.74 mW, 12.19 mW, 0.01 mW
+SRAMs, flops, clock, logic       25.96 mW, 20.95 mW, 11.86 mW, 6.16 mW
+corner                           ``typ_1p20V_25C``, functional mode
+clocks                           ``pix_clk`` 7.142 ns, ``ring_clk`` 40 ns
+workload                         the testbench's ``workload`` test, five back-to-back frames of 32 lines
+                                 of 512 beats on both lanes while the ring polls the fit results,
+                                 619.3 µs in all
+activity                         every pin annotated from a simulation without cell delays, so glitch
+                                 power is left out
+================================ =========================================================================
+
+Metal fill and density
+----------------------
+
+The block carries filler cells and no metal fill. Its density was neither
+filled nor checked in the block, on any layer. Fill over the block's area is
+the chip's, on every layer that the kit's density rules cover (Activ,
+GatPoly, Metal1 to Metal5, TopMetal1, TopMetal2), and the chip's density
+check must include that area. It must keep the block's shapes as they are
+and stay clear of them by the kit's spacing. The kit's 800 µm density
+windows fit wholly inside the block, so the block's area must meet them on
+its own. On TopMetal1 the block has only its straps, two 4 µm straps every
+100 µm or about 8% of the area, against the kit's minimum of 25%.
 
 Behaviour at the ports
 ----------------------
@@ -179,44 +371,22 @@ Behaviour at the ports
 Every input is registered before any logic, and every output comes from a
 flop. A flag beat follows its pixel beat by exactly 8 ``pix_clk`` cycles,
 with ``tuser`` and ``tlast`` passed along, and ``flagN_tvalid`` is low in
-every other cycle. The pixel inputs have no ``tready``, so the chip must
-accept a flag beat in every cycle.
-
-The ring slice forwards every word two ``ring_clk`` cycles after it arrives.
-Packets are three words, a header with ``ring_in_first`` set and two data
-words. The packet format, the registers and the read-back are given in the
-interface description (*Kasungu-ATE interface*, sections *Ring packets*,
-*Registers* and *Read-back*).
+every other cycle. ``tuser`` and ``tlast`` are low without a beat, and
+``tdata`` is undefined then, so the chip must take it only with ``tvalid``. The pixel inputs have no ``tready``, so the chip must
+accept a flag beat in every cycle. The ring node forwards every word two
+``ring_clk`` cycles after it arrives, valid or not, so between packets its
+outputs repeat its inputs of two cycles earlier. The packet format, the registers and
+the read-back are in the interface description (*Kasungu-ATE interface*).
 
 Known limits
 ------------
 
-* The models hold the functional mode only. Scan shift, with both clocks at
-  40 ns, is timed by the block's own sign-off, not through these views.
-* The model writer leaves out path exceptions with ``-to`` or ``-through``
-  (LPN-0006). Those are the block's clock-crossing bounds, which lie on
-  internal paths, so the port arcs are complete, but the models'
-  ``minimum_period`` may be tighter than the block's real limit.
-* The largest input loads are ``pixel1_tvalid`` (0.092 pF) and
-  ``pixel0_tvalid`` (0.075 pF) at the slow corner, because their nets reach
-  many registers. The other pixel inputs are below 0.061 pF and the ring and
-  scan inputs about 0.004 pF.
-* The pixel inputs need up to 1.67 ns of hold at the block's clock port at the
-  slow corner (0.78 ns at the fast corner), because the data has a short way to
-  its registers while the clock has the block's whole tree. The chip must
-  account for the block's insertion delay on these paths.
-* The SPEFs scale capacitance only. Resistance does not change between
+* The timing models leave out path exceptions given with ``-to`` or
+  ``-through``. Those are the block's crossing bounds, which lie on internal
+  paths, so the port arcs are complete, but a model's minimum period may be
+  tighter than the block's real limit.
+* The SPEFs scale capacitance only, and resistance does not change between
   corners.
 * The antenna data in the LEF comes from the router's database. The block's
   nets were repaired against the kit's rules, but a chip wire that reaches a
   block pin must still be checked at the chip.
-
-State of the views
-------------------
-
-The figures above come from the views of the layout of commit 44ddad3 (the
-outline frozen in the commit after it), made with ``make views``. The block's
-own sign-off of that layout (run 005 of the run records) passed every check
-but the control mutants, so the layout is not signed off, but its timing,
-DRC and LVS are clean: setup +0.681 ns and hold +0.099 ns at the worst corner,
-no DRC marker, LVS clean.

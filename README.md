@@ -10,7 +10,7 @@ passes, and the new thresholds apply two frames later. The block is hardened
 flat in IHP SG13G2 (slow corner 1.08 V, 125 C) with eight two-port SRAMs and
 is placed four times on the chip.
 
-![routed layout](runs/pictures/004_layout.png)
+![routed layout](runs/pictures/006_layout.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers
 are in [doc/interface.rst](doc/interface.rst), the review of the plan is
@@ -19,45 +19,50 @@ team are [doc/integration.rst](doc/integration.rst).
 
 ## Targets and results
 
-Figures come from commit 44ddad3 (RTL of commit 2312e7c, SEGMENTS = 8), sign-off
-run 005 (`build/signoff/full3`, recorded in [runs/signoff.csv](runs/signoff.csv))
-unless the source column says otherwise.
+Figures come from run 006, a `make signoff` from a clean clone of commit
+ea4f2e4 with an empty `build/` (recorded in [runs/005_closure.rst](runs/005_closure.rst)
+and [runs/signoff.csv](runs/signoff.csv)), unless the source column says otherwise.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| clock | 140 MHz (7.142 ns) at slow_1p08V_125C | setup +0.681 ns (func), +2.488 ns (shift) | sign-off, extracted, 5% OCV |
-| hold | no violation at any corner | +0.099 ns (fast corner) | sign-off |
+| clock | 140 MHz (7.142 ns) at slow_1p08V_125C | setup +0.800 ns (func), +2.517 ns (shift) | sign-off, extracted, 5% OCV |
+| hold | no violation at any corner | +0.083 ns (fast corner) | sign-off |
 | throughput | 2 pixels a cycle | 2.0 (`bench_pixels_per_cycle`) | bench, workload run |
 | fit time | at most 9,000 cycles | 2,855 in the sustained run; worst case 3,590 at 8 segments, 5,374 at 12, 7,158 at 16 | bench; fit-engine unit test (run 001) |
 | pixel to flag latency | fixed, at most 8 cycles | exactly 8 for every beat | bench and `make target-check` |
 | directed one-bin moments | bit-exact | count 32,768 and sum 8,556,412,928 exact | bench, `one_bin` run |
-| size | about 30,000 placed instances | 41,235 placed instances, 32,408 synthesis cells | sign-off; see run 001 for why |
+| size | about 30,000 placed instances | 40,782 placed instances, 32,496 synthesis cells | sign-off; see run 001 for why |
 | SEGMENTS | 8 to 16, nearest the size | 8 | run 001 |
-| outline | 53% at about 2.2:1 | core 2,220.96 x 1,013.04 µm, die 2,241.12 x 1,035.72 µm, 52.8% at floorplan, 57.0% routed | flow, sign-off |
+| outline | 53% at about 2.2:1, fixed at RTL freeze | core 2,220.96 x 1,013.04 µm, die 2,241.12 x 1,035.72 µm (2,321,173 µm², goal at most 2,321,200), 56.7% routed | flow, sign-off |
 | SRAMs | eight two-port | 4 x 256x16, 4 x 256x32, in two 2 x 2 stacks | layout |
 | routing layers | Metal1 to Metal5, grid on Metal5 and TopMetal1 | no signal above Metal5, nothing on TopMetal2 | sign-off routing, `make tm2-check` |
-| static IR drop | at most 3% per rail | 0.22% (VDD) at 64.7 mW | sign-off |
+| static IR drop | at most 3% per rail | 0.22% (VDD), 0.26% (VSS) at 64.9 mW | sign-off |
 | DRC, LVS | clean, no waiver | 0 markers (main and extra rules), LVS clean | sign-off |
-| scan | full scan, seven balanced pix_clk chains and one ring_clk chain | 684 to 689 flops (0.7%), 205 on ring_clk; every chain shifts | `make scan-check` on the final netlist |
-| coverage | 90% of lines and branches | 99.0% lines, 97.8% branches | sign-off |
-| mutants | 26 of 30 all, 14 of 20 control | 29 of 30, **13 of 20 control** | sign-off (open) |
+| scan | full scan, seven balanced pix_clk chains and one ring_clk chain | 679 to 684 flops (0.7%), 205 on ring_clk; every chain shifts | `make scan-check` on the final netlist |
+| coverage | 90% of lines and branches | 99.0% lines, 97.9% branches | sign-off |
+| mutants | 26 of 30 all, 14 of 20 control | 30 of 30, **13 of 20 control** | sign-off (open) |
 
 ## Status
 
-The design is **not signed off**. The last full run of the sign-off command
-ended `SIGNOFF OPEN` with 29 checks passed and one open: the control mutants,
-13 of 20 caught against a bar of 14. The seven survivors change no port
-behaviour (the reasons are in [signoff/pending](signoff/pending)), so no
-better test can catch them and the item stays open.
+The design is **not signed off**. Run 006 passed every check of the
+sign-off command but two: the control mutants (13 of 20 against a bar of 14,
+on the pending list) and the record of figures, which still held run 005's
+and has since been renewed from run 006. The own checks passed.
 
 Closed:
 
 * the full RTL at full size, the reference model and the self-checking
-  testbench (twelve runs), the design review cases R1 to R10 and S1 to S4,
-  each with its covering run;
+  testbench (twelve runs), the design review cases R1 to R10, S1 to S4 and
+  S1a, each with its covering run;
+* the configuration capture under a ring reset: a capture is committed three
+  `pix_clk` cycles late and dropped if the ring reset is seen first, swept in
+  every cycle around a capture by the `reset_ring` run;
+* registers: every register that synthesis would drop as redundant was removed
+  from the RTL or is kept for a stated reason (`make register-report`, run
+  record 005);
 * constraints by mode (`func`, `shift`) with written reasons for every
   exception, and the crossings listed with their schemes;
-* the layout flow from synthesis to GDS on the designed floorplan, with the
+* the layout flow from synthesis to GDS on the frozen floorplan, with the
   designed clock tree, power grid, scan stitch and a repair stage on the
   routed database;
 * every sign-off check but the control mutants, in both modes at every corner;
@@ -65,31 +70,37 @@ Closed:
   scan shift through every chain of the final netlist, no unknown control
   output after reset on the RTL, the synthesized and the final netlist,
   TopMetal2 spacing (TM2.bR), SEGMENTS, instance count and latency;
-* the hand-off views (`make views`) and their agreement check.
+* the hand-off views (`make views`) of both modes and three corners, and their
+  agreement check.
 
 Open:
 
-* control mutants at 13 of 20 (`signoff/pending`);
-* the placed instance count is 41,235 against the planned 30,000. SEGMENTS is
+* control mutants at 13 of 20 ([signoff/pending](signoff/pending)). Three
+  attempts were made (run record 005). For four survivors the command's own
+  analysis stops at its fixed limits, which `patience` does not raise. Own
+  formal checks stand in for them (`make mutant-proofs`, listed in the pending
+  row with their results);
+* the placed instance count is 40,782 against the planned 30,000. SEGMENTS is
   at its lowest allowed value; the fit engine's arithmetic (about 19,800
   synthesis cells) sets the size, and no function was cut or padded
-  (run 001);
-* metal density was not checked by the sign-off run.
+  (run 001).
+
+Not checked: metal density. The block draws filler cells and no metal fill,
+and its density is left to the chip's fill step (integration notes, section
+Metal fill and density).
 
 Not applicable: flat timing across a hierarchy (the block is one flat level),
 and a clock-path slew check of our own, because the constraints set no
-`set_max_transition -clock_path` (the command's clock slew is 72 ps).
+`set_max_transition -clock_path` (the command's clock slew is 89 ps).
 
 Known weaknesses, found by reasoning and not by a failing test:
 
-* A ring reset that lands in the same few cycles as a legitimate
-  configuration capture on the pixel side can leave a mixed copy for up to
-  three `pix_clk` cycles before the synchronized clear restores the defaults.
-  A fit that starts in exactly those cycles would sample it.
 * No test models metastability. A toggle and the other domain's reset
   synchronizer that resolve a cycle apart could break the "clear before
   toggle" ordering for one cycle; the clear then follows and restores the
   crossing ends.
+* Simulation has no delays, so the configuration bits that a ring reset
+  clears at slightly different times are covered by reasoning only.
 * Nothing but the reset bypass and ordinary traffic is simulated with
   `scan_mode` at 1.
 
