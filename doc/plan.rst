@@ -53,7 +53,8 @@ Each lane carries one beat a cycle, ``tdata = {segment[3:0], difference[10:0], g
 The difference is two's complement. The front end forms:
 
 * ``magnitude = min(|difference|, 511)`` (so -1024 gives 511),
-* ``square = magnitude²``, 18 bits, at most 261,121,
+* ``square = magnitude²``, 18 bits, at most 261,121 (bit 1 of a square is
+  always 0, so the pipelines carry only the other 17),
 * ``bin = {segment, gray[9:6]}``, 8 bits,
 * ``segment_ok = segment < SEGMENTS``.
 
