@@ -123,13 +123,15 @@ platform, OpenROAD, KLayout, Yosys and Verilator. The kit is `ihp-sg13g2` in
 
 | command | result |
 |---|---|
-| `bash .ci/run` | the test command: locked limits, bench, coverage and mutants, synthesis and layout through global placement with its checks, equivalence of the placed netlist, early sign-off, own checks |
+| `bash .ci/run` | the test command: locked limits, bench, coverage and mutants, synthesis and layout through global placement with its checks, equivalence of the placed netlist, early sign-off, own checks, formal mutant checks |
 | `make synth` | netlist in `build/synth` |
 | `make layout` | floorplan and global placement with scan stitched, pictures |
 | `make gds` | clock tree, routing, repair, fill and GDS in `build/flow` (`final.def`, `final.gds`, `final.v`) |
 | `make equivalence NETLIST=...` | proves a netlist equal to the RTL |
-| `make checks` | the own checks |
-| `make views` | GDS, abstract LEF, netlist, SPEF, Liberty per corner and SDC in `build/views` |
+| `make checks` | the own checks, `make mutant-proofs` among them |
+| `make mutant-proofs` | formal checks of the four control mutants that the sign-off analysis leaves undecided (SymbiYosys) |
+| `make register-report` | registers that synthesis would drop as redundant, by module |
+| `make views` | GDS, abstract LEF, netlist, SPEF and Liberty per corner, SDC per mode in `build/views` |
 | `make signoff` | every stage from a clean checkout, the full sign-off and the own checks |
 
 `build/` may be a link to a cache folder. Every stage keeps a stamp of its
