@@ -118,7 +118,7 @@ The project needs the `signoff` command (the sign-off; only `SIGNOFF PASS`
 is signed off), the synthesis, place and route, simulation and equivalence
 tools described in [tools/README.rst](tools/README.rst), and the open tools
 installed on the machine: OpenROAD-flow-scripts with the `ihp-sg13g2`
-platform, OpenROAD, KLayout, Yosys and Verilator. The kit is `ihp-sg13g2` in
+platform, OpenROAD, KLayout, Yosys with SymbiYosys and z3, and Verilator. The kit is `ihp-sg13g2` in
 `$PDK_ROOT`.
 
 | command | result |
