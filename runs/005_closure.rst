@@ -129,9 +129,10 @@ mutant what is proved                               assumed or left out         
 
 Mutant 97 was also put to such a check. A first version mutated the write
 address with the count and found the shift that the bench also catches; the
-sign-off's mutant changes the count register alone, and that check did not
-finish within the time given to it, so 97 stays a survivor on the command's
-verdict.
+sign-off's mutant changes the count register alone, and with that mutation
+the check's pdr proof was still open after 60 minutes (frame 218) and was
+stopped. It is not part of ``make mutant-proofs``, and 97 stays a survivor
+on the command's verdict.
 
 Read registers at the SRAM outputs
 ----------------------------------
