@@ -3,10 +3,11 @@ Design review
 
 The plan was reviewed before design work from the requirements and the plan
 alone. Concrete cases were worked through it, and only faults that a case
-could show were reported. A second reading of the
-plan and the requirements later added four cases (S1 to S4), and S1a was found after RTL freeze. Each row gives
-the failing case, its severity, the fix that went into the specification and
-the testbench run or layout run that covers it. Run names are the
+could show were reported. A second reading of the plan and the requirements
+later added four cases (S1 to S4), and the remainder of S1 (S1a) was closed
+after RTL freeze. Each row gives the failing case, its severity, the fix that
+went into the specification and the testbench run or layout run that covers
+it. Run names are the
 testbench's ``+test=`` names.
 
 First review

@@ -12,8 +12,9 @@ ports. These notes give the chip team what we hand over and what the block
 expects from the chip.
 
 Unless a table says otherwise, every figure comes from run 006 of the run
-records, a ``make signoff`` of commit ea4f2e4 from a clean clone. That layout
-is not signed off (the control mutants are open), but its timing, DRC and LVS
+records, a ``make signoff`` of commit ea4f2e4 from a clean clone. Release
+1.0 (commit 7f86ace) has the same layout, byte for byte. That layout is not
+signed off (the control mutants are open), but its timing, DRC and LVS
 are clean.
 
 Views

@@ -16,6 +16,8 @@ run   commit    stage reached            instances    WNS (ns)  TNS (ns)  hold (
 004   476fc5e   full sign-off            40,345       +0.021    0         +0.020    0        0     2,234,259      `003 <003_full_signoff.rst>`_
 005   44ddad3   full sign-off            41,235       +0.681    0         +0.099    0        0     2,249,916      `004 <004_signoff_open.rst>`_
 006   ea4f2e4   full sign-off, clean     40,782       +0.800    0         +0.083    0        0     2,249,921      `005 <005_closure.rst>`_
+007   7f86ace   full sign-off, clean     40,782       +0.800    0         +0.083    0        0     2,249,921      `006 <006_release.rst>`_
+008   7f86ace   release sign-off         40,782       +0.800    0         +0.083    0        0     2,249,921      `006 <006_release.rst>`_
 ===== ========= ======================== ============ ========= ========= ========= ======== ===== ============== ================================
 
 Pictures are made from the DEF of each run by ``scripts/layout_picture.tcl``

@@ -19,9 +19,11 @@ team are [doc/integration.rst](doc/integration.rst).
 
 ## Targets and results
 
-Figures come from run 006, a `make signoff` from a clean clone of commit
-ea4f2e4 with an empty `build/` (recorded in [runs/005_closure.rst](runs/005_closure.rst)
-and [runs/signoff.csv](runs/signoff.csv)), unless the source column says otherwise.
+Figures come from the release run of release 1.0 (run 008, `signoff run
+--release` on a clean clone of commit 7f86ace), recorded in
+[runs/006_release.rst](runs/006_release.rst) and
+[runs/signoff.csv](runs/signoff.csv), unless the source column says
+otherwise. Its layout is that of run 006, byte for byte.
 
 | target | specification | measured | source |
 |---|---|---|---|
@@ -37,17 +39,18 @@ and [runs/signoff.csv](runs/signoff.csv)), unless the source column says otherwi
 | SRAMs | eight two-port | 4 x 256x16, 4 x 256x32, in two 2 x 2 stacks | layout |
 | routing layers | Metal1 to Metal5, grid on Metal5 and TopMetal1 | no signal above Metal5, nothing on TopMetal2 | sign-off routing, `make tm2-check` |
 | static IR drop | at most 3% per rail | 0.22% (VDD), 0.26% (VSS) at 64.9 mW | sign-off |
-| DRC, LVS | clean, no waiver | 0 markers (main and extra rules), LVS clean | sign-off |
+| DRC, LVS | clean, no waiver | 0 markers, LVS clean | sign-off; the extra rules, which a release of over 10,000 cells leaves out, gave 0 markers in runs 006 and 007 |
 | scan | full scan, seven balanced pix_clk chains and one ring_clk chain | 679 to 684 flops (0.7%), 205 on ring_clk; every chain shifts | `make scan-check` on the final netlist |
 | coverage | 90% of lines and branches | 99.0% lines, 97.9% branches | sign-off |
 | mutants | 26 of 30 all, 14 of 20 control | 30 of 30, **13 of 20 control** | sign-off (open) |
 
 ## Status
 
-The design is **not signed off**. Run 006 passed every check of the
-sign-off command but two: the control mutants (13 of 20 against a bar of 14,
-on the pending list) and the record of figures, which still held run 005's
-and has since been renewed from run 006. The own checks passed.
+The design is **not signed off**. The release run (run 008) passed every
+check of the sign-off command but one, the control mutants (13 of 20 against
+a bar of 14), which a release run cannot leave on the pending list. The full
+run of `make signoff` on the same commit (run 007) ended `SIGNOFF OPEN` with
+only that item open, and the own checks passed.
 
 Closed:
 
@@ -69,7 +72,8 @@ Closed:
 * the project's own checks (`make checks`), each seen to fail on a bad input:
   scan shift through every chain of the final netlist, no unknown control
   output after reset on the RTL, the synthesized and the final netlist,
-  TopMetal2 spacing (TM2.bR), SEGMENTS, instance count and latency;
+  TopMetal2 spacing (TM2.bR), SEGMENTS, instance count and latency, and the
+  formal checks of four control mutants;
 * the hand-off views (`make views`) of both modes and three corners, and their
   agreement check.
 
@@ -103,6 +107,32 @@ Known weaknesses, found by reasoning and not by a failing test:
   clears at slightly different times are covered by reasoning only.
 * Nothing but the reset bypass and ordinary traffic is simulated with
   `scan_mode` at 1.
+* The formal mutant checks rest on stated assumptions about their
+  surroundings (listed in the pending row), and the check of mutant 97 did not
+  finish.
+* The sign-off's RTL-to-netlist check samples 200 of its 4,980 registers (the
+  fit accumulator's count-times-mean products) with random runs instead of
+  proving them; CI's equivalence of the placed netlist proves them.
+
+## Release 1.0
+
+Release 1.0 is commit 7f86ace. From a clean clone of it with an empty
+`build/`, `make signoff` (run 007) and `signoff run signoff/kasungu_ate.toml
+--release` (run 008) were run; both are recorded in
+[runs/006_release.rst](runs/006_release.rst). The release is **not signed
+off**: the release run ended `SIGNOFF FAIL` with 30 checks passed and one
+failed, the control mutants at 13 of 20 against a bar of 14, because a
+release allows nothing on the pending list. Every timing, layout, deck and
+power check passed. A release of over 10,000 cells runs the kit's DRC
+without its extra rules; run 006 and run 007 ran them, with no marker.
+
+The layout of the release is the one of run 006, byte for byte (`final.def`
+and `final.v`), since nothing that the flow reads changed between them.
+
+The hand-off is built by `make signoff` (or `make views`) into
+`build/views`: the GDS, the abstract LEF, the final netlist, SPEF and a
+timing model (Liberty) for each of the three corners, and the constraints
+of the functional and the shift mode. The integration notes describe them.
 
 ## RTL freeze
 
