@@ -40,11 +40,23 @@ flop. Flag outputs follow their input beat by exactly 8 ``pix_clk`` cycles,
 and ``flagN_tvalid`` is low in every other cycle. ``flagN_tuser`` and
 ``flagN_tlast`` are low in every cycle in which ``flagN_tvalid`` is low.
 ``flagN_tdata`` is undefined while ``flagN_tvalid`` is low, as AXI4-Stream
-allows, and the defect-merge block takes it only with a beat. While ``pix_rst_n`` is low,
-and for the two cycles of its synchronizer after it rises, no beat is taken
-and the flag valids are low. With ``scan_mode`` at 1 the reset synchronizers
-are bypassed, so a beat is taken in the first cycle after ``pix_rst_n`` rises,
-and a ring word in the first ``ring_clk`` cycle after ``ring_rst_n`` rises.
+allows, and the defect-merge block takes it only with a beat. It can change
+only at a ``pix_clk`` edge *k* for which ``pixelN_tvalid`` was taken high at
+one of the edges *k* - 8 to *k* - 2, and it keeps its value at every other
+edge, because the lane's clock gate is open only while a beat is in the lane.
+For example, a lone lane 0 beat taken at edge 100 is on the flag outputs from
+edge 107 to edge 108, and ``flag0_tdata`` can change at edges 102 to 108 only.
+
+While ``pix_rst_n`` is low, and for the two cycles of its synchronizer after
+it rises, no beat is taken and the flag valids are low. With ``scan_mode`` at
+1 the reset synchronizers are bypassed, so a beat is taken in the first cycle
+after ``pix_rst_n`` rises, and a ring word in the first ``ring_clk`` cycle
+after ``ring_rst_n`` rises. ``flagN_tdata`` has no reset, and the reset holds
+the clock gates open. ``flagN_tdata`` can therefore change at every edge while
+``pix_rst_n`` is low and at the first three edges after it rises, the third
+of which is the first that can take a beat. With ``scan_mode`` at 1 this
+holds for the first edge after the rise only. The rule above holds only with
+``scan_en`` low, because ``scan_en`` opens every clock gate.
 
 Ring packets
 ------------
