@@ -45,8 +45,8 @@ export PDN_TCL = $(FLOW_ROOT)pdn.tcl
 export MACRO_PLACE_HALO = 0 0
 export CHANNEL_DENSITY = 50
 export CENTRE_BAND_DENSITY = 30
-export PIN_LAYER_HORIZONTAL = Metal3
-export PIN_LAYER_VERTICAL = Metal4
+# Pins are placed and fixed from this plan; the flow's own pin placement after global placement is skipped.
+export PIN_PLAN = $(FLOW_ROOT)pin_plan.csv
 # The netlist's buffers are kept. Without them repair after placement started from bare high-fanout nets
 # and ended at -2.60 ns instead of -0.77 ns after detailed placement.
 export REMOVE_ABC_BUFFERS = 0
@@ -61,6 +61,9 @@ export PLACE_DENSITY = 0.60
 # Timing-driven placement would strip the netlist's buffers (remove_buffers) before placing.
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
+# Port registers are held beside their pins after the power grid. Held in the floorplan, flag registers in rows
+# that cross the lane 1 stack kept a row under an SRAM halo whole, which the SRAM grid refused (PDN-0008).
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_ROOT)port_registers.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_ROOT)scan_stitch.tcl
 export PRE_RESIZE_TCL = $(FLOW_ROOT)pre_resize.tcl
 
@@ -78,14 +81,18 @@ export CTS_MAX_SKEW = 0.2
 export SKIP_CTS_REPAIR_TIMING = 1
 # SRAM clock pins ahead of the registers' mean latency, for the read path and the SRAMs' input hold
 export SRAM_CLOCK_ADVANCE = 0.5
+# Port registers clocked later than this after the registers' mean get their leaf moved up the tree
+export PORT_CLOCK_LATE = 0.15
 export POST_CTS_TCL = $(FLOW_ROOT)post_cts.tcl
 
 # Timing repair
 export LAYER_PARASITICS_FILE = $(FLOW_ROOT)layer_rc.tcl
 export HOLD_SLACK_MARGIN = 0.1
 # Sign-off's extraction reads the long fit-engine requests into the west SRAMs up to 0.5 ns slower than the
-# flow's estimate, so setup repair keeps some slack in hand.
-export SETUP_SLACK_MARGIN = 0.2
+# flow's estimate, so setup repair keeps some slack in hand. With the port registers held at their pins, repair
+# to 0.2 here and 0.3 on the routes left the accumulate loop at +0.30 ns in sign-off; 0.6 and 0.8 gave +0.76 ns
+# for about 880 more cells (run 009).
+export SETUP_SLACK_MARGIN = 0.6
 # A weak gate that drives an SRAM input and its antenna diode ended 28% over the SRAM's slew limit after
 # detailed routing, so design repair keeps a fifth of every slew limit in hand.
 export SLEW_MARGIN = 20
@@ -102,9 +109,9 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_ROOT)post_grt.tcl
 # Repair on the extracted routes
 # The extraction rules give nominal wires and sign-off reads the slow corner 12% heavier, so limits are repaired
 # with that much in hand. Before the slew aim of the SDC, sign-off read a path behind a long net 0.6 ns slower
-# than this extraction did. Setup is repaired to 0.3 ns, which leaves room for such paths.
+# than this extraction did. Setup is repaired to 0.8 ns, which leaves room for such paths.
 export ECO_ROUNDS = 3
-export ECO_SETUP_MARGIN = 0.3
+export ECO_SETUP_MARGIN = 0.8
 export ECO_HOLD_MARGIN = 0.05
 export ECO_LIMIT_MARGIN = 12
 

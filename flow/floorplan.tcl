@@ -186,18 +186,107 @@ set band [odb::dbBlockage_create $block [to_dbu $core_x0] [to_dbu $centre_y0] \
   [to_dbu [expr {$sum_x + $sum_width + $halo_outer}]] [to_dbu $centre_y1]]
 $band setMaxDensity $::env(CENTRE_BAND_DENSITY)
 
-# Pins by edge
+# Pins from the pin plan
+# Every port has its edge, layer, track and order in flow/pin_plan.csv. The pins are fixed (FIRM) here, so that
+# no later step moves them, and the floorplan stops on any port that the plan leaves out or misplaces.
+source [file join [file dirname $::env(PIN_PLAN)] pin_plan.tcl]
+set plan [read_pin_plan $::env(PIN_PLAN)]
+set tech [$db getTech]
 set north_x0 [expr {max($die_x1 / 2.0, $sum_x + $sum_width + $halo_outer)}]
+set windows [dict create \
+  west [list $centre_y0 $centre_y1 HORIZONTAL] \
+  east [list $core_y0 $core_y1 HORIZONTAL] \
+  north [list $north_x0 [expr {$die_x1 - $margin}] VERTICAL]]
 
-set west_pins [get_ports {pixel0_* pixel1_*}]
-set east_pins [get_ports {flag0_* flag1_*}]
-set north_pins [get_ports {ring_in_* ring_out_* scan_* pix_clk ring_clk pix_rst_n ring_rst_n}]
-set placed_pins [expr {[llength $west_pins] + [llength $east_pins] + [llength $north_pins]}]
-if {$placed_pins != [llength [all_inputs]] + [llength [all_outputs]]} {
-  utl::error FLW 6 "$placed_pins of [expr {[llength [all_inputs]] + [llength [all_outputs]]}] ports have an edge."
+set ports {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ni {POWER GROUND}} {
+    lappend ports [$bterm getName]
+  }
+}
+foreach port $ports {
+  if {![dict exists $plan $port]} {
+    utl::error FLW 80 "Port $port is missing from the pin plan."
+  }
+}
+dict for {port entry} $plan {
+  if {$port ni $ports} {
+    utl::error FLW 81 "The pin plan names $port, which the netlist does not have."
+  }
 }
 
-set_io_pin_constraint -pin_names $west_pins -region [format "left:%.2f-%.2f" $centre_y0 $centre_y1]
-set_io_pin_constraint -pin_names $east_pins -region [format "right:%.2f-%.2f" $centre_y0 $centre_y1]
-set_io_pin_constraint -pin_names $north_pins -region [format "top:%.2f-%.2f" $north_x0 [expr {$die_x1 - $margin}]]
-place_pins -hor_layers $::env(PIN_LAYER_HORIZONTAL) -ver_layers $::env(PIN_LAYER_VERTICAL)
+set edge_pins [dict create west {} east {} north {}]
+dict for {port entry} $plan {
+  lassign $entry order edge layer position
+  if {![dict exists $windows $edge]} {
+    utl::error FLW 82 "Port $port is planned on the $edge edge, which takes no pins."
+  }
+  lassign [dict get $windows $edge] low high direction
+  set tech_layer [$tech findLayer $layer]
+  if {$tech_layer eq "NULL" || [$tech_layer getType] ne "ROUTING" || [$tech_layer getDirection] ne $direction} {
+    utl::error FLW 83 "Port $port is planned on $layer, which is no $direction routing layer."
+  }
+  if {$position <= $low || $position >= $high} {
+    utl::error FLW 84 [format "Port %s at %.2f um lies outside the %s window %.2f to %.2f um." \
+      $port $position $edge $low $high]
+  }
+  set grid [$block findTrackGrid $tech_layer]
+  set tracks [expr {$direction eq "HORIZONTAL" ? [$grid getGridY] : [$grid getGridX]}]
+  if {[to_dbu $position] ni $tracks} {
+    utl::error FLW 85 "Port $port at $position um is off the $layer track grid."
+  }
+  dict lappend edge_pins $edge [list $position $order $port $tech_layer]
+}
+
+# Order along each edge, and room between neighbours
+dict for {edge pins} $edge_pins {
+  set index 0
+  set previous {}
+  foreach pin [lsort -real -index 0 $pins] {
+    lassign $pin position order port tech_layer
+    if {$order != $index} {
+      utl::error FLW 86 "Port $port is planned as number $order on the $edge edge, but lies at number $index."
+    }
+    if {$previous ne ""} {
+      lassign $previous previous_position previous_port previous_layer
+      set room [expr {([$tech_layer getWidth] + [$tech_layer getSpacing]) / double($dbu)}]
+      if {$previous_layer eq $tech_layer && $position - $previous_position < $room - 1e-6} {
+        utl::error FLW 87 "Pins $previous_port and $port overlap or stand closer than $room um."
+      }
+    }
+    set previous [list $position $port $tech_layer]
+    incr index
+  }
+}
+
+# Pin shapes at the minimum width, 0.72 um long, which meets the layers' minimum area
+set pin_length 0.72
+dict for {port entry} $plan {
+  lassign $entry order edge layer position
+  set width [expr {[[$tech findLayer $layer] getWidth] / double($dbu)}]
+  switch $edge {
+    west {
+      set location [list [expr {$pin_length / 2}] $position]
+      set size [list $pin_length $width]
+    }
+    east {
+      set location [list [expr {$die_x1 - $pin_length / 2}] $position]
+      set size [list $pin_length $width]
+    }
+    north {
+      set location [list $position [expr {$die_y1 - $pin_length / 2}]]
+      set size [list $width $pin_length]
+    }
+  }
+  place_pin -pin_name $port -layer $layer -location $location -pin_size $size -force_to_die_boundary
+  set bterm [$block findBTerm $port]
+  foreach bpin [$bterm getBPins] {
+    $bpin setPlacementStatus FIRM
+    set box [lindex [$bpin getBoxes] 0]
+    set centre [expr {$edge eq "north" ? ([$box xMin] + [$box xMax]) / 2 : ([$box yMin] + [$box yMax]) / 2}]
+    if {$centre != [to_dbu $position]} {
+      utl::error FLW 88 "Port $port was placed at [expr {$centre / double($dbu)}] um, not at $position um."
+    }
+  }
+}
+utl::info FLW 89 "[dict size $plan] pins placed from the pin plan."

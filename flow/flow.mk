@@ -35,10 +35,10 @@ define flow_stamp
 endef
 
 FLOW_COMMON := flow/config.mk flow/flow.mk flow/layer_rc.tcl flow/stage_checks.tcl scripts/check_floorplan.tcl \
-  $(wildcard tools/flow_hooks.mk)
+  flow/pin_plan.csv flow/pin_plan.tcl $(wildcard tools/flow_hooks.mk)
 FLOORPLAN_INPUTS := $(SYNTH_NETLIST) $(FLOW_SDC) flow/floorplan.tcl flow/make_tracks.tcl flow/fastroute.tcl \
   flow/post_floorplan.tcl flow/scan_swap.tcl flow/sram_ties.tcl flow/pdn.tcl $(FLOW_COMMON)
-PLACE_INPUTS := $(FLOW_WORK)/floorplan.sha256 flow/scan_stitch.tcl $(FLOW_COMMON)
+PLACE_INPUTS := $(FLOW_WORK)/floorplan.sha256 flow/port_registers.tcl flow/scan_stitch.tcl $(FLOW_COMMON)
 CTS_INPUTS := $(FLOW_WORK)/place.sha256 flow/pre_resize.tcl flow/post_cts.tcl flow/timing_report.tcl \
   tools/pnr_paths.tcl $(FLOW_COMMON)
 GRT_INPUTS := $(FLOW_WORK)/cts.sha256 flow/sram_antennas.tcl flow/post_grt.tcl $(FLOW_COMMON)
@@ -76,7 +76,10 @@ $(FLOW_WORK)/place.sha256: $(PLACE_INPUTS) FORCE
 
 $(FLOW_WORK)/place.def: $(FLOW_WORK)/place.sha256 $(FLOW_WORK)/floorplan.def
 	rm -f $(FLOW_RESULTS)/3_* $(FLOW_LOGS)/3_*
-	$(FLOW_RUN) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	$(FLOW_RUN) do-3_1_place_gp_skip_io
+	@# The flow's own pin step would place every pin again around the cells; the plan's fixed pins pass unchanged.
+	cp $(FLOW_RESULTS)/3_1_place_gp_skip_io.odb $(FLOW_RESULTS)/3_2_place_iop.odb
+	$(FLOW_RUN) do-3_3_place_gp
 	$(call flow_check,place,$(FLOW_RESULTS)/3_3_place_gp.odb)
 	cp $(FLOW_RESULTS)/3_3_place_gp.odb $(FLOW_WORK)/place.odb
 
@@ -162,3 +165,6 @@ FINISH_TARGETS := $(FLOW_TARGETS) cts grt route eco finish final-pictures
 FLOW_CLEAN := $(FLOW_WORK)
 
 all: $(FINISH_TARGETS)
+
+# Cells by unit and the global route's usage
+include flow/pictures.mk

@@ -166,6 +166,61 @@ foreach sram $srams {
 }
 estimate_parasitics -placement
 
+# Port registers
+# The pixel and flag registers stand at the west and east edges, the sinks farthest from the tree's root, and
+# the west ones came in up to 0.41 ns after the registers' mean, against the port skew limit of 0.5 ns. Each leaf
+# cell that clocks a port register more than PORT_CLOCK_LATE after the mean has its input moved up the tree to
+# the net that brings its latest port register nearest the mean.
+source [file join [file dirname $::env(PIN_PLAN)] pin_plan.tcl]
+set mean [mean_clock_arrival pix_clk slow]
+set late_leaves [dict create]
+dict for {port entry} [read_pin_plan $::env(PIN_PLAN)] {
+  if {[lindex $entry 1] ni {west east}} {
+    continue
+  }
+  set clock_pin [[port_register [$block findBTerm $port]] findITerm CLK]
+  set arrival [clock_arrival [pin_name $clock_pin] rise]
+  if {$arrival > $mean + $::env(PORT_CLOCK_LATE)} {
+    set leaf [[driver_of [$clock_pin getNet]] getInst]
+    if {![dict exists $late_leaves $leaf] || [lindex [dict get $late_leaves $leaf] 1] < $arrival} {
+      dict set late_leaves $leaf [list [pin_name $clock_pin] $arrival]
+    }
+  }
+}
+dict for {leaf latest} $late_leaves {
+  lassign $latest name before
+  set leaf_input [signal_input $leaf]
+  set candidates [list [$leaf_input getNet]]
+  set net [$leaf_input getNet]
+  set inversions 0
+  while {1} {
+    set driver [driver_of $net]
+    if {$driver eq "" || [string match sg13g2_slgcp* [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    incr inversions [inverting [$driver getInst]]
+    set net [[signal_input [$driver getInst]] getNet]
+    if {$inversions % 2 == 0 && [llength [loads_of $net]] < 8} {
+      lappend candidates $net
+    }
+  }
+  set best ""
+  foreach net $candidates {
+    $leaf_input disconnect
+    $leaf_input connect $net
+    estimate_parasitics -placement
+    set miss [expr {abs([clock_arrival $name rise] - $mean)}]
+    if {$best eq "" || $miss < $best_miss} {
+      lassign [list $net $miss] best best_miss
+    }
+  }
+  $leaf_input disconnect
+  $leaf_input connect $best
+  estimate_parasitics -placement
+  utl::info FLW 63 [format "%s, latest port register %s, moved from %.2f to %.2f ns, registers' mean %.2f ns." \
+    [$leaf getName] $name $before [clock_arrival $name rise] $mean]
+}
+
 repair_timing_helper
 detailed_placement
 

@@ -4,10 +4,14 @@
 # SRAM input or starts at an SRAM output. Each driven SRAM input gets a buffer of its own just past the halo,
 # which also keeps the pin under its 0.6 ns slew limit (a weak gate with a diode beside the pin went over it
 # after routing), and the long wire then ends on a cell whose antenna values the router knows. Every gate that
-# an SRAM output drives gets a diode beside it. Tie cells stand beside their pins and need neither.
+# an SRAM output drives from more than 50 um away gets a diode beside it. A nearer gate, such as a read register
+# at its pin, has at most about 100 um of wire, under half of the kit's cumulative area ratio of 200 for the
+# smallest gate it drives, and a diode there only crowded the read registers' row: legalized 370 um away, one
+# put 65 fF on its SRAM output (limit 64 fF). Tie cells stand beside their pins and need neither.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set clearance 12.0
+set diode_distance 50.0
 
 # The hook is sourced inside a proc, so the count is kept in the global namespace.
 proc add_diode {net x y} {
@@ -21,6 +25,7 @@ proc add_diode {net x y} {
 
 set ::diode_count 0
 set buffers 0
+set near_gates 0
 set srams {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] eq "BLOCK"} {
@@ -56,16 +61,23 @@ foreach sram $srams {
         -buffer_name sram_input_buffer -net_name sram_input_net -location [list $x $y]
       incr buffers
     } elseif {[$iterm isOutputSignal]} {
+      set pin [$iterm getBBox]
       foreach load [$net getITerms] {
         if {[$load isInputSignal] && [[[$load getInst] getMaster] getType] ne "BLOCK"} {
           lassign [[$load getInst] getLocation] x y
-          add_diode $net $x $y
+          set distance [expr {(abs($x - [$pin xMin]) + abs($y - [$pin yMin])) / double($dbu)}]
+          if {$distance > $diode_distance} {
+            add_diode $net $x $y
+          } else {
+            incr near_gates
+          }
         }
       }
     }
   }
 }
-utl::info FLW 50 "Added $buffers buffers at SRAM inputs and $::diode_count antenna diodes at the gates that SRAMs drive."
+utl::info FLW 50 "Added $buffers buffers at SRAM inputs and $::diode_count antenna diodes at the gates that SRAMs drive;\
+  $near_gates gates within $diode_distance um of their SRAM output need none."
 
 # The read registers stand at their SRAM pins since placement. The buffers and diodes added here crowd those
 # rows, and legalizing them once pushed two read registers 420 um away, which put 68 fF on an SRAM output (limit

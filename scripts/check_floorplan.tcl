@@ -214,10 +214,13 @@ if {$channel_area > 0} {
   fail "no channel density limit"
 }
 
-# Pin sides
+# Pins against the pin plan
+source [file join [file dirname $::env(PIN_PLAN)] pin_plan.tcl]
+set plan [read_pin_plan $::env(PIN_PLAN)]
 set band_y0 [dict get $rows 1 sum 0]
 set band_y0 [$band_y0 yMax]
 set band_y1 [[dict get $rows 0 sum 1] yMin]
+set planned_ports [dict keys $plan]
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   if {[$bterm getSigType] in {POWER GROUND}} {
@@ -235,22 +238,63 @@ foreach bterm [$block getBTerms] {
     fail "port $name has [llength $bpins] pins"
     continue
   }
+  if {![dict exists $plan $name]} {
+    fail "port $name is not in the pin plan"
+    continue
+  }
+  set planned_ports [lsearch -all -inline -exact -not $planned_ports $name]
+  lassign [dict get $plan $name] order edge planned_layer position
   set box [lindex [[lindex $bpins 0] getBoxes] 0]
   set layer [[$box getTechLayer] getName]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  if {[string match pixel* $name]} {
-    set good [expr {$x <= [$die xMin] + $dbu && $y > $band_y0 && $y < $band_y1}]
-  } elseif {[string match flag* $name]} {
-    set good [expr {$x >= [$die xMax] - $dbu && $y > $band_y0 && $y < $band_y1}]
-  } else {
-    set good [expr {$y >= [$die yMax] - $dbu && $x > [$die xMax] / 2}]
+  switch $edge {
+    west {
+      set good [expr {[$box xMin] == [$die xMin] && $y == round($position * $dbu) && $y > $band_y0 && $y < $band_y1}]
+    }
+    east {
+      set good [expr {[$box xMax] == [$die xMax] && $y == round($position * $dbu)
+                      && $y > [$core yMin] && $y < [$core yMax]}]
+    }
+    north {
+      set good [expr {[$box yMax] == [$die yMax] && $x == round($position * $dbu) && $x > [$die xMax] / 2}]
+    }
+    default {
+      set good 0
+    }
   }
   if {!$good} {
-    fail "port $name at ([microns $x], [microns $y]) is off its edge"
+    fail "port $name at ([microns $x], [microns $y]) is not at its planned $edge position $position um"
   }
-  if {$layer ni {Metal2 Metal3 Metal4 Metal5}} {
-    fail "port $name is on $layer"
+  if {$layer ne $planned_layer} {
+    fail "port $name is on $layer, planned on $planned_layer"
+  }
+  if {[[lindex $bpins 0] getPlacementStatus] ni {FIRM LOCKED COVER}} {
+    fail "port $name is not fixed"
+  }
+}
+foreach name $planned_ports {
+  fail "the pin plan names $name, which the layout does not have"
+}
+
+# Port registers beside their pins from placement on
+set register_reach 80.0
+if {$stage ne "floorplan"} {
+  dict for {name entry} $plan {
+    lassign $entry order edge layer position
+    if {$edge ni {west east}} {
+      continue
+    }
+    if {[catch {port_register [$block findBTerm $name]} register]} {
+      fail "port $name: $register"
+      continue
+    }
+    set box [$register getBBox]
+    set reach [expr {$edge eq "west" ? [$box xMax] - [$die xMin] : [$die xMax] - [$box xMin]}]
+    if {[$register getPlacementStatus] ni {FIRM LOCKED COVER} || [microns $reach] > $register_reach
+        || [$box yMax] < round($position * $dbu) - 4 * [$box dy] || [$box yMin] > round($position * $dbu) + 4 * [$box dy]} {
+      fail "register [$register getName] of $name is not held within $register_reach um of its pin"
+    }
   }
 }
 

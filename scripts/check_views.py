@@ -88,12 +88,57 @@ def lef_macro(path, top):
         direction = re.search(r"DIRECTION\s+(\w+)", pin)
         use = re.search(r"\bUSE\s+(\w+)", pin)
         layers = set(re.findall(r"^\s*LAYER\s+(\S+)\s*;", pin, re.M))
+        shapes = []
+        for port in re.findall(r"^\s*PORT\s*$(.*?)^\s*END\s*$", pin, re.S | re.M):
+            layer = None
+            for line in port.splitlines():
+                words = line.replace(";", " ").split()
+                if words[:1] == ["LAYER"]:
+                    layer = words[1]
+                elif words[:1] == ["RECT"] and len(words) == 5:
+                    shapes.append((layer, *(float(value) for value in words[1:])))
         pins[name] = {
             "direction": DIRECTIONS.get(direction.group(1), direction.group(1)) if direction else None,
             "use": use.group(1) if use else "SIGNAL",
             "layers": layers,
+            "shapes": shapes,
         }
     return (float(size.group(1)), float(size.group(2))), pins
+
+
+def read_pin_plan(path):
+    """Port name to (edge, layer, position) from the pin plan's CSV lines."""
+    plan = {}
+    for number, line in enumerate(read(path).splitlines(), 1):
+        line = line.strip()
+        if not line or line.startswith("#") or line.startswith("order,"):
+            continue
+        fields = line.split(",")
+        try:
+            _, port, edge, layer, position = fields
+            plan[port] = (edge, layer, float(position))
+        except ValueError:
+            raise ViewError(f"{path}:{number} is not an order, port, edge, layer and position")
+    if not plan:
+        raise ViewError(f"{path} plans no pins")
+    return plan
+
+
+def pin_place(shapes, size):
+    """Edge, layer and position along the edge of a pin that has one shape at the abstract's boundary."""
+    if len(shapes) != 1:
+        return None
+    layer, x0, y0, x1, y1 = shapes[0]
+    width, height = size
+    if abs(x0) < 0.0005:
+        return "west", layer, round((y0 + y1) / 2, 3)
+    if abs(x1 - width) < 0.0005:
+        return "east", layer, round((y0 + y1) / 2, 3)
+    if abs(y1 - height) < 0.0005:
+        return "north", layer, round((x0 + x1) / 2, 3)
+    if abs(y0) < 0.0005:
+        return "south", layer, round((x0 + x1) / 2, 3)
+    return None
 
 
 def def_die(path):
@@ -367,6 +412,7 @@ def main():
     parser.add_argument("--liberty", action="append", default=[])
     parser.add_argument("--spef", action="append", default=[])
     parser.add_argument("--sdc", action="append", default=[], metavar="MODE=FILE")
+    parser.add_argument("--pin-plan", required=True)
     arguments = parser.parse_args()
     if not arguments.liberty:
         print("views-check FAIL: no Liberty file given")
@@ -395,6 +441,23 @@ def main():
         if any(abs(a - b) > 0.0005 for a, b in zip(size, die)):
             problems.append(f"{arguments.lef} is {size[0]} by {size[1]} um, the die of {arguments.layout} "
                             f"{die[0]} by {die[1]} um")
+
+        # LEF pins against the pin plan
+        plan = read_pin_plan(arguments.pin_plan)
+        for name in sorted(set(signals) | set(plan)):
+            if name not in plan:
+                problems.append(f"{arguments.lef}: pin {name} is not in {arguments.pin_plan}")
+                continue
+            if name not in signals:
+                problems.append(f"{arguments.pin_plan} plans {name}, which {arguments.lef} does not have")
+                continue
+            found = pin_place(pins[name]["shapes"], size)
+            edge, layer, position = plan[name]
+            if found is None:
+                problems.append(f"{arguments.lef}: pin {name} is not one shape at the boundary")
+            elif found[0] != edge or found[1] != layer or abs(found[2] - position) > 0.0005:
+                problems.append(f"{arguments.lef}: pin {name} is on the {found[0]} edge on {found[1]} at "
+                                f"{found[2]} um, planned on the {edge} edge on {layer} at {position} um")
 
         # Liberty against netlist
         for path in arguments.liberty:
@@ -453,7 +516,8 @@ def main():
     clocks = ", ".join(f"{name} on {', '.join(sorted(clock_ports))}"
                        for name, clock_ports in sorted(reference.clocks.items()))
     print(f"views-check PASS: {len(ports)} ports in netlist, LEF, {len(arguments.liberty)} Liberty and "
-          f"{len(arguments.spef)} SPEF files; LEF {size[0]} by {size[1]} um, as the die; every port "
+          f"{len(arguments.spef)} SPEF files; LEF {size[0]} by {size[1]} um, as the die, with every pin where "
+          f"{arguments.pin_plan} puts it; every port "
           f"constrained in {' and '.join(modes)} SDC, with the same clocks ({clocks})")
     return 0
 

@@ -111,6 +111,13 @@ needs = ["build/flow/final.def", "build/views/kasungu_ate.v", "build/views/kasun
 says = "views-check FAIL"
 
 [[fault]]
+name = "pin_moved_off_the_plan"
+build = '''rm -rf build/checks/views_pins && make build/checks/views_pins VIEWS_CHECKED=build/checks/views_pins && perl -0pi -e 's/(PIN pix_clk\b.*?RECT\s+)([0-9.]+) ([0-9.]+) ([0-9.]+)/$1.($2 + 1.92)." $3 ".($4 + 1.92)/se' build/checks/views_pins/kasungu_ate.lef'''
+command = "make views-check VIEWS_CHECKED=build/checks/views_pins"
+needs = ["build/flow/final.def", "build/views/kasungu_ate.lef", "build/views/kasungu_ate.v", "build/views/kasungu_ate_slow_1p08V_125C.spef", "build/views/kasungu_ate_typ_1p20V_25C.spef", "build/views/kasungu_ate_fast_1p32V_m40C.spef"]
+says = "views-check FAIL"
+
+[[fault]]
 name = "mutant_proof_on_a_real_change"
 build = "cp tests/formal/accumulator_valid_reset/bad.patch tests/formal/accumulator_valid_reset/mutant.patch"
 command = "make mutant-proofs"
