@@ -93,12 +93,13 @@ target-check:
 	\
 	if [ -f $(TARGET_DEF) ]; then \
 	  counts=$$(awk '/^COMPONENTS /{total = $$2; inside = 1; next} /^END COMPONENTS/{exit} \
-	    inside && /^ *- / && $$3 !~ /^sg13g2_(fill|decap)/ {cells++} END {print total + 0, cells + 0}' $(TARGET_DEF)); \
+	    inside && /^ *- / && $$3 !~ /^(sg13g2_(fill|decap)|RM_IHPSG13_)/ {cells++} END {print total + 0, cells + 0}' \
+	    $(TARGET_DEF)); \
 	  set -- $$counts; \
 	  if [ "$$1" -gt 0 ]; then \
 	    awk -v total=$$1 -v cells=$$2 -v planned=$(PLANNED_INSTANCES) -v def=$(TARGET_DEF) 'BEGIN { \
-	      printf "placed instances %d in %s, %d without fill and decap, against %d planned (%+.1f%%)\n", \
-	        total, def, cells, planned, 100.0 * (cells - planned) / planned }'; \
+	      printf "placed instances %d in %s (standard cells without fill; SRAMs left out), against %d planned (%+.1f%%)\n", \
+	        cells, def, planned, 100.0 * (cells - planned) / planned }'; \
 	  else echo "no instance count in $(TARGET_DEF)"; failed=1; fi; \
 	else echo "$(TARGET_DEF) is missing"; failed=1; fi; \
 	\

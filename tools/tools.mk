@@ -70,3 +70,4 @@ endef
 
 # Registers that only the keep policy holds
 include tools/register_report.mk
+include tools/unit_cells.mk

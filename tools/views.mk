@@ -117,9 +117,9 @@ $(VIEWS_REPORTS): $(VIEWS_REPORT)/%.txt: $(VIEWS_DIR)/kasungu_ate_%.spef FORCE
 # Agreement of the views
 # A set of views under build/checks that is not there yet starts as a copy of the built one, with links to the
 # large files, so that a check of one changed file needs no full copy.
-views-check: $(filter build/checks/%,$(VIEWS_CHECKED))
+views-check: $(filter build/checks/%,$(VIEWS_CHECKED)) flow/pin_plan.csv
 	@$(CHECK_PYTHON) scripts/check_views.py --netlist $(VIEWS_CHECKED)/kasungu_ate.v \
-	  --lef $(VIEWS_CHECKED)/kasungu_ate.lef --def $(VIEWS_FROM)/final.def \
+	  --lef $(VIEWS_CHECKED)/kasungu_ate.lef --def $(VIEWS_FROM)/final.def --pin-plan flow/pin_plan.csv \
 	  $(foreach mode,$(VIEWS_MODES),--sdc $(mode)=$(VIEWS_CHECKED)/kasungu_ate_$(mode).sdc) \
 	  $(foreach corner,$(VIEWS_CORNERS),--liberty $(VIEWS_CHECKED)/kasungu_ate_$(corner).lib \
 	    --spef $(VIEWS_CHECKED)/kasungu_ate_$(corner).spef)
