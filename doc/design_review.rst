@@ -67,3 +67,23 @@ S3   The probe sum, pass counts and sequence number could mix  medium   Probe co
 S4   A segment absent from the first frame took the next       medium   Both coefficient sets reset to a = 2^23 - 1, b = 0.          ``late_segment``
      set's reset value (zero) and flagged every pixel.
 ==== ========================================================= ======== ============================================================ ==============================
+
+After release 1.0
+-----------------
+
+Two cases came up after release 1.0. They changed the floorplan and the
+specification, not the RTL.
+
+==== ========================================================= ======== ============================================================ ==============================
+id   failing case                                              severity fix                                                          covered by
+==== ========================================================= ======== ============================================================ ==============================
+T1   The placer ordered the pins within their edge windows,    medium   A committed pin plan gives every port's edge, layer, track   floorplan check of every
+     so the pin order moved with the netlist between runs               and order. The floorplan places the pins from it and stops   stage, ``make views-check``
+     005 and 006, and the chip could not fix its routing to             on a missing, off-track or crowded pin. Port registers are   and its moved-pin fault,
+     the four copies.                                                   held beside their pins.                                      run 009
+T2   ``flagN_tdata`` was undefined between beats, so a         medium   The specification states the edges at which                  every testbench run,
+     threshold lane's clock gate that never closes changed              ``flagN_tdata`` may change, and the bench checks it in       control mutant 91
+     nothing that the bench checked, although power at the              every cycle on both lanes.
+     workload counts on the gating.
+==== ========================================================= ======== ============================================================ ==============================
+

@@ -100,22 +100,44 @@ tables below come from it.
 Pins
 ----
 
-Every signal pin is a 0.2 µm by 0.72 µm shape at the die edge. Positions are
-the pin centres in run 006, and the exact shapes are in the LEF.
+The pin map below is the block's pin plan (``flow/pin_plan.csv``), frozen
+from release 1.1 on. The flow places every pin from it, and ``make
+views-check`` holds the LEF to it. Every signal pin is a 0.2 µm by 0.72 µm
+shape at the die edge, centred on a track of its layer, and positions are the
+pin centres. Neighbouring pins stand four tracks apart (1.68 µm on Metal3,
+1.92 µm on Metal4). The specification's floorplan section gives the reasons
+for the plan.
 
-======= ================================================================ ======== ==========================
-edge    ports                                                            layer    position (µm)
-======= ================================================================ ======== ==========================
-west    ``pixel0_*``, ``pixel1_*``                                       Metal3   y = 445.6 to 530.5
-east    ``flag0_*``, ``flag1_*``                                         Metal3   y = 445.6 to 489.3
-north   ``pix_clk``                                                      Metal2   x = 1253.3
-north   ``ring_clk``                                                     Metal2   x = 1334.9
-north   ``pix_rst_n``, ``ring_rst_n``, ``scan_en``, ``scan_mode``        Metal2   x = 1276.3 to 1450.1
-north   ``ring_in_*``, ``ring_out_*``                                    Metal2   x = 1274.4 to 1333.0
-north   ``scan_out[0]`` to ``scan_out[7]``                               Metal2   x = 1327.2 to 1361.8
-north   ``scan_in[0]`` to ``scan_in[7]``                                 Metal2   x = 1254.2 to 2230.6
+======= ======== ======================== ===================================================================
+edge    layer    position (µm)            pins in order
+======= ======== ======================== ===================================================================
+west    Metal3   y = 581.28 down to       lane 0: ``pixel0_tvalid``, ``pixel0_tuser``, ``pixel0_tlast``,
+                 535.92                   ``pixel0_tdata[24]`` down to ``pixel0_tdata[0]``
+west    Metal3   y = 499.80 down to       lane 1 in the same order
+                 454.44
+east    Metal3   y = 301.14 down to       lane 0: ``flag0_tvalid``, ``flag0_tuser``, ``flag0_tlast``,
+                 269.22                   ``flag0_tdata[16]`` down to ``flag0_tdata[0]``
+east    Metal3   y = 225.96 down to       lane 1 in the same order
+                 194.04
+north   Metal4   x = 1267.20 to 1349.76   ``ring_in_valid``, ``ring_in_first``, ``ring_in_data[0]`` to ``[15]``,
+                                          ``ring_rst_n``, ``ring_clk``, ``ring_out_valid``, ``ring_out_first``,
+                                          ``ring_out_data[0]`` to ``[15]``, ``scan_in[7]``, ``scan_out[7]``
+north   Metal4   x = 1436.16 to 1472.64   ``pix_rst_n``, ``pix_clk``, ``scan_en``, ``scan_mode``,
+                                          ``scan_in[0]`` to ``[6]``, ``scan_out[0]`` to ``[6]``
 south   none
-======= ================================================================ ======== ==========================
+======= ======== ======================== ===================================================================
+
+Within a group the pins follow one another at the pitch, except that each
+clock and reset has one free position on either side. The two pixel lanes,
+and the two flag lanes, differ by a shift alone (81.48 µm on the west edge,
+75.18 µm on the east edge), so the neighbours' lanes can be routed alike.
+
+A later change may move logic, buffers and the clock tree behind the pins,
+resize a port register or its buffer, and add hold delay cells between a
+pin and its register. It may not move, resize, reorder or rename a pin,
+change its layer, or take a pixel or flag register away from its pin.
+A change that needs any of these is a new pin plan, and the chip's routing
+to all four copies must be redone with it.
 
 Supply
 ------

@@ -26,14 +26,18 @@ pixel clock                  ``pix_clk``                      7.142 ns (140 MHz)
 ring clock                   ``ring_clk``                     40 ns (25 MHz), asynchronous to ``pix_clk``
 modes                        ``func``, ``shift``              ``shift`` runs both clocks at 40 ns
 resets                       ``pix_rst_n``, ``ring_rst_n``    active low
-segments per engine          ``SEGMENTS``                     12 (8 to 16 allowed)
+segments per engine          ``SEGMENTS``                     8 as hardened (12 planned, 8 to 16 allowed)
 gray bins per segment                                         16, bin index ``gray[9:6]``
 frame                                                         32 lines, nominally 512 beats a line
 pixel to flag latency                                         8 ``pix_clk`` cycles
 ============================ ================================ ==============================================
 
 ``SEGMENTS`` is a parameter of the top module. It is fixed for a hardened
-copy and can be read back through the ring (the identity register).
+copy and can be read back through the ring (the identity register). The plan
+put it at 12. The first placement counted well over the planned 30,000
+instances at any allowed value, so the block is hardened at 8, the value
+nearest the estimate. Run record 001 keeps that decision with its counts, and
+``make target-check`` stops if the netlist was built with another value.
 
 Data flow
 ---------
@@ -321,7 +325,11 @@ read registers are taken from ``pix_clk`` ahead of the clock gates, because
 the fit engine reads a bank while its lane is idle. Each accumulate lane, each
 threshold lane and the fit engine has its own clock gate
 (``sg13g2_slgcp_1``), enabled while it holds or receives work. The gates'
-test enable is ``scan_en``.
+test enable is ``scan_en``. A threshold lane's gate is enabled while a beat
+is in the lane, from the front end's stage 2 to the flag register, and while
+``pix_rst_n`` holds the lane in reset. Between beats the lane's clock stops,
+so ``flagN_tdata`` keeps the value of the last beat. This is the one effect of
+the gating that the ports show, and ``doc/interface.rst`` gives its exact edges.
 
 Each reset is asserted asynchronously in its own domain and released through
 a two-flop synchronizer. Each domain's local reset also reaches the other domain
@@ -393,13 +401,14 @@ sum bank and count bank side by side, bank 0 above bank 1, the two rows with
 their pin edges facing one channel of 140 µm. Lane 0's stack is on the north
 edge and lane 1's on the south edge. Halos are 10 µm on the channel sides and
 20 µm elsewhere. The centre band between the stacks carries the front end
-and the first threshold stages east. The east half holds the coefficient
-store, the threshold output stages, the fit engine and, under the north pins,
-the ring slice.
+and the beats east. The east half holds the fit engine in its north part,
+where it reaches the east mouths of both channels, the ring slice under the
+north pins, and the coefficient store with both threshold lanes in its south
+part.
 
-Pins: pixels on the west edge in the centre band, flags on the east edge in
-the centre, ring, scan, clocks and resets on the north edge over the east
-half. Signals route on Metal1 to Metal5. The grid is Metal1 rails, Metal5
+Pixels enter on the west edge in the centre band, flags leave on the east
+edge, and the ring, scan, clocks and resets are on the north edge over the
+east half. Signals route on Metal1 to Metal5. The grid is Metal1 rails, Metal5
 horizontal straps over the cells and the SRAM supply pins, and TopMetal1
 vertical straps, which carry the block's supply pins. TopMetal2 is the chip's.
 Static IR drop is at most 3% per rail.
@@ -429,3 +438,71 @@ east half                       about 980 µm          core width less the 80 µ
 
 The outline was fixed at RTL freeze and is kept by the floorplan script even
 if the cell area moves later.
+
+Pin plan
+~~~~~~~~
+
+Every signal pin has a fixed edge, layer, track and order, listed in
+``flow/pin_plan.csv``, which ``flow/pin_plan.py`` writes. The plan follows the
+data flow: a beat enters on the west edge, crosses the centre band and leaves
+on the east edge, and the ring and test ports sit on the north edge over the
+logic that uses them. It is frozen from release 1.1 on, and the integration
+notes give it as the pin map.
+
+======= ======== ======================== ===================================================================
+edge    layer    position (µm)            pins in order
+======= ======== ======================== ===================================================================
+west    Metal3   y = 581.28 down to       lane 0: ``pixel0_tvalid``, ``pixel0_tuser``, ``pixel0_tlast``,
+                 535.92                   ``pixel0_tdata[24]`` down to ``pixel0_tdata[0]``
+west    Metal3   y = 499.80 down to       lane 1 in the same order
+                 454.44
+east    Metal3   y = 301.14 down to       lane 0: ``flag0_tvalid``, ``flag0_tuser``, ``flag0_tlast``,
+                 269.22                   ``flag0_tdata[16]`` down to ``flag0_tdata[0]``
+east    Metal3   y = 225.96 down to       lane 1 in the same order
+                 194.04
+north   Metal4   x = 1267.20 to 1349.76   ring group: ``ring_in_valid``, ``ring_in_first``, ``ring_in_data[0]``
+                                          to ``[15]``, ``ring_rst_n``, ``ring_clk``, ``ring_out_valid``,
+                                          ``ring_out_first``, ``ring_out_data[0]`` to ``[15]``,
+                                          ``scan_in[7]``, ``scan_out[7]``
+north   Metal4   x = 1436.16 to 1472.64   pixel group: ``pix_rst_n``, ``pix_clk``, ``scan_en``, ``scan_mode``,
+                                          ``scan_in[0]`` to ``[6]``, ``scan_out[0]`` to ``[6]``
+======= ======== ======================== ===================================================================
+
+Neighbouring pins stand four tracks apart (1.68 µm on Metal3, 1.92 µm on
+Metal4), and each clock and reset has one free position on either side. Every
+pin is a 0.2 µm by 0.72 µm shape at the die edge, centred on a track of its
+layer.
+
+On the west edge, lane 0's pins lie above the band's centre line, on the side
+of its SRAM stack and channel, and lane 1's below it, so the two lanes' paths
+from the front end to their channels do not cross. Both lanes keep the same
+order, so the difference-image block's two lanes reach them by one shift of
+81.48 µm. The threshold lanes settle in the south of the east half on
+either side of the coefficient store, whose active set they read every
+cycle, lane 0 to the west of it and a little higher. On the east edge each
+flag group is level with the threshold lane that drives it, lane 0's above
+lane 1's. The flag registers stand at the pins, so lane 0's last stage
+reaches them across about 800 µm in a full register-to-register cycle.
+
+The north edge is grouped by clock domain. The ring group lies over the ring
+slice, with ``ring_clk`` over the ring registers. The pixel group holds the
+pixel-side reset, the clock and the scan ports of the seven ``pix_clk``
+chains, and ``pix_clk`` stands over the mean position of its sinks, where the
+clock tree's trunk starts (x = 1,440 µm against 1,449 µm in run 010). Chain 7
+is the ``ring_clk`` chain, so its ports are in the ring group. ``scan_en`` and
+``scan_mode`` serve both domains and sit with the pixel group.
+
+Each pixel input register and flag output register is placed beside its pin
+before global placement and held there, so a port's budget covers only the
+way from the pin to the flop, with at most a buffer and hold delay cells
+between them. The far west registers are the clock tree's latest sinks, so
+after the tree is built their leaf cells are moved up the tree until they
+are clocked within 0.15 ns of the registers' mean.
+
+The floorplan script places the pins only from the plan. It stops if a port
+is missing from the plan, lies off its layer's tracks or outside its edge's
+window, breaks the order, or stands closer to its neighbour than the layer's
+width plus spacing. The flow's own pin step after global placement is
+skipped. The floorplan check of every stage compares the pins and the port
+registers with the plan, and ``make views-check`` compares the hand-off LEF
+with it.

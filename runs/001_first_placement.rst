@@ -7,16 +7,16 @@ channels, scan flops swapped in and stitched). We then built it again at 8
 segments, the lowest value the specification allows, because the count was
 well above the planned 30,000 instances.
 
-================================= ============== ==============
-figure                            SEGMENTS = 12  SEGMENTS = 8
-================================= ============== ==============
-synthesis cells                   34,700         32,137
-placed instances (global place)   35,767         33,574
-core (µm)                         2250.2 x 1024  2213.3 x 1009
-utilization at placement          53.6%          53.4%
-scan chains (pix_clk x 7, ring)   729 x 7, 205   671 x 7, 205
-channel density                   18.4%          17.5%
-================================= ============== ==============
+========================================== ============== ==============
+figure                                     SEGMENTS = 12  SEGMENTS = 8
+========================================== ============== ==============
+synthesis cells                            34,700         32,137
+placed instances at global place, 8 SRAMs  35,767         33,574
+core (µm)                                  2250.2 x 1024  2213.3 x 1009
+utilization at placement                   53.6%          53.4%
+scan chains (pix_clk x 7, ring)            729 x 7, 205   671 x 7, 205
+channel density                            18.4%          17.5%
+========================================== ============== ==============
 
 One segment is worth about 520 placed instances here, not the 290 of the
 plan, because the fit engine's read-back and lookup muxes and the

@@ -18,7 +18,16 @@ run   commit    stage reached            instances    WNS (ns)  TNS (ns)  hold (
 006   ea4f2e4   full sign-off, clean     40,782       +0.800    0         +0.083    0        0     2,249,921      `005 <005_closure.rst>`_
 007   7f86ace   full sign-off, clean     40,782       +0.800    0         +0.083    0        0     2,249,921      `006 <006_release.rst>`_
 008   7f86ace   release sign-off         40,782       +0.800    0         +0.083    0        0     2,249,921      `006 <006_release.rst>`_
+009   706b15c   GDS, slack checks (7)    42,006       +0.764    0         +0.082    0        --    2,249,921      `009 <009_pin_plan.rst>`_
 ===== ========= ======================== ============ ========= ========= ========= ======== ===== ============== ================================
+
+Instances are the standard cells of the layout, ties, antenna diodes and
+clock and repair buffers included, with fill cells and the eight SRAMs left
+out. This is the sign-off's placed-cell count, and ``make target-check``
+counts the same way since release 1.1. Runs 004 to 009 give that count
+(run 009 for its last trial). Runs 001 and 002 give the target check's count
+at global placement, which then included the SRAMs, and run 003 the layout
+flow's own count after global route.
 
 Pictures are made from the DEF of each run by ``scripts/layout_picture.tcl``
 (``make final-pictures``) and kept in ``runs/pictures/``. Global placement slack is not listed, because the nets are not yet buffered

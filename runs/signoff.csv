@@ -1,16 +1,16 @@
 name,figure,value
 kasungu_ate,bench_fit_cycles,2855
 kasungu_ate,bench_pixels_per_cycle,2
-kasungu_ate,cell_area_um2,661389
+kasungu_ate,cell_area_um2,669138
 kasungu_ate,core_area_um2,2.24992e+06
 kasungu_ate,die_area_um2,2.32117e+06
 kasungu_ate,excepted_endpoints,3582
 kasungu_ate,exceptions,10
-kasungu_ate,hold_slack_ns,0.083278
+kasungu_ate,hold_slack_ns,0.082177
 kasungu_ate,max_delays_ns,7.142
 kasungu_ate,period_ns,7.142
-kasungu_ate,power_mw,64.9355
-kasungu_ate,setup_slack_ns,0.800241
+kasungu_ate,power_mw,65.508
+kasungu_ate,setup_slack_ns,0.763722
 kasungu_ate,synth_cells,32496
 kasungu_ate,timed_endpoints,23778
-kasungu_ate,wire_length_um,2.66634e+06
+kasungu_ate,wire_length_um,2.67269e+06
