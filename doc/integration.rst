@@ -2,20 +2,21 @@ Kasungu-ATE integration notes
 =============================
 
 Kasungu-ATE is one flat hardened block in IHP SG13G2, 2241.12 µm wide and
-1035.72 µm high, and the chip places four copies of it. It holds 40,782
-placed instances (run 006), among them eight SRAMs
-(``RM_IHPSG13_2P_256x16_c2_bm_bist`` and ``RM_IHPSG13_2P_256x32_c2_bm_bist``).
+1035.72 µm high, and the chip places four copies of it. It holds eight SRAMs
+(``RM_IHPSG13_2P_256x16_c2_bm_bist`` and ``RM_IHPSG13_2P_256x32_c2_bm_bist``)
+and 42,006 placed instances, which count every standard cell of the layout
+(ties, antenna diodes, clock and repair buffers included) but the fill cells
+and leave the SRAMs out.
 Pixels come in from the west on ``pix_clk`` at 140 MHz, flags leave to the
 east eight cycles later, and a node of the chip's register ring on
 ``ring_clk`` (25 MHz) sits on the north edge with the clocks, resets and scan
 ports. These notes give the chip team what we hand over and what the block
 expects from the chip.
 
-Unless a table says otherwise, every figure comes from run 006 of the run
-records, a ``make signoff`` of commit ea4f2e4 from a clean clone. Release
-1.0 (commit 7f86ace) has the same layout, byte for byte. That layout is not
-signed off (the control mutants are open), but its timing, DRC and LVS
-are clean.
+Unless a table says otherwise, every figure comes from run 010 of the run
+records, a ``make signoff`` of release 1.1 (commit 45c4321) from a clean
+clone, and from ``make views-report`` on its views. Release 1.1 fixes the
+pins by a committed plan, which is the pin map below.
 
 Views
 -----
@@ -77,6 +78,8 @@ at the clock port.
 
 * The LEF pins and the netlist ports agree in name and direction, and so do
   the pins of all three Liberty files and the ports of all three SPEF files.
+* Every LEF pin is one shape on the edge, layer and position that the pin
+  plan gives it.
 * ``VDD`` and ``VSS`` lie on TopMetal1 only, and the LEF size equals the die
   of the final DEF.
 * In each SDC file, every signal pin of the LEF carries a clock, an input or
@@ -147,7 +150,7 @@ to south from y = 11.12 µm to 1024.6 µm. The straps are 4 µm wide and come
 in pairs every 100 µm, a ``VSS`` strap and a ``VDD`` strap 4 µm apart.
 
 =========== ================================================= ===========================================
-net         strap x (left edge, µm)                           shapes (run 006)
+net         strap x (left edge, µm)                           shapes
 =========== ================================================= ===========================================
 ``VSS``     28.08 + 100 k, k = 0 to 22                        23, full height
 ``VDD``     36.08 + 100 k, k = 0 to 21, and 517.02            26, as the strap at 517.02 is in four
@@ -175,19 +178,19 @@ to every cell. The block's own static drop at the workload below is given
 here with what remains for the chip.
 
 ======== ============================== ============================
-rail     block's own drop (run 006)     left for the chip's grid
+rail     block's own drop               left for the chip's grid
 ======== ============================== ============================
-``VDD``  2.66 mV (0.222%)               33.3 mV (2.78%)
-``VSS``  3.07 mV (0.256%)               32.9 mV (2.74%)
+``VDD``  2.42 mV (0.202%)               33.6 mV (2.80%)
+``VSS``  2.31 mV (0.193%)               33.7 mV (2.81%)
 ======== ============================== ============================
 
 The block's figure holds every TopMetal1 pin shape at the ideal supply, so
 the chip's share covers its pads, its grid, the TopVia2 arrays and the
-TopMetal1 straps between two crossings. Each copy draws about 54 mA
-(64.94 mW at 1.2 V). With the example straps above, 10 pairs over a block,
-each strap carries 5.4 mA. Fed at both block edges, a strap of
-0.0145 Ω/square drops 5.4 mA x 0.0145 Ω x 2241 / 15 / 8 = 1.5 mV at its
-middle, and 5.8 mV when it is fed from one edge only. A TopMetal1 strap
+TopMetal1 straps between two crossings. Each copy draws about 55 mA
+(65.51 mW at 1.2 V). With the example straps above, 10 pairs over a block,
+each strap carries 5.5 mA. Fed at both block edges, a strap of
+0.0145 Ω/square drops 5.5 mA x 0.0145 Ω x 2241 / 15 / 8 = 1.5 mV at its
+middle, and 6.0 mV when it is fed from one edge only. A TopMetal1 strap
 between crossings 100 µm apart adds under 0.1 mV.
 
 Clocks
@@ -209,27 +212,29 @@ over the clock pins. Port registers are the registers that take an input or
 drive an output.
 
 =================== ========== ======================= ================= ================= ===========
-corner (run 006)    clock      every register (ns)     mean (ns)         SRAM clock pins   port
+corner              clock      every register (ns)     mean (ns)         SRAM clock pins   port
                                                                          (ns)              registers
                                                                                            (ns)
 =================== ========== ======================= ================= ================= ===========
-``slow_1p08V_125C`` pix_clk    1.629 to 2.132          1.745             1.075 to 1.256    1.669 to
-                                                                                           1.924
-``slow_1p08V_125C`` ring_clk   0.486 to 0.501          0.493             --                0.486 to
-                                                                                           0.497
-``typ_1p20V_25C``   pix_clk    1.025 to 1.309          1.092             0.669 to 0.774    1.038 to
-                                                                                           1.187
-``typ_1p20V_25C``   ring_clk   0.307 to 0.316          0.311             --                0.307 to
-                                                                                           0.313
-``fast_1p32V_m40C`` pix_clk    0.689 to 0.850          0.731             0.448 to 0.509    0.696 to
-                                                                                           0.784
-``fast_1p32V_m40C`` ring_clk   0.206 to 0.212          0.209             --                0.207 to
-                                                                                           0.211
+``slow_1p08V_125C`` pix_clk    1.631 to 2.496          1.891             1.138 to 1.639    1.740 to
+                                                                                           2.000
+``slow_1p08V_125C`` ring_clk   0.600 to 0.619          0.609             --                0.605 to
+                                                                                           0.616
+``typ_1p20V_25C``   pix_clk    1.022 to 1.531          1.180             0.696 to 1.025    1.095 to
+                                                                                           1.231
+``typ_1p20V_25C``   ring_clk   0.384 to 0.394          0.390             --                0.388 to
+                                                                                           0.393
+``fast_1p32V_m40C`` pix_clk    0.683 to 0.994          0.784             0.453 to 0.680    0.729 to
+                                                                                           0.803
+``fast_1p32V_m40C`` ring_clk   0.262 to 0.270          0.266             --                0.265 to
+                                                                                           0.268
 =================== ========== ======================= ================= ================= ===========
 
-The skew across the port registers is therefore 0.26 ns, 0.15 ns and 0.09 ns
+The skew across the port registers is therefore 0.26 ns, 0.14 ns and 0.07 ns
 on ``pix_clk`` at the slow, typical and fast corners, and about 0.01 ns on
-``ring_clk``. The chip's tree should balance each block's clock port against
+``ring_clk``. The pixel and flag registers stand at their pins, at the far
+west and east edges, and their leaf cells are moved up the tree so that they
+are clocked within 0.15 ns of the mean. The chip's tree should balance each block's clock port against
 the registers that talk to it with this latency, not with zero. The SRAM
 clock pins are fed ahead of the registers, which does not reach the ports.
 
@@ -243,31 +248,31 @@ budget is the time that the outside needs after the pin before the next edge.
 The block assumes an ``sg13g2_buf_4`` driving each input and 10 fF on each
 output. The slack is the worst of the port's paths inside the block in the
 functional mode, setup at the slow corner and hold at the fast corner, from
-``make views-report`` on run 006.
+``make views-report`` on run 010.
 
 ======= ================================== ========== =========== =========== ============ ===========
 edge    ports                              clock      max (ns)    min (ns)    setup slack  hold slack
                                                                               (ns)         (ns)
 ======= ================================== ========== =========== =========== ============ ===========
-west    ``pixel0_*``, ``pixel1_*`` (in)    pix_clk    3.2         0.0         2.286        0.139
-east    ``flag0_*``, ``flag1_*`` (out)     pix_clk    2.9         0.0         2.312        0.273
-north   ``ring_in_*`` (in)                 ring_clk   16.0        0.0         23.073       0.086
-north   ``ring_out_*`` (out)               ring_clk   16.0        0.0         23.040       0.132
-north   ``scan_in[0]`` to ``[6]`` (in)     pix_clk    3.2         0.0         1.623        0.156
-north   ``scan_in[7]`` (in)                ring_clk   16.0        0.0         23.092       0.117
-north   ``scan_out[0]`` to ``[6]`` (out)   pix_clk    2.9         0.0         2.585        0.255
-north   ``scan_out[7]`` (out)              ring_clk   16.0        0.0         22.980       0.213
-north   ``pix_rst_n`` (in)                 --         7.142 to    --          6.479        --
+west    ``pixel0_*``, ``pixel1_*`` (in)    pix_clk    3.2         0.0         2.171        0.201
+east    ``flag0_*``, ``flag1_*`` (out)     pix_clk    2.9         0.0         3.073        0.157
+north   ``ring_in_*`` (in)                 ring_clk   16.0        0.0         23.048       0.082
+north   ``ring_out_*`` (out)               ring_clk   16.0        0.0         22.989       0.124
+north   ``scan_in[0]`` to ``[6]`` (in)     pix_clk    3.2         0.0         2.169        0.122
+north   ``scan_in[7]`` (in)                ring_clk   16.0        0.0         23.131       0.098
+north   ``scan_out[0]`` to ``[6]`` (out)   pix_clk    2.9         0.0         2.711        0.153
+north   ``scan_out[7]`` (out)              ring_clk   16.0        0.0         22.881       0.243
+north   ``pix_rst_n`` (in)                 --         7.142 to    --          6.323        --
                                                       every flop
-north   ``ring_rst_n`` (in)                --         7.142 to    --          6.623        --
+north   ``ring_rst_n`` (in)                --         7.142 to    --          6.495        --
                                                       every flop
 ======= ================================== ========== =========== =========== ============ ===========
 
 For example, a pixel launched by a chip register on a ``pix_clk`` edge must
 reach the west pins within 3.2 ns of that edge, counted at the block's mean
-register arrival (1.745 ns after the clock port at the slow corner). The
-block's own path from the pin to its first register then still has 2.286 ns
-of slack at that corner. The resets are bounded at one ``pix_clk`` period from the pin to every flop of
+register arrival (1.891 ns after the clock port at the slow corner). The
+block's own path from the pin to its register beside the pin then still has
+2.171 ns of slack at that corner. The resets are bounded at one ``pix_clk`` period from the pin to every flop of
 their domain, with no hold check. ``scan_en`` and ``scan_mode`` are held
 constant in both modes, so no mode times a change of either, and the models
 give them no arcs.
@@ -321,7 +326,7 @@ Scan
 
 Every flop is a scan flop on one of eight chains. No chain mixes clocks, no
 chain has a lockup latch and no chain inverts. The lengths come from ``make
-scan-check`` on the final netlist of run 006, which shifted a pattern through
+scan-check`` on the final netlist of run 010, which shifted a pattern through
 every chain.
 
 ======= ========== =============== ================ ========
@@ -329,9 +334,9 @@ chain   clock      input           output           flops
 ======= ========== =============== ================ ========
 0       pix_clk    ``scan_in[0]``  ``scan_out[0]``  683
 1       pix_clk    ``scan_in[1]``  ``scan_out[1]``  682
-2       pix_clk    ``scan_in[2]``  ``scan_out[2]``  679
+2       pix_clk    ``scan_in[2]``  ``scan_out[2]``  680
 3       pix_clk    ``scan_in[3]``  ``scan_out[3]``  683
-4       pix_clk    ``scan_in[4]``  ``scan_out[4]``  682
+4       pix_clk    ``scan_in[4]``  ``scan_out[4]``  681
 5       pix_clk    ``scan_in[5]``  ``scan_out[5]``  682
 6       pix_clk    ``scan_in[6]``  ``scan_out[6]``  684
 7       ring_clk   ``scan_in[7]``  ``scan_out[7]``  205
@@ -361,11 +366,11 @@ Power
 -----
 
 ================================ =========================================================================
-item                             value (run 006)
+item                             value
 ================================ =========================================================================
-total                            64.94 mW
-internal, switching, leakage     52.74 mW, 12.19 mW, 0.01 mW
-SRAMs, flops, clock, logic       25.96 mW, 20.95 mW, 11.86 mW, 6.16 mW
+total                            65.51 mW
+internal, switching, leakage     53.33 mW, 12.16 mW, 0.01 mW
+SRAMs, flops, clock, logic       25.92 mW, 20.94 mW, 12.36 mW, 6.29 mW
 corner                           ``typ_1p20V_25C``, functional mode
 clocks                           ``pix_clk`` 7.142 ns, ``ring_clk`` 40 ns
 workload                         the testbench's ``workload`` test, five back-to-back frames of 32 lines
@@ -395,7 +400,9 @@ Every input is registered before any logic, and every output comes from a
 flop. A flag beat follows its pixel beat by exactly 8 ``pix_clk`` cycles,
 with ``tuser`` and ``tlast`` passed along, and ``flagN_tvalid`` is low in
 every other cycle. ``tuser`` and ``tlast`` are low without a beat, and
-``tdata`` is undefined then, so the chip must take it only with ``tvalid``. The pixel inputs have no ``tready``, so the chip must
+``tdata`` is undefined then, so the chip must take it only with ``tvalid``.
+Between beats ``flagN_tdata`` holds its value, because the lane's clock gate
+is closed, which the interface description states to the edge. The pixel inputs have no ``tready``, so the chip must
 accept a flag beat in every cycle. The ring node forwards every word two
 ``ring_clk`` cycles after it arrives, valid or not, so between packets its
 outputs repeat its inputs of two cycles earlier. The packet format, the registers and

@@ -82,18 +82,19 @@ as the SRAM clock pins already were (trial 7: eight leaves, from 2.45 ns to
 Pictures
 --------
 
-The placement after the clock tree, coloured by unit, with the pins on the
-die edge (``make unit-picture``). Registers, clock gates and SRAMs are
+The pictures are of trial 7, whose layout is release 1.1's (run 010). The
+placement after the clock tree, coloured by unit, with the pins on the die
+edge (``make unit-picture``). Registers, clock gates and SRAMs are
 attributed by name and other cells by tracing the netlist:
 
-.. image:: pictures/009_units.png
+.. image:: pictures/010_units.png
 
 The global route's usage, wire tracks over free tracks on the fullest layer
 of each 7.2 µm gcell (``make congestion-picture``). The fullest gcells are
 the channels' west and east mouths and the west column beside the stacks,
 at up to 100% with no gcell over:
 
-.. image:: pictures/009_congestion.png
+.. image:: pictures/010_congestion.png
 
 Checks of the plan
 ------------------

@@ -19,6 +19,8 @@ run   commit    stage reached            instances    WNS (ns)  TNS (ns)  hold (
 007   7f86ace   full sign-off, clean     40,782       +0.800    0         +0.083    0        0     2,249,921      `006 <006_release.rst>`_
 008   7f86ace   release sign-off         40,782       +0.800    0         +0.083    0        0     2,249,921      `006 <006_release.rst>`_
 009   706b15c   GDS, slack checks (7)    42,006       +0.764    0         +0.082    0        --    2,249,921      `009 <009_pin_plan.rst>`_
+010   45c4321   full sign-off, clean     42,006       +0.764    0         +0.082    0        0     2,249,921      `010 <010_release.rst>`_
+011   45c4321   release sign-off, PASS   42,006       +0.764    0         +0.082    0        0     2,249,921      `010 <010_release.rst>`_
 ===== ========= ======================== ============ ========= ========= ========= ======== ===== ============== ================================
 
 Instances are the standard cells of the layout, ties, antenna diodes and
