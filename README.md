@@ -149,6 +149,10 @@ Changed since release 1.0 (commit 7f86ace):
 
 The RTL did not change.
 
+Nothing of the sign-off stays open. The size estimate is not met (42,006
+placed instances against about 30,000), metal density is left to the chip's
+fill, and the weaknesses under Status still stand.
+
 The hand-off is built by `make signoff` (or `make views`) into
 `build/views`: the GDS, the abstract LEF, the final netlist, SPEF and a
 timing model (Liberty) for each of the three corners, and the constraints
