@@ -9,6 +9,7 @@
 #   make xcheck                   no unknown control output after reset, on the RTL and the synthesis netlist
 #   make tm2-check [TM2_GDS=file] TopMetal2 wide-line spacing of the final GDS
 #   make target-check             SEGMENTS, placed instance count and pixel-to-flag latency
+#   make fit-time                 worst-case fit time at 8, 12 and 16 segments
 #   make views [VIEWS_FROM=dir]   GDS, abstract LEF, netlist, SPEF, Liberty and SDC of the final layout in build/views
 #   make signoff                  the flow to GDS, the full sign-off and the own checks
 #   make clean
@@ -88,6 +89,7 @@ clean:
 
 # Own checks
 -include tools/checks.mk
+include tools/fit_time.mk
 
 # Formal checks that stand in for the mutant analysis where it does not finish
 include tests/formal/formal.mk
