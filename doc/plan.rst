@@ -235,27 +235,92 @@ Clear
 After the fold the engine zeroes every word of the closed bank's four SRAMs
 (256 cycles, both lanes at once), and is idle again.
 
+Fit schedule
+~~~~~~~~~~~~
+
+The fit is built around one multiply-accumulate unit and the divider. The
+unit multiplies an unsigned 26-bit operand by an unsigned 16-bit one and adds
+the product to, or subtracts it from, a signed 64-bit accumulator. A wider
+product is formed over several cycles, high 16-bit chunk first, with the
+accumulator shifted left by 16 bits between chunks. Signs are applied by
+adding or subtracting magnitudes, a magnitude for the divider is a
+conditional negation of the accumulator, and the rounding constants of the
+fold are loaded as the accumulator's starting value. A product is in the
+accumulator three cycles after it is issued.
+
+The scan never forms ``G``, ``Q`` or ``P1`` directly. It reads the 16 bins in
+order ``j = 0`` to 15 and keeps, besides ``W`` and ``Y1``, running totals of
+the running sums. Every bin adds the sum so far, taken or not, so with
+``u = 16 - j`` the totals after bin 15 are
+
+=========== =============================== ==============
+total       value                           bound
+=========== =============================== ==============
+``T1``      Σ C(j) u                        < 2^20
+``T2``      Σ C(j) u (u + 1) / 2            < 2^23
+``TY``      Σ C(j) Y(j) u                   < 2^41
+=========== =============================== ==============
+
+With ``g(j) = 32 (33 - 2u)`` the solve's integers follow exactly:
+``G = 32 (33 W - 2 T1)``, ``D = 4096 (W (2 T2 - T1) - T1²)``,
+``Nb = 64 (T1 Y1 - W TY)`` and ``Na = 32 (8 Y1 - βq G / 32)``. The offset
+of the gray scale cancels in ``D`` and ``Nb``, which is why no product with a
+constant is needed. The results are the integers of the Fit section, so the
+coefficients are bit-exact with the definitions above.
+
+A pass takes 73 cycles. Cycles count from the first bin read of the pass:
+
+========= ==============================================================
+cycle     work
+========= ==============================================================
+0 to 15   read the segment's 16 bins from lane 0 (merged count and mean)
+3 to 18   selection or drop test of each bin, and ``C x Y`` on the unit
+20        ``W``, the kept and dropped counts are complete; the segment
+          ends here when the pass would not change the fit
+21 to 23  ``D / 4096``, the ``T1²`` product in two chunks
+24 to 30  ``Nb / 64`` in three chunks, then its magnitude
+26        normalization shift and slope divisor taken from ``D``
+33 to 46  slope division, 26 quotient bits
+47 to 50  ``Na / 32``, then its magnitude
+51, 52    ``ratio x βq`` and ``k2 x βq + 2^7``
+53 to 69  intercept division, 32 quotient bits
+56        ``b`` written to lane 1
+70 to 75  ``ratio x αq + 2 ratio x βq`` (the drop line of the next pass)
+          and ``k2 x αq + 2^11``
+72        last cycle of the pass; the next pass reads from cycle 73
+79        ``a`` written to lane 1, during the next pass
+========= ==============================================================
+
+The unit and the divider are each used by one step at a time, and the
+next pass's first product (``C x Y`` of bin 0, cycle 76) follows the last
+one of the pass before. After a segment's last pass the next segment starts
+at once. After the last segment, eight cycles let its ``a`` reach lane 1
+before the fold reads it.
+
 Fit time
 ~~~~~~~~
 
 The fit time is counted in ``pix_clk`` cycles from the frame end to
 coefficients ready, waiting included. The largest and the last are readable.
 
-=============== ============ ============ =======================================
-phase           12 segments  16 segments  basis
-=============== ============ ============ =======================================
-drain           8            8            the accumulate pipelines empty
-merge           2,309        3,077        12 cycles a bin (load and 11 steps)
-fit             3,024        4,032        63 cycles a segment and pass, 4 passes
-fold            33           41           a copy of each fitted segment's a, b
-total           5,374        7,158        against 9,000
-=============== ============ ============ =======================================
+============== ======= ======= ======= ===========================================
+phase          8 seg.  12 seg. 16 seg. basis
+============== ======= ======= ======= ===========================================
+drain          8       8       8       the accumulate pipelines empty
+merge          1,541   2,309   3,077   12 cycles a bin (load and 11 steps), and 5
+                                       to fill and empty the merge pipeline
+fit            2,336   3,504   4,672   73 cycles a segment and pass, 4 passes
+tail and fold  27      35      43      8 for the last ``a``, then 2 a segment and
+                                       3 for the copy into the next set
+total          3,912   5,856   7,800   against 9,000
+============== ======= ======= ======= ===========================================
 
 These are the worst cases, with every segment taking four passes and no
-wait. The radix-4 divider retires two quotient bits a cycle as two chained
-restoring subtracts on a 34-bit partial remainder. The merge needs 22
-quotient bits (11 cycles), the slope 26 (13 cycles) and the intercept 32
-(16 cycles).
+wait, and they are what the fit-time test measures. Every allowed value of
+``SEGMENTS``, up to 16, meets the budget. The radix-4 divider retires two
+quotient bits a cycle as two chained restoring subtracts on a 34-bit partial
+remainder. The merge needs 22 quotient bits (11 cycles), the slope 26 (13
+cycles) and the intercept 32 (16 cycles).
 
 Coefficient store and thresholds
 --------------------------------
