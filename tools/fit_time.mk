@@ -6,17 +6,14 @@ FIT_TIME_DIR := $(CHECKS_DIR)/fit_time
 
 .PHONY: fit-time
 
-# The budget binds at the hardened 8 and the planned 12 segments. The run at 16 gets the largest count the
-# engine can hold as its limit, so it fails only when it is broken.
+# The budget binds at every allowed SEGMENTS, and the time grows linearly with it, so 8 and 16 bound the range
 fit-time:
 	@failed=""; \
 	for segments in 8 12 16; do \
-	  limit=$(FIT_TIME_LIMIT); \
-	  if [ $$segments -eq 16 ]; then limit=16777215; fi; \
 	  $(call sim_passes,$(FIT_TIME_DIR)/segments_$$segments,fit_time_tb,fit-time,\
 	    --threads $(THREADS) $(SIM_CELL_MODELS) $(RTL) tests/fit_time/fit_time_tb.sv \
-	    -G SEGMENTS=$$segments +limit=$$limit $(FIT_TIME_PLUSARGS)) || failed="$$failed $$segments"; \
+	    -G SEGMENTS=$$segments +limit=$(FIT_TIME_LIMIT) $(FIT_TIME_PLUSARGS)) || failed="$$failed $$segments"; \
 	done; \
 	grep -h '^FIGURE' $(FIT_TIME_DIR)/segments_*/sim.log | sort -t= -k2 -n; \
 	if [ -n "$$failed" ]; then echo "fit-time FAIL: the runs at SEGMENTS$$failed"; exit 1; fi; \
-	echo "fit-time PASS: at most $(FIT_TIME_LIMIT) cycles at 8 and 12 segments, 16 reported"
+	echo "fit-time PASS: at most $(FIT_TIME_LIMIT) cycles at 8, 12 and 16 segments"
