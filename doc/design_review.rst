@@ -87,3 +87,39 @@ T2   ``flagN_tdata`` was undefined between beats, so a         medium   The spec
      workload counts on the gating.
 ==== ========================================================= ======== ============================================================ ==============================
 
+
+Fit schedule of release 1.2
+---------------------------
+
+The fit schedule of release 1.2 (one multiply-accumulate unit, a bin scan of
+running totals, a 73-cycle pass) was read by one reviewer against the
+specification and the RTL, with an engine-level testbench and a reference
+written from the Fit and Fold sections (1,879 fits at 8, 9, 12, 13, 15 and
+16 segments), a monitor for two steps on the unit or the divider in one
+cycle, the largest values of the bounds tables and the configuration limits.
+No fault of the RTL was found. Three findings were fixed in the documents and
+the fit-time test.
+
+==== ========================================================= ======== ============================================================ ==============================
+id   failing case                                              severity fix                                                          covered by
+==== ========================================================= ======== ============================================================ ==============================
+F1   The schedule said that the fold's rounding constants are  low      The specification says which constants start the             engine-level check of ``a``
+     the accumulator's starting value. For ``a``, whose                 accumulator (``2^7`` for ``b``) and which are added after    in the review; every
+     product has two chunks, a start of 2^11 would be                   the last chunk (``2^11`` for ``a``, ``8 Y1``, the drop       testbench run
+     shifted to 2^27 (k2 0x900, αq 262,144: a = 180,224                 line's ``2 ratio x βq``), as the RTL does.
+     instead of 147,456).
+F2   The specification states that every allowed SEGMENTS      low      The run at 16 segments is held to 9,000 cycles too. The      ``make fit-time``
+     meets the budget, but the fit-time test gave 16                    time is linear in SEGMENTS, so 8 and 16 bound the range.
+     segments no limit: a 92-cycle pass gave 9,016 cycles
+     at 16 and still passed.
+F3   The README's fit-time row gave release 1.1's figures.     low      Renewed from the release 1.2 record.                         run record 012
+==== ========================================================= ======== ============================================================ ==============================
+
+Cases worked through that held: four passes in every segment; segments
+ending at cycle 20 in each pass, one after another; one bin and no bin; the
+largest count and mean square in one bin and a merged sum past 2^32; k2,
+ratio and minimum count at 0 and 0xffff; saturation of ``a`` and ``b``; the
+identities for ``G``, ``D``, ``Nb`` and ``Na`` and every chunk boundary; the
+fold never reading ``a`` or ``b`` before their write; a configuration write
+and a ring reset during a fit, an overrun frame and a wait for an older set.
+The reviewer did not run synthesis, timing or gate-level simulation.

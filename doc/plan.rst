@@ -243,9 +243,11 @@ unit multiplies an unsigned 26-bit operand by an unsigned 16-bit one and adds
 the product to, or subtracts it from, a signed 64-bit accumulator. A wider
 product is formed over several cycles, high 16-bit chunk first, with the
 accumulator shifted left by 16 bits between chunks. Signs are applied by
-adding or subtracting magnitudes, a magnitude for the divider is a
-conditional negation of the accumulator, and the rounding constants of the
-fold are loaded as the accumulator's starting value. A product is in the
+adding or subtracting magnitudes, and a magnitude for the divider is a
+conditional negation of the accumulator. A constant or a stored value is
+added as a step of its own after the last chunk (``2^11`` for ``a``, ``8 Y1``
+for ``Na``, ``2 ratio x βq`` for the drop line), except ``2^7`` for ``b``,
+whose product has one chunk and starts from it. A product is in the
 accumulator three cycles after it is issued.
 
 The scan never forms ``G``, ``Q`` or ``P1`` directly. It reads the 16 bins in
@@ -316,7 +318,8 @@ total          3,912   5,856   7,800   against 9,000
 ============== ======= ======= ======= ===========================================
 
 These are the worst cases, with every segment taking four passes and no
-wait, and they are what the fit-time test measures. Every allowed value of
+wait, and they are what the fit-time test measures at 8, 12 and 16
+segments. The time grows by 486 cycles a segment, so every allowed value of
 ``SEGMENTS``, up to 16, meets the budget. The radix-4 divider retires two
 quotient bits a cycle as two chained restoring subtracts on a 34-bit partial
 remainder. The merge needs 22 quotient bits (11 cycles), the slope 26 (13
