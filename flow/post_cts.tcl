@@ -85,6 +85,65 @@ proc signal_input {inst} {
   return ""
 }
 
+# Nets up the tree with the leaf's polarity and room for one more load, up to the port or a clock gate
+proc nets_up_the_tree {leaf_input} {
+  set net [$leaf_input getNet]
+  set candidates [list $net]
+  set inversions 0
+  while {1} {
+    set driver [driver_of $net]
+    if {$driver eq "" || [string match sg13g2_slgcp* [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    incr inversions [inverting [$driver getInst]]
+    set net [[signal_input [$driver getInst]] getNet]
+    if {$inversions % 2 == 0 && [llength [loads_of $net]] < 8} {
+      lappend candidates $net
+    }
+  }
+  return $candidates
+}
+
+# Taps
+# A leaf whose input is moved up the tree hangs its long wire on a trunk net, and every register below that net
+# then comes later. On the release 1.1 netlist the SRAM and port moves spread the registers' late arrivals on
+# the estimate from 0.06 ns after the tree to 0.66 ns, with the far west edge last at 2.59 ns. A moved leaf is
+# therefore driven by a tap cell at the driver of its new net, and leaves moved to one net share its tap, so the
+# trunk carries one short load more.
+set ::taps [dict create]
+
+proc connect_leaf {leaf_input net own_net} {
+  $leaf_input disconnect
+  if {$net eq $own_net} {
+    $leaf_input connect $net
+  } elseif {[dict exists $::taps [$net getName]] && [llength [loads_of [dict get $::taps [$net getName]]]] < 8} {
+    $leaf_input connect [dict get $::taps [$net getName]]
+  } else {
+    $leaf_input connect $net
+    set driver [driver_of $net]
+    if {$driver ne ""} {
+      set box [[$driver getInst] getBBox]
+    } else {
+      set box [[lindex [$net getBTerms] 0] getBBox]
+    }
+    set scale [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
+    insert_buffer -load_pins [get_pins [pin_name $leaf_input]] -buffer_cell sg13g2_buf_16 \
+      -location [list [expr {[$box xMin] / $scale}] [expr {[$box yMin] / $scale}]] -buffer_name clock_tap \
+      -net_name clock_tap_net
+    dict set ::taps [$net getName] [$leaf_input getNet]
+  }
+}
+
+proc remove_idle_taps {} {
+  dict for {name tap_net} $::taps {
+    if {[llength [loads_of $tap_net]] == 0} {
+      odb::dbInst_destroy [[driver_of $tap_net] getInst]
+      odb::dbNet_destroy $tap_net
+      dict unset ::taps $name
+    }
+  }
+}
+
 set target [expr {[mean_clock_arrival pix_clk slow] - $::env(SRAM_CLOCK_ADVANCE)}]
 set srams {}
 foreach inst [$block getInsts] {
@@ -103,27 +162,10 @@ foreach clock_pin [concat {*}[lmap sram $srams {list [$sram findITerm A_CLK] [$s
   set leaf_input [signal_input $leaf]
   set old_net [$leaf_input getNet]
 
-  # Nets up the tree with the leaf's polarity and room for one more load, up to the port or a clock gate
-  set candidates [list $old_net]
-  set net $old_net
-  set inversions 0
-  while {1} {
-    set driver [driver_of $net]
-    if {$driver eq "" || [string match sg13g2_slgcp* [[[$driver getInst] getMaster] getName]]} {
-      break
-    }
-    incr inversions [inverting [$driver getInst]]
-    set net [[signal_input [$driver getInst]] getNet]
-    if {$inversions % 2 == 0 && [llength [loads_of $net]] < 8} {
-      lappend candidates $net
-    }
-  }
-
   # Each candidate is tried, and the one nearest the target without passing it by more than 50 ps is kept.
   set best ""
-  foreach net $candidates {
-    $leaf_input disconnect
-    $leaf_input connect $net
+  foreach net [nets_up_the_tree $leaf_input] {
+    connect_leaf $leaf_input $net $old_net
     estimate_parasitics -placement
     set arrival [clock_arrival $name rise]
     set late [expr {$arrival > $target + 0.05}]
@@ -132,8 +174,8 @@ foreach clock_pin [concat {*}[lmap sram $srams {list [$sram findITerm A_CLK] [$s
       lassign [list $net $late $miss $arrival] best best_late best_miss best_arrival
     }
   }
-  $leaf_input disconnect
-  $leaf_input connect $best
+  connect_leaf $leaf_input $best $old_net
+  remove_idle_taps
 
   # Cells left without loads on the old branch
   while {$old_net ne $best && [llength [loads_of $old_net]] == 0} {
@@ -171,8 +213,17 @@ estimate_parasitics -placement
 # the west ones came in up to 0.41 ns after the registers' mean, against the port skew limit of 0.5 ns. Each leaf
 # cell that clocks a port register more than PORT_CLOCK_LATE after the mean has its input moved up the tree to
 # the net that brings its latest port register nearest the mean.
+# With the taps, no port register of the release 1.1 netlist comes in that late, and nothing is moved.
+# The mean is taken over the same late arrivals that the port registers are judged by, because against the
+# midway mean of the port budgets the 5% late derate alone puts a register 0.1 ns late.
 source [file join [file dirname $::env(PIN_PLAN)] pin_plan.tcl]
-set mean [mean_clock_arrival pix_clk slow]
+set arrivals {}
+foreach pin [all_registers -rise_clock [get_clocks pix_clk] -edge_triggered -clock_pins] {
+  if {[[[$block findInst [get_full_name [get_cells -of_objects $pin]]] getMaster] getType] ne "BLOCK"} {
+    lappend arrivals [get_property $pin arrival_max_rise]
+  }
+}
+set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
 set late_leaves [dict create]
 dict for {port entry} [read_pin_plan $::env(PIN_PLAN)] {
   if {[lindex $entry 1] ni {west east}} {
@@ -190,32 +241,18 @@ dict for {port entry} [read_pin_plan $::env(PIN_PLAN)] {
 dict for {leaf latest} $late_leaves {
   lassign $latest name before
   set leaf_input [signal_input $leaf]
-  set candidates [list [$leaf_input getNet]]
-  set net [$leaf_input getNet]
-  set inversions 0
-  while {1} {
-    set driver [driver_of $net]
-    if {$driver eq "" || [string match sg13g2_slgcp* [[[$driver getInst] getMaster] getName]]} {
-      break
-    }
-    incr inversions [inverting [$driver getInst]]
-    set net [[signal_input [$driver getInst]] getNet]
-    if {$inversions % 2 == 0 && [llength [loads_of $net]] < 8} {
-      lappend candidates $net
-    }
-  }
+  set own_net [$leaf_input getNet]
   set best ""
-  foreach net $candidates {
-    $leaf_input disconnect
-    $leaf_input connect $net
+  foreach net [nets_up_the_tree $leaf_input] {
+    connect_leaf $leaf_input $net $own_net
     estimate_parasitics -placement
     set miss [expr {abs([clock_arrival $name rise] - $mean)}]
     if {$best eq "" || $miss < $best_miss} {
       lassign [list $net $miss] best best_miss
     }
   }
-  $leaf_input disconnect
-  $leaf_input connect $best
+  connect_leaf $leaf_input $best $own_net
+  remove_idle_taps
   estimate_parasitics -placement
   utl::info FLW 63 [format "%s, latest port register %s, moved from %.2f to %.2f ns, registers' mean %.2f ns." \
     [$leaf getName] $name $before [clock_arrival $name rise] $mean]
@@ -223,6 +260,22 @@ dict for {leaf latest} $late_leaves {
 
 repair_timing_helper
 detailed_placement
+
+# Tree cells held
+# The global-route stage legalizes its SRAM input buffers while the channel and band caps still stand, and that
+# clears cells out of the channels and the centre band, which the trunk to the west half runs through. On
+# release 1.1 it moved 7,449 cells by more than 20 um, 360 tree cells among them by up to 445 um, and with the
+# taps alone the registers' arrivals on the placement estimate still spread from 0.10 to 0.43 ns. Every cell
+# that drives a clock net is therefore held where the tree put it.
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver [driver_of $net]
+  if {$driver ne "" && [[$driver getInst] getPlacementStatus] eq "PLACED"} {
+    [$driver getInst] setPlacementStatus FIRM
+  }
+}
 
 estimate_parasitics -placement
 set ::timing_stage cts
