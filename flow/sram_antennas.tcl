@@ -100,5 +100,21 @@ foreach sram $srams {
 }
 utl::info FLW 51 "Held $held read registers at their SRAM pins."
 
+# The channel and band caps are soft blockages by now, and the detailed placer clears every cell out of them
+# when it legalizes: on release 1.1 this moved 7,449 cells by more than 20 um and raised the placed wire length
+# by 36%. They are taken away while the new cells legalize and put back for the stage checks.
+set caps {}
+foreach blockage [$block getBlockages] {
+  if {[$blockage isSoft]} {
+    set box [$blockage getBBox]
+    lappend caps [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    odb::dbBlockage_destroy $blockage
+  }
+}
+
 global_connect
 detailed_placement
+
+foreach cap $caps {
+  [odb::dbBlockage_create $block {*}$cap] setSoft
+}
