@@ -112,7 +112,9 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_ROOT)post_grt.tcl
 # than this extraction did. Setup is repaired to 0.8 ns, which leaves room for such paths.
 export ECO_ROUNDS = 3
 export ECO_SETUP_MARGIN = 0.8
-export ECO_HOLD_MARGIN = 0.05
+# Hold is repaired to 0.1 ns on the routes: at 0.05 the repair left an SRAM data input at +0.082 ns by its own
+# estimate, which sign-off read as +0.054 ns.
+export ECO_HOLD_MARGIN = 0.1
 export ECO_LIMIT_MARGIN = 12
 
 # Finishing
