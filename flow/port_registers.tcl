@@ -55,3 +55,5 @@ dict for {port entry} $plan {
   incr held
 }
 utl::info FLW 96 "Held $held port registers beside their pins."
+
+source [file join [file dirname $::env(PRE_GLOBAL_PLACE_SKIP_IO_TCL)] unit_regions.tcl]

@@ -11,6 +11,17 @@ foreach blockage [$block getBlockages] {
   }
 }
 
+# Unit regions, released as well
+# Once any region exists, the detailed placer takes each region as a fence and the soft blockages above as closed.
+# That moved the accumulate pipelines out of their channels, 46 um on average, for 29% more wire. Global placement
+# has already put each unit in its region.
+foreach region [$block getRegions] {
+  foreach group [$region getGroups] {
+    odb::dbGroup_destroy $group
+  }
+  odb::dbRegion_destroy $region
+}
+
 # The global placer pushes a cell whose only pin lies on an SRAM edge out of the halo to wherever room is, often
 # the far end of the stack, and it draws the read registers (rd_data_q) towards the fit engine, which left up to
 # 76 fF on the SRAM outputs (limit 64 fF) and the read path without room. Each tie cell and each register that

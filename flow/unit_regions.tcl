@@ -1,0 +1,132 @@
+# Placement regions for the threshold lanes and the ring slice
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Unit of every cell
+# A register or clock gate carries its unit's top-level instance name in its own. Any other cell belongs to a unit
+# when the nearest named cells that it feeds and that feed it are both that unit's. Logic between two units, such as
+# a lane's lookup in the coefficient store's registers, is left to the placer.
+proc nearest_named {named forward} {
+  set unit_of $named
+  set queue [dict keys $named]
+  for {set next 0} {$next < [llength $queue]} {incr next} {
+    set inst [lindex $queue $next]
+    set unit [dict get $unit_of $inst]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"
+          || ($forward ? ![$iterm isOutputSignal] : ![$iterm isInputSignal])} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        set cell [$other getInst]
+        if {($forward ? [$other isInputSignal] : [$other isOutputSignal])
+            && ![dict exists $unit_of $cell] && [[$cell getMaster] getType] eq "CORE"} {
+          dict set unit_of $cell $unit
+          lappend queue $cell
+        }
+      }
+    }
+  }
+  return $unit_of
+}
+
+set named [dict create]
+foreach inst [$block getInsts] {
+  set dot [string first . [$inst getName]]
+  if {$dot > 0} {
+    dict set named $inst [string range [$inst getName] 0 [expr {$dot - 1}]]
+  }
+}
+set feeds [nearest_named $named 0]
+set fed_by [nearest_named $named 1]
+set unit_of [dict filter $feeds script {inst unit} {
+  expr {[dict exists $fed_by $inst] && [dict get $fed_by $inst] eq $unit}
+}]
+
+# Movable cells and their area by unit
+set members [dict create]
+set area [dict create]
+dict for {inst unit} $unit_of {
+  set master [$inst getMaster]
+  if {[$inst isFixed] || [$master getType] ne "CORE"} {
+    continue
+  }
+  dict lappend members $unit $inst
+  dict incr area $unit [expr {[$master getWidth] * [$master getHeight]}]
+}
+foreach unit {u_lane0_threshold u_lane1_threshold u_ring_slice} {
+  if {![dict exists $members $unit]} {
+    utl::error FLW 121 "No movable cell of $unit was found."
+  }
+}
+
+# Room for a unit at the placement density, and a tenth more for the taps and port registers in its box
+set density $::env(PLACE_DENSITY)
+set room [dict map {unit cell_area} $area {expr {1.1 * $cell_area / double($dbu) / $dbu / $density}}]
+
+# Box around the pins of the ports that match a pattern, in um
+proc pins_box {pattern} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set x0 Inf
+  set y0 Inf
+  set x1 -Inf
+  set y1 -Inf
+  foreach bterm [$block getBTerms] {
+    if {[string match $pattern [$bterm getName]]} {
+      set box [$bterm getBBox]
+      set x0 [expr {min($x0, [$box xMin] / double($dbu))}]
+      set y0 [expr {min($y0, [$box yMin] / double($dbu))}]
+      set x1 [expr {max($x1, [$box xMax] / double($dbu))}]
+      set y1 [expr {max($y1, [$box yMax] / double($dbu))}]
+    }
+  }
+  return [list $x0 $y0 $x1 $y1]
+}
+
+set core [$block getCoreArea]
+set core_y0 [expr {[$core yMin] / double($dbu)}]
+set core_x1 [expr {[$core xMax] / double($dbu)}]
+set core_y1 [expr {[$core yMax] / double($dbu)}]
+set boxes [dict create]
+
+# Threshold lanes at their flag pins
+# The placer left lane 0 about 800 um west of its flag registers, so that its last stage crossed the east half in
+# one cycle. Each lane stands against the east edge, lane 0 above and lane 1 below the line between the two flag
+# groups, so that the long way from the front end ends in stage 3 instead.
+set split [expr {([lindex [pins_box flag1_*] 3] + [lindex [pins_box flag0_*] 1]) / 2}]
+set height [expr {min(sqrt([dict get $room u_lane1_threshold]), $split - $core_y0)}]
+set width [expr {[dict get $room u_lane1_threshold] / $height}]
+dict set boxes u_lane1_threshold [list [expr {$core_x1 - $width}] [expr {$split - $height}] $core_x1 $split]
+set side [expr {sqrt([dict get $room u_lane0_threshold])}]
+dict set boxes u_lane0_threshold [list [expr {$core_x1 - $side}] $split $core_x1 [expr {$split + $side}]]
+
+# Ring slice under its pins
+# With the lanes at the east edge, the coefficient store followed them, the read-back responder followed the
+# store, and the ring slice followed the responder to about 580 um east of the ring pins. The slice stands against
+# the north edge under the ring group, clear of the SRAM keep-outs to the west.
+set keepout_x1 [expr {[tcl::mathfunc::max {*}[lmap blockage [$block getBlockages] {
+  [$blockage getBBox] xMax
+}]] / double($dbu)}]
+lassign [pins_box ring_*] pins_x0 pins_y0 pins_x1
+set side [expr {sqrt([dict get $room u_ring_slice])}]
+set x0 [expr {max(($pins_x0 + $pins_x1 - $side) / 2, $keepout_x1)}]
+dict set boxes u_ring_slice [list $x0 [expr {$core_y1 - $side}] [expr {$x0 + $side}] $core_y1]
+
+# Regions and their groups
+# The global placer keeps a region's cells inside it and all other cells out, whatever the region type. The regions
+# are released before detailed placement (pre_resize.tcl), so that repair and the clock tree may use their room.
+dict for {unit box} $boxes {
+  lassign $box x0 y0 x1 y1
+  set region [odb::dbRegion_create $block $unit]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region {*}[lmap value $box {expr {round($value * $dbu)}}]
+  set group [odb::dbGroup_create $region $unit]
+  foreach inst [dict get $members $unit] {
+    $group addInst $inst
+  }
+  utl::info FLW 120 [format "Region %s at (%.0f, %.0f) to (%.0f, %.0f) um holds %d cells of %.0f um2." \
+    $unit $x0 $y0 $x1 $y1 [llength [dict get $members $unit]] [expr {[dict get $area $unit] / double($dbu) / $dbu}]]
+}
