@@ -469,10 +469,32 @@ sum bank and count bank side by side, bank 0 above bank 1, the two rows with
 their pin edges facing one channel of 140 µm. Lane 0's stack is on the north
 edge and lane 1's on the south edge. Halos are 10 µm on the channel sides and
 20 µm elsewhere. The centre band between the stacks carries the front end
-and the beats east. The east half holds the fit engine in its north part,
-where it reaches the east mouths of both channels, the ring slice under the
-north pins, and the coefficient store with both threshold lanes in its south
-part.
+and the beats east.
+
+The east half follows the data flow. The fit engine lies against the east
+ends of both SRAM stacks, where the channel mouths (x = 1,253 µm, y = 158 to
+278 µm for lane 1 and 757 to 877 µm for lane 0) bring in the banks that it
+reads and writes. The threshold lanes stand against the east edge beside
+their flag pins, lane 0 above and lane 1 below y = 247.6 µm, the line midway
+between the two flag groups. The coefficient store lies between the fit
+engine and the lanes. Each lane reads the whole active set (384 bits at 8
+segments) in every cycle, while the fit engine writes one segment's ``a`` and
+``b`` at a time, so each lane's lookup sits at the store and only the
+selected 48 bits travel into the lane. The ring slice stands against the
+north edge under the ring pins, with the configuration receiver beside it.
+
+The placer finds the fit engine's and the store's places by itself, but not
+those of the lanes or the ring slice. Left alone, lane 0 settled about
+800 µm west of its flag registers, and once the lanes moved east the ring
+slice followed the store's read-back path about 580 µm away from its pins.
+These three units therefore get placement regions for global placement
+(``flow/unit_regions.tcl``), each sized from the unit's cell area at the
+placement density plus a tenth. A cell counts as a unit's when the nearest
+registers on both sides of it are that unit's, so logic between units, such
+as a lane's lookup, stays free. The regions are released before detailed
+placement. A pixel still takes 8 cycles from pin to pin, and the long way
+from the front end in the centre band is now the path into each lane's stage
+3, which has a full cycle for it.
 
 Pixels enter on the west edge in the centre band, flags leave on the east
 edge, and the ring, scan, clocks and resets are on the north edge over the
@@ -545,12 +567,9 @@ On the west edge, lane 0's pins lie above the band's centre line, on the side
 of its SRAM stack and channel, and lane 1's below it, so the two lanes' paths
 from the front end to their channels do not cross. Both lanes keep the same
 order, so the difference-image block's two lanes reach them by one shift of
-81.48 µm. The threshold lanes settle in the south of the east half on
-either side of the coefficient store, whose active set they read every
-cycle, lane 0 to the west of it and a little higher. On the east edge each
-flag group is level with the threshold lane that drives it, lane 0's above
-lane 1's. The flag registers stand at the pins, so lane 0's last stage
-reaches them across about 800 µm in a full register-to-register cycle.
+81.48 µm. On the east edge each flag group is level with the threshold lane
+that drives it, lane 0's above lane 1's, and each lane's region is placed on
+its side of the line between the groups.
 
 The north edge is grouped by clock domain. The ring group lies over the ring
 slice, with ``ring_clk`` over the ring registers. The pixel group holds the
@@ -563,9 +582,12 @@ is the ``ring_clk`` chain, so its ports are in the ring group. ``scan_en`` and
 Each pixel input register and flag output register is placed beside its pin
 before global placement and held there, so a port's budget covers only the
 way from the pin to the flop, with at most a buffer and hold delay cells
-between them. The far west registers are the clock tree's latest sinks, so
-after the tree is built their leaf cells are moved up the tree until they
-are clocked within 0.15 ns of the registers' mean.
+between them. After the tree is built, a leaf cell whose port register is
+clocked more than 0.15 ns after the registers' mean is moved up the tree. A
+moved leaf, like an SRAM clock pin's, is driven through a tap cell at the
+driver of its new net, so the trunk carries one short load more instead of
+a long wire, and every tree cell is held in place before the later
+legalizations.
 
 The floorplan script places the pins only from the plan. It stops if a port
 is missing from the plan, lies off its layer's tracks or outside its edge's
