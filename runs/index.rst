@@ -21,13 +21,16 @@ run   commit    stage reached            instances    WNS (ns)  TNS (ns)  hold (
 009   706b15c   GDS, slack checks (7)    42,006       +0.764    0         +0.082    0        --    2,249,921      `009 <009_pin_plan.rst>`_
 010   45c4321   full sign-off, clean     42,006       +0.764    0         +0.082    0        0     2,249,921      `010 <010_release.rst>`_
 011   45c4321   release sign-off, PASS   42,006       +0.764    0         +0.082    0        0     2,249,921      `010 <010_release.rst>`_
+012   0796b6c   GDS, slack checks (5)    31,249       +1.012    0         +0.112    0        --    2,249,921      `012 <012_fit_engine_area.rst>`_
+013   f777887   full sign-off, clean     31,249       +1.012    0         +0.112    0        0     2,249,921      `013 <013_release.rst>`_
+014   f777887   release sign-off, PASS   31,249       +1.012    0         +0.112    0        0     2,249,921      `013 <013_release.rst>`_
 ===== ========= ======================== ============ ========= ========= ========= ======== ===== ============== ================================
 
 Instances are the standard cells of the layout, ties, antenna diodes and
 clock and repair buffers included, with fill cells and the eight SRAMs left
 out. This is the sign-off's placed-cell count, and ``make target-check``
-counts the same way since release 1.1. Runs 004 to 009 give that count
-(run 009 for its last trial). Runs 001 and 002 give the target check's count
+counts the same way since release 1.1. Runs 004 to 009 and 012 give that
+count (runs 009 and 012 for their last trial). Runs 001 and 002 give the target check's count
 at global placement, which then included the SRAMs, and run 003 the layout
 flow's own count after global route.
 
