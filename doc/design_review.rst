@@ -112,7 +112,7 @@ F2   The specification states that every allowed SEGMENTS      low      The run 
      meets the budget, but the fit-time test gave 16                    time is linear in SEGMENTS, so 8 and 16 bound the range.
      segments no limit: a 92-cycle pass gave 9,016 cycles
      at 16 and still passed.
-F3   The README's fit-time row gave release 1.1's figures.     low      Renewed from the release 1.2 record.                         run record 012
+F3   The README's fit-time row gave release 1.1's figures.     low      Renewed from the release 1.2 record.                         run record 013
 ==== ========================================================= ======== ============================================================ ==============================
 
 Cases worked through that held: four passes in every segment; segments

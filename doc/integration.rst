@@ -4,7 +4,7 @@ Kasungu-ATE integration notes
 Kasungu-ATE is one flat hardened block in IHP SG13G2, 2241.12 µm wide and
 1035.72 µm high, and the chip places four copies of it. It holds eight SRAMs
 (``RM_IHPSG13_2P_256x16_c2_bm_bist`` and ``RM_IHPSG13_2P_256x32_c2_bm_bist``)
-and 42,006 placed instances, which count every standard cell of the layout
+and 31,249 placed instances, which count every standard cell of the layout
 (ties, antenna diodes, clock and repair buffers included) but the fill cells
 and leave the SRAMs out.
 Pixels come in from the west on ``pix_clk`` at 140 MHz, flags leave to the
@@ -13,10 +13,10 @@ east eight cycles later, and a node of the chip's register ring on
 ports. These notes give the chip team what we hand over and what the block
 expects from the chip.
 
-Unless a table says otherwise, every figure comes from run 010 of the run
-records, a ``make signoff`` of release 1.1 (commit 45c4321) from a clean
-clone, and from ``make views-report`` on its views. Release 1.1 fixes the
-pins by a committed plan, which is the pin map below.
+Unless a table says otherwise, every figure comes from run 013 of the run
+records, a ``make signoff`` of release 1.2 (commit f777887) from a clean
+clone, and from ``make views-report`` on its views. The pins are those of
+release 1.1, fixed by a committed plan, which is the pin map below.
 
 Views
 -----
@@ -180,17 +180,17 @@ here with what remains for the chip.
 ======== ============================== ============================
 rail     block's own drop               left for the chip's grid
 ======== ============================== ============================
-``VDD``  2.42 mV (0.202%)               33.6 mV (2.80%)
-``VSS``  2.31 mV (0.193%)               33.7 mV (2.81%)
+``VDD``  1.92 mV (0.160%)               34.1 mV (2.84%)
+``VSS``  2.08 mV (0.173%)               33.9 mV (2.83%)
 ======== ============================== ============================
 
 The block's figure holds every TopMetal1 pin shape at the ideal supply, so
 the chip's share covers its pads, its grid, the TopVia2 arrays and the
-TopMetal1 straps between two crossings. Each copy draws about 55 mA
-(65.51 mW at 1.2 V). With the example straps above, 10 pairs over a block,
-each strap carries 5.5 mA. Fed at both block edges, a strap of
-0.0145 Ω/square drops 5.5 mA x 0.0145 Ω x 2241 / 15 / 8 = 1.5 mV at its
-middle, and 6.0 mV when it is fed from one edge only. A TopMetal1 strap
+TopMetal1 straps between two crossings. Each copy draws about 52 mA
+(62.15 mW at 1.2 V). With the example straps above, 10 pairs over a block,
+each strap carries 5.2 mA. Fed at both block edges, a strap of
+0.0145 Ω/square drops 5.2 mA x 0.0145 Ω x 2241 / 15 / 8 = 1.4 mV at its
+middle, and 5.6 mV when it is fed from one edge only. A TopMetal1 strap
 between crossings 100 µm apart adds under 0.1 mV.
 
 Clocks
@@ -216,25 +216,26 @@ corner              clock      every register (ns)     mean (ns)         SRAM cl
                                                                          (ns)              registers
                                                                                            (ns)
 =================== ========== ======================= ================= ================= ===========
-``slow_1p08V_125C`` pix_clk    1.631 to 2.496          1.891             1.138 to 1.639    1.740 to
-                                                                                           2.000
-``slow_1p08V_125C`` ring_clk   0.600 to 0.619          0.609             --                0.605 to
-                                                                                           0.616
-``typ_1p20V_25C``   pix_clk    1.022 to 1.531          1.180             0.696 to 1.025    1.095 to
-                                                                                           1.231
-``typ_1p20V_25C``   ring_clk   0.384 to 0.394          0.390             --                0.388 to
-                                                                                           0.393
-``fast_1p32V_m40C`` pix_clk    0.683 to 0.994          0.784             0.453 to 0.680    0.729 to
-                                                                                           0.803
-``fast_1p32V_m40C`` ring_clk   0.262 to 0.270          0.266             --                0.265 to
-                                                                                           0.268
+``slow_1p08V_125C`` pix_clk    1.886 to 2.012          1.951             1.222 to 1.413    1.898 to
+                                                                                           1.980
+``slow_1p08V_125C`` ring_clk   0.365 to 0.377          0.371             --                0.365 to
+                                                                                           0.377
+``typ_1p20V_25C``   pix_clk    1.179 to 1.265          1.231             0.770 to 0.894    1.189 to
+                                                                                           1.256
+``typ_1p20V_25C``   ring_clk   0.231 to 0.237          0.234             --                0.231 to
+                                                                                           0.237
+``fast_1p32V_m40C`` pix_clk    0.796 to 0.866          0.837             0.526 to 0.614    0.808 to
+                                                                                           0.861
+``fast_1p32V_m40C`` ring_clk   0.155 to 0.159          0.157             --                0.155 to
+                                                                                           0.159
 =================== ========== ======================= ================= ================= ===========
 
-The skew across the port registers is therefore 0.26 ns, 0.14 ns and 0.07 ns
+The skew across the port registers is therefore 0.08 ns, 0.07 ns and 0.05 ns
 on ``pix_clk`` at the slow, typical and fast corners, and about 0.01 ns on
 ``ring_clk``. The pixel and flag registers stand at their pins, at the far
-west and east edges, and their leaf cells are moved up the tree so that they
-are clocked within 0.15 ns of the mean. The chip's tree should balance each block's clock port against
+west and east edges. A leaf cell whose port register would be clocked more
+than 0.15 ns after the mean is moved up the tree through a tap cell, and on
+this layout none needed it. The chip's tree should balance each block's clock port against
 the registers that talk to it with this latency, not with zero. The SRAM
 clock pins are fed ahead of the registers, which does not reach the ports.
 
@@ -248,31 +249,31 @@ budget is the time that the outside needs after the pin before the next edge.
 The block assumes an ``sg13g2_buf_4`` driving each input and 10 fF on each
 output. The slack is the worst of the port's paths inside the block in the
 functional mode, setup at the slow corner and hold at the fast corner, from
-``make views-report`` on run 010.
+``make views-report`` on run 013.
 
 ======= ================================== ========== =========== =========== ============ ===========
 edge    ports                              clock      max (ns)    min (ns)    setup slack  hold slack
                                                                               (ns)         (ns)
 ======= ================================== ========== =========== =========== ============ ===========
-west    ``pixel0_*``, ``pixel1_*`` (in)    pix_clk    3.2         0.0         2.171        0.201
-east    ``flag0_*``, ``flag1_*`` (out)     pix_clk    2.9         0.0         3.073        0.157
-north   ``ring_in_*`` (in)                 ring_clk   16.0        0.0         23.048       0.082
-north   ``ring_out_*`` (out)               ring_clk   16.0        0.0         22.989       0.124
-north   ``scan_in[0]`` to ``[6]`` (in)     pix_clk    3.2         0.0         2.169        0.122
-north   ``scan_in[7]`` (in)                ring_clk   16.0        0.0         23.131       0.098
-north   ``scan_out[0]`` to ``[6]`` (out)   pix_clk    2.9         0.0         2.711        0.153
-north   ``scan_out[7]`` (out)              ring_clk   16.0        0.0         22.881       0.243
-north   ``pix_rst_n`` (in)                 --         7.142 to    --          6.323        --
+west    ``pixel0_*``, ``pixel1_*`` (in)    pix_clk    3.2         0.0         2.410        0.239
+east    ``flag0_*``, ``flag1_*`` (out)     pix_clk    2.9         0.0         2.897        0.153
+north   ``ring_in_*`` (in)                 ring_clk   16.0        0.0         23.082       0.115
+north   ``ring_out_*`` (out)               ring_clk   16.0        0.0         23.032       0.131
+north   ``scan_in[0]`` to ``[6]`` (in)     pix_clk    3.2         0.0         1.732        0.131
+north   ``scan_in[7]`` (in)                ring_clk   16.0        0.0         23.158       0.118
+north   ``scan_out[0]`` to ``[6]`` (out)   pix_clk    2.9         0.0         2.737        0.164
+north   ``scan_out[7]`` (out)              ring_clk   16.0        0.0         23.125       0.179
+north   ``pix_rst_n`` (in)                 --         7.142 to    --          6.596        --
                                                       every flop
-north   ``ring_rst_n`` (in)                --         7.142 to    --          6.495        --
+north   ``ring_rst_n`` (in)                --         7.142 to    --          6.484        --
                                                       every flop
 ======= ================================== ========== =========== =========== ============ ===========
 
 For example, a pixel launched by a chip register on a ``pix_clk`` edge must
 reach the west pins within 3.2 ns of that edge, counted at the block's mean
-register arrival (1.891 ns after the clock port at the slow corner). The
+register arrival (1.951 ns after the clock port at the slow corner). The
 block's own path from the pin to its register beside the pin then still has
-2.171 ns of slack at that corner. The resets are bounded at one ``pix_clk`` period from the pin to every flop of
+2.410 ns of slack at that corner. The resets are bounded at one ``pix_clk`` period from the pin to every flop of
 their domain, with no hold check. ``scan_en`` and ``scan_mode`` are held
 constant in both modes, so no mode times a change of either, and the models
 give them no arcs.
@@ -326,19 +327,19 @@ Scan
 
 Every flop is a scan flop on one of eight chains. No chain mixes clocks, no
 chain has a lockup latch and no chain inverts. The lengths come from ``make
-scan-check`` on the final netlist of run 010, which shifted a pattern through
+scan-check`` on the final netlist of run 013, which shifted a pattern through
 every chain.
 
 ======= ========== =============== ================ ========
 chain   clock      input           output           flops
 ======= ========== =============== ================ ========
-0       pix_clk    ``scan_in[0]``  ``scan_out[0]``  683
-1       pix_clk    ``scan_in[1]``  ``scan_out[1]``  682
-2       pix_clk    ``scan_in[2]``  ``scan_out[2]``  680
-3       pix_clk    ``scan_in[3]``  ``scan_out[3]``  683
-4       pix_clk    ``scan_in[4]``  ``scan_out[4]``  681
-5       pix_clk    ``scan_in[5]``  ``scan_out[5]``  682
-6       pix_clk    ``scan_in[6]``  ``scan_out[6]``  684
+0       pix_clk    ``scan_in[0]``  ``scan_out[0]``  583
+1       pix_clk    ``scan_in[1]``  ``scan_out[1]``  582
+2       pix_clk    ``scan_in[2]``  ``scan_out[2]``  582
+3       pix_clk    ``scan_in[3]``  ``scan_out[3]``  581
+4       pix_clk    ``scan_in[4]``  ``scan_out[4]``  582
+5       pix_clk    ``scan_in[5]``  ``scan_out[5]``  582
+6       pix_clk    ``scan_in[6]``  ``scan_out[6]``  582
 7       ring_clk   ``scan_in[7]``  ``scan_out[7]``  205
 ======= ========== =============== ================ ========
 
@@ -368,9 +369,9 @@ Power
 ================================ =========================================================================
 item                             value
 ================================ =========================================================================
-total                            65.51 mW
-internal, switching, leakage     53.33 mW, 12.16 mW, 0.01 mW
-SRAMs, flops, clock, logic       25.92 mW, 20.94 mW, 12.36 mW, 6.29 mW
+total                            62.15 mW
+internal, switching, leakage     52.05 mW, 10.09 mW, 0.01 mW
+SRAMs, flops, clock, logic       25.91 mW, 19.95 mW, 11.02 mW, 5.27 mW
 corner                           ``typ_1p20V_25C``, functional mode
 clocks                           ``pix_clk`` 7.142 ns, ``ring_clk`` 40 ns
 workload                         the testbench's ``workload`` test, five back-to-back frames of 32 lines

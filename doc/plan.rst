@@ -38,6 +38,9 @@ put it at 12. The first placement counted well over the planned 30,000
 instances at any allowed value, so the block is hardened at 8, the value
 nearest the estimate. Run record 001 keeps that decision with its counts, and
 ``make target-check`` stops if the netlist was built with another value.
+With the smaller fit engine of release 1.2 the block places 31,249
+instances at 8, still above the estimate, and the count grows with
+``SEGMENTS``, so 8 stays the nearest value (run record 012).
 
 Data flow
 ---------
