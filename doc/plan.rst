@@ -321,8 +321,8 @@ total          3,912   5,856   7,800   against 9,000
 ============== ======= ======= ======= ===========================================
 
 These are the worst cases, with every segment taking four passes and no
-wait, and they are what the fit-time test measures at 8, 12 and 16
-segments. The time grows by 486 cycles a segment, so every allowed value of
+wait, and they are what the fit-time test (``make fit-time``) measured at
+8, 12 and 16 segments in run 013 of release 1.2. The time grows by 486 cycles a segment, so every allowed value of
 ``SEGMENTS``, up to 16, meets the budget. The radix-4 divider retires two
 quotient bits a cycle as two chained restoring subtracts on a 34-bit partial
 remainder. The merge needs 22 quotient bits (11 cycles), the slope 26 (13
@@ -487,9 +487,10 @@ selected 48 bits travel into the lane. The ring slice stands against the
 north edge under the ring pins, with the configuration receiver beside it.
 
 The placer finds the fit engine's and the store's places by itself, but not
-those of the lanes or the ring slice. Left alone, lane 0 settled about
-800 µm west of its flag registers, and once the lanes moved east the ring
-slice followed the store's read-back path about 580 µm away from its pins.
+those of the lanes or the ring slice. Left alone, lane 0 settled 644 to
+846 µm west of its flag registers, and once the lanes moved east the ring
+slice followed the store's read-back path about 580 µm away from its pins
+(run record 012).
 These three units therefore get placement regions for global placement
 (``flow/unit_regions.tcl``), each sized from the unit's cell area at the
 placement density plus a tenth. A cell counts as a unit's when the nearest
