@@ -172,6 +172,11 @@ item          name                 content
 0x64          ``fit_cycles_last``  fit time of the last fit, ``pix_clk`` cycles
 0x65          ``fit_cycles_max``   largest fit time since ``pix_rst_n``
 0x66          ``pixel_status``     the pixel-side status bits of the specification
+0x67          ``flag_count[0]``    flagged beats of lane 0 in the last complete frame, 16 bits,
+                                   saturating at 0xFFFF, zero-extended (release 1.3 on)
+0x68          ``flag_count[1]``    the same for lane 1 (release 1.3 on)
+0x69          ``frame_sequence``   complete frames since ``pix_rst_n``, 32 bits, wrapping
+                                   (release 1.3 on)
 ============= ==================== ================================================================
 
 ``s`` runs from 0 to ``SEGMENTS - 1``. Any other item returns 0 with
@@ -184,6 +189,42 @@ the next set in the cycles just before, and read-back answers wait while it
 does, so a read-back sees all of these items change at once. A
 reader that reads ``fit_sequence``, then the items, then ``fit_sequence``
 again and finds it unchanged has read items of one fit.
+
+Flag counts
+~~~~~~~~~~~
+
+Items 0x67 to 0x69 exist from release 1.3 on. In releases 1.0 to 1.2 they
+return 0 with ``error`` set, like every item above 0x66.
+
+A beat of lane *N* counts in ``flag_count[N]`` when it leaves on the flag
+ports with ``flagN_tvalid`` and the flag bit (``flagN_tdata[16]``) both 1, and
+it belongs to a frame as the specification's section Frames defines it. Lane
+1's beats belong by the same rule as there: a lane 1 beat in a cycle with a
+lane 0 beat belongs exactly when the lane 0 beat does, and one in a cycle
+without a lane 0 beat belongs when a frame is open. Beats outside a frame
+are not counted, and neither is a beat with an out-of-range segment, whose
+flag is always 0. The line length does not matter. A frame of 32 lines of
+4,096 beats, every beat flagged, ends with ``flag_count[N]`` = 0xFFFF.
+
+A count starts at the beat that opens a frame (the ``tuser`` beat) and is
+published at the frame end. At the *frame end*, ``flag_count[0]``,
+``flag_count[1]`` and ``frame_sequence`` change together, at the first
+``pix_clk`` edge after the edge that puts the frame's last beat on the flag
+ports. Counted from the pixel inputs, that is the eighth edge after the edge
+that takes the last beat. For example, if the last beat of a frame is taken
+at edge 1,000, it is on the flag ports from edge 1,007, and the three items
+change at edge 1,008. A read-back whose item is captured at that edge
+returns the values from before the change, and one captured at a later edge
+returns the new values. A reader that reads ``frame_sequence``, then the
+counts, then ``frame_sequence`` again and finds it unchanged has read counts
+of one frame.
+
+A frame that is cut short by a new ``tuser`` beat has no frame end. Its
+counts are dropped, the new frame's counts start at its ``tuser`` beat, and
+nothing changes in the three items. ``pix_rst_n`` clears all three and drops
+the counts of an open frame. A ring reset leaves them as they are. The
+counting does not depend on the fit engine, so a frame that ends while the
+engine is busy (``overrun``) is counted and published like any other.
 
 Where requests meet
 -------------------
@@ -205,4 +246,22 @@ a ring reset during a read-back                 the read-back is lost with the r
 a next set apply and an engine write            the engine never writes while a set waits to be applied, so the
                                                 apply always copies a complete set
 two writes of one register in one packet        not possible: a packet carries one access
+a read-back of a flag count or                  a capture at the edge at which the three items change returns the old
+``frame_sequence`` at the frame end             values; a capture at any later edge returns the new ones
+a pixel reset in the middle of a frame          the three items read 0 and the open frame's counts are dropped; the
+                                                first frame that opens after the SRAM clear is counted from its
+                                                ``tuser`` beat
+a ``tuser`` beat while a frame is open          the open frame's counts are dropped and nothing is published; the new
+(short frame)                                   frame counts from its ``tuser`` beat
+a ``tuser`` beat in the 256 cycles of the SRAM  opens no frame, as for accumulation, so its beats and those that follow
+clear after a pixel reset                       it are not counted until the next ``tuser`` beat after the clear
+beats outside a frame                           not counted; ``outside_frame`` is set as before
+lane 1 beats misaligned with lane 0             a lane 1 beat counts when it belongs to a frame by the rule above, even
+                                                with its own ``tuser`` or ``tlast`` different; ``lane_misaligned`` is set
+two frames back to back                         the first frame's counts are published at its frame end, and the
+                                                second frame's ``tuser`` beat, one cycle later, starts new counts
+a frame end while the fit engine is busy        counted and published; ``overrun`` is set as before
+more than 65,535 flagged beats in a frame       the count stays at 0xFFFF until the frame end
+a ring reset                                    the three items keep their values; a read-back in progress is lost
+                                                as for every item
 =============================================== ===================================================================

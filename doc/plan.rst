@@ -454,6 +454,59 @@ bit     name               set when
 6       fit_waited         the engine waited for an older set to be applied
 ======= ================== =========================================================
 
+Flag counts
+-----------
+
+From release 1.3 on, the block counts each lane's flagged beats in every
+frame, so the host can watch the defect rate and notice a threshold set that
+has gone wrong without counting flags downstream. The read-back items
+``flag_count[0]``, ``flag_count[1]`` and ``frame_sequence``, their timing and
+their outcomes at resets and short frames are in the interface description,
+section Read-back.
+
+The counts are kept by ``flag_counter``, beside the flag registers. It runs a
+second frame tracker on the flag ports' own registers (``flagN_tvalid``,
+``flagN_tuser``, ``flagN_tlast``) with the rules of section Frames. Those
+registers carry every beat's markers exactly 7 cycles after the front end's
+pin registers, and tvalid, tuser and tlast are low together between beats.
+The front end's decision also depends on the fit engine's ``clear_done``, so
+the counter takes ``clear_done`` through seven flops. Both trackers then make
+the same decision for every beat, and the counter needs no new signal from
+the west half. ``clear_done`` rises once, 256 cycles after a pixel reset,
+and stays high.
+
+Per lane, a 16-bit running count restarts at the beat that opens a frame
+(at 1 if that beat is flagged, else at 0) and adds each flagged beat that
+belongs, saturating at 0xFFFF. In the cycle in which the tracker sees the
+frame's last beat, the running counts including that beat are copied into
+the published counts, and ``frame_sequence`` increments. The three
+registers therefore change at one edge, the first after the one that puts
+the last beat on the ports. A ``tuser`` beat while a frame is open restarts
+the running counts and publishes nothing. The counter runs on the ungated
+``pix_clk`` and is reset by the pixel-side local reset only.
+
+============================== ====== ====================================================
+register                       bits   use
+============================== ====== ====================================================
+``clear_delay``                7      ``clear_done`` delayed to the flag ports
+``in_frame``, ``line_count``   1, 5   frame tracker on lane 0's flag port markers
+``running[0]``, ``running[1]`` 16     flagged beats of the open frame
+``flag_count[0]``, ``[1]``     16     published counts
+``frame_sequence``             32     complete frames, wrapping
+============================== ====== ====================================================
+
+The read-back responder selects the three items as members 7 to 9 of its
+fit group, next to ``pixel_status``. A capture reads the registers as they
+stand before its edge, so a capture at the edge of a change returns the old
+values.
+
+The counter's registers and logic lie at the east edge between the two flag
+groups, because they read all eight flag port markers and flag bits in every
+cycle and the flag registers are held at their pins. The published counts and
+``frame_sequence`` are read only by the responder's item select, and the
+placement puts them on the way from there to the counter. How the change
+enters the release 1.2 layout is given in section ECO 1.
+
 Scan
 ----
 
@@ -600,3 +653,56 @@ width plus spacing. The flow's own pin step after global placement is
 skipped. The floorplan check of every stage compares the pins and the port
 registers with the plan, and ``make views-check`` compares the hand-off LEF
 with it.
+
+ECO 1
+-----
+
+Release 1.3 adds the flag counts as the block's first functional ECO. The
+RTL and testbench of release 1.2 stay as they are in ``rtl/`` and ``tb/``,
+and so do the flow scripts, so ``make`` still builds release 1.2's layout.
+The change is a pair of patches in ``eco/``, one for the RTL and one for the
+testbench, which make applies to copies under ``build/eco1``. The patched RTL
+adds ``flag_counter`` and the three read-back items. Nothing else changes
+at the ports.
+
+The ECO is a stage of its own that starts from release 1.2's final database
+as make builds it, and keeps that database's pins, outline, placement and
+clock tree. It runs in these steps, each saving a database:
+
+1. The patched RTL is synthesized with the release's synthesis script.
+2. The new netlist's registers that the start database lacks (those of
+   ``flag_counter``) and the registers whose input logic the patch changes
+   (the responder's holding register ``rb_hold_data`` and ``rb_hold_error``)
+   get their fan-in cones copied from the new netlist into the database.
+   A cone ends at register outputs, ports and SRAM outputs, which both
+   netlists name alike. The new flops are scan flops like every other.
+3. Gates of the old cones that no longer drive anything are removed.
+4. Each new cell is placed at the mean position of the pins it connects to,
+   then legalized with every start cell locked, so no start cell moves.
+5. The new flops are clocked from the nearest existing leaf buffer of the
+   ungated ``pix_clk`` tree, and each is stitched into the chain that passes
+   nearest to it, so that the seven ``pix_clk`` chains stay within 1% of
+   each other in length.
+6. Setup, hold and design rules are repaired by sizing and buffering only.
+7. The changed nets are routed incrementally, antenna violations repaired,
+   fill inserted again and the GDS written.
+
+The ECO has its own sign-off configuration, with the specification's limits
+unchanged, the patched RTL and testbench, and a ``[frozen]`` table that holds
+ports, pins, pin order, outline, placement and clock tree against the start
+database. Its exceptions name exactly the cells that the ECO removes and the
+clock taps and sinks that it adds. The ECO's own targets are tighter than
+the specification's in places, so that the change costs the release little:
+
+=============================== ==========================
+figure                          ECO 1 target
+=============================== ==========================
+setup at slow, ``func``         at least +0.90 ns
+setup at slow, ``shift``        at least +2.0 ns
+hold at fast                    at least +0.10 ns
+sign-off clock skew             at most 0.2 ns
+port skew                       at most 0.1 ns
+placed instances                at most 33,000
+``pix_clk`` chain lengths       within 1% of each other
+start cells moved               none
+=============================== ==========================
