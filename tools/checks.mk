@@ -43,12 +43,18 @@ define need_file
 @test -f $(1) || { echo "$(2) FAIL: $(1) is missing"; exit 1; }
 endef
 
+# Chain lengths of a netlist, printed and kept in WORK_DIR/trace.log, and plusargs in WORK_DIR/chains.f:
+# $(call trace_chains,NETLIST,WORK_DIR)
+define trace_chains
+{ mkdir -p $(2); $(CHECK_PYTHON) tests/scan/trace_chains.py $(1) $(2)/chains.f > $(2)/trace.log; status=$$?; \
+  cat $(2)/trace.log; [ $$status -eq 0 ]; }
+endef
+
 # Scan shift
 # Stand-ins that are written from the placed database below are made first when named.
 scan-check: $(filter $(CHECKS_DIR)/%,$(SCAN_NETLIST))
 	$(call need_file,$(SCAN_NETLIST),scan-check)
-	@mkdir -p $(CHECKS_DIR)/scan
-	@$(CHECK_PYTHON) tests/scan/trace_chains.py $(SCAN_NETLIST) $(CHECKS_DIR)/scan/chains.f \
+	@$(call trace_chains,$(SCAN_NETLIST),$(CHECKS_DIR)/scan) \
 	  || { echo "scan-check FAIL: the chains of $(SCAN_NETLIST) cannot be traced"; exit 1; }
 	@$(call sim_passes,$(CHECKS_DIR)/scan,scan_shift_tb,scan-check,\
 	  $(SIM_CELL_MODELS) $(SCAN_NETLIST) tests/scan/scan_shift_tb.sv -f $(CHECKS_DIR)/scan/chains.f) || exit 1
@@ -78,33 +84,51 @@ $(CHECKS_DIR)/tm2/place.gds: $(FLOW_WORK)/place.odb
 	strm2gds --lefdef-map $(PLATFORM_VIEWS)/sg13g2.map --lefdef-lefs $(subst $(space),$(comma),$(strip $(KIT_LEFS))) \
 	  $(FLOW_WORK)/place.def $@ > $(@D)/strm2gds.log 2>&1 || { tail -n 20 $(@D)/strm2gds.log; exit 1; }
 
+# Target check parts, which set failed=1 on a miss
+# SEGMENTS in range and as the netlist was built: $(call segments_as_built,STAMP)
+define segments_as_built
+if [ $(SEGMENTS) -lt 8 ] || [ $(SEGMENTS) -gt 16 ]; then \
+  echo "SEGMENTS $(SEGMENTS) is outside 8 to 16"; failed=1; fi; \
+built=$$(sed -n 's/^SEGMENTS=//p' $(1) 2>/dev/null); \
+if [ "$$built" != "$(SEGMENTS)" ]; then \
+  echo "the netlist was built with SEGMENTS '$$built', not $(SEGMENTS)"; failed=1; \
+else echo "SEGMENTS $(SEGMENTS), as the netlist was built"; fi
+endef
+
+# Placed standard cells of a DEF against the plan, and against a ceiling when one is given:
+# $(call placed_instances,DEF[,MAX])
+define placed_instances
+if [ -f $(1) ]; then \
+  counts=$$(awk '/^COMPONENTS /{total = $$2; inside = 1; next} /^END COMPONENTS/{exit} \
+    inside && /^ *- / && $$3 !~ /^(sg13g2_(fill|decap)|RM_IHPSG13_)/ {cells++} END {print total + 0, cells + 0}' \
+    $(1)); \
+  set -- $$counts; \
+  if [ "$$1" -gt 0 ]; then \
+    awk -v total=$$1 -v cells=$$2 -v planned=$(PLANNED_INSTANCES) -v def=$(1) 'BEGIN { \
+      printf "placed instances %d in %s (standard cells without fill; SRAMs left out), against %d planned (%+.1f%%)\n", \
+        cells, def, planned, 100.0 * (cells - planned) / planned }'; \
+    $(if $(2),if [ "$$2" -gt $(2) ]; then echo "placed instances $$2 are over the ceiling of $(2)"; failed=1; \
+      else echo "placed instances $$2 within the ceiling of $(2)"; fi;) \
+  else echo "no instance count in $(1)"; failed=1; fi; \
+else echo "$(1) is missing"; failed=1; fi
+endef
+
+# Pixel-to-flag latency of the RTL: $(call latency_passes,WORK_DIR,RTL..)
+define latency_passes
+$(call sim_passes,$(1),latency_tb,latency,$(SIM_CELL_MODELS) $(2) tests/latency/latency_tb.sv -G SEGMENTS=$(SEGMENTS))
+endef
+
 # Targets that sign-off does not measure
 target-check:
 	@failed=0; \
-	if [ $(SEGMENTS) -lt 8 ] || [ $(SEGMENTS) -gt 16 ]; then \
-	  echo "SEGMENTS $(SEGMENTS) is outside 8 to 16"; failed=1; fi; \
-	built=$$(sed -n 's/^SEGMENTS=//p' $(SYNTH_STAMP) 2>/dev/null); \
-	if [ "$$built" != "$(SEGMENTS)" ]; then \
-	  echo "the netlist was built with SEGMENTS '$$built', not $(SEGMENTS)"; failed=1; \
-	else echo "SEGMENTS $(SEGMENTS), as the netlist was built"; fi; \
+	$(call segments_as_built,$(SYNTH_STAMP)); \
 	netlist_sum=$$(sha256sum $(SYNTH_NETLIST) 2>/dev/null | cut -d' ' -f1); \
 	if ! grep -q "^$$netlist_sum  $(SYNTH_NETLIST)$$" $(FLOW_WORK)/floorplan.sha256 2>/dev/null; then \
 	  echo "the layout was not built from $(SYNTH_NETLIST)"; failed=1; fi; \
 	\
-	if [ -f $(TARGET_DEF) ]; then \
-	  counts=$$(awk '/^COMPONENTS /{total = $$2; inside = 1; next} /^END COMPONENTS/{exit} \
-	    inside && /^ *- / && $$3 !~ /^(sg13g2_(fill|decap)|RM_IHPSG13_)/ {cells++} END {print total + 0, cells + 0}' \
-	    $(TARGET_DEF)); \
-	  set -- $$counts; \
-	  if [ "$$1" -gt 0 ]; then \
-	    awk -v total=$$1 -v cells=$$2 -v planned=$(PLANNED_INSTANCES) -v def=$(TARGET_DEF) 'BEGIN { \
-	      printf "placed instances %d in %s (standard cells without fill; SRAMs left out), against %d planned (%+.1f%%)\n", \
-	        cells, def, planned, 100.0 * (cells - planned) / planned }'; \
-	  else echo "no instance count in $(TARGET_DEF)"; failed=1; fi; \
-	else echo "$(TARGET_DEF) is missing"; failed=1; fi; \
+	$(call placed_instances,$(TARGET_DEF)); \
 	\
-	$(call sim_passes,$(CHECKS_DIR)/latency,latency_tb,latency,\
-	  $(SIM_CELL_MODELS) $(RTL) tests/latency/latency_tb.sv -G SEGMENTS=$(SEGMENTS)) || failed=1; \
+	$(call latency_passes,$(CHECKS_DIR)/latency,$(RTL)) || failed=1; \
 	\
 	if [ $$failed -ne 0 ]; then echo "target-check FAIL: see the lines above"; exit 1; fi; \
 	echo "target-check PASS: SEGMENTS, instance count read, pixel-to-flag latency"

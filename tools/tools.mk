@@ -50,11 +50,14 @@ SYNTH_VERSION = $(shell $(SYNTH) --version)
 EQUIVALENCE_VERSION = $(shell $(EQCHECK) --version)
 
 # Synthesis: $(call run_synthesis,SDC,RTL..)
-define run_synthesis
-rm -rf $(SYNTH_DIR)/stages $(SYNTH_NETLIST)
-$(SYNTH) --run-record $(SYNTH_DIR)/run.json $(SYNTH_SCRIPT) $(SYNTH_DIR) $(1) $(SEGMENTS) $(THREADS) $(2) \
-    > $(SYNTH_DIR)/synth.log 2>&1 || { tail -n 20 $(SYNTH_DIR)/synth.log; exit 1; }
-grep -E '^(Warning|ERROR|Note: \[FLOW-04[0-6]\])' $(SYNTH_DIR)/synth.log || true
+run_synthesis = $(call synthesize_into,$(SYNTH_DIR),$(1),$(2))
+
+# Synthesis into another folder: $(call synthesize_into,OUT_DIR,SDC,RTL..)
+define synthesize_into
+rm -rf $(1)/stages $(1)/kasungu_ate.v
+$(SYNTH) --run-record $(1)/run.json $(SYNTH_SCRIPT) $(1) $(2) $(SEGMENTS) $(THREADS) $(3) \
+    > $(1)/synth.log 2>&1 || { tail -n 20 $(1)/synth.log; exit 1; }
+grep -E '^(Warning|ERROR|Note: \[FLOW-04[0-6]\])' $(1)/synth.log || true
 endef
 
 # First timing estimate of the netlist on placed wires at the slow corner: $(call run_timing,NETLIST,SDC,OUT_DIR)
@@ -63,9 +66,10 @@ TIMING_NETLIST=$(1) TIMING_SDC=$(2) TIMING_OUT=$(3) KIT_LIBS="$(KIT_LIBS_SLOW)" 
     $(PNR_EXE) -threads $(THREADS) -exit $(TIMING_SCRIPT) > $(3)/timing.log 2>&1 || { tail -n 20 $(3)/timing.log; exit 1; }
 endef
 
-# Equivalence of a netlist with the RTL: $(call run_equivalence,NETLIST,WORK_DIR,RTL..)
+# Equivalence of a netlist with the RTL, guided by the stages of SYNTH_DIR or of another synthesis:
+# $(call run_equivalence,NETLIST,WORK_DIR,RTL..[,STAGES_DIR])
 define run_equivalence
-tools/eqcheck/prove.sh $(1) $(2) $(SYNTH_DIR)/stages $(SEGMENTS) $(THREADS) $(EQUIVALENCE_BUDGET_S) $(KIT_LIBS_SLOW) -- $(3)
+tools/eqcheck/prove.sh $(1) $(2) $(or $(4),$(SYNTH_DIR)/stages) $(SEGMENTS) $(THREADS) $(EQUIVALENCE_BUDGET_S) $(KIT_LIBS_SLOW) -- $(3)
 endef
 
 # Registers that only the keep policy holds
