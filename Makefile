@@ -11,7 +11,12 @@
 #   make target-check             SEGMENTS, placed instance count and pixel-to-flag latency
 #   make fit-time                 worst-case fit time at 8, 12 and 16 segments
 #   make views [VIEWS_FROM=dir]   GDS, abstract LEF, netlist, SPEF, Liberty and SDC of the final layout in build/views
-#   make signoff                  the flow to GDS, the full sign-off and the own checks
+#   make eco1-sources             patched RTL, testbench and design.json of the release 1.3 ECO in build/eco1
+#   make eco1-synth               synthesis of the patched RTL in build/eco1/synth
+#   make eco1-equivalence [ECO1_NETLIST=file] proves a netlist (default: that synthesis') equal to the patched RTL
+#   make eco1-views               hand-off views of the ECO's layout in build/eco1/views
+#   make eco1-checks              the own checks on the ECO's files, with the start cells' placement
+#   make signoff                  the flow to GDS, the full sign-off and the own checks, then the same for the ECO
 #   make clean
 #
 # Each stage keeps a stamp of its inputs' content beside its results and is redone when that changes.
@@ -97,8 +102,11 @@ include tests/formal/formal.mk
 # Hand-off views
 -include tools/views.mk
 
-# Sign-off: the whole flow to GDS, the sign-off command, then the own checks on the final files.
-# The command's verdict and the checks' results are both kept, and either failing fails the target.
+# Release 1.3 ECO on the routed database
+include eco/eco1.mk
+
+# Sign-off: the whole flow to GDS, the sign-off command, then the own checks on the final files, and after them
+# the ECO's sign-off. Every verdict and check result is kept, and any one failing fails the target.
 SIGNOFF_OUT := build/signoff/kasungu_ate
 SIGNOFF_CORES ?= 10
 
@@ -109,4 +117,7 @@ signoff: $(FINISH_TARGETS) views
 	$(MAKE) --no-print-directory checks; \
 	checks=$$?; \
 	echo "sign-off command exit $$verdict, own checks exit $$checks"; \
-	test $$verdict -eq 0 -a $$checks -eq 0
+	$(MAKE) --no-print-directory eco1-signoff; \
+	eco1=$$?; \
+	echo "sign-off command exit $$verdict, own checks exit $$checks, ECO sign-off exit $$eco1"; \
+	test $$verdict -eq 0 -a $$checks -eq 0 -a $$eco1 -eq 0
