@@ -123,3 +123,54 @@ identities for ``G``, ``D``, ``Nb`` and ``Na`` and every chunk boundary; the
 fold never reading ``a`` or ``b`` before their write; a configuration write
 and a ring reset during a fit, an overrun frame and a wait for an older set.
 The reviewer did not run synthesis, timing or gate-level simulation.
+
+Review of ECO 1 (release 1.3)
+-----------------------------
+
+The specification of the flag counts (interface description, sections
+Read-back and Where requests meet; specification, sections Frames, Flag
+counts and ECO 1) was reviewed before the RTL and testbench patches by a
+reviewer who had no part in it. The reviewer worked the cases at limits and
+mode changes by hand, ran a tracker written from the text beside the release
+1.2 RTL (seven seeds of 0.7 to 1.2 million beats, with pixel resets in
+``scan_mode`` 0 and 1, ``scan_en`` pulses, short frames, misaligned lanes and
+one-beat and long lines, no mismatch; two wrong trackers were caught), and
+read the release 1.2 layout for the chains and clock leaves. The claim that
+the counter's tracker and the front end decide alike for every beat held.
+
+==== ========================================================= ======== ============================================================ ==============================
+id   failing case                                              severity fix                                                          covered by
+==== ========================================================= ======== ============================================================ ==============================
+E1   The first edge at which a ``tuser`` beat can open a frame medium   The interface gives it: the 258th ``pix_clk`` edge after     reset_pix run (first opening
+     after a pixel reset was given only as "the 256 cycles of           ``pix_rst_n`` rises, the 256th with ``scan_mode`` at 1.      edge; front end and counter
+     the clear". A bench that counts 256 cycles from the first                                                                       agree)
+     beat that can be taken expects ``frame_sequence`` 0 where
+     the design gives 1.
+E2   The edge at which the pixel side captures a read-back     medium   The interface gives it: the third ``pix_clk`` edge after the forwarding run (read-back
+     item was not specified, so "a capture at the edge of the           ``ring_clk`` edge that toggles the request, later while the  sweep around the frame end)
+     change returns the old values" could not be checked from           fold writes.
+     the ports.
+E3   Stitching each new flop into the nearest chain and        high     Each new flop goes between the neighbours where it adds the  ``make eco1-checks`` (chain
+     keeping the chains within 1% cannot both hold: the flops           least wire, then the chains are evened by moving flops       balance), run 015
+     near the flag groups are all on chain 6, which would grow          across the joins between neighbouring chains.
+     from 582 to at least 627 against 581.
+E4   "The nearest existing leaf buffer" would put the new      medium   New leaf buffers of up to eight flops each, hung from the    sign-off clocks (skew); the
+     flops on one leaf (8 sinks to 53), since 154 of the 188            net above an ungated leaf, so no existing leaf gains a sink. ``[frozen]`` clock tree
+     ungated leaves already drive 8 flops.
+E5   "The mean position of the pins it connects to" is         low      The mean is taken in rounds, so such cells follow once their ECO placement step (stops on a
+     undefined for new cells that connect only to new cells.            neighbours have a place.                                     cell with no placed neighbour)
+E6   The reader rule accepts counts of two frames when a pixel low      Both reader rules (fit and frame) also ask that              errors run (a reset between
+     reset falls between the reads, because ``frame_sequence``          ``pixel_reset_seen`` is cleared first and still clear after  the reads)
+     starts again from 0.                                               the last read.
+E7   A ``tuser`` beat with ``tlast`` at line count 31 could be medium   Frames says that a ``tuser`` beat is never the last beat of  one_bin run (31 lines, a
+     read as the end of the open frame, which publishes an              a frame; with ``tlast`` it ends the new frame's first line.  ``tuser`` and ``tlast`` beat,
+     extra frame; a tracker built so differed from the front                                                                         31 lines)
+     end at cycle 939.
+==== ========================================================= ======== ============================================================ ==============================
+
+Cases worked through that held: a capture in the cycle of the change; a
+pixel reset in mid-frame and in the first cycles after a reset, in both
+``scan_mode`` values; short frames; beats outside a frame; misaligned lanes;
+back-to-back frames; saturation; ``scan_en`` pulses; a ring reset during
+counting and during a read-back; a frame that ends during a fit (overrun).
+The reviewer ran no timing for E4 and no port-level simulation of E2's edge.

@@ -48,7 +48,10 @@ For example, a lone lane 0 beat taken at edge 100 is on the flag outputs from
 edge 107 to edge 108, and ``flag0_tdata`` can change at edges 102 to 108 only.
 
 While ``pix_rst_n`` is low, and for the two cycles of its synchronizer after
-it rises, no beat is taken and the flag valids are low. With ``scan_mode`` at
+it rises, no beat is taken and the flag valids are low. The SRAMs are then
+cleared, and a ``tuser`` beat opens a frame only when it is taken at the
+258th ``pix_clk`` edge after ``pix_rst_n`` rises or later (the 256th with
+``scan_mode`` at 1). Beats taken before that belong to no frame. With ``scan_mode`` at
 1 the reset synchronizers are bypassed, so a beat is taken in the first cycle
 after ``pix_rst_n`` rises, and a ring word in the first ``ring_clk`` cycle
 after ``ring_rst_n`` rises. ``flagN_tdata`` has no reset, and the reset holds
@@ -152,7 +155,11 @@ Read-back
 A write of ``rb_index`` (while the pixel side is out of reset) clears
 ``ready`` and ``error``, sets ``busy``, and asks the pixel side for the item.
 When it returns, ``rb_data`` holds it, ``ready`` is set and ``busy`` clears.
-The round trip takes at most 24 ``ring_clk`` cycles. If the pixel side is reset
+The round trip takes at most 24 ``ring_clk`` cycles. The ring side toggles
+its request at the ``ring_clk`` edge after the one that takes the write's third
+word, and the pixel side captures the item at the third ``pix_clk`` edge
+strictly after that toggle edge, as for a configuration write. While the fold
+writes the next set, the capture waits until the first edge after it ends. If the pixel side is reset
 while ``busy`` is set, the read-back ends with ``ready`` and ``error`` set and
 ``rb_data`` 0. A write of ``rb_index`` while ``busy`` is set restarts the
 read-back with the new index. The older answer is discarded when it arrives
@@ -187,8 +194,10 @@ The probe count, probe sum, pass counts and fit times change in the one
 cycle of *coefficients ready*, together with ``fit_sequence``. The fold writes
 the next set in the cycles just before, and read-back answers wait while it
 does, so a read-back sees all of these items change at once. A
-reader that reads ``fit_sequence``, then the items, then ``fit_sequence``
-again and finds it unchanged has read items of one fit.
+reader that clears ``ring_status`` bit ``pixel_reset_seen``, reads
+``fit_sequence``, then the items, then ``fit_sequence`` again, and finds it
+unchanged and the bit still clear has read items of one fit. The bit is
+needed because a pixel reset starts ``fit_sequence`` again from 0.
 
 Flag counts
 ~~~~~~~~~~~
@@ -215,9 +224,9 @@ that takes the last beat. For example, if the last beat of a frame is taken
 at edge 1,000, it is on the flag ports from edge 1,007, and the three items
 change at edge 1,008. A read-back whose item is captured at that edge
 returns the values from before the change, and one captured at a later edge
-returns the new values. A reader that reads ``frame_sequence``, then the
-counts, then ``frame_sequence`` again and finds it unchanged has read counts
-of one frame.
+returns the new values. A reader that clears ``pixel_reset_seen``,
+reads ``frame_sequence``, then the counts, then ``frame_sequence`` again, and
+finds it unchanged and the bit still clear has read counts of one frame.
 
 A frame that is cut short by a new ``tuser`` beat has no frame end. Its
 counts are dropped, the new frame's counts start at its ``tuser`` beat, and
@@ -251,10 +260,11 @@ a read-back of a flag count or                  a capture at the edge at which t
 a pixel reset in the middle of a frame          the three items read 0 and the open frame's counts are dropped; the
                                                 first frame that opens after the SRAM clear is counted from its
                                                 ``tuser`` beat
-a ``tuser`` beat while a frame is open          the open frame's counts are dropped and nothing is published; the new
-(short frame)                                   frame counts from its ``tuser`` beat
-a ``tuser`` beat in the 256 cycles of the SRAM  opens no frame, as for accumulation, so its beats and those that follow
-clear after a pixel reset                       it are not counted until the next ``tuser`` beat after the clear
+a ``tuser`` beat while a frame is open          the open frame's counts are dropped and nothing is published, also
+(short frame)                                   when the ``tuser`` beat has ``tlast`` and the open frame has 31 lines;
+                                                the new frame counts from its ``tuser`` beat
+a ``tuser`` beat during the SRAM clear after a  opens no frame, as for accumulation, so its beats and those that follow
+pixel reset                                     it are not counted until the next ``tuser`` beat after the clear
 beats outside a frame                           not counted; ``outside_frame`` is set as before
 lane 1 beats misaligned with lane 0             a lane 1 beat counts when it belongs to a frame by the rule above, even
                                                 with its own ``tuser`` or ``tlast`` different; ``lane_misaligned`` is set

@@ -81,7 +81,10 @@ count, updated by lane 0 beats only:
 * A lane 0 beat without ``tuser`` belongs to the frame if ``in_frame`` is set.
 * A lane 0 beat with ``tlast`` that belongs to a frame increments the line
   count. The beat that brings it to 32 is the last beat of the frame. After
-  it, ``in_frame`` clears, and the *frame end* event occurs.
+  it, ``in_frame`` clears, and the *frame end* event occurs. A ``tuser`` beat
+  is never the last beat of a frame: with ``tlast`` it ends the first line of
+  the new frame, whose line count is then 1, even when the open frame had 31
+  lines.
 * A beat that belongs to no frame is not accumulated, is still thresholded,
   and sets status bit ``outside_frame``.
 
@@ -92,7 +95,8 @@ valid and ``tuser`` or ``tlast`` differ, status bit ``lane_misaligned`` is set.
 
 After ``pix_rst_n`` the eight SRAMs are cleared (256 cycles). ``in_frame``
 cannot be set before that clear has finished, so accumulation starts with the
-first ``tuser`` beat after it.
+first ``tuser`` beat after it. The reset synchronizer's two edges come first,
+and the interface description gives the first edge that can open a frame.
 
 Accumulation
 ------------
@@ -500,12 +504,19 @@ fit group, next to ``pixel_status``. A capture reads the registers as they
 stand before its edge, so a capture at the edge of a change returns the old
 values.
 
-The counter's registers and logic lie at the east edge between the two flag
-groups, because they read all eight flag port markers and flag bits in every
-cycle and the flag registers are held at their pins. The published counts and
-``frame_sequence`` are read only by the responder's item select, and the
-placement puts them on the way from there to the counter. How the change
-enters the release 1.2 layout is given in section ECO 1.
+The counter sits beside the read-back responder, about x = 1,470 to 1,800 µm
+and y = 400 to 680 µm, and not at the flag pins. Its logic reaches the flag
+registers through six buffers, one for each port register that it reads, so
+the nets from those registers to their pins keep the loads they had. The
+east edge beside the flag pins is the fullest part of the block (threshold
+lane 1's region reached 100% of its global-route tracks in run 013), while
+the responder's old item select, which the change replaces, leaves room
+where the counter's outputs are used. The placement of the ECO puts each new
+cell at the mean position of what it connects to and then spreads the new
+cells to a density of 0.7 among the start cells, so it settled there by
+itself. The marker paths from the flag registers are about 400 µm long and
+have more than a nanosecond of slack (run record 015). How the change enters
+the release 1.2 layout is given in section ECO 1.
 
 Scan
 ----
@@ -673,19 +684,33 @@ clock tree. It runs in these steps, each saving a database:
 2. The new netlist's registers that the start database lacks (those of
    ``flag_counter``) and the registers whose input logic the patch changes
    (the responder's holding register ``rb_hold_data`` and ``rb_hold_error``)
-   get their fan-in cones copied from the new netlist into the database.
-   A cone ends at register outputs, ports and SRAM outputs, which both
-   netlists name alike. The new flops are scan flops like every other.
-3. Gates of the old cones that no longer drive anything are removed.
-4. Each new cell is placed at the mean position of the pins it connects to,
-   then legalized with every start cell locked, so no start cell moves.
-5. The new flops are clocked from the nearest existing leaf buffer of the
-   ungated ``pix_clk`` tree, and each is stitched into the chain that passes
-   nearest to it, so that the seven ``pix_clk`` chains stay within 1% of
-   each other in length.
-6. Setup, hold and design rules are repaired by sizing and buffering only.
+   get their fan-in cones from the new netlist. A cone ends at register
+   outputs, ports and SRAM outputs, which both netlists name alike. Inside a
+   cone, a signal that the start database already has is used from there: a
+   gate of the same kind on the same inputs, or a net that gives the same
+   values on 4,096 random patterns and reads no new register. All other gates
+   are copied, and the new flops are scan flops like every other. Gates of
+   the old cones that no longer drive anything are then removed.
+3. Each new cell is placed at the mean position of what it connects to (a
+   new flop follows its data input). This is repeated in rounds, since a new
+   cell may connect only to other new cells at first. The new cells are then
+   spread among the locked start cells to a density of 0.7 and legalized, and
+   no start cell moves.
+4. The new flops are clocked in groups of up to eight by new leaf buffers,
+   each hung from the net above an ungated ``pix_clk`` leaf, so that they
+   sit at the depth of the leaves. No ungated leaf in the east half had a
+   free load, since the tree builder fills each to eight.
+5. Each new flop is stitched between the two neighbours of a ``pix_clk``
+   chain where it adds the least wire. The chains are then evened out by
+   moving flops across the joins between neighbouring chains, so each
+   chain's last flop stays as it is.
+6. Setup, hold and design rules are repaired by sizing and buffering the new
+   cells and the nets that reach them. Every other net and every start cell is
+   held. Setup is aimed at 1.1 ns and hold at 0.15 ns, and the crossings into
+   ``pix_clk`` 1.5 ns inside their bound, for the targets below.
 7. The changed nets are routed incrementally, antenna violations repaired,
-   fill inserted again and the GDS written.
+   fill inserted again, and the flow's own final steps write the database,
+   netlist, DEF and GDS.
 
 The ECO has its own sign-off configuration, with the specification's limits
 unchanged, the patched RTL and testbench, and a ``[frozen]`` table that holds
