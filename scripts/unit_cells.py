@@ -19,7 +19,10 @@ UNITS = [
     ('threshold lane 0', ['u_lane0_threshold']),
     ('threshold lane 1', ['u_lane1_threshold']),
     ('ring slice', ['u_ring_slice', 'u_config_receiver', 'u_readback_responder', 'u_reset_control']),
+    ('flag counter', ['u_flag_counter']),
 ]
+# Units that a release may lack: the flag counter comes with ECO 1 (release 1.3)
+LATER_UNITS = {'flag counter'}
 TOP_ROW = 'top level'
 MACRO_ROW = 'SRAM macros'
 
@@ -181,7 +184,7 @@ def main():
         print(f'FAIL: {error}')
         sys.exit(1)
     for label, _ in UNITS:
-        if rows[label]['cells'] == 0:
+        if rows[label]['cells'] == 0 and label not in LATER_UNITS:
             failures.append(f'no cells of {label} in {arguments.hierarchical}')
     for kind, number in sorted((unknown + flat_unknown).items()):
         failures.append(f'{number} instances of {kind}, which no Liberty file gives an area')
