@@ -127,3 +127,13 @@ $(ECO1_WORK)/final.def: $(ECO1_STEPS)/finish.sha256 $(ECO1_STEPS)/route.odb
 # Renews the committed [frozen] table after a deliberate change of the ECO
 eco1-frozen: $(ECO1_STEPS)/route.odb
 	$(ECO1_PYTHON) eco/eco1_frozen.py $(ECO1_STEPS) $(ECO1_FROZEN)
+
+# Picture of the ECO with its added and removed cells
+.PHONY: eco1-picture
+eco1-picture: $(ECO1_WORK)/pictures/layout.png
+
+$(ECO1_WORK)/pictures/layout.png: $(FLOW_WORK)/final.def $(ECO1_WORK)/final.def eco/eco1_picture.py scripts/unit_picture.py
+	mkdir -p $(@D)
+	$(PICTURE_PYTHON) eco/eco1_picture.py $(FLOW_WORK)/final.def $(ECO1_WORK)/final.def $(KIT_LEFS) --output $@
+	$(PICTURE_PYTHON) eco/eco1_picture.py $(FLOW_WORK)/final.def $(ECO1_WORK)/final.def $(KIT_LEFS) --width 800 \
+	  --output $(@D)/layout_small.png
