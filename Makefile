@@ -105,19 +105,29 @@ include tests/formal/formal.mk
 # Release 1.3 ECO on the routed database
 include eco/eco1.mk
 
-# Sign-off: the whole flow to GDS, the sign-off command, then the own checks on the final files, and after them
-# the ECO's sign-off. Every verdict and check result is kept, and any one failing fails the target.
+# Sign-off: the whole flow to GDS and the ECO on its result, the sign-off command on both configurations side
+# by side, then the own checks of each. Every verdict and check result is kept, and any one failing fails the
+# target.
 SIGNOFF_OUT := build/signoff/kasungu_ate
-SIGNOFF_CORES ?= 10
+SIGNOFF_CORES ?= 7
 
 .PHONY: signoff
-signoff: $(FINISH_TARGETS) views
+signoff: $(FINISH_TARGETS) views eco1-layout eco1-synth
+	@$(MAKE) --no-print-directory eco1-views; \
+	eco1_views=$$?; \
+	mkdir -p build/signoff; \
+	signoff run signoff/kasungu_ate_eco1.toml --out $(ECO1_SIGNOFF_OUT) -j $(SIGNOFF_CORES) \
+	  > build/signoff/kasungu_ate_eco1.log 2>&1 & \
+	eco1_run=$$!; \
 	signoff run signoff/kasungu_ate.toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_CORES); \
 	verdict=$$?; \
+	wait $$eco1_run; \
+	eco1_verdict=$$?; \
+	cat build/signoff/kasungu_ate_eco1.log; \
 	$(MAKE) --no-print-directory checks; \
 	checks=$$?; \
-	echo "sign-off command exit $$verdict, own checks exit $$checks"; \
-	$(MAKE) --no-print-directory eco1-signoff; \
-	eco1=$$?; \
-	echo "sign-off command exit $$verdict, own checks exit $$checks, ECO sign-off exit $$eco1"; \
-	test $$verdict -eq 0 -a $$checks -eq 0 -a $$eco1 -eq 0
+	$(MAKE) --no-print-directory eco1-checks; \
+	eco1_checks=$$?; \
+	echo "release 1.2: sign-off command exit $$verdict, own checks exit $$checks"; \
+	echo "ECO 1: views exit $$eco1_views, sign-off command exit $$eco1_verdict, own checks exit $$eco1_checks"; \
+	test $$verdict -eq 0 -a $$checks -eq 0 -a $$eco1_views -eq 0 -a $$eco1_verdict -eq 0 -a $$eco1_checks -eq 0
