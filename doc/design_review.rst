@@ -141,15 +141,15 @@ the counter's tracker and the front end decide alike for every beat held.
 ==== ========================================================= ======== ============================================================ ==============================
 id   failing case                                              severity fix                                                          covered by
 ==== ========================================================= ======== ============================================================ ==============================
-E1   The first edge at which a ``tuser`` beat can open a frame medium   The interface gives it: the 258th ``pix_clk`` edge after     reset_pix run (first opening
-     after a pixel reset was given only as "the 256 cycles of           ``pix_rst_n`` rises, the 256th with ``scan_mode`` at 1.      edge; front end and counter
-     the clear". A bench that counts 256 cycles from the first                                                                       agree)
-     beat that can be taken expects ``frame_sequence`` 0 where
-     the design gives 1.
-E2   The edge at which the pixel side captures a read-back     medium   The interface gives it: the third ``pix_clk`` edge after the forwarding run (read-back
-     item was not specified, so "a capture at the edge of the           ``ring_clk`` edge that toggles the request, later while the  sweep around the frame end)
-     change returns the old values" could not be checked from           fold writes.
-     the ports.
+E1   The first edge at which a ``tuser`` beat can open a frame medium   The interface gives it: the 258th ``pix_clk`` edge after     reset_pix (``scan_mode`` 0)
+     after a pixel reset was given only as "the 256 cycles of           ``pix_rst_n`` rises, the 256th with ``scan_mode`` at 1.      and reset_both (``scan_mode``
+     the clear". A bench that counts 256 cycles from the first                                                                       1) runs: one edge early opens
+     beat that can be taken expects ``frame_sequence`` 0 where                                                                       nothing, the edge opens a
+     the design gives 1.                                                                                                             frame
+E2   The edge at which the pixel side captures a read-back     medium   The interface gives it: the third ``pix_clk`` edge after the every read-back's capture
+     item was not specified, so "a capture at the edge of the           ``ring_clk`` edge that toggles the request, later while the  edge; forwarding run (sweep
+     change returns the old values" could not be checked from           fold writes.                                                 with the change at 1, 0, -1
+     the ports.                                                                                                                      and -2 edges from the capture)
 E3   Stitching each new flop into the nearest chain and        high     Each new flop goes between the neighbours where it adds the  ``make eco1-checks`` (chain
      keeping the chains within 1% cannot both hold: the flops           least wire, then the chains are evened by moving flops       balance), run 015
      near the flag groups are all on chain 6, which would grow          across the joins between neighbouring chains.
@@ -159,13 +159,13 @@ E4   "The nearest existing leaf buffer" would put the new      medium   New leaf
      ungated leaves already drive 8 flops.
 E5   "The mean position of the pins it connects to" is         low      The mean is taken in rounds, so such cells follow once their ECO placement step (stops on a
      undefined for new cells that connect only to new cells.            neighbours have a place.                                     cell with no placed neighbour)
-E6   The reader rule accepts counts of two frames when a pixel low      Both reader rules (fit and frame) also ask that              errors run (a reset between
-     reset falls between the reads, because ``frame_sequence``          ``pixel_reset_seen`` is cleared first and still clear after  the reads)
+E6   The reader rule accepts counts of two frames when a pixel low      Both reader rules (fit and frame) also ask that              reset_pix run (a pixel reset
+     reset falls between the reads, because ``frame_sequence``          ``pixel_reset_seen`` is cleared first and still clear after  between the reads)
      starts again from 0.                                               the last read.
-E7   A ``tuser`` beat with ``tlast`` at line count 31 could be medium   Frames says that a ``tuser`` beat is never the last beat of  one_bin run (31 lines, a
+E7   A ``tuser`` beat with ``tlast`` at line count 31 could be medium   Frames says that a ``tuser`` beat is never the last beat of  forwarding run (31 lines, a
      read as the end of the open frame, which publishes an              a frame; with ``tlast`` it ends the new frame's first line.  ``tuser`` and ``tlast`` beat,
-     extra frame; a tracker built so differed from the front                                                                         31 lines)
-     end at cycle 939.
+     extra frame; a tracker built so differed from the front                                                                         31 lines; every sweep frame
+     end at cycle 939.                                                                                                               starts with one)
 ==== ========================================================= ======== ============================================================ ==============================
 
 Cases worked through that held: a capture in the cycle of the change; a

@@ -1,6 +1,41 @@
---- a/tb/kasungu_ate_tb.sv	2026-12-26 12:46:01.030122437 +0000
-+++ b/tb/kasungu_ate_tb.sv	2026-12-26 12:46:01.032264195 +0000
-@@ -428,33 +428,78 @@
+--- a/tb/kasungu_ate_tb.sv	2026-12-26 14:16:50.562908840 +0000
++++ b/tb/kasungu_ate_tb.sv	2026-12-26 14:16:50.579723002 +0000
+@@ -95,6 +95,7 @@
+   realtime pix_edge_time = -1.0, ring_edge_time = -1.0;
+   bit pix_in_reset = 1;
+   longint pix_release_cycle = -1;
++  longint pix_rise_cycle = -1;
+   bit staged = 0;
+   bit stage_valid[2], stage_user[2], stage_last[2];
+   logic [24:0] stage_data[2];
+@@ -121,7 +122,7 @@
+       // The ring side sends its registers again once it sees the release,
+       // long before the SRAM clear lets a frame start.
+       if (model != null) begin
+-        model.reset(pix_cycle);
++        model.reset(pix_cycle, pix_rise_cycle + (scan_mode ? FIRST_OPEN_EDGE_SCAN : FIRST_OPEN_EDGE));
+         configuration_from_ring();
+       end
+     end
+@@ -394,6 +395,9 @@
+     #3;
+   endtask
+ 
++  // Edge that took the third word of the last packet
++  realtime third_word_time;
++
+   // One packet; returns the two data words that left the slice
+   task automatic ring_packet(logic [15:0] header, logic [15:0] high, logic [15:0] low,
+                              int gap, output logic [15:0] header_out, output logic [31:0] value);
+@@ -403,6 +407,7 @@
+     ring_word(0, high, second_cycle);
+     if (gap > 0) ring_idle($urandom_range(0, gap));
+     ring_word(0, low, third_cycle);
++    third_word_time = ring_edge_time + RING_PERIOD;
+     ring_idle(2);
+     @(negedge ring_clk);
+     #1;
+@@ -428,33 +433,90 @@
      ring_write(address, value, error_flag);
    endtask
  
@@ -9,6 +44,14 @@
 +  // Last pix_clk edge at or before a time
 +  function automatic longint pix_edge_before(realtime at);
 +    return pix_cycle + longint'($floor((at - pix_edge_time) / pix_period));
++  endfunction
++
++  // Capture edge of a read-back whose index write was the last packet
++  // The ring side toggles its request one ring edge after the one that takes
++  // the third word, and the pixel side captures at the third pix_clk edge
++  // after the toggle.
++  function automatic longint capture_edge();
++    return pix_edge_before(third_word_time + RING_PERIOD) + 3;
 +  endfunction
 +
 +  // Answer of a read-back that was just requested
@@ -48,38 +91,42 @@
 +  logic [7:0] served_index;
 +  logic [31:0] served_value;
 +  bit served_error;
-+  longint served_ready;
++  longint served_first, served_last;
++  longint exact_count_reads = 0, count_reads = 0;
 +
++  // The item is captured at an edge from served_first to served_last. A
++  // fresh request is captured exactly at its capture edge unless a fold may
++  // hold it there. A write while a read-back is busy restarts it, and its
++  // capture then waits for the older answer.
 +  initial forever begin
++    bit restart;
 +    wait (readback_requested);
++    restart = ring.busy;
++    served_first = pix_cycle + 1;
 +    write_register(8'h05, {24'h0, served_index});
-+    readback_answer(served_index, served_value, served_error, served_ready);
++    if (!restart) served_first = capture_edge();
++    readback_answer(served_index, served_value, served_error, served_last);
++    model.advance(pix_cycle);
++    if (!restart && !model.capture_may_wait(served_first)) served_last = served_first;
++    if (served_index >= 'h67 && served_index <= 'h69) begin
++      count_reads++;
++      if (served_first == served_last) exact_count_reads++;
++    end
 +    readback_requested = 0;
 +  end
 +
-+  // Read-back of one item, unchecked, captured after edge sent
-+  task automatic readback_raw(logic [7:0] index, output logic [31:0] value, output bit item_error,
-+                              output longint sent, output longint ready);
-+    sent = pix_cycle;
++  // Read-back of one item, checked against the model
++  task automatic readback(logic [7:0] index, output logic [31:0] value);
 +    served_index = index;
 +    readback_requested = 1;
 +    wait (!readback_requested);
 +    value = served_value;
-+    item_error = served_error;
-+    ready = served_ready;
-+  endtask
-+
-+  // Read-back of one item, checked against the model
-+  task automatic readback(logic [7:0] index, output logic [31:0] value);
-+    bit item_error;
-+    longint sent, ready;
-+    readback_raw(index, value, item_error, sent, ready);
-+    if (!model.item_ok(index, value, item_error, sent, pix_cycle)) begin
++    if (!model.item_ok(index, value, served_error, served_first, served_last, pix_cycle)) begin
        longint want;
        bit want_error;
        model.item(index, want, want_error);
 -      fail($sformatf("item %h read %h error %b expected %h error %b", index, value, status[1],
-+      fail($sformatf("item %h read %h error %b expected %h error %b", index, value, item_error,
++      fail($sformatf("item %h read %h error %b expected %h error %b", index, value, served_error,
                       want, want_error));
      end
 -    ring.rb_data = value;
@@ -87,7 +134,7 @@
      items_checked++;
    endtask
  
-@@ -466,7 +511,24 @@
+@@ -466,7 +528,24 @@
        readback(8'h20 + s, value);
        readback(8'h40 + s, value);
      end
@@ -113,7 +160,34 @@
    endtask
  
    // Fit results and timing are settled
-@@ -727,6 +789,8 @@
+@@ -558,12 +637,17 @@
+     if (ring_in_reset || !ring_rst_n) ring.pixel_reset_uncertain = 1;
+     else ring.ring_status[0] = 1;
+     if (ring.busy) ring.final_error = 1;
+-    model.reset(pix_cycle);
++    model.reset(pix_cycle, pix_cycle + FIRST_OPEN_EDGE);
+     configuration_writes.delete();
+   endtask
+ 
++  // The release keeps 0.1 ns clear of a pix_clk edge, so that the edges after
++  // it are counted without a race.
+   task automatic pixel_reset_release();
++    realtime phase = $realtime - pix_edge_time;
++    if (phase < 0.1 || phase > pix_period - 0.1) #0.2;
+     pix_rst_n = 1;
++    pix_rise_cycle = pix_cycle;
+     pix_release_cycle = pix_cycle + 2;
+   endtask
+ 
+@@ -594,6 +678,7 @@
+     @(posedge pix_clk);
+     #0.5;
+     pix_rst_n = 1;
++    pix_rise_cycle = pix_cycle;
+     pix_release_cycle = pix_cycle;
+     #1.5;
+   endtask
+@@ -727,6 +812,8 @@
      logic [31:0] value;
      bit traffic_done = 0;
      real per_cycle;
@@ -122,7 +196,7 @@
      randomize_profiles();
      configure(16'h0900 + $urandom_range(0, 255), 16'h2000, 16, $urandom_range(0, segments * 16 - 1));
      idle(20);
-@@ -738,8 +802,22 @@
+@@ -738,8 +825,22 @@
          idle(10);
          traffic_done = 1;
        end
@@ -146,7 +220,7 @@
      per_cycle = real'(flag_beats) / real'(last_flag_cycle - first_flag_cycle + 1);
      // the last fit waits for a frame start that never comes
      while (model.running != null && !model.running.waits_for_older) poll_sequence();
-@@ -770,6 +848,7 @@
+@@ -770,6 +871,7 @@
        idle(10000);
      end
      check_results();
@@ -154,7 +228,7 @@
    endtask
  
    task automatic test_gaps();
-@@ -859,6 +938,7 @@
+@@ -859,6 +961,7 @@
        idle(10000);
        check_results();
      end
@@ -162,7 +236,7 @@
    endtask
  
    task automatic pixel_reset_pulse(int ring_cycles);
-@@ -951,6 +1031,7 @@
+@@ -951,6 +1054,7 @@
      frame(32, 5, 24);
      idle(10000);
      check_results();
@@ -170,7 +244,7 @@
    endtask
  
    task automatic test_reset_ring();
-@@ -1000,6 +1081,7 @@
+@@ -1000,6 +1104,7 @@
      check_results();
  
      capture_sweep();
@@ -178,7 +252,17 @@
    endtask
  
    // Ring reset around a configuration capture
-@@ -1292,6 +1374,7 @@
+@@ -1235,6 +1340,9 @@
+       idle(10000);
+     end
+     check_results();
++
++    // first edge at which a tuser beat opens a frame in scan mode
++    for (int opens = 0; opens < 2; opens++) open_trial(FIRST_OPEN_EDGE_SCAN - 1 + opens, opens);
+   endtask
+ 
+   task automatic test_errors();
+@@ -1292,6 +1400,7 @@
      frame(32, 520, 0);
      idle(10000);
      check_results();
@@ -186,7 +270,7 @@
    endtask
  
    task automatic test_ring();
-@@ -1354,6 +1437,9 @@
+@@ -1354,6 +1463,9 @@
      check_results();
      readback(8'h1F, value);
      readback(8'h67, value);
@@ -196,7 +280,7 @@
      readback(8'h80, value);
      readback(8'h00 + segments, value);
      readback(8'h40 + segments, value);
-@@ -1438,6 +1524,455 @@
+@@ -1438,6 +1550,449 @@
      end
    endtask
  
@@ -336,14 +420,14 @@
 +    expect_counts(5, 700, frames + 2);
 +    idle(10000);
 +
-+    // Lane 0 saturates and lane 1 stops one short of 0xFFFF. The frame after
-+    // it starts back to back and ends inside the fit.
++    // Both lanes saturate, lane 1 by a single beat. The frame after it
++    // starts back to back and ends inside the fit.
 +    fork
 +      begin
-+        counted_frame(32, 2100, 32 * 2100, 65534);
++        counted_frame(32, 2100, 32 * 2100, 65536);
 +        counted_frame(32, 25, 3, 0);
 +      end
-+      expect_counts_after_change(32 * 2100, 65534, frames + 3);
++      expect_counts_after_change(32 * 2100, 65536, frames + 3);
 +    join
 +    idle(20);
 +    expect_counts(3, 0, frames + 4);
@@ -418,47 +502,47 @@
 +    check_results();
 +  endtask
 +
-+  // Frame start at offset cycles after a pixel reset, as the accumulation
-+  // (outside_frame) and the flag counter (frame_sequence) take it
-+  task automatic clear_trial(int offset, bit checked, output bit front_open, output bit counter_open);
++  // Pixel reset, then a frame of one-beat lines whose tuser beat is taken at
++  // the given edge after pix_rst_n rises
++  // The front end (outside_frame) and the counter (frame_sequence) must both
++  // open the frame exactly when opens is set.
++  task automatic open_trial(int taken_edge, bit opens);
 +    logic [31:0] status, frames;
-+    bit item_error;
-+    longint sent, ready;
-+    pixel_reset_pulse(4);
++    pixel_reset_assert();
++    #(4 * RING_PERIOD + 1.0);
++    if (scan_mode) pixel_reset_release_scan();
++    else pixel_reset_release();
 +    fork
 +      pixel_reset_settle();
 +      begin
 +        while (pix_in_reset) idle(1);
-+        while (pix_cycle < pix_release_cycle + offset - 1) idle(1);
++        while (pix_cycle < pix_rise_cycle + taken_edge - 2) idle(1);
 +        for (int line = 0; line < 32; line++)
 +          beat(1, random_pixel(), line == 0, 1, 1, random_pixel(), line == 0, 1);
 +      end
 +    join
 +    idle(20);
-+    for (int index = 'h66; index <= 'h69; index += 3) begin
-+      logic [31:0] value;
-+      readback_raw(index, value, item_error, sent, ready);
-+      if (checked && !model.item_ok(index, value, item_error, sent, pix_cycle))
-+        fail($sformatf("item %h read %h after a frame start %0d cycles after the reset", index, value,
-+                       offset));
-+      if (index == 'h66) status = value;
-+      else frames = value;
-+    end
-+    front_open = !status[4];
-+    counter_open = frames == 1;
-+    if (front_open != counter_open || frames > 1)
-+      fail($sformatf("frame start %0d cycles after the reset: outside_frame %b, frame_sequence %0d",
-+                     offset, status[4], frames));
++    readback(8'h66, status);
++    readback(8'h69, frames);
++    $display("tuser beat at edge %0d after the reset: outside_frame %b, frame_sequence %0d", taken_edge,
++             status[4], frames);
++    if (status[4] == opens || frames != 32'(opens))
++      fail($sformatf("a tuser beat at edge %0d after the reset must %sopen a frame", taken_edge,
++                     opens ? "" : "not "));
 +  endtask
 +
 +  // Pixel reset in a frame, starts during the SRAM clear and at its end
 +  task automatic count_resets();
-+    bit front_open, counter_open;
-+    int early = 200, late = 320;
++    logic [31:0] value, frames_before;
++    bit error_flag;
 +    train_flags();
 +    counted_frame(32, 5, 90, 17);
 +    idle(20);
 +    expect_counts(90, 17, model.frame_sequence);
++
++    // a reader clears pixel_reset_seen and reads frame_sequence
++    write_register(8'h08, 32'h1);
++    readback(8'h69, frames_before);
 +
 +    // reset twelve lines into a frame
 +    counted_frame(12, 5, 40, 40);
@@ -482,26 +566,16 @@
 +    expect_counts(0, 0, 0);
 +    check_status();
 +
-+    // first cycle of the clear's end that lets a start open a frame
-+    model.clear_unknown_ok = 1;
-+    clear_trial(early, 0, front_open, counter_open);
-+    if (front_open) fail($sformatf("a start %0d cycles after the reset opened a frame", early));
-+    clear_trial(late, 0, front_open, counter_open);
-+    if (!front_open) fail($sformatf("a start %0d cycles after the reset opened no frame", late));
-+    while (late - early > 1) begin
-+      int middle = (early + late) / 2;
-+      clear_trial(middle, 0, front_open, counter_open);
-+      if (front_open) late = middle;
-+      else early = middle;
-+    end
-+    $display("frame start opens a frame from %0d cycles after the pixel reset", late);
-+    if (late < SRAM_CLEAR_MIN || late >= SRAM_CLEAR_MAX) fail("SRAM clear outside its bounds");
++    // As many frames again, so that the reader finds frame_sequence unchanged
++    // around counts of another frame. Only pixel_reset_seen shows the reset.
++    for (int f = 0; f < frames_before; f++) frame(32, 1, 0);
++    idle(20);
++    expect_counts(0, 0, frames_before);
++    ring_read(8'h08, value, error_flag);
++    if (!value[0]) fail("pixel_reset_seen clear after a pixel reset between two reads");
 +
-+    // both sides of it, against the model
-+    model.clear_unknown_ok = 0;
-+    model.clear_cycles = late;
-+    clear_trial(late - 1, 1, front_open, counter_open);
-+    clear_trial(late, 1, front_open, counter_open);
++    // first edge at which a tuser beat opens a frame
++    for (int opens = 0; opens < 2; opens++) open_trial(FIRST_OPEN_EDGE - 1 + opens, opens);
 +    settle_fit();
 +  endtask
 +
@@ -535,48 +609,58 @@
 +
 +  // Read-back of the count items across their change
 +
-+  typedef struct {
-+    int index;
-+    longint distance[3];
-+    bit updated;
-+  } capture_trial_t;
-+
-+  capture_trial_t capture_trials[$];
-+  longint burst_first = -1;
-+
-+  // One frame whose items change offset edges after the edge that takes the
-+  // third word of a read-back request for item index
-+  // Trials share one fit: the first frame end of a burst starts it and the
-+  // others end while it runs, until the model can no longer tell.
-+  task automatic capture_trial(int index, int offset);
++  // One frame of one-beat lines whose items change offset edges after the
++  // capture edge of a read-back of item index
++  // The frame's first beat has tuser and tlast, so the frame ends at its 32nd
++  // beat. With cut_short, a frame of 31 lines comes first and the tuser beat
++  // cuts it short, and the items are read right after that beat. Trials share
++  // one fit: the first frame end of a burst starts it and the others end
++  // while it runs, ahead of its fold.
++  task automatic capture_trial(int index, int offset, bit cut_short, output bit updated);
 +    logic [31:0] value;
 +    logic [24:0] pixel0, pixel1;
-+    longint count[2], third, change, last_beat, ready, old_value, new_value;
++    longint count[2], capture, change, last_beat, ready, old_value, new_value, want;
++    int unsigned frames;
++    int short_frames;
 +    realtime third_time;
-+    capture_trial_t trial;
 +    bit item_error;
-+    if (burst_first >= 0 && pix_cycle + offset + 90 >= burst_first + model.segments * 16 * 8) begin
-+      make_engine_idle();
-+      burst_first = -1;
++    if (model.running != null) begin
++      if (pix_cycle + (cut_short ? 700 : 250) >= model.running.ready_low - FOLD_MAX) make_engine_idle();
 +    end
++    frames = model.frame_sequence;
++    short_frames = model.short_frames;
 +
 +    // counts that differ from the published ones
 +    for (int lane = 0; lane < 2; lane++)
 +      do count[lane] = $urandom_range(1, 32); while (count[lane] == model.flag_count[lane]);
 +
-+    // all but the last beat, one a line
++    // every beat flagged in the frame that is cut short
++    if (cut_short)
++      for (int line = 0; line < 31; line++) begin
++        pick_pixel(1, line == 0, pixel0);
++        pick_pixel(1, line == 0, pixel1);
++        beat(1, pixel0, line == 0, 1, 1, pixel1, line == 0, 1);
++      end
++
++    // all but the last beat
 +    for (int line = 0; line < 31; line++) begin
 +      pick_pixel(spread(line, count[0], 32), line == 0, pixel0);
 +      pick_pixel(spread(line, count[1], 32), line == 0, pixel1);
 +      beat(1, pixel0, line == 0, 1, 1, pixel1, line == 0, 1);
++      if (cut_short && line == 0) begin
++        idle(10);
++        for (int i = 'h67; i <= 'h69; i++) readback(i, value);
++        if (model.frame_sequence != frames || model.short_frames != short_frames + 1)
++          fail("the cut frame was not dropped");
++      end
 +    end
 +
 +    // the write's third word is taken at the fourth ring edge from this one
 +    @(posedge ring_clk);
 +    #3;
 +    third_time = ring_edge_time + 4 * RING_PERIOD;
-+    third = pix_edge_before(third_time);
-+    change = third + offset;
++    capture = pix_edge_before(third_time + RING_PERIOD) + 3;
++    change = capture + offset;
 +    last_beat = change - 9;
 +    if (last_beat <= pix_cycle + 1) fail("capture trial out of reach");
 +    fork
@@ -588,63 +672,57 @@
 +        beat(1, pixel0, 0, 1, 1, pixel1, 0, 1);
 +      end
 +    join
++    if (capture_edge() != capture) fail("capture trial write off its ring edge");
 +    readback_answer(index, value, item_error, ready);
-+    if (burst_first < 0) burst_first = last_beat;
 +
 +    old_value = model.count_at(index, change);
 +    new_value = model.count_at(index, change + 1);
-+    if (model.last_change() != change || old_value == new_value)
++    if (model.last_change() != change || model.frame_sequence != frames + 1 || old_value == new_value)
 +      fail("capture trial frame missed its end");
-+    if (item_error || !model.count_ok(index, value, third + 1, ready))
-+      fail($sformatf("item %h read %0d captured between edges %0d and %0d, change at %0d from %0d to %0d",
-+                     index, value, third + 1, ready, change, old_value, new_value));
-+    trial.index = index;
-+    trial.updated = value == new_value;
-+    for (int m = 0; m < 3; m++)
-+      trial.distance[m] = change - pix_edge_before(third_time + m * RING_PERIOD);
-+    capture_trials.push_back(trial);
++    if (model.capture_may_wait(capture)) fail("capture trial inside a fold");
++    want = model.count_at(index, capture);
++    if (item_error || value != want)
++      fail($sformatf("item %h captured at edge %0d read %0d, expected %0d (change at %0d from %0d to %0d)",
++                     index, capture, value, want, change, old_value, new_value));
++    updated = value == new_value;
 +    items_checked++;
++    exact_count_reads++;
++    count_reads++;
++    if (debug)
++      $display("item %h captured at edge %0d, change at %0d: %0d", index, capture, change, value);
 +  endtask
 +
-+  // Sweep of the change over the capture
++  // Changes at the capture edge and around it, then after cut frames
 +  task automatic count_capture_sweep();
-+    int first_old = 0;
-+    bit consistent = 0;
 +    bit seen[3][2];
-+    train_flags();
-+
-+    // first offset that reads the old frame_sequence, coarse
-+    for (int offset = -6; offset <= 150; offset += 6) begin
-+      capture_trial('h69, offset);
-+      first_old = offset;
-+      if (!capture_trials[$].updated) break;
-+    end
-+    if (capture_trials[$].updated) fail("no read-back captured ahead of the change");
-+
-+    // fine, every item at every offset
-+    for (int offset = first_old - 7; offset <= first_old + 1; offset++)
-+      for (int index = 'h67; index <= 'h69; index++) capture_trial(index, offset);
-+
-+    // Old exactly when the change comes at or after the capture edge, for some
-+    // fixed capture edge after one of the ring edges from the third word on
-+    foreach (seen[i, j]) seen[i][j] = 0;
-+    foreach (capture_trials[i]) seen[capture_trials[i].index - 'h67][capture_trials[i].updated] = 1;
-+    for (int m = 0; m < 3; m++) begin
-+      longint lowest_old = 1000, highest_new = -1000;
-+      foreach (capture_trials[i]) begin
-+        if (capture_trials[i].updated && capture_trials[i].distance[m] > highest_new)
-+          highest_new = capture_trials[i].distance[m];
-+        if (!capture_trials[i].updated && capture_trials[i].distance[m] < lowest_old)
-+          lowest_old = capture_trials[i].distance[m];
++    bit updated;
++    int reads[2] = '{0, 0};
++    int trial_index[$], trial_offset[$];
++    bit trial_cut[$];
++    for (int offset = 1; offset >= -2; offset--)
++      for (int index = 'h67; index <= 'h69; index++) begin
++        trial_index.push_back(index);
++        trial_offset.push_back(offset);
++        trial_cut.push_back(0);
 +      end
-+      $display("count capture against ring edge %0d after the third word: new up to %0d edges, old from %0d",
-+               m, highest_new, lowest_old);
-+      if (highest_new < lowest_old) consistent = 1;
++    trial_index = {trial_index, 'h67, 'h68, 'h69, 'h69};
++    trial_offset = {trial_offset, -1, -1, 0, -1};
++    trial_cut = {trial_cut, 1'b1, 1'b1, 1'b1, 1'b1};
++
++    train_flags();
++    foreach (seen[i, j]) seen[i][j] = 0;
++    foreach (trial_index[i]) begin
++      capture_trial(trial_index[i], trial_offset[i], trial_cut[i], updated);
++      if (updated != (trial_offset[i] < 0))
++        fail($sformatf("item %h read the %s value with its change %0d edges after the capture",
++                       trial_index[i], updated ? "new" : "old", trial_offset[i]));
++      seen[trial_index[i] - 'h67][updated] = 1;
++      reads[updated]++;
 +    end
-+    if (!consistent) fail("the count items do not change at one edge for every capture");
 +    for (int i = 0; i < 3; i++)
 +      if (!seen[i][0] || !seen[i][1])
 +        fail($sformatf("item %h was not seen both before and after its change", 'h67 + i));
++    $display("count capture sweep: %0d reads of old values, %0d of new ones", reads[0], reads[1]);
 +    make_engine_idle();
 +    check_results();
 +  endtask
@@ -652,19 +730,30 @@
    task automatic run_test(string name);
      case (name)
        "workload": test_workload();
---- a/tb/kasungu_model.sv	2026-12-26 12:46:01.030258929 +0000
-+++ b/tb/kasungu_model.sv	2026-12-26 12:46:01.032204196 +0000
-@@ -9,7 +9,8 @@
+@@ -1473,6 +2028,7 @@
+     if (model.errors != 0) errors += model.errors;
+     $display("checked %0d flag beats (%0d flagged), %0d held flag cycles, %0d ring words, %0d items, %0d fits",
+              flag_beats, flagged_beats, held_cycles, ring_words, items_checked, model.fit_sequence);
++    $display("count items: %0d of %0d reads checked at their capture edge", exact_count_reads, count_reads);
+     if (errors == 0) $display("BENCH PASS");
+     else $display("BENCH FAIL");
+     $finish;
+--- a/tb/kasungu_model.sv	2026-12-26 14:16:50.563343985 +0000
++++ b/tb/kasungu_model.sv	2026-12-26 14:16:50.579624165 +0000
+@@ -9,8 +9,10 @@
    localparam longint FOLD_MAX = 200;
    localparam longint CLEAR_MIN = 256;
    localparam longint CLEAR_MAX = 420;
 -  localparam longint SRAM_CLEAR_MIN = 256;
-+  // A start 255 cycles after the release already opens a frame
-+  localparam longint SRAM_CLEAR_MIN = 248;
-   localparam longint SRAM_CLEAR_MAX = 300;
+-  localparam longint SRAM_CLEAR_MAX = 300;
++  // First pix_clk edge after pix_rst_n rises that lets a tuser beat open a
++  // frame, without and with scan_mode
++  localparam longint FIRST_OPEN_EDGE = 258;
++  localparam longint FIRST_OPEN_EDGE_SCAN = 256;
  
    function automatic longint saturate(longint value, int bits);
-@@ -127,6 +128,12 @@
+     longint high = (64'sd1 <<< (bits - 1)) - 1;
+@@ -127,6 +129,12 @@
      end
    endfunction
  
@@ -677,7 +766,16 @@
    class fit_record;
      longint frame_end;
      longint sample_edge;
-@@ -175,6 +182,18 @@
+@@ -159,7 +167,7 @@
+     bit in_frame;
+     int line_count;
+     bit [6:0] status;
+-    longint sram_ready_low, sram_ready_high;
++    longint open_edge;
+ 
+     longint next_a[16], next_b[16], active_a[16], active_b[16];
+ 
+@@ -175,10 +183,21 @@
      bit possibly_ready;
      bit possibly_waiting;
  
@@ -689,21 +787,37 @@
 +    longint dropped_count[2];
 +    int short_frames, overruns;
 +
-+    // SRAM clear length once measured, else -1
-+    longint clear_cycles = -1;
-+    bit clear_unknown_ok = 0;
++    // Edges at which a fold may hold a read-back capture
++    longint fold_first[$], fold_last[$];
 +
      function new(int segments);
        this.segments = segments;
        errors = 0;
-@@ -198,8 +217,13 @@
+-      reset(0);
++      reset(0, FIRST_OPEN_EDGE);
+     endfunction
+ 
+     function void complain(string text);
+@@ -187,8 +206,8 @@
+       $display("MODEL ERROR %s", text);
+     endfunction
+ 
+-    // Pixel reset released at cycle now
+-    function void reset(longint now);
++    // Pixel reset released at cycle now, frames open from edge first_open on
++    function void reset(longint now, longint first_open);
+       foreach (count[lane, bank, address]) begin
+         count[lane][bank][address] = 0;
+         sum[lane][bank][address] = 0;
+@@ -198,8 +217,14 @@
        in_frame = 0;
        line_count = 0;
        status = 0;
 -      sram_ready_low = now + SRAM_CLEAR_MIN;
 -      sram_ready_high = now + SRAM_CLEAR_MAX;
-+      sram_ready_low = now + (clear_cycles >= 0 ? clear_cycles : SRAM_CLEAR_MIN);
-+      sram_ready_high = now + (clear_cycles >= 0 ? clear_cycles : SRAM_CLEAR_MAX);
++      open_edge = first_open;
++      fold_first.delete();
++      fold_last.delete();
 +      running_count = '{0, 0};
 +      flag_count = '{0, 0};
 +      frame_sequence = 0;
@@ -712,7 +826,16 @@
        for (int s = 0; s < 16; s++) begin
          next_a[s] = A_RESET;
          next_b[s] = 0;
-@@ -395,12 +419,17 @@
+@@ -253,6 +278,8 @@
+       if (cycles_last_low > cycles_max_low) cycles_max_low = cycles_last_low;
+       if (cycles_last_high > cycles_max_high) cycles_max_high = cycles_last_high;
+       if (fit.waited) status[6] = 1;
++      fold_first.push_back(fit.ready_low - FOLD_MAX);
++      fold_last.push_back(fit.ready_high + 4);
+       idle_low = fit.ready_low + CLEAR_MIN;
+       idle_high = fit.ready_high + CLEAR_MAX;
+       unapplied = fit;
+@@ -395,13 +422,16 @@
        belongs[0] = 0;
        if (valid[0]) begin
          if (tuser[0]) begin
@@ -723,16 +846,17 @@
 +            for (int lane = 0; lane < 2; lane++) dropped_count[lane] += running_count[lane];
 +          end
            frame_start(now);
-           if (now >= sram_ready_high) begin
+-          if (now >= sram_ready_high) begin
++          if (now + 1 >= open_edge) begin
              in_frame = 1;
              line_count = 0;
 -          end else if (now >= sram_ready_low) begin
+-            complain($sformatf("frame start at cycle %0d during the SRAM clear", now));
 +            running_count = '{0, 0};
-+          end else if (now >= sram_ready_low && !clear_unknown_ok) begin
-             complain($sformatf("frame start at cycle %0d during the SRAM clear", now));
            end else begin
              in_frame = 0;
-@@ -444,10 +473,22 @@
+           end
+@@ -444,10 +474,22 @@
            threshold(active_a[segment], active_b[segment], tdata[lane], flag[lane], margin[lane]);
        end
  
@@ -755,7 +879,7 @@
          end else begin
            int closed = open_bank;
            open_bank ^= 1;
-@@ -479,19 +520,46 @@
+@@ -479,19 +521,56 @@
            'h64: value = cycles_last_low;
            'h65: value = cycles_max_low;
            'h66: value = status;
@@ -793,14 +917,24 @@
 +      return published[$].cycle;
 +    endfunction
 +
-+    // Check a read-back answer captured after edge sent and up to edge now
-+    function bit item_ok(int index, longint value, bit error_flag, longint sent, longint now);
++    // Whether a fold may hold a capture due at an edge
++    function bit capture_may_wait(longint capture);
++      foreach (fold_first[i])
++        if (capture >= fold_first[i] && capture <= fold_last[i]) return 1;
++      if (running == null || running.waits_for_older) return 0;
++      return capture >= running.ready_low - FOLD_MAX;
++    endfunction
++
++    // Check a read-back answer read at edge now, whose item was captured at an
++    // edge from first to last
++    function bit item_ok(int index, longint value, bit error_flag, longint first, longint last,
++                         longint now);
        longint expected;
        bit expected_error;
        advance(now);
        item(index, expected, expected_error);
        if (error_flag != expected_error) return 0;
-+      if (index >= 'h67 && index <= 'h69) return count_ok(index, value, sent + 1, now);
++      if (index >= 'h67 && index <= 'h69) return count_ok(index, value, first, last);
        if (index == 'h64) return value >= cycles_last_low && value <= cycles_last_high;
        if (index == 'h65) return value >= cycles_max_low && value <= cycles_max_high;
        if (value == expected) return 1;
