@@ -18,6 +18,46 @@ records, a ``make signoff`` of release 1.2 (commit f777887) from a clean
 clone, and from ``make views-report`` on its views. The pins are those of
 release 1.1, fixed by a committed plan, which is the pin map below.
 
+Release 1.3
+-----------
+
+Release 1.3 is release 1.2 with ECO 1, which adds three read-back items:
+the flagged beats of each lane in the last complete frame (``flag_count[0]``
+and ``[1]``, items 0x67 and 0x68) and the number of complete frames since
+``pix_rst_n`` (``frame_sequence``, 0x69). The interface description, section
+Read-back, gives their content and timing. Nothing else changes at the ports:
+every other item, register, flag, latency and budget is as in release 1.2.
+
+The ECO was made on release 1.2's routed layout, so the block's outline,
+pins, pin order, supply straps and the placement of every release 1.2 cell
+are unchanged. ``make eco1-views`` (and ``make signoff``) writes the release
+1.3 views into ``build/eco1/views``, in the same form as below. Compared
+with release 1.2's views:
+
+* the abstract LEF is byte for byte the same;
+* the GDS, netlist and SPEF are new, with 32,076 placed instances instead of
+  31,249;
+* the timing models have the same pins and arcs, and their values move with
+  the clock tree and the flag registers' new load, as the table shows
+  (``make views-report`` on each release's views);
+* the SDC files are the same but for the reference register of the port
+  budgets, which is taken at the registers' mean clock arrival again.
+
+================================ =================== ===================
+figure, slow corner              release 1.2         release 1.3
+================================ =================== ===================
+flag outputs, setup slack        2.897 ns            2.658 ns
+pixel inputs, setup slack        2.410 ns            2.401 ns
+``pix_clk`` insertion, registers 1.886 to 2.012 ns   1.886 to 2.058 ns
+``pix_clk`` insertion, mean      1.951 ns            1.960 ns
+``pix_clk`` insertion, ports     1.898 to 1.980 ns   1.908 to 1.996 ns
+================================ =================== ===================
+
+The flag outputs lose 0.24 ns because each flag register's output now also
+drives a buffer into the flag counter. Other figures in these notes are
+release 1.2's (run 013) unless they name run 016, the ``make signoff`` of
+release 1.3.
+
 Views
 -----
 
