@@ -112,7 +112,7 @@ SIGNOFF_OUT := build/signoff/kasungu_ate
 SIGNOFF_CORES ?= 7
 
 .PHONY: signoff
-signoff: $(FINISH_TARGETS) views eco1-layout eco1-synth
+signoff: $(FINISH_TARGETS) views eco1-sources eco1-layout eco1-synth
 	@$(MAKE) --no-print-directory eco1-views; \
 	eco1_views=$$?; \
 	mkdir -p build/signoff; \

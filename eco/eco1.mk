@@ -214,7 +214,7 @@ eco1-placement-check:
 # Sign-off of the ECO
 ECO1_SIGNOFF_OUT := build/signoff/kasungu_ate_eco1
 
-eco1-signoff: $(ECO1_FLOW)/final.def eco1-synth
+eco1-signoff: eco1-sources $(ECO1_FLOW)/final.def eco1-synth
 	@$(MAKE) --no-print-directory eco1-views; \
 	views=$$?; \
 	signoff run signoff/kasungu_ate_eco1.toml --out $(ECO1_SIGNOFF_OUT) -j $(SIGNOFF_CORES); \
