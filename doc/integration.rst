@@ -55,7 +55,7 @@ pixel inputs, setup slack        2.410 ns            2.401 ns
 
 The flag outputs lose 0.24 ns because each flag register's output now also
 drives a buffer into the flag counter. Other figures in these notes are
-release 1.2's (run 013) unless they name run 016, the ``make signoff`` of
+release 1.2's (run 013) unless they name run 017, the ``make signoff`` of
 release 1.3.
 
 Views

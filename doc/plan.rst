@@ -40,7 +40,8 @@ nearest the estimate. Run record 001 keeps that decision with its counts, and
 ``make target-check`` stops if the netlist was built with another value.
 With the smaller fit engine of release 1.2 the block places 31,249
 instances at 8, still above the estimate, and the count grows with
-``SEGMENTS``, so 8 stays the nearest value (run record 012).
+``SEGMENTS``, so 8 stays the nearest value (run record 012). Release 1.3
+adds the flag counter and places 32,076 instances (run record 015).
 
 Data flow
 ---------

@@ -9,7 +9,7 @@ it. Its DEF has the digest of run 013's (``25914bf6...``), which the import
 step records in ``build/eco1/flow/steps/start.sha256``. This record gives the
 trials that shaped the stage and their causes. Each trial was judged by
 ``signoff run`` with ``--only`` on the timing, clock and frozen checks; the
-final layout of trial 6 is the one of release 1.3 (runs 016 and 017).
+final layout of trial 6 is the one of release 1.3 (runs 017 and 018).
 
 The patch
 ---------
@@ -134,5 +134,8 @@ from their drivers.
 
 .. image:: pictures/015_eco1_layout.png
 
-Not checked in these trials: DRC and LVS, power and IR drop (run 016 runs
-them), and the picture's removed cells are drawn at their old places.
+The trials ran only the timing, clock and frozen checks. On trial 6's layout
+the sign-off record was then renewed with every check but the lock and DRC
+(29 passed, among them LVS, power at 62.9 mW and IR drop at 0.16% and
+0.17%), and run 017 ran them all. The picture draws the removed cells at
+their old places.

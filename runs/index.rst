@@ -24,13 +24,18 @@ run   commit    stage reached            instances    WNS (ns)  TNS (ns)  hold (
 012   0796b6c   GDS, slack checks (5)    31,249       +1.012    0         +0.112    0        --    2,249,921      `012 <012_fit_engine_area.rst>`_
 013   f777887   full sign-off, clean     31,249       +1.012    0         +0.112    0        0     2,249,921      `013 <013_release.rst>`_
 014   f777887   release sign-off, PASS   31,249       +1.012    0         +0.112    0        0     2,249,921      `013 <013_release.rst>`_
+015   0b0aac5   ECO 1, slack checks (6)  32,076       +1.002    0         +0.112    0        --    2,249,921      `015 <015_eco1.rst>`_
+016   a7303f1   sign-off, ECO part ERROR 32,076       +1.002    0         +0.112    0        --    2,249,921      `016 <016_release.rst>`_
+017   2463b55   full sign-off, clean     32,076       +1.002    0         +0.112    0        0     2,249,921      `016 <016_release.rst>`_
+018   2463b55   ECO release, PASS        32,076       +1.002    0         +0.112    0        0     2,249,921      `016 <016_release.rst>`_
 ===== ========= ======================== ============ ========= ========= ========= ======== ===== ============== ================================
 
 Instances are the standard cells of the layout, ties, antenna diodes and
 clock and repair buffers included, with fill cells and the eight SRAMs left
 out. This is the sign-off's placed-cell count, and ``make target-check``
-counts the same way since release 1.1. Runs 004 to 009 and 012 give that
-count (runs 009 and 012 for their last trial). Runs 001 and 002 give the target check's count
+counts the same way since release 1.1. Runs 004 to 009, 012 and 015 give that
+count (runs 009, 012 and 015 for their last trial). Runs 015 to 018 are of the
+ECO configuration (release 1.3); runs 016 and 017 also ran release 1.2's. Runs 001 and 002 give the target check's count
 at global placement, which then included the SRAMs, and run 003 the layout
 flow's own count after global route.
 
