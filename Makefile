@@ -11,12 +11,7 @@
 #   make target-check             SEGMENTS, placed instance count and pixel-to-flag latency
 #   make fit-time                 worst-case fit time at 8, 12 and 16 segments
 #   make views [VIEWS_FROM=dir]   GDS, abstract LEF, netlist, SPEF, Liberty and SDC of the final layout in build/views
-#   make eco1-sources             patched RTL, testbench and design.json of the release 1.3 ECO in build/eco1
-#   make eco1-synth               synthesis of the patched RTL in build/eco1/synth
-#   make eco1-equivalence [ECO1_NETLIST=file] proves a netlist (default: that synthesis') equal to the patched RTL
-#   make eco1-views               hand-off views of the ECO's layout in build/eco1/views
-#   make eco1-checks              the own checks on the ECO's files, with the start cells' placement
-#   make signoff                  the flow to GDS, the full sign-off and the own checks, then the same for the ECO
+#   make signoff                  the flow to GDS and the views, the full sign-off and the own checks
 #   make clean
 #
 # Each stage keeps a stamp of its inputs' content beside its results and is redone when that changes.
@@ -102,32 +97,16 @@ include tests/formal/formal.mk
 # Hand-off views
 -include tools/views.mk
 
-# Release 1.3 ECO on the routed database
-include eco/eco1.mk
-
-# Sign-off: the whole flow to GDS and the ECO on its result, the sign-off command on both configurations side
-# by side, then the own checks of each. Every verdict and check result is kept, and any one failing fails the
-# target.
+# Sign-off: the whole flow to GDS and the views, the sign-off command, then the own checks. Both results are
+# kept, and either one failing fails the target.
 SIGNOFF_OUT := build/signoff/kasungu_ate
-SIGNOFF_CORES ?= 7
+SIGNOFF_CORES ?= 14
 
 .PHONY: signoff
-signoff: $(FINISH_TARGETS) views eco1-sources eco1-layout eco1-synth
-	@$(MAKE) --no-print-directory eco1-views; \
-	eco1_views=$$?; \
-	mkdir -p build/signoff; \
-	signoff run signoff/kasungu_ate_eco1.toml --out $(ECO1_SIGNOFF_OUT) -j $(SIGNOFF_CORES) \
-	  > build/signoff/kasungu_ate_eco1.log 2>&1 & \
-	eco1_run=$$!; \
-	signoff run signoff/kasungu_ate.toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_CORES); \
+signoff: $(FINISH_TARGETS) views
+	@signoff run signoff/kasungu_ate.toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_CORES); \
 	verdict=$$?; \
-	wait $$eco1_run; \
-	eco1_verdict=$$?; \
-	cat build/signoff/kasungu_ate_eco1.log; \
 	$(MAKE) --no-print-directory checks; \
 	checks=$$?; \
-	$(MAKE) --no-print-directory eco1-checks; \
-	eco1_checks=$$?; \
-	echo "release 1.2: sign-off command exit $$verdict, own checks exit $$checks"; \
-	echo "ECO 1: views exit $$eco1_views, sign-off command exit $$eco1_verdict, own checks exit $$eco1_checks"; \
-	test $$verdict -eq 0 -a $$checks -eq 0 -a $$eco1_views -eq 0 -a $$eco1_verdict -eq 0 -a $$eco1_checks -eq 0
+	echo "sign-off command exit $$verdict, own checks exit $$checks"; \
+	test $$verdict -eq 0 -a $$checks -eq 0

@@ -14,18 +14,3 @@ kasungu_ate,setup_slack_ns,1.01219
 kasungu_ate,synth_cells,23335
 kasungu_ate,timed_endpoints,21014
 kasungu_ate,wire_length_um,1.91826e+06
-kasungu_ate_eco1,bench_fit_cycles,3037
-kasungu_ate_eco1,bench_pixels_per_cycle,2
-kasungu_ate_eco1,cell_area_um2,542518
-kasungu_ate_eco1,core_area_um2,2.24992e+06
-kasungu_ate_eco1,die_area_um2,2.32117e+06
-kasungu_ate_eco1,excepted_endpoints,3842
-kasungu_ate_eco1,exceptions,10
-kasungu_ate_eco1,hold_slack_ns,0.112215
-kasungu_ate_eco1,max_delays_ns,7.142
-kasungu_ate_eco1,period_ns,7.142
-kasungu_ate_eco1,power_mw,62.9464
-kasungu_ate_eco1,setup_slack_ns,1.00246
-kasungu_ate_eco1,synth_cells,23932
-kasungu_ate_eco1,timed_endpoints,21668
-kasungu_ate_eco1,wire_length_um,1.97954e+06

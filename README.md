@@ -19,6 +19,12 @@ team are [doc/integration.rst](doc/integration.rst).
 
 ## Targets and results
 
+Main builds release 1.4, whose RTL and testbench hold ECO 1's change folded
+in and whose work on clock power is under way; its figures are not yet
+measured. Release 1.3 builds from a clean checkout of its own commit
+(2463b55), which still holds the ECO's patches, scripts, configuration and
+make targets (`make eco1-*`). The figures below are release 1.3's.
+
 Release 1.3 is release 1.2 with ECO 1, which adds per-frame flag counts to
 the read-back (items 0x67 to 0x69). Figures come from the release run of
 release 1.3 (run 018, `signoff run signoff/kasungu_ate_eco1.toml --release`
