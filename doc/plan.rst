@@ -407,6 +407,63 @@ is in the lane, from the front end's stage 2 to the flag register, and while
 so ``flagN_tdata`` keeps the value of the last beat. This is the one effect of
 the gating that the ports show, and ``doc/interface.rst`` gives its exact edges.
 
+The coefficient store, the configuration receiver, the flag counter, the
+read-back responder and both bank selects also have gates, one for each
+register group that loads seldom. The sign-off power table of the workload
+showed these registers clocked in every cycle while they seldom load. Such a
+gate opens at every edge at which a register of its group can change value,
+and every register keeps its own load condition, so the function does not
+depend on the gate and the ports show nothing of it. Like the others, each
+gate is open while the pixel-side reset is asserted and for the first edge
+after it.
+
+============================================ ================================ ============================== ============================
+gate                                         registers behind it              enable                         why
+============================================ ================================ ============================== ============================
+``u_laneN_accumulate.u_clock_gate``          stages A1 to A3, the three write a beat to accumulate or in     idle while no beat is
+                                             registers and the guard count    flight, or ``guard_restart``   accumulated
+                                             (263)
+``u_laneN_threshold.u_clock_gate``           stages 3 to 8 (361)              a beat from stage 2 to the     idle between beats
+                                                                              flag register
+``u_fit_engine.u_clock_gate``                the engine (1,431)               ``busy | start``               idle between fits
+``u_coefficient_store.u_next_clock_gate``    ``next_a``, ``next_b`` (48 x     ``coef_wr_en``                 written once per fitted
+                                             ``SEGMENTS``)                                                   segment and fit
+``u_coefficient_store.u_active_clock_gate``  ``active_a``, ``active_b`` (48 x ``apply``                      copied at most once a frame
+                                             ``SEGMENTS``)
+``u_config_receiver.u_staged_clock_gate``    ``staged_k2``, ``staged_ratio``, ``ring_in_reset | update``     loads at a configuration
+                                             ``staged_min_count``,                                           write or a ring reset
+                                             ``staged_probe_bin`` (56)
+``u_config_receiver.u_committed_clock_gate`` ``cfg_k2``, ``cfg_ratio``,       ``ring_in_reset | commit``     as the staged copy
+                                             ``cfg_min_count``,
+                                             ``cfg_probe_bin`` (56)
+``u_flag_counter.u_count_clock_gate``        ``running[0]``, ``running[1]``   ``opens_frame``, or a lane's   changes only at a flagged
+                                             (32)                             counted beat while its count   beat or a frame opening
+                                                                              is below 0xFFFF
+``u_flag_counter.u_publish_clock_gate``      ``flag_count0``,                 ``frame_end``                  loads once a frame
+                                             ``flag_count1``,
+                                             ``frame_sequence`` (64)
+``u_readback_responder.u_hold_clock_gate``   ``rb_hold_data``,                ``capture && !ring_in_reset``  loads once a read-back
+                                             ``rb_hold_error`` (33)
+``u_laneN_bank_mux.u_write_clock_gate``      ``fit_wr_addr_q``,               ``fit_wr_en | fit_wr_en_q``    changes only in an engine
+                                             ``fit_wr_sum_q``,                                               write cycle and the cycle
+                                             ``fit_wr_count_q`` (46 on lane                                  after
+                                             0, 32 on lane 1)
+============================================ ================================ ============================== ============================
+
+Take the bank select as an example. Its write registers take the engine's
+write address and data at every edge, with no enable of their own. The
+engine drives zeros on these outputs in every cycle in which it does not
+write, so the registers can change only in a write cycle or in the cycle
+after one, and that is what the enable covers.
+
+The other registers of these units stay on the ungated clock. The
+synchronizers and the toggle edge detectors must see every edge. The rest
+are groups of fewer than about 16 flops, which are not worth a gate: the
+store's fit and pending counts, the receiver's commit count, the
+responder's answer toggle, the flag counter's frame tracker and
+``clear_done`` delay, and each bank select's ``own_write`` and
+``fit_wr_en_q``.
+
 Each reset is asserted asynchronously in its own domain and released through
 a two-flop synchronizer. Each domain's local reset also reaches the other domain
 through a two-flop synchronizer that is asserted and released synchronously,
@@ -487,8 +544,10 @@ frame's last beat, the running counts including that beat are copied into
 the published counts, and ``frame_sequence`` increments. The three
 registers therefore change at one edge, the first after the one that puts
 the last beat on the ports. A ``tuser`` beat while a frame is open restarts
-the running counts and publishes nothing. The counter runs on the ungated
-``pix_clk`` and is reset by the pixel-side local reset only.
+the running counts and publishes nothing. The frame tracker and the
+``clear_done`` delay run on the ungated ``pix_clk``, while the running and
+the published counts each sit behind a clock gate (section Clocks, resets
+and crossings). The counter is reset by the pixel-side local reset only.
 
 ============================== ====== ====================================================
 register                       bits   use
