@@ -117,7 +117,7 @@ module NAME ( \
     .probe_count, .probe_sum, .fit_sequence, .fit_cycles_last, .fit_cycles_max, .fit_waited \
   ); \
   bank_mux #(.FIT_WRITES_COUNT(1'b0), .FIT_SUM_BITS(24), .FIT_SUM_SIGNED(1'b1)) u_bank_mux ( \
-    .clk, .rst_n, .own, .fit_bank, \
+    .clk, .rst_n, .scan_en, .own, .fit_bank, \
     .lane_rd_en, .lane_rd_bank, .lane_rd_addr, .lane_data_bank(1'b0), .lane_rd_count(), .lane_rd_sum(), \
     .lane_wr_en, .lane_wr_bank, .lane_wr_addr, .lane_wr_count, .lane_wr_sum, \
     .fit_rd_en(lane1_rd_en), .fit_rd_addr(lane1_rd_addr), .fit_rd_count(lane1_rd_count), .fit_rd_sum(lane1_rd_sum), \

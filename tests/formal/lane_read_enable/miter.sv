@@ -66,7 +66,7 @@ module lane_miter (
       .FIT_SUM_BITS(24),
       .FIT_SUM_SIGNED(1'b1)
     ) mux (
-      .clk, .rst_n, .own, .fit_bank,
+      .clk, .rst_n, .scan_en, .own, .fit_bank,
       .lane_rd_en(rd_en[copy]), .lane_rd_bank(rd_bank[copy]), .lane_rd_addr(rd_addr[copy]),
       .lane_data_bank(data_bank[copy]), .lane_rd_count(rd_count[copy]), .lane_rd_sum(rd_sum[copy]),
       .lane_wr_en(wr_en[copy]), .lane_wr_bank(wr_bank[copy]), .lane_wr_addr(wr_addr[copy]),
