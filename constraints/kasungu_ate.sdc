@@ -92,12 +92,18 @@ set_input_delay {*}$ring_side -min 0.0 -add_delay $ring_test_inputs
 # synchronized toggle loads. We bound each at one functional pix_clk period, which keeps the configuration copy
 # and the read-back holding register settled well before the toggle has passed its three stages.
 set crossing_bound 7.142
+# The flow repairs the crossings 1.4 ns inside the bound. The read-back item select is the longest of them and,
+# at 4.5 ns, lies above the repair's setup aim, so without this it keeps less than 2 ns in hand.
+set clock_crossing_bound $crossing_bound
+if {$sdc_mode eq "flow"} {
+    set clock_crossing_bound [expr {$crossing_bound - 1.4}]
+}
 # Data and toggles from the ring slice into the pixel side
-set_max_delay -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks pix_clk] $crossing_bound
+set_max_delay -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks pix_clk] $clock_crossing_bound
 # Hold between asynchronous clocks has no meaning; the maximum delay above keeps the path bounded
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks pix_clk]
 # Read-back answers and reset copies from the pixel side into the ring slice
-set_max_delay -ignore_clock_latency -from [get_clocks pix_clk] -to [get_clocks ring_clk] $crossing_bound
+set_max_delay -ignore_clock_latency -from [get_clocks pix_clk] -to [get_clocks ring_clk] $clock_crossing_bound
 # Hold between asynchronous clocks has no meaning; the maximum delay above keeps the path bounded
 set_false_path -hold -from [get_clocks pix_clk] -to [get_clocks ring_clk]
 

@@ -68,16 +68,22 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_ROOT)scan_stitch.tcl
 export PRE_RESIZE_TCL = $(FLOW_ROOT)pre_resize.tcl
 
 # Clock tree
+# Gates are copied per cluster of their registers and placed at the clusters before the tree is built.
+export PRE_CTS_TCL = $(FLOW_ROOT)clock_gates.tcl
+export CLOCK_GATE_REACH = 400
+export CLOCK_GATE_REGISTERS = 512
+# Eight sinks a leaf, the kit's fanout limit. A leaf drives about 8 x 2.7 fF of clock pins and 15 fF of wire,
+# which a buf_4 (3.5 fF input) takes at about 90 ps of slew at the slow corner. Inverters are left out: an inv_8
+# leaf loads its parent with 21 fF, against 3.5 for the buf_4.
 export CTS_CLUSTER_SIZE = 8
-# With every buffer and inverter size to choose from, the tree builder balanced the five gated branches with
-# chains of size 1 and 2 cells and reached 34 levels, 1,274 cells and 2.3 to 2.5 ns of latency. Cells of size
-# 8 and 16 only, and repeaters up to 250 um apart, gave 20 levels, 961 cells and 1.7 to 1.9 ns on the same
-# placement, so less of the clock path is open to on-chip variation.
-export CTS_BUF_DISTANCE = 250
-export CTS_BUF_LIST = sg13g2_buf_8 sg13g2_buf_16 sg13g2_inv_8 sg13g2_inv_16
+export CTS_LEAF_BUF = sg13g2_buf_4
+export CTS_BUF_LIST = sg13g2_buf_8 sg13g2_buf_16
 export CTS_ROOT_BUF = sg13g2_buf_16
+# A buf_16 drives 600 um of Metal4 and the next buf_16 with an edge of about 0.2 ns at the slow corner; at 250 um
+# the trunk held chains of up to nine repeaters.
+export CTS_BUF_DISTANCE = 600
 # Without a bound the tree builder spends skew on setup, and the port budgets count from the mean arrival.
-export CTS_MAX_SKEW = 0.2
+export CTS_MAX_SKEW = 0.12
 export SKIP_CTS_REPAIR_TIMING = 1
 # SRAM clock pins ahead of the registers' mean latency, for the read path and the SRAMs' input hold
 export SRAM_CLOCK_ADVANCE = 0.5
@@ -109,9 +115,10 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_ROOT)post_grt.tcl
 # Repair on the extracted routes
 # The extraction rules give nominal wires and sign-off reads the slow corner 12% heavier, so limits are repaired
 # with that much in hand. Before the slew aim of the SDC, sign-off read a path behind a long net 0.6 ns slower
-# than this extraction did. Setup is repaired to 0.8 ns, which leaves room for such paths.
+# than this extraction did. Setup is repaired to 0.95 ns, which leaves room for such paths and for the divider
+# loop, which sign-off read 0.15 ns below the repair's aim with the tree of release 1.4.
 export ECO_ROUNDS = 3
-export ECO_SETUP_MARGIN = 0.8
+export ECO_SETUP_MARGIN = 0.95
 # Hold is repaired to 0.1 ns on the routes: at 0.05 the repair left an SRAM data input at +0.082 ns by its own
 # estimate, which sign-off read as +0.054 ns.
 export ECO_HOLD_MARGIN = 0.1

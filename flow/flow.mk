@@ -39,7 +39,7 @@ FLOW_COMMON := flow/config.mk flow/flow.mk flow/layer_rc.tcl flow/stage_checks.t
 FLOORPLAN_INPUTS := $(SYNTH_NETLIST) $(FLOW_SDC) flow/floorplan.tcl flow/make_tracks.tcl flow/fastroute.tcl \
   flow/post_floorplan.tcl flow/scan_swap.tcl flow/sram_ties.tcl flow/pdn.tcl $(FLOW_COMMON)
 PLACE_INPUTS := $(FLOW_WORK)/floorplan.sha256 flow/port_registers.tcl flow/unit_regions.tcl flow/scan_stitch.tcl $(FLOW_COMMON)
-CTS_INPUTS := $(FLOW_WORK)/place.sha256 flow/pre_resize.tcl flow/post_cts.tcl flow/timing_report.tcl \
+CTS_INPUTS := $(FLOW_WORK)/place.sha256 flow/pre_resize.tcl flow/clock_gates.tcl flow/post_cts.tcl flow/timing_report.tcl \
   tools/pnr_paths.tcl $(FLOW_COMMON)
 GRT_INPUTS := $(FLOW_WORK)/cts.sha256 flow/sram_antennas.tcl flow/post_grt.tcl $(FLOW_COMMON)
 ROUTE_INPUTS := $(FLOW_WORK)/grt.sha256 $(FLOW_COMMON)
@@ -168,3 +168,24 @@ all: $(FINISH_TARGETS)
 
 # Cells by unit and the global route's usage
 include flow/pictures.mk
+
+# Clock tree report of a stage's database at the slow and fast corners, on the placement estimate or, with
+# CLOCK_SPEF_DIR, on extracted parasitics named after the corners
+CLOCK_STAGE ?= cts
+CLOCK_SPEF_DIR ?=
+
+.PHONY: clock-report
+clock-report: $(FLOW_WORK)/$(CLOCK_STAGE).odb
+	@for corner in slow fast; do \
+	  spef=""; \
+	  if [ -n "$(CLOCK_SPEF_DIR)" ]; then \
+	    spef=$$(ls $(CURDIR)/$(CLOCK_SPEF_DIR)/$$corner*.spef 2>/dev/null | head -n 1); \
+	    test -n "$$spef" || { echo "clock-report: no $$corner parasitics in $(CLOCK_SPEF_DIR)"; exit 1; }; \
+	  fi; \
+	  CLOCK_ODB=$(CURDIR)/$< CLOCK_CORNER=$$corner CLOCK_SPEF=$$spef \
+	    CLOCK_REPORT=$(CURDIR)/$(FLOW_REPORTS)/clock_$(CLOCK_STAGE)_$$corner.txt \
+	    $(FLOW_RUN) run RUN_SCRIPT=$(CURDIR)/flow/clock_report.tcl RUN_LOG_NAME_STEM=clock_$(CLOCK_STAGE)_$$corner \
+	    > $(FLOW_LOGS)/clock_$(CLOCK_STAGE)_$$corner.out 2>&1 \
+	    || { tail -n 20 $(FLOW_LOGS)/clock_$(CLOCK_STAGE)_$$corner.out; exit 1; }; \
+	  cat $(FLOW_REPORTS)/clock_$(CLOCK_STAGE)_$$corner.txt; \
+	done

@@ -5,6 +5,27 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FILE)
 estimate_parasitics -placement
 
+# Tree cells held
+# The global-route stage legalizes its SRAM input buffers while the channel and band caps still stand, and that
+# clears cells out of the channels and the centre band, which the trunk to the west half runs through. On
+# release 1.1 it moved 7,449 cells by more than 20 um, 360 tree cells among them by up to 445 um. The
+# legalization below after the SRAM, tap and repair cells are added did the same on release 1.4's tree, and
+# spread the registers' arrivals from 1.56-1.76 ns to 1.50-2.02 ns on the placement estimate. Every cell that
+# drives a clock net is therefore held where the tree put it, before any cell is added and again at the end.
+proc hold_tree_cells {} {
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [[$iterm getInst] getPlacementStatus] eq "PLACED"} {
+        [$iterm getInst] setPlacementStatus FIRM
+      }
+    }
+  }
+}
+hold_tree_cells
+
 # Clock nets without a tree
 # The tree builder can leave a small clock, or a gate with few registers, driving its sinks straight from the
 # root. Each such net gets one buffer, so that every sink sits behind a tree cell.
@@ -259,23 +280,26 @@ dict for {leaf latest} $late_leaves {
 }
 
 repair_timing_helper
-detailed_placement
 
-# Tree cells held
-# The global-route stage legalizes its SRAM input buffers while the channel and band caps still stand, and that
-# clears cells out of the channels and the centre band, which the trunk to the west half runs through. On
-# release 1.1 it moved 7,449 cells by more than 20 um, 360 tree cells among them by up to 445 um, and with the
-# taps alone the registers' arrivals on the placement estimate still spread from 0.10 to 0.43 ns. Every cell
-# that drives a clock net is therefore held where the tree put it.
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} {
-    continue
-  }
-  set driver [driver_of $net]
-  if {$driver ne "" && [[$driver getInst] getPlacementStatus] eq "PLACED"} {
-    [$driver getInst] setPlacementStatus FIRM
+# The channel and band caps are soft blockages at this stage, and the detailed placer clears every cell out of
+# them when it legalizes. After the cells above were added it moved 6,126 cells by more than 5 um, registers
+# among them by up to 458 um, and spread the registers' arrivals from 1.64-1.81 ns to 1.67-2.00 ns on the
+# placement estimate. The caps are taken away for this legalization and put back for the stage checks.
+set caps {}
+foreach blockage [$block getBlockages] {
+  if {[$blockage isSoft]} {
+    set box [$blockage getBBox]
+    lappend caps [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    odb::dbBlockage_destroy $blockage
   }
 }
+detailed_placement
+foreach cap $caps {
+  [odb::dbBlockage_create $block {*}$cap] setSoft
+}
+
+# Tree cells held again, with the SRAM, tap and repair cells added above
+hold_tree_cells
 
 estimate_parasitics -placement
 set ::timing_stage cts
