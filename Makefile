@@ -10,6 +10,9 @@
 #   make tm2-check [TM2_GDS=file] TopMetal2 wide-line spacing of the final GDS
 #   make target-check             SEGMENTS, placed instance count and pixel-to-flag latency
 #   make fit-time                 worst-case fit time at 8, 12 and 16 segments
+#   make clock-check              largest pix_clk register insertion of the final layout at the slow corner
+#   make lef-check [LEF=file]     the abstract LEF against the frozen one
+#   make power-table [POWER_FROM=dir] power at the workload by unit and class, from a sign-off output folder
 #   make views [VIEWS_FROM=dir]   GDS, abstract LEF, netlist, SPEF, Liberty and SDC of the final layout in build/views
 #   make signoff                  the flow to GDS and the views, the full sign-off and the own checks
 #   make clean
@@ -18,6 +21,7 @@
 # Tools and their options are in tools/ (tools/README.rst).
 
 SEGMENTS ?= 8
+SIGNOFF_OUT := build/signoff/kasungu_ate
 RTL := $(sort $(wildcard rtl/*.sv))
 FLOW_SDC := constraints/kasungu_ate.sdc
 
@@ -94,12 +98,51 @@ include tools/fit_time.mk
 # Formal checks that stand in for the mutant analysis where it does not finish
 include tests/formal/formal.mk
 
+# Clock insertion of the final layout
+# The largest pix_clk register insertion at the slow corner, without derates, on sign-off's extracted parasitics,
+# is held to the specification's 1.5 ns.
+CLOCK_INSERTION_LIMIT_NS := 1.5
+CLOCK_CHECK_SPEF := $(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef
+CLOCK_CHECK_REPORT ?= $(FLOW_REPORTS)/clock_final_slow.txt
+
+.PHONY: clock-check lef-check
+$(FLOW_REPORTS)/clock_final_slow.txt: $(FLOW_WORK)/final.odb $(CLOCK_CHECK_SPEF) flow/clock_report.tcl
+	$(MAKE) --no-print-directory clock-report CLOCK_STAGE=final CLOCK_SPEF_DIR=$(SIGNOFF_OUT)/parasitics
+
+$(CLOCK_CHECK_SPEF):
+	@echo "clock-check FAIL: $@ is missing; sign-off's parasitics of the final layout are needed"; exit 1
+
+clock-check: $(CLOCK_CHECK_REPORT)
+	@test -f $< || { echo "clock-check FAIL: $< is missing"; exit 1; }
+	@awk -v limit=$(CLOCK_INSERTION_LIMIT_NS) ' \
+	  $$1 == "insertion" && $$2 == "slow" && $$3 == "pix_clk" && $$4 == "registers" { found = 1; largest = $$8 + 0 } \
+	  END { \
+	    if (!found) { print "clock-check FAIL: no slow pix_clk register insertion in $<"; exit 1 } \
+	    if (largest > limit) { printf "clock-check FAIL: largest pix_clk register insertion %.3f ns over %.3f ns\n", largest, limit; exit 1 } \
+	    printf "clock-check PASS: largest pix_clk register insertion %.3f ns, at most %.3f ns\n", largest, limit }' $<
+
+# The abstract LEF against the frozen one: outline, pins and obstructions must stay as release 1.3 gave them
+LEF ?= build/views/kasungu_ate.lef
+
+lef-check: flow/abstract_lef.sha256
+	@test -f $(LEF) || { echo "lef-check FAIL: $(LEF) is missing"; exit 1; }
+	@frozen=$$(grep -v '^#' flow/abstract_lef.sha256); built=$$(sha256sum $(LEF) | cut -d' ' -f1); \
+	  if [ "$$frozen" = "$$built" ]; then echo "lef-check PASS: $(LEF) is the frozen abstract"; \
+	  else echo "lef-check FAIL: $(LEF) differs from the frozen abstract ($$built, frozen $$frozen)"; exit 1; fi
+
+# Power at the workload by unit and class, clock gates and clock tree, from a sign-off output folder
+POWER_FROM ?= build/signoff/kasungu_ate
+
+.PHONY: power-table
+power-table:
+	python3 scripts/power_table.py --power $(POWER_FROM)/power --activity $(POWER_FROM)/activity/activity.tcl \
+	  --def $(POWER_FROM)/layout/final.def --report $(POWER_FROM)/report.json --out $(POWER_FROM)/power_table.rst
+
 # Hand-off views
 -include tools/views.mk
 
 # Sign-off: the whole flow to GDS and the views, the sign-off command, then the own checks. Both results are
 # kept, and either one failing fails the target.
-SIGNOFF_OUT := build/signoff/kasungu_ate
 SIGNOFF_CORES ?= 14
 
 .PHONY: signoff

@@ -123,6 +123,21 @@ build = "cp tests/formal/accumulator_valid_reset/bad.patch tests/formal/accumula
 command = "make mutant-proofs"
 says = "mutant-proofs FAIL"
 
+# The largest pix_clk register insertion of a report that reads 1.62 ns
+[[fault]]
+name = "late_clock_insertion"
+build = "mkdir -p build/checks/clock && printf 'insertion slow   pix_clk  registers 4192  1.480 to 1.620, mean 1.550\\n' > build/checks/clock/clock_final_slow.txt"
+command = "make clock-check CLOCK_CHECK_REPORT=build/checks/clock/clock_final_slow.txt"
+says = "clock-check FAIL"
+
+# One space more in the abstract LEF
+[[fault]]
+name = "abstract_lef_changed"
+build = "mkdir -p build/checks/lef && sed '0,/^MACRO/s/^MACRO/ MACRO/' build/views/kasungu_ate.lef > build/checks/lef/kasungu_ate.lef"
+command = "make lef-check LEF=build/checks/lef/kasungu_ate.lef"
+needs = ["build/views/kasungu_ate.lef"]
+says = "lef-check FAIL"
+
 # Clock-domain crossings
 [[crossing]]
 scheme = "synchroniser"
@@ -155,3 +170,40 @@ reason = "read-back index held on the ring side, used by the pixel side on the s
 scheme = "qualified"
 from = ["u_readback_responder.rb_hold_data", "u_readback_responder.rb_hold_error"]
 reason = "read-back answer held on the pixel side, copied by the ring side on the synchronized answer toggle"
+
+# Targets of release 1.4 that the command measures
+[[goal]]
+figure = "power_mw"
+max = 58.0
+
+[[goal]]
+figure = "clock_power_mw"
+max = 7.0
+
+[[goal]]
+figure = "setup_slack_func_slow_1p08V_125C_ns"
+min = 0.90
+
+[[goal]]
+figure = "setup_slack_shift_slow_1p08V_125C_ns"
+min = 2.0
+
+[[goal]]
+figure = "hold_slack_func_fast_1p32V_m40C_ns"
+min = 0.10
+
+[[goal]]
+figure = "hold_slack_shift_fast_1p32V_m40C_ns"
+min = 0.10
+
+[[goal]]
+figure = "clock_skew_ns"
+max = 0.2
+
+[[goal]]
+figure = "port_skew_ns"
+max = 0.1
+
+[[goal]]
+figure = "placed_cells"
+max = 32076
