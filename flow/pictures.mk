@@ -1,4 +1,5 @@
-# Pictures of the cells by unit and of the global route's usage: `make unit-picture congestion-picture`
+# Pictures of the cells by unit, of the global route's usage and of the clock trees:
+# `make unit-picture congestion-picture clock-picture`
 
 # Another run's flow folder can be drawn with PICTURES_FROM=dir, PICTURES_OUT=dir and PICTURES_WORK_HOME=dir,
 # the last for the router's log and scratch folders.
@@ -8,10 +9,11 @@ PICTURES_WORK_HOME ?= $(CURDIR)/$(FLOW_WORK)
 PICTURE_PYTHON ?= python3
 PICTURE_SCRIPTS := scripts/unit_picture.py scripts/unit_of_cells.py
 
-.PHONY: unit-picture congestion-picture
+.PHONY: unit-picture congestion-picture clock-picture
 
 unit-picture: $(PICTURES_OUT)/units.png
 congestion-picture: $(PICTURES_OUT)/congestion.png
+clock-picture: $(PICTURES_OUT)/clock.png
 
 # Cells by unit after the clock tree, so that its buffers show
 $(PICTURES_OUT)/units.png: $(PICTURES_FROM)/cts.def $(PICTURE_SCRIPTS)
@@ -31,3 +33,8 @@ $(PICTURES_OUT)/congestion.tsv: $(PICTURES_FROM)/grt.odb tools/congestion.tcl fl
 $(PICTURES_OUT)/congestion.png: $(PICTURES_OUT)/congestion.tsv $(PICTURES_FROM)/grt.def scripts/congestion_picture.py \
     $(PICTURE_SCRIPTS)
 	$(PICTURE_PYTHON) scripts/congestion_picture.py $< $(PICTURES_FROM)/grt.def $(KIT_LEFS) --output $@
+
+# Clock trees of the final layout, with a half-size copy as clock_small.png
+$(PICTURES_OUT)/clock.png: $(PICTURES_FROM)/final.def scripts/clock_picture.py $(PICTURE_SCRIPTS)
+	mkdir -p $(@D)
+	$(PICTURE_PYTHON) scripts/clock_picture.py $< $(KIT_LEFS) --output $@
