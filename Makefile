@@ -123,12 +123,18 @@ clock-check: $(CLOCK_CHECK_REPORT)
 
 # The abstract LEF against the frozen one: outline, pins and obstructions must stay as release 1.3 gave them
 LEF ?= build/views/kasungu_ate.lef
+LEF_DIGESTS ?= flow/abstract_lef.sha256
 
-lef-check: flow/abstract_lef.sha256
+lef-check: $(LEF_DIGESTS)
 	@test -f $(LEF) || { echo "lef-check FAIL: $(LEF) is missing"; exit 1; }
-	@frozen=$$(grep -v '^#' flow/abstract_lef.sha256); built=$$(sha256sum $(LEF) | cut -d' ' -f1); \
-	  if [ "$$frozen" = "$$built" ]; then echo "lef-check PASS: $(LEF) is the frozen abstract"; \
-	  else echo "lef-check FAIL: $(LEF) differs from the frozen abstract ($$built, frozen $$frozen)"; exit 1; fi
+	@whole=$$(awk '$$1 == "whole" {print $$2}' $(LEF_DIGESTS)); \
+	  bare=$$(awk '$$1 == "without-antenna" {print $$2}' $(LEF_DIGESTS)); \
+	  test -n "$$whole" -a -n "$$bare" || { echo "lef-check FAIL: $(LEF_DIGESTS) lacks a digest"; exit 1; }; \
+	  built=$$(sha256sum $(LEF) | cut -d' ' -f1); built_bare=$$(grep -v ANTENNA $(LEF) | sha256sum | cut -d' ' -f1); \
+	  if [ "$$built" = "$$whole" ]; then echo "lef-check PASS: $(LEF) is the frozen abstract"; \
+	  elif [ "$$built_bare" = "$$bare" ]; then \
+	    echo "lef-check FAIL: $(LEF) differs from the frozen abstract in its ANTENNA statements only"; exit 1; \
+	  else echo "lef-check FAIL: $(LEF) differs from the frozen abstract beyond its ANTENNA statements"; exit 1; fi
 
 # Power at the workload by unit and class, clock gates and clock tree, from a sign-off output folder
 POWER_FROM ?= build/signoff/kasungu_ate

@@ -123,19 +123,18 @@ build = "cp tests/formal/accumulator_valid_reset/bad.patch tests/formal/accumula
 command = "make mutant-proofs"
 says = "mutant-proofs FAIL"
 
-# The largest pix_clk register insertion of a report that reads 1.62 ns
+# The own checks' logic on committed test inputs: a clock report whose largest register insertion is raised
+# from 1.42 to 1.62 ns, and an abstract whose size changes
 [[fault]]
 name = "late_clock_insertion"
-build = "mkdir -p build/checks/clock && printf 'insertion slow   pix_clk  registers 4192  1.480 to 1.620, mean 1.550\\n' > build/checks/clock/clock_final_slow.txt"
-command = "make clock-check CLOCK_CHECK_REPORT=build/checks/clock/clock_final_slow.txt"
+build = "sed -i 's/1[.]380 to 1[.]420,/1.380 to 1.620,/' tests/cases/clock_report.txt"
+command = "make clock-check CLOCK_CHECK_REPORT=tests/cases/clock_report.txt"
 says = "clock-check FAIL"
 
-# One space more in the abstract LEF
 [[fault]]
 name = "abstract_lef_changed"
-build = "mkdir -p build/checks/lef && sed '0,/^MACRO/s/^MACRO/ MACRO/' build/views/kasungu_ate.lef > build/checks/lef/kasungu_ate.lef"
-command = "make lef-check LEF=build/checks/lef/kasungu_ate.lef"
-needs = ["build/views/kasungu_ate.lef"]
+build = "sed -i 's/SIZE 100[.]0 BY 50[.]0/SIZE 100.0 BY 51.0/' tests/cases/abstract.lef"
+command = "make lef-check LEF=tests/cases/abstract.lef LEF_DIGESTS=tests/cases/abstract_lef.sha256"
 says = "lef-check FAIL"
 
 # Clock-domain crossings
