@@ -83,14 +83,19 @@ foreach gate $gates {
   set span [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs],
     [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
   set count [expr {max(1, int(ceil($span / $reach)), int(ceil(double([llength $sinks]) / $::env(CLOCK_GATE_REGISTERS))))}]
-  # Fewer clusters while one would hold fewer than a leaf's eight registers
+  # More clusters while one holds more than CLOCK_GATE_REGISTERS, fewer while one holds fewer than a leaf's eight
+  set tried {}
   while {1} {
     lassign [clusters $points $count] centres members
-    set smallest [tcl::mathfunc::min {*}[lmap group $members {llength $group}]]
-    if {$count == 1 || $smallest >= 8} {
+    dict set tried $count 1
+    set sizes [lmap group $members {llength $group}]
+    if {[tcl::mathfunc::max {*}$sizes] > $::env(CLOCK_GATE_REGISTERS) && ![dict exists $tried [expr {$count + 1}]]} {
+      incr count
+    } elseif {$count > 1 && [tcl::mathfunc::min {*}$sizes] < 8 && ![dict exists $tried [expr {$count - 1}]]} {
+      incr count -1
+    } else {
       break
     }
-    incr count -1
   }
 
   set copies 0

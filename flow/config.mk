@@ -68,7 +68,8 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_ROOT)scan_stitch.tcl
 export PRE_RESIZE_TCL = $(FLOW_ROOT)pre_resize.tcl
 
 # Clock tree
-# Gates are copied per cluster of their registers and placed at the clusters before the tree is built.
+# Gates are copied per cluster of their registers and placed at the clusters before the tree is built. A cluster
+# spans at most 400 um, within a trunk cell's reach, and holds at most 512 registers, three levels of eight.
 export PRE_CTS_TCL = $(FLOW_ROOT)clock_gates.tcl
 export CLOCK_GATE_REACH = 400
 export CLOCK_GATE_REGISTERS = 512
@@ -79,8 +80,8 @@ export CTS_CLUSTER_SIZE = 8
 export CTS_LEAF_BUF = sg13g2_buf_4
 export CTS_BUF_LIST = sg13g2_buf_8 sg13g2_buf_16
 export CTS_ROOT_BUF = sg13g2_buf_16
-# A buf_16 drives 600 um of Metal4 and the next buf_16 with an edge of about 0.2 ns at the slow corner; at 250 um
-# the trunk held chains of up to nine repeaters.
+# A buf_16 drives 600 um of Metal4 and the next buf_16 (about 140 fF) in 0.17 ns with an edge of 76 ps at the slow
+# corner; at 250 um the trunk held chains of up to nine repeaters.
 export CTS_BUF_DISTANCE = 600
 # Without a bound the tree builder spends skew on setup, and the port budgets count from the mean arrival.
 export CTS_MAX_SKEW = 0.12
