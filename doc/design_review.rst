@@ -174,3 +174,47 @@ pixel reset in mid-frame and in the first cycles after a reset, in both
 back-to-back frames; saturation; ``scan_en`` pulses; a ring reset during
 counting and during a read-back; a frame that ends during a fit (overrun).
 The reviewer ran no timing for E4 and no port-level simulation of E2's edge.
+
+Review of the clock tree (release 1.4)
+--------------------------------------
+
+The specification's sections Clock tree and Clocks, resets and crossings,
+with the flow scripts that build the tree and the constraints, were read by
+a reviewer who had no part in them. The reviewer worked the cases at limits
+and mode changes through a trial layout of the same scripts (run record 019,
+trial 4), with timing sessions of their own at the three corners in both
+modes, and traced the netlist.
+
+==== ========================================================= ======== ============================================================ ==============================
+id   failing case                                              severity fix                                                          covered by
+==== ========================================================= ======== ============================================================ ==============================
+C1   The flow moves only west and east port registers that     medium   Port skew is a sign-off goal of at most 0.1 ns, so a layout  sign-off goals (port skew),
+     come more than 0.15 ns late. Sign-off also counts the              that misses it fails. The flow's port step is unchanged, and every run of record 019
+     scan-chain ends at the north scan ports, and early                 the weakness is listed in the README.
+     registers. Trial 3 read 0.117 ns on the last flop of
+     chain 0 (``rb_ack_toggle``, 1.262 ns against a mean of
+     1.379 ns), and trial 4 0.078 ns on chain 5's last flop.
+C2   The SRAM clock advance is not the 0.5 ns that the text    low      The text gives the advance as about 0.5 ns at slow (0.4 to   sign-off hold at fast and
+     gave: the move accepts any net that is not more than 50            0.8 ns) and about 0.25 ns at fast, and says that some SRAM   setup at slow, every run
+     ps late, so trials read 0.41 to 0.81 ns at slow and 0.23           data inputs still get hold cells. The overshoot costs
+     to 0.33 ns at fast, and 25 hold cells went onto ``B_DIN``          nothing at the present margins (SRAM input setup at least
+     of two sum banks, against the claim of no padding.                 1.64 ns, read path at least 1.48 ns at slow).
+C3   The ``ring_clk`` tree's cell counts in the text did not   low      The text gives the counts of the release layout.             run record 019 (clock report)
+     match the layout (6 buf_16 and 29 buf_4 leaves, no
+     buf_8).
+==== ========================================================= ======== ============================================================ ==============================
+
+Cases that held: scan shift through every gate and copy (each test enable
+traces to ``scan_en`` through an even number of inverters, every copy
+shares its gate's enable net, the registers behind each gate match the RTL);
+the enable path to a moved gate (worst enable setup 2.83 ns at slow, the
+farthest copy 590 µm from its enable buffer with 4.41 ns); hold at fast with
+the shorter tree (worst 0.121 ns, a ring port; 0.131 ns inside ``pix_clk``;
+SRAM inputs 0.134 ns); the crossings and the flow-only tighter bound, which
+sign-off does not read and which only adds margin; the port budgets, which
+count from the mean arrival; and the registers without reset behind the new
+gates (the read-back holding register keeps its own load condition, and the
+bank-select write registers are used only while the delayed write enable,
+held at 0 by reset, is high). The reviewer noted that the mean insertion
+fell from 1.960 to 1.595 ns at slow and from 0.837 to 0.677 ns at fast, so
+the integration notes must give the new figures.

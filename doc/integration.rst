@@ -4,7 +4,7 @@ Kasungu-ATE integration notes
 Kasungu-ATE is one flat hardened block in IHP SG13G2, 2241.12 µm wide and
 1035.72 µm high, and the chip places four copies of it. It holds eight SRAMs
 (``RM_IHPSG13_2P_256x16_c2_bm_bist`` and ``RM_IHPSG13_2P_256x32_c2_bm_bist``)
-and 31,249 placed instances, which count every standard cell of the layout
+and 31,069 placed instances, which count every standard cell of the layout
 (ties, antenna diodes, clock and repair buffers included) but the fill cells
 and leave the SRAMs out.
 Pixels come in from the west on ``pix_clk`` at 140 MHz, flags leave to the
@@ -13,50 +13,55 @@ east eight cycles later, and a node of the chip's register ring on
 ports. These notes give the chip team what we hand over and what the block
 expects from the chip.
 
-Unless a table says otherwise, every figure comes from run 013 of the run
-records, a ``make signoff`` of release 1.2 (commit f777887) from a clean
-clone, and from ``make views-report`` on its views. The pins are those of
-release 1.1, fixed by a committed plan, which is the pin map below.
+Unless a table says otherwise, every figure comes from run 020 of the run
+records, a ``make signoff`` of release 1.4 from a clean clone, and from
+``make views-report`` on its views. The pins are those of release 1.1, fixed
+by a committed plan, which is the pin map below.
 
-Release 1.3
+Release 1.4
 -----------
 
-Release 1.3 is release 1.2 with ECO 1, which adds three read-back items:
-the flagged beats of each lane in the last complete frame (``flag_count[0]``
-and ``[1]``, items 0x67 and 0x68) and the number of complete frames since
-``pix_rst_n`` (``frame_sequence``, 0x69). The interface description, section
-Read-back, gives their content and timing. Nothing else changes at the ports:
-every other item, register, flag, latency and budget is as in release 1.2.
+Release 1.4 has the function of release 1.3 (release 1.2 with the flag
+counts) and spends less power, mostly in its clocks. Nothing changes at the
+ports: every item, register, flag, latency and budget is as before, and the
+layout is built from synthesis on, with the flag counts in the RTL. For the
+chip team these change:
 
-The ECO was made on release 1.2's routed layout, so the block's outline,
-pins, pin order, supply straps and the placement of every release 1.2 cell
-are unchanged. ``make eco1-views`` (and ``make signoff``) writes the release
-1.3 views into ``build/eco1/views``, in the same form as below. Compared
-with release 1.2's views:
-
-* the abstract LEF is byte for byte the same;
-* the GDS, netlist and SPEF are new, with 32,076 placed instances instead of
-  31,249;
+* power at the workload falls from 62.9 to 52.5 mW, of which the clock
+  network from 11.4 to 6.6 mW (section Power);
+* the clock insertion delay is shorter, by 0.39 ns at the slow corner and
+  0.19 ns at the fast one, so the chip's tree must balance the block's clock
+  ports against the new figures (section Clocks);
 * the timing models have the same pins and arcs, and their values move with
-  the clock tree and the flag registers' new load, as the table shows
-  (``make views-report`` on each release's views);
+  the tree, as the table shows (``make views-report`` on each release's
+  views);
+* the abstract LEF has release 1.3's size, pins, layers and obstructions,
+  but its antenna data differ: the partial metal, cut and diffusion areas of
+  the port pins follow the routes inside the block, which a layout built
+  anew does not keep (``make lef-check``; the specification's target of a
+  byte-for-byte equal LEF stays open), so the chip's antenna check must read
+  the new file;
+* the GDS, netlist and SPEF are new, with 31,069 placed instances instead
+  of 32,076;
 * the SDC files are the same but for the reference register of the port
   budgets, which is taken at the registers' mean clock arrival again.
 
 ================================ =================== ===================
-figure, slow corner              release 1.2         release 1.3
+figure, slow corner              release 1.3         release 1.4
 ================================ =================== ===================
-flag outputs, setup slack        2.897 ns            2.658 ns
-pixel inputs, setup slack        2.410 ns            2.401 ns
-``pix_clk`` insertion, registers 1.886 to 2.012 ns   1.886 to 2.058 ns
-``pix_clk`` insertion, mean      1.951 ns            1.960 ns
-``pix_clk`` insertion, ports     1.898 to 1.980 ns   1.908 to 1.996 ns
+flag outputs, setup slack        2.658 ns            2.836 ns
+pixel inputs, setup slack        2.401 ns            2.380 ns
+``pix_clk`` insertion, registers 1.886 to 2.058 ns   1.486 to 1.646 ns
+``pix_clk`` insertion, mean      1.960 ns            1.575 ns
+``pix_clk`` insertion, ports     1.908 to 1.996 ns   1.514 to 1.599 ns
 ================================ =================== ===================
 
-The flag outputs lose 0.24 ns because each flag register's output now also
-drives a buffer into the flag counter. Other figures in these notes are
-release 1.2's (run 013) unless they name run 017, the ``make signoff`` of
-release 1.3.
+Inside the block, the registers that seldom load (the coefficient store, the
+configuration copy, the flag counts, the read-back holding register and the
+engine's SRAM write registers) now sit behind clock gates, and the gates of
+the fit engine, the accumulate lanes and lane 0's bank select are copied to
+the clusters of their registers. Scan shifts through every gate on
+``scan_en``, as before.
 
 Views
 -----
@@ -220,17 +225,17 @@ here with what remains for the chip.
 ======== ============================== ============================
 rail     block's own drop               left for the chip's grid
 ======== ============================== ============================
-``VDD``  1.92 mV (0.160%)               34.1 mV (2.84%)
-``VSS``  2.08 mV (0.173%)               33.9 mV (2.83%)
+``VDD``  1.56 mV (0.130%)               34.4 mV (2.87%)
+``VSS``  1.70 mV (0.141%)               34.3 mV (2.86%)
 ======== ============================== ============================
 
 The block's figure holds every TopMetal1 pin shape at the ideal supply, so
 the chip's share covers its pads, its grid, the TopVia2 arrays and the
-TopMetal1 straps between two crossings. Each copy draws about 52 mA
-(62.15 mW at 1.2 V). With the example straps above, 10 pairs over a block,
-each strap carries 5.2 mA. Fed at both block edges, a strap of
-0.0145 Ω/square drops 5.2 mA x 0.0145 Ω x 2241 / 15 / 8 = 1.4 mV at its
-middle, and 5.6 mV when it is fed from one edge only. A TopMetal1 strap
+TopMetal1 straps between two crossings. Each copy draws about 44 mA
+(52.46 mW at 1.2 V). With the example straps above, 10 pairs over a block,
+each strap carries 4.4 mA. Fed at both block edges, a strap of
+0.0145 Ω/square drops 4.4 mA x 0.0145 Ω x 2241 / 15 / 8 = 1.2 mV at its
+middle, and 4.8 mV when it is fed from one edge only. A TopMetal1 strap
 between crossings 100 µm apart adds under 0.1 mV.
 
 Clocks
@@ -256,21 +261,21 @@ corner              clock      every register (ns)     mean (ns)         SRAM cl
                                                                          (ns)              registers
                                                                                            (ns)
 =================== ========== ======================= ================= ================= ===========
-``slow_1p08V_125C`` pix_clk    1.886 to 2.012          1.951             1.222 to 1.413    1.898 to
-                                                                                           1.980
-``slow_1p08V_125C`` ring_clk   0.365 to 0.377          0.371             --                0.365 to
-                                                                                           0.377
-``typ_1p20V_25C``   pix_clk    1.179 to 1.265          1.231             0.770 to 0.894    1.189 to
-                                                                                           1.256
-``typ_1p20V_25C``   ring_clk   0.231 to 0.237          0.234             --                0.231 to
-                                                                                           0.237
-``fast_1p32V_m40C`` pix_clk    0.796 to 0.866          0.837             0.526 to 0.614    0.808 to
-                                                                                           0.861
-``fast_1p32V_m40C`` ring_clk   0.155 to 0.159          0.157             --                0.155 to
-                                                                                           0.159
+``slow_1p08V_125C`` pix_clk    1.486 to 1.646          1.575             0.848 to 1.056    1.514 to
+                                                                                           1.599
+``slow_1p08V_125C`` ring_clk   0.460 to 0.471          0.465             --                0.461 to
+                                                                                           0.468
+``typ_1p20V_25C``   pix_clk    0.915 to 1.030          0.981             0.531 to 0.658    0.931 to
+                                                                                           0.997
+``typ_1p20V_25C``   ring_clk   0.288 to 0.295          0.291             --                0.288 to
+                                                                                           0.293
+``fast_1p32V_m40C`` pix_clk    0.596 to 0.680          0.643             0.351 to 0.437    0.609 to
+                                                                                           0.656
+``fast_1p32V_m40C`` ring_clk   0.193 to 0.199          0.195             --                0.193 to
+                                                                                           0.196
 =================== ========== ======================= ================= ================= ===========
 
-The skew across the port registers is therefore 0.08 ns, 0.07 ns and 0.05 ns
+The skew across the port registers is therefore 0.09 ns, 0.07 ns and 0.05 ns
 on ``pix_clk`` at the slow, typical and fast corners, and about 0.01 ns on
 ``ring_clk``. The pixel and flag registers stand at their pins, at the far
 west and east edges. A leaf cell whose port register would be clocked more
@@ -289,34 +294,37 @@ budget is the time that the outside needs after the pin before the next edge.
 The block assumes an ``sg13g2_buf_4`` driving each input and 10 fF on each
 output. The slack is the worst of the port's paths inside the block in the
 functional mode, setup at the slow corner and hold at the fast corner, from
-``make views-report`` on run 013.
+``make views-report`` on run 020.
 
 ======= ================================== ========== =========== =========== ============ ===========
 edge    ports                              clock      max (ns)    min (ns)    setup slack  hold slack
                                                                               (ns)         (ns)
 ======= ================================== ========== =========== =========== ============ ===========
-west    ``pixel0_*``, ``pixel1_*`` (in)    pix_clk    3.2         0.0         2.410        0.239
-east    ``flag0_*``, ``flag1_*`` (out)     pix_clk    2.9         0.0         2.897        0.153
-north   ``ring_in_*`` (in)                 ring_clk   16.0        0.0         23.082       0.115
-north   ``ring_out_*`` (out)               ring_clk   16.0        0.0         23.032       0.131
-north   ``scan_in[0]`` to ``[6]`` (in)     pix_clk    3.2         0.0         1.732        0.131
-north   ``scan_in[7]`` (in)                ring_clk   16.0        0.0         23.158       0.118
-north   ``scan_out[0]`` to ``[6]`` (out)   pix_clk    2.9         0.0         2.737        0.164
-north   ``scan_out[7]`` (out)              ring_clk   16.0        0.0         23.125       0.179
-north   ``pix_rst_n`` (in)                 --         7.142 to    --          6.596        --
+west    ``pixel0_*``, ``pixel1_*`` (in)    pix_clk    3.2         0.0         2.380        0.172
+east    ``flag0_*``, ``flag1_*`` (out)     pix_clk    2.9         0.0         2.836        0.125
+north   ``ring_in_*`` (in)                 ring_clk   16.0        0.0         23.013       0.129
+north   ``ring_out_*`` (out)               ring_clk   16.0        0.0         23.022       0.134
+north   ``scan_in[0]`` to ``[6]`` (in)     pix_clk    3.2         0.0         2.316        0.165
+north   ``scan_in[7]`` (in)                ring_clk   16.0        0.0         23.058       0.151
+north   ``scan_out[0]`` to ``[6]`` (out)   pix_clk    2.9         0.0         2.609        0.098
+north   ``scan_out[7]`` (out)              ring_clk   16.0        0.0         22.968       0.202
+north   ``pix_rst_n`` (in)                 --         7.142 to    --          6.564        --
                                                       every flop
-north   ``ring_rst_n`` (in)                --         7.142 to    --          6.484        --
+north   ``ring_rst_n`` (in)                --         7.142 to    --          6.608        --
                                                       every flop
 ======= ================================== ========== =========== =========== ============ ===========
 
 For example, a pixel launched by a chip register on a ``pix_clk`` edge must
 reach the west pins within 3.2 ns of that edge, counted at the block's mean
-register arrival (1.951 ns after the clock port at the slow corner). The
+register arrival (1.575 ns after the clock port at the slow corner). The
 block's own path from the pin to its register beside the pin then still has
-2.410 ns of slack at that corner. The resets are bounded at one ``pix_clk`` period from the pin to every flop of
+2.380 ns of slack at that corner. The resets are bounded at one ``pix_clk`` period from the pin to every flop of
 their domain, with no hold check. ``scan_en`` and ``scan_mode`` are held
 constant in both modes, so no mode times a change of either, and the models
-give them no arcs.
+give them no arcs. The views read the hold of the ``pix_clk`` scan outputs at
+0.098 ns at the fast corner, a little under the sign-off's figure with its
+own extraction (0.128 ns over every path), so a chip that times scan shift
+from the views should allow for it.
 
 Resets
 ------
@@ -367,19 +375,19 @@ Scan
 
 Every flop is a scan flop on one of eight chains. No chain mixes clocks, no
 chain has a lockup latch and no chain inverts. The lengths come from ``make
-scan-check`` on the final netlist of run 013, which shifted a pattern through
+scan-check`` on the final netlist of run 020, which shifted a pattern through
 every chain.
 
 ======= ========== =============== ================ ========
 chain   clock      input           output           flops
 ======= ========== =============== ================ ========
-0       pix_clk    ``scan_in[0]``  ``scan_out[0]``  583
-1       pix_clk    ``scan_in[1]``  ``scan_out[1]``  582
-2       pix_clk    ``scan_in[2]``  ``scan_out[2]``  582
-3       pix_clk    ``scan_in[3]``  ``scan_out[3]``  581
-4       pix_clk    ``scan_in[4]``  ``scan_out[4]``  582
-5       pix_clk    ``scan_in[5]``  ``scan_out[5]``  582
-6       pix_clk    ``scan_in[6]``  ``scan_out[6]``  582
+0       pix_clk    ``scan_in[0]``  ``scan_out[0]``  599
+1       pix_clk    ``scan_in[1]``  ``scan_out[1]``  599
+2       pix_clk    ``scan_in[2]``  ``scan_out[2]``  599
+3       pix_clk    ``scan_in[3]``  ``scan_out[3]``  599
+4       pix_clk    ``scan_in[4]``  ``scan_out[4]``  599
+5       pix_clk    ``scan_in[5]``  ``scan_out[5]``  598
+6       pix_clk    ``scan_in[6]``  ``scan_out[6]``  599
 7       ring_clk   ``scan_in[7]``  ``scan_out[7]``  205
 ======= ========== =============== ================ ========
 
@@ -391,8 +399,8 @@ shift          1              1                both 40 ns (25 MHz)
 capture        1              0                as the tester drives them
 ============== ============== ================ ===========================================
 
-``scan_en`` is also the test enable of the clock gates, so every gate is open
-while it is 1, and with ``scan_mode`` at 1 the tester drives the resets
+``scan_en`` is also the test enable of the clock gates and their copies, so
+every gate is open while it is 1, and with ``scan_mode`` at 1 the tester drives the resets
 directly. The block's sign-off times the functional and shift modes. Capture
 has no constraints of its own.
 
@@ -409,9 +417,9 @@ Power
 ================================ =========================================================================
 item                             value
 ================================ =========================================================================
-total                            62.15 mW
-internal, switching, leakage     52.05 mW, 10.09 mW, 0.01 mW
-SRAMs, flops, clock, logic       25.91 mW, 19.95 mW, 11.02 mW, 5.27 mW
+total                            52.46 mW (release 1.3: 62.95 mW)
+internal, switching, leakage     44.84 mW, 7.61 mW, 0.01 mW
+SRAMs, flops, clock, logic       25.72 mW, 14.89 mW, 6.59 mW, 5.26 mW
 corner                           ``typ_1p20V_25C``, functional mode
 clocks                           ``pix_clk`` 7.142 ns, ``ring_clk`` 40 ns
 workload                         the testbench's ``workload`` test, five back-to-back frames of 32 lines
@@ -420,6 +428,14 @@ workload                         the testbench's ``workload`` test, five back-to
 activity                         every pin annotated from a simulation without cell delays, so glitch
                                  power is left out
 ================================ =========================================================================
+
+By unit, the accumulate lanes with their SRAMs take 35.5 mW, the threshold
+lanes 9.2 mW, the fit engine 2.7 mW, the front end 2.5 mW and the clock trunk
+1.6 mW; the coefficient store, the configuration copy, the flag counter and
+the read-back responder, which are idle almost all the time, take 0.35 mW
+together (``make power-table``, run record 019). A workload with fewer
+pixels or shorter fits draws less, since the lane gates close between beats
+and the fit engine's between fits.
 
 Metal fill and density
 ----------------------

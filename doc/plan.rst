@@ -41,7 +41,9 @@ nearest the estimate. Run record 001 keeps that decision with its counts, and
 With the smaller fit engine of release 1.2 the block places 31,249
 instances at 8, still above the estimate, and the count grows with
 ``SEGMENTS``, so 8 stays the nearest value (run record 012). Release 1.3
-adds the flag counter and places 32,076 instances (run record 015).
+adds the flag counter and places 32,076 instances (run record 015), and
+release 1.4, with the flag counter in the RTL and the new clock gates, places
+31,069 (run 020).
 
 Data flow
 ---------
@@ -725,69 +727,165 @@ skipped. The floorplan check of every stage compares the pins and the port
 registers with the plan, and ``make views-check`` compares the hand-off LEF
 with it.
 
+Clock tree
+----------
+
+``pix_clk`` reaches 4,192 registers and 16 SRAM clock pins, and ``ring_clk``
+205 registers. Since release 1.4, 3,766 of the ``pix_clk`` registers sit
+behind one of 14 clock gates (section Clocks, resets and crossings). Most of
+the clock power is in the leaf nets and the cells that drive them, because
+the registers of a unit are spread over the core and the tree's wire (about
+99 mm) is set by where they lie. We therefore keep the leaf cells small,
+keep registers that seldom load behind gates, and place each gate at its
+registers, so that a closed gate stops its leaves and their wire.
+
+The tree has these parts, from the pin down:
+
+============== ================================================================
+part           design
+============== ================================================================
+root           a ``sg13g2_buf_16`` at the ``pix_clk`` pin, which the pin plan
+               puts over the mean position of the sinks
+trunk          ``sg13g2_buf_16`` and ``sg13g2_buf_8`` cells at most 600 µm
+               apart, from the root to every gate and to the ungated leaf
+               groups, built and balanced by the tree builder
+gates          each clock gate, or its copies, at the centre of the registers
+               it drives
+leaves         a ``sg13g2_buf_4`` for each group of at most eight sinks
+SRAM clocks    a cell of their own for each SRAM clock pin, moved up the tree
+               to arrive about 0.5 ns ahead of the registers' mean
+port registers leaves of port registers later than 0.15 ns after the mean
+               moved up the tree, through tap cells
+============== ================================================================
+
+Leaves
+~~~~~~
+
+A leaf drives at most eight clock pins, the kit's fanout limit. Eight flop
+clock pins are 8 x 2.75 fF, and the wire of a group of eight neighbouring
+registers is about 100 µm, 20 fF, so a leaf carries about 42 fF. A
+``sg13g2_buf_4`` drives that with a delay of 0.20 ns and an edge of 91 ps at
+the slow corner, near the tree builder's aim of 84 ps at the clock pins and
+well under sign-off's 150 ps at the typical corner. Its input is 3.5 fF. The
+``sg13g2_inv_8`` that the tree builder chose for most leaves of release 1.3
+has 21 fF, and the ``sg13g2_buf_8`` has 8 fF, so with about 640 leaves the
+level above carries about 10 pF less than in release 1.3, which at 1.2 V and
+140 MHz is 2 mW. Inverters are left out of the tree for the same reason.
+
+Trunk
+~~~~~
+
+A ``sg13g2_buf_16`` driving 600 µm of Metal4 and the next ``sg13g2_buf_16``
+carries about 140 fF, with a delay of 0.17 ns and an edge of 76 ps at the
+slow corner. At the 250 µm of release 1.3 the trunk held chains of up to
+nine repeaters between branch points. The tree builder builds the trunk and
+balances every gated branch against the ungated ones, with a skew bound of
+0.12 ns on its own estimate. A trunk of our own to eight taps, with the tree
+builder building only below them, was tried: the tree builder then balances
+each tap on its own, and the registers spread from 1.2 to 2.8 ns (run record
+019).
+
+Gates
+~~~~~
+
+Each gate is placed at the centre of the registers it drives before the
+tree is built. A gate whose registers spread over more than 400 µm, or that
+drives more than 512 registers, is copied, one copy for each cluster of its
+registers (k-means on their positions, with as many clusters as the spread
+over 400 µm or the count over 512, rounded up, and fewer while a cluster
+would hold fewer than eight). Each copy drives its cluster from the
+cluster's centre. A cluster then lies within one trunk cell's reach of its
+copy, so no gated subtree needs a repeater, and at most three levels of
+eight lie below a copy. A copy takes the gate's enable, test enable and
+clock nets, so it opens and closes exactly as the gate does, and its enable
+path is timed from the same enable logic. The gates of the fit engine, the
+accumulate lanes and lane 0's bank select are copied, because their
+registers lie both in the SRAM channels and in the east half:
+
+=========================================== ========== ======== ======
+gate                                        registers  spread   cells
+=========================================== ========== ======== ======
+``u_fit_engine.u_clock_gate``               1,431      1,473 µm 4
+``u_lane0_accumulate.u_clock_gate``         263        1,574 µm 4
+``u_lane1_accumulate.u_clock_gate``         263        1,675 µm 4
+``u_lane0_bank_mux.u_write_clock_gate``     46         863 µm   2
+every other gate                            32 to 384  75 to    1
+                                                       333 µm
+=========================================== ========== ======== ======
+
+Scan shift passes every gate and copy through its test enable on
+``scan_en``, so the chains shift on every edge whatever the enables hold.
+
+SRAM clocks and port registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+These stay as in release 1.2. Each SRAM clock pin is driven by a cell of its
+own, moved up the tree to the net that brings it nearest the registers'
+mean less 0.5 ns without coming more than 50 ps later. The nets up the tree
+are a stage apart, so the advance comes out between about 0.4 and 0.8 ns at
+the slow corner and about 0.25 ns at the fast one. It gives the read path
+from ``A_DOUT`` into ``rd_data_q`` that much more time and takes most of the
+SRAMs' input hold at the fast corner, though some data inputs still get
+hold cells. The registers of the pixel and flag ports stay beside their
+pins, and a leaf that clocks one more than 0.15 ns after the mean is moved up
+the tree, through a tap cell at the driver of its new net.
+
+Every cell that drives a clock net is held where the tree put it from the
+start of the clock stage. The channel and band caps are soft blockages at
+this stage, and the detailed placer clears every cell out of them, so they
+are lifted while the cells added after the tree are legalized. Without this
+the legalization moved registers by up to 458 µm and spread their arrivals
+by 0.33 ns.
+
+``ring_clk``
+~~~~~~~~~~~~
+
+The ring clock drives the 205 registers of the ring slice under its pin with
+the same cells, in three levels: six ``sg13g2_buf_16`` and 29
+``sg13g2_buf_4`` leaves, with about 3.3 mm of wire. Its crossings into
+``pix_clk`` are bounded by the constraints without clock latency, so its
+insertion does not enter them.
+
+Insertion
+~~~~~~~~~
+
+The deepest branches set the insertion, since the tree builder balances
+every other branch to them. About 40 branch roots (24 gate cells and the
+ungated leaf groups) need three levels of eight below the root, about
+0.55 ns at the slow corner after the root's 0.14 ns. A gate adds 0.23 ns,
+and a cluster of 300 to 570 registers needs three levels below it, about
+0.6 ns. The expected insertion is therefore about 1.5 ns at the slow corner,
+which is also the target. The layout reaches the fit engine's copies at
+0.79 ns, and their registers at up to 1.65 ns. Copies of at most 64 or 256
+registers took 0.08 to 0.09 ns off the mean but added 1.3 to 1.9 mW of clock
+power, past its target (run record 019), so the insertion target stays open
+(``signoff/pending``).
+
+Figures
+~~~~~~~
+
+=========================================== =================== ==================
+figure                                      release 1.3 (run    release 1.4 (run
+                                            018)                020)
+=========================================== =================== ==================
+``pix_clk`` tree cells                      about 940, 5 gates  815, 24 gate cells
+levels from the pin to a register           16 to 20            5 to 11
+register insertion at slow (views)          1.886 to 2.058 ns   1.486 to 1.646 ns
+register insertion at fast (views)          --                  0.596 to 0.680 ns
+clock network power at the workload         11.4 mW             6.6 mW
+=========================================== =================== ==================
+
+The insertion is given as ``make views-report`` reads it on the hand-off
+views; on the sign-off's own extraction it is 1.526 to 1.679 ns at slow and
+0.638 to 0.718 ns at fast.
+
 ECO 1
 -----
 
-Release 1.3 adds the flag counts as the block's first functional ECO. The
-RTL and testbench of release 1.2 stay as they are in ``rtl/`` and ``tb/``,
-and so do the flow scripts, so ``make`` still builds release 1.2's layout.
-The change is a pair of patches in ``eco/``, one for the RTL and one for the
-testbench, which make applies to copies under ``build/eco1``. The patched RTL
-adds ``flag_counter`` and the three read-back items. Nothing else changes
-at the ports.
+Release 1.3 added the flag counts as the block's first functional ECO, made
+on release 1.2's routed database by layout steps of its own, with the RTL
+and testbench changes as patches (run record 015). Release 1.4 takes the
+patched RTL and testbench into ``rtl/`` and ``tb/`` unchanged, so main now
+builds the whole layout with the flag counts from synthesis on, and the
+ECO's scripts, patches and configuration stay in release 1.3's commit.
 
-The ECO is a stage of its own that starts from release 1.2's final database
-as make builds it, and keeps that database's pins, outline, placement and
-clock tree. It runs in these steps, each saving a database:
-
-1. The patched RTL is synthesized with the release's synthesis script.
-2. The new netlist's registers that the start database lacks (those of
-   ``flag_counter``) and the registers whose input logic the patch changes
-   (the responder's holding register ``rb_hold_data`` and ``rb_hold_error``)
-   get their fan-in cones from the new netlist. A cone ends at register
-   outputs, ports and SRAM outputs, which both netlists name alike. Inside a
-   cone, a signal that the start database already has is used from there: a
-   gate of the same kind on the same inputs, or a net that gives the same
-   values on 4,096 random patterns and reads no new register. All other gates
-   are copied, and the new flops are scan flops like every other. Gates of
-   the old cones that no longer drive anything are then removed.
-3. Each new cell is placed at the mean position of what it connects to (a
-   new flop follows its data input). This is repeated in rounds, since a new
-   cell may connect only to other new cells at first. The new cells are then
-   spread among the locked start cells to a density of 0.7 and legalized, and
-   no start cell moves.
-4. The new flops are clocked in groups of up to eight by new leaf buffers,
-   each hung from the net above an ungated ``pix_clk`` leaf, so that they
-   sit at the depth of the leaves. No ungated leaf in the east half had a
-   free load, since the tree builder fills each to eight.
-5. Each new flop is stitched between the two neighbours of a ``pix_clk``
-   chain where it adds the least wire. The chains are then evened out by
-   moving flops across the joins between neighbouring chains, so each
-   chain's last flop stays as it is.
-6. Setup, hold and design rules are repaired by sizing and buffering the new
-   cells and the nets that reach them. Every other net and every start cell is
-   held. Setup is aimed at 1.1 ns and hold at 0.15 ns, and the crossings into
-   ``pix_clk`` 1.5 ns inside their bound, for the targets below.
-7. The changed nets are routed incrementally, antenna violations repaired,
-   fill inserted again, and the flow's own final steps write the database,
-   netlist, DEF and GDS.
-
-The ECO has its own sign-off configuration, with the specification's limits
-unchanged, the patched RTL and testbench, and a ``[frozen]`` table that holds
-ports, pins, pin order, outline, placement and clock tree against the start
-database. Its exceptions name exactly the cells that the ECO removes and the
-clock taps and sinks that it adds. The ECO's own targets are tighter than
-the specification's in places, so that the change costs the release little:
-
-=============================== ==========================
-figure                          ECO 1 target
-=============================== ==========================
-setup at slow, ``func``         at least +0.90 ns
-setup at slow, ``shift``        at least +2.0 ns
-hold at fast                    at least +0.10 ns
-sign-off clock skew             at most 0.2 ns
-port skew                       at most 0.1 ns
-placed instances                at most 33,000
-``pix_clk`` chain lengths       within 1% of each other
-start cells moved               none
-=============================== ==========================

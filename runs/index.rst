@@ -28,6 +28,9 @@ run   commit    stage reached            instances    WNS (ns)  TNS (ns)  hold (
 016   a7303f1   sign-off, ECO part ERROR 32,076       +1.002    0         +0.112    0        --    2,249,921      `016 <016_release.rst>`_
 017   2463b55   full sign-off, clean     32,076       +1.002    0         +0.112    0        0     2,249,921      `016 <016_release.rst>`_
 018   2463b55   ECO release, PASS        32,076       +1.002    0         +0.112    0        0     2,249,921      `016 <016_release.rst>`_
+019   3ce7aa2   clock power, trials (10) 31,069       +1.048    0         +0.128    0        --    2,249,921      `019 <019_clock_power.rst>`_
+020   2d47aa9   sign-off PASS, own FAIL  31,069       +1.048    0         +0.128    0        0     2,249,921      `020 <020_release.rst>`_
+021   2d47aa9   release sign-off, PASS   31,069       +1.048    0         +0.128    0        0     2,249,921      `020 <020_release.rst>`_
 ===== ========= ======================== ============ ========= ========= ========= ======== ===== ============== ================================
 
 Instances are the standard cells of the layout, ties, antenna diodes and
@@ -35,7 +38,8 @@ clock and repair buffers included, with fill cells and the eight SRAMs left
 out. This is the sign-off's placed-cell count, and ``make target-check``
 counts the same way since release 1.1. Runs 004 to 009, 012 and 015 give that
 count (runs 009, 012 and 015 for their last trial). Runs 015 to 018 are of the
-ECO configuration (release 1.3); runs 016 and 017 also ran release 1.2's. Runs 001 and 002 give the target check's count
+ECO configuration (release 1.3); runs 016 and 017 also ran release 1.2's. Run 019's figures are those of
+its trial 7, the release 1.4 layout. Runs 001 and 002 give the target check's count
 at global placement, which then included the SRAMs, and run 003 the layout
 flow's own count after global route.
 

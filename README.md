@@ -10,7 +10,7 @@ passes, and the new thresholds apply two frames later. The block is hardened
 flat in IHP SG13G2 (slow corner 1.08 V, 125 C) with eight two-port SRAMs and
 is placed four times on the chip.
 
-![routed layout of release 1.3: release 1.2's cells in grey, the cells that ECO 1 added in red and its new clock leaf buffers in green, beside the read-back responder; the places of the cells it removed in blue](runs/pictures/015_eco1_layout_small.png)
+![routed layout of release 1.4: the eight SRAMs in two stacks in the west half, the logic in the channels, the centre band and the east half, the TopMetal1 and Metal5 grid over all](runs/pictures/020_layout.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers
 are in [doc/interface.rst](doc/interface.rst), the review of the plan is
@@ -19,55 +19,50 @@ team are [doc/integration.rst](doc/integration.rst).
 
 ## Targets and results
 
-Main builds release 1.4, whose RTL and testbench hold ECO 1's change folded
-in and whose work on clock power is under way; its figures are not yet
-measured. Release 1.3 builds from a clean checkout of its own commit
-(2463b55), which still holds the ECO's patches, scripts, configuration and
-make targets (`make eco1-*`). The figures below are release 1.3's.
-
-Release 1.3 is release 1.2 with ECO 1, which adds per-frame flag counts to
-the read-back (items 0x67 to 0x69). Figures come from the release run of
-release 1.3 (run 018, `signoff run signoff/kasungu_ate_eco1.toml --release`
-on a clean clone of commit 2463b55), recorded in
-[runs/016_release.rst](runs/016_release.rst) and
+Release 1.4 is release 1.3's function (release 1.2 with the flag counts of
+ECO 1, now in the RTL) at less power: the registers that seldom load sit
+behind clock gates, and the clock tree is designed for power. Figures come
+from the release run of release 1.4 (run 021, `signoff run
+signoff/kasungu_ate.toml --release` on a clean clone of commit 2d47aa9),
+recorded in [runs/020_release.rst](runs/020_release.rst) and
 [runs/signoff.csv](runs/signoff.csv), unless the source column says
-otherwise. Run 017, a `make signoff` of the same clone, judged the same
-layout and release 1.2's as well.
+otherwise. Run 020 is the `make signoff` of the same clone.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| clock | 140 MHz (7.142 ns) at slow_1p08V_125C | setup +1.002 ns (func), +2.316 ns (shift) | sign-off, extracted, 5% OCV |
-| hold | no violation at any corner | +0.112 ns (fast corner) | sign-off |
+| clock | 140 MHz (7.142 ns) at slow_1p08V_125C | setup +1.048 ns (func), +2.487 ns (shift) | sign-off, extracted, 5% OCV |
+| hold | no violation at any corner | +0.128 ns (fast corner) | sign-off |
 | throughput | 2 pixels a cycle | 2.0 (`bench_pixels_per_cycle`) | bench, workload run |
-| fit time | at most 9,000 cycles | 3,037 in the sustained run; worst case 3,912 at 8 segments, 5,856 at 12, 7,800 at 16 | bench; `make eco1-checks` (run 017) |
-| pixel to flag latency | fixed, at most 8 cycles | exactly 8 for every beat | bench and `make eco1-checks` |
+| fit time | at most 9,000 cycles | 3,037 in the sustained run; worst case 3,912 at 8 segments, 5,856 at 12, 7,800 at 16 | bench; `make fit-time` (run 020) |
+| pixel to flag latency | fixed, at most 8 cycles | exactly 8 for every beat | bench and `make target-check` |
 | directed one-bin moments | bit-exact | count 32,768 and sum 8,556,412,928 exact | bench, `one_bin` run |
-| flag counts (release 1.3) | per lane and frame, saturating, with a frame sequence | bit-exact in every run, saturation on both lanes | bench |
-| size | about 30,000 placed instances | 32,076 placed instances (+6.9%), 23,932 synthesis cells | sign-off; run record 015 |
+| flag counts | per lane and frame, saturating, with a frame sequence | bit-exact in every run, saturation on both lanes | bench |
+| size | about 30,000 placed instances | 31,069 placed instances (+3.6%), 23,946 synthesis cells | sign-off |
 | SEGMENTS | 8 to 16, nearest the size | 8 | run 001 |
-| outline | 53% at about 2.2:1, fixed at RTL freeze | core 2,220.96 x 1,013.04 µm, die 2,241.12 x 1,035.72 µm (2,321,173 µm², goal at most 2,321,200), 51.5% routed | flow, sign-off |
-| pins | west pixels, east flags, north ring, scan and clocks | all 154 where the committed pin plan puts them; LEF identical to release 1.2's | `make eco1-checks`, floorplan check |
-| port skew | at most 0.5 ns on pix_clk | 0.057 ns (slow corner) | sign-off |
+| outline | 53% at about 2.2:1, fixed at RTL freeze | core 2,220.96 x 1,013.04 µm, die 2,241.12 x 1,035.72 µm (2,321,173 µm², goal at most 2,321,200) | flow, sign-off |
+| pins | west pixels, east flags, north ring, scan and clocks | all 154 where the committed pin plan puts them | floorplan check, `make views-check` |
+| port skew | at most 0.5 ns on pix_clk | 0.056 ns (slow corner) | sign-off |
 | SRAMs | eight two-port | 4 x 256x16, 4 x 256x32, in two 2 x 2 stacks | layout |
-| routing layers | Metal1 to Metal5, grid on Metal5 and TopMetal1 | no signal above Metal5, nothing on TopMetal2 | sign-off routing, `make eco1-checks` |
-| static IR drop | at most 3% per rail | 0.16% (VDD), 0.17% (VSS) at 62.9 mW | sign-off |
-| DRC, LVS | clean, no waiver | 0 markers, LVS clean | sign-off; the release run (over 10,000 cells) leaves out the kit's extra rules, which run 017 ran |
-| scan | full scan, seven balanced pix_clk chains and one ring_clk chain | 597 to 598 flops (0.17%), 205 on ring_clk; every chain shifts | `make eco1-checks` on the final netlist (run 017) |
-| coverage | 90% of lines and branches | 99.3% lines, 98.3% branches | sign-off |
+| routing layers | Metal1 to Metal5, grid on Metal5 and TopMetal1 | no signal above Metal5, nothing on TopMetal2 | sign-off routing, `make tm2-check` |
+| static IR drop | at most 3% per rail | 0.14% at 52.5 mW | sign-off |
+| DRC, LVS | clean, no waiver | 0 markers with all 862 rules of the kit (run 020), LVS clean | sign-off; the release run (over 10,000 cells) leaves out the kit's extra rules |
+| scan | full scan, seven balanced pix_clk chains and one ring_clk chain | 598 to 599 flops (0.17%), 205 on ring_clk; every chain shifts | `make scan-check` on the final netlist (run 020) |
+| coverage | 90% of lines and branches | 99.3% lines, 97.9% branches | sign-off |
 | mutants | 26 of 30 all, 14 of 20 control | 30 of 30, 14 of 20 control | sign-off |
 
-ECO 1's own targets, set for the change and measured by the same runs:
+Release 1.4's own targets, set for the power work and measured by the same
+runs:
 
-| ECO 1 target | measured | source |
-|---|---|---|
-| setup at slow at least +0.90 ns func, +2.0 ns shift | +1.002 ns, +2.316 ns | sign-off goals |
-| hold at fast at least +0.10 ns | +0.112 ns | sign-off goals |
-| sign-off clock skew at most 0.2 ns | 0.175 ns | sign-off goals |
-| port skew at most 0.1 ns | 0.057 ns | sign-off goals |
-| at most 33,000 placed instances | 32,076 | sign-off goals, `make eco1-checks` |
-| pix_clk chain lengths within 1% | 597 to 598 (0.17%) | `make eco1-checks` |
-| no start cell moved | 0 moved, 619 removed, 1,446 added, 0 resized, 3,115 nets rerouted | sign-off frozen and goals, `make eco1-checks` |
-| final netlist equal to the patched RTL | proved | sign-off equiv; `make eco1-equivalence` |
+| release 1.4 target | release 1.3 (run 018) | release 1.4 | source |
+|---|---|---|---|
+| power at the workload at most 58.0 mW | 62.9 mW | 52.5 mW | sign-off goals |
+| clock network power at most 7.0 mW | 11.4 mW | 6.6 mW | sign-off goals |
+| largest pix_clk register insertion at slow at most 1.5 ns | 2.058 ns | **1.679 ns, not met** (1.646 ns on the views) | `make clock-check`, `signoff/pending` |
+| setup at slow at least +0.90 ns func, +2.0 ns shift | +1.002, +2.316 ns | +1.048, +2.487 ns | sign-off goals |
+| hold at fast at least +0.10 ns | +0.112 ns | +0.128 ns | sign-off goals |
+| sign-off clock skew at most 0.2 ns, port skew at most 0.1 ns | 0.175, 0.057 ns | 0.153, 0.056 ns | sign-off goals |
+| at most 32,076 placed instances | 32,076 | 31,069 | sign-off goals |
+| abstract LEF byte for byte release 1.3's | | **not met**: equal but for its ANTENNA statements | `make lef-check`, `signoff/pending` |
 
 Instances are the standard cells of the layout, ties, antenna diodes and
 clock and repair buffers included, with fill cells and the eight SRAMs left
@@ -75,63 +70,54 @@ out, as the sign-off and `make target-check` count them.
 
 ## Status
 
-Release 1.3 is **signed off**: the release run of the ECO's configuration
-(run 018) ended `SIGNOFF PASS`, and the full `make signoff` of the same clean
-clone (run 017) ended `SIGNOFF PASS` on both configurations, release 1.2's
-(`signoff/kasungu_ate.toml`) and ECO 1's (`signoff/kasungu_ate_eco1.toml`),
-with the own checks of both passed. Nothing is on the pending list
-([signoff/pending](signoff/pending) is empty). Release 1.2 stays buildable and
-signed off from the same commit.
+Release 1.4 is **not signed off**. The sign-off command ends `SIGNOFF
+PASS` on it, in the full `make signoff` (run 020, 31 passed, DRC with all
+862 rules) and in the release run (run 021, lock and record compared), but
+`make checks` fails on two own targets, which stay open in
+[signoff/pending](signoff/pending):
+
+* `clock_insertion`: the largest pix_clk register insertion at the slow
+  corner is 1.679 ns against 1.5 ns. The tree builder balances every branch
+  to the deepest, which are the fit engine's gate copies: 0.79 ns to reach
+  them and 0.85 ns for a gate and three levels below it. Four attempts,
+  each with its cause in run record 019, either left it above 1.6 ns or
+  lowered it only by 0.1 ns at the cost of clock power, skew or port skew
+  past their own targets.
+* `abstract_lef`: the abstract differs from release 1.3's only in the
+  antenna areas of the port pins, which follow the routes inside a layout
+  built anew; size, pins, layers and obstructions are the same.
+
+Release 1.3 (commit 2463b55) stays **signed off** and builds from a clean
+checkout of its own commit, which holds the ECO's patches, layout steps,
+configuration and make targets. Main builds release 1.4.
 
 Closed, with the run of each figure:
 
-* ECO 1 (release 1.3): the flag counts specified, reviewed (rows E1 to E7)
-  and tested from the interface description, made as patches in `eco/` and
-  as a scripted stage on release 1.2's routed database that keeps every
-  start cell in place, with its own sign-off configuration, `[frozen]` table
-  and targets (run records 015 and 016); the formal mutant checks cover
-  modules that the patch leaves byte for byte the same, so `make checks` runs
-  them once;
+* the power work (run record 019): the sign-off's power at the workload
+  split by unit and class (`make power-table`); nine clock gates on the
+  registers that the table showed clocked in every cycle but seldom loading
+  (the coefficient store's two sets, the configuration copies, the flag
+  counts, the read-back holding register and the bank selects' write
+  registers), with the locked testbench, coverage and mutants passing; and
+  the clock tree designed in the specification's section Clock tree (gates
+  copied to their register clusters, small leaves, no inverters, a trunk of
+  600 µm steps), with its review (rows C1 to C3);
+* ECO 1's function folded into `rtl/` and `tb/` unchanged (release 1.3's
+  patches), so the lock compares equal;
 * the full RTL at full size, the reference model and the self-checking
   testbench (twelve runs), the design review cases R1 to R10, S1 to S4, S1a,
-  T1, T2 and F1 to F3, each with its covering run;
-* the size: the fit engine was rebuilt around one multiply-accumulate unit
-  and a bin scan of running totals, from 20,407 to 11,308 synthesis cells,
-  which took the layout from 42,006 to 31,249 placed instances, within 10% of
-  the planned 30,000 (run record 012);
-* the worst-case fit time, measured by a committed test (`make fit-time`) at
-  8, 12 and 16 segments, every one under 9,000 cycles (run record 012);
-* the threshold lanes' clock gating at the ports: `flagN_tdata` changes only
-  at the edges that the interface description gives, checked in every cycle
-  of every run on both lanes;
-* the fixed pin plan (`flow/pin_plan.csv`), from which the floorplan places
-  every pin, with each pixel and flag register held beside its pin; the
-  floorplan check of every stage and `make views-check` hold the layout and
-  the LEF to it;
-* the east half placed by its data flow (threshold lanes at their flag pins,
-  coefficient store between them and the fit engine, fit engine against the
-  SRAM stacks, ring slice under its pins), and a clock tree whose register
-  insertion spans 1.886 to 2.012 ns at the slow corner (run record 012);
-* the configuration capture under a ring reset, the register clean-up and the
-  constraints by mode (run record 005);
-* the layout flow from synthesis to GDS on the frozen floorplan, with the
-  designed clock tree, power grid, scan stitch and a repair stage on the
-  routed database;
-* every sign-off check, in both modes at every corner, for both
-  configurations (run 017);
-* the project's own checks (`make checks`), each seen to fail on a bad input:
-  scan shift through every chain of the final netlist, no unknown control
-  output after reset on the RTL, the synthesized and the final netlist,
-  TopMetal2 spacing (TM2.bR), SEGMENTS, instance count and latency, the
-  worst-case fit time, and the formal checks of four control mutants;
-* the hand-off views (`make views`, and `make eco1-views` for release 1.3) of
-  both modes and three corners, and their agreement check, which includes the
-  pin plan;
-* the ECO's own checks (`make eco1-checks`): the same checks on its final
-  netlist, GDS and views, the 33,000-instance ceiling, the chain balance and
-  no start cell moved, each seen to fail on a bad input, and the equivalence
-  tool's proof of its final netlist against the patched RTL (`make
-  eco1-equivalence ECO1_NETLIST=build/eco1/flow/final.v`, run 017).
+  T1, T2, F1 to F3, E1 to E7 and C1 to C3, each with its covering run;
+* the size, the fit time, the pin plan and the east half's floorplan of
+  release 1.2 (run records 009 and 012);
+* every sign-off check, in both modes at every corner (run 020);
+* the project's own checks (`make checks`), each seen to fail on a bad
+  input: scan shift through every chain of the final netlist, no unknown
+  control output after reset on the RTL, the synthesized and the final
+  netlist, TopMetal2 spacing (TM2.bR), SEGMENTS, instance count and latency,
+  the register insertion, the abstract LEF, the worst-case fit time, and
+  the formal checks of four control mutants;
+* the hand-off views (`make views`) of both modes and three corners, and
+  their agreement check, which includes the pin plan.
 
 Not checked: metal density. The block draws filler cells and no metal fill,
 and its density is left to the chip's fill step (integration notes, section
@@ -139,10 +125,10 @@ Metal fill and density).
 
 Not applicable: flat timing across a hierarchy (the block is one flat level),
 and a clock-path slew check of our own, because the constraints set no
-`set_max_transition -clock_path` (the command's clock slew is 52 ps at release
-1.3).
+`set_max_transition -clock_path` (the command's clock slew is 60 ps).
 
-Known weaknesses, found by reasoning and not by a failing test:
+Known weaknesses, found by reasoning, a review or trials and not by a
+failing test:
 
 * No test models metastability. A toggle and the other domain's reset
   synchronizer that resolve a cycle apart could break the "clear before
@@ -152,27 +138,84 @@ Known weaknesses, found by reasoning and not by a failing test:
   clears at slightly different times are covered by reasoning only.
 * Nothing but the reset bypass and ordinary traffic is simulated with
   `scan_mode` at 1.
-* Six control mutants survive the sign-off's draw, the same six changes in
-  both configurations (release 1.2's 94, 95, 99, 101, 107 and 108; release
-  1.3's 94, 95, 99, 102, 108 and 109, renumbered by the new module; release
-  1.1's 92, 93, 97, 99, 105 and 106). None is in the logic that ECO 1 added.
-  The formal checks of `make mutant-proofs` cover the scan's `b_valid`, the
-  lane 1 read in the fit phase, the pass register's fit arm and lane 1's
-  read enable under stated assumptions (run record 005), and the merge count
+* Six control mutants survive the sign-off's draw (94, 95, 99, 102, 109 and
+  110 at release 1.4), the same six changes as at releases 1.1 to 1.3. None
+  is in the logic that the new clock gates added; the draw's mutants that
+  hold a new gate open were proved equal by the command and redrawn. The
+  formal checks of `make mutant-proofs` cover the scan's `b_valid`, the lane
+  1 read in the fit phase, the pass register's fit arm and lane 1's read
+  enable under stated assumptions (run record 005), and the merge count
   loaded in every cycle but the valid one has no finished check.
-* The sign-off's RTL-to-netlist check rests 70 of its 14,847 compare points
-  at release 1.2 and 79 of 15,174 at release 1.3 (bits of the
-  multiply-accumulate unit's product) on random runs instead of proving them
-  (run 017); CI's equivalence checks and `make eco1-equivalence` prove them.
-* ECO 1 finds signals of the start layout partly by equal values on random
-  patterns. A wrong match would be a functional change, which the
-  equivalence proof of the ECO's final netlist against the patched RTL would
-  show; that proof passed (sign-off equiv, run 017).
+* The bank selects' write registers have no enable of their own. Their
+  gate opens in a write cycle and the one after, which holds because the
+  fit engine drives zeros on its write address and data in every other
+  cycle; a later change that broke that would change only SRAM pins while
+  no write is enabled.
+* The sign-off's RTL-to-netlist check rests 68 of its 15,201 compare points
+  (bits of the multiply-accumulate unit's product) on random runs instead of
+  proving them (run 020); CI's equivalence check proves them.
+* The flow's port step moves only west and east port registers that come
+  late; the scan-chain ends and early registers are left to the sign-off's
+  port skew goal (review row C1).
+* Twice, in trials on other settings, an antenna diode of the global-route
+  stage landed beside a held clock tree cell and the placement check stopped
+  the stage (run record 019); the release settings do not meet it.
 * `frame_sequence` wraps after 2^32 frames, which no test reaches.
 * The fit-time test drives one worst case. The schedule is fixed (73 cycles
   a pass whatever the data), so four passes in every segment is the longest
   fit, but the test would not notice a later change that made the time
   depend on the data.
+
+## Release 1.4
+
+Release 1.4 is commit 2d47aa9. From a clean clone of it with an empty
+`build/`, `make signoff` (run 020) and `signoff run signoff/kasungu_ate.toml
+--release` (run 021) were run, and both are recorded in
+[runs/020_release.rst](runs/020_release.rst).
+
+Changed since release 1.3 (commit 2463b55):
+
+* RTL and testbench: ECO 1's patches folded in unchanged; nine clock gates
+  on registers that seldom load, each register keeping its own load
+  condition;
+* layout: gates copied to the clusters of their registers and placed there
+  before the tree is built, `sg13g2_buf_4` leaves, `sg13g2_buf_8` and
+  `sg13g2_buf_16` above and no inverters, trunk cells up to 600 µm apart,
+  the tree held from the start of the clock stage with the channel caps
+  lifted for its legalization, crossings repaired 1.4 ns inside their bound
+  and setup to 0.95 ns on the routes;
+* checks: the release 1.4 targets as sign-off goals, `make clock-check`,
+  `make lef-check`, `make power-table`, `make clock-report` and `make
+  clock-picture`;
+* documents: the specification's section Clock tree and the gate table,
+  review rows C1 to C3, the integration notes' section Release 1.4, and run
+  records 019 and 020.
+
+| figure | release 1.3 (run 018) | release 1.4 (run 021) |
+|---|---|---|
+| placed instances | 32,076 | 31,069 |
+| synthesis cells | 23,932 | 23,946 |
+| registers | 4,388 | 4,397 |
+| clock gates (cells) | 5 (5) | 14 (24) |
+| setup, func, slow | +1.002 ns | +1.048 ns |
+| setup, shift, slow | +2.316 ns | +2.487 ns |
+| hold, fast | +0.112 ns | +0.128 ns |
+| clock skew (sign-off) | 0.175 ns | 0.153 ns |
+| port skew, pix_clk | 0.057 ns | 0.056 ns |
+| clock slew | 52 ps | 60 ps |
+| pix_clk register insertion, slow (views) | 1.886 to 2.058 ns | 1.486 to 1.646 ns |
+| pix_clk tree levels, pin to register | 16 to 20 | 5 to 11 |
+| cell area | 542,518 µm² | 538,008 µm² |
+| wire length | 1,980 mm | 2,023 mm |
+| power at the workload | 62.9 mW | 52.5 mW |
+| power: SRAMs, flops, clock, logic | 25.7, 20.5, 11.4, 5.2 mW | 25.7, 14.9, 6.6, 5.3 mW |
+| static IR drop, VDD and VSS | 0.16%, 0.17% | 0.14% |
+| coverage, lines and branches | 99.3%, 98.3% | 99.3%, 97.9% |
+| mutants, all and control | 30/30, 14/20 | 30/30, 14/20 |
+
+The branch coverage fell by two branches in the configuration receiver that
+cannot be reached: the hold arm of each gated block, whose gate's only extra
+edge, the one after reset, comes while the ring reset is still seen.
 
 ## Release 1.3
 
@@ -223,8 +266,8 @@ What stays open is what was open at release 1.2: metal density is left to
 the chip's fill, and the weaknesses under Status stand.
 
 The release 1.3 hand-off is built by `make signoff` (or `make eco1-views`)
-into `build/eco1/views`, in the same form as release 1.2's in `build/views`.
-The LEF is the same, byte for byte.
+of its own commit into `build/eco1/views`, in the same form as release
+1.2's in `build/views`. The LEF is the same, byte for byte.
 
 ## Release 1.2
 
@@ -281,10 +324,7 @@ of the functional and the shift mode. The integration notes describe them.
 
 ## RTL freeze
 
-The RTL is frozen at commit 2312e7c. At release 1.3, `rtl/` and `tb/` are
-those of release 1.2 and are locked; ECO 1's RTL and testbench changes are
-the patches `eco/rtl.patch` and `eco/tb.patch`, which make applies to copies
-in `build/eco1`. The outline that follows from 53%
+The RTL is frozen at commit 2312e7c. The outline that follows from 53%
 starting utilization and about 2.2:1 is fixed in `flow/config.mk`: core
 2,220.96 x 1,013.04 µm, die 2,241.12 x 1,035.72 µm, 52.8% at the floorplan
 (derivation in the specification, section Floorplan). After the freeze an
@@ -298,6 +338,14 @@ while its worst-case fit time left over 5,000 cycles of the budget unused
 (run record 010). The ports, the function at the ports, the testbench, the
 outline, the pin map and the limits did not change.
 
+Release 1.4 took ECO 1's patches into `rtl/` and `tb/` as they were
+(commit b2bde92), and added clock gates to registers that seldom load
+(commit 39961c0). The reason for the second is the power table of the
+starting layout (run record 019), which showed 1,363 registers on ungated
+branches toggling in under 1% of their cycles, about 5.6 mW of register
+and clock power. The ports, items, latencies and flags did not change, and
+the locked testbench passes unchanged.
+
 ## Building
 
 The project needs the `signoff` command (the sign-off; only `SIGNOFF PASS`
@@ -309,25 +357,22 @@ platform, OpenROAD, KLayout, Yosys with SymbiYosys and z3, and Verilator. The ki
 
 | command | result |
 |---|---|
-| `bash .ci/run` | the test command: locked limits, bench, coverage and mutants of both configurations, synthesis and layout through global placement with its checks, equivalence of the placed netlist and of the ECO's synthesized netlist, early sign-off, own checks, worst-case fit time, formal mutant checks |
+| `bash .ci/run` | the test command: locked limits, bench, coverage and mutants, synthesis and layout through global placement with its checks, equivalence of the placed netlist, early sign-off, own checks, worst-case fit time, formal mutant checks |
 | `make synth` | netlist in `build/synth` |
 | `make layout` | floorplan and global placement with scan stitched, pictures |
 | `make gds` | clock tree, routing, repair, fill and GDS in `build/flow` (`final.def`, `final.gds`, `final.v`) |
 | `make equivalence NETLIST=...` | proves a netlist equal to the RTL |
-| `make checks` | the own checks, `make fit-time` and `make mutant-proofs` among them |
+| `make checks` | the own checks, `make clock-check`, `make lef-check`, `make fit-time` and `make mutant-proofs` among them |
 | `make fit-time` | worst-case fit time at 8, 12 and 16 segments (four passes in every segment) |
 | `make mutant-proofs` | formal checks of four control mutants that the sign-off analysis leaves undecided (SymbiYosys) |
 | `make register-report` | registers that synthesis would drop as redundant, by module |
 | `make views` | GDS, abstract LEF, netlist, SPEF and Liberty per corner, SDC per mode in `build/views` |
 | `make views-report` | pin map, port slack and clock insertion of the views at each corner |
-| `make unit-picture congestion-picture` | placement by unit and global-route usage in `build/flow/pictures` |
+| `make clock-report [CLOCK_STAGE=...] [CLOCK_SPEF_DIR=...]` | clock tree cells by level, insertion and slew at slow and fast |
+| `make power-table [POWER_FROM=...]` | the sign-off's power at the workload by unit and class, clock gates and tree |
+| `make unit-picture congestion-picture clock-picture` | placement by unit, global-route usage and clock trees in `build/flow/pictures` |
 | `make unit-cells` | cells and area of each unit from a synthesis that keeps the modules |
-| `make eco1-layout` | ECO 1 on the final layout, step by step, in `build/eco1/flow` |
-| `make eco1-equivalence [ECO1_NETLIST=...]` | proves a netlist equal to the patched RTL |
-| `make eco1-checks` | the own checks on the ECO's files, with the chain balance and a check that no start cell moved |
-| `make eco1-views` | the release 1.3 hand-off views in `build/eco1/views` |
-| `make eco1-picture` | the ECO's layout with its added and removed cells |
-| `make signoff` | every stage from a clean checkout and the ECO, the full sign-off of both configurations and the own checks |
+| `make signoff` | every stage from a clean checkout, the views, the full sign-off and the own checks |
 
 `build/` may be a link to a cache folder. Every stage keeps a stamp of its
 inputs' content and is redone only when that changes. Run records are in
