@@ -46,7 +46,7 @@ synthesized netlist and the old layout share little structure at the item
 select, because synthesis restructured it around the new items, although
 the RTL keeps the release 1.2 select and adds the new items after it.
 
-The laypnr command that makes a layout take on a new netlist was tried once
+The router's own command that makes a layout take on a new netlist was tried once
 first. It paired the registers by name but turned all 4,279 scan flops into
 plain flops and took the wires off 11,114 nets (``tools/eco1_update.log``),
 so the stage copies the logic itself.
