@@ -11,10 +11,11 @@
 #   make target-check             SEGMENTS, placed instance count and pixel-to-flag latency
 #   make fit-time                 worst-case fit time at 8, 12 and 16 segments
 #   make clock-check              largest pix_clk register insertion of the final layout at the slow corner
-#   make lef-check [LEF=file]     the abstract LEF against the frozen one
+#   make lef-check [LEF=file]     the abstract LEF against release 1.4's, ANTENNA statements aside
+#   make bound-check              each grade's functional crossing and reset bounds against its pix_clk period
 #   make power-table [POWER_FROM=dir] power at the workload by unit and class, from a sign-off output folder
 #   make views [VIEWS_FROM=dir]   GDS, abstract LEF, netlist, SPEF, Liberty and SDC of the final layout in build/views
-#   make signoff                  the flow to GDS and the views, the full sign-off and the own checks
+#   make signoff                  the flow to GDS and the views, the full sign-off of both grades and the own checks
 #   make clean
 #
 # Each stage keeps a stamp of its inputs' content beside its results and is redone when that changes.
@@ -22,6 +23,7 @@
 
 SEGMENTS ?= 8
 SIGNOFF_OUT := build/signoff/kasungu_ate
+SIGNOFF_OUT_175 := build/signoff/kasungu_ate_175
 RTL := $(sort $(wildcard rtl/*.sv))
 FLOW_SDC := constraints/kasungu_ate.sdc
 
@@ -121,20 +123,40 @@ clock-check: $(CLOCK_CHECK_REPORT)
 	    if (largest > limit) { printf "clock-check FAIL: largest pix_clk register insertion %.3f ns over %.3f ns\n", largest, limit; exit 1 } \
 	    printf "clock-check PASS: largest pix_clk register insertion %.3f ns, at most %.3f ns\n", largest, limit }' $<
 
-# The abstract LEF against the frozen one: outline, pins and obstructions must stay as release 1.3 gave them
+# The abstract LEF against release 1.4's: outline, pins, layers and obstructions must stay. The port pins' ANTENNA
+# statements are left out of the comparison, since they follow the routes from each pin to the first cells inside.
 LEF ?= build/views/kasungu_ate.lef
 LEF_DIGESTS ?= flow/abstract_lef.sha256
 
 lef-check: $(LEF_DIGESTS)
 	@test -f $(LEF) || { echo "lef-check FAIL: $(LEF) is missing"; exit 1; }
-	@whole=$$(awk '$$1 == "whole" {print $$2}' $(LEF_DIGESTS)); \
-	  bare=$$(awk '$$1 == "without-antenna" {print $$2}' $(LEF_DIGESTS)); \
-	  test -n "$$whole" -a -n "$$bare" || { echo "lef-check FAIL: $(LEF_DIGESTS) lacks a digest"; exit 1; }; \
-	  built=$$(sha256sum $(LEF) | cut -d' ' -f1); built_bare=$$(grep -v ANTENNA $(LEF) | sha256sum | cut -d' ' -f1); \
-	  if [ "$$built" = "$$whole" ]; then echo "lef-check PASS: $(LEF) is the frozen abstract"; \
-	  elif [ "$$built_bare" = "$$bare" ]; then \
-	    echo "lef-check FAIL: $(LEF) differs from the frozen abstract in its ANTENNA statements only"; exit 1; \
+	@frozen=$$(awk '$$1 == "without-antenna" {print $$2}' $(LEF_DIGESTS)); \
+	  test -n "$$frozen" || { echo "lef-check FAIL: $(LEF_DIGESTS) lacks the digest"; exit 1; }; \
+	  built=$$(grep -v ANTENNA $(LEF) | sha256sum | cut -d' ' -f1); \
+	  if [ "$$built" = "$$frozen" ]; then \
+	    echo "lef-check PASS: $(LEF) equals the frozen abstract but for its ANTENNA statements"; \
 	  else echo "lef-check FAIL: $(LEF) differs from the frozen abstract beyond its ANTENNA statements"; exit 1; fi
+
+# Crossing and reset bounds of each grade's functional constraints against its pix_clk period
+BOUND_SDCS ?= constraints/func.sdc constraints/func_175.sdc
+
+.PHONY: bound-check
+bound-check:
+	@test -f $(SYNTH_NETLIST) || { echo "bound-check FAIL: $(SYNTH_NETLIST) is missing"; exit 1; }
+	@mkdir -p $(CHECKS_DIR)/bounds
+	@failed=0; \
+	for sdc in $(BOUND_SDCS); do \
+	  name=$$(basename $$sdc .sdc); \
+	  BOUND_LIBS="$(KIT_LIBS_SLOW)" BOUND_NETLIST=$(SYNTH_NETLIST) BOUND_SDC=$$sdc BOUND_OUT=$(CHECKS_DIR)/bounds/$$name.sdc \
+	    sta -no_init -no_splash -exit scripts/check_bounds.tcl > $(CHECKS_DIR)/bounds/$$name.log 2>&1; \
+	  status=$$?; \
+	  grep '^bound-check' $(CHECKS_DIR)/bounds/$$name.log; \
+	  if [ $$status -ne 0 ] || ! grep -q '^bound-check PASS' $(CHECKS_DIR)/bounds/$$name.log; then \
+	    grep -q '^bound-check FAIL' $(CHECKS_DIR)/bounds/$$name.log || \
+	      echo "bound-check FAIL: $$sdc: the timer ended with exit $$status and no verdict"; \
+	    failed=1; fi; \
+	done; \
+	test $$failed -eq 0
 
 # Power at the workload by unit and class, clock gates and clock tree, from a sign-off output folder
 POWER_FROM ?= build/signoff/kasungu_ate
@@ -147,15 +169,23 @@ power-table:
 # Hand-off views
 -include tools/views.mk
 
-# Sign-off: the whole flow to GDS and the views, the sign-off command, then the own checks. Both results are
-# kept, and either one failing fails the target.
-SIGNOFF_CORES ?= 14
+# Sign-off: the whole flow to GDS and the views, the sign-off command on both grades side by side, then the own
+# checks. Every result is kept, and any one failing fails the target.
+SIGNOFF_CORES ?= 7
 
 .PHONY: signoff
 signoff: $(FINISH_TARGETS) views
-	@signoff run signoff/kasungu_ate.toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_CORES); \
+	@mkdir -p build/signoff
+	@signoff run signoff/kasungu_ate.toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_CORES) > $(SIGNOFF_OUT).log 2>&1 & \
+	grade_140=$$!; \
+	signoff run signoff/kasungu_ate_175.toml --out $(SIGNOFF_OUT_175) -j $(SIGNOFF_CORES) > $(SIGNOFF_OUT_175).log 2>&1 & \
+	grade_175=$$!; \
+	wait $$grade_140; \
 	verdict=$$?; \
+	wait $$grade_175; \
+	verdict_175=$$?; \
+	cat $(SIGNOFF_OUT).log $(SIGNOFF_OUT_175).log; \
 	$(MAKE) --no-print-directory checks; \
 	checks=$$?; \
-	echo "sign-off command exit $$verdict, own checks exit $$checks"; \
-	test $$verdict -eq 0 -a $$checks -eq 0
+	echo "sign-off command exit $$verdict at 140 MHz and $$verdict_175 at 175 MHz, own checks exit $$checks"; \
+	test $$verdict -eq 0 -a $$verdict_175 -eq 0 -a $$checks -eq 0

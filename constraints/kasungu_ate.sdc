@@ -5,10 +5,15 @@ if {![info exists sdc_mode]} {
 }
 
 # Clocks
+# The functional pix_clk period is the speed grade's. func.sdc gives the 140 MHz grade's and func_175.sdc the
+# 175 MHz grade's, and the layout flow closes at the faster one.
+if {![info exists pix_func_period]} {
+    set pix_func_period 5.714
+}
 if {$sdc_mode eq "shift"} {
     set pix_period 40.0
 } else {
-    set pix_period 7.142
+    set pix_period $pix_func_period
 }
 create_clock -name pix_clk -period $pix_period [get_ports pix_clk]
 create_clock -name ring_clk -period 40.0 [get_ports ring_clk]
@@ -91,7 +96,14 @@ set_input_delay {*}$ring_side -min 0.0 -add_delay $ring_test_inputs
 # The two clocks are asynchronous, so every path between them ends in a synchronizer or in a register that a
 # synchronized toggle loads. We bound each at one functional pix_clk period, which keeps the configuration copy
 # and the read-back holding register settled well before the toggle has passed its three stages.
-set crossing_bound 7.142
+if {$sdc_mode eq "shift"} {
+    # Shift mode runs both clocks at 40 ns, where no handshake crosses and the tester drives the resets. Both
+    # grades share one shift file, so the bound stays at the 140 MHz grade's period. At 5.714 ns the reset
+    # ports' spread to every flop would leave less than the 2.0 ns that shift mode is held to.
+    set crossing_bound 7.142
+} else {
+    set crossing_bound $pix_period
+}
 # The flow repairs the crossings 1.4 ns inside the bound. The read-back item select is the longest of them and,
 # at 4.5 ns, lies above the repair's setup aim, so without this it keeps less than 2 ns in hand.
 set clock_crossing_bound $crossing_bound

@@ -35,8 +35,7 @@ if {$job eq "sdc"} {
 # The model would otherwise count the source latency into every arc.
 if {$job eq "model"} {
   set_clock_latency -source 0 [all_clocks]
-  write_timing_model -library_name kasungu_ate_$::env(VIEWS_CORNER) -cell_name kasungu_ate \
-    $out/kasungu_ate_$::env(VIEWS_CORNER).lib
+  write_timing_model -library_name $::env(VIEWS_MODEL) -cell_name kasungu_ate $out/$::env(VIEWS_MODEL).lib
   exit
 }
 

@@ -13,6 +13,7 @@ DIRECTIONS = {"input": "input", "output": "output", "inout": "inout",
 # Test controls as each mode holds them
 MODE_CASES = {
     "func": {"scan_en": "0", "scan_mode": "0"},
+    "func_175": {"scan_en": "0", "scan_mode": "0"},
     "shift": {"scan_en": "1", "scan_mode": "1"},
 }
 

@@ -137,6 +137,14 @@ build = "sed -i 's/SIZE 100[.]0 BY 50[.]0/SIZE 100.0 BY 51.0/' tests/cases/abstr
 command = "make lef-check LEF=tests/cases/abstract.lef LEF_DIGESTS=tests/cases/abstract_lef.sha256"
 says = "lef-check FAIL"
 
+# A 175 MHz grade whose crossing bounds were typed at the 140 MHz period
+[[fault]]
+name = "crossing_bound_typed"
+build = "sed -i 's/    set crossing_bound [$]pix_period/    set crossing_bound 7.142/' constraints/kasungu_ate.sdc"
+command = "make bound-check"
+needs = ["build/synth/kasungu_ate.v"]
+says = "bound-check FAIL"
+
 # Clock-domain crossings
 [[crossing]]
 scheme = "synchroniser"
