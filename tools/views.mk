@@ -8,7 +8,13 @@ VIEWS_CHECKED ?= $(VIEWS_DIR)
 VIEWS_REPORT ?= $(VIEWS_WORK)/report
 CHECK_PYTHON ?= python3
 VIEWS_RULES := $(PLATFORM_VIEWS)/rcx_patterns.rules
-VIEWS_MODES := func shift
+VIEWS_MODES := func func_175 shift
+# Timing models of the two speed grades: the 140 MHz grade keeps release 1.4's names, the 175 MHz grade's have _175
+VIEWS_GRADES := 140 175
+VIEWS_GRADE_SDC_140 := func
+VIEWS_GRADE_SDC_175 := func_175
+VIEWS_GRADE_NAME_140 :=
+VIEWS_GRADE_NAME_175 := _175
 VIEWS_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 VIEWS_LIBS_slow_1p08V_125C := $(KIT_LIBS_SLOW)
 VIEWS_LIBS_typ_1p20V_25C := $(KIT_LIBS_TYP)
@@ -22,9 +28,10 @@ VIEWS_CAP_fast_1p32V_m40C := 0.88
 
 VIEWS_FINAL := $(VIEWS_FROM)/final.def $(VIEWS_FROM)/final.odb
 VIEWS_SDC_INPUTS := constraints/kasungu_ate.sdc /opt/signoff/sdc.tcl
-VIEWS_MODEL_SDC := $(VIEWS_WORK)/sdc/func.sdc $(VIEWS_WORK)/sdc/kasungu_ate.sdc
+VIEWS_MODEL_SDC := $(VIEWS_WORK)/sdc/func.sdc $(VIEWS_WORK)/sdc/func_175.sdc $(VIEWS_WORK)/sdc/kasungu_ate.sdc
+VIEWS_MODELS := $(foreach grade,$(VIEWS_GRADES),$(foreach corner,$(VIEWS_CORNERS),kasungu_ate$(VIEWS_GRADE_NAME_$(grade))_$(corner).lib))
 VIEWS := $(addprefix $(VIEWS_DIR)/kasungu_ate,.gds .lef .v $(foreach mode,$(VIEWS_MODES),_$(mode).sdc) \
-  $(foreach corner,$(VIEWS_CORNERS),_$(corner).spef _$(corner).lib))
+  $(foreach corner,$(VIEWS_CORNERS),_$(corner).spef)) $(addprefix $(VIEWS_DIR)/,$(VIEWS_MODELS))
 
 .PHONY: views views-check views-report
 
@@ -85,34 +92,39 @@ $(foreach mode,$(VIEWS_MODES),$(eval $(call views_constraints,$(mode))))
 
 # Constraints for the timing models
 # The driving cell is a slow-corner buffer, which write_timing_model would count into every arc at each corner.
-$(VIEWS_MODEL_SDC) &: constraints/func.sdc $(VIEWS_SDC_INPUTS)
+$(VIEWS_MODEL_SDC) &: constraints/func.sdc constraints/func_175.sdc $(VIEWS_SDC_INPUTS)
 	@mkdir -p $(@D)
 	sed '/^[[:space:]]*set_driving_cell/d' constraints/kasungu_ate.sdc > $(VIEWS_WORK)/sdc/kasungu_ate.sdc
 	cp constraints/func.sdc $(VIEWS_WORK)/sdc/func.sdc
+	cp constraints/func_175.sdc $(VIEWS_WORK)/sdc/func_175.sdc
 
-# Timing models of the functional mode, one session a corner
+# Timing models of the functional mode, one session a grade and corner: $(call views_model,GRADE,CORNER)
 define views_model
-$(VIEWS_WORK)/model_$(1).sha256: $(VIEWS_FINAL) $(VIEWS_DIR)/kasungu_ate_$(1).spef $(VIEWS_MODEL_SDC) \
-  /opt/signoff/sdc.tcl $(VIEWS_LIBS_$(1)) flow/views.tcl tools/views.mk FORCE
+$(VIEWS_WORK)/model$(VIEWS_GRADE_NAME_$(1))_$(2).sha256: $(VIEWS_FINAL) $(VIEWS_DIR)/kasungu_ate_$(2).spef \
+  $(VIEWS_MODEL_SDC) /opt/signoff/sdc.tcl $(VIEWS_LIBS_$(2)) flow/views.tcl tools/views.mk FORCE
 	$$(call write_stamp,'$$(PNR_VERSION)')
 
-$(VIEWS_DIR)/kasungu_ate_$(1).lib: $(VIEWS_WORK)/model_$(1).sha256
-	$$(call run_views,model,$(VIEWS_WORK)/model_$(1).log,VIEWS_CORNER=$(1) VIEWS_LIBS="$(VIEWS_LIBS_$(1))" \
-	  VIEWS_SPEF=$(VIEWS_DIR)/kasungu_ate_$(1).spef VIEWS_SDC=$(VIEWS_WORK)/sdc/func.sdc)
-	cp $(VIEWS_WORK)/kasungu_ate_$(1).lib $$@
+$(VIEWS_DIR)/kasungu_ate$(VIEWS_GRADE_NAME_$(1))_$(2).lib: $(VIEWS_WORK)/model$(VIEWS_GRADE_NAME_$(1))_$(2).sha256
+	$$(call run_views,model,$(VIEWS_WORK)/model$(VIEWS_GRADE_NAME_$(1))_$(2).log,VIEWS_CORNER=$(2) \
+	  VIEWS_MODEL=kasungu_ate$(VIEWS_GRADE_NAME_$(1))_$(2) VIEWS_LIBS="$(VIEWS_LIBS_$(2))" \
+	  VIEWS_SPEF=$(VIEWS_DIR)/kasungu_ate_$(2).spef VIEWS_SDC=$(VIEWS_WORK)/sdc/$(VIEWS_GRADE_SDC_$(1)).sdc)
+	cp $(VIEWS_WORK)/kasungu_ate$(VIEWS_GRADE_NAME_$(1))_$(2).lib $$@
 endef
-$(foreach corner,$(VIEWS_CORNERS),$(eval $(call views_model,$(corner))))
+$(foreach grade,$(VIEWS_GRADES),$(foreach corner,$(VIEWS_CORNERS),$(eval $(call views_model,$(grade),$(corner)))))
 
-# Pins, port slack and clock insertion of the views, one session a corner, redone on every call
-VIEWS_REPORTS := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_REPORT)/$(corner).txt)
+# Pins, port slack and clock insertion of the views, one session a grade and corner, redone on every call
+VIEWS_REPORTS := $(foreach grade,$(VIEWS_GRADES),$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_REPORT)/$(grade)/$(corner).txt))
 
 views-report: $(VIEWS_REPORTS)
 
-$(VIEWS_REPORTS): $(VIEWS_REPORT)/%.txt: $(VIEWS_DIR)/kasungu_ate_%.spef FORCE
-	@mkdir -p $(@D)
-	$(call run_views,report,$(VIEWS_REPORT)/$*.log,VIEWS_CORNER=$* VIEWS_LIBS="$(VIEWS_LIBS_$*)" \
-	  VIEWS_SPEF=$< VIEWS_SDC=constraints/func.sdc VIEWS_REPORT=$(VIEWS_REPORT))
-	@cat $@
+define views_report
+$(VIEWS_REPORT)/$(1)/%.txt: $(VIEWS_DIR)/kasungu_ate_%.spef FORCE
+	@mkdir -p $$(@D)
+	$$(call run_views,report,$(VIEWS_REPORT)/$(1)/$$*.log,VIEWS_CORNER=$$* VIEWS_LIBS="$$(VIEWS_LIBS_$$*)" \
+	  VIEWS_SPEF=$$< VIEWS_SDC=constraints/$(VIEWS_GRADE_SDC_$(1)).sdc VIEWS_REPORT=$(VIEWS_REPORT)/$(1))
+	@cat $$@
+endef
+$(foreach grade,$(VIEWS_GRADES),$(eval $(call views_report,$(grade))))
 
 # Agreement of the views
 # A set of views under build/checks that is not there yet starts as a copy of the built one, with links to the
@@ -121,14 +133,14 @@ views-check: $(filter build/checks/%,$(VIEWS_CHECKED)) flow/pin_plan.csv
 	@$(CHECK_PYTHON) scripts/check_views.py --netlist $(VIEWS_CHECKED)/kasungu_ate.v \
 	  --lef $(VIEWS_CHECKED)/kasungu_ate.lef --def $(VIEWS_FROM)/final.def --pin-plan flow/pin_plan.csv \
 	  $(foreach mode,$(VIEWS_MODES),--sdc $(mode)=$(VIEWS_CHECKED)/kasungu_ate_$(mode).sdc) \
-	  $(foreach corner,$(VIEWS_CORNERS),--liberty $(VIEWS_CHECKED)/kasungu_ate_$(corner).lib \
-	    --spef $(VIEWS_CHECKED)/kasungu_ate_$(corner).spef)
+	  $(foreach model,$(VIEWS_MODELS),--liberty $(VIEWS_CHECKED)/$(model)) \
+	  $(foreach corner,$(VIEWS_CORNERS),--spef $(VIEWS_CHECKED)/kasungu_ate_$(corner).spef)
 
 ifneq ($(filter build/checks/%,$(VIEWS_CHECKED)),)
 $(VIEWS_CHECKED):
 	@mkdir -p $@
-	cp $(addprefix $(VIEWS_DIR)/kasungu_ate,.lef $(foreach mode,$(VIEWS_MODES),_$(mode).sdc) \
-	  $(foreach corner,$(VIEWS_CORNERS),_$(corner).lib)) $@/
+	cp $(addprefix $(VIEWS_DIR)/kasungu_ate,.lef $(foreach mode,$(VIEWS_MODES),_$(mode).sdc)) \
+	  $(addprefix $(VIEWS_DIR)/,$(VIEWS_MODELS)) $@/
 	for view in kasungu_ate.v $(foreach corner,$(VIEWS_CORNERS),kasungu_ate_$(corner).spef); do \
 	  ln -sfn "$$(realpath -m --relative-to=$@ $(VIEWS_DIR)/$$view)" $@/$$view; done
 endif
