@@ -123,6 +123,11 @@ set_false_path -hold -from [get_clocks pix_clk] -to [get_clocks ring_clk]
 # so in the flow the two launches that would cross over are dropped. Each flop keeps the check against its
 # own clock above.
 if {$sdc_mode eq "flow"} {
+    # Sign-off holds scan_en and scan_mode constant in both modes, so a change of either is never timed there.
+    # At 5.714 ns their setup paths (scan_en into the clock gates' test enables, scan_mode through the reset
+    # bypass into every reset pin) read up to 2.6 ns short in the flow and drew thousands of repair buffers.
+    # Their hold paths stay, for the repair of the shift paths.
+    set_false_path -setup -from $ring_test_inputs
     # The pix_clk budget of the test controls does not apply at ring_clk flops, which have their own
     set_false_path -from [get_clocks pix_clk] -through $ring_test_inputs -to [get_clocks ring_clk]
     # The ring_clk budget of the test controls does not apply at pix_clk flops, which have their own

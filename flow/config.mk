@@ -45,6 +45,9 @@ export PDN_TCL = $(FLOW_ROOT)pdn.tcl
 export MACRO_PLACE_HALO = 0 0
 export CHANNEL_DENSITY = 50
 export CENTRE_BAND_DENSITY = 30
+# Constant SRAM pins share a tie cell up to the kit's fanout limit, within a short stretch of the pin edge
+export SRAM_TIE_FANOUT = 8
+export SRAM_TIE_SPAN = 20
 # Pins are placed and fixed from this plan; the flow's own pin placement after global placement is skipped.
 export PIN_PLAN = $(FLOW_ROOT)pin_plan.csv
 # The netlist's buffers are kept. Without them repair after placement started from bare high-fanout nets
@@ -86,8 +89,10 @@ export CTS_BUF_DISTANCE = 600
 # Without a bound the tree builder spends skew on setup, and the port budgets count from the mean arrival.
 export CTS_MAX_SKEW = 0.12
 export SKIP_CTS_REPAIR_TIMING = 1
-# SRAM clock pins ahead of the registers' mean latency, for the read path and the SRAMs' input hold
-export SRAM_CLOCK_ADVANCE = 0.5
+# SRAM clock pins ahead of the registers' mean latency, for the read path and the SRAMs' input hold. At 5.714 ns the
+# read from A_DOUT into rd_data_q (5.58 ns of access with its derate, 0.31 ns of setup and 0.21 ns of uncertainty)
+# needs about 0.4 ns of it, and the tree's stages make the advance come out up to 0.2 ns short of the aim.
+export SRAM_CLOCK_ADVANCE = 0.7
 # Port registers clocked later than this after the registers' mean get their leaf moved up the tree
 export PORT_CLOCK_LATE = 0.15
 export POST_CTS_TCL = $(FLOW_ROOT)post_cts.tcl
@@ -95,11 +100,10 @@ export POST_CTS_TCL = $(FLOW_ROOT)post_cts.tcl
 # Timing repair
 export LAYER_PARASITICS_FILE = $(FLOW_ROOT)layer_rc.tcl
 export HOLD_SLACK_MARGIN = 0.1
-# Sign-off's extraction reads the long fit-engine requests into the west SRAMs up to 0.5 ns slower than the
-# flow's estimate, so setup repair keeps some slack in hand. With the port registers held at their pins, repair
-# to 0.2 here and 0.3 on the routes left the accumulate loop at +0.30 ns in sign-off; 0.6 and 0.8 gave +0.76 ns
-# for about 880 more cells (run 009).
-export SETUP_SLACK_MARGIN = 0.6
+# The repair's timing is made to foretell sign-off's (tools/flow_hooks.mk), so setup repair keeps only a little
+# slack in hand. At 5.714 ns the aims of 0.6 and 0.95 ns that served 7.142 ns bought about 2,000 more buffers than
+# 0.15 and 0.2 ns, past the instance ceiling, and left the same paths no faster at sign-off (run record 022).
+export SETUP_SLACK_MARGIN = 0.15
 # A weak gate that drives an SRAM input and its antenna diode ended 28% over the SRAM's slew limit after
 # detailed routing, so design repair keeps a fifth of every slew limit in hand.
 export SLEW_MARGIN = 20
@@ -115,11 +119,9 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_ROOT)post_grt.tcl
 
 # Repair on the extracted routes
 # The extraction rules give nominal wires and sign-off reads the slow corner 12% heavier, so limits are repaired
-# with that much in hand. Before the slew aim of the SDC, sign-off read a path behind a long net 0.6 ns slower
-# than this extraction did. Setup is repaired to 0.95 ns, which leaves room for such paths and for the divider
-# loop, which sign-off read 0.15 ns below the repair's aim with the tree of release 1.4.
+# with that much in hand. Setup is repaired to 0.2 ns, as after the tree.
 export ECO_ROUNDS = 3
-export ECO_SETUP_MARGIN = 0.95
+export ECO_SETUP_MARGIN = 0.2
 # Hold is repaired to 0.1 ns on the routes: at 0.05 the repair left an SRAM data input at +0.082 ns by its own
 # estimate, which sign-off read as +0.054 ns.
 export ECO_HOLD_MARGIN = 0.1

@@ -279,6 +279,39 @@ dict for {leaf latest} $late_leaves {
     [$leaf getName] $name $before [clock_arrival $name rise] $mean]
 }
 
+# Output port nets
+# At a 5.714 ns period the repair split the load of flag0_tlast's register (its pin buffer, the flag counter and a
+# scan input) with a pair of inverters, which left an inverting cell between the port register and its pin. The
+# nets from each lane's output registers to their pins are therefore kept as they are, and the repair may only
+# size the cells on them.
+dict for {port entry} [read_pin_plan $::env(PIN_PLAN)] {
+  set bterm [$block findBTerm $port]
+  if {[lindex $entry 1] ni {west east} || [$bterm getIoType] ne "OUTPUT"} {
+    continue
+  }
+  set net [$bterm getNet]
+  while {$net ne "NULL"} {
+    $net setDoNotTouch 1
+    set driver [driver_of $net]
+    if {$driver eq "" || [string match sg13g2_sdfrb* [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set net [[signal_input [$driver getInst]] getNet]
+  }
+}
+
+# Registers held through the repair
+# At 5.714 ns the repair moved 838 registers by more than 100 um, away from the leaves that the tree had built
+# for them, which stretched a tenth of the leaf nets past 400 um and took the tree's slew at a clock pin from 95
+# to 198 ps. The registers stay where the tree found them until the legalization below is done.
+set held_registers {}
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_sdf* [[$inst getMaster] getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus FIRM
+    lappend held_registers $inst
+  }
+}
+
 repair_timing_helper
 
 # The channel and band caps are soft blockages at this stage, and the detailed placer clears every cell out of
@@ -294,6 +327,9 @@ foreach blockage [$block getBlockages] {
   }
 }
 detailed_placement
+foreach inst $held_registers {
+  $inst setPlacementStatus PLACED
+}
 foreach cap $caps {
   [odb::dbBlockage_create $block {*}$cap] setSoft
 }

@@ -40,6 +40,7 @@ proc to_sram_pin {inst sram_pin clearance} {
 
 set clearance [expr {12 * [$block getDbUnitsPerMicron]}]
 set ties 0
+set tie_pins [dict create]
 set registers 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] ne "BLOCK"} {
@@ -53,8 +54,7 @@ foreach inst [$block getInsts] {
     foreach other [$net getITerms] {
       set cell [$other getInst]
       if {[$iterm isInputSignal] && [string match sram_tie_* [$cell getName]]} {
-        to_sram_pin $cell $iterm $clearance
-        incr ties
+        dict lappend tie_pins $cell [list [[$iterm getBBox] xMin] $iterm]
       } elseif {[$iterm isOutputSignal] && [$other isInputSignal]
                 && [string match sg13g2_sdf* [[$cell getMaster] getName]]} {
         to_sram_pin $cell $iterm $clearance
@@ -62,5 +62,11 @@ foreach inst [$block getInsts] {
       }
     }
   }
+}
+# A tie shared by neighbouring pins goes to the middle one
+dict for {cell pins} $tie_pins {
+  set pins [lsort -integer -index 0 $pins]
+  to_sram_pin $cell [lindex $pins [expr {[llength $pins] / 2}] 1] $clearance
+  incr ties
 }
 utl::info FLW 14 "Moved $ties SRAM tie cells and $registers read registers to their pins."

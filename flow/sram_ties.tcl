@@ -1,9 +1,11 @@
-# Tie cells of their own for the SRAMs' constant pins
+# Tie cells for the SRAMs' constant pins
 
 # Synthesis shares one buffer among eight tied pins, so a constant mask, BIST or read-port write pin of one SRAM
 # can hang on a net that also feeds other SRAMs across the die. Those nets ran through the channel mouths and
-# filled them. Each constant SRAM pin gets a tie cell of its own, which the placer puts beside it, and the buffers left
-# without loads go.
+# filled them. Each SRAM's constant pins are tied anew, in groups of up to SRAM_TIE_FANOUT pins of one value that
+# lie within SRAM_TIE_SPAN along the pin edge, and the buffers left without loads go. A tie cell for every pin
+# cost 1,584 cells, which the 175 MHz grade's repair needs under the instance ceiling. The repair would give each
+# SRAM pin its own tie cell back, so the new tie nets are kept as they are.
 set block [ord::get_db_block]
 set db [ord::get_db]
 
@@ -43,12 +45,18 @@ proc constant_of {net} {
 
 set tie_masters [dict create 0 [$db findMaster sg13g2_tielo] 1 [$db findMaster sg13g2_tiehi]]
 set tie_pins [dict create 0 L_LO 1 L_HI]
+set fanout $::env(SRAM_TIE_FANOUT)
+set span [expr {round($::env(SRAM_TIE_SPAN) * [$block getDbUnitsPerMicron])}]
 set old_nets {}
 set tied 0
+set ties 0
 foreach sram [$block getInsts] {
   if {[[$sram getMaster] getType] ne "BLOCK"} {
     continue
   }
+
+  # Constant pins of this SRAM by value, in order along its pin edge
+  set pins [dict create 0 {} 1 {}]
   foreach iterm [$sram getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || ![$iterm isInputSignal] || [$iterm getSigType] ne "SIGNAL"} {
@@ -58,14 +66,36 @@ foreach sram [$block getInsts] {
     if {$value eq ""} {
       continue
     }
-    set name "sram_tie_$tied"
-    set tie [odb::dbInst_create $block [dict get $tie_masters $value] $name]
-    set tie_net [odb::dbNet_create $block "${name}_net"]
-    [$tie findITerm [dict get $tie_pins $value]] connect $tie_net
-    $iterm disconnect
-    $iterm connect $tie_net
+    set box [[$iterm getMTerm] getBBox]
+    dict lappend pins $value [list [expr {([$box xMin] + [$box xMax]) / 2}] $iterm]
     lappend old_nets $net
-    incr tied
+  }
+
+  # A group starts at its leftmost pin and takes the next pins of its value within the span
+  dict for {value entries} $pins {
+    set groups {}
+    set start ""
+    foreach entry [lsort -integer -index 0 $entries] {
+      set x [lindex $entry 0]
+      if {$start eq "" || $x - $start > $span || [llength [lindex $groups end]] >= $fanout} {
+        lappend groups {}
+        set start $x
+      }
+      lset groups end [concat [lindex $groups end] [list [lindex $entry 1]]]
+    }
+    foreach group $groups {
+      set name "sram_tie_$ties"
+      set tie [odb::dbInst_create $block [dict get $tie_masters $value] $name]
+      set tie_net [odb::dbNet_create $block "${name}_net"]
+      [$tie findITerm [dict get $tie_pins $value]] connect $tie_net
+      foreach iterm $group {
+        $iterm disconnect
+        $iterm connect $tie_net
+        incr tied
+      }
+      $tie_net setDoNotTouch 1
+      incr ties
+    }
   }
 }
 
@@ -97,4 +127,4 @@ while {[llength $old_nets] > 0} {
   }
   set old_nets $next
 }
-utl::info FLW 13 "Tied $tied SRAM pins to tie cells of their own, removed $removed cells left without loads."
+utl::info FLW 13 "Tied $tied SRAM pins to $ties tie cells, removed $removed cells left without loads."
