@@ -12,3 +12,8 @@ export PNR_PATHS_TCL := $(CURDIR)/tools/pnr_paths.tcl
 
 # Repair rounds on the routed design, sourced by flow/eco.tcl
 export PNR_ECO_TCL := $(CURDIR)/tools/pnr_eco.tcl
+
+# Timing of every step and repair made to foretell sign-off's (set_signoff_aim). At 5.714 ns the repairs on the
+# flow's plain estimates needed aims of 0.6 to 0.95 ns to leave slack at sign-off, and their buffers took the
+# layout past the instance ceiling.
+export PNR_AIM := 1
