@@ -218,3 +218,98 @@ bank-select write registers are used only while the delayed write enable,
 held at 0 by reset, is high). The reviewer noted that the mean insertion
 fell from 1.960 to 1.595 ns at slow and from 0.837 to 0.677 ns at fast, so
 the integration notes must give the new figures.
+
+Speed grades
+------------
+
+The plan for the 175 MHz grade was reviewed before it was handed over, and
+the fixes went into the plan (G1 to G5).
+
+====  ====================================================  ========  ========================================================  ==============================
+id    failing case                                          severity  fix                                                       covered by
+====  ====================================================  ========  ========================================================  ==============================
+G1    The plan held the fit time to 9,000 cycles at 12      high      The divider keeps two quotient bits a cycle in a one-     ``make fit-time`` (3,912,
+      segments only, while the specification holds 8, 12              cycle loop, and the fit time stays at most 9,000 cycles   5,856 and 7,800 cycles), the
+      and 16. A divider at radix 2, or with a multicycle              at 8, 12 and 16 segments. The RTL did not change, since   bench's sustained run
+      loop, takes about 9,360 cycles at 12 segments.                  the loop kept +0.389 ns at 5.714 ns.
+G2    The plan counted the flag outputs' 2.9 ns against     medium    Ports left out of the known classes, and port leaves      port slacks of both grades
+      the clock pin, so insertion entered it. The limits              stay where the tree puts them.                            (integration notes), the port-
+      count port budgets from the mean arrival: +2.836 ns                                                                       skew goal of both
+      at 140 MHz on release 1.4, about +1.41 ns at 175                                                                          configurations
+      MHz, and moving port leaves earlier only raises port
+      skew.
+G3    The crossing and reset bounds were the literal 7.142  medium    Each grade's functional bounds are taken from its         ``make bound-check`` and its
+      ns. A 175 MHz file that changed only the period                 period, shift keeps its own with the reason, and a check  fault ``crossing_bound_typed``
+      would keep them and pass sign-off, and a reset copy             compares them.
+      of 7.0 ns would land after the configuration toggle
+      (case S1). A 5.714 ns bound in shift would take the
+      shift slack under 2.0 ns.
+G4    The divider example (candidate remainders side by     medium    2D and 3D registered when the divisor loads, with a       no divider change was needed
+      side) needs 3D, and formed from the divisor register            divider bench against its model, if the loop is changed.  (run record 022)
+      it puts a 35-bit adder in series with the
+      subtractor.
+G5    The plan said the lock holds the instance ceiling,    low       The 32,076 ceiling is a goal of both configurations.      goals of both configurations
+      but it holds only the 60,000 synthesis cells.                                                                             in the release runs
+====  ====================================================  ========  ========================================================  ==============================
+
+The specification's section Speed grades was then read by a reviewer who had
+no part in it, with the sign-off reports of the release 1.5 layout at both
+grades (run 023) and timing sessions of their own on its slow extraction.
+
+====  ====================================================  ========  ========================================================  ==============================
+id    failing case                                          severity  fix                                                       covered by
+====  ====================================================  ========  ========================================================  ==============================
+V1    The configuration crossing needs the ring reset to    medium    The functional constraints bound the release flop's path  the path in sign-off's timing
+      reach the held copy (56 reset pins of ``k2``,                   to the held copy's reset pins at the grade's period       of both grades; ``make bound-
+      ``ratio``, ``min_count`` and ``probe_bin``) within              (assertion and release share one buffer tree), and        check`` reads four bounds a
+      one ``pix_clk`` period of the ring release flop, and            section Ring slice states it as a constraint.             grade
+      no constraint bounded it. The path was a
+      ``ring_clk`` recovery check of 40 ns, and the timer
+      does not time assertion through the release flop's
+      clear. It took 1.64 ns on this layout, but a layout
+      that took 6 ns would have passed sign-off and ``make
+      bound-check``.
+V2    The section gave the clock network at 175 MHz as      medium    The section gives the measured figures and margins, and   the ``clock_power_mw`` goals
+      about 8.2 mW (release 1.4's 6.6 mW times 1.25),                 says that smaller gate clusters for the insertion target  of both configurations; ``make
+      which suggests 0.6 mW in hand. The layout reads 8.71            would break the clock power goal of both grades.          power-table``
+      mW (0.09 mW in hand) and 6.98 mW at 140 MHz (0.02
+      mW).
+V3    28 ``pix_clk`` cycles at 175 MHz are 159.99 ns,       low       29 cycles, in the specification and the integration       the bench holds each reset for
+      short of the 160 ns minimum reset length.                       notes.                                                    four ``ring_clk`` cycles and 1
+                                                                                                                                ns, 161 ns at both grades
+V4    Section Clock tree still gave the SRAM clock advance  low       Section Clock tree gives the 0.7 ns aim, the measured     sign-off setup of the SRAM
+      as about 0.5 ns (0.4 to 0.8 ns), and at 0.4 ns the              0.70 to 0.81 ns and the 0.45 ns that the read needs.      read at slow, +0.185 ns
+      read at 5.714 ns would keep 14 ps for its wire.
+V5    The SRAM requests were said to have about 0.7 ns      low       Address, data and mask (negative setup) and the enables   sign-off setup on the SRAM
+      less than the period, which leaves out the SRAM's               (up to 0.97 ns of setup) are given apart.                 pins, +0.736 ns on ``A_MEN``
+      own setup. A request into ``A_MEN`` (setup +0.44 ns)
+      has 1.55 ns less than the period.
+V6    The bin-update loop was given as about 3 ns; it       low       The budget is 4.7 ns, and a change to the forwarding      sign-off setup at slow, 175
+      takes 4.67 ns from clock to D with +0.347 ns of                 select must be closed at 5.714 ns again.                  MHz
+      slack.
+V7    The pixel inputs were given about 2.3 ns from pin to  low       1.8 ns from pin to D.                                     sign-off port budgets, +1.001
+      register, which leaves out the register's setup                                                                           ns
+      (0.34 ns) and clock offset; pin to D is 1.8 ns.
+V8    The gate copy table listed 4 cells for the fit        low       The table gives release 1.5's counts and spreads.         the flow's gate placement
+      engine's gate and 4 for lane 1's accumulate gate;                                                                         report (FLW-0070) of the
+      the layout has 5 and 3.                                                                                                   release layout
+V9    The interface description gave ``pix_clk`` as 140     low       140 MHz or 175 MHz by speed grade.                        the bench runs at both periods
+      MHz only.                                                                                                                 in the sign-off of both
+                                                                                                                                configurations
+====  ====================================================  ========  ========================================================  ==============================
+
+Cases that held: the crossings at 5.714 ns (worst +1.852 ns, the read-back
+index into the holding register); the reset ports (+5.144 and +5.191 ns);
+the ring reset's copy into the pixel side (0.68 ns of 5.714 ns); the
+synchronizers' settling time (about 5.0 ns, +4.80 ns); the SRAM read
+(+0.185 ns), SRAM input hold at fast with the larger advance (at least
+0.190 ns) and SRAM address setup (+1.211 ns); the clock-gate enables, whose
+gates are clocked 0.69 to 0.85 ns ahead of their launching registers
+(+1.196 ns); the flag outputs (2.64 ns from register to pin, +1.651 ns);
+scan shift, where a 5.714 ns bound would leave +1.517 ns, so keeping
+7.142 ns is right; the divider loop (+0.389 ns) and the threshold multiply
+(+0.291 ns); the fit time (9,000 cycles are 51.4 µs of a 93.6 µs frame);
+power (66.19 mW against 72.0 mW) and the static IR drop (0.163%); and the
+minimum reset at 140 MHz (23 cycles, 164.3 ns). The reviewer ran no
+simulation, and the layout runs that were read had left out the bench,
+equivalence, crossings, DRC and LVS, which the release runs cover.

@@ -4,19 +4,84 @@ Kasungu-ATE integration notes
 Kasungu-ATE is one flat hardened block in IHP SG13G2, 2241.12 µm wide and
 1035.72 µm high, and the chip places four copies of it. It holds eight SRAMs
 (``RM_IHPSG13_2P_256x16_c2_bm_bist`` and ``RM_IHPSG13_2P_256x32_c2_bm_bist``)
-and 31,069 placed instances, which count every standard cell of the layout
+and 31,620 placed instances, which count every standard cell of the layout
 (ties, antenna diodes, clock and repair buffers included) but the fill cells
 and leave the SRAMs out.
-Pixels come in from the west on ``pix_clk`` at 140 MHz, flags leave to the
-east eight cycles later, and a node of the chip's register ring on
-``ring_clk`` (25 MHz) sits on the north edge with the clocks, resets and scan
-ports. These notes give the chip team what we hand over and what the block
-expects from the chip.
+Pixels come in from the west on ``pix_clk``, at 140 MHz or 175 MHz by speed
+grade, flags leave to the east eight cycles later, and a node of the chip's
+register ring on ``ring_clk`` (25 MHz) sits on the north edge with the
+clocks, resets and scan ports. These notes give the chip team what we hand
+over and what the block expects from the chip.
 
-Unless a table says otherwise, every figure comes from run 020 of the run
-records, a ``make signoff`` of release 1.4 from a clean clone, and from
-``make views-report`` on its views. The pins are those of release 1.1, fixed
-by a committed plan, which is the pin map below.
+Unless a table says otherwise, every figure comes from run 023 (run record 022),
+which signed off the release 1.5 layout at both grades, and from ``make
+views-report`` on its views under each grade's functional constraints. The
+pins are those of release 1.1, fixed by a committed plan, which is the pin
+map below.
+
+Release 1.5
+-----------
+
+Release 1.5 is one layout of the block, signed off in two speed grades. The
+chip picks the grade by the clock it gives ``pix_clk``, 7.142 ns for the
+140 MHz grade or 5.714 ns for the 175 MHz grade. The RTL is release 1.4's,
+and the layout was built anew from synthesis on for 5.714 ns. Everything
+counted in cycles is the same at both grades, and the neighbours' budgets
+stay in nanoseconds, so at 175 MHz every ``pix_clk`` port path inside the
+block keeps 1.428 ns less slack. For the chip team these change:
+
+* The 175 MHz grade has functional constraints of its own
+  (``constraints/func_175.sdc``, written into the views as
+  ``build/views/kasungu_ate_func_175.sdc``) and timing models of its own
+  (``build/views/kasungu_ate_175_<corner>.lib``). The 140 MHz grade keeps
+  release 1.4's file names, and scan shift has one set of constraints for
+  both grades (``kasungu_ate_shift.sdc``).
+* The crossing and reset-port bounds are one ``pix_clk`` period of the
+  grade, 7.142 ns or 5.714 ns, in the functional constraints, and 7.142 ns
+  in scan shift at both grades (section Port budgets). A chip that runs
+  ``pix_clk`` at 5.714 ns must therefore time the block with the 175 MHz
+  files.
+* The timing models of both grades are written anew from the new layout,
+  and their values move with it, as the table shows.
+* Power at the workload is 53.77 mW at 140 MHz (release 1.4: 52.46 mW) and
+  66.19 mW at 175 MHz, of which the clock network takes 6.98 mW and 8.71 mW
+  (section Power).
+* The clock insertion delay is shorter again, by 0.13 ns at the slow corner
+  and 0.04 ns at the fast one in the mean register arrival. It is the same
+  at both grades, and the chip's tree must balance the block's clock ports
+  against the new figures (section Clocks).
+* The abstract LEF has release 1.4's size, pins, layers and obstructions,
+  and ``make lef-check`` finds it equal to release 1.4's but for the ANTENNA
+  statements. Those follow the routes inside the block, which changed with
+  the new layout, so the chip's antenna check must read the new file.
+* The GDS, netlist and SPEF are new, one set for both grades, with 31,620
+  placed instances instead of 31,069.
+
+The outline, pins, items, registers, flags, latency and port budgets are
+unchanged.
+
+================================ =================== =================== ===================
+figure, slow corner              release 1.4         release 1.5,        release 1.5,
+                                                     140 MHz             175 MHz
+================================ =================== =================== ===================
+flag outputs, setup slack        2.836 ns            2.998 ns            1.570 ns
+pixel inputs, setup slack        2.380 ns            2.402 ns            0.974 ns
+``pix_clk`` insertion, registers 1.486 to 1.646 ns   1.345 to 1.493 ns   1.345 to 1.493 ns
+``pix_clk`` insertion, mean      1.575 ns            1.443 ns            1.443 ns
+``pix_clk`` insertion, ports     1.514 to 1.599 ns   1.387 to 1.482 ns   1.387 to 1.482 ns
+================================ =================== =================== ===================
+
+Inside the block, the SRAM clocks now run further ahead of the registers to
+meet the SRAM read at the faster clock. That read is the worst path of both
+grades, with 1.613 ns of setup slack at 140 MHz and 0.185 ns at 175 MHz at
+the slow corner.
+
+Run 023 timed both grades and measured their power, and at 175 MHz it also
+checked placement, routing, antenna rules, the supply grid and the static
+IR drop. It did not run the design rule and layout-versus-schematic checks,
+the equivalence check, the gate-level simulation or the testbench on this
+layout. The release runs (run record 024) are to repeat the sign-off in
+full on the same layout.
 
 Release 1.4
 -----------
@@ -80,8 +145,12 @@ file                              contents
                                   antenna data, obstructions on Metal1 to TopMetal1 over the whole die
 ``kasungu_ate.v``                 final netlist, without supply connections, fill or antenna diodes
 ``kasungu_ate_<corner>.spef``     extracted parasitics of the whole block, for flat timing
-``kasungu_ate_<corner>.lib``      timing model of the block as one cell, functional mode
-``kasungu_ate_func.sdc``          functional constraints (``scan_en`` and ``scan_mode`` held at 0)
+``kasungu_ate_<corner>.lib``      timing model of the block as one cell, functional mode, 140 MHz grade
+``kasungu_ate_175_<corner>.lib``  the same for the 175 MHz grade
+``kasungu_ate_func.sdc``          functional constraints of the 140 MHz grade, from ``constraints/func.sdc``
+                                  (``scan_en`` and ``scan_mode`` held at 0)
+``kasungu_ate_func_175.sdc``      functional constraints of the 175 MHz grade, from
+                                  ``constraints/func_175.sdc`` (``scan_en`` and ``scan_mode`` held at 0)
 ``kasungu_ate_shift.sdc``         scan shift constraints (``scan_en`` and ``scan_mode`` held at 1,
                                   both clocks at 40 ns)
 ================================= =========================================================================
@@ -103,8 +172,8 @@ same file with the capacitance unit set to 1.12 pF and 0.88 pF, which is how
 sign-off reads max RC and min RC on IHP. Resistance is the same at all three
 corners.
 
-Both SDC files are the block's own constraints resolved to plain SDC at the
-slow corner. The procedures that place the port budgets are gone, and every
+The three SDC files are the block's own constraints resolved to plain SDC at
+the slow corner. The procedures that place the port budgets are gone, and every
 budget names the register clock pin that it counts from
 (``-reference_pin``). For flat timing of the chip, prefix the pin names with
 the instance path of each copy.
@@ -112,9 +181,9 @@ the instance path of each copy.
 Each timing model is written in a session that has only its own corner's
 Liberty and SPEF loaded, because with several corners in one session the
 fast model would get the slow corner's clock-to-output and hide hold misses
-at the chip. The models are written from the functional constraints without
-the ``set_driving_cell`` lines, since the writer would otherwise count the
-slow-corner buffer into every arc. Clocks are propagated and the source
+at the chip. Each grade's models are written from its own functional
+constraints without the ``set_driving_cell`` lines, since the writer would
+otherwise count the slow-corner buffer into every arc. Clocks are propagated and the source
 latency is zero, so the block's clock trees are in the models as
 ``min_clock_tree_path`` and ``max_clock_tree_path``, tables against the slew
 at the clock port.
@@ -122,7 +191,7 @@ at the clock port.
 ``make views-check`` fails unless all of these hold.
 
 * The LEF pins and the netlist ports agree in name and direction, and so do
-  the pins of all three Liberty files and the ports of all three SPEF files.
+  the pins of all six Liberty files and the ports of all three SPEF files.
 * Every LEF pin is one shape on the edge, layer and position that the pin
   plan gives it.
 * ``VDD`` and ``VSS`` lie on TopMetal1 only, and the LEF size equals the die
@@ -130,7 +199,7 @@ at the clock port.
 * In each SDC file, every signal pin of the LEF carries a clock, an input or
   output delay for both max and min, or a ``set_case_analysis``.
 * Each SDC file holds ``scan_en`` and ``scan_mode`` at the values of its mode.
-* Both SDC files create the same clocks on the same ports.
+* All three SDC files create the same clocks on the same ports.
 
 A missing file or an SDC line that the check cannot read fails it too.
 ``VIEWS_CHECKED=DIR`` checks another set of views. A set under
@@ -142,8 +211,10 @@ A missing file or an SDC line that the check cannot read fails it too.
   make views-check VIEWS_CHECKED=build/checks/views
 
 ``make views-report`` writes the pin map, the port slack and the clock
-insertion of the views at each corner into ``build/views_work/report``. The
-tables below come from it.
+insertion of the views at each grade and corner into
+``build/views_work/report/140`` and ``build/views_work/report/175``. The port
+slacks follow each grade's functional constraints, and the rest is the same
+for both. The tables below come from it.
 
 Pins
 ----
@@ -220,33 +291,35 @@ each crossing.
 
 The supply share is 3% of 1.2 V per rail, 36 mV, from the chip's supply pads
 to every cell. The block's own static drop at the workload below is given
-here with what remains for the chip.
+here with what remains for the chip. Run 023 analysed it at 175 MHz only,
+the grade with the larger current.
 
 ======== ============================== ============================
-rail     block's own drop               left for the chip's grid
+rail     block's own drop, 175 MHz      left for the chip's grid
 ======== ============================== ============================
-``VDD``  1.56 mV (0.130%)               34.4 mV (2.87%)
-``VSS``  1.70 mV (0.141%)               34.3 mV (2.86%)
+``VDD``  1.95 mV (0.163%)               34.0 mV (2.84%)
+``VSS``  1.96 mV (0.163%)               34.0 mV (2.84%)
 ======== ============================== ============================
 
 The block's figure holds every TopMetal1 pin shape at the ideal supply, so
 the chip's share covers its pads, its grid, the TopVia2 arrays and the
-TopMetal1 straps between two crossings. Each copy draws about 44 mA
-(52.46 mW at 1.2 V). With the example straps above, 10 pairs over a block,
-each strap carries 4.4 mA. Fed at both block edges, a strap of
-0.0145 Ω/square drops 4.4 mA x 0.0145 Ω x 2241 / 15 / 8 = 1.2 mV at its
-middle, and 4.8 mV when it is fed from one edge only. A TopMetal1 strap
-between crossings 100 µm apart adds under 0.1 mV.
+TopMetal1 straps between two crossings. Each copy draws about 55 mA at
+175 MHz (66.19 mW at 1.2 V) and 45 mA at 140 MHz (53.77 mW). With the
+example straps above, 10 pairs over a block, each strap carries 5.5 mA at
+175 MHz. Fed at both block edges, a strap of 0.0145 Ω/square drops
+5.5 mA x 0.0145 Ω x 2241 / 15 / 8 = 1.5 mV at its middle, and 6.0 mV when it
+is fed from one edge only. A TopMetal1 strap between crossings 100 µm apart
+adds under 0.1 mV.
 
 Clocks
 ------
 
-================ ========= ==============================================================================
-port             period    notes
-================ ========= ==============================================================================
-``pix_clk``      7.142 ns  140 MHz, pixels and flags, and 40 ns in scan shift
-``ring_clk``     40 ns     25 MHz, asynchronous to ``pix_clk``
-================ ========= ==============================================================================
+================ =============== =============== ================================================
+port             140 MHz grade   175 MHz grade   notes
+================ =============== =============== ================================================
+``pix_clk``      7.142 ns        5.714 ns        pixels and flags, and 40 ns in scan shift
+``ring_clk``     40 ns           40 ns           25 MHz, asynchronous to ``pix_clk``
+================ =============== =============== ================================================
 
 The clock trees are inside the block. The insertion delay below runs from the
 clock port to the clock pins, without derating and with the sign-off's
@@ -254,35 +327,43 @@ clock port to the clock pins, without derating and with the sign-off's
 views-report``, which reads each corner's SPEF with the router's static
 timing in a session of its own and takes the earliest and latest rising edge
 over the clock pins. Port registers are the registers that take an input or
-drive an output.
+drive an output. The tree is the same at both grades, and so are these
+figures.
 
 =================== ========== ======================= ================= ================= ===========
 corner              clock      every register (ns)     mean (ns)         SRAM clock pins   port
                                                                          (ns)              registers
                                                                                            (ns)
 =================== ========== ======================= ================= ================= ===========
-``slow_1p08V_125C`` pix_clk    1.486 to 1.646          1.575             0.848 to 1.056    1.514 to
-                                                                                           1.599
-``slow_1p08V_125C`` ring_clk   0.460 to 0.471          0.465             --                0.461 to
-                                                                                           0.468
-``typ_1p20V_25C``   pix_clk    0.915 to 1.030          0.981             0.531 to 0.658    0.931 to
-                                                                                           0.997
-``typ_1p20V_25C``   ring_clk   0.288 to 0.295          0.291             --                0.288 to
-                                                                                           0.293
-``fast_1p32V_m40C`` pix_clk    0.596 to 0.680          0.643             0.351 to 0.437    0.609 to
-                                                                                           0.656
-``fast_1p32V_m40C`` ring_clk   0.193 to 0.199          0.195             --                0.193 to
-                                                                                           0.196
+``slow_1p08V_125C`` pix_clk    1.345 to 1.493          1.443             0.596 to 0.792    1.387 to
+                                                                                           1.482
+``slow_1p08V_125C`` ring_clk   0.466 to 0.481          0.473             --                0.468 to
+                                                                                           0.481
+``typ_1p20V_25C``   pix_clk    0.841 to 0.937          0.908             0.417 to 0.513    0.865 to
+                                                                                           0.931
+``typ_1p20V_25C``   ring_clk   0.289 to 0.298          0.293             --                0.290 to
+                                                                                           0.298
+``fast_1p32V_m40C`` pix_clk    0.560 to 0.625          0.603             0.299 to 0.353    0.571 to
+                                                                                           0.617
+``fast_1p32V_m40C`` ring_clk   0.192 to 0.197          0.195             --                0.193 to
+                                                                                           0.197
 =================== ========== ======================= ================= ================= ===========
 
-The skew across the port registers is therefore 0.09 ns, 0.07 ns and 0.05 ns
+The skew across the port registers is therefore 0.10 ns, 0.07 ns and 0.05 ns
 on ``pix_clk`` at the slow, typical and fast corners, and about 0.01 ns on
 ``ring_clk``. The pixel and flag registers stand at their pins, at the far
 west and east edges. A leaf cell whose port register would be clocked more
-than 0.15 ns after the mean is moved up the tree through a tap cell, and on
-this layout none needed it. The chip's tree should balance each block's clock port against
+than 0.15 ns after the mean is moved up the tree through a tap cell. On this
+layout the latest port register comes 0.04 ns after the mean at the slow
+corner. The chip's tree should balance each block's clock port against
 the registers that talk to it with this latency, not with zero. The SRAM
 clock pins are fed ahead of the registers, which does not reach the ports.
+
+The sign-off's clock report on its own extraction reads the same tree a
+little later, 1.418 to 1.530 ns over the registers at the slow corner (mean
+1.480 ns) and 0.606 to 0.693 ns at the fast corner (mean 0.643 ns). The
+chip should balance against the table above, which is measured on the views
+that it receives.
 
 Port budgets
 ------------
@@ -294,37 +375,49 @@ budget is the time that the outside needs after the pin before the next edge.
 The block assumes an ``sg13g2_buf_4`` driving each input and 10 fF on each
 output. The slack is the worst of the port's paths inside the block in the
 functional mode, setup at the slow corner and hold at the fast corner, from
-``make views-report`` on run 020.
+``make views-report`` on run 023 (run record 022) under each grade's functional
+constraints. Hold does not depend on the period and is the same at both
+grades.
 
-======= ================================== ========== =========== =========== ============ ===========
-edge    ports                              clock      max (ns)    min (ns)    setup slack  hold slack
-                                                                              (ns)         (ns)
-======= ================================== ========== =========== =========== ============ ===========
-west    ``pixel0_*``, ``pixel1_*`` (in)    pix_clk    3.2         0.0         2.380        0.172
-east    ``flag0_*``, ``flag1_*`` (out)     pix_clk    2.9         0.0         2.836        0.125
-north   ``ring_in_*`` (in)                 ring_clk   16.0        0.0         23.013       0.129
-north   ``ring_out_*`` (out)               ring_clk   16.0        0.0         23.022       0.134
-north   ``scan_in[0]`` to ``[6]`` (in)     pix_clk    3.2         0.0         2.316        0.165
-north   ``scan_in[7]`` (in)                ring_clk   16.0        0.0         23.058       0.151
-north   ``scan_out[0]`` to ``[6]`` (out)   pix_clk    2.9         0.0         2.609        0.098
-north   ``scan_out[7]`` (out)              ring_clk   16.0        0.0         22.968       0.202
-north   ``pix_rst_n`` (in)                 --         7.142 to    --          6.564        --
-                                                      every flop
-north   ``ring_rst_n`` (in)                --         7.142 to    --          6.608        --
-                                                      every flop
-======= ================================== ========== =========== =========== ============ ===========
+======= ================================== ========== =========== ======== ========== ========== ==========
+edge    ports                              clock      max (ns)    min (ns) setup      setup      hold
+                                                                           slack,     slack,     slack
+                                                                           140 MHz    175 MHz    (ns)
+                                                                           (ns)       (ns)
+======= ================================== ========== =========== ======== ========== ========== ==========
+west    ``pixel0_*``, ``pixel1_*`` (in)    pix_clk    3.2         0.0      2.402      0.974      0.168
+east    ``flag0_*``, ``flag1_*`` (out)     pix_clk    2.9         0.0      2.998      1.570      0.099
+north   ``ring_in_*`` (in)                 ring_clk   16.0        0.0      23.058     23.058     0.133
+north   ``ring_out_*`` (out)               ring_clk   16.0        0.0      23.011     23.011     0.132
+north   ``scan_in[0]`` to ``[6]`` (in)     pix_clk    3.2         0.0      2.366      0.938      0.157
+north   ``scan_in[7]`` (in)                ring_clk   16.0        0.0      23.047     23.047     0.154
+north   ``scan_out[0]`` to ``[6]`` (out)   pix_clk    2.9         0.0      2.592      1.164      0.180
+north   ``scan_out[7]`` (out)              ring_clk   16.0        0.0      22.875     22.875     0.230
+north   ``pix_rst_n`` (in)                 --         one period  --       6.572      5.144      --
+                                                      to every
+                                                      flop
+north   ``ring_rst_n`` (in)                --         one period  --       6.617      5.189      --
+                                                      to every
+                                                      flop
+======= ================================== ========== =========== ======== ========== ========== ==========
 
 For example, a pixel launched by a chip register on a ``pix_clk`` edge must
 reach the west pins within 3.2 ns of that edge, counted at the block's mean
-register arrival (1.575 ns after the clock port at the slow corner). The
+register arrival (1.443 ns after the clock port at the slow corner). The
 block's own path from the pin to its register beside the pin then still has
-2.380 ns of slack at that corner. The resets are bounded at one ``pix_clk`` period from the pin to every flop of
-their domain, with no hold check. ``scan_en`` and ``scan_mode`` are held
-constant in both modes, so no mode times a change of either, and the models
-give them no arcs. The views read the hold of the ``pix_clk`` scan outputs at
-0.098 ns at the fast corner, a little under the sign-off's figure with its
-own extraction (0.128 ns over every path), so a chip that times scan shift
-from the views should allow for it.
+2.402 ns of slack at that corner at 140 MHz and 0.974 ns at 175 MHz. The
+difference of 1.428 ns is that of the periods, because the budget stays at
+3.2 ns.
+
+The resets are bounded at one functional ``pix_clk`` period from the pin to
+every flop of their domain, with no hold check. The bound is 7.142 ns in
+``kasungu_ate_func.sdc`` and 5.714 ns in ``kasungu_ate_func_175.sdc``, and
+scan shift keeps 7.142 ns at both grades. ``scan_en`` and ``scan_mode`` are
+held constant in every mode, so no mode times a change of either, and the
+models give them no arcs. The views read the hold of the flag outputs at
+0.099 ns at the fast corner, a little under the sign-off's 0.143 ns for its
+worst output (``flag1_tdata[11]``) on its own extraction, so a chip that
+times the flag outputs from the views will see the smaller margin.
 
 Resets
 ------
@@ -337,7 +430,8 @@ the crossing ends.
 ================================ ==========================================================================
 rule                             value
 ================================ ==========================================================================
-minimum length of either reset   160 ns, four ``ring_clk`` cycles (23 ``pix_clk`` cycles)
+minimum length of either reset   160 ns, four ``ring_clk`` cycles (23 ``pix_clk`` cycles at 140 MHz,
+                                 29 at 175 MHz)
 clocks during a reset            both running, so that the other domain sees the reset and the own
                                  domain can release it
 after ``pix_rst_n`` rises        no beat for two ``pix_clk`` cycles, and accumulation starts with the
@@ -375,17 +469,17 @@ Scan
 
 Every flop is a scan flop on one of eight chains. No chain mixes clocks, no
 chain has a lockup latch and no chain inverts. The lengths come from ``make
-scan-check`` on the final netlist of run 020, which shifted a pattern through
+scan-check`` on the final netlist of run 023, which shifted a pattern through
 every chain.
 
 ======= ========== =============== ================ ========
 chain   clock      input           output           flops
 ======= ========== =============== ================ ========
 0       pix_clk    ``scan_in[0]``  ``scan_out[0]``  599
-1       pix_clk    ``scan_in[1]``  ``scan_out[1]``  599
-2       pix_clk    ``scan_in[2]``  ``scan_out[2]``  599
-3       pix_clk    ``scan_in[3]``  ``scan_out[3]``  599
-4       pix_clk    ``scan_in[4]``  ``scan_out[4]``  599
+1       pix_clk    ``scan_in[1]``  ``scan_out[1]``  598
+2       pix_clk    ``scan_in[2]``  ``scan_out[2]``  600
+3       pix_clk    ``scan_in[3]``  ``scan_out[3]``  598
+4       pix_clk    ``scan_in[4]``  ``scan_out[4]``  600
 5       pix_clk    ``scan_in[5]``  ``scan_out[5]``  598
 6       pix_clk    ``scan_in[6]``  ``scan_out[6]``  599
 7       ring_clk   ``scan_in[7]``  ``scan_out[7]``  205
@@ -394,7 +488,8 @@ chain   clock      input           output           flops
 ============== ============== ================ ===========================================
 use            ``scan_mode``  ``scan_en``      clocks
 ============== ============== ================ ===========================================
-function       0              0                ``pix_clk`` 7.142 ns, ``ring_clk`` 40 ns
+function       0              0                ``pix_clk`` 7.142 ns or 5.714 ns by grade,
+                                               ``ring_clk`` 40 ns
 shift          1              1                both 40 ns (25 MHz)
 capture        1              0                as the tester drives them
 ============== ============== ================ ===========================================
@@ -414,28 +509,47 @@ SPEF with ``kasungu_ate_shift.sdc``.
 Power
 -----
 
-================================ =========================================================================
-item                             value
-================================ =========================================================================
-total                            52.46 mW (release 1.3: 62.95 mW)
-internal, switching, leakage     44.84 mW, 7.61 mW, 0.01 mW
-SRAMs, flops, clock, logic       25.72 mW, 14.89 mW, 6.59 mW, 5.26 mW
-corner                           ``typ_1p20V_25C``, functional mode
-clocks                           ``pix_clk`` 7.142 ns, ``ring_clk`` 40 ns
-workload                         the testbench's ``workload`` test, five back-to-back frames of 32 lines
-                                 of 512 beats on both lanes while the ring polls the fit results,
-                                 619.3 µs in all
-activity                         every pin annotated from a simulation without cell delays, so glitch
-                                 power is left out
-================================ =========================================================================
+================================ ================================== ==================================
+item                             140 MHz grade                      175 MHz grade
+================================ ================================== ==================================
+total                            53.77 mW (release 1.4: 52.46 mW)   66.19 mW
+internal, switching, leakage     45.05 mW, 8.71 mW, 0.01 mW         55.52 mW, 10.66 mW, 0.01 mW
+SRAMs, flops, clock, logic       25.72 mW, 15.08 mW, 6.98 mW,       31.72 mW, 18.51 mW, 8.71 mW,
+                                 5.98 mW                            7.26 mW
+clocks                           ``pix_clk`` 7.142 ns,              ``pix_clk`` 5.714 ns,
+                                 ``ring_clk`` 40 ns                 ``ring_clk`` 40 ns
+workload length                  624.1 µs                           506.1 µs
+================================ ================================== ==================================
 
-By unit, the accumulate lanes with their SRAMs take 35.5 mW, the threshold
-lanes 9.2 mW, the fit engine 2.7 mW, the front end 2.5 mW and the clock trunk
-1.6 mW; the coefficient store, the configuration copy, the flag counter and
-the read-back responder, which are idle almost all the time, take 0.35 mW
-together (``make power-table``, run record 019). A workload with fewer
-pixels or shorter fits draws less, since the lane gates close between beats
-and the fit engine's between fits.
+Both grades are measured at the ``typ_1p20V_25C`` corner in the functional
+mode. The workload is the testbench's ``workload`` test, five back-to-back
+frames of 32 lines of 512 beats on both lanes while the ring polls the fit
+results. Every pin is annotated from a simulation without cell delays, so
+glitch power is left out.
+
+The workload takes about the same energy at both grades (33.6 µJ and
+33.5 µJ) and runs in less time at 175 MHz. The total therefore grows by 1.23
+and the units by 1.22 to 1.29, close to the clock ratio of 1.25, while the
+ring slice stays the same on its 25 MHz clock. By unit, from ``make
+power-table`` on run 023 (run record 022):
+
+=============================================================================== ========== ==========
+unit                                                                            140 MHz    175 MHz
+                                                                                (mW)       (mW)
+=============================================================================== ========== ==========
+accumulate lanes 0 and 1 with their SRAMs                                       36.61      45.00
+threshold lanes 0 and 1                                                         9.11       11.15
+fit engine                                                                      2.74       3.53
+front end                                                                       2.72       3.36
+clock trunk                                                                     1.62       2.03
+ring slice                                                                      0.33       0.33
+coefficient store, configuration receiver, flag counter, read-back responder    0.33       0.41
+reset control and other logic                                                   0.30       0.38
+=============================================================================== ========== ==========
+
+The units in the second-last row are idle almost all the time. A workload
+with fewer pixels or shorter fits draws less, since the lane gates close
+between beats and the fit engine's between fits.
 
 Metal fill and density
 ----------------------

@@ -11,7 +11,7 @@ Ports
 ====================================== ===== ===== ======== ===========================================================
 port                                   dir   width clock    use
 ====================================== ===== ===== ======== ===========================================================
-``pix_clk``                            in    1              pixel clock, 140 MHz
+``pix_clk``                            in    1              pixel clock, 140 MHz or 175 MHz by speed grade
 ``ring_clk``                           in    1              ring clock, 25 MHz, asynchronous
 ``pix_rst_n``                          in    1     async    pixel-side reset, active low
 ``ring_rst_n``                         in    1     async    ring-side reset, active low

@@ -5,7 +5,7 @@ Kasungu-ATE is the segmented auto-threshold engine of the inspection ASIC's
 image processor. For every segment of a wafer image it learns how the squared
 die-to-reference difference grows with the reference gray level, and it flags
 the pixels that lie above k² times that trend. Two pixel lanes arrive from the
-west at 140 MHz. Each pixel is squared and added into a per-bin histogram in
+west at 140 MHz, or at 175 MHz in the faster speed grade. Each pixel is squared and added into a per-bin histogram in
 SRAM, and in the same cycle it is compared with the thresholds of its segment.
 After each frame the fit engine reduces the histograms to one straight line
 per segment, and the new thresholds take over two frames later.
@@ -22,7 +22,8 @@ Names and parameters
 item                         name                             value
 ============================ ================================ ==============================================
 top module                   ``kasungu_ate``                  one flat block
-pixel clock                  ``pix_clk``                      7.142 ns (140 MHz)
+pixel clock                  ``pix_clk``                      7.142 ns (140 MHz) or 5.714 ns (175 MHz), by
+                                                              speed grade
 ring clock                   ``ring_clk``                     40 ns (25 MHz), asynchronous to ``pix_clk``
 modes                        ``func``, ``shift``              ``shift`` runs both clocks at 40 ns
 resets                       ``pix_rst_n``, ``ring_rst_n``    active low
@@ -386,9 +387,11 @@ drops the staged values, and the configuration returns to the defaults
 instead. A fit that starts before the commit uses the configuration from
 before the write, and one that starts after the reset is seen uses the
 defaults, so no fit uses a mix. This holds as long as the ring-side reset
-reaches the held copy within one ``pix_clk`` period of the ring release flop,
-and the run record of the layout gives that delay. Simulation has no delays, so it shows the drop and the
-commit timing but not bits resolving at different times.
+reaches the held copy within one ``pix_clk`` period of the ring release flop.
+The functional constraints of each grade bound that path at the grade's
+period (section Speed grades), and on release 1.5's layout it takes at most
+1.64 ns. Simulation has no delays, so it shows the drop and the commit
+timing but not bits resolving at different times.
 
 Read-back crossing. A write of the read-back index clears ``ready``, marks a
 request pending and toggles a request toward the pixel side. The pixel side
@@ -753,7 +756,7 @@ gates          each clock gate, or its copies, at the centre of the registers
                it drives
 leaves         a ``sg13g2_buf_4`` for each group of at most eight sinks
 SRAM clocks    a cell of their own for each SRAM clock pin, moved up the tree
-               to arrive about 0.5 ns ahead of the registers' mean
+               to arrive about 0.7 ns ahead of the registers' mean
 port registers leaves of port registers later than 0.15 ns after the mean
                moved up the tree, through tap cells
 ============== ================================================================
@@ -805,12 +808,12 @@ registers lie both in the SRAM channels and in the east half:
 =========================================== ========== ======== ======
 gate                                        registers  spread   cells
 =========================================== ========== ======== ======
-``u_fit_engine.u_clock_gate``               1,431      1,473 µm 4
-``u_lane0_accumulate.u_clock_gate``         263        1,574 µm 4
-``u_lane1_accumulate.u_clock_gate``         263        1,675 µm 4
-``u_lane0_bank_mux.u_write_clock_gate``     46         863 µm   2
-every other gate                            32 to 384  75 to    1
-                                                       333 µm
+``u_fit_engine.u_clock_gate``               1,431      1,563 µm 5
+``u_lane0_accumulate.u_clock_gate``         263        1,215 µm 4
+``u_lane1_accumulate.u_clock_gate``         263        1,168 µm 3
+``u_lane0_bank_mux.u_write_clock_gate``     46         843 µm   2
+every other gate                            32 to 384  91 to    1
+                                                       374 µm
 =========================================== ========== ======== ======
 
 Scan shift passes every gate and copy through its test enable on
@@ -819,11 +822,12 @@ Scan shift passes every gate and copy through its test enable on
 SRAM clocks and port registers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-These stay as in release 1.2. Each SRAM clock pin is driven by a cell of its
-own, moved up the tree to the net that brings it nearest the registers'
-mean less 0.5 ns without coming more than 50 ps later. The nets up the tree
-are a stage apart, so the advance comes out between about 0.4 and 0.8 ns at
-the slow corner and about 0.25 ns at the fast one. It gives the read path
+Each SRAM clock pin is driven by a cell of its own, moved up the tree to
+the net that brings it nearest the registers' mean less 0.7 ns (0.5 ns
+before release 1.5) without coming more than 50 ps later. The nets up the
+tree are a stage apart, so the advance comes out between 0.70 and 0.81 ns
+at the slow corner on release 1.5's layout. The read at 5.714 ns needs about
+0.45 ns of it (section Speed grades). It gives the read path
 from ``A_DOUT`` into ``rd_data_q`` that much more time and takes most of the
 SRAMs' input hold at the fast corner, though some data inputs still get
 hold cells. The registers of the pixel and flag ports stay beside their
@@ -864,20 +868,173 @@ power, past its target (run record 019), so the insertion target stays open
 Figures
 ~~~~~~~
 
-=========================================== =================== ==================
-figure                                      release 1.3 (run    release 1.4 (run
-                                            018)                020)
-=========================================== =================== ==================
-``pix_clk`` tree cells                      about 940, 5 gates  815, 24 gate cells
-levels from the pin to a register           16 to 20            5 to 11
-register insertion at slow (views)          1.886 to 2.058 ns   1.486 to 1.646 ns
-register insertion at fast (views)          --                  0.596 to 0.680 ns
-clock network power at the workload         11.4 mW             6.6 mW
-=========================================== =================== ==================
+===================================  ===================  ===================  ======================
+figure                               release 1.3 (run     release 1.4 (run     release 1.5 (run 023)
+                                     018)                 020)
+===================================  ===================  ===================  ======================
+``pix_clk`` tree cells               about 940, 5 gates   815, 24 gate cells   892, 24 gate cells
+levels from the pin to a register    16 to 20             5 to 11              2 to 9 (to any sink)
+register insertion at slow (views)   1.886 to 2.058 ns    1.486 to 1.646 ns    1.345 to 1.493 ns
+register insertion at fast (views)   --                   0.596 to 0.680 ns    0.560 to 0.625 ns
+clock network power at the workload  11.4 mW              6.6 mW               7.0 mW at 140 MHz, 8.7
+                                                                               mW at 175 MHz
+===================================  ===================  ===================  ======================
 
 The insertion is given as ``make views-report`` reads it on the hand-off
-views; on the sign-off's own extraction it is 1.526 to 1.679 ns at slow and
-0.638 to 0.718 ns at fast.
+views. On the sign-off's own extraction it is 1.526 to 1.679 ns at slow and
+0.638 to 0.718 ns at fast on release 1.4, and 1.418 to 1.530 ns and 0.606
+to 0.693 ns on release 1.5. The tree cells of release 1.5 are counted by
+``make clock-report`` and include the SRAM clock cells and the leaves' taps.
+
+Speed grades
+------------
+
+Since release 1.5 the block is signed off in two speed grades from one
+layout: 140 MHz for the sensors of the first product and 175 MHz for the
+faster sensor, whose TDI tap clock gives 350 Mpixel/s an instance. The chip
+picks the grade by the clock it gives ``pix_clk``. Outline, pins, abstract,
+GDS and netlist are the same for both, and so is everything counted in
+``pix_clk`` cycles: two pixels a cycle, eight cycles from pixel to flag, a
+frame of 16,384 cycles and a fit time of at most 3,912 cycles at 8 segments
+(7,800 at 16, section Fit time).
+
+============================== ====================================== ======================================
+item                           140 MHz grade                          175 MHz grade
+============================== ====================================== ======================================
+``pix_clk`` period             7.142 ns                               5.714 ns
+functional constraints         ``constraints/func.sdc``               ``constraints/func_175.sdc``
+sign-off configuration         ``signoff/kasungu_ate.toml``           ``signoff/kasungu_ate_175.toml``
+crossing and reset bounds      7.142 ns                               5.714 ns
+timing models                  ``kasungu_ate_CORNER.lib``             ``kasungu_ate_175_CORNER.lib``
+port budgets                   pixels in 3.2 ns, flags out 2.9 ns,    the same
+                               ring 16 ns each way, from the mean
+                               clock arrival
+scan shift                     ``constraints/shift.sdc``, both        the same
+                               clocks at 40 ns
+minimum reset length           160 ns, 23 ``pix_clk`` cycles          160 ns, 29 ``pix_clk`` cycles
+============================== ====================================== ======================================
+
+The neighbours' budgets stay in nanoseconds, because their registers and
+wires do not get faster with the clock. At 175 MHz a port path inside the
+block therefore keeps 1.428 ns less than at 140 MHz, and so does every
+``pix_clk`` path between registers.
+
+Constraints
+~~~~~~~~~~~
+
+Both grades share ``constraints/kasungu_ate.sdc``. Each grade's functional
+file sets its period and sources it, and the layout flow reads it with the
+175 MHz period. The crossings between the clocks and the reset ports are
+bounded by one functional ``pix_clk`` period, and the file takes that bound
+from the grade's period instead of a typed value. A reset copy that is
+slower than one period can reach the pixel side after the configuration
+toggle and mix old and new configuration bits (section Clocks, resets and
+crossings), so a 175 MHz file that kept 7.142 ns would pass sign-off and
+still be wrong. ``make bound-check`` reads each grade's functional file into
+the static timer and fails if any maximum delay differs from that grade's
+``pix_clk`` period. It was seen to fail on a 175 MHz file whose bound was
+typed at 7.142 ns, which is also one of the sign-off faults. The same
+bound holds the ring reset's path from the ring release flop to the held
+configuration copy (section Ring slice), which is otherwise only a
+``ring_clk`` recovery check of 40 ns.
+
+Scan shift keeps a bound of 7.142 ns for both grades. In shift both clocks
+run at 40 ns, no handshake crosses and the tester drives the resets, so the
+bound only has to keep the reset paths finite. At 5.714 ns the reset ports'
+spread to every flop would take the shift margin below the 2.0 ns that the
+shift mode is held to.
+
+Budgets at 175 MHz
+~~~~~~~~~~~~~~~~~~
+
+The table gives the slow corner, with 5% on-chip variation and 0.21 ns of
+setup uncertainty.
+
+=========================== ==========================================================================
+path                        budget at 5.714 ns
+=========================== ==========================================================================
+SRAM read into              access 5.25 to 5.40 ns, 5.58 ns with the derate, then 0.31 ns of setup at
+``rd_data_q``               the scan flop and the uncertainty: 6.10 ns in all. The SRAM clocks run
+                            ahead of the registers by about 0.7 ns (section Clock tree) to make up the
+                            difference and the wire.
+SRAM inputs                 address, data and mask have a negative setup (about −0.7 ns) and keep
+                            about the period despite the early clock. The enables need up to
+                            0.97 ns of setup, so a request into ``MEN``, ``WEN`` or ``REN`` has
+                            about 1.1 to 1.6 ns less than the period (+0.74 ns of slack, run 023).
+bin-update loop             select and a 32-bit add, 4.7 ns from clock to D with +0.35 ns of slack
+                            (run 023), not split. A change to the forwarding select must be closed
+                            at 5.714 ns again.
+divider loop                two 34-bit conditional subtracts, 4.7 ns from clock to D with the
+                            adders that synthesis picks for 5.714 ns (+0.39 ns, run 023)
+threshold multiply          a 24 x 5 multiply in one stage, the longest logic of the lanes
+clock-gate enables          the gate cells sit a gate and three levels above their registers, so an
+                            enable from a register has about 0.8 ns less than a register path
+synchronizers               the first stage has the period less clock-to-output and setup, about
+                            5.0 ns, to settle
+pixel inputs                5.714 − 3.2 − 0.21 ns less the register's setup (0.34 ns) and its clock
+                            offset from the mean, about 1.8 ns from the pin to D
+flag outputs                5.714 − 2.9 − 0.21 ns, about 2.6 ns from the register to the pin
+crossings and reset ports   5.714 ns from launch to capture, clock latency ignored
+fit time                    9,000 cycles are 51.4 µs at 175 MHz, against a frame of 93.6 µs
+=========================== ==========================================================================
+
+Closing the layout at 175 MHz
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4's layout, timed at 5.714 ns, missed setup by 0.380 ns on 144
+endpoints, mostly in the threshold multiply, the fit engine's
+multiply-accumulate and the divider loop (run record 022). Synthesis and
+layout for 5.714 ns closed these without an RTL change, so the RTL stays
+as frozen. The layout changed in these ways, each for a cause that a path
+report or a trial showed:
+
+=============================== ==================== ==================== ===============================================
+item                            release 1.4          release 1.5          why
+=============================== ==================== ==================== ===============================================
+synthesis and flow period       7.142 ns             5.714 ns             the faster grade sets every register path
+SRAM clock advance              0.5 ns               0.7 ns               the SRAM read above, +0.185 ns at sign-off
+setup repair aims               0.6 ns after the     0.15 ns after the    the repair's timing now foretells sign-off's;
+                                tree, 0.95 ns on     tree, 0.2 ns on      the old aims bought about 2,000 buffers at
+                                routes               routes               5.714 ns, past the instance ceiling
+registers in the clock stage    moved by the repair  held                 the repair moved 838 registers by over
+                                                                          100 µm from their leaves and doubled the
+                                                                          clock pins' slew
+test controls in the flow       setup and hold       hold only            sign-off never times a change of ``scan_en``
+                                timed                                     or ``scan_mode``
+SRAM tie cells                  one a pin, 1,584     shared by up to 8    the plan's sharing, 1,256 cells fewer
+                                                     pins within 20 µm,
+                                                     328
+output port nets                repaired freely      sizing only          the repair put two inverters between a flag
+                                                                          register and its pin
+=============================== ==================== ==================== ===============================================
+
+The clock tree is release 1.4's in every other respect. Its insertion target
+of 1.5 ns stays open, at 1.530 ns on the sign-off's extraction
+(``signoff/pending``).
+
+Power and supply at 175 MHz
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Power at the workload grows with the clock, since the same activity comes
+1.25 times as often. From release 1.4's 52.5 mW that gives about 65.6 mW.
+The release 1.5 layout reads 53.77 mW at 140 MHz and 66.19 mW at 175 MHz
+(run 023), against the targets of 58.0 and 72.0 mW. Its clock network
+reads 6.98 and 8.71 mW against 7.0 and 8.8 mW, so it has only 0.02 and
+0.09 mW in hand: the SRAM clock cells hang higher in the tree than in
+release 1.4, and any cell added to the tree can break the goal of both
+grades. That also rules out the smaller gate clusters that were tried for
+the insertion target (section Insertion). The static IR drop at 175 MHz is
+0.16% a rail, against 3%.
+
+Abstract
+~~~~~~~~
+
+The abstract LEF of release 1.5 has release 1.4's size, pins, layers and
+obstructions. Its ANTENNA statements (the partial metal, cut and diffusion
+areas of the port pins) follow the routes from each pin to the first cells
+inside, which every layout built anew changes, so the target is the LEF
+without them, and ``make lef-check`` compares that part with release 1.4's
+digest. The chip's antenna check must read the new file.
 
 ECO 1
 -----

@@ -31,6 +31,8 @@ run   commit    stage reached            instances    WNS (ns)  TNS (ns)  hold (
 019   3ce7aa2   clock power, trials (10) 31,069       +1.048    0         +0.128    0        --    2,249,921      `019 <019_clock_power.rst>`_
 020   2d47aa9   sign-off PASS, own FAIL  31,069       +1.048    0         +0.128    0        0     2,249,921      `020 <020_release.rst>`_
 021   2d47aa9   release sign-off, PASS   31,069       +1.048    0         +0.128    0        0     2,249,921      `020 <020_release.rst>`_
+022   2d47aa9   timing at 5.714 ns       31,069       -0.380    -20.32    +0.128    --       --    2,249,921      `022 <022_speed_grade.rst>`_
+023   50acc89   layout groups, 2 grades  31,620       +0.185    0         +0.125    0        --    2,249,921      `022 <022_speed_grade.rst>`_
 ===== ========= ======================== ============ ========= ========= ========= ======== ===== ============== ================================
 
 Instances are the standard cells of the layout, ties, antenna diodes and
@@ -39,7 +41,8 @@ out. This is the sign-off's placed-cell count, and ``make target-check``
 counts the same way since release 1.1. Runs 004 to 009, 012 and 015 give that
 count (runs 009, 012 and 015 for their last trial). Runs 015 to 018 are of the
 ECO configuration (release 1.3); runs 016 and 017 also ran release 1.2's. Run 019's figures are those of
-its trial 7, the release 1.4 layout. Runs 001 and 002 give the target check's count
+its trial 7, the release 1.4 layout. Runs 022 and 023 are timed at the 175 MHz grade's 5.714 ns;
+run 023 reads +1.613 ns at 7.142 ns. Runs 001 and 002 give the target check's count
 at global placement, which then included the SRAMs, and run 003 the layout
 flow's own count after global route.
 

@@ -1,16 +1,16 @@
 # Kasungu-ATE
 
 Kasungu-ATE is the segmented auto-threshold engine of a wafer-inspection
-image processor. Two pixel lanes arrive at 140 MHz. Each pixel's squared
-die-to-reference difference is added into a per-segment, per-gray-bin
-histogram in SRAM and, in the same cycle, compared with its segment's
-threshold `a + b·g`. After every 32-line frame a fit engine fits mean square
-against gray level by weighted least squares, with up to four rejection
-passes, and the new thresholds apply two frames later. The block is hardened
-flat in IHP SG13G2 (slow corner 1.08 V, 125 C) with eight two-port SRAMs and
-is placed four times on the chip.
+image processor. Two pixel lanes arrive at 140 MHz, or at 175 MHz in the
+faster speed grade. Each pixel's squared die-to-reference difference is
+added into a per-segment, per-gray-bin histogram in SRAM and, in the same
+cycle, compared with its segment's threshold `a + b·g`. After every 32-line
+frame a fit engine fits mean square against gray level by weighted least
+squares, with up to four rejection passes, and the new thresholds apply two
+frames later. The block is hardened flat in IHP SG13G2 (slow corner 1.08 V,
+125 C) with eight two-port SRAMs and is placed four times on the chip.
 
-![routed layout of release 1.4: the eight SRAMs in two stacks in the west half, the logic in the channels, the centre band and the east half, the TopMetal1 and Metal5 grid over all](runs/pictures/020_layout.png)
+![routed layout of release 1.5: the eight SRAMs in two stacks in the west half, the logic in the channels, the centre band and the east half, the TopMetal1 and Metal5 grid over all](runs/pictures/022_layout.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers
 are in [doc/interface.rst](doc/interface.rst), the review of the plan is
@@ -19,50 +19,52 @@ team are [doc/integration.rst](doc/integration.rst).
 
 ## Targets and results
 
-Release 1.4 is release 1.3's function (release 1.2 with the flag counts of
-ECO 1, now in the RTL) at less power: the registers that seldom load sit
-behind clock gates, and the clock tree is designed for power. Figures come
-from the release run of release 1.4 (run 021, `signoff run
-signoff/kasungu_ate.toml --release` on a clean clone of commit 2d47aa9),
-recorded in [runs/020_release.rst](runs/020_release.rst) and
+Release 1.5 is release 1.4's function and RTL in one new layout, signed off
+in two speed grades: `pix_clk` at 140 MHz (`signoff/kasungu_ate.toml`) and
+at 175 MHz (`signoff/kasungu_ate_175.toml`), with the same outline, pins and
+port budgets. Figures come from run 023 (run record 022)
+([runs/022_speed_grade.rst](runs/022_speed_grade.rst)) on main at commit
+50acc89, whose layout the release runs rebuild, and from
 [runs/signoff.csv](runs/signoff.csv), unless the source column says
-otherwise. Run 020 is the `make signoff` of the same clone.
+otherwise.
 
-| target | specification | measured | source |
+| target | specification | 140 MHz grade | 175 MHz grade | source |
+|---|---|---|---|---|
+| clock at slow_1p08V_125C | 140 MHz (7.142 ns); 175 MHz (5.714 ns) | setup +1.613 ns (func), +2.945 ns (shift) | setup +0.185 ns (func), +2.945 ns (shift) | sign-off, extracted, 5% OCV |
+| hold | no violation at any corner | +0.125 ns (fast corner) | +0.125 ns | sign-off |
+| throughput | 2 pixels a cycle | 2.0 (`bench_pixels_per_cycle`) | 2.0 | bench, workload run |
+| fit time | at most 9,000 cycles | 3,037 in the sustained run; worst case 3,912 at 8 segments, 5,856 at 12, 7,800 at 16 | the same in cycles (51.4 µs of the 93.6 µs frame at most) | bench; `make fit-time` |
+| pixel to flag latency | fixed, at most 8 cycles | exactly 8 for every beat | the same | bench and `make target-check` |
+| directed one-bin moments | bit-exact | count 32,768 and sum 8,556,412,928 exact | the same | bench, `one_bin` run |
+| size | about 30,000 placed instances | 31,620 placed instances (+5.4%), 24,224 synthesis cells | one layout | sign-off |
+| SEGMENTS | 8 to 16, nearest the size | 8 | 8 | run 001 |
+| outline | 53% at about 2.2:1, fixed at RTL freeze | core 2,220.96 x 1,013.04 µm, die 2,241.12 x 1,035.72 µm (goal at most 2,321,200 µm²) | one layout | flow, sign-off |
+| pins | west pixels, east flags, north ring, scan and clocks | all 154 where the committed pin plan puts them | one layout | floorplan check, `make views-check` |
+| port skew | at most 0.5 ns on pix_clk | 0.043 ns (slow corner) | 0.043 ns | sign-off |
+| SRAMs | eight two-port | 4 x 256x16, 4 x 256x32, in two 2 x 2 stacks | one layout | layout |
+| routing layers | Metal1 to Metal5, grid on Metal5 and TopMetal1 | no signal above Metal5, nothing on TopMetal2 | one layout | sign-off routing, `make tm2-check` |
+| static IR drop | at most 3% per rail | to be run by the release (run record 024) | 0.16% at 66.2 mW | sign-off |
+| DRC, LVS | clean, no waiver | to be run by the release (run record 024) | | sign-off |
+| scan | full scan, seven balanced pix_clk chains and one ring_clk chain | 598 to 600 flops (0.33%), 205 on ring_clk; every chain shifts | one netlist | `make scan-check` on the final netlist |
+| coverage | 90% of lines and branches | to be run by the release (run record 024) | | sign-off |
+| mutants | 26 of 30 all, 14 of 20 control | to be run by the release (run record 024) | | sign-off |
+
+Release 1.5's own targets, as sign-off goals of each configuration where the
+command measures the figure and own checks where it does not:
+
+| release 1.5 target | release 1.4 (run 021) | release 1.5 | source |
 |---|---|---|---|
-| clock | 140 MHz (7.142 ns) at slow_1p08V_125C | setup +1.048 ns (func), +2.487 ns (shift) | sign-off, extracted, 5% OCV |
-| hold | no violation at any corner | +0.128 ns (fast corner) | sign-off |
-| throughput | 2 pixels a cycle | 2.0 (`bench_pixels_per_cycle`) | bench, workload run |
-| fit time | at most 9,000 cycles | 3,037 in the sustained run; worst case 3,912 at 8 segments, 5,856 at 12, 7,800 at 16 | bench; `make fit-time` (run 020) |
-| pixel to flag latency | fixed, at most 8 cycles | exactly 8 for every beat | bench and `make target-check` |
-| directed one-bin moments | bit-exact | count 32,768 and sum 8,556,412,928 exact | bench, `one_bin` run |
-| flag counts | per lane and frame, saturating, with a frame sequence | bit-exact in every run, saturation on both lanes | bench |
-| size | about 30,000 placed instances | 31,069 placed instances (+3.6%), 23,946 synthesis cells | sign-off |
-| SEGMENTS | 8 to 16, nearest the size | 8 | run 001 |
-| outline | 53% at about 2.2:1, fixed at RTL freeze | core 2,220.96 x 1,013.04 µm, die 2,241.12 x 1,035.72 µm (2,321,173 µm², goal at most 2,321,200) | flow, sign-off |
-| pins | west pixels, east flags, north ring, scan and clocks | all 154 where the committed pin plan puts them | floorplan check, `make views-check` |
-| port skew | at most 0.5 ns on pix_clk | 0.056 ns (slow corner) | sign-off |
-| SRAMs | eight two-port | 4 x 256x16, 4 x 256x32, in two 2 x 2 stacks | layout |
-| routing layers | Metal1 to Metal5, grid on Metal5 and TopMetal1 | no signal above Metal5, nothing on TopMetal2 | sign-off routing, `make tm2-check` |
-| static IR drop | at most 3% per rail | 0.14% at 52.5 mW | sign-off |
-| DRC, LVS | clean, no waiver | 0 markers with all 862 rules of the kit (run 020), LVS clean | sign-off; the release run (over 10,000 cells) leaves out the kit's extra rules |
-| scan | full scan, seven balanced pix_clk chains and one ring_clk chain | 598 to 599 flops (0.17%), 205 on ring_clk; every chain shifts | `make scan-check` on the final netlist (run 020) |
-| coverage | 90% of lines and branches | 99.3% lines, 97.9% branches | sign-off |
-| mutants | 26 of 30 all, 14 of 20 control | 30 of 30, 14 of 20 control | sign-off |
-
-Release 1.4's own targets, set for the power work and measured by the same
-runs:
-
-| release 1.4 target | release 1.3 (run 018) | release 1.4 | source |
-|---|---|---|---|
-| power at the workload at most 58.0 mW | 62.9 mW | 52.5 mW | sign-off goals |
-| clock network power at most 7.0 mW | 11.4 mW | 6.6 mW | sign-off goals |
-| largest pix_clk register insertion at slow at most 1.5 ns | 2.058 ns | **1.679 ns, not met** (1.646 ns on the views) | `make clock-check`, `signoff/pending` |
-| setup at slow at least +0.90 ns func, +2.0 ns shift | +1.002, +2.316 ns | +1.048, +2.487 ns | sign-off goals |
-| hold at fast at least +0.10 ns | +0.112 ns | +0.128 ns | sign-off goals |
-| sign-off clock skew at most 0.2 ns, port skew at most 0.1 ns | 0.175, 0.057 ns | 0.153, 0.056 ns | sign-off goals |
-| at most 32,076 placed instances | 32,076 | 31,069 | sign-off goals |
-| abstract LEF byte for byte release 1.3's | | **not met**: equal but for its ANTENNA statements | `make lef-check`, `signoff/pending` |
+| setup at slow, func, 175 MHz grade at least +0.05 ns | -0.380 ns (timed at 5.714 ns) | +0.185 ns | sign-off goals, 175 MHz |
+| setup at slow, func, 140 MHz grade at least +0.90 ns | +1.048 ns | +1.613 ns | sign-off goals, 140 MHz |
+| setup at slow, shift, at least +2.0 ns; hold at fast, both modes and grades, at least +0.10 ns | +2.487; +0.128 ns | +2.945; +0.125 ns | sign-off goals, both |
+| power at the workload at 175 MHz at most 72.0 mW, clock network 8.8 mW | | 66.19; 8.71 mW | sign-off goals, 175 MHz |
+| power at the workload at 140 MHz at most 58.0 mW, clock network 7.0 mW | 52.46; 6.59 mW | 53.77; 6.98 mW | sign-off goals, 140 MHz |
+| sign-off clock skew at most 0.2 ns, port skew at most 0.1 ns, both grades | 0.153; 0.056 ns | 0.113; 0.043 ns | sign-off goals, both |
+| static IR drop at 175 MHz at most 3% a rail | 0.14% at 140 MHz | 0.16% | sign-off limit |
+| at most 32,076 placed instances, SEGMENTS 8 | 31,069; 8 | 31,620; 8 | sign-off goals, both |
+| abstract LEF, pin plan and outline equal to release 1.4's in size, pins, layers and obstructions | | equal, ANTENNA statements aside | `make lef-check`, `make views-check` |
+| crossing and reset bounds of each grade's functional constraints equal to its period | | 7.142 and 5.714 ns | `make bound-check` |
+| largest pix_clk register insertion at slow at most 1.5 ns (release 1.4's target) | 1.679 ns | **1.530 ns, not met** (1.493 ns on the views) | `make clock-check`, `signoff/pending` |
 
 Instances are the standard cells of the layout, ties, antenna diodes and
 clock and repair buffers included, with fill cells and the eight SRAMs left
@@ -70,54 +72,49 @@ out, as the sign-off and `make target-check` count them.
 
 ## Status
 
-Release 1.4 is **not signed off**. The sign-off command ends `SIGNOFF
-PASS` on it, in the full `make signoff` (run 020, 31 passed, DRC with all
-862 rules) and in the release run (run 021, lock and record compared), but
-`make checks` fails on two own targets, which stay open in
+Release 1.5 is **not signed off** yet: its release runs from a clean clone
+(run record 024) have not been made at this commit. On run 023 (run record
+022) every sign-off group that judges a layout passes at both grades, and
+`make checks` passes but for `clock-check`, whose target stays open in
 [signoff/pending](signoff/pending):
 
 * `clock_insertion`: the largest pix_clk register insertion at the slow
-  corner is 1.679 ns against 1.5 ns. The tree builder balances every branch
-  to the deepest, which are the fit engine's gate copies: 0.79 ns to reach
-  them and 0.85 ns for a gate and three levels below it. Four attempts,
-  each with its cause in run record 019, either left it above 1.6 ns or
-  lowered it only by 0.1 ns at the cost of clock power, skew or port skew
-  past their own targets.
-* `abstract_lef`: the abstract differs from release 1.3's only in the
-  antenna areas of the port pins, which follow the routes inside a layout
-  built anew; size, pins, layers and obstructions are the same.
+  corner is 1.530 ns against 1.5 ns (1.679 ns on release 1.4). The tree is
+  release 1.4's design, and four attempts on it (run record 019) missed the
+  target or broke other clock targets.
 
-Release 1.3 (commit 2463b55) stays **signed off** and builds from a clean
-checkout of its own commit, which holds the ECO's patches, layout steps,
-configuration and make targets. Main builds release 1.4.
+Release 1.4 (commit 2d47aa9) builds from a clean checkout of its own
+commit. Release 1.3 (commit 2463b55) stays **signed off** and builds from its
+own commit, which holds ECO 1's patches and layout steps.
 
 Closed, with the run of each figure:
 
-* the power work (run record 019): the sign-off's power at the workload
-  split by unit and class (`make power-table`); nine clock gates on the
-  registers that the table showed clocked in every cycle but seldom loading
-  (the coefficient store's two sets, the configuration copies, the flag
-  counts, the read-back holding register and the bank selects' write
-  registers), with the locked testbench, coverage and mutants passing; and
-  the clock tree designed in the specification's section Clock tree (gates
-  copied to their register clusters, small leaves, no inverters, a trunk of
-  600 µm steps), with its review (rows C1 to C3);
-* ECO 1's function folded into `rtl/` and `tb/` unchanged (release 1.3's
-  patches), so the lock compares equal;
+* the 175 MHz grade (run record 022): its locked limits and configuration,
+  functional constraints for each grade whose crossing and reset bounds are
+  taken from the grade's period (`make bound-check`, seen to fail on a bound
+  typed at 7.142 ns), the path table of release 1.4 at 5.714 ns by path
+  class, and a layout closed at 5.714 ns without an RTL change: SRAM clocks
+  0.7 ns ahead, setup aims of 0.15 and 0.2 ns, registers held through the
+  repair after the tree, the test controls' setup paths out of the flow's
+  constraints, SRAM ties shared and the output port nets kept from the
+  repair's inverters;
+* the hand-off views of both grades (`make views`): one GDS, LEF, netlist
+  and SPEF set, SDC files of `func`, `func_175` and `shift`, and Liberty
+  models of both grades at three corners, with their agreement check;
+* the abstract target of release 1.4, corrected in the specification: the
+  LEF equals release 1.4's but for its ANTENNA statements (`make lef-check`);
+* the power work of release 1.4 (run record 019), ECO 1 folded into `rtl/`
+  and `tb/`, and everything closed in earlier releases;
 * the full RTL at full size, the reference model and the self-checking
   testbench (twelve runs), the design review cases R1 to R10, S1 to S4, S1a,
-  T1, T2, F1 to F3, E1 to E7 and C1 to C3, each with its covering run;
-* the size, the fit time, the pin plan and the east half's floorplan of
-  release 1.2 (run records 009 and 012);
-* every sign-off check, in both modes at every corner (run 020);
+  T1, T2, F1 to F3, E1 to E7, C1 to C3, G1 to G5 and V1 to V9, each with its
+  covering run or test;
 * the project's own checks (`make checks`), each seen to fail on a bad
   input: scan shift through every chain of the final netlist, no unknown
   control output after reset on the RTL, the synthesized and the final
   netlist, TopMetal2 spacing (TM2.bR), SEGMENTS, instance count and latency,
-  the register insertion, the abstract LEF, the worst-case fit time, and
-  the formal checks of four control mutants;
-* the hand-off views (`make views`) of both modes and three corners, and
-  their agreement check, which includes the pin plan.
+  the register insertion, the abstract LEF, the grades' bounds, the
+  worst-case fit time, and the formal checks of four control mutants.
 
 Not checked: metal density. The block draws filler cells and no metal fill,
 and its density is left to the chip's fill step (integration notes, section
@@ -125,11 +122,13 @@ Metal fill and density).
 
 Not applicable: flat timing across a hierarchy (the block is one flat level),
 and a clock-path slew check of our own, because the constraints set no
-`set_max_transition -clock_path` (the command's clock slew is 60 ps).
+`set_max_transition -clock_path` (the command's clock slew is 57 ps).
 
 Known weaknesses, found by reasoning, a review or trials and not by a
 failing test:
 
+* The clock network at 140 MHz is 6.98 mW against its 7.0 mW target, so any
+  later change to the tree or the SRAM clocks can take it over.
 * No test models metastability. A toggle and the other domain's reset
   synchronizer that resolve a cycle apart could break the "clear before
   toggle" ordering for one cycle; the clear then follows and restores the
@@ -139,9 +138,7 @@ failing test:
 * Nothing but the reset bypass and ordinary traffic is simulated with
   `scan_mode` at 1.
 * Six control mutants survive the sign-off's draw (94, 95, 99, 102, 109 and
-  110 at release 1.4), the same six changes as at releases 1.1 to 1.3. None
-  is in the logic that the new clock gates added; the draw's mutants that
-  hold a new gate open were proved equal by the command and redrawn. The
+  110 at release 1.4), the same six changes as at releases 1.1 to 1.3. The
   formal checks of `make mutant-proofs` cover the scan's `b_valid`, the lane
   1 read in the fit phase, the pass register's fit arm and lane 1's read
   enable under stated assumptions (run record 005), and the merge count
@@ -151,20 +148,67 @@ failing test:
   fit engine drives zeros on its write address and data in every other
   cycle; a later change that broke that would change only SRAM pins while
   no write is enabled.
-* The sign-off's RTL-to-netlist check rests 68 of its 15,201 compare points
-  (bits of the multiply-accumulate unit's product) on random runs instead of
-  proving them (run 020); CI's equivalence check proves them.
+* The sign-off's RTL-to-netlist check rests some compare points (bits of
+  the multiply-accumulate unit's product) on random runs instead of proving
+  them; CI's equivalence check proves them.
 * The flow's port step moves only west and east port registers that come
   late; the scan-chain ends and early registers are left to the sign-off's
   port skew goal (review row C1).
-* Twice, in trials on other settings, an antenna diode of the global-route
-  stage landed beside a held clock tree cell and the placement check stopped
-  the stage (run record 019); the release settings do not meet it.
+* Twice, in release 1.4's trials on other settings, an antenna diode of the
+  global-route stage landed beside a held clock tree cell and the placement
+  check stopped the stage (run record 019); the release settings do not meet
+  it.
+* The flow's constraints drop the setup paths of `scan_en` and `scan_mode`,
+  which sign-off never times; a chip test that changed either at speed
+  would need its own timing.
 * `frame_sequence` wraps after 2^32 frames, which no test reaches.
 * The fit-time test drives one worst case. The schedule is fixed (73 cycles
   a pass whatever the data), so four passes in every segment is the longest
   fit, but the test would not notice a later change that made the time
   depend on the data.
+
+## Release 1.5
+
+Release 1.5 is the commit whose layout passes the release runs of run record
+023. Changed since release 1.4 (commit 2d47aa9):
+
+* constraints and configuration: the 175 MHz grade's limits, configuration
+  and functional constraints, with the crossing and reset bounds of each
+  grade taken from its period (shift keeps 7.142 ns, with its reason), and
+  `make signoff` running both grades side by side;
+* layout, closed at 5.714 ns: SRAM clocks 0.7 ns ahead of the registers,
+  setup aims of 0.15 and 0.2 ns with the router's timing aimed at the
+  sign-off's, registers held through the repair after the tree, the test
+  controls' setup paths out of the flow's constraints, SRAM ties shared by
+  up to eight pins within 20 µm, and the lanes' output port nets kept from
+  the repair;
+* checks: `make bound-check` with its fault, `make lef-check` against
+  release 1.4's abstract without its ANTENNA statements, and CI's early
+  sign-off of the 175 MHz grade;
+* views: SDC and timing models of both grades;
+* documents: the specification's section Speed grades, review rows G1 to G5
+  and V1 to V9 (the review of that section, which added the bound on the
+  ring reset's path to the held configuration copy), the integration notes'
+  section Release 1.5, and run record 022.
+
+The RTL and the testbench did not change.
+
+| figure | release 1.4 (run 021) | release 1.5, 140 MHz (run 023) | release 1.5, 175 MHz (run 023) |
+|---|---|---|---|
+| placed instances | 31,069 | 31,620 | one layout |
+| synthesis cells | 23,946 | 24,224 | |
+| setup, func, slow | +1.048 ns | +1.613 ns | +0.185 ns |
+| setup, shift, slow | +2.487 ns | +2.945 ns | +2.945 ns |
+| hold, fast | +0.128 ns | +0.125 ns | +0.125 ns |
+| clock skew (sign-off) | 0.153 ns | 0.113 ns | 0.113 ns |
+| port skew, pix_clk | 0.056 ns | 0.043 ns | 0.043 ns |
+| clock slew | 60 ps | 57 ps | 57 ps |
+| pix_clk register insertion, slow (views) | 1.486 to 1.646 ns | 1.345 to 1.493 ns | the same |
+| cell area | 538,008 µm² | 536,730 µm² | |
+| wire length | 2,023 mm | 2,285 mm | |
+| power at the workload | 52.5 mW | 53.8 mW | 66.2 mW |
+| power: SRAMs, flops, clock, logic | 25.7, 14.9, 6.6, 5.3 mW | 25.7, 15.1, 7.0, 6.0 mW | 31.7, 18.5, 8.7, 7.3 mW |
+| static IR drop | 0.14% | | 0.16% |
 
 ## Release 1.4
 
@@ -346,6 +390,10 @@ branches toggling in under 1% of their cycles, about 5.6 mW of register
 and clock power. The ports, items, latencies and flags did not change, and
 the locked testbench passes unchanged.
 
+Release 1.5 did not change the RTL: the path table of release 1.4's layout
+at 5.714 ns named no class that synthesis and repair for the faster clock
+could not close (run record 022).
+
 ## Building
 
 The project needs the `signoff` command (the sign-off; only `SIGNOFF PASS`
@@ -357,22 +405,23 @@ platform, OpenROAD, KLayout, Yosys with SymbiYosys and z3, and Verilator. The ki
 
 | command | result |
 |---|---|
-| `bash .ci/run` | the test command: locked limits, bench, coverage and mutants, synthesis and layout through global placement with its checks, equivalence of the placed netlist, early sign-off, own checks, worst-case fit time, formal mutant checks |
+| `bash .ci/run` | the test command: locked limits, bench, coverage and mutants, synthesis and layout through global placement with its checks, both grades' bounds, equivalence of the placed netlist, early sign-off of both grades, own checks, worst-case fit time, formal mutant checks |
 | `make synth` | netlist in `build/synth` |
 | `make layout` | floorplan and global placement with scan stitched, pictures |
 | `make gds` | clock tree, routing, repair, fill and GDS in `build/flow` (`final.def`, `final.gds`, `final.v`) |
 | `make equivalence NETLIST=...` | proves a netlist equal to the RTL |
-| `make checks` | the own checks, `make clock-check`, `make lef-check`, `make fit-time` and `make mutant-proofs` among them |
+| `make checks` | the own checks, `make clock-check`, `make lef-check`, `make bound-check`, `make fit-time` and `make mutant-proofs` among them |
+| `make bound-check` | each grade's functional crossing and reset bounds against its `pix_clk` period |
 | `make fit-time` | worst-case fit time at 8, 12 and 16 segments (four passes in every segment) |
 | `make mutant-proofs` | formal checks of four control mutants that the sign-off analysis leaves undecided (SymbiYosys) |
 | `make register-report` | registers that synthesis would drop as redundant, by module |
-| `make views` | GDS, abstract LEF, netlist, SPEF and Liberty per corner, SDC per mode in `build/views` |
-| `make views-report` | pin map, port slack and clock insertion of the views at each corner |
+| `make views` | GDS, abstract LEF, netlist, SPEF per corner, Liberty per grade and corner, SDC per mode and grade in `build/views` |
+| `make views-report` | pin map, port slack and clock insertion of the views for each grade and corner |
 | `make clock-report [CLOCK_STAGE=...] [CLOCK_SPEF_DIR=...]` | clock tree cells by level, insertion and slew at slow and fast |
 | `make power-table [POWER_FROM=...]` | the sign-off's power at the workload by unit and class, clock gates and tree |
 | `make unit-picture congestion-picture clock-picture` | placement by unit, global-route usage and clock trees in `build/flow/pictures` |
 | `make unit-cells` | cells and area of each unit from a synthesis that keeps the modules |
-| `make signoff` | every stage from a clean checkout, the views, the full sign-off and the own checks |
+| `make signoff` | every stage from a clean checkout, the views, the full sign-off of both grades side by side and the own checks |
 
 `build/` may be a link to a cache folder. Every stage keeps a stamp of its
 inputs' content and is redone only when that changes. Run records are in
