@@ -13,9 +13,11 @@ register ring on ``ring_clk`` (25 MHz) sits on the north edge with the
 clocks, resets and scan ports. These notes give the chip team what we hand
 over and what the block expects from the chip.
 
-Unless a table says otherwise, every figure comes from run 023 (run record 022),
-which signed off the release 1.5 layout at both grades, and from ``make
-views-report`` on its views under each grade's functional constraints. The
+Unless a table says otherwise, every figure comes from run 023 (run record
+022), which timed the release 1.5 layout at both grades and measured its
+power, and from ``make views-report`` on its views under each grade's
+functional constraints. The release runs 024 to 026 (run record 024) rebuilt
+the same layout and read the same sign-off figures. The
 pins are those of release 1.1, fixed by a committed plan, which is the pin
 map below.
 
@@ -80,8 +82,9 @@ Run 023 timed both grades and measured their power, and at 175 MHz it also
 checked placement, routing, antenna rules, the supply grid and the static
 IR drop. It did not run the design rule and layout-versus-schematic checks,
 the equivalence check, the gate-level simulation or the testbench on this
-layout. The release runs (run record 024) are to repeat the sign-off in
-full on the same layout.
+layout. The release runs of run record 024 (runs 024 to 026) repeated the
+sign-off in full on the same layout, rebuilt byte for byte from a clean
+clone, and passed at both grades with DRC of all 862 rules and LVS clean.
 
 Release 1.4
 -----------

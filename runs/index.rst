@@ -33,6 +33,10 @@ run   commit    stage reached            instances    WNS (ns)  TNS (ns)  hold (
 021   2d47aa9   release sign-off, PASS   31,069       +1.048    0         +0.128    0        0     2,249,921      `020 <020_release.rst>`_
 022   2d47aa9   timing at 5.714 ns       31,069       -0.380    -20.32    +0.128    --       --    2,249,921      `022 <022_speed_grade.rst>`_
 023   50acc89   layout groups, 2 grades  31,620       +0.185    0         +0.125    0        --    2,249,921      `022 <022_speed_grade.rst>`_
+024   cf7b94b   sign-off PASS x2, own    31,620       +0.185    0         +0.125    0        0     2,249,921      `024 <024_release.rst>`_
+                FAIL
+025   cf7b94b   release 140 MHz, PASS    31,620       +1.613    0         +0.125    0        0     2,249,921      `024 <024_release.rst>`_
+026   cf7b94b   release 175 MHz, PASS    31,620       +0.185    0         +0.125    0        0     2,249,921      `024 <024_release.rst>`_
 ===== ========= ======================== ============ ========= ========= ========= ======== ===== ============== ================================
 
 Instances are the standard cells of the layout, ties, antenna diodes and
@@ -41,8 +45,8 @@ out. This is the sign-off's placed-cell count, and ``make target-check``
 counts the same way since release 1.1. Runs 004 to 009, 012 and 015 give that
 count (runs 009, 012 and 015 for their last trial). Runs 015 to 018 are of the
 ECO configuration (release 1.3); runs 016 and 017 also ran release 1.2's. Run 019's figures are those of
-its trial 7, the release 1.4 layout. Runs 022 and 023 are timed at the 175 MHz grade's 5.714 ns;
-run 023 reads +1.613 ns at 7.142 ns. Runs 001 and 002 give the target check's count
+its trial 7, the release 1.4 layout. Runs 022 to 024 and 026 are timed at the 175 MHz grade's
+5.714 ns; runs 023 and 024 read +1.613 ns at 7.142 ns, as run 025 does. Runs 001 and 002 give the target check's count
 at global placement, which then included the SRAMs, and run 003 the layout
 flow's own count after global route.
 

@@ -22,9 +22,11 @@ team are [doc/integration.rst](doc/integration.rst).
 Release 1.5 is release 1.4's function and RTL in one new layout, signed off
 in two speed grades: `pix_clk` at 140 MHz (`signoff/kasungu_ate.toml`) and
 at 175 MHz (`signoff/kasungu_ate_175.toml`), with the same outline, pins and
-port budgets. Figures come from run 023 (run record 022)
-([runs/022_speed_grade.rst](runs/022_speed_grade.rst)) on main at commit
-50acc89, whose layout the release runs rebuild, and from
+port budgets. Figures come from the release runs of release 1.5 on a clean
+clone of commit cf7b94b: `signoff run signoff/kasungu_ate.toml --release`
+(run 025) and `signoff run signoff/kasungu_ate_175.toml --release` (run
+026), recorded in [runs/024_release.rst](runs/024_release.rst) with the
+`make signoff` of the same clone (run 024), and in
 [runs/signoff.csv](runs/signoff.csv), unless the source column says
 otherwise.
 
@@ -33,7 +35,7 @@ otherwise.
 | clock at slow_1p08V_125C | 140 MHz (7.142 ns); 175 MHz (5.714 ns) | setup +1.613 ns (func), +2.945 ns (shift) | setup +0.185 ns (func), +2.945 ns (shift) | sign-off, extracted, 5% OCV |
 | hold | no violation at any corner | +0.125 ns (fast corner) | +0.125 ns | sign-off |
 | throughput | 2 pixels a cycle | 2.0 (`bench_pixels_per_cycle`) | 2.0 | bench, workload run |
-| fit time | at most 9,000 cycles | 3,037 in the sustained run; worst case 3,912 at 8 segments, 5,856 at 12, 7,800 at 16 | the same in cycles (51.4 µs of the 93.6 µs frame at most) | bench; `make fit-time` |
+| fit time | at most 9,000 cycles | 3,037 in the sustained run; worst case 3,912 at 8 segments, 5,856 at 12, 7,800 at 16 | 3,110 in the sustained run; the same worst case in cycles (22.4 µs at 8 segments) | bench; `make fit-time` (run 024) |
 | pixel to flag latency | fixed, at most 8 cycles | exactly 8 for every beat | the same | bench and `make target-check` |
 | directed one-bin moments | bit-exact | count 32,768 and sum 8,556,412,928 exact | the same | bench, `one_bin` run |
 | size | about 30,000 placed instances | 31,620 placed instances (+5.4%), 24,224 synthesis cells | one layout | sign-off |
@@ -43,11 +45,11 @@ otherwise.
 | port skew | at most 0.5 ns on pix_clk | 0.043 ns (slow corner) | 0.043 ns | sign-off |
 | SRAMs | eight two-port | 4 x 256x16, 4 x 256x32, in two 2 x 2 stacks | one layout | layout |
 | routing layers | Metal1 to Metal5, grid on Metal5 and TopMetal1 | no signal above Metal5, nothing on TopMetal2 | one layout | sign-off routing, `make tm2-check` |
-| static IR drop | at most 3% per rail | to be run by the release (run record 024) | 0.16% at 66.2 mW | sign-off |
-| DRC, LVS | clean, no waiver | to be run by the release (run record 024) | | sign-off |
+| static IR drop | at most 3% per rail | 0.13% at 53.8 mW | 0.16% at 66.2 mW | sign-off |
+| DRC, LVS | clean, no waiver | 0 markers with all 862 rules of the kit (run 024), LVS clean | the same layout, 0 markers, LVS clean | sign-off; the release runs (over 10,000 cells) leave out the kit's extra rules |
 | scan | full scan, seven balanced pix_clk chains and one ring_clk chain | 598 to 600 flops (0.33%), 205 on ring_clk; every chain shifts | one netlist | `make scan-check` on the final netlist |
-| coverage | 90% of lines and branches | to be run by the release (run record 024) | | sign-off |
-| mutants | 26 of 30 all, 14 of 20 control | to be run by the release (run record 024) | | sign-off |
+| coverage | 90% of lines and branches | 99.3% lines, 97.9% branches | the same | sign-off |
+| mutants | 26 of 30 all, 14 of 20 control | 30 of 30, 14 of 20 control | the same | sign-off |
 
 Release 1.5's own targets, as sign-off goals of each configuration where the
 command measures the figure and own checks where it does not:
@@ -72,16 +74,19 @@ out, as the sign-off and `make target-check` count them.
 
 ## Status
 
-Release 1.5 is **not signed off** yet: its release runs from a clean clone
-(run record 024) have not been made at this commit. On run 023 (run record
-022) every sign-off group that judges a layout passes at both grades, and
-`make checks` passes but for `clock-check`, whose target stays open in
+Release 1.5 is **not signed off**. The sign-off command ends `SIGNOFF PASS`
+on both grades in the full `make signoff` (run 024: 31 passed at 140 MHz and
+30 at 175 MHz, DRC with all 862 rules) and in the release run of each
+configuration (runs 025 and 026, lock and record compared), but `make
+checks` fails on one own target, which stays open in
 [signoff/pending](signoff/pending):
 
 * `clock_insertion`: the largest pix_clk register insertion at the slow
   corner is 1.530 ns against 1.5 ns (1.679 ns on release 1.4). The tree is
   release 1.4's design, and four attempts on it (run record 019) missed the
-  target or broke other clock targets.
+  target or broke other clock targets; the clock power that smaller gate
+  clusters would cost is no longer there (6.98 mW against 7.0 mW at
+  140 MHz).
 
 Release 1.4 (commit 2d47aa9) builds from a clean checkout of its own
 commit. Release 1.3 (commit 2463b55) stays **signed off** and builds from its
@@ -169,8 +174,11 @@ failing test:
 
 ## Release 1.5
 
-Release 1.5 is the commit whose layout passes the release runs of run record
-023. Changed since release 1.4 (commit 2d47aa9):
+Release 1.5 is commit cf7b94b. From a clean clone of it with an empty
+`build/`, `make signoff` (run 024) and `signoff run ... --release` for each
+configuration (runs 025 and 026) were run, and all three are recorded in
+[runs/024_release.rst](runs/024_release.rst). Changed since release 1.4
+(commit 2d47aa9):
 
 * constraints and configuration: the 175 MHz grade's limits, configuration
   and functional constraints, with the crossing and reset bounds of each
@@ -193,7 +201,7 @@ Release 1.5 is the commit whose layout passes the release runs of run record
 
 The RTL and the testbench did not change.
 
-| figure | release 1.4 (run 021) | release 1.5, 140 MHz (run 023) | release 1.5, 175 MHz (run 023) |
+| figure | release 1.4 (run 021) | release 1.5, 140 MHz (run 025) | release 1.5, 175 MHz (run 026) |
 |---|---|---|---|
 | placed instances | 31,069 | 31,620 | one layout |
 | synthesis cells | 23,946 | 24,224 | |
@@ -208,7 +216,9 @@ The RTL and the testbench did not change.
 | wire length | 2,023 mm | 2,285 mm | |
 | power at the workload | 52.5 mW | 53.8 mW | 66.2 mW |
 | power: SRAMs, flops, clock, logic | 25.7, 14.9, 6.6, 5.3 mW | 25.7, 15.1, 7.0, 6.0 mW | 31.7, 18.5, 8.7, 7.3 mW |
-| static IR drop | 0.14% | | 0.16% |
+| static IR drop | 0.14% | 0.13% | 0.16% |
+| coverage, lines and branches | 99.3%, 97.9% | 99.3%, 97.9% | the same |
+| mutants, all and control | 30/30, 14/20 | 30/30, 14/20 | the same |
 
 ## Release 1.4
 
