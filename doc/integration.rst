@@ -213,6 +213,27 @@ A missing file or an SDC line that the check cannot read fails it too.
   sed -i '/^set_input_delay .* -min .*{ring_in_data\[3\]}/d' build/checks/views/kasungu_ate_func.sdc
   make views-check VIEWS_CHECKED=build/checks/views
 
+The LEF's antenna data of the signal pins, summed over the layers of each
+pin, by group (run 024's ``kasungu_ate.lef``, µm²). Outputs give the
+diffusion area of the cell that drives the pin, inputs the gate area that
+the pin reaches, and every pin gives the metal area of its route up to the
+first cell inside. The chip's antenna check must read these, not release
+1.4's:
+
+=============== ===== ========================== ================== ===============
+pins            count partial metal area          diffusion area     gate area
+=============== ===== ========================== ================== ===============
+pixel inputs    56    2.30 to 17.06              --                 0.109 to 0.181
+flag outputs    40    1.80 to 56.61              0.632 to 0.709     --
+ring inputs     18    0.05 to 31.35              --                 0.109 to 0.213
+ring outputs    18    0.05 to 27.33              0.709              --
+scan inputs     8     0.05 to 3.46               --                 0.213
+scan outputs    8     10.40 to 130.62            0.707 to 2.827     --
+test controls   2     0.05 to 7.92               --                 0.181 to 0.725
+resets          2     2.21 to 27.41              --                 0.181 to 0.213
+clocks          2     6.19 to 20.48              --                 1.451 to 2.902
+=============== ===== ========================== ================== ===============
+
 ``make views-report`` writes the pin map, the port slack and the clock
 insertion of the views at each grade and corner into
 ``build/views_work/report/140`` and ``build/views_work/report/175``. The port
