@@ -480,7 +480,11 @@ A reset of one domain alone is allowed.
   the defaults, and a fit that has already started keeps what it sampled.
 
 The chip must hold ``scan_mode`` at 0 in functional operation, because at 1
-the synchronizers are bypassed and a reset is released asynchronously.
+the synchronizers are bypassed and a reset is released asynchronously. The
+chip's tester must change ``scan_en`` and ``scan_mode`` only while the clocks
+are stopped or at least one 40 ns shift period ahead of the next clock edge:
+the block's layout was not timed for a change of either at the functional
+clock.
 
 A ring reset may land at any time, also just after the chip writes k², ratio,
 minimum count or probe bin. The pixel side commits a captured write only

@@ -75,6 +75,8 @@ o     k with the registers held through the        32,139     -0.040   +0.116  0
       repair after the tree
 p     o without the test controls' setup paths     31,620     +0.185   +0.125  0.113  0.043  57
       in the flow's constraints
+q     p with those paths bounded at the 40 ns      31,577     +0.220   +0.115  0.198  0.081  59
+      shift period instead of left out
 ===== =========================================== ========== ======== ======= ====== ====== ======
 
 Trial a's flow also stopped once at the tree stage: the repair had put two
@@ -129,6 +131,15 @@ constant in every mode and never times a change of either. Their setup
 paths are now out of the flow's constraints (hold stays), and the repair
 after the tree started from 194 endpoints (trial p). That trial met every
 target with the registers held.
+
+The setup paths of the test controls are a false path inside ``pix_clk`` in
+the flow's constraints, with no proof or bench assertion behind it: the
+tester, not the block, keeps both inputs still while the clocks run. Trial q
+bounded them at the tester's 40 ns shift period instead, which is a limit
+that needs no such proof. Synthesis then gave another netlist and the flow
+another layout, whose clock network read 7.07 mW at 140 MHz and 8.81 mW at
+175 MHz, over both targets, with 0.198 ns of skew. The release keeps trial
+p's false path, and the README lists the reliance on the tester.
 
 Release 1.5 at 5.714 ns
 -----------------------

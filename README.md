@@ -164,8 +164,12 @@ failing test:
   check stopped the stage (run record 019); the release settings do not meet
   it.
 * The flow's constraints drop the setup paths of `scan_en` and `scan_mode`,
-  which sign-off never times; a chip test that changed either at speed
-  would need its own timing.
+  which sign-off never times. That false path lies inside `pix_clk` and has
+  no proof or bench assertion behind it, only the tester's rule in the
+  integration notes (section Resets) that both change with the clocks
+  stopped or a 40 ns shift period ahead of an edge; bounding them at 40 ns
+  instead gave a layout over the clock power targets (run record 022, trial
+  q).
 * `frame_sequence` wraps after 2^32 frames, which no test reaches.
 * The fit-time test drives one worst case. The schedule is fixed (73 cycles
   a pass whatever the data), so four passes in every segment is the longest
