@@ -27,16 +27,16 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -late -net_delay 1.05
 
 # Test controls
+# Functional mode holds both at 0, as the tester and the chip do in operation: the scan multiplexers and the
+# clock gates' test enables stay on their functional inputs, and the resets pass through their synchronizers.
+# Shift mode leaves both free, so that a change of either is timed at the 40 ns test clock from its port budget
+# to every scan enable, test enable and reset pin that it reaches. With scan_en free that mode times capture
+# as well as shift.
 if {$sdc_mode eq "func"} {
-    # Functional mode: the scan multiplexers and clock-gate test enables stay on their functional inputs
+    # Functional mode: scan multiplexers and clock-gate test enables on their functional inputs
     set_case_analysis 0 [get_ports scan_en]
-    # Functional mode: resets pass through their synchronizers
+    # Functional mode: resets through their synchronizers
     set_case_analysis 0 [get_ports scan_mode]
-} elseif {$sdc_mode eq "shift"} {
-    # Shift mode: every flop loads from its scan input and every clock gate is open
-    set_case_analysis 1 [get_ports scan_en]
-    # Shift mode: the tester drives the resets directly
-    set_case_analysis 1 [get_ports scan_mode]
 }
 
 # Drive and load at the block edge
@@ -119,19 +119,30 @@ set_max_delay -ignore_clock_latency -from [get_clocks pix_clk] -to [get_clocks r
 # Hold between asynchronous clocks has no meaning; the maximum delay above keeps the path bounded
 set_false_path -hold -from [get_clocks pix_clk] -to [get_clocks ring_clk]
 
-# scan_en and scan_mode have a budget on each clock and are held constant in the modes that sign-off times,
-# so in the flow the two launches that would cross over are dropped. Each flop keeps the check against its
-# own clock above.
+# Each test control has a budget on each clock, and the launch on one clock's budget is not timed against the
+# other clock's flops, where the other budget applies. The flow drops those launches. Sign-off's shift mode
+# keeps a bound on them, since every path between the two clocks must have one: the tester changes a test
+# control at most once a test cycle, so the change must settle at every flop within one 40 ns period.
+set test_period 40.0
 if {$sdc_mode eq "flow"} {
-    # Sign-off holds scan_en and scan_mode constant in both modes, so a change of either is never timed there.
-    # At 5.714 ns their setup paths (scan_en into the clock gates' test enables, scan_mode through the reset
-    # bypass into every reset pin) read up to 2.6 ns short in the flow and drew thousands of repair buffers.
-    # Their hold paths stay, for the repair of the shift paths.
-    set_false_path -setup -from $ring_test_inputs
     # The pix_clk budget of the test controls does not apply at ring_clk flops, which have their own
     set_false_path -from [get_clocks pix_clk] -through $ring_test_inputs -to [get_clocks ring_clk]
     # The ring_clk budget of the test controls does not apply at pix_clk flops, which have their own
     set_false_path -from [get_clocks ring_clk] -through $ring_test_inputs -to [get_clocks pix_clk]
+} elseif {$sdc_mode eq "shift"} {
+    # A change on either budget settles at the ring_clk flops within one test period
+    set_max_delay -ignore_clock_latency -from $ring_test_inputs -to [get_clocks ring_clk] $test_period
+    # A change on either budget settles at the pix_clk flops within one test period
+    set_max_delay -ignore_clock_latency -from $ring_test_inputs -to [get_clocks pix_clk] $test_period
+}
+
+# Layout flow: the test controls' setup paths are left to sign-off's shift mode, which times them at 40 ns.
+# At 5.714 ns they (scan_en into the clock gates' test enables, scan_mode through the reset bypass into every
+# reset pin) read up to 2.6 ns short and drew thousands of repair buffers, and a 40 ns bound here instead gave
+# another netlist with more clock power (run record 022, trial q). Their hold paths stay, for the repair of the
+# shift paths.
+if {$sdc_mode eq "flow"} {
+    set_false_path -setup -from $ring_test_inputs
 }
 
 # Asynchronous resets

@@ -45,6 +45,18 @@ input_ns = [0.0, 3.2]
 name = "scan_out*"
 output_ns = [0.0, 2.9]
 
+# Test controls in shift mode, where a change of either is timed: the pixel side's budget at pix_clk flops
+# (the ring side's 16 ns at ring_clk flops is in the constraints)
+[[timing.port]]
+name = "scan_en"
+modes = ["shift"]
+input_ns = [0.0, 3.2]
+
+[[timing.port]]
+name = "scan_mode"
+modes = ["shift"]
+input_ns = [0.0, 3.2]
+
 # Shift mode keeps the functional budgets on the functional ports
 [[timing.port]]
 name = "pixel*"
@@ -152,6 +164,12 @@ from = ["u_readback_responder.rb_ack_toggle", "u_ring_slice.cfg_toggle", "u_ring
 reason = "request and answer toggles of the configuration and read-back handshakes, each into a two-flop synchronizer"
 
 [[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["pix_rst_n", "ring_rst_n"]
+reason = "in shift and capture scan_mode selects the reset pins straight onto every reset of their domain, bypassing the synchronizers, and the tester changes them only with the clocks stopped"
+
+[[crossing]]
 scheme = "reset"
 modes = ["func"]
 from = ["pix_rst_n", "ring_rst_n"]
@@ -159,7 +177,6 @@ reason = "reset pins, asserted asynchronously and released through a two-flop sy
 
 [[crossing]]
 scheme = "reset"
-modes = ["func"]
 from = ["u_reset_control.u_pix_release.second_stage", "u_reset_control.u_ring_release.second_stage"]
 reason = "each domain's released reset, seen in the other domain through a two-flop synchronizer that clears the crossing ends there"
 
