@@ -69,6 +69,11 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_ROOT)port_registers.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_ROOT)scan_stitch.tcl
 export PRE_RESIZE_TCL = $(FLOW_ROOT)pre_resize.tcl
+# Spare groups reach every cell within 150 um; the grid is laid 5 um inside that for the group's legalization
+export SPARE_REACH = 150
+export SPARE_REACH_MARGIN = 5
+export SPARE_TIE_FANOUT = 8
+export SPARE_RESET_TAP = sg13g2_buf_2
 
 # Clock tree
 # Gates are copied per cluster of their registers and placed at the clusters before the tree is built. A cluster

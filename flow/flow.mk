@@ -39,7 +39,7 @@ FLOW_COMMON := flow/config.mk flow/flow.mk flow/layer_rc.tcl flow/stage_checks.t
 FLOORPLAN_INPUTS := $(SYNTH_NETLIST) $(FLOW_SDC) flow/floorplan.tcl flow/make_tracks.tcl flow/fastroute.tcl \
   flow/post_floorplan.tcl flow/scan_swap.tcl flow/sram_ties.tcl flow/pdn.tcl $(FLOW_COMMON)
 PLACE_INPUTS := $(FLOW_WORK)/floorplan.sha256 flow/port_registers.tcl flow/unit_regions.tcl flow/scan_stitch.tcl $(FLOW_COMMON)
-CTS_INPUTS := $(FLOW_WORK)/place.sha256 flow/pre_resize.tcl flow/clock_gates.tcl flow/post_cts.tcl flow/timing_report.tcl \
+CTS_INPUTS := $(FLOW_WORK)/place.sha256 flow/pre_resize.tcl flow/spare_cells.tcl flow/clock_gates.tcl flow/post_cts.tcl flow/timing_report.tcl \
   tools/pnr_paths.tcl $(FLOW_COMMON)
 GRT_INPUTS := $(FLOW_WORK)/cts.sha256 flow/sram_antennas.tcl flow/post_grt.tcl $(FLOW_COMMON)
 ROUTE_INPUTS := $(FLOW_WORK)/grt.sha256 $(FLOW_COMMON)

@@ -70,3 +70,6 @@ dict for {cell pins} $tie_pins {
   incr ties
 }
 utl::info FLW 14 "Moved $ties SRAM tie cells and $registers read registers to their pins."
+
+# Spare cells, placed among the design's cells before detailed placement
+source [file join [file dirname [info script]] spare_cells.tcl]

@@ -42,8 +42,22 @@ check_setup -verbose -unconstrained_endpoints -no_clock > $setup_report
 set report [open $setup_report]
 set setup_text [string trim [read $report]]
 close $report
-if {$setup_text ne ""} {
+# Spare flops have their clock pins tied low, so they are the only unclocked registers allowed
+set findings {}
+set spare_clocks 0
+foreach line [split $setup_text "\n"] {
+  set line [string trim $line]
+  if {[regexp {^spare_[0-9]+_flop[0-9]+/CLK$} $line]} {
+    incr spare_clocks
+  } elseif {![regexp {^Warning: There are [0-9]+ unclocked register/latch pins[.]$} $line]} {
+    lappend findings $line
+  }
+}
+if {[llength $findings] > 0} {
   fail "check_setup finds unconstrained or unclocked pins, see $setup_report"
+}
+if {$spare_clocks > 0} {
+  puts "check_setup: $spare_clocks spare flop clock pins tied low"
 }
 
 # Macro legality
