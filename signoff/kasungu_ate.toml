@@ -157,6 +157,14 @@ command = "make bound-check"
 needs = ["build/synth/kasungu_ate.v"]
 says = "bound-check FAIL"
 
+# A spare tie-low net that takes the buffer's input from its neighbour, so it drives nine pins
+[[fault]]
+name = "spare_tie_ninth_pin"
+build = '''mkdir -p build/checks/spares && sed -e 's/ ( spare_00_buf A )//' -e 's/^\( *- spare_00_low0 ( spare_00_tielow0 L_LO )\)/\1 ( spare_00_buf A )/' build/flow/final.def > build/checks/spares/final.def && grep -q 'spare_00_low0 ( spare_00_tielow0 L_LO ) ( spare_00_buf A )' build/checks/spares/final.def'''
+command = "make spare-check SPARE_DEF=build/checks/spares/final.def"
+needs = ["build/flow/final.def"]
+says = "spare-check FAIL"
+
 # Clock-domain crossings
 [[crossing]]
 scheme = "synchroniser"
@@ -195,7 +203,7 @@ scheme = "qualified"
 from = ["u_readback_responder.rb_hold_data", "u_readback_responder.rb_hold_error"]
 reason = "read-back answer held on the pixel side, copied by the ring side on the synchronized answer toggle"
 
-# Targets of release 1.4 that the command measures
+# Targets of release 1.6 that the command measures
 [[goal]]
 figure = "power_mw"
 max = 58.0
@@ -228,6 +236,7 @@ max = 0.2
 figure = "port_skew_ns"
 max = 0.1
 
+# 32,076 placed instances and the specification's spare cells, 20 a grid point at 59 points
 [[goal]]
 figure = "placed_cells"
-max = 32076
+max = 33256

@@ -126,7 +126,7 @@ scheme = "qualified"
 from = ["u_readback_responder.rb_hold_data", "u_readback_responder.rb_hold_error"]
 reason = "read-back answer held on the pixel side, copied by the ring side on the synchronized answer toggle"
 
-# Targets of release 1.5's 175 MHz grade that the command measures
+# Targets of release 1.6's 175 MHz grade that the command measures
 [[goal]]
 figure = "power_mw"
 max = 72.0
@@ -159,6 +159,7 @@ max = 0.2
 figure = "port_skew_ns"
 max = 0.1
 
+# 32,076 placed instances and the specification's spare cells, 20 a grid point at 59 points
 [[goal]]
 figure = "placed_cells"
-max = 32076
+max = 33256

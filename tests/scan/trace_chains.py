@@ -5,6 +5,8 @@ import re
 import sys
 
 CHAINS = 8
+SPARE_FLOP = re.compile(r"spare_\d\d_flop\d+")
+SPARE_TIED_PINS = ("SCD", "SCE", "D", "CLK")
 
 # Cells that timing repair may put between two flops of a chain: output pin and inversion
 PASS_CELLS = [
@@ -53,14 +55,20 @@ def main():
     # Loads of each net
     loads = {}
     scan_flops = set()
+    spare_flops = set()
+    tied_low = set()
     cells = {}
     for cell, name, body in INSTANCE.findall(text):
         if cell in ("module", "input", "output", "wire"):
             continue
         pins = dict(PIN.findall(body))
         cells[name] = (cell, pins)
-        if "SCD" in pins:
+        if "SCD" in pins and SPARE_FLOP.fullmatch(name):
+            spare_flops.add(name)
+        elif "SCD" in pins:
             scan_flops.add(name)
+        if cell == "sg13g2_tielo" and "L_LO" in pins:
+            tied_low.add(pins["L_LO"])
         for pin, net in pins.items():
             loads.setdefault(net, []).append((name, pin))
     ports = {}
@@ -105,9 +113,26 @@ def main():
     print("chain lengths " + " ".join(str(length) for length in lengths))
     if any(inversions):
         print("inverting chains " + " ".join(str(chain) for chain in range(CHAINS) if inversions[chain]))
-    print(f"{len(on_chains)} of {len(scan_flops)} scan flops are on chains")
-    if len(on_chains) != len(scan_flops) or min(lengths) == 0:
+    print(f"{len(on_chains & scan_flops)} of {len(scan_flops)} scan flops are on chains")
+    if scan_flops - on_chains or min(lengths) == 0:
         failed = True
+
+    # Spare flops: off the chains, scan and data inputs tied low
+    spare_faults = []
+    for flop in sorted(spare_flops):
+        if flop in on_chains:
+            spare_faults.append(f"spare flop {flop} is on a chain")
+        pins = cells[flop][1]
+        for pin in SPARE_TIED_PINS:
+            if pins.get(pin) not in tied_low:
+                spare_faults.append(f"spare flop {flop} has {pin} on '{pins.get(pin, '')}', not on a tie-low net")
+    for fault in spare_faults:
+        print(fault)
+    if spare_faults:
+        failed = True
+    else:
+        print(f"{len(spare_flops)} spare flops, tied and off the chains")
+
     with open(plusargs_file, "w") as plusargs:
         for chain in range(CHAINS):
             plusargs.write(f"+chain{chain}_length={lengths[chain]}\n+chain{chain}_inverted={inversions[chain]}\n")

@@ -1,0 +1,534 @@
+#!/usr/bin/env python3
+"""Spare-cell groups of a layout DEF: members, tied inputs, open outputs, reach, area and instance count."""
+
+import argparse
+import math
+import re
+import sys
+
+REACH = 150.0
+TIE_FANOUT = 8
+AREA_SHARE = 0.04
+LISTED = 8
+
+# Group mix: name in the group and master
+MEMBERS = {
+    "flop0": "sg13g2_sdfrbpq_1",
+    "flop1": "sg13g2_sdfrbpq_1",
+    "nand0": "sg13g2_nand2_2",
+    "nand1": "sg13g2_nand2_2",
+    "nor0": "sg13g2_nor2_2",
+    "nor1": "sg13g2_nor2_2",
+    "inv0": "sg13g2_inv_2",
+    "inv1": "sg13g2_inv_2",
+    "mux": "sg13g2_mux2_2",
+    "xor": "sg13g2_xor2_1",
+    "xnor": "sg13g2_xnor2_1",
+    "aoi": "sg13g2_a21oi_2",
+    "oai": "sg13g2_o21ai_1",
+    "buf": "sg13g2_buf_4",
+}
+HIGH_PINS = {"RESET_B"}
+RESET_TAP = ("reset_tap", "sg13g2_buf_2")
+CLOCK_TAP = ("clock_tap", "sg13g2_buf_4")
+TIES = {"low": ("sg13g2_tielo", "L_LO"), "high": ("sg13g2_tiehi", "L_HI")}
+
+SPARE_NAME = re.compile(r"spare_(\d\d)_(\w+)")
+TIE_MEMBER = re.compile(r"tie(low|high)(\d+)")
+CONNECTION = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
+PLACEMENT = re.compile(r"\+\s*(PLACED|FIXED|COVER)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\w+)")
+
+
+class ParseError(Exception):
+    pass
+
+
+def read_lef(path):
+    with open(path) as source:
+        text = source.read()
+    masters = {}
+    for block in text.split("\nMACRO ")[1:]:
+        name = block.split(None, 1)[0]
+        size = re.search(r"^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)\s*;", block, re.M)
+        if not size:
+            raise ParseError(f"{path}: {name} has no SIZE")
+        pins = {}
+        for pin, body in re.findall(r"^\s*PIN\s+(\S+)(.*?)^\s*END\s+\1\s*$", block, re.S | re.M):
+            direction = re.search(r"DIRECTION\s+(\w+)", body)
+            use = re.search(r"USE\s+(\w+)", body)
+            if use and use.group(1) in ("POWER", "GROUND"):
+                continue
+            if not direction:
+                raise ParseError(f"{path}: pin {pin} of {name} has no DIRECTION")
+            pins[pin] = direction.group(1)
+        masters[name] = (float(size.group(1)), float(size.group(2)), pins)
+    if not masters:
+        raise ParseError(f"{path}: no MACRO read")
+    return masters
+
+
+def def_section(text, name):
+    """Statements of a DEF section, checked against the count in its header."""
+    match = re.search(rf"^{name}\s+(\d+)\s*;(.*?)^END {name}\s*$", text, re.S | re.M)
+    if not match:
+        raise ParseError(f"no {name} section")
+    statements = [statement.strip() for statement in match.group(2).split(";")]
+    statements = [statement for statement in statements if statement]
+    if len(statements) != int(match.group(1)):
+        raise ParseError(f"{name} holds {len(statements)} statements, its header says {match.group(1)}")
+    for statement in statements:
+        if not statement.startswith("-"):
+            raise ParseError(f"{name}: cannot read '{statement[:60]}'")
+    return statements
+
+
+def read_def(path):
+    with open(path) as source:
+        text = source.read()
+    units = re.search(r"^\s*UNITS\s+DISTANCE\s+MICRONS\s+(\d+)\s*;", text, re.M)
+    if not units:
+        raise ParseError("no UNITS DISTANCE MICRONS")
+    dbu = float(units.group(1))
+
+    components = {}
+    for statement in def_section(text, "COMPONENTS"):
+        fields = statement.split()
+        if len(fields) < 3:
+            raise ParseError(f"COMPONENTS: cannot read '{statement[:60]}'")
+        placement = PLACEMENT.search(statement)
+        if placement:
+            location = (int(placement.group(2)) / dbu, int(placement.group(3)) / dbu, placement.group(4))
+        else:
+            location = None
+        components[fields[1]] = (fields[2], location)
+
+    port_directions = {}
+    for statement in def_section(text, "PINS"):
+        direction = re.search(r"\+\s*DIRECTION\s+(\w+)", statement)
+        port_directions[statement.split()[1]] = direction.group(1) if direction else "INPUT"
+
+    nets = {}
+    routes = {}
+    for statement in def_section(text, "NETS"):
+        parts = re.split(r"\s\+\s", statement + " ", maxsplit=1)
+        head = parts[0]
+        name = head.split()[1]
+        rest = CONNECTION.sub(" ", head[head.index(name) + len(name):])
+        if rest.strip():
+            raise ParseError(f"NETS: cannot read the connections of {name}")
+        nets[name] = CONNECTION.findall(head)
+        routes[name] = parts[1] if len(parts) > 1 else ""
+    return components, port_directions, nets, routes, dbu
+
+
+def wire_segments(text, dbu):
+    """Routed segments of a net, as boxes in microns; vias and patches count as points."""
+    segments = []
+    for wiring in re.split(r"\b(?:ROUTED|FIXED|COVER|NEW)\b", text)[1:]:
+        wiring = re.split(r"\+\s*(?:USE|SHAPE|WEIGHT|SOURCE|PROPERTY)\b", wiring)[0]
+        wiring = re.sub(r"RECT\s*\([^)]*\)", " ", wiring)
+        previous = None
+        for x, y in re.findall(r"\(\s*(\*|-?\d+)\s+(\*|-?\d+)(?:\s+-?\d+)?\s*\)", wiring):
+            if previous is None and "*" in (x, y):
+                raise ParseError("a route starts with a point that repeats a coordinate")
+            point = (previous[0] if x == "*" else int(x) / dbu, previous[1] if y == "*" else int(y) / dbu)
+            if previous is None:
+                segments.append((point[0], point[1], point[0], point[1]))
+            else:
+                segments.append((min(previous[0], point[0]), min(previous[1], point[1]),
+                                 max(previous[0], point[0]), max(previous[1], point[1])))
+            previous = point
+    return segments
+
+
+def box_distance(box, point):
+    x0, y0, x1, y1 = box
+    x, y = point
+    return max(x0 - x, 0.0, x - x1) + max(y0 - y, 0.0, y - y1)
+
+
+def boxes_distance(box, other):
+    x0, y0, x1, y1 = box
+    u0, v0, u1, v1 = other
+    return max(x0 - u1, 0.0, u0 - x1) + max(y0 - v1, 0.0, v0 - y1)
+
+
+def nearest(boxes, centres):
+    """Each group's least distance to a set of centres."""
+    return {group: min((box_distance(box, centre) for centre in centres), default=math.inf)
+            for group, box in boxes.items()}
+
+
+def report(label, figures, problems):
+    print(f"{label}: {figures}: " + ("FAIL" if problems else "ok"))
+    for problem in problems[:LISTED]:
+        print(f"  {problem}")
+    if len(problems) > LISTED:
+        print(f"  and {len(problems) - LISTED} more")
+    return not problems
+
+
+def check(def_path, lef_path, groups_expected, ceiling):
+    masters = read_lef(lef_path)
+    components, port_directions, nets, routes, dbu = read_def(def_path)
+    failed = []
+
+    # Cell geometry
+    unknown = sorted({master for master, _ in components.values()
+                      if master not in masters and not master.startswith("RM_IHPSG13_")})
+    if unknown:
+        raise ParseError("masters missing from the cell LEF: " + " ".join(unknown[:LISTED]))
+
+    def outline(name):
+        master, location = components[name]
+        width, height = masters[master][:2]
+        x, y, orientation = location
+        if orientation in ("E", "W", "FE", "FW"):
+            width, height = height, width
+        return x, y, x + width, y + height
+
+    def centre(name):
+        x0, y0, x1, y1 = outline(name)
+        return (x0 + x1) / 2, (y0 + y1) / 2
+
+    pin_nets = {}
+    for net, connections in nets.items():
+        for instance, pin in connections:
+            pin_nets[(instance, pin)] = net
+
+    def is_output(instance, pin):
+        if instance == "PIN":
+            return port_directions.get(pin) == "INPUT"
+        master = components.get(instance, ("", None))[0]
+        return masters.get(master, (0, 0, {}))[2].get(pin) == "OUTPUT"
+
+    def loads(net):
+        return [(instance, pin) for instance, pin in nets[net] if not is_output(instance, pin)]
+
+    def drivers(net):
+        return [(instance, pin) for instance, pin in nets[net] if is_output(instance, pin)]
+
+    standard = [name for name, (master, _) in components.items()
+                if master in masters and not re.match(r"sg13g2_(fill|decap)_", master)]
+    spares = [name for name in standard if name.startswith("spare_")]
+    design = [name for name in standard if not name.startswith("spare_")]
+
+    # Groups and members
+    problems = []
+    groups = {}
+    for name in [name for name in components if name.startswith("spare_")]:
+        match = SPARE_NAME.fullmatch(name)
+        if not match:
+            problems.append(f"{name} is not named spare_NN_MEMBER")
+            continue
+        groups.setdefault(match.group(1), {})[match.group(2)] = name
+    # A grid point whose reach holds no cell of the design gets no group, so the groups are numbered from 00
+    # without gaps and are at most as many as the grid's points
+    expected = {f"{group:02d}" for group in range(len(groups))}
+    if len(groups) > groups_expected:
+        problems.append(f"{len(groups)} groups, more than the grid's {groups_expected} points")
+    for group in sorted(set(groups) - expected):
+        problems.append(f"group {group} is not expected")
+    for group in sorted(expected - set(groups)):
+        problems.append(f"group {group} is missing")
+    tie_count = 0
+    for group, members in sorted(groups.items()):
+        high_pins = 0
+        low_pins = 0
+        for member, master in MEMBERS.items():
+            if member not in members:
+                problems.append(f"spare_{group}_{member} is missing")
+                continue
+            if components[members[member]][0] != master:
+                problems.append(f"{members[member]} is a {components[members[member]][0]}, not a {master}")
+            inputs = [pin for pin, direction in masters[master][2].items() if direction == "INPUT"]
+            high_pins += len([pin for pin in inputs if pin in HIGH_PINS])
+            low_pins += len([pin for pin in inputs if pin not in HIGH_PINS])
+        if RESET_TAP[0] not in members:
+            problems.append(f"spare_{group}_{RESET_TAP[0]} is missing")
+        elif components[members[RESET_TAP[0]]][0] != RESET_TAP[1]:
+            problems.append(f"{members[RESET_TAP[0]]} is a {components[members[RESET_TAP[0]]][0]}, not a {RESET_TAP[1]}")
+        ties = {"low": 0, "high": 0}
+        if CLOCK_TAP[0] in members and components[members[CLOCK_TAP[0]]][0] != CLOCK_TAP[1]:
+            problems.append(f"{members[CLOCK_TAP[0]]} is a {components[members[CLOCK_TAP[0]]][0]}, not a {CLOCK_TAP[1]}")
+        for member, name in members.items():
+            if member in MEMBERS or member in (RESET_TAP[0], CLOCK_TAP[0]):
+                continue
+            tie = TIE_MEMBER.fullmatch(member)
+            if not tie:
+                problems.append(f"{name} is not a member of the group mix")
+                continue
+            if components[name][0] != TIES[tie.group(1)][0]:
+                problems.append(f"{name} is a {components[name][0]}, not a {TIES[tie.group(1)][0]}")
+            ties[tie.group(1)] += 1
+        tie_count += ties["low"] + ties["high"]
+        for value, pins in (("low", low_pins), ("high", high_pins)):
+            if ties[value] < math.ceil(pins / TIE_FANOUT):
+                problems.append(f"group {group} has {ties[value]} tie-{value} cells for {pins} pins")
+    for name in spares:
+        if components[name][1] is None:
+            problems.append(f"{name} is not placed")
+    if not report("groups", f"{len(groups)} on {groups_expected} grid points, cells {len(spares)}, ties {tie_count}",
+                  problems):
+        failed.append("groups")
+
+    # Tied inputs and tie nets
+    problems = []
+    tied = 0
+    for group, members in sorted(groups.items()):
+        for member, name in members.items():
+            if member not in MEMBERS or components[name][0] not in masters:
+                continue
+            for pin, direction in masters[components[name][0]][2].items():
+                if direction != "INPUT":
+                    continue
+                value = "high" if pin in HIGH_PINS else "low"
+                net = pin_nets.get((name, pin))
+                if net is None:
+                    problems.append(f"{name} {pin} is unconnected")
+                    continue
+                sources = [instance for instance, _ in drivers(net)]
+                tie = [instance for instance in sources if instance.startswith(f"spare_{group}_tie{value}")
+                       and components[instance][0] == TIES[value][0]]
+                if len(sources) != 1 or not tie:
+                    problems.append(f"{name} {pin} is on {net}, driven by {' '.join(sources) or 'nothing'}, "
+                                    f"not by a tie-{value} cell of group {group}")
+                    continue
+                tied += 1
+    tie_nets = {}
+    for name in spares:
+        for master, pin in TIES.values():
+            net = pin_nets.get((name, pin))
+            if components[name][0] == master and net is not None:
+                tie_nets[net] = name
+    most = 0
+    for net, tie in sorted(tie_nets.items()):
+        net_loads = loads(net)
+        most = max(most, len(net_loads))
+        if len(net_loads) > TIE_FANOUT:
+            problems.append(f"{net} of {tie} has {len(net_loads)} loads")
+        if len(drivers(net)) != 1:
+            problems.append(f"{net} of {tie} has {len(drivers(net))} drivers")
+        for instance, pin in nets[net]:
+            if not instance.startswith("spare_"):
+                problems.append(f"{net} of {tie} reaches {instance} {pin}, which is not a spare")
+    if not report("ties", f"tie nets {len(tie_nets)}, inputs tied {tied}, most pins on a tie {most}", problems):
+        failed.append("ties")
+
+    # Open outputs
+    problems = []
+    outputs = 0
+    for name in spares:
+        member = SPARE_NAME.fullmatch(name)
+        if not member or (member.group(2) not in MEMBERS and member.group(2) not in (RESET_TAP[0], CLOCK_TAP[0])):
+            continue
+        for pin, direction in masters[components[name][0]][2].items():
+            if direction != "OUTPUT":
+                continue
+            outputs += 1
+            net = pin_nets.get((name, pin))
+            if net is not None and len(nets[net]) > 1:
+                others = [f"{instance} {other}" for instance, other in nets[net] if (instance, other) != (name, pin)]
+                problems.append(f"{name} {pin} is on {net} with {', '.join(others[:3])}")
+    if not report("open outputs", f"{outputs} spare outputs, {len(problems)} joined to a net", problems):
+        failed.append("open outputs")
+
+    # Group boxes
+    boxes = {}
+    for group, members in groups.items():
+        outlines = [outline(name) for name in members.values() if components[name][1] is not None]
+        if outlines:
+            boxes[group] = (min(box[0] for box in outlines), min(box[1] for box in outlines),
+                            max(box[2] for box in outlines), max(box[3] for box in outlines))
+
+    # Reach of the design's cells
+    problems = []
+    worst = ("none", 0.0)
+    if not boxes:
+        problems.append("no placed group")
+    for name in design:
+        if components[name][1] is None:
+            problems.append(f"{name} is not placed")
+            continue
+        point = centre(name)
+        distance = min((box_distance(box, point) for box in boxes.values()), default=math.inf)
+        if distance > worst[1]:
+            worst = (name, distance)
+        if distance > REACH:
+            problems.append(f"{name} lies {distance:.1f} um from the nearest group")
+    if not report("reach", f"{len(design)} cells, worst {worst[0]} at {worst[1]:.1f} um of {REACH:.0f} um", problems):
+        failed.append("reach")
+
+    # Area
+    problems = []
+
+    def area(names):
+        return sum(masters[components[name][0]][0] * masters[components[name][0]][1] for name in names)
+
+    spare_area = area(spares)
+    standard_area = area(standard)
+    share = spare_area / standard_area if standard_area else math.inf
+    if share > AREA_SHARE:
+        problems.append(f"spares take {100 * share:.2f}% of the standard-cell area, over {100 * AREA_SHARE:.0f}%")
+    if not report("area", f"spares {spare_area:.1f} um2 of {standard_area:.1f} um2 standard cells, "
+                  f"{100 * share:.2f}% of at most {100 * AREA_SHARE:.0f}%", problems):
+        failed.append("area")
+
+    # Clock tree and reset nets
+    clock_ports = [net for net, connections in nets.items() if ("PIN", "pix_clk") in connections]
+    if len(clock_ports) != 1:
+        raise ParseError(f"{len(clock_ports)} nets on the pix_clk port")
+    tree = set()
+    frontier = list(clock_ports)
+    while frontier:
+        net = frontier.pop()
+        if net in tree:
+            continue
+        tree.add(net)
+        for instance, pin in nets[net]:
+            master = components.get(instance, ("", None))[0]
+            if master.startswith("sg13g2_buf_") and pin == "A":
+                following = pin_nets.get((instance, "X"))
+            elif re.match(r"sg13g2_s?lgcp_", master) and pin == "CLK":
+                following = pin_nets.get((instance, "GCLK"))
+            else:
+                following = None
+            if following is not None:
+                frontier.append(following)
+    trunks = [net for net in tree
+              if any(components.get(instance, ("", None))[0].startswith("sg13g2_buf_") and pin == "A"
+                     for instance, pin in loads(net))]
+    free_trunks = [net for net in trunks if len(loads(net)) < TIE_FANOUT]
+    # A leaf net with a free pin takes a spare flop as one more sink
+    free_clock_nets = [net for net in tree if len(loads(net)) < TIE_FANOUT]
+
+    # Clock taps: a leaf cell on the tree with its output open, where the tree had no net within reach
+    problems = []
+    clock_taps = {}
+    for group, members in sorted(groups.items()):
+        tap = members.get(CLOCK_TAP[0])
+        if tap is None:
+            continue
+        net = pin_nets.get((tap, "A"))
+        if net is None or net not in tree:
+            problems.append(f"{tap} A is on {net or 'no net'}, not on the pix_clk tree")
+            continue
+        clock_taps[group] = tap
+    if not report("clock taps", f"{len(clock_taps)} on the pix_clk tree", problems):
+        failed.append("clock taps")
+
+    reset_nets = []
+    for net, connections in nets.items():
+        reset_pins = [instance for instance, pin in connections
+                      if pin == "RESET_B" and instance in components and not instance.startswith("spare_")]
+        sources = [instance for instance, _ in drivers(net) if instance != "PIN"]
+        # Tie-high nets on unused resets are driven by a cell too, but carry no reset to hang a spare flop on.
+        if reset_pins and sources and not any(components[source][0] in ("sg13g2_tiehi", "sg13g2_tielo")
+                                              for source in sources):
+            reset_nets.append(net)
+    free_resets = [net for net in reset_nets if len(loads(net)) < TIE_FANOUT]
+
+    # The reset network: back from the reset nets through buffers to their roots, then forward from the roots
+    # through every buffer
+    behind = set(reset_nets)
+    roots = set()
+    frontier = list(reset_nets)
+    while frontier:
+        net = frontier.pop()
+        buffer_drivers = [instance for instance, _ in drivers(net)
+                          if instance != "PIN" and components[instance][0].startswith("sg13g2_buf_")]
+        if not buffer_drivers:
+            roots.add(net)
+        for instance in buffer_drivers:
+            ahead = pin_nets.get((instance, "A"))
+            if ahead is not None and ahead not in behind:
+                behind.add(ahead)
+                frontier.append(ahead)
+    reset_network = set(roots)
+    frontier = list(roots)
+    while frontier:
+        net = frontier.pop()
+        for instance, pin in loads(net):
+            if pin == "A" and instance != "PIN" and components[instance][0].startswith("sg13g2_buf_"):
+                following = pin_nets.get((instance, "X"))
+                if following is not None and following not in reset_network:
+                    reset_network.add(following)
+                    frontier.append(following)
+    problems = []
+    taps = {}
+    for group, members in sorted(groups.items()):
+        tap = members.get(RESET_TAP[0])
+        if tap is None:
+            continue
+        net = pin_nets.get((tap, "A"))
+        if net is None or net not in reset_network:
+            problems.append(f"{tap} A is on {net or 'no net'}, not on the reset network")
+            continue
+        taps[group] = tap
+    if not report("reset taps", f"{len(taps)} of {len(groups)} on the reset network of {len(reset_network)} nets",
+                  problems):
+        failed.append("reset taps")
+
+    for label, candidates, total in (("clock", free_clock_nets,
+                                      f"{len(tree)} pix_clk nets, {len(trunks)} of them trunk nets "
+                                      f"({len(free_trunks)} with a free pin)"),
+                                     ("reset", free_resets, f"{len(reset_nets)} reset nets")):
+        # A metal-only change taps the net anywhere along its wiring or at a pin
+        problems = []
+        shapes = [(x, y, x, y) for net in candidates for instance, _ in nets[net]
+                  if instance in components and components[instance][1] is not None
+                  and components[instance][0] in masters
+                  for x, y in [centre(instance)]]
+        for net in candidates:
+            net_segments = wire_segments(routes[net], dbu)
+            if not net_segments:
+                raise ParseError(f"{net} has no routed wiring")
+            shapes.extend(net_segments)
+        distances = {group: min((boxes_distance(box, shape) for shape in shapes), default=math.inf)
+                     for group, box in boxes.items()}
+        # A group's own tap is a driver with every pin free
+        for group in taps if label == "reset" else clock_taps:
+            distances[group] = 0.0
+        worst_group = max(distances, key=distances.get, default="none")
+        worst_distance = distances.get(worst_group, math.inf)
+        for group, distance in sorted(distances.items()):
+            if distance > REACH:
+                problems.append(f"spare_{group} has no {label} net with a free pin within {REACH:.0f} um "
+                                f"(nearest at {distance:.1f} um)")
+        if not distances:
+            problems.append("no group to measure")
+        if not report(label, f"{total}, {len(candidates)} with a free pin, worst group spare_{worst_group} "
+                      f"at {worst_distance:.1f} um", problems):
+            failed.append(label)
+
+    # Placed instances
+    problems = []
+    if len(design) > ceiling:
+        problems.append(f"{len(design)} placed instances without the spares are over {ceiling}")
+    if not report("placed instances", f"{len(design)} without the spares, {len(standard)} with them, "
+                  f"ceiling {ceiling}", problems):
+        failed.append("placed instances")
+    return failed
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Spare-cell groups of a layout DEF")
+    parser.add_argument("--grid-points", type=int, required=True)
+    parser.add_argument("--placed-ceiling", type=int, required=True)
+    parser.add_argument("def_file")
+    parser.add_argument("lef_file")
+    arguments = parser.parse_args()
+    try:
+        failed = check(arguments.def_file, arguments.lef_file, arguments.grid_points, arguments.placed_ceiling)
+    except Exception as error:
+        print(f"spare-check FAIL: {arguments.def_file}: {type(error).__name__}: {error}")
+        sys.exit(1)
+    if failed:
+        print(f"spare-check FAIL: {arguments.def_file}: {', '.join(failed)}")
+        sys.exit(1)
+    print(f"spare-check PASS: {arguments.def_file}: groups, ties, open outputs, reach, area, taps and placed instances")
+    sys.exit(0)
+
+
+if __name__ == "__main__":
+    main()
