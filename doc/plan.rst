@@ -1036,6 +1036,174 @@ inside, which every layout built anew changes, so the target is the LEF
 without them, and ``make lef-check`` compares that part with release 1.4's
 digest. The chip's antenna check must read the new file.
 
+Spare cells
+-----------
+
+Release 1.6 places spare cells for metal-only changes. Once the chip's base
+layers are made, a late fix can only change the metal and via masks, so the
+layout must already hold the gates and flops that such a fix would use. The
+spares sit in groups of one fixed mix, spread so that every cell of the
+design has a group within 150 µm (Manhattan), and each group is wired so
+that none of its cells does anything until a change connects it.
+
+A metal-only change may alter Metal1 to Metal5 and Via1 to Via4. The base
+layers are all layers up to and including Cont (wells, active, poly,
+implants and contacts), and the grid on Metal5 and TopMetal1, with TopVia1,
+stays as it is. A change therefore cuts a spare's tie connection on Metal1
+or Via1, routes its inputs from the design's nets and its output to the
+loads, and leaves the unused spares tied.
+
+Group mix
+~~~~~~~~~
+
+The mix follows the fixes that this design's control and datapath logic
+would need. The cells are the ones the design already uses most, at drive 2
+where a new wire of up to 150 µm may hang on the output.
+
+========================= ===== ===============================================================
+cell                      count reason
+========================= ===== ===============================================================
+``sg13g2_sdfrbpq_1``      2     the design's own flop (4,285 of 4,397 flops): a missed
+                                pipeline stage, a state bit or a delayed enable
+``sg13g2_nand2_2``        2     any small function, and gating a condition
+``sg13g2_nor2_2``         2     the same in the other polarity
+``sg13g2_inv_2``          2     polarity of an enable, a select or a reset
+``sg13g2_mux2_2``         1     a select fix, such as a forwarding or configuration choice
+``sg13g2_xor2_1``         1     compare and parity terms (bin match, counters)
+``sg13g2_xnor2_1``        1     equality terms
+``sg13g2_a21oi_2``        1     an and-or term of the control decode
+``sg13g2_o21ai_1``        1     an or-and term, the design's fifth most used cell
+``sg13g2_buf_4``          1     the clock tree's leaf cell: a new leaf for a spare flop on a
+                                trunk net, or a buffer for a long new wire
+``sg13g2_buf_2``          1     reset tap (below)
+``sg13g2_tielo``          4     32 tied-low inputs, eight a tie
+``sg13g2_tiehi``          1     the two flops' ``RESET_B``
+========================= ===== ===============================================================
+
+A group holds 20 cells and 317.5 µm². Every input of a spare is tied: a
+flop's ``D``, ``SCD``, ``SCE`` and ``CLK`` low and its ``RESET_B`` high, so
+a spare flop holds 0, takes no clock and joins no scan chain, and the tree
+builder, the clock power and the chains do not change. Every output is
+open. A tie drives at most eight pins, the kit's fanout limit, and its net
+is kept from the repair, which would otherwise split it into a tie a pin
+(run record 022, trials d to g).
+
+The reset tap is the group's one connected cell. Its input hangs on the
+pixel reset network and its output is open, so a spare flop can take its
+reset from inside the group. The reset nets are the design's buffer tree,
+built only where control registers have resets, and its leaves mostly drive
+eight pins. Without the taps 13 of 59 groups had no reset net with a free
+pin within 150 µm (run record 027). The reset does not toggle in operation,
+so the taps cost no power.
+
+The clock is not tapped in the same way, because a tap on ``pix_clk``
+toggles at the clock rate. A spare flop takes its clock from a ``pix_clk``
+net with a free pin: a leaf net with fewer than eight sinks takes it as one
+more sink, and a trunk net takes the group's ``buf_4`` as a new leaf. Where
+the tree has no such net within 150 µm of a group, a stretch of the die
+without registers, the flow gives that group a clock tap after the tree is
+built: a ``buf_4`` on the nearest tree net with a free pin, whose output is
+left open for the later change.
+
+Grid
+~~~~
+
+The groups stand on staggered rows over the free standard-cell area. The
+core less the SRAM keep-outs (the halos included) falls into five
+rectangles: the west column between the core edge and the stacks, the two
+channels, the centre band and the east block. Each is covered on its own,
+with the groups laid for a reach of 145 µm, which leaves 5 µm for the
+legalization of a group's cells.
+
+A single row of groups along the middle of a band of width ``w`` reaches
+every point of it if the groups stand at most ``2 (145 − w / 2)`` apart.
+A wider area takes ``m`` staggered rows at a pitch of ``2a`` along the row,
+odd rows offset by ``a``. The inside is then reached if the rows are at most
+``2 × 145 − a`` apart and the outer rows stand at most ``145 − a`` from the
+edge, which gives ``a ≤ (2 × 145 m − h) / (m + 1)`` for an area of height
+``h``, and the row count with the fewest groups is taken.
+
+=============== ==================== =============== =========================== ========
+rectangle       size (µm)            rows            pitch along the row (µm)    groups
+=============== ==================== =============== =========================== ========
+west column     60.16 x 1,013.04     1, upright      202.6                       5
+lane 1 channel  1,182.99 x 120.00    1               169.0                       7
+centre band     1,182.99 x 145.16    1               131.4                       9
+lane 0 channel  1,182.99 x 120.00    1               169.0                       7
+east block      977.81 x 1,013.04    7, staggered    244.5, rows 161.3 apart     31
+total                                                                            59
+=============== ==================== =============== =========================== ========
+
+At about 25% standard-cell density the global placement leaves the north-east
+and south-east corners of the east block empty, so a grid point whose reach
+holds no cell of the design gets no group. The release 1.6 layout has 55
+groups, 1,100 spare cells and 55 reset taps, 3.2% of the standard-cell area
+against at most 4%.
+
+Insertion
+~~~~~~~~~
+
+The flow adds the groups after global placement and the scan stitch, at the
+start of the repair before detailed placement (``flow/spare_cells.tcl``).
+Each group's cells are put in three rows around its grid point, inside the
+point's rectangle, and detailed placement legalizes them. The logic cells,
+ties and taps are held from the repair, and the tie nets kept. The spare
+flops stay free, because the tree builder stops on a held register. Spare
+cells are named ``spare_NN_CELL`` with ``NN`` the group, for example
+``spare_07_mux`` or ``spare_07_flop1``, so that a later change and its
+``[frozen]`` table find them.
+
+``make spare-check`` reads the final DEF and checks the groups against this
+section: the mix and names, every input on a tie of its own group with the
+right value, at most eight pins on a tie, every output open, every cell of
+the design within 150 µm of a group's outline, the spares' share of the
+standard-cell area, the taps on the reset network and the ``pix_clk`` tree,
+and for every group a ``pix_clk`` net and a reset driver with a free pin
+within 150 µm, measured to the net's wiring or pins. It also counts the
+placed instances without the spares against 32,076. It was seen to fail on a
+tie net given a ninth pin, which is one of the sign-off faults, and on a
+spare output joined to a net.
+
+The placed-instance goal of both configurations is 32,076 plus the spare
+count (grid points times 20 cells, 1,180), so at most 33,256.
+
+Test-control timing
+-------------------
+
+``scan_en`` and ``scan_mode`` come from the chip's tester. Functional mode
+holds both at 0, as the chip does in operation, so the scan multiplexers and
+the clock gates' test enables stay on their functional inputs and the resets
+pass through their synchronizers. Shift mode leaves both free, so that
+sign-off times a change of either at the 40 ns test clock, from the port to
+every scan enable, clock-gate test enable and reset pin it reaches. With
+``scan_en`` free the shift mode times capture too: the functional paths
+between registers at 40 ns, and the reset bypass into every reset pin as a
+recovery and removal check.
+
+Each test control has a budget on both clocks: 3.2 ns after the mean
+``pix_clk`` arrival, the pixel side's, at ``pix_clk`` flops, and 16 ns after
+the mean ``ring_clk`` arrival, the ring's, at ring flops. The two clocks are
+asynchronous, so a change on one clock's budget cannot be timed against the
+other clock's flops. Sign-off still needs a bound on every path between the
+clocks, and a false path there fails its check, so the shift constraints
+bound every path from a test control at one test period, 40 ns with clock
+latency ignored. The tester changes a test control at most once a test
+cycle, and the change must settle at every flop within that cycle.
+
+The layout flow leaves the test controls' setup paths out, as release 1.5
+did. At 5.714 ns they read up to 2.6 ns short and drew thousands of repair
+buffers, and a bound of 40 ns in the flow gave another netlist whose clock
+network went over both clock power targets (run record 022, trial q).
+Sign-off's shift mode now times those paths where they apply, so this is no
+longer an untimed exception inside one clock. The flow keeps their hold
+paths, so the repair pads the shift paths.
+
+The reset bypass gets its own crossing entry for shift mode. With
+``scan_mode`` at 1 the reset pins reach every reset of their domain without
+the synchronizers, and the tester changes them only with the clocks
+stopped. Capture across a reset is not simulated by the testbench, which is
+locked in this release.
+
 ECO 1
 -----
 
