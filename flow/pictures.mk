@@ -1,5 +1,5 @@
-# Pictures of the cells by unit, of the global route's usage and of the clock trees:
-# `make unit-picture congestion-picture clock-picture`
+# Pictures of the cells by unit, of the global route's usage, of the clock trees and of the spare-cell groups:
+# `make unit-picture congestion-picture clock-picture spare-picture`
 
 # Another run's flow folder can be drawn with PICTURES_FROM=dir, PICTURES_OUT=dir and PICTURES_WORK_HOME=dir,
 # the last for the router's log and scratch folders.
@@ -9,11 +9,12 @@ PICTURES_WORK_HOME ?= $(CURDIR)/$(FLOW_WORK)
 PICTURE_PYTHON ?= python3
 PICTURE_SCRIPTS := scripts/unit_picture.py scripts/unit_of_cells.py
 
-.PHONY: unit-picture congestion-picture clock-picture
+.PHONY: unit-picture congestion-picture clock-picture spare-picture
 
 unit-picture: $(PICTURES_OUT)/units.png
 congestion-picture: $(PICTURES_OUT)/congestion.png
 clock-picture: $(PICTURES_OUT)/clock.png
+spare-picture: $(PICTURES_OUT)/spare_groups.png
 
 # Cells by unit after the clock tree, so that its buffers show
 $(PICTURES_OUT)/units.png: $(PICTURES_FROM)/cts.def $(PICTURE_SCRIPTS)
@@ -38,3 +39,9 @@ $(PICTURES_OUT)/congestion.png: $(PICTURES_OUT)/congestion.tsv $(PICTURES_FROM)/
 $(PICTURES_OUT)/clock.png: $(PICTURES_FROM)/final.def scripts/clock_picture.py $(PICTURE_SCRIPTS)
 	mkdir -p $(@D)
 	$(PICTURE_PYTHON) scripts/clock_picture.py $< $(KIT_LEFS) --output $@
+
+# Spare-cell groups of the final layout and their reach, with spare_groups_small.png and spare_groups.tsv beside
+$(PICTURES_OUT)/spare_groups.png: $(PICTURES_FROM)/final.def scripts/spare_picture.py scripts/clock_picture.py \
+    $(PICTURE_SCRIPTS)
+	mkdir -p $(@D)
+	$(PICTURE_PYTHON) scripts/spare_picture.py $< $(KIT_LEFS) --output $@
