@@ -26,6 +26,19 @@ proc hold_tree_cells {} {
 }
 hold_tree_cells
 
+# Spare cells held
+# The spares have no nets but their ties, so a later legalization moves them at no cost in wire. After the clock
+# tree the detailed placer below took the logic of channel groups 180 to 345 um from their flops to make room for
+# the SRAM clock cells. Each group stays where the placement stage legalized it, from here to the end.
+proc hold_spare_cells {} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match spare_* [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus FIRM
+    }
+  }
+}
+hold_spare_cells
+
 # Clock nets without a tree
 # The tree builder can leave a small clock, or a gate with few registers, driving its sinks straight from the
 # root. Each such net gets one buffer, so that every sink sits behind a tree cell.
@@ -300,73 +313,6 @@ dict for {port entry} [read_pin_plan $::env(PIN_PLAN)] {
   }
 }
 
-# Clock taps for spare groups
-# A spare flop takes its clock from a pix_clk net with a free pin, as a sink of a leaf net or through the group's
-# spare buffer as a new leaf on a trunk net. Where the tree has no such net within SPARE_REACH of a group (a
-# stretch of the die without registers), the group gets a clock tap now: a leaf cell on the nearest tree net with
-# a free pin, its output left open for the later change. It is a tree cell without sinks, held like the others.
-proc tree_nets {root} {
-  set nets {}
-  set waiting [list $root]
-  while {[llength $waiting] > 0} {
-    set waiting [lassign $waiting net]
-    if {$net eq "NULL" || [lsearch -exact $nets $net] >= 0} {
-      continue
-    }
-    lappend nets $net
-    foreach iterm [$net getITerms] {
-      set master [[$iterm getInst] getMaster]
-      if {[$iterm isInputSignal] && [string match sg13g2_buf_* [$master getName]]} {
-        lappend waiting [[[$iterm getInst] findITerm X] getNet]
-      } elseif {[$iterm isInputSignal] && [string match sg13g2_slgcp* [$master getName]] \
-                && [[$iterm getMTerm] getName] eq "CLK"} {
-        lappend waiting [[[$iterm getInst] findITerm GCLK] getNet]
-      }
-    }
-  }
-  return $nets
-}
-
-set free_clock_pins {}
-foreach net [tree_nets [[$block findBTerm pix_clk] getNet]] {
-  if {[llength [loads_of $net]] >= $::env(CTS_CLUSTER_SIZE)} {
-    continue
-  }
-  foreach iterm [$net getITerms] {
-    lappend free_clock_pins [list {*}[$iterm getAvgXY] $net]
-  }
-}
-set spare_reach [expr {$::env(SPARE_REACH) * [$block getDbUnitsPerMicron]}]
-set clock_taps 0
-foreach inst [$block getInsts] {
-  if {![regexp {^(spare_[0-9]+)_buf$} [$inst getName] -> group]} {
-    continue
-  }
-  lassign [$inst getLocation] x y
-  set nearest ""
-  foreach pin $free_clock_pins {
-    set distance [expr {abs([lindex $pin 1] - $x) + abs([lindex $pin 2] - $y)}]
-    if {$nearest eq "" || $distance < [lindex $nearest 0]} {
-      set nearest [list $distance [lindex $pin 3]]
-    }
-  }
-  if {$nearest eq "" || [lindex $nearest 0] <= $spare_reach} {
-    continue
-  }
-  set tap [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CTS_LEAF_BUF)] ${group}_clock_tap]
-  [$tap findITerm A] connect [lindex $nearest 1]
-  $tap setLocation $x [expr {$y + [[$inst getMaster] getHeight]}]
-  $tap setPlacementStatus PLACED
-  $tap setDoNotTouch 1
-  utl::info FLW 145 [format "%s has no pix_clk net with a free pin within reach, its clock tap hangs on %s %.0f um away." \
-    $group [[lindex $nearest 1] getName] [expr {[lindex $nearest 0] / double([$block getDbUnitsPerMicron])}]]
-  incr clock_taps
-}
-if {$clock_taps > 0} {
-  global_connect
-  estimate_parasitics -placement
-}
-
 # Registers held through the repair
 # At 5.714 ns the repair moved 838 registers by more than 100 um, away from the leaves that the tree had built
 # for them, which stretched a tenth of the leaf nets past 400 um and took the tree's slew at a clock pin from 95
@@ -403,6 +349,7 @@ foreach cap $caps {
 
 # Tree cells held again, with the SRAM, tap and repair cells added above
 hold_tree_cells
+hold_spare_cells
 
 estimate_parasitics -placement
 set ::timing_stage cts
