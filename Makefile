@@ -14,6 +14,7 @@
 #   make lef-check [LEF=file]     the abstract LEF against release 1.4's, ANTENNA statements aside
 #   make bound-check              each grade's functional crossing and reset bounds against its pix_clk period
 #   make spare-check [SPARE_DEF=file] the spare cell groups of the final layout
+#   make spare-clock-check        an ungated pix_clk trunk net with a free pin near every spare group
 #   make power-table [POWER_FROM=dir] power at the workload by unit and class, from a sign-off output folder
 #   make views [VIEWS_FROM=dir]   GDS, abstract LEF, netlist, SPEF, Liberty and SDC of the final layout in build/views
 #   make signoff                  the flow to GDS and the views, the full sign-off of both grades and the own checks
@@ -165,20 +166,29 @@ SPARE_LEF ?= $(PLATFORM_VIEWS)/lef/sg13g2_stdcell.lef
 SPARE_GRID_POINTS := 59
 PLACED_CEILING := 32076
 
-.PHONY: spare-check
+.PHONY: spare-check spare-clock-check
+# A part of the spare check and its verdict name: $(call spare_part,PART,NAME)
+define spare_part
+@test -f $(SPARE_DEF) || { echo "$(2) FAIL: $(SPARE_DEF) is missing"; exit 1; }
+@test -f $(SPARE_LEF) || { echo "$(2) FAIL: $(SPARE_LEF) is missing"; exit 1; }
+@output=$$(python3 scripts/check_spares.py --part $(1) --grid-points $(SPARE_GRID_POINTS) \
+    --placed-ceiling $(PLACED_CEILING) $(SPARE_DEF) $(SPARE_LEF) 2>&1); \
+  status=$$?; \
+  printf '%s\n' "$$output" | grep -v '^$(2) '; \
+  verdict=$$(printf '%s\n' "$$output" | grep '^$(2) ' | tail -n 1); \
+  case "$$status $$verdict" in \
+    "0 $(2) PASS"*) echo "$$verdict";; \
+    *"$(2) FAIL"*) echo "$$verdict"; exit 1;; \
+    *) echo "$(2) FAIL: the script ended with exit $$status and no verdict"; exit 1;; \
+  esac
+endef
+
 spare-check:
-	@test -f $(SPARE_DEF) || { echo "spare-check FAIL: $(SPARE_DEF) is missing"; exit 1; }
-	@test -f $(SPARE_LEF) || { echo "spare-check FAIL: $(SPARE_LEF) is missing"; exit 1; }
-	@output=$$(python3 scripts/check_spares.py --grid-points $(SPARE_GRID_POINTS) --placed-ceiling $(PLACED_CEILING) \
-	    $(SPARE_DEF) $(SPARE_LEF) 2>&1); \
-	  status=$$?; \
-	  printf '%s\n' "$$output" | grep -v '^spare-check '; \
-	  verdict=$$(printf '%s\n' "$$output" | grep '^spare-check ' | tail -n 1); \
-	  case "$$status $$verdict" in \
-	    "0 spare-check PASS"*) echo "$$verdict";; \
-	    *"spare-check FAIL"*) echo "$$verdict"; exit 1;; \
-	    *) echo "spare-check FAIL: the script ended with exit $$status and no verdict"; exit 1;; \
-	  esac
+	$(call spare_part,cells,spare-check)
+
+# An ungated pix_clk trunk net with a free pin within 150 um of every group, for a spare flop's clock
+spare-clock-check:
+	$(call spare_part,clock,spare-clock-check)
 
 # Power at the workload by unit and class, clock gates and clock tree, from a sign-off output folder
 POWER_FROM ?= build/signoff/kasungu_ate

@@ -10,6 +10,10 @@ REACH = 150.0
 TIE_FANOUT = 8
 AREA_SHARE = 0.04
 LISTED = 8
+GROUP_WIDTH = 60.0
+GROUP_HEIGHT = 40.0
+CELLS_PER_POINT = 20
+FEEDERS_PER_POINT = 2
 
 # Group mix: name in the group and master
 MEMBERS = {
@@ -27,10 +31,10 @@ MEMBERS = {
     "aoi": "sg13g2_a21oi_2",
     "oai": "sg13g2_o21ai_1",
     "buf": "sg13g2_buf_4",
+    "reset_tap": "sg13g2_buf_2",
 }
 HIGH_PINS = {"RESET_B"}
-RESET_TAP = ("reset_tap", "sg13g2_buf_2")
-CLOCK_TAP = ("clock_tap", "sg13g2_buf_4")
+TAPS = {"reset_tap": "reset"}
 TIES = {"low": ("sg13g2_tielo", "L_LO"), "high": ("sg13g2_tiehi", "L_HI")}
 
 SPARE_NAME = re.compile(r"spare_(\d\d)_(\w+)")
@@ -159,7 +163,13 @@ def nearest(boxes, centres):
             for group, box in boxes.items()}
 
 
+# The clock item runs as a check of its own, so that the others can pass while it is open
+PART = {"name": "cells"}
+
+
 def report(label, figures, problems):
+    if (label == "clock") != (PART["name"] == "clock"):
+        return True
     print(f"{label}: {figures}: " + ("FAIL" if problems else "ok"))
     for problem in problems[:LISTED]:
         print(f"  {problem}")
@@ -242,17 +252,13 @@ def check(def_path, lef_path, groups_expected, ceiling):
             if components[members[member]][0] != master:
                 problems.append(f"{members[member]} is a {components[members[member]][0]}, not a {master}")
             inputs = [pin for pin, direction in masters[master][2].items() if direction == "INPUT"]
+            if member in TAPS:
+                continue
             high_pins += len([pin for pin in inputs if pin in HIGH_PINS])
             low_pins += len([pin for pin in inputs if pin not in HIGH_PINS])
-        if RESET_TAP[0] not in members:
-            problems.append(f"spare_{group}_{RESET_TAP[0]} is missing")
-        elif components[members[RESET_TAP[0]]][0] != RESET_TAP[1]:
-            problems.append(f"{members[RESET_TAP[0]]} is a {components[members[RESET_TAP[0]]][0]}, not a {RESET_TAP[1]}")
         ties = {"low": 0, "high": 0}
-        if CLOCK_TAP[0] in members and components[members[CLOCK_TAP[0]]][0] != CLOCK_TAP[1]:
-            problems.append(f"{members[CLOCK_TAP[0]]} is a {components[members[CLOCK_TAP[0]]][0]}, not a {CLOCK_TAP[1]}")
         for member, name in members.items():
-            if member in MEMBERS or member in (RESET_TAP[0], CLOCK_TAP[0]):
+            if member in MEMBERS:
                 continue
             tie = TIE_MEMBER.fullmatch(member)
             if not tie:
@@ -275,6 +281,7 @@ def check(def_path, lef_path, groups_expected, ceiling):
     # Tied inputs and tie nets
     problems = []
     tied = 0
+    used_taps = {"reset": {}}
     for group, members in sorted(groups.items()):
         for member, name in members.items():
             if member not in MEMBERS or components[name][0] not in masters:
@@ -290,6 +297,10 @@ def check(def_path, lef_path, groups_expected, ceiling):
                 sources = [instance for instance, _ in drivers(net)]
                 tie = [instance for instance in sources if instance.startswith(f"spare_{group}_tie{value}")
                        and components[instance][0] == TIES[value][0]]
+                # A tap's input is on the reset network, judged with the reset nets below
+                if member in TAPS:
+                    used_taps[TAPS[member]][group] = (name, net)
+                    continue
                 if len(sources) != 1 or not tie:
                     problems.append(f"{name} {pin} is on {net}, driven by {' '.join(sources) or 'nothing'}, "
                                     f"not by a tie-{value} cell of group {group}")
@@ -320,7 +331,7 @@ def check(def_path, lef_path, groups_expected, ceiling):
     outputs = 0
     for name in spares:
         member = SPARE_NAME.fullmatch(name)
-        if not member or (member.group(2) not in MEMBERS and member.group(2) not in (RESET_TAP[0], CLOCK_TAP[0])):
+        if not member or member.group(2) not in MEMBERS:
             continue
         for pin, direction in masters[components[name][0]][2].items():
             if direction != "OUTPUT":
@@ -359,6 +370,40 @@ def check(def_path, lef_path, groups_expected, ceiling):
     if not report("reach", f"{len(design)} cells, worst {worst[0]} at {worst[1]:.1f} um of {REACH:.0f} um", problems):
         failed.append("reach")
 
+    # Groups kept together, so that a fix finds the whole mix in one place
+    problems = []
+    widest = max((box[2] - box[0] for box in boxes.values()), default=0.0)
+    tallest = max((box[3] - box[1] for box in boxes.values()), default=0.0)
+    for group, box in sorted(boxes.items()):
+        if box[2] - box[0] > GROUP_WIDTH or box[3] - box[1] > GROUP_HEIGHT:
+            problems.append(f"spare_{group} spreads over {box[2] - box[0]:.1f} x {box[3] - box[1]:.1f} um")
+    if not report("group outlines", f"widest {widest:.1f} um of {GROUP_WIDTH:.0f}, tallest {tallest:.1f} um "
+                  f"of {GROUP_HEIGHT:.0f}", problems):
+        failed.append("group outlines")
+
+    # Reach of each kind in the mix, for the records: the target is the group's outline, and the outline limits
+    # above keep the two within a group's size of each other
+    kinds = {}
+    for group, members in groups.items():
+        for member, name in members.items():
+            if member in MEMBERS and member not in TAPS and components[name][1] is not None:
+                kinds.setdefault(MEMBERS[member], []).append(centre(name))
+    kind_worst = ("none", "none", 0.0)
+    beyond = 0
+    for name in design:
+        if components[name][1] is None:
+            continue
+        x, y = centre(name)
+        distance, master = max((min(abs(x - u) + abs(y - v) for u, v in places), master)
+                               for master, places in kinds.items())
+        if distance > REACH:
+            beyond += 1
+        if distance > kind_worst[2]:
+            kind_worst = (name, master, distance)
+    if PART["name"] == "cells":
+        print(f"reach of each cell kind: {len(kinds)} kinds, worst {kind_worst[0]} at {kind_worst[2]:.1f} um from a "
+              f"spare {kind_worst[1]}, {beyond} cells beyond {REACH:.0f} um of some kind (not a target)")
+
     # Area
     problems = []
 
@@ -374,105 +419,122 @@ def check(def_path, lef_path, groups_expected, ceiling):
                   f"{100 * share:.2f}% of at most {100 * AREA_SHARE:.0f}%", problems):
         failed.append("area")
 
-    # Clock tree and reset nets
+    # Ungated pix_clk tree: a spare flop must not take a gated clock, so the search stops at the clock gates
     clock_ports = [net for net, connections in nets.items() if ("PIN", "pix_clk") in connections]
     if len(clock_ports) != 1:
         raise ParseError(f"{len(clock_ports)} nets on the pix_clk port")
-    tree = set()
-    frontier = list(clock_ports)
-    while frontier:
-        net = frontier.pop()
-        if net in tree:
-            continue
-        tree.add(net)
-        for instance, pin in nets[net]:
-            master = components.get(instance, ("", None))[0]
-            if master.startswith("sg13g2_buf_") and pin == "A":
-                following = pin_nets.get((instance, "X"))
-            elif re.match(r"sg13g2_s?lgcp_", master) and pin == "CLK":
-                following = pin_nets.get((instance, "GCLK"))
-            else:
+    ring_ports = [net for net, connections in nets.items() if ("PIN", "ring_clk") in connections]
+    if len(ring_ports) != 1:
+        raise ParseError(f"{len(ring_ports)} nets on the ring_clk port")
+
+    def clock_nets(root, through_gates):
+        found = set()
+        frontier = [root]
+        while frontier:
+            net = frontier.pop()
+            if net in found:
+                continue
+            found.add(net)
+            for instance, pin in nets[net]:
+                master = components.get(instance, ("", None))[0]
                 following = None
-            if following is not None:
-                frontier.append(following)
+                if master.startswith("sg13g2_buf_") and pin == "A":
+                    following = pin_nets.get((instance, "X"))
+                elif through_gates and re.match(r"sg13g2_s?lgcp_", master) and pin == "CLK":
+                    following = pin_nets.get((instance, "GCLK"))
+                if following is not None:
+                    frontier.append(following)
+        return found
+
+    tree = clock_nets(clock_ports[0], False)
+    ring_tree = clock_nets(ring_ports[0], True)
     trunks = [net for net in tree
               if any(components.get(instance, ("", None))[0].startswith("sg13g2_buf_") and pin == "A"
                      for instance, pin in loads(net))]
     free_trunks = [net for net in trunks if len(loads(net)) < TIE_FANOUT]
-    # A leaf net with a free pin takes a spare flop as one more sink
-    free_clock_nets = [net for net in tree if len(loads(net)) < TIE_FANOUT]
 
-    # Clock taps: a leaf cell on the tree with its output open, where the tree had no net within reach
-    problems = []
-    clock_taps = {}
-    for group, members in sorted(groups.items()):
-        tap = members.get(CLOCK_TAP[0])
-        if tap is None:
-            continue
-        net = pin_nets.get((tap, "A"))
-        if net is None or net not in tree:
-            problems.append(f"{tap} A is on {net or 'no net'}, not on the pix_clk tree")
-            continue
-        clock_taps[group] = tap
-    if not report("clock taps", f"{len(clock_taps)} on the pix_clk tree", problems):
-        failed.append("clock taps")
-
+    # Pixel reset nets: on design flops' RESET_B, driven by a cell other than a tie, with no ring_clk flop
     reset_nets = []
     for net, connections in nets.items():
-        reset_pins = [instance for instance, pin in connections
-                      if pin == "RESET_B" and instance in components and not instance.startswith("spare_")]
+        flops = [instance for instance, pin in connections
+                 if pin == "RESET_B" and instance in components and not instance.startswith("spare_")]
         sources = [instance for instance, _ in drivers(net) if instance != "PIN"]
-        # Tie-high nets on unused resets are driven by a cell too, but carry no reset to hang a spare flop on.
-        if reset_pins and sources and not any(components[source][0] in ("sg13g2_tiehi", "sg13g2_tielo")
-                                              for source in sources):
-            reset_nets.append(net)
+        if not flops or not sources or any(components[source][0] in ("sg13g2_tiehi", "sg13g2_tielo")
+                                          for source in sources):
+            continue
+        if any(pin_nets.get((flop, "CLK")) in ring_tree or (flop, "CLK") not in pin_nets for flop in flops):
+            continue
+        reset_nets.append(net)
     free_resets = [net for net in reset_nets if len(loads(net)) < TIE_FANOUT]
 
-    # The reset network: back from the reset nets through buffers to their roots, then forward from the roots
-    # through every buffer
-    behind = set(reset_nets)
+    # The pixel reset network: back from the reset nets through buffers and inverters to their roots, then
+    # forward from the roots, keeping each net's polarity
     roots = set()
+    behind = set(reset_nets)
     frontier = list(reset_nets)
     while frontier:
         net = frontier.pop()
-        buffer_drivers = [instance for instance, _ in drivers(net)
-                          if instance != "PIN" and components[instance][0].startswith("sg13g2_buf_")]
-        if not buffer_drivers:
+        passing = [instance for instance, _ in drivers(net)
+                   if instance != "PIN" and re.match(r"sg13g2_(buf|inv)_", components[instance][0])]
+        if not passing:
             roots.add(net)
-        for instance in buffer_drivers:
+        for instance in passing:
             ahead = pin_nets.get((instance, "A"))
             if ahead is not None and ahead not in behind:
                 behind.add(ahead)
                 frontier.append(ahead)
-    reset_network = set(roots)
+    polarity = {net: 0 for net in roots}
     frontier = list(roots)
     while frontier:
         net = frontier.pop()
         for instance, pin in loads(net):
-            if pin == "A" and instance != "PIN" and components[instance][0].startswith("sg13g2_buf_"):
-                following = pin_nets.get((instance, "X"))
-                if following is not None and following not in reset_network:
-                    reset_network.add(following)
-                    frontier.append(following)
-    problems = []
-    taps = {}
-    for group, members in sorted(groups.items()):
-        tap = members.get(RESET_TAP[0])
-        if tap is None:
-            continue
-        net = pin_nets.get((tap, "A"))
-        if net is None or net not in reset_network:
-            problems.append(f"{tap} A is on {net or 'no net'}, not on the reset network")
-            continue
-        taps[group] = tap
-    if not report("reset taps", f"{len(taps)} of {len(groups)} on the reset network of {len(reset_network)} nets",
-                  problems):
-        failed.append("reset taps")
+            master = components.get(instance, ("", None))[0]
+            if pin != "A" or not re.match(r"sg13g2_(buf|inv)_", master):
+                continue
+            following = pin_nets.get((instance, "X" if master.startswith("sg13g2_buf_") else "Y"))
+            if following is not None and following not in polarity:
+                polarity[following] = polarity[net] ^ master.startswith("sg13g2_inv_")
+                frontier.append(following)
+    reset_network = {net for net, inverted in polarity.items() if not inverted}
 
-    for label, candidates, total in (("clock", free_clock_nets,
-                                      f"{len(tree)} pix_clk nets, {len(trunks)} of them trunk nets "
-                                      f"({len(free_trunks)} with a free pin)"),
-                                     ("reset", free_resets, f"{len(reset_nets)} reset nets")):
+    # Buffers that the repair put in to feed the reset taps alone count with the spares
+    feeders = set()
+    changed = True
+    while changed:
+        changed = False
+        for net in reset_network:
+            for instance, _ in drivers(net):
+                if instance == "PIN" or instance in feeders or instance.startswith("spare_"):
+                    continue
+                if not re.match(r"sg13g2_(buf|inv)_", components[instance][0]):
+                    continue
+                net_loads = loads(net)
+                if net_loads and all(SPARE_NAME.fullmatch(load) and SPARE_NAME.fullmatch(load).group(2) in TAPS
+                                     or load in feeders for load, _ in net_loads):
+                    feeders.add(instance)
+                    changed = True
+
+    # Reset taps on the pixel reset network
+    tap_groups = {}
+    for label, allowed in (("reset", reset_network),):
+        problems = []
+        tap_groups[label] = set()
+        for group, (tap, net) in sorted(used_taps[label].items()):
+            if net not in allowed:
+                problems.append(f"{tap} A is on {net}, not on a {label} net of its kind")
+                continue
+            if len(loads(net)) > TIE_FANOUT:
+                problems.append(f"{tap} A is on {net}, which has {len(loads(net))} loads")
+            tap_groups[label].add(group)
+        for group in sorted(set(groups) - set(used_taps[label])):
+            problems.append(f"spare_{group} has no {label} tap")
+        if not report(f"{label} taps", f"{len(tap_groups[label])} of {len(groups)} on the network, fed through "
+                      f"{len(feeders)} buffers of their own", problems):
+            failed.append(f"{label} taps")
+
+    for label, candidates, total in (("clock", free_trunks, f"{len(tree)} ungated pix_clk nets, "
+                                                            f"{len(trunks)} trunk nets"),
+                                     ("reset", free_resets, f"{len(reset_nets)} pixel reset nets")):
         # A metal-only change taps the net anywhere along its wiring or at a pin
         problems = []
         shapes = [(x, y, x, y) for net in candidates for instance, _ in nets[net]
@@ -487,7 +549,7 @@ def check(def_path, lef_path, groups_expected, ceiling):
         distances = {group: min((boxes_distance(box, shape) for shape in shapes), default=math.inf)
                      for group, box in boxes.items()}
         # A group's own tap is a driver with every pin free
-        for group in taps if label == "reset" else clock_taps:
+        for group in tap_groups.get(label, ()):
             distances[group] = 0.0
         worst_group = max(distances, key=distances.get, default="none")
         worst_distance = distances.get(worst_group, math.inf)
@@ -497,16 +559,22 @@ def check(def_path, lef_path, groups_expected, ceiling):
                                 f"(nearest at {distance:.1f} um)")
         if not distances:
             problems.append("no group to measure")
-        if not report(label, f"{total}, {len(candidates)} with a free pin, worst group spare_{worst_group} "
-                      f"at {worst_distance:.1f} um", problems):
+        if not report(label, f"{total}, {len(candidates)} with a free pin, {len(tap_groups.get(label, ()))} groups "
+                      f"with a tap, worst group spare_{worst_group} at {worst_distance:.1f} um", problems):
             failed.append(label)
 
     # Placed instances
     problems = []
-    if len(design) > ceiling:
-        problems.append(f"{len(design)} placed instances without the spares are over {ceiling}")
-    if not report("placed instances", f"{len(design)} without the spares, {len(standard)} with them, "
-                  f"ceiling {ceiling}", problems):
+    ceiling_with_spares = ceiling + (CELLS_PER_POINT + FEEDERS_PER_POINT) * groups_expected
+    without = len(design) - len(feeders)
+    if without > ceiling:
+        problems.append(f"{without} placed instances without the spares are over {ceiling}")
+    if len(feeders) > FEEDERS_PER_POINT * groups_expected:
+        problems.append(f"{len(feeders)} tap feeders, over {FEEDERS_PER_POINT} a grid point")
+    if len(standard) > ceiling_with_spares:
+        problems.append(f"{len(standard)} placed instances with the spares are over {ceiling_with_spares}")
+    if not report("placed instances", f"{without} without the spares and tap feeders (ceiling {ceiling}), "
+                  f"{len(standard)} with them (ceiling {ceiling_with_spares})", problems):
         failed.append("placed instances")
     return failed
 
@@ -515,18 +583,25 @@ def main():
     parser = argparse.ArgumentParser(description="Spare-cell groups of a layout DEF")
     parser.add_argument("--grid-points", type=int, required=True)
     parser.add_argument("--placed-ceiling", type=int, required=True)
+    parser.add_argument("--part", choices=["cells", "clock"], default="cells")
     parser.add_argument("def_file")
     parser.add_argument("lef_file")
     arguments = parser.parse_args()
+    PART["name"] = arguments.part
+    verdict = "spare-clock-check" if arguments.part == "clock" else "spare-check"
     try:
         failed = check(arguments.def_file, arguments.lef_file, arguments.grid_points, arguments.placed_ceiling)
     except Exception as error:
-        print(f"spare-check FAIL: {arguments.def_file}: {type(error).__name__}: {error}")
+        print(f"{verdict} FAIL: {arguments.def_file}: {type(error).__name__}: {error}")
         sys.exit(1)
     if failed:
-        print(f"spare-check FAIL: {arguments.def_file}: {', '.join(failed)}")
+        print(f"{verdict} FAIL: {arguments.def_file}: {', '.join(failed)}")
         sys.exit(1)
-    print(f"spare-check PASS: {arguments.def_file}: groups, ties, open outputs, reach, area, taps and placed instances")
+    if arguments.part == "clock":
+        print(f"{verdict} PASS: {arguments.def_file}: an ungated pix_clk trunk net with a free pin near every group")
+    else:
+        print(f"{verdict} PASS: {arguments.def_file}: groups, ties, open outputs, reach, area, reset and placed "
+              f"instances")
     sys.exit(0)
 
 

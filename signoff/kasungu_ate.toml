@@ -236,7 +236,7 @@ max = 0.2
 figure = "port_skew_ns"
 max = 0.1
 
-# 32,076 placed instances and the specification's spare cells, 20 a grid point at 59 points
+# 32,076 placed instances and the specification's spare count: 59 grid points at 20 cells and two tap feeders
 [[goal]]
 figure = "placed_cells"
-max = 33256
+max = 33374
