@@ -24,12 +24,12 @@ space := $(empty) $(empty)
 
 checks:
 	@failed=""; \
-	for check in scan-check xcheck tm2-check target-check clock-check lef-check bound-check spare-check fit-time mutant-proofs; do \
+	for check in scan-check xcheck tm2-check target-check clock-check lef-check bound-check spare-check spare-clock-check fit-time mutant-proofs; do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	$(MAKE) --no-print-directory xcheck XCHECK_NETLIST=$(SCAN_NETLIST) || failed="$$failed xcheck-final"; \
 	if [ -n "$$failed" ]; then echo "checks FAIL:$$failed"; exit 1; fi; \
-	echo "checks PASS: scan-check, xcheck (RTL, synthesis and final netlists), tm2-check, target-check, clock-check, lef-check, bound-check, spare-check, fit-time and mutant-proofs"
+	echo "checks PASS: scan-check, xcheck (RTL, synthesis and final netlists), tm2-check, target-check, clock-check, lef-check, bound-check, spare-check, spare-clock-check, fit-time and mutant-proofs"
 
 # A simulation that exits 0 after its PASS line, as a shell condition: $(call sim_passes,WORK_DIR,TOP,CHECK,FILES..)
 define sim_passes
