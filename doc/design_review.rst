@@ -313,3 +313,93 @@ power (66.19 mW against 72.0 mW) and the static IR drop (0.163%); and the
 minimum reset at 140 MHz (23 cycles, 164.3 ns). The reviewer ran no
 simulation, and the layout runs that were read had left out the bench,
 equivalence, crossings, DRC and LVS, which the release runs cover.
+
+Spare cells and test-control timing
+-----------------------------------
+
+The plan for release 1.6, spare cells for metal-only changes and sign-off
+timing of a change of ``scan_en`` and ``scan_mode``, was reviewed before it
+was handed over, and the fixes went into the plan (H1 to H5).
+
+====  ====================================================  ========  ========================================================  ==============================
+id    failing case                                          severity  fix                                                       covered by
+====  ====================================================  ========  ========================================================  ==============================
+H1    The plan had the flow bound the test controls' setup  high      The flow keeps leaving those setup paths out, and the     sign-off timing and power
+      paths at 40 ns and kept the clock power goals.                  comment beside the exception names the check that now     goals of both grades (runs 028
+      Release 1.5's trial q did that: synthesis gave                  times them, sign-off's shift mode at 40 ns. The flow's    to 030)
+      another netlist, and the clock network read 7.07 and            constraints are otherwise unchanged, so its netlist is
+      8.81 mW against 7.0 and 8.8 mW.                                 too.
+H2    One tie of each kind a group puts about 17 of its     high      Four tie-low cells of eight pins and one tie-high cell a  ``make spare-check`` (at most
+      tied pins on one net, over the fanout limit of 8,               group, their nets kept from the repair. The ceiling is    8 pins a tie, fault
+      and the repair splits shared ties. About 19 cells a             32,076 plus the specification's spare count (1,298), and  ``spare_tie_ninth_pin``),
+      group at 60 groups exceed a ceiling set before the              spares take at most 4% of the standard-cell area.         placed-instance goals of both
+      count was known.                                                                                                          configurations
+H3    Freed in shift, each test control carries its 16 ns   medium    The same false paths in shift failed sign-off's check     sign-off timing of both
+      ring_clk budget into pix_clk flops under the 7.142              that every path between the clocks keeps a bound (5,677   grades; worst test-control
+      ns crossing bound, about 8.9 ns short, and its 3.2              and 408 endpoints), and a bound with ``-through`` the     path into pix_clk flops +18.0
+      ns pix_clk budget into ring flops. The cross-clock              ports matched no path in its audit. Shift therefore       ns, into ring flops +18.6 ns
+      false paths that keep each budget to its own clock              bounds every path from a test control to each clock's
+      exist only in the flow.                                         flops at one test period, 40 ns, and each budget still
+                                                                      applies at its own clock's flops.
+H4    With scan_en free, shift also covers capture, where   medium    A shift-mode crossing entry for the reset pins (scheme    sign-off crossings of both
+      the scan bypass carries the reset pins into                     other) with its reason, and the released-reset entries    grades
+      functional logic, and the reset crossings were                  for both modes. The bench is locked, so capture across a
+      listed for func only.                                           reset stays a listed weakness.
+H5    A spare flop is usable only if a clock net and a      medium    A ``buf_4`` in each group, to hang a new leaf on a trunk  ``make spare-check``; ``make
+      reset driver with a free pin lie near it. Leaves                net, and a reset tap in each group on the pixel reset     spare-clock-check`` fails on
+      drive at most eight pins, and the mix had no buffer.            network. The check finds a reset driver with a free pin   four groups
+                                                                      within 150 µm of every group. Four groups have no         (``signoff/pending``)
+                                                                      ungated trunk net with a free pin within 150 µm, which
+                                                                      stays open.
+====  ====================================================  ========  ========================================================  ==============================
+
+The specification's sections Spare cells and Test-control timing were then
+read by a reviewer who had no part in them, with the flow scripts, the spare
+check, the constraints and a trial layout with its partial sign-off at both
+grades (run record 027). The fixes below were made before the release runs.
+
+====  ====================================================  ========  ========================================================  ==============================
+id    failing case                                          severity  fix                                                       covered by
+====  ====================================================  ========  ========================================================  ==============================
+K1    Detailed placement after the clock tree pulled        high      Every spare is held in place from the stage after the     ``make spare-check``, group
+      groups apart: group 09's logic went 180 to 345 µm               tree on. The check fails a group wider than 60 µm or      outlines at most 48 by 34 µm
+      east of its flops, 25 of 55 groups were over 100 µm             taller than 40 µm and prints the distance to the nearest
+      across, and the check, measuring to each group's                spare of each kind.
+      outline, still passed.
+K2    The clock tap hung on a gated leaf net of the fit     medium    The clock tap was dropped. Trials with taps on ungated    ``make spare-clock-check``
+      engine, 241 µm away, so a spare flop would run only             trunk nets took the clock skew and the clock network      (open on four groups), clock
+      while that gate is open, and the long branch gave               over their targets. The clock item now counts ungated     skew and power goals
+      those registers the worst clock-pin slew. The check             trunk nets alone and is a check of its own.
+      counted gated leaf nets as clock nets.
+K3    Every reset tap hung on the reset root, and the       medium    The repair's tap feeders count with the spares, at most   ``make spare-check`` (15
+      repair added 106 buffers whose fanout ends on taps              two a grid point, and the check counts them apart. The    feeders), placed-instance
+      alone, which counted against the 32,076 design                  spare count is 59 points at 20 cells and two feeders,     goals
+      cells. The clock tap fell outside the spare count.              1,298, so the goal is 33,374.
+K4    The section said that shift times the reset bypass    medium    The section says that the reset pins are asynchronous     sign-off timing (``scan_mode``
+      as recovery and removal. The reset pins have no                 inputs bounded at one period with no removal check, and   removal +0.288 ns at fast),
+      removal check in any mode, the tester rule behind               the integration notes give the tester rule that the       integration notes section
+      that was not published, and only ``scan_mode`` is               resets change only with the clocks stopped in test.       Scan; listed as a weakness
+      timed for removal.
+K5    The layer statement kept only the grid on Metal5 and  low       The whole supply grid stays; a change may alter only      the specification
+      TopMetal1, while the grid also has Metal1 rails,                signal shapes on Metal1 to Metal5 and Via1 to Via4.
+      Metal4 straps and via stacks on Via1 to Via4.
+K6    The integration notes still said that no mode times   low       Sections Port budgets and Scan give the shift-mode        integration notes
+      a change of a test control, that capture has no                 timing and list the spare flops apart.
+      constraints and that every flop is on a chain.
+K7    A spare flop was said to hold 0, the empty grid       low       A spare flop keeps its power-up value; two empty points   the specification, run record
+      points were placed wrongly, the flop counts matched             on the south edge and two in the north-east corner;       027
+      neither netlist, and a run record was cited before              4,297 of 4,397 flops; run record 027 added.
+      it existed.
+====  ====================================================  ========  ========================================================  ==============================
+
+
+Cases that held: the five free rectangles, the reach formulas and their edge
+condition, and the grid of 59 points, every point of every rectangle within
+145.00 µm of one; the group of 20 cells and 32 tied-low and two tied-high
+pins; at most eight pins a tie; the spare flops neither clock sinks nor
+chain members; fanout, slew and capacitance at both grades; the 40 ns bound
+from a test control in both directions and both grades; ``scan_en`` reaching
+all 4,421 scan and test enables in shift; ``scan_mode``'s removal checked
+at 1,664 reset pins; shift hold +0.125 ns and shift setup +2.957 ns on the
+trial; every exception with a reason and a path; and the functional, power
+and skew targets of the trial. The reviewer ran no flow and no sign-off.

@@ -1046,12 +1046,13 @@ spares sit in groups of one fixed mix, spread so that every cell of the
 design has a group within 150 µm (Manhattan), and each group is wired so
 that none of its cells does anything until a change connects it.
 
-A metal-only change may alter Metal1 to Metal5 and Via1 to Via4. The base
-layers are all layers up to and including Cont (wells, active, poly,
-implants and contacts), and the grid on Metal5 and TopMetal1, with TopVia1,
-stays as it is. A change therefore cuts a spare's tie connection on Metal1
-or Via1, routes its inputs from the design's nets and its output to the
-loads, and leaves the unused spares tied.
+A metal-only change may alter the signal shapes on Metal1 to Metal5 and
+Via1 to Via4. The base layers are all layers up to and including Cont
+(wells, active, poly, implants and contacts). The whole supply grid stays as
+it is: the Metal1 rails, the Metal4 and Metal5 straps, the via stacks
+between them, TopVia1 and TopMetal1. A change therefore cuts a spare's tie
+connection on Metal1 or Via1, routes its inputs from the design's nets and
+its output to the loads, and leaves the unused spares tied.
 
 Group mix
 ~~~~~~~~~
@@ -1063,8 +1064,9 @@ where a new wire of up to 150 µm may hang on the output.
 ========================= ===== ===============================================================
 cell                      count reason
 ========================= ===== ===============================================================
-``sg13g2_sdfrbpq_1``      2     the design's own flop (4,285 of 4,397 flops): a missed
-                                pipeline stage, a state bit or a delayed enable
+``sg13g2_sdfrbpq_1``      2     the design's own flop (4,297 of the 4,397 flops, the rest at
+                                drive 2): a missed pipeline stage, a state bit or a delayed
+                                enable
 ``sg13g2_nand2_2``        2     any small function, and gating a condition
 ``sg13g2_nor2_2``         2     the same in the other polarity
 ``sg13g2_inv_2``          2     polarity of an enable, a select or a reset
@@ -1072,38 +1074,43 @@ cell                      count reason
 ``sg13g2_xor2_1``         1     compare and parity terms (bin match, counters)
 ``sg13g2_xnor2_1``        1     equality terms
 ``sg13g2_a21oi_2``        1     an and-or term of the control decode
-``sg13g2_o21ai_1``        1     an or-and term, the design's fifth most used cell
+``sg13g2_o21ai_1``        1     an or-and term, one of the design's most used cells
 ``sg13g2_buf_4``          1     the clock tree's leaf cell: a new leaf for a spare flop on a
                                 trunk net, or a buffer for a long new wire
-``sg13g2_buf_2``          1     reset tap (below)
+``sg13g2_buf_2``          1     the group's reset tap, which is not a spare (below)
 ``sg13g2_tielo``          4     32 tied-low inputs, eight a tie
 ``sg13g2_tiehi``          1     the two flops' ``RESET_B``
 ========================= ===== ===============================================================
 
-A group holds 20 cells and 317.5 µm². Every input of a spare is tied: a
-flop's ``D``, ``SCD``, ``SCE`` and ``CLK`` low and its ``RESET_B`` high, so
-a spare flop holds 0, takes no clock and joins no scan chain, and the tree
-builder, the clock power and the chains do not change. Every output is
-open. A tie drives at most eight pins, the kit's fanout limit, and its net
-is kept from the repair, which would otherwise split it into a tie a pin
-(run record 022, trials d to g).
+A group holds 19 spare cells with their ties and a reset tap, 20 cells and
+315.7 µm². Every input of a spare is tied: a flop's ``D``, ``SCD``, ``SCE``
+and ``CLK`` low and its ``RESET_B`` high, so a spare flop is never clocked
+or reset, keeps its power-up value and drives nothing, joins no scan chain,
+and the tree builder, the clock power and the chains do not change. Every
+output is open. A tie drives at most eight pins, the kit's fanout limit, and
+its net is kept from the repair, which would otherwise split it into a tie a
+pin (run record 022, trials d to g).
 
-The reset tap is the group's one connected cell. Its input hangs on the
-pixel reset network and its output is open, so a spare flop can take its
-reset from inside the group. The reset nets are the design's buffer tree,
-built only where control registers have resets, and its leaves mostly drive
-eight pins. Without the taps 13 of 59 groups had no reset net with a free
-pin within 150 µm (run record 027). The reset does not toggle in operation,
-so the taps cost no power.
+A spare flop takes its clock from an ungated ``pix_clk`` trunk net with a
+free pin, through the group's ``buf_4`` as a new leaf, and its reset from
+the group's reset tap. The pixel reset nets reach only the registers that
+have a reset, so without the taps 13 of the 59 groups, in the datapath of
+the channels and the west column, had no reset net with a free pin within
+150 µm (run record 027). Each group therefore holds a reset tap, the one
+cell of the group whose input is connected: it hangs on the pixel reset
+network behind the reset multiplexer, and the repair builds the buffers that
+feed the taps (15 in the release 1.6 layout), which count with the spares.
+Its output is open, so a later change finds a reset driver with eight free
+pins inside the group. The reset does not toggle in operation, so the taps
+cost no power.
 
-The clock is not tapped in the same way, because a tap on ``pix_clk``
-toggles at the clock rate. A spare flop takes its clock from a ``pix_clk``
-net with a free pin: a leaf net with fewer than eight sinks takes it as one
-more sink, and a trunk net takes the group's ``buf_4`` as a new leaf. Where
-the tree has no such net within 150 µm of a group, a stretch of the die
-without registers, the flow gives that group a clock tap after the tree is
-built: a ``buf_4`` on the nearest tree net with a free pin, whose output is
-left open for the later change.
+The clock is not tapped in the same way: a tap on a trunk net toggles at the
+clock rate and hangs a long branch on the tree. Seven such taps, one for
+each group without a trunk net within reach, took the clock skew to 0.202 ns
+and the 140 MHz clock network to 6.999 mW (run record 027, trial e), against
+0.2 ns and 7.0 mW. Four groups in stretches of the die without registers
+therefore have no ungated trunk net with a free pin within 150 µm, and that
+item stays open (``signoff/pending``).
 
 Grid
 ~~~~
@@ -1134,11 +1141,14 @@ east block      977.81 x 1,013.04    7, staggered    244.5, rows 161.3 apart    
 total                                                                            59
 =============== ==================== =============== =========================== ========
 
-At about 25% standard-cell density the global placement leaves the north-east
-and south-east corners of the east block empty, so a grid point whose reach
-holds no cell of the design gets no group. The release 1.6 layout has 55
-groups, 1,100 spare cells and 55 reset taps, 3.2% of the standard-cell area
-against at most 4%.
+At about 25% standard-cell density the global placement leaves parts of the
+east block's edges empty, so a grid point whose reach holds no cell of the
+design gets no group. In the release 1.6 layout two points on the south edge
+and two in the north-east corner are empty, which leaves 55 groups and
+1,100 spare cells, 3.1% of the standard-cell area against at most 4%. The
+spare count of the full grid is 59 points at 20 cells and at most two tap
+feeders a point, 1,298, so the placed-instance goal of both configurations
+is 32,076 plus 1,298, at most 33,374.
 
 Insertion
 ~~~~~~~~~
@@ -1148,24 +1158,29 @@ start of the repair before detailed placement (``flow/spare_cells.tcl``).
 Each group's cells are put in three rows around its grid point, inside the
 point's rectangle, and detailed placement legalizes them. The logic cells,
 ties and taps are held from the repair, and the tie nets kept. The spare
-flops stay free, because the tree builder stops on a held register. Spare
-cells are named ``spare_NN_CELL`` with ``NN`` the group, for example
-``spare_07_mux`` or ``spare_07_flop1``, so that a later change and its
-``[frozen]`` table find them.
+flops stay free until the clock tree is built, because the tree builder
+stops on a held register. From the stage after the tree on, every spare is
+held in place: the spares have no nets but their ties, so a legalization
+moves them at no cost in wire, and the one after the tree had taken the
+logic of channel groups 180 to 345 µm away from their flops. Spare cells are
+named ``spare_NN_CELL`` with ``NN`` the group, for example ``spare_07_mux``
+or ``spare_07_flop1``, so that a later change and its ``[frozen]`` table
+find them.
 
 ``make spare-check`` reads the final DEF and checks the groups against this
 section: the mix and names, every input on a tie of its own group with the
-right value, at most eight pins on a tie, every output open, every cell of
-the design within 150 µm of a group's outline, the spares' share of the
-standard-cell area, the taps on the reset network and the ``pix_clk`` tree,
-and for every group a ``pix_clk`` net and a reset driver with a free pin
-within 150 µm, measured to the net's wiring or pins. It also counts the
-placed instances without the spares against 32,076. It was seen to fail on a
-tie net given a ninth pin, which is one of the sign-off faults, and on a
-spare output joined to a net.
-
-The placed-instance goal of both configurations is 32,076 plus the spare
-count (grid points times 20 cells, 1,180), so at most 33,256.
+right value, every reset tap on the pixel reset network, at most eight pins
+on a tie, every output open, every cell of the design within 150 µm of a
+group's outline, every group within 60 by 40 µm, the spares' share of the
+standard-cell area, a reset driver with a free pin within 150 µm of every
+group, and the placed instances against 32,076 without the spares and the
+tap feeders and 33,374 with them.
+It also prints the worst distance from a design cell to the nearest spare of
+each kind in the mix, which is not a target. It was seen to fail on a tie
+net given a ninth pin, which is one of the sign-off faults, on a spare
+output joined to a net and on an open spare input. ``make
+spare-clock-check`` checks the clock item alone, an ungated trunk net with a
+free pin within 150 µm of every group, measured to the net's wiring or pins.
 
 Test-control timing
 -------------------
@@ -1175,10 +1190,10 @@ holds both at 0, as the chip does in operation, so the scan multiplexers and
 the clock gates' test enables stay on their functional inputs and the resets
 pass through their synchronizers. Shift mode leaves both free, so that
 sign-off times a change of either at the 40 ns test clock, from the port to
-every scan enable, clock-gate test enable and reset pin it reaches. With
-``scan_en`` free the shift mode times capture too: the functional paths
-between registers at 40 ns, and the reset bypass into every reset pin as a
-recovery and removal check.
+every scan enable, clock-gate test enable and reset pin it reaches, with
+``scan_mode`` into the reset pins as a recovery and removal check. With
+``scan_en`` free the shift mode times capture too, the functional paths
+between registers at 40 ns.
 
 Each test control has a budget on both clocks: 3.2 ns after the mean
 ``pix_clk`` arrival, the pixel side's, at ``pix_clk`` flops, and 16 ns after
@@ -1198,11 +1213,14 @@ Sign-off's shift mode now times those paths where they apply, so this is no
 longer an untimed exception inside one clock. The flow keeps their hold
 paths, so the repair pads the shift paths.
 
-The reset bypass gets its own crossing entry for shift mode. With
-``scan_mode`` at 1 the reset pins reach every reset of their domain without
-the synchronizers, and the tester changes them only with the clocks
-stopped. Capture across a reset is not simulated by the testbench, which is
-locked in this release.
+The reset pins stay asynchronous inputs in every mode. They are bounded at
+one functional period (7.142 ns in shift) from the pin to every flop of
+their domain, with no removal check. The reset bypass gets its own crossing
+entry for shift mode: with ``scan_mode`` at 1 the reset pins reach every
+reset of their domain without the synchronizers, so the tester must change
+them only with the clocks stopped, a rule that the integration notes give.
+Capture across a reset is not simulated by the testbench, which is locked in
+this release.
 
 ECO 1
 -----
