@@ -24,7 +24,6 @@ GROUP_COLOURS = [(31, 90, 200), (0, 145, 60), (230, 120, 0), (140, 50, 180), (0,
                  (120, 110, 0), (100, 70, 40)]
 CELL = (120, 120, 120)
 RESET_TAP = (20, 20, 20)
-CLOCK_TAP = (225, 20, 30)
 
 
 def fail(message):
@@ -69,7 +68,7 @@ def draw_legend(canvas, left, top, width, text_height, figures):
     step = text_height * 1.2
     line = max(1.0, text_height / 14)
     entries = [('SPARE GROUP, NUMBERED', 'group'), (f'{REACH:.0f} UM REACH OF A GROUP', 'reach'),
-               ('RESET TAP', 'reset'), ('CLOCK TAP', 'clock'), ('DESIGN CELLS', 'cell'), ('SRAM', 'sram')]
+               ('RESET TAP', 'reset'), ('DESIGN CELLS', 'cell'), ('SRAM', 'sram')]
     x, y = left, top
     for text, marker in entries:
         entry = step + text_height * 0.6 + canvas.text_size(text, size)[0]
@@ -82,9 +81,6 @@ def draw_legend(canvas, left, top, width, text_height, figures):
                                line), GROUP_COLOURS[0])
         elif marker == 'reset':
             canvas.box(x + step * 0.3, y + step * 0.3, x + step * 0.7, y + step * 0.7, RESET_TAP)
-        elif marker == 'clock':
-            canvas.box(x + step * 0.4, y + step * 0.4, x + step * 0.6, y + step * 0.6, CLOCK_TAP)
-            canvas.frame(x, y, x + step, y + step, CLOCK_TAP, max(2, round(text_height / 8)))
         elif marker == 'cell':
             canvas.box(x, y, x + step, y + step, CORE)
             for offset in (0.2, 0.5, 0.8):
@@ -142,14 +138,11 @@ def picture(design, groups, boxes, cells, core, width, title, figures):
         x0, y0, x1, y1 = placement.rect(box)
         thickness = max(2, round(text_height / 8))
         canvas.frame(x0 - thickness, y0 - thickness, x1 + thickness, y1 + thickness, colour, thickness)
-        for member, tap_colour, scale in (('reset_tap', RESET_TAP, 0.35), ('clock_tap', CLOCK_TAP, 0.6)):
-            if member in groups[group]:
-                tap_x0, tap_y0, tap_x1, tap_y1 = placement.rect(design.box(groups[group][member]))
-                x, y = (tap_x0 + tap_x1) / 2, (tap_y0 + tap_y1) / 2
-                half = text_height * scale / 2
-                canvas.box(x - half, y - half, x + half, y + half, tap_colour)
-                if member == 'clock_tap':
-                    canvas.frame(x - 3 * half, y - 3 * half, x + 3 * half, y + 3 * half, tap_colour, thickness)
+        if 'reset_tap' in groups[group]:
+            tap_x0, tap_y0, tap_x1, tap_y1 = placement.rect(design.box(groups[group]['reset_tap']))
+            x, y = (tap_x0 + tap_x1) / 2, (tap_y0 + tap_y1) / 2
+            half = text_height * 0.35 / 2
+            canvas.box(x - half, y - half, x + half, y + half, RESET_TAP)
         if y0 - thickness - size * 1.6 > placement.top:
             canvas.label((x0 + x1) / 2, y0 - thickness - size * 0.6, [group], size, colour, 'centre')
         else:
@@ -209,13 +202,11 @@ def main():
     core = (min(row[0] for row in rows), min(row[1] for row in rows), max(row[2] for row in rows),
             max(row[3] for row in rows))
     spares = sum(len(members) for members in groups.values())
-    clock_taps = sorted(group for group, members in groups.items() if 'clock_tap' in members)
-    tapped = f'CLOCK TAP IN GROUP {clock_taps[0]}' if len(clock_taps) == 1 else \
-        f'CLOCK TAPS IN GROUPS {", ".join(clock_taps) or "NONE"}'
-    figures = [f'{len(groups)} GROUPS, {spares:,} SPARE CELLS, {tapped}',
+    taps = sum('reset_tap' in members for members in groups.values())
+    figures = [f'{len(groups)} GROUPS, {spares:,} CELLS IN THEM, {taps} OF THEM RESET TAPS',
                f'{len(cells):,} DESIGN CELLS, WORST {nearest.max():.1f} UM FROM A GROUP OUTLINE, '
                f'{beyond} BEYOND {REACH:.0f} UM']
-    print(f'{len(groups)} groups, {spares} spare cells, clock taps in {" ".join(clock_taps) or "none"}')
+    print(f'{len(groups)} groups, {spares} cells in them, {taps} reset taps')
     print(f'{len(cells)} design cells, worst {nearest.max():.1f} um, {beyond} beyond {REACH:.0f} um')
 
     stage = os.path.splitext(os.path.basename(arguments.def_file))[0]
@@ -226,12 +217,11 @@ def main():
         f'{root}_small{extension}')
 
     with open(f'{root}.tsv', 'w') as table:
-        table.write('group\tx_um\ty_um\tcells\tclock_tap\n')
+        table.write('group\tx_um\ty_um\tcells\n')
         for group, box in sorted(boxes.items()):
             x = (box[0] + box[2]) / 2 / design.dbu
             y = (box[1] + box[3]) / 2 / design.dbu
-            clock = 'yes' if 'clock_tap' in groups[group] else 'no'
-            table.write(f'{group}\t{x:.2f}\t{y:.2f}\t{len(groups[group])}\t{clock}\n')
+            table.write(f'{group}\t{x:.2f}\t{y:.2f}\t{len(groups[group])}\n')
 
 
 if __name__ == '__main__':
