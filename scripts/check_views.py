@@ -10,11 +10,11 @@ SUPPLIES = {"VDD": "POWER", "VSS": "GROUND"}
 DIRECTIONS = {"input": "input", "output": "output", "inout": "inout",
               "INPUT": "input", "OUTPUT": "output", "INOUT": "inout"}
 
-# Test controls as each mode holds them
+# Test controls as each mode holds them; shift leaves both free, so that a change of either is timed
 MODE_CASES = {
     "func": {"scan_en": "0", "scan_mode": "0"},
     "func_175": {"scan_en": "0", "scan_mode": "0"},
-    "shift": {"scan_en": "1", "scan_mode": "1"},
+    "shift": {"scan_en": None, "scan_mode": None},
 }
 
 # Ports that a mode may leave without clock, delay or case analysis, each with its reason; none so far
@@ -494,8 +494,9 @@ def main():
                 raise ViewError(f"{path}: no test control settings are known for mode {mode}")
             for port, value in MODE_CASES[mode].items():
                 if sdc.cases.get(port) != value:
+                    wanted = "free" if value is None else value
                     problems.append(f"{path} holds {port} at {sdc.cases.get(port, 'no value')}, "
-                                    f"not {value} as mode {mode} needs")
+                                    f"not {wanted} as mode {mode} needs")
         except ViewError as error:
             problems.append(str(error))
 
