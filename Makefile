@@ -183,7 +183,12 @@ define spare_part
   esac
 endef
 
-spare-check:
+# A copy of the final DEF under build/checks is made when named and missing, for a fault to plant a change in
+build/checks/spares/final.def: $(FLOW_WORK)/final.def
+	mkdir -p $(@D)
+	cp $< $@
+
+spare-check: $(filter build/checks/%,$(SPARE_DEF))
 	$(call spare_part,cells,spare-check)
 
 # An ungated pix_clk trunk net with a free pin within 150 um of every group, for a spare flop's clock
