@@ -4,22 +4,93 @@ Kasungu-ATE integration notes
 Kasungu-ATE is one flat hardened block in IHP SG13G2, 2241.12 µm wide and
 1035.72 µm high, and the chip places four copies of it. It holds eight SRAMs
 (``RM_IHPSG13_2P_256x16_c2_bm_bist`` and ``RM_IHPSG13_2P_256x32_c2_bm_bist``)
-and 31,620 placed instances, which count every standard cell of the layout
-(ties, antenna diodes, clock and repair buffers included) but the fill cells
-and leave the SRAMs out.
-Pixels come in from the west on ``pix_clk``, at 140 MHz or 175 MHz by speed
-grade, flags leave to the east eight cycles later, and a node of the chip's
-register ring on ``ring_clk`` (25 MHz) sits on the north edge with the
-clocks, resets and scan ports. These notes give the chip team what we hand
-over and what the block expects from the chip.
+and 32,535 placed instances, which count every standard cell of the layout
+(ties, antenna diodes, clock and repair buffers and spare cells included) but
+the fill cells and leave the SRAMs out. Of these, 1,100 are spare cells with
+their ties and reset taps and 15 are the buffers that feed the taps, which
+leaves 31,420 for the design itself.
+Pixels come in from the west on ``pix_clk``, at 140 MHz (7.142 ns) or
+175 MHz (5.714 ns) by speed grade, flags leave to the east eight cycles
+later, and a node of the chip's register ring on ``ring_clk`` (25 MHz) sits
+on the north edge with the clocks, resets and scan ports. These notes give
+the chip team what we hand over and what the block expects from the chip.
 
-Unless a table says otherwise, every figure comes from run 023 (run record
-022), which timed the release 1.5 layout at both grades and measured its
-power, and from ``make views-report`` on its views under each grade's
-functional constraints. The release runs 024 to 026 (run record 024) rebuilt
-the same layout and read the same sign-off figures. The
-pins are those of release 1.1, fixed by a committed plan, which is the pin
-map below.
+Unless a table says otherwise, every figure comes from run 032 (run record
+028), a clean rebuild of the release 1.6 layout that timed it at both grades,
+and from ``make views-report`` on its views under each grade's functional
+constraints. Its release runs, 033 at 140 MHz and 034 at 175 MHz, read the
+same sign-off figures. The power comes from trial h of run record 027, which
+built the same layout (``final.def`` digest 19555f35 in both). The pins are
+those of release 1.1, fixed by a committed plan, which is the pin map below.
+
+Release 1.6
+-----------
+
+Release 1.6 is release 1.5's RTL in a layout that also holds spare cells for
+metal-only changes, and its sign-off now times a change of ``scan_en`` and
+``scan_mode`` at the test clock. The grades, periods and file names stay as
+in release 1.5. For the chip team these change:
+
+* The layout holds 55 groups of spare cells, ``spare_00`` to ``spare_54``,
+  spread so that every cell of the design has a group within 150 µm. A
+  group holds 14 spare gates and flops, their ties and a reset tap, and its
+  cells are named ``spare_NN_CELL`` (for example ``spare_07_flop1``). A
+  fix made after the chip's base layers can use them with new metal and via
+  masks alone (section Spare cells).
+* The shift constraints (``kasungu_ate_shift.sdc``) no longer hold
+  ``scan_en`` and ``scan_mode`` at 1. Both are free, with input budgets on
+  both clocks and a 40 ns bound from either port to the flops of each clock,
+  so sign-off times a change of either at the test clock, and capture as
+  well (sections Port budgets and Scan). The functional files hold both at
+  0, as before.
+* The tester's rules are restated on these budgets, and in test the resets
+  may change only while the clocks are stopped (section Resets).
+* The GDS, netlist and SPEF are new, one set for both grades, with 32,535
+  placed instances instead of 31,620.
+* The timing models of both grades are written anew from the new layout,
+  and their values move with it, as the table shows. They still give the
+  test controls no arcs.
+* The abstract LEF has release 1.5's size, pins, layers and obstructions.
+  With the ANTENNA lines left out of both, it is equal to release 1.5's byte
+  for byte, and ``make lef-check`` passes on it. The ANTENNA statements
+  follow the routes inside the block, which changed with the layout, so the
+  chip's antenna check must read the new file (section Views).
+* The clock insertion delay moves a little. The mean register arrival is
+  0.03 ns earlier at the slow corner and 0.02 ns earlier at the fast one,
+  and the port registers now span 1.335 to 1.462 ns at the slow corner, so
+  the chip's tree must balance the block's clock ports against the new
+  figures (section Clocks).
+* Power at the workload is 53.51 mW at 140 MHz and 65.87 mW at 175 MHz
+  (release 1.5: 53.77 mW and 66.19 mW), of which the clock network takes
+  6.68 mW and 8.32 mW. The spares add only leakage, and the clock network is
+  lower than release 1.5's because the layout differs (section Power).
+
+The outline, pins, items, registers, flags, latency, port budgets and the
+functional constraints are unchanged.
+
+================================ ============ ============ ============ ============
+figure, slow corner              release 1.5, release 1.5, release 1.6, release 1.6,
+                                 140 MHz      175 MHz      140 MHz      175 MHz
+================================ ============ ============ ============ ============
+flag outputs, setup slack        2.998 ns     1.570 ns     2.905 ns     1.477 ns
+pixel inputs, setup slack        2.402 ns     0.974 ns     2.684 ns     1.256 ns
+``pix_clk`` insertion, registers 1.345 to     1.345 to     1.335 to     1.335 to
+                                 1.493 ns     1.493 ns     1.493 ns     1.493 ns
+``pix_clk`` insertion, mean      1.443 ns     1.443 ns     1.415 ns     1.415 ns
+``pix_clk`` insertion, ports     1.387 to     1.387 to     1.335 to     1.335 to
+                                 1.482 ns     1.482 ns     1.462 ns     1.462 ns
+================================ ============ ============ ============ ============
+
+Inside the block, the SRAM read into ``rd_data_q`` stays the worst path of
+both grades, with 1.596 ns of setup slack at 140 MHz and 0.168 ns at 175 MHz
+at the slow corner (release 1.5: 1.613 ns and 0.185 ns). The spares changed
+no path class (run record 027, on the release layout).
+
+The trials of run record 027 timed both grades, measured their power and
+checked the spare groups, but did not run the design rule and
+layout-versus-schematic checks, the equivalence check or the testbench. Run
+032 ran the whole sign-off of both grades on the rebuilt layout, and the
+release runs 033 and 034 repeated it (run record 028).
 
 Release 1.5
 -----------
@@ -154,8 +225,9 @@ file                              contents
                                   (``scan_en`` and ``scan_mode`` held at 0)
 ``kasungu_ate_func_175.sdc``      functional constraints of the 175 MHz grade, from
                                   ``constraints/func_175.sdc`` (``scan_en`` and ``scan_mode`` held at 0)
-``kasungu_ate_shift.sdc``         scan shift constraints (``scan_en`` and ``scan_mode`` held at 1,
-                                  both clocks at 40 ns)
+``kasungu_ate_shift.sdc``         scan shift constraints (both clocks at 40 ns, ``scan_en`` and
+                                  ``scan_mode`` free, with input budgets on both clocks and a 40 ns
+                                  bound from either port to the flops of each clock)
 ================================= =========================================================================
 
 The views are for three corners.
@@ -201,7 +273,9 @@ at the clock port.
   of the final DEF.
 * In each SDC file, every signal pin of the LEF carries a clock, an input or
   output delay for both max and min, or a ``set_case_analysis``.
-* Each SDC file holds ``scan_en`` and ``scan_mode`` at the values of its mode.
+* ``kasungu_ate_func.sdc`` and ``kasungu_ate_func_175.sdc`` hold ``scan_en``
+  and ``scan_mode`` at 0, and ``kasungu_ate_shift.sdc`` sets no case
+  analysis on either.
 * All three SDC files create the same clocks on the same ports.
 
 A missing file or an SDC line that the check cannot read fails it too.
@@ -214,24 +288,24 @@ A missing file or an SDC line that the check cannot read fails it too.
   make views-check VIEWS_CHECKED=build/checks/views
 
 The LEF's antenna data of the signal pins, summed over the layers of each
-pin, by group (run 024's ``kasungu_ate.lef``, µm²). Outputs give the
+pin, by group (run 032's ``kasungu_ate.lef``, µm²). Outputs give the
 diffusion area of the cell that drives the pin, inputs the gate area that
 the pin reaches, and every pin gives the metal area of its route up to the
 first cell inside. The chip's antenna check must read these, not release
-1.4's:
+1.5's:
 
 =============== ===== ========================== ================== ===============
 pins            count partial metal area          diffusion area     gate area
 =============== ===== ========================== ================== ===============
-pixel inputs    56    2.30 to 17.06              --                 0.109 to 0.181
-flag outputs    40    1.80 to 56.61              0.632 to 0.709     --
-ring inputs     18    0.05 to 31.35              --                 0.109 to 0.213
-ring outputs    18    0.05 to 27.33              0.709              --
+pixel inputs    56    2.21 to 15.06              --                 0.181
+flag outputs    40    2.00 to 60.88              0.632 to 0.709     --
+ring inputs     18    0.05 to 28.08              --                 0.109 to 0.181
+ring outputs    18    0.05 to 31.72              0.709              --
 scan inputs     8     0.05 to 3.46               --                 0.213
-scan outputs    8     10.40 to 130.62            0.707 to 2.827     --
-test controls   2     0.05 to 7.92               --                 0.181 to 0.725
-resets          2     2.21 to 27.41              --                 0.181 to 0.213
-clocks          2     6.19 to 20.48              --                 1.451 to 2.902
+scan outputs    8     10.40 to 96.47             0.707 to 1.414     --
+test controls   2     0.05 to 7.25               --                 0.181 to 0.213
+resets          2     0.05 to 29.87              --                 0.213
+clocks          2     3.33 to 7.05               --                 1.451 to 2.902
 =============== ===== ========================== ================== ===============
 
 ``make views-report`` writes the pin map, the port slack and the clock
@@ -282,6 +356,113 @@ change its layer, or take a pixel or flag register away from its pin.
 A change that needs any of these is a new pin plan, and the chip's routing
 to all four copies must be redone with it.
 
+Spare cells
+-----------
+
+The layout holds 55 groups of spare cells for metal-only changes. Once the
+chip's base layers are made, a late fix can change only the metal and via
+masks, so the gates and flops that it would need are placed in the block
+already (the specification, section Spare cells). The groups stand on a grid
+over the free standard-cell area, and every cell of the design lies within
+150 µm (Manhattan) of a group's outline, 126.6 µm at most in this layout.
+Every group fits within 48 by 34 µm. Of the grid's 59 points, two on the south
+edge of the east block and two in its north-east corner reach no cell of the
+design and have no group.
+
+The picture ``runs/pictures/027_spare_groups.png`` (run record 027) shows
+the groups with their numbers, their 150 µm reach and the reset taps.
+``make spare-picture`` draws it from the final DEF into
+``build/flow/pictures/spare_groups.png`` and writes the centres beside it
+into ``spare_groups.tsv`` (group, centre x and y in µm, cells). The centres
+by area, numbered from west to east in each row and from south to north in
+the west column:
+
+=============== ========= ================== =====================================================
+area            groups    y (µm)             x (µm)
+=============== ========= ================== =====================================================
+west column     00 to 04  113.40, 317.52,    40.32 to 46.56
+                          519.75, 721.98,
+                          922.32
+lane 1 channel  05 to 11  219.24 to 223.02   156.00, 324.72, 497.04, 661.92, 832.32, 1001.76,
+                                             1170.00
+centre band     12 to 20  515.97 to 521.64   134.64, 266.64, 399.84, 532.08, 665.28, 793.68,
+                                             926.40, 1055.28, 1188.24
+lane 0 channel  21 to 27  816.48 to 820.26   156.24, 324.48, 495.84, 659.76, 828.24, 1001.04,
+                                             1172.40
+east block      28, 29    37.80              1863.36, 2111.76
+east block      30 to 34  198.45 to 200.34   1265.52, 1496.88, 1745.76, 1993.68, 2219.28
+east block      35 to 38  353.43 to 360.99   1380.96, 1627.92, 1865.04, 2110.08
+east block      39 to 43  517.86 to 523.53   1270.80, 1495.44, 1744.08, 1987.68, 2215.44
+east block      44 to 47  682.29 to 684.18   1385.76, 1621.92, 1868.16, 2106.96
+east block      48 to 51  841.05 to 842.94   1266.96, 1497.84, 1745.28, 1984.08
+east block      52 to 54  1001.70 to 1005.48 1383.84, 1621.92, 1863.12
+=============== ========= ================== =====================================================
+
+Every group has the same 20 cells. Each cell is named ``spare_NN_`` and its
+name in the table, with ``NN`` the group, so the second flop of group 07 is
+``spare_07_flop1``.
+
+==================== ===== ========================== ================================================
+cell                 count name                       use
+==================== ===== ========================== ================================================
+``sg13g2_sdfrbpq_1`` 2     ``flop0``, ``flop1``       the design's own scan flop with reset
+``sg13g2_nand2_2``   2     ``nand0``, ``nand1``       any small function
+``sg13g2_nor2_2``    2     ``nor0``, ``nor1``         the same in the other polarity
+``sg13g2_inv_2``     2     ``inv0``, ``inv1``         polarity of an enable, a select or a reset
+``sg13g2_mux2_2``    1     ``mux``                    a select
+``sg13g2_xor2_1``    1     ``xor``                    compare and parity terms
+``sg13g2_xnor2_1``   1     ``xnor``                   equality terms
+``sg13g2_a21oi_2``   1     ``aoi``                    an and-or term
+``sg13g2_o21ai_1``   1     ``oai``                    an or-and term
+``sg13g2_buf_4``     1     ``buf``                    a new clock leaf for a spare flop, or a buffer
+                                                      for a long new wire
+``sg13g2_buf_2``     1     ``reset_tap``              the reset tap, on the pixel reset network
+``sg13g2_tielo``     4     ``tielow0`` to ``tielow3`` the tied-low inputs, at most eight a tie
+``sg13g2_tiehi``     1     ``tiehigh0``               the two flops' ``RESET_B``
+==================== ===== ========================== ================================================
+
+The first ten rows are the 14 spares of a group, 770 in the layout with 110
+flops. With the 275 ties and 55 reset taps the groups hold 1,100 cells and
+take 17,463.6 µm², 3.17% of the standard-cell area. The reset tap is the one
+cell of a group whose input is connected. The taps hang on the pixel reset
+network behind the reset multiplexer, fed through 15 buffers of their own
+that the repair built, and their outputs are open. The reset does not toggle
+in operation, so the taps draw no power beyond leakage.
+
+A metal-only change may alter the signal shapes on Metal1 to Metal5 and Via1
+to Via4. The base layers, every layer up to and including Cont, stay as they
+are, and so does the whole supply grid: the Metal1 rails, the Metal4 and
+Metal5 straps, the via stacks between them, TopVia1 and TopMetal1. To use a
+spare, the change cuts its tie connection on Metal1 or Via1, routes its
+inputs from the design's nets and its output to the loads, and leaves every
+other spare tied. A spare flop takes its clock from an ungated ``pix_clk``
+trunk net with a free pin, through the group's ``buf`` as a new leaf, and
+its reset from the group's reset tap. For example, a fix near group 23 that
+needs one more register stage takes ``spare_23_flop0``, clocks it through
+``spare_23_buf`` from a trunk net and resets it from
+``spare_23_reset_tap``.
+
+Four groups stand at the die's edges in stretches without registers, where
+the tree has no trunk, and have no ungated trunk net with a free pin within
+150 µm. A flop of one of them needs a longer clock wire, as ``make
+spare-clock-check`` on run 032's final DEF measures it:
+
+========== ==================================
+group      distance to the nearest ungated
+           trunk net with a free pin (µm)
+========== ==================================
+28         289.5
+43         226.8
+51         160.4
+54         220.0
+========== ==================================
+
+Every input of a spare is tied and every output is open, so every stuck-at
+fault inside the spares is untestable (redundant) for the chip's ATPG. The
+spare flops are on no scan chain, and the outputs of the reset taps cannot
+be observed. The chip's fault coverage should count these faults as
+redundant rather than as missed.
+
 Supply
 ------
 
@@ -314,21 +495,22 @@ the rule, cover 30% of the block in TopMetal2, and take seven rows of vias at
 each crossing.
 
 The supply share is 3% of 1.2 V per rail, 36 mV, from the chip's supply pads
-to every cell. The block's own static drop at the workload below is given
-here with what remains for the chip. Run 023 analysed it at 175 MHz only,
-the grade with the larger current.
+to every cell. The table gives the block's own static drop at the workload
+(section Power) at both grades, as run 032 analysed it, and what remains for
+the chip at 175 MHz, the grade with the larger current.
 
-======== ============================== ============================
-rail     block's own drop, 175 MHz      left for the chip's grid
-======== ============================== ============================
-``VDD``  1.95 mV (0.163%)               34.0 mV (2.84%)
-``VSS``  1.96 mV (0.163%)               34.0 mV (2.84%)
-======== ============================== ============================
+======== ========================= ========================= ============================
+rail     block's own drop,         block's own drop,         left for the chip's grid,
+         140 MHz                   175 MHz                   175 MHz
+======== ========================= ========================= ============================
+``VDD``  1.56 mV (0.130%)          1.90 mV (0.158%)          34.1 mV (2.84%)
+``VSS``  1.69 mV (0.141%)          2.07 mV (0.173%)          33.9 mV (2.83%)
+======== ========================= ========================= ============================
 
 The block's figure holds every TopMetal1 pin shape at the ideal supply, so
 the chip's share covers its pads, its grid, the TopVia2 arrays and the
 TopMetal1 straps between two crossings. Each copy draws about 55 mA at
-175 MHz (66.19 mW at 1.2 V) and 45 mA at 140 MHz (53.77 mW). With the
+175 MHz (65.87 mW at 1.2 V) and 45 mA at 140 MHz (53.51 mW). With the
 example straps above, 10 pairs over a block, each strap carries 5.5 mA at
 175 MHz. Fed at both block edges, a strap of 0.0145 Ω/square drops
 5.5 mA x 0.0145 Ω x 2241 / 15 / 8 = 1.5 mV at its middle, and 6.0 mV when it
@@ -359,35 +541,36 @@ corner              clock      every register (ns)     mean (ns)         SRAM cl
                                                                          (ns)              registers
                                                                                            (ns)
 =================== ========== ======================= ================= ================= ===========
-``slow_1p08V_125C`` pix_clk    1.345 to 1.493          1.443             0.596 to 0.792    1.387 to
-                                                                                           1.482
-``slow_1p08V_125C`` ring_clk   0.466 to 0.481          0.473             --                0.468 to
-                                                                                           0.481
-``typ_1p20V_25C``   pix_clk    0.841 to 0.937          0.908             0.417 to 0.513    0.865 to
-                                                                                           0.931
-``typ_1p20V_25C``   ring_clk   0.289 to 0.298          0.293             --                0.290 to
-                                                                                           0.298
-``fast_1p32V_m40C`` pix_clk    0.560 to 0.625          0.603             0.299 to 0.353    0.571 to
-                                                                                           0.617
-``fast_1p32V_m40C`` ring_clk   0.192 to 0.197          0.195             --                0.193 to
+``slow_1p08V_125C`` pix_clk    1.335 to 1.493          1.415             0.582 to 0.664    1.335 to
+                                                                                           1.462
+``slow_1p08V_125C`` ring_clk   0.470 to 0.479          0.475             --                0.470 to
+                                                                                           0.475
+``typ_1p20V_25C``   pix_clk    0.834 to 0.942          0.886             0.405 to 0.439    0.834 to
+                                                                                           0.911
+``typ_1p20V_25C``   ring_clk   0.292 to 0.298          0.295             --                0.292 to
+                                                                                           0.296
+``fast_1p32V_m40C`` pix_clk    0.543 to 0.630          0.585             0.274 to 0.316    0.547 to
+                                                                                           0.602
+``fast_1p32V_m40C`` ring_clk   0.194 to 0.198          0.196             --                0.194 to
                                                                                            0.197
 =================== ========== ======================= ================= ================= ===========
 
-The skew across the port registers is therefore 0.10 ns, 0.07 ns and 0.05 ns
-on ``pix_clk`` at the slow, typical and fast corners, and about 0.01 ns on
-``ring_clk``. The pixel and flag registers stand at their pins, at the far
-west and east edges. A leaf cell whose port register would be clocked more
-than 0.15 ns after the mean is moved up the tree through a tap cell. On this
-layout the latest port register comes 0.04 ns after the mean at the slow
-corner. The chip's tree should balance each block's clock port against
-the registers that talk to it with this latency, not with zero. The SRAM
+The skew across the port registers is therefore 0.127 ns, 0.077 ns and
+0.055 ns on ``pix_clk`` at the slow, typical and fast corners, and under
+0.01 ns on ``ring_clk``. The pixel and flag registers stand at their pins, at
+the far west and east edges. A leaf cell whose port register would be
+clocked more than 0.15 ns after the mean is moved up the tree through a tap
+cell. On this layout the latest port register comes 0.05 ns after the mean
+at the slow corner, and the earliest 0.08 ns before it. The chip's tree
+should balance each block's clock port against the registers that talk to it
+with this latency, not with zero. The SRAM
 clock pins are fed ahead of the registers, which does not reach the ports.
 
-The sign-off's clock report on its own extraction reads the same tree a
-little later, 1.418 to 1.530 ns over the registers at the slow corner (mean
-1.480 ns) and 0.606 to 0.693 ns at the fast corner (mean 0.643 ns). The
-chip should balance against the table above, which is measured on the views
-that it receives.
+The clock report on the sign-off's own extraction reads the same tree a
+little later, 1.372 to 1.532 ns over the registers at the slow corner (mean
+1.451 ns) and 0.581 to 0.670 ns at the fast corner (mean 0.622 ns), on trial
+h of run record 027, which has run 032's layout. The chip should balance
+against the table above, which is measured on the views that it receives.
 
 Port budgets
 ------------
@@ -399,7 +582,7 @@ budget is the time that the outside needs after the pin before the next edge.
 The block assumes an ``sg13g2_buf_4`` driving each input and 10 fF on each
 output. The slack is the worst of the port's paths inside the block in the
 functional mode, setup at the slow corner and hold at the fast corner, from
-``make views-report`` on run 023 (run record 022) under each grade's functional
+``make views-report`` on run 032 (run record 028) under each grade's functional
 constraints. Hold does not depend on the period and is the same at both
 grades.
 
@@ -409,39 +592,69 @@ edge    ports                              clock      max (ns)    min (ns) setup
                                                                            140 MHz    175 MHz    (ns)
                                                                            (ns)       (ns)
 ======= ================================== ========== =========== ======== ========== ========== ==========
-west    ``pixel0_*``, ``pixel1_*`` (in)    pix_clk    3.2         0.0      2.402      0.974      0.168
-east    ``flag0_*``, ``flag1_*`` (out)     pix_clk    2.9         0.0      2.998      1.570      0.099
-north   ``ring_in_*`` (in)                 ring_clk   16.0        0.0      23.058     23.058     0.133
-north   ``ring_out_*`` (out)               ring_clk   16.0        0.0      23.011     23.011     0.132
-north   ``scan_in[0]`` to ``[6]`` (in)     pix_clk    3.2         0.0      2.366      0.938      0.157
-north   ``scan_in[7]`` (in)                ring_clk   16.0        0.0      23.047     23.047     0.154
-north   ``scan_out[0]`` to ``[6]`` (out)   pix_clk    2.9         0.0      2.592      1.164      0.180
-north   ``scan_out[7]`` (out)              ring_clk   16.0        0.0      22.875     22.875     0.230
-north   ``pix_rst_n`` (in)                 --         one period  --       6.572      5.144      --
+west    ``pixel0_*``, ``pixel1_*`` (in)    pix_clk    3.2         0.0      2.684      1.256      0.152
+east    ``flag0_*``, ``flag1_*`` (out)     pix_clk    2.9         0.0      2.905      1.477      0.124
+north   ``ring_in_*`` (in)                 ring_clk   16.0        0.0      23.055     23.055     0.128
+north   ``ring_out_*`` (out)               ring_clk   16.0        0.0      23.017     23.017     0.129
+north   ``scan_in[0]`` to ``[6]`` (in)     pix_clk    3.2         0.0      2.223      0.795      0.153
+north   ``scan_in[7]`` (in)                ring_clk   16.0        0.0      23.070     23.070     0.146
+north   ``scan_out[0]`` to ``[6]`` (out)   pix_clk    2.9         0.0      2.682      1.254      0.199
+north   ``scan_out[7]`` (out)              ring_clk   16.0        0.0      23.003     23.003     0.194
+north   ``pix_rst_n`` (in)                 --         one period  --       6.626      5.198      --
                                                       to every
                                                       flop
-north   ``ring_rst_n`` (in)                --         one period  --       6.617      5.189      --
+north   ``ring_rst_n`` (in)                --         one period  --       6.610      5.182      --
                                                       to every
                                                       flop
 ======= ================================== ========== =========== ======== ========== ========== ==========
 
 For example, a pixel launched by a chip register on a ``pix_clk`` edge must
 reach the west pins within 3.2 ns of that edge, counted at the block's mean
-register arrival (1.443 ns after the clock port at the slow corner). The
+register arrival (1.415 ns after the clock port at the slow corner). The
 block's own path from the pin to its register beside the pin then still has
-2.402 ns of slack at that corner at 140 MHz and 0.974 ns at 175 MHz. The
+2.684 ns of slack at that corner at 140 MHz and 1.256 ns at 175 MHz. The
 difference of 1.428 ns is that of the periods, because the budget stays at
 3.2 ns.
 
 The resets are bounded at one functional ``pix_clk`` period from the pin to
 every flop of their domain, with no hold check. The bound is 7.142 ns in
 ``kasungu_ate_func.sdc`` and 5.714 ns in ``kasungu_ate_func_175.sdc``, and
-scan shift keeps 7.142 ns at both grades. ``scan_en`` and ``scan_mode`` are
-held constant in every mode, so no mode times a change of either, and the
-models give them no arcs. The views read the hold of the flag outputs at
-0.099 ns at the fast corner, a little under the sign-off's 0.143 ns for its
-worst output (``flag1_tdata[11]``) on its own extraction, so a chip that
-times the flag outputs from the views will see the smaller margin.
+scan shift keeps 7.142 ns at both grades. The views read the hold of the
+flag outputs at 0.124 ns at the fast corner, under the sign-off's 0.172 ns
+for its worst flag output (``flag1_tdata[0]``) on its own extraction, so a
+chip that times the flag outputs from the views will see the smaller margin.
+
+``scan_en`` and ``scan_mode`` come from the chip's tester. The functional
+mode holds both at 0, so the timing models give them no arcs. The shift mode
+leaves both free and times a change of either at the 40 ns test clock, from
+the port to every scan enable, clock-gate test enable and reset pin that it
+reaches, with ``scan_mode`` into a reset pin checked as recovery and
+removal. Each test control has a budget on both clocks:
+
+* at the ``pix_clk`` flops, 3.2 ns after the mean ``pix_clk`` arrival;
+* at the ``ring_clk`` flops, 16 ns after the mean ``ring_clk`` arrival;
+* at every flop of either clock, settled within one 40 ns test period of the
+  change.
+
+The two clocks are asynchronous, so a change on one clock's budget cannot be
+timed against the other clock's flops. The shift constraints therefore bound
+every path from either port to the flops of each clock at 40 ns, with clock
+latency ignored. The worst paths in shift on the release layout, setup at
+the slow corner and hold at the fast corner (run record 027, on the
+sign-off's layout and extraction):
+
+=============== =========== ================ ================ ====================
+test control    flops       setup slack,     setup slack,     hold slack
+                            ``pix_clk``      ``ring_clk``     (ns)
+                            budget (ns)      budget (ns)
+=============== =========== ================ ================ ====================
+``scan_en``     pix_clk     28.365           16.585           0.261
+``scan_mode``   pix_clk     31.013           19.233           0.279 (removal)
+``scan_en``     ring_clk    29.920           18.140           0.853
+``scan_mode``   ring_clk    33.478           21.698           0.286 (removal)
+=============== =========== ================ ================ ====================
+
+The hold slacks are on the budget of each flop's own clock.
 
 Resets
 ------
@@ -480,11 +693,16 @@ A reset of one domain alone is allowed.
   the defaults, and a fit that has already started keeps what it sampled.
 
 The chip must hold ``scan_mode`` at 0 in functional operation, because at 1
-the synchronizers are bypassed and a reset is released asynchronously. The
-chip's tester must change ``scan_en`` and ``scan_mode`` only while the clocks
-are stopped or at least one 40 ns shift period ahead of the next clock edge:
-the block's layout was not timed for a change of either at the functional
-clock.
+the synchronizers are bypassed and a reset is released asynchronously.
+
+In test the tester may change ``scan_en`` and ``scan_mode`` with the clocks
+running at 40 ns, at most once a test cycle and within the test-control
+budgets of section Port budgets. Sign-off times such a change at the test
+clock only, so the tester must not change either while ``pix_clk`` runs at a
+functional period. With ``scan_mode`` at 1 the reset pins reach every reset
+of their domain without the synchronizers, and their removal is not timed,
+so the tester must change ``pix_rst_n`` and ``ring_rst_n`` only while the
+clocks are stopped.
 
 A ring reset may land at any time, also just after the chip writes k², ratio,
 minimum count or probe bin. The pixel side commits a captured write only
@@ -495,10 +713,10 @@ defaults, never a mix.
 Scan
 ----
 
-Every flop is a scan flop on one of eight chains. No chain mixes clocks, no
-chain has a lockup latch and no chain inverts. The lengths come from ``make
-scan-check`` on the final netlist of run 023, which shifted a pattern through
-every chain.
+Every flop of the design, 4,397 in all, is a scan flop on one of eight
+chains. No chain mixes clocks, no chain has a lockup latch and no chain
+inverts. The lengths are those of release 1.5, traced through the final
+netlist of run 032.
 
 ======= ========== =============== ================ ========
 chain   clock      input           output           flops
@@ -513,19 +731,27 @@ chain   clock      input           output           flops
 7       ring_clk   ``scan_in[7]``  ``scan_out[7]``  205
 ======= ========== =============== ================ ========
 
-============== ============== ================ ===========================================
-use            ``scan_mode``  ``scan_en``      clocks
-============== ============== ================ ===========================================
-function       0              0                ``pix_clk`` 7.142 ns or 5.714 ns by grade,
+The 110 spare flops (``spare_NN_flop0`` and ``spare_NN_flop1``) are scan
+flops too but stay off the chains. Their data, scan and clock inputs are
+tied low and their reset high, so they neither shift nor capture (section
+Spare cells).
+
+============== ============== ================ ================================ ==============================
+use            ``scan_mode``  ``scan_en``      clocks                           timed with
+============== ============== ================ ================================ ==============================
+function       0              0                ``pix_clk`` 7.142 ns or          ``kasungu_ate_func.sdc`` or
+                                               5.714 ns by grade,               ``kasungu_ate_func_175.sdc``
                                                ``ring_clk`` 40 ns
-shift          1              1                both 40 ns (25 MHz)
-capture        1              0                as the tester drives them
-============== ============== ================ ===========================================
+shift          1              1                both 40 ns (25 MHz)              ``kasungu_ate_shift.sdc``
+capture        1              0                both 40 ns (25 MHz)              ``kasungu_ate_shift.sdc``
+============== ============== ================ ================================ ==============================
 
 ``scan_en`` is also the test enable of the clock gates and their copies, so
-every gate is open while it is 1, and with ``scan_mode`` at 1 the tester drives the resets
-directly. The block's sign-off times the functional and shift modes. Capture
-has no constraints of its own.
+every gate is open while it is 1, and with ``scan_mode`` at 1 the tester
+drives the resets directly. The block's sign-off times the functional and
+shift modes. The shift mode leaves ``scan_en`` free, so ``scan_en`` at 0 is
+among its cases and capture is timed too, the functional paths between
+registers at 40 ns.
 
 The timing models cover the functional mode only. Their ``scan_in`` setup
 and hold and ``scan_out`` clock-to-output arcs do not depend on the mode, so
@@ -540,10 +766,10 @@ Power
 ================================ ================================== ==================================
 item                             140 MHz grade                      175 MHz grade
 ================================ ================================== ==================================
-total                            53.77 mW (release 1.4: 52.46 mW)   66.19 mW
-internal, switching, leakage     45.05 mW, 8.71 mW, 0.01 mW         55.52 mW, 10.66 mW, 0.01 mW
-SRAMs, flops, clock, logic       25.72 mW, 15.08 mW, 6.98 mW,       31.72 mW, 18.51 mW, 8.71 mW,
-                                 5.98 mW                            7.26 mW
+total                            53.51 mW (release 1.5: 53.77 mW)   65.87 mW (release 1.5: 66.19 mW)
+internal, switching, leakage     44.87 mW, 8.63 mW, 0.01 mW         55.29 mW, 10.57 mW, 0.01 mW
+SRAMs, flops, clock, logic       25.72 mW, 15.05 mW, 6.68 mW,       31.72 mW, 18.47 mW, 8.32 mW,
+                                 6.07 mW                            7.36 mW
 clocks                           ``pix_clk`` 7.142 ns,              ``pix_clk`` 5.714 ns,
                                  ``ring_clk`` 40 ns                 ``ring_clk`` 40 ns
 workload length                  624.1 µs                           506.1 µs
@@ -555,27 +781,28 @@ frames of 32 lines of 512 beats on both lanes while the ring polls the fit
 results. Every pin is annotated from a simulation without cell delays, so
 glitch power is left out.
 
-The workload takes about the same energy at both grades (33.6 µJ and
-33.5 µJ) and runs in less time at 175 MHz. The total therefore grows by 1.23
+The workload takes about the same energy at both grades (33.4 µJ and
+33.3 µJ) and runs in less time at 175 MHz. The total therefore grows by 1.23
 and the units by 1.22 to 1.29, close to the clock ratio of 1.25, while the
 ring slice stays the same on its 25 MHz clock. By unit, from ``make
-power-table`` on run 023 (run record 022):
+power-table`` on trial h of run record 027, which has run 032's layout:
 
 =============================================================================== ========== ==========
 unit                                                                            140 MHz    175 MHz
                                                                                 (mW)       (mW)
 =============================================================================== ========== ==========
-accumulate lanes 0 and 1 with their SRAMs                                       36.61      45.00
-threshold lanes 0 and 1                                                         9.11       11.15
-fit engine                                                                      2.74       3.53
-front end                                                                       2.72       3.36
-clock trunk                                                                     1.62       2.03
-ring slice                                                                      0.33       0.33
-coefficient store, configuration receiver, flag counter, read-back responder    0.33       0.41
-reset control and other logic                                                   0.30       0.38
+accumulate lanes 0 and 1 with their SRAMs                                       36.69      45.09
+threshold lanes 0 and 1                                                         9.08       11.11
+fit engine                                                                      2.65       3.42
+front end                                                                       2.64       3.25
+clock trunk                                                                     1.54       1.92
+ring slice                                                                      0.34       0.34
+coefficient store, configuration receiver, flag counter, read-back responder    0.30       0.37
+reset control and other logic                                                   0.29       0.35
 =============================================================================== ========== ==========
 
-The units in the second-last row are idle almost all the time. A workload
+The units in the second-last row are idle almost all the time. The spare
+groups count with the other logic and draw leakage alone. A workload
 with fewer pixels or shorter fits draws less, since the lane gates close
 between beats and the fit engine's between fits.
 
