@@ -325,8 +325,8 @@ was handed over, and the fixes went into the plan (H1 to H5).
 id    failing case                                          severity  fix                                                       covered by
 ====  ====================================================  ========  ========================================================  ==============================
 H1    The plan had the flow bound the test controls' setup  high      The flow keeps leaving those setup paths out, and the     sign-off timing and power
-      paths at 40 ns and kept the clock power goals.                  comment beside the exception names the check that now     goals of both grades (runs 028
-      Release 1.5's trial q did that: synthesis gave                  times them, sign-off's shift mode at 40 ns. The flow's    to 030)
+      paths at 40 ns and kept the clock power goals.                  comment beside the exception names the check that now     goals of both grades (runs 033
+      Release 1.5's trial q did that: synthesis gave                  times them, sign-off's shift mode at 40 ns. The flow's    and 034)
       another netlist, and the clock network read 7.07 and            constraints are otherwise unchanged, so its netlist is
       8.81 mW against 7.0 and 8.8 mW.                                 too.
 H2    One tie of each kind a group puts about 17 of its     high      Four tie-low cells of eight pins and one tie-high cell a  ``make spare-check`` (at most
@@ -336,8 +336,8 @@ H2    One tie of each kind a group puts about 17 of its     high      Four tie-l
       count was known.                                                                                                          configurations
 H3    Freed in shift, each test control carries its 16 ns   medium    The same false paths in shift failed sign-off's check     sign-off timing of both
       ring_clk budget into pix_clk flops under the 7.142              that every path between the clocks keeps a bound (5,677   grades; worst test-control
-      ns crossing bound, about 8.9 ns short, and its 3.2              and 408 endpoints), and a bound with ``-through`` the     path into pix_clk flops +18.0
-      ns pix_clk budget into ring flops. The cross-clock              ports matched no path in its audit. Shift therefore       ns, into ring flops +18.6 ns
+      ns crossing bound, about 8.9 ns short, and its 3.2              and 408 endpoints), and a bound with ``-through`` the     path into pix_clk flops +16.6
+      ns pix_clk budget into ring flops. The cross-clock              ports matched no path in its audit. Shift therefore       ns, into ring flops +18.1 ns
       false paths that keep each budget to its own clock              bounds every path from a test control to each clock's
       exist only in the flow.                                         flops at one test period, 40 ns, and each budget still
                                                                       applies at its own clock's flops.
