@@ -37,6 +37,15 @@ run   commit    stage reached            instances    WNS (ns)  TNS (ns)  hold (
                 FAIL
 025   cf7b94b   release 140 MHz, PASS    31,620       +1.613    0         +0.125    0        0     2,249,921      `024 <024_release.rst>`_
 026   cf7b94b   release 175 MHz, PASS    31,620       +0.185    0         +0.125    0        0     2,249,921      `024 <024_release.rst>`_
+027   f0b6f45   spare trials (8)         32,535       +0.168    0         +0.127    0        --    2,249,921      `027 <027_spares.rst>`_
+028   45d9e91   views check FAIL         32,535       +0.168    0         +0.127    0        --    2,249,921      `028 <028_release.rst>`_
+029   3960fa8   sign-off, stopped        32,535       +0.168    0         +0.127    0        --    2,249,921      `028 <028_release.rst>`_
+030   3960fa8   release 140 MHz, FAIL    32,535       +1.596    0         +0.127    0        0     2,249,921      `028 <028_release.rst>`_
+031   3960fa8   release 175 MHz, PASS    32,535       +0.168    0         +0.127    0        0     2,249,921      `028 <028_release.rst>`_
+032   7044a15   sign-off PASS x2, own    32,535       +0.168    0         +0.127    0        0     2,249,921      `028 <028_release.rst>`_
+                FAIL
+033   7044a15   release 140 MHz, PASS    32,535       +1.596    0         +0.127    0        0     2,249,921      `028 <028_release.rst>`_
+034   7044a15   release 175 MHz, PASS    32,535       +0.168    0         +0.127    0        0     2,249,921      `028 <028_release.rst>`_
 ===== ========= ======================== ============ ========= ========= ========= ======== ===== ============== ================================
 
 Instances are the standard cells of the layout, ties, antenna diodes and
@@ -46,7 +55,10 @@ counts the same way since release 1.1. Runs 004 to 009, 012 and 015 give that
 count (runs 009, 012 and 015 for their last trial). Runs 015 to 018 are of the
 ECO configuration (release 1.3); runs 016 and 017 also ran release 1.2's. Run 019's figures are those of
 its trial 7, the release 1.4 layout. Runs 022 to 024 and 026 are timed at the 175 MHz grade's
-5.714 ns; runs 023 and 024 read +1.613 ns at 7.142 ns, as run 025 does. Runs 001 and 002 give the target check's count
+5.714 ns; runs 023 and 024 read +1.613 ns at 7.142 ns, as run 025 does. From run 027 on,
+the instances include the spare cells, their reset taps and the taps' feeder buffers (1,115 in
+runs 027 to 034), and the WNS column gives the 175 MHz grade, or the 140 MHz grade in its
+release runs 030 and 033. Runs 001 and 002 give the target check's count
 at global placement, which then included the SRAMs, and run 003 the layout
 flow's own count after global route.
 

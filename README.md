@@ -10,7 +10,7 @@ squares, with up to four rejection passes, and the new thresholds apply two
 frames later. The block is hardened flat in IHP SG13G2 (slow corner 1.08 V,
 125 C) with eight two-port SRAMs and is placed four times on the chip.
 
-![routed layout of release 1.5: the eight SRAMs in two stacks in the west half, the logic in the channels, the centre band and the east half, the TopMetal1 and Metal5 grid over all](runs/pictures/022_layout.png)
+![routed layout of release 1.6: the eight SRAMs in two stacks in the west half, the logic and the spare groups in the channels, the centre band and the east half, the TopMetal1 and Metal5 grid over all](runs/pictures/027_layout.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers
 are in [doc/interface.rst](doc/interface.rst), the review of the plan is
@@ -19,54 +19,56 @@ team are [doc/integration.rst](doc/integration.rst).
 
 ## Targets and results
 
-Release 1.5 is release 1.4's function and RTL in one new layout, signed off
-in two speed grades: `pix_clk` at 140 MHz (`signoff/kasungu_ate.toml`) and
-at 175 MHz (`signoff/kasungu_ate_175.toml`), with the same outline, pins and
-port budgets. Figures come from the release runs of release 1.5 on a clean
-clone of commit cf7b94b: `signoff run signoff/kasungu_ate.toml --release`
-(run 025) and `signoff run signoff/kasungu_ate_175.toml --release` (run
-026), recorded in [runs/024_release.rst](runs/024_release.rst) with the
-`make signoff` of the same clone (run 024), and in
+Release 1.6 is release 1.5's function and RTL in a new layout with spare
+cells for metal-only changes, signed off in the two speed grades: `pix_clk`
+at 140 MHz (`signoff/kasungu_ate.toml`) and at 175 MHz
+(`signoff/kasungu_ate_175.toml`), with the same outline, pins and port
+budgets. Figures come from the release runs of release 1.6 on a clean clone
+of commit 7044a15: `signoff run signoff/kasungu_ate.toml --release` (run
+033) and `signoff run signoff/kasungu_ate_175.toml --release` (run 034),
+recorded in [runs/028_release.rst](runs/028_release.rst) with the `make
+signoff` of the same clone (run 032), and in
 [runs/signoff.csv](runs/signoff.csv), unless the source column says
 otherwise.
 
 | target | specification | 140 MHz grade | 175 MHz grade | source |
 |---|---|---|---|---|
-| clock at slow_1p08V_125C | 140 MHz (7.142 ns); 175 MHz (5.714 ns) | setup +1.613 ns (func), +2.945 ns (shift) | setup +0.185 ns (func), +2.945 ns (shift) | sign-off, extracted, 5% OCV |
-| hold | no violation at any corner | +0.125 ns (fast corner) | +0.125 ns | sign-off |
+| clock at slow_1p08V_125C | 140 MHz (7.142 ns); 175 MHz (5.714 ns) | setup +1.596 ns (func), +2.880 ns (shift, test controls free) | setup +0.168 ns (func), +2.880 ns (shift) | sign-off, extracted, 5% OCV |
+| hold | no violation at any corner | +0.127 ns (fast corner) | +0.127 ns | sign-off |
 | throughput | 2 pixels a cycle | 2.0 (`bench_pixels_per_cycle`) | 2.0 | bench, workload run |
-| fit time | at most 9,000 cycles | 3,037 in the sustained run; worst case 3,912 at 8 segments, 5,856 at 12, 7,800 at 16 | 3,110 in the sustained run; the same worst case in cycles (22.4 µs at 8 segments) | bench; `make fit-time` (run 024) |
+| fit time | at most 9,000 cycles | 3,037 in the sustained run; worst case 3,912 at 8 segments, 5,856 at 12, 7,800 at 16 | 3,110 in the sustained run; the same worst case in cycles (22.4 µs at 8 segments) | bench; `make fit-time` (run 032) |
 | pixel to flag latency | fixed, at most 8 cycles | exactly 8 for every beat | the same | bench and `make target-check` |
 | directed one-bin moments | bit-exact | count 32,768 and sum 8,556,412,928 exact | the same | bench, `one_bin` run |
-| size | about 30,000 placed instances | 31,620 placed instances (+5.4%), 24,224 synthesis cells | one layout | sign-off |
+| size | about 30,000 placed instances | 32,535 placed instances, of them 31,420 of the design (+4.7%) and 1,115 spares, reset taps and tap feeders; 24,224 synthesis cells | one layout | sign-off, `make spare-check` |
 | SEGMENTS | 8 to 16, nearest the size | 8 | 8 | run 001 |
 | outline | 53% at about 2.2:1, fixed at RTL freeze | core 2,220.96 x 1,013.04 µm, die 2,241.12 x 1,035.72 µm (goal at most 2,321,200 µm²) | one layout | flow, sign-off |
 | pins | west pixels, east flags, north ring, scan and clocks | all 154 where the committed pin plan puts them | one layout | floorplan check, `make views-check` |
-| port skew | at most 0.5 ns on pix_clk | 0.043 ns (slow corner) | 0.043 ns | sign-off |
+| port skew | at most 0.5 ns on pix_clk | 0.078 ns (slow corner) | 0.078 ns | sign-off |
 | SRAMs | eight two-port | 4 x 256x16, 4 x 256x32, in two 2 x 2 stacks | one layout | layout |
 | routing layers | Metal1 to Metal5, grid on Metal5 and TopMetal1 | no signal above Metal5, nothing on TopMetal2 | one layout | sign-off routing, `make tm2-check` |
-| static IR drop | at most 3% per rail | 0.13% at 53.8 mW | 0.16% at 66.2 mW | sign-off |
-| DRC, LVS | clean, no waiver | 0 markers with all 862 rules of the kit (run 024), LVS clean | the same layout, 0 markers, LVS clean | sign-off; the release runs (over 10,000 cells) leave out the kit's extra rules |
-| scan | full scan, seven balanced pix_clk chains and one ring_clk chain | 598 to 600 flops (0.33%), 205 on ring_clk; every chain shifts | one netlist | `make scan-check` on the final netlist |
+| static IR drop | at most 3% per rail | 0.14% at 53.5 mW | 0.17% at 65.9 mW | sign-off |
+| DRC, LVS | clean, no waiver | 0 markers with all 862 rules of the kit (run 032), LVS clean | the same layout, 0 markers with all 862 rules, LVS clean | sign-off; the release runs (over 10,000 cells) leave out the kit's extra rules |
+| scan | full scan, seven balanced pix_clk chains and one ring_clk chain | 598 to 600 flops (0.33%), 205 on ring_clk; every chain shifts; the 110 spare flops tied and off the chains | one netlist | `make scan-check` on the final netlist |
 | coverage | 90% of lines and branches | 99.3% lines, 97.9% branches | the same | sign-off |
 | mutants | 26 of 30 all, 14 of 20 control | 30 of 30, 14 of 20 control | the same | sign-off |
 
-Release 1.5's own targets, as sign-off goals of each configuration where the
+Release 1.6's own targets, as sign-off goals of each configuration where the
 command measures the figure and own checks where it does not:
 
-| release 1.5 target | release 1.4 (run 021) | release 1.5 | source |
+| release 1.6 target | release 1.5 (runs 025, 026) | release 1.6 (runs 033, 034) | source |
 |---|---|---|---|
-| setup at slow, func, 175 MHz grade at least +0.05 ns | -0.380 ns (timed at 5.714 ns) | +0.185 ns | sign-off goals, 175 MHz |
-| setup at slow, func, 140 MHz grade at least +0.90 ns | +1.048 ns | +1.613 ns | sign-off goals, 140 MHz |
-| setup at slow, shift, at least +2.0 ns; hold at fast, both modes and grades, at least +0.10 ns | +2.487; +0.128 ns | +2.945; +0.125 ns | sign-off goals, both |
-| power at the workload at 175 MHz at most 72.0 mW, clock network 8.8 mW | | 66.19; 8.71 mW | sign-off goals, 175 MHz |
-| power at the workload at 140 MHz at most 58.0 mW, clock network 7.0 mW | 52.46; 6.59 mW | 53.77; 6.98 mW | sign-off goals, 140 MHz |
-| sign-off clock skew at most 0.2 ns, port skew at most 0.1 ns, both grades | 0.153; 0.056 ns | 0.113; 0.043 ns | sign-off goals, both |
-| static IR drop at 175 MHz at most 3% a rail | 0.14% at 140 MHz | 0.16% | sign-off limit |
-| at most 32,076 placed instances, SEGMENTS 8 | 31,069; 8 | 31,620; 8 | sign-off goals, both |
-| abstract LEF, pin plan and outline equal to release 1.4's in size, pins, layers and obstructions | | equal, ANTENNA statements aside | `make lef-check`, `make views-check` |
-| crossing and reset bounds of each grade's functional constraints equal to its period | | 7.142 and 5.714 ns | `make bound-check` |
-| largest pix_clk register insertion at slow at most 1.5 ns (release 1.4's target) | 1.679 ns | **1.530 ns, not met** (1.493 ns on the views) | `make clock-check`, `signoff/pending` |
+| setup at slow, func, 175 MHz at least +0.05 ns; 140 MHz at least +0.90 ns | +0.185; +1.613 ns | +0.168; +1.596 ns | sign-off goals |
+| setup at slow, shift, with the test controls' changes and capture, at least +2.0 ns; hold at fast, both modes and grades, at least +0.10 ns | +2.945 (controls held); +0.125 ns | +2.880; +0.127 ns | sign-off goals |
+| power at the workload at 175 MHz at most 72.0 mW, clock network 8.8 mW | 66.19; 8.71 mW | 65.87; 8.32 mW | sign-off goals, 175 MHz |
+| power at the workload at 140 MHz at most 58.0 mW, clock network 7.0 mW | 53.77; 6.98 mW | 53.51; 6.68 mW | sign-off goals, 140 MHz |
+| sign-off clock skew at most 0.2 ns, port skew at most 0.1 ns | 0.113; 0.043 ns | 0.159; 0.078 ns | sign-off goals, both |
+| static IR drop at most 3% a rail, both grades | 0.13%; 0.16% | 0.14%; 0.17% | sign-off limit |
+| placed instances without spares at most 32,076; with spares at most 32,076 plus the specification's spare count (1,298) | 31,620 | 31,420; 32,535 of 33,374 | `make spare-check`; sign-off goals, both |
+| spare cells: the specification's groups, mix, ties (at most 8 pins) and 150 µm reach, at most 4% of the cell area | none | 55 groups on 59 grid points, worst cell 126.6 µm from a group, at most 8 pins a tie, 3.17% | `make spare-check` |
+| a reset driver with a free pin within 150 µm of every group | | every group, through its own reset tap | `make spare-check` |
+| an ungated pix_clk trunk net with a free pin within 150 µm of every group | | **51 of 55 groups, not met** (four at 160 to 290 µm) | `make spare-clock-check`, `signoff/pending` |
+| abstract LEF, pin plan and outline equal to release 1.5's in size, pins, layers and obstructions, ANTENNA statements aside | | equal | `make lef-check`, `make views-check` |
+| largest pix_clk register insertion at slow at most 1.5 ns (release 1.4's target) | 1.530 ns | **1.532 ns, not met** | `make clock-check`, `signoff/pending` |
 
 Instances are the standard cells of the layout, ties, antenna diodes and
 clock and repair buffers included, with fill cells and the eight SRAMs left
@@ -74,26 +76,41 @@ out, as the sign-off and `make target-check` count them.
 
 ## Status
 
-Release 1.5 is **not signed off**. The sign-off command ends `SIGNOFF PASS`
-on both grades in the full `make signoff` (run 024: 31 passed at 140 MHz and
-30 at 175 MHz, DRC with all 862 rules) and in the release run of each
-configuration (runs 025 and 026, lock and record compared), but `make
-checks` fails on one own target, which stays open in
+Release 1.6 is **not signed off**. The sign-off command ends `SIGNOFF PASS`
+on both grades in the full `make signoff` (run 032) and in the release run
+of each configuration (runs 033 and 034, lock and record compared), but
+`make checks` fails on two own targets, which stay open in
 [signoff/pending](signoff/pending):
 
 * `clock_insertion`: the largest pix_clk register insertion at the slow
-  corner is 1.530 ns against 1.5 ns (1.679 ns on release 1.4). The tree is
-  release 1.4's design, and four attempts on it (run record 019) missed the
-  target or broke other clock targets; the clock power that smaller gate
-  clusters would cost is no longer there (6.98 mW against 7.0 mW at
-  140 MHz).
+  corner is 1.532 ns against 1.5 ns (1.530 ns on release 1.5, 1.679 ns on
+  release 1.4). The tree is release 1.4's design, and four attempts on it
+  (run record 019) missed the target or broke other clock targets.
+* `spare_clock_reach`: four of the 55 spare groups (28, 43, 51 and 54, at
+  the die's edges in stretches without registers) have no ungated pix_clk
+  trunk net with a free pin within 150 µm; the nearest is 160 to 290 µm
+  away. Three attempts (run record 027) either left groups out or, with
+  clock taps, took the clock skew and the clock network over their targets.
 
-Release 1.4 (commit 2d47aa9) builds from a clean checkout of its own
-commit. Release 1.3 (commit 2463b55) stays **signed off** and builds from its
-own commit, which holds ECO 1's patches and layout steps.
+Release 1.5 (commit cf7b94b) and release 1.4 (commit 2d47aa9) build from
+clean checkouts of their own commits. Release 1.3 (commit 2463b55) stays
+**signed off** and builds from its own commit, which holds ECO 1's patches
+and layout steps.
 
 Closed, with the run of each figure:
 
+* spare cells (run record 027): 55 groups of one mix (two scan flops, two
+  nand2, two nor2, two inv2, a mux2, an xor2, an xnor2, an a21oi, an o21ai
+  and a leaf buf_4) on a grid derived from the outline, every input tied and
+  every output open, ties of their own at eight pins at most, a reset tap in
+  every group, held in place from the stage after the clock tree, named
+  `spare_NN_CELL`, and `make spare-check` with its fault; the specification
+  gives the mix, the grid and the layers a metal-only change may alter;
+* the test controls timed: shift mode leaves `scan_en` and `scan_mode` free,
+  each control's budget applies at its own clock's flops, every path from a
+  control to the other clock's flops is bounded at one test period, and the
+  reset bypass has a shift-mode crossing entry; the flow's setup exception on
+  the controls now has the sign-off's shift mode behind it;
 * the 175 MHz grade (run record 022): its locked limits and configuration,
   functional constraints for each grade whose crossing and reset bounds are
   taken from the grade's period (`make bound-check`, seen to fail on a bound
@@ -112,14 +129,15 @@ Closed, with the run of each figure:
   and `tb/`, and everything closed in earlier releases;
 * the full RTL at full size, the reference model and the self-checking
   testbench (twelve runs), the design review cases R1 to R10, S1 to S4, S1a,
-  T1, T2, F1 to F3, E1 to E7, C1 to C3, G1 to G5 and V1 to V9, each with its
-  covering run or test;
+  T1, T2, F1 to F3, E1 to E7, C1 to C3, G1 to G5, V1 to V9, H1 to H5 and K1
+  to K7, each with its covering run or test;
 * the project's own checks (`make checks`), each seen to fail on a bad
   input: scan shift through every chain of the final netlist, no unknown
   control output after reset on the RTL, the synthesized and the final
   netlist, TopMetal2 spacing (TM2.bR), SEGMENTS, instance count and latency,
-  the register insertion, the abstract LEF, the grades' bounds, the
-  worst-case fit time, and the formal checks of four control mutants.
+  the register insertion, the abstract LEF, the grades' bounds, the spare
+  groups, the worst-case fit time, and the formal checks of four control
+  mutants.
 
 Not checked: metal density. The block draws filler cells and no metal fill,
 and its density is left to the chip's fill step (integration notes, section
@@ -132,8 +150,6 @@ and a clock-path slew check of our own, because the constraints set no
 Known weaknesses, found by reasoning, a review or trials and not by a
 failing test:
 
-* The clock network at 140 MHz is 6.98 mW against its 7.0 mW target, so any
-  later change to the tree or the SRAM clocks can take it over.
 * No test models metastability. A toggle and the other domain's reset
   synchronizer that resolve a cycle apart could break the "clear before
   toggle" ordering for one cycle; the clear then follows and restores the
@@ -141,7 +157,18 @@ failing test:
 * Simulation has no delays, so the configuration bits that a ring reset
   clears at slightly different times are covered by reasoning only.
 * Nothing but the reset bypass and ordinary traffic is simulated with
-  `scan_mode` at 1.
+  `scan_mode` at 1, and capture across a reset is not simulated (the
+  testbench is locked).
+* The reset pins' removal is not timed in any mode. In test, where
+  `scan_mode` takes them straight to every reset, that rests on the
+  tester's rule in the integration notes (section Resets) that they change
+  only with the clocks stopped.
+* Every stuck-at fault inside the spare cells is untestable, since their
+  inputs are tied and their outputs open; the chip's test coverage must
+  count them as such. A spare flop keeps its power-up value.
+* 45 cells of the design are more than 150 µm from the nearest spare of
+  one kind in the mix (worst 157.7 µm), although every cell is within
+  126.6 µm of a group's outline, which is the target.
 * Six control mutants survive the sign-off's draw (94, 95, 99, 102, 109 and
   110 at release 1.4), the same six changes as at releases 1.1 to 1.3. The
   formal checks of `make mutant-proofs` cover the scan's `b_valid`, the lane
@@ -163,18 +190,53 @@ failing test:
   global-route stage landed beside a held clock tree cell and the placement
   check stopped the stage (run record 019); the release settings do not meet
   it.
-* The flow's constraints drop the setup paths of `scan_en` and `scan_mode`,
-  which sign-off never times. That false path lies inside `pix_clk` and has
-  no proof or bench assertion behind it, only the tester's rule in the
-  integration notes (section Resets) that both change with the clocks
-  stopped or a 40 ns shift period ahead of an edge; bounding them at 40 ns
-  instead gave a layout over the clock power targets (run record 022, trial
-  q).
 * `frame_sequence` wraps after 2^32 frames, which no test reaches.
 * The fit-time test drives one worst case. The schedule is fixed (73 cycles
   a pass whatever the data), so four passes in every segment is the longest
   fit, but the test would not notice a later change that made the time
   depend on the data.
+
+## Release 1.6
+
+Release 1.6 is commit 7044a15. From a clean clone of it with an empty
+`build/`, `make signoff` (run 032) and `signoff run ... --release` for each
+configuration (runs 033 and 034) were run, and all three are recorded in
+[runs/028_release.rst](runs/028_release.rst) with the two release
+candidates before it. Changed since release 1.5 (commit cf7b94b):
+
+* layout: spare groups added after global placement and the scan stitch
+  (`flow/spare_cells.tcl`), with a reset tap in each group on the pixel
+  reset network, and held in place from the stage after the clock tree;
+* constraints and configuration: shift mode with `scan_en` and `scan_mode`
+  free, their budgets on both clocks, a 40 ns bound from either to each
+  clock's flops, a shift-mode crossing entry for the reset bypass, and the
+  placed-instance goals of both grades at 33,374;
+* checks: `make spare-check` with its fault and `make spare-clock-check`,
+  the scan check listing the spare flops apart, the views check with the
+  shift mode's free test controls, `make spare-picture`;
+* documents: the specification's sections Spare cells and Test-control
+  timing, review rows H1 to H5 and K1 to K7, the integration notes' sections
+  Release 1.6 and Spare cells, and run records 027 and 028.
+
+The RTL and the testbench did not change.
+
+| figure | release 1.5 (runs 025, 026) | release 1.6, 140 MHz (run 033) | release 1.6, 175 MHz (run 034) |
+|---|---|---|---|
+| placed instances | 31,620 | 32,535 (31,420 without spares) | one layout |
+| spare groups; spare cells and taps | none | 55; 1,100 | |
+| setup, func, slow | +1.613; +0.185 ns | +1.596 ns | +0.168 ns |
+| setup, shift, slow | +2.945 ns (controls held) | +2.880 ns (controls free) | +2.880 ns |
+| hold, fast | +0.125 ns | +0.127 ns | +0.127 ns |
+| clock skew (sign-off) | 0.113 ns | 0.159 ns | 0.159 ns |
+| port skew, pix_clk | 0.043 ns | 0.078 ns | 0.078 ns |
+| clock slew | 57 ps | 57 ps | 57 ps |
+| cell area | 536,734 µm² | 550,933 µm² | |
+| wire length | 2,285 mm | 2,243 mm | |
+| power at the workload | 53.77; 66.19 mW | 53.51 mW | 65.87 mW |
+| power: SRAMs, flops, clock, logic | | 25.7, 15.1, 6.7, 6.1 mW | 31.7, 18.5, 8.3, 7.4 mW |
+| static IR drop | 0.13%; 0.16% | 0.14% | 0.17% |
+| coverage, lines and branches | 99.3%, 97.9% | 99.3%, 97.9% | the same |
+| mutants, all and control | 30/30, 14/20 | 30/30, 14/20 | the same |
 
 ## Release 1.5
 
@@ -406,7 +468,7 @@ the locked testbench passes unchanged.
 
 Release 1.5 did not change the RTL: the path table of release 1.4's layout
 at 5.714 ns named no class that synthesis and repair for the faster clock
-could not close (run record 022).
+could not close (run record 022). Release 1.6 did not change it either.
 
 ## Building
 
@@ -426,6 +488,7 @@ platform, OpenROAD, KLayout, Yosys with SymbiYosys and z3, and Verilator. The ki
 | `make equivalence NETLIST=...` | proves a netlist equal to the RTL |
 | `make checks` | the own checks, `make clock-check`, `make lef-check`, `make bound-check`, `make fit-time` and `make mutant-proofs` among them |
 | `make bound-check` | each grade's functional crossing and reset bounds against its `pix_clk` period |
+| `make spare-check`, `make spare-clock-check` | the spare groups of the final layout against the specification, and the clock item apart |
 | `make fit-time` | worst-case fit time at 8, 12 and 16 segments (four passes in every segment) |
 | `make mutant-proofs` | formal checks of four control mutants that the sign-off analysis leaves undecided (SymbiYosys) |
 | `make register-report` | registers that synthesis would drop as redundant, by module |
@@ -433,7 +496,7 @@ platform, OpenROAD, KLayout, Yosys with SymbiYosys and z3, and Verilator. The ki
 | `make views-report` | pin map, port slack and clock insertion of the views for each grade and corner |
 | `make clock-report [CLOCK_STAGE=...] [CLOCK_SPEF_DIR=...]` | clock tree cells by level, insertion and slew at slow and fast |
 | `make power-table [POWER_FROM=...]` | the sign-off's power at the workload by unit and class, clock gates and tree |
-| `make unit-picture congestion-picture clock-picture` | placement by unit, global-route usage and clock trees in `build/flow/pictures` |
+| `make unit-picture congestion-picture clock-picture spare-picture` | placement by unit, global-route usage, clock trees and spare groups in `build/flow/pictures` |
 | `make unit-cells` | cells and area of each unit from a synthesis that keeps the modules |
 | `make signoff` | every stage from a clean checkout, the views, the full sign-off of both grades side by side and the own checks |
 
