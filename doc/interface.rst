@@ -93,9 +93,10 @@ The slice forwards every word two ``ring_clk`` cycles after it arrives, with
   when the third word arrives and forwards the data words unchanged.
 
 A response (``response`` set) is forwarded unchanged. An access to an
-address not in the table, a write to a read-only register, or a read-back
-index write while the pixel side is in reset, gets ``error`` set and changes
-nothing; a read that fails returns 0.
+address not in the table, a write to a read-only register, a read-back
+index write while the pixel side is in reset, or (release 1.7 on) a
+read-back index write while a read-back of ``pixel_status`` is busy, gets
+``error`` set and changes nothing; a read that fails returns 0.
 
 While ``ring_rst_n`` is low, and for the two cycles of its synchronizer after
 it rises, no word is taken and ``ring_out_valid`` is low.
@@ -115,7 +116,7 @@ Registers
 ======== ================ ====== ======= ===============================================================
 address  name             access reset   content
 ======== ================ ====== ======= ===============================================================
-0x00     ``identity``     r      --      ``{16'h4B41, 8'(SEGMENTS), 8'h01}``
+0x00     ``identity``     r      --      ``{16'h4B41, 8'(SEGMENTS), 8'h02}``; bits 7:0 are the revision
 0x01     ``k2``           rw     0x0900  k², unsigned, 8 fraction bits (bits 15:0)
 0x02     ``ratio``        rw     0x2000  rejection ratio, unsigned, 12 fraction bits (bits 15:0)
 0x03     ``min_count``    rw     16      minimum merged count for a bin to take part (bits 15:0)
@@ -125,6 +126,10 @@ address  name             access reset   content
 0x07     ``rb_status``    r      0       bit 0 ``ready``, bit 1 ``error``, bit 2 ``busy``
 0x08     ``ring_status``  r/w1c  0       sticky ring-side status, a write of 1 clears a bit
 ======== ================ ====== ======= ===============================================================
+
+The revision in ``identity`` bits 7:0 is 0x02 from release 1.7 on and 0x01
+in releases 1.0 to 1.6, so the host can tell whether a die clears
+``pixel_status`` on a read.
 
 Only the listed bits of a register are kept; other bits read as 0. A write
 of k², ratio, minimum count or probe bin is sent to the pixel side, where the
@@ -164,7 +169,13 @@ while ``busy`` is set, the read-back ends with ``ready`` and ``error`` set and
 ``rb_data`` 0. A write of ``rb_index`` while ``busy`` is set restarts the
 read-back with the new index. The older answer is discarded when it arrives
 and the new request is sent then, so a restarted read-back can take two
-round trips.
+round trips. A read-back of ``pixel_status`` is the exception from release
+1.7 on: its capture clears the bits it returns, so it is never restarted.
+An ``rb_index`` write while it is busy gets ``error`` and is not taken.
+``rb_index`` keeps its value, ``ring_status`` bit ``access_error`` is set,
+and the read-back goes on and returns the item. The check is made when the
+write's header arrives, so a write whose header arrives in the cycle in
+which the answer is copied, or before it, is refused.
 
 ============= ==================== ================================================================
 item          name                 content
@@ -178,7 +189,8 @@ item          name                 content
 0x63          ``fit_sequence``     fits completed since ``pix_rst_n``, 32 bits, wrapping
 0x64          ``fit_cycles_last``  fit time of the last fit, ``pix_clk`` cycles
 0x65          ``fit_cycles_max``   largest fit time since ``pix_rst_n``
-0x66          ``pixel_status``     the pixel-side status bits of the specification
+0x66          ``pixel_status``     the pixel-side status bits of the specification, bits 6:0;
+                                   a read clears the bits it returns (release 1.7 on)
 0x67          ``flag_count[0]``    flagged beats of lane 0 in the last complete frame, 16 bits,
                                    saturating at 0xFFFF, zero-extended (release 1.3 on)
 0x68          ``flag_count[1]``    the same for lane 1 (release 1.3 on)
@@ -198,6 +210,39 @@ reader that clears ``ring_status`` bit ``pixel_reset_seen``, reads
 ``fit_sequence``, then the items, then ``fit_sequence`` again, and finds it
 unchanged and the bit still clear has read items of one fit. The bit is
 needed because a pixel reset starts ``fit_sequence`` again from 0.
+
+Pixel status
+~~~~~~~~~~~~
+
+The pixel-side status bits are listed in the specification's section Status.
+A bit is set at the ``pix_clk`` edge that registers its event, and from
+release 1.7 on it stays set until a read-back of ``pixel_status`` returns it
+or ``pix_rst_n`` clears it. In releases 1.0 to 1.6 only ``pix_rst_n`` clears
+the bits.
+
+The capture edge *E* of a ``pixel_status`` read-back is the edge at which
+the holding register takes the item, the same edge as for every other item.
+At *E* the item takes the bits as they were before the edge, and the status
+keeps only the bits that are set at *E* itself. So an event at an edge before
+*E* is returned by this read, and an event at *E* or later by the next one.
+For example, with ``overrun`` set at edge 500 and a capture at edge 520, the
+read returns ``overrun`` and the bit is clear from edge 520 on. Had the frame
+end that sets it come at edge 520, the bit would read 0 now and 1 in the
+next read. Every event is returned by exactly one completed read of
+``pixel_status``, except those cleared by a pixel reset and those lost with
+a ring reset (below). A bit that is set again before it is read is returned
+once. Reading any other item never changes the status.
+
+A capture waits while the fold writes the next set, and the clear waits
+with it: it happens at the delayed capture edge, and events during the wait
+are returned by that read. ``pix_rst_n`` clears the bits at once, as before,
+and a read-back in progress ends with ``ready`` and ``error`` set and
+``rb_data`` 0, so the bits it would have returned are those the reset
+cleared. A ring reset during a ``pixel_status`` read-back loses the answer,
+as for every item. If the pixel side captured the item before it saw the
+ring reset (at the third ``pix_clk`` edge after ``ring_rst_n`` falls), the
+bits that the capture cleared are lost with it. If it sees the reset first,
+it captures nothing and the bits stay set for the next read.
 
 Flag counts
 ~~~~~~~~~~~
@@ -274,4 +319,20 @@ a frame end while the fit engine is busy        counted and published; ``overrun
 more than 65,535 flagged beats in a frame       the count stays at 0xFFFF until the frame end
 a ring reset                                    the three items keep their values; a read-back in progress is lost
                                                 as for every item
+a status event at edge *E* − 1 of a             returned by that read, and clear from *E* on (release 1.7 on)
+``pixel_status`` capture at edge *E*
+a status event at the capture edge *E*          the read returns the bit as it was before *E*; the bit stays set and
+                                                the next read returns it
+a status event at edge *E* + 1                  set from *E* + 1 on and returned by the next read
+an ``rb_index`` write while a ``pixel_status``  ``error`` response, ``rb_index`` unchanged, ``access_error`` set; the
+read-back is busy                               read-back goes on and returns the item with the bits it cleared
+an ``rb_index`` write of 0x66 while another     the read-back restarts as before; the status is captured and cleared
+item's read-back is busy                        only when the new request is served
+a pixel reset during a ``pixel_status``         the bits are cleared by the reset; the read-back ends with ``ready``
+read-back                                       and ``error`` set and ``rb_data`` 0
+a ring reset during a ``pixel_status``          the read-back is lost; bits captured before the pixel side saw the
+read-back                                       reset are lost with it, otherwise nothing is captured or cleared
+a ``pixel_status`` capture held by the fold     the capture and the clear happen together at the first edge after the
+                                                fold ends, and the read returns every event before that edge
+a read-back of any other item                   never changes the status bits
 =============================================== ===================================================================

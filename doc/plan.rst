@@ -506,8 +506,13 @@ the resets directly.
 Status
 ------
 
-Pixel-side status bits are sticky until ``pix_rst_n``. They are read through
-the read-back item ``pixel_status``.
+Pixel-side status bits are sticky. They are read through the read-back item
+``pixel_status``, and from release 1.7 on the read clears the bits it
+returns, at the edge at which the item is captured. An event at that edge
+stays set for the next read, so each event is returned by exactly one
+completed read. ``pix_rst_n`` clears every bit. In releases 1.0 to 1.6 only
+``pix_rst_n`` clears them. The interface description gives the exact edges
+and the outcome of resets during a read.
 
 ======= ================== =========================================================
 bit     name               set when
