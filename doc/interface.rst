@@ -171,11 +171,13 @@ read-back with the new index. The older answer is discarded when it arrives
 and the new request is sent then, so a restarted read-back can take two
 round trips. A read-back of ``pixel_status`` is the exception from release
 1.7 on: its capture clears the bits it returns, so it is never restarted.
-An ``rb_index`` write while it is busy gets ``error`` and is not taken.
-``rb_index`` keeps its value, ``ring_status`` bit ``access_error`` is set,
-and the read-back goes on and returns the item. The check is made when the
-write's header arrives, so a write whose header arrives in the cycle in
-which the answer is copied, or before it, is refused.
+It is busy from the write of 0x66 that starts it, or that restarts another
+item's read-back, until ``ready`` is set. An ``rb_index`` write in that time
+gets ``error`` and is not taken. ``rb_index`` keeps its value,
+``ring_status`` bit ``access_error`` is set, and the read-back goes on and
+returns the item. The check is made when the write's header arrives, so a
+write whose header arrives in the cycle in which the answer is copied, or
+before it, is refused.
 
 ============= ==================== ================================================================
 item          name                 content
@@ -233,16 +235,27 @@ next read. Every event is returned by exactly one completed read of
 a ring reset (below). A bit that is set again before it is read is returned
 once. Reading any other item never changes the status.
 
-A capture waits while the fold writes the next set, and the clear waits
-with it: it happens at the delayed capture edge, and events during the wait
-are returned by that read. ``pix_rst_n`` clears the bits at once, as before,
-and a read-back in progress ends with ``ready`` and ``error`` set and
-``rb_data`` 0, so the bits it would have returned are those the reset
-cleared. A ring reset during a ``pixel_status`` read-back loses the answer,
-as for every item. If the pixel side captured the item before it saw the
-ring reset (at the third ``pix_clk`` edge after ``ring_rst_n`` falls), the
-bits that the capture cleared are lost with it. If it sees the reset first,
-it captures nothing and the bits stay set for the next read.
+A read returns the bits when its answer is copied into ``rb_data``, where
+they stay until the next read-back's answer replaces them or a ring reset
+clears them, so the host reads ``rb_data`` before it starts another
+read-back. A capture waits while the fold writes the next set, and the
+clear waits with it: it happens at the delayed capture edge, and events
+during the wait are returned by that read.
+
+``pix_rst_n`` clears the bits at once, as before. A read-back that the ring
+side still sees as busy when it sees the pixel reset ends with ``ready`` and
+``error`` set and ``rb_data`` 0. If the answer was copied first, which can
+happen when the reset falls within about one ``ring_clk`` cycle after the
+answer toggle is taken, the read completes with the captured bits. Either
+way no event is returned twice, and the events that the reset cleared are
+lost. A ring reset during a ``pixel_status`` read-back loses the answer, as
+for every item. A capture before ``ring_rst_n`` falls has cleared the bits
+it took, and they are lost with the answer. After the fall, the index has
+returned to 0, so a capture before the pixel side sees the reset (at the
+third ``pix_clk`` edge after the fall) takes item 0x00 and clears nothing.
+Because the reset clears the index bits asynchronously, a capture edge that
+meets the clear of another item's index can see 0x66 for a moment and clear
+the status, and those events are lost as well.
 
 Flag counts
 ~~~~~~~~~~~
@@ -329,9 +342,12 @@ read-back is busy                               read-back goes on and returns th
 an ``rb_index`` write of 0x66 while another     the read-back restarts as before; the status is captured and cleared
 item's read-back is busy                        only when the new request is served
 a pixel reset during a ``pixel_status``         the bits are cleared by the reset; the read-back ends with ``ready``
-read-back                                       and ``error`` set and ``rb_data`` 0
-a ring reset during a ``pixel_status``          the read-back is lost; bits captured before the pixel side saw the
-read-back                                       reset are lost with it, otherwise nothing is captured or cleared
+read-back                                       and ``error`` set and ``rb_data`` 0, or completes with the captured
+                                                bits if the answer was copied before the ring side saw the reset
+a ring reset during a ``pixel_status``          the read-back is lost; bits captured before ``ring_rst_n`` fell are
+read-back                                       lost with it, and a later capture takes item 0x00 and clears nothing
+an ``rb_index`` write while a restart to 0x66   ``error``; a restart to ``pixel_status`` counts as a busy
+waits for another item's answer                 ``pixel_status`` read-back
 a ``pixel_status`` capture held by the fold     the capture and the clear happen together at the first edge after the
                                                 fold ends, and the read returns every event before that edge
 a read-back of any other item                   never changes the status bits

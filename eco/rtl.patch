@@ -95,7 +95,7 @@
  
    localparam logic [15:0] K2_DEFAULT        = 16'h0900;
    localparam logic [15:0] RATIO_DEFAULT     = 16'h2000;
-@@ -102,15 +104,20 @@
+@@ -102,15 +104,23 @@
    // access check
    logic known_address;
    logic read_only;
@@ -107,8 +107,11 @@
                        || header_address == ADDRESS_RB_DATA
                        || header_address == ADDRESS_RB_STATUS;
 +  // The pixel side clears the status bits when it captures them, so a read-back
-+  // of the status item is never restarted: its answer would be dropped.
-+  assign status_read_busy = rb_busy && rb_index_held == INDEX_PIXEL_STATUS;
++  // of the status item is never restarted: its answer would be dropped. A
++  // restart that waits to send the status item counts too, with rb_index
++  // holding it until the older answer arrives.
++  assign status_read_busy = rb_busy
++                         && (rb_index_held == INDEX_PIXEL_STATUS || rb_index == INDEX_PIXEL_STATUS);
    assign access_error  = !known_address
                        || (header_write && read_only)
 -                      || (header_write && header_address == ADDRESS_RB_INDEX && pix_in_reset);
