@@ -1,5 +1,7 @@
 #!/usr/bin/env python3
-"""Spare-cell groups of a layout DEF: members, tied inputs, open outputs, reach, area and instance count."""
+"""Spare-cell groups of a layout DEF: members, tied inputs, open outputs, reach, area and instance count.
+
+After a metal-only change the spares that it used are listed apart (--used) and judged by their own rules."""
 
 import argparse
 import math
@@ -178,7 +180,7 @@ def report(label, figures, problems):
     return not problems
 
 
-def check(def_path, lef_path, groups_expected, ceiling):
+def check(def_path, lef_path, groups_expected, ceiling, used=(), used_pins=()):
     masters = read_lef(lef_path)
     components, port_directions, nets, routes, dbu = read_def(def_path)
     failed = []
@@ -289,6 +291,8 @@ def check(def_path, lef_path, groups_expected, ceiling):
             for pin, direction in masters[components[name][0]][2].items():
                 if direction != "INPUT":
                     continue
+                if name in used:
+                    continue
                 value = "high" if pin in HIGH_PINS else "low"
                 net = pin_nets.get((name, pin))
                 if net is None:
@@ -321,7 +325,7 @@ def check(def_path, lef_path, groups_expected, ceiling):
         if len(drivers(net)) != 1:
             problems.append(f"{net} of {tie} has {len(drivers(net))} drivers")
         for instance, pin in nets[net]:
-            if not instance.startswith("spare_"):
+            if not instance.startswith("spare_") and (instance, pin) not in used_pins:
                 problems.append(f"{net} of {tie} reaches {instance} {pin}, which is not a spare")
     if not report("ties", f"tie nets {len(tie_nets)}, inputs tied {tied}, most pins on a tie {most}", problems):
         failed.append("ties")
@@ -331,7 +335,7 @@ def check(def_path, lef_path, groups_expected, ceiling):
     outputs = 0
     for name in spares:
         member = SPARE_NAME.fullmatch(name)
-        if not member or member.group(2) not in MEMBERS:
+        if not member or member.group(2) not in MEMBERS or name in used:
             continue
         for pin, direction in masters[components[name][0]][2].items():
             if direction != "OUTPUT":
@@ -343,6 +347,35 @@ def check(def_path, lef_path, groups_expected, ceiling):
                 problems.append(f"{name} {pin} is on {net} with {', '.join(others[:3])}")
     if not report("open outputs", f"{outputs} spare outputs, {len(problems)} joined to a net", problems):
         failed.append("open outputs")
+
+    # Spares that a metal-only change used: each drives a load and takes at least one input off its ties
+    if used or used_pins:
+        problems = []
+        tie_drivers = {(tie, pin) for tie in tie_nets.values() for _, pin in TIES.values()}
+        for name in sorted(used):
+            member = SPARE_NAME.fullmatch(name)
+            if name not in components or not member or member.group(2) not in MEMBERS or member.group(2) in TAPS:
+                problems.append(f"{name} is not a spare logic cell of the layout")
+                continue
+            pins = masters[components[name][0]][2]
+            outputs_used = [pin for pin, direction in pins.items() if direction == "OUTPUT"
+                            and pin_nets.get((name, pin)) and len(loads(pin_nets[(name, pin)])) > 0]
+            inputs_used = [pin for pin, direction in pins.items() if direction == "INPUT"
+                           and (name, pin) in pin_nets and not set(drivers(pin_nets[(name, pin)])) & tie_drivers]
+            if not outputs_used or not inputs_used:
+                problems.append(f"{name} is listed as used but has {'no load' if not outputs_used else 'every input tied'}")
+        for instance, pin in sorted(used_pins):
+            net = pin_nets.get((instance, pin))
+            if net not in tie_nets:
+                problems.append(f"{instance} {pin} is listed as tied by the change but is on {net}")
+        remaining = {}
+        for group, members in groups.items():
+            logic = [name for member, name in members.items() if member in MEMBERS and member not in TAPS]
+            remaining[group] = (len([name for name in logic if name in used]), len([name for name in logic if name not in used]))
+        touched = ", ".join(f"spare_{group} {count} used {left} left" for group, (count, left) in sorted(remaining.items()) if count)
+        if not report("used spares", f"{len(used)} cells in {len([1 for count, _ in remaining.values() if count])} "
+                      f"groups ({touched}), {len(used_pins)} design pins on spare ties", problems):
+            failed.append("used spares")
 
     # Group boxes
     boxes = {}
@@ -584,13 +617,29 @@ def main():
     parser.add_argument("--grid-points", type=int, required=True)
     parser.add_argument("--placed-ceiling", type=int, required=True)
     parser.add_argument("--part", choices=["cells", "clock"], default="cells")
+    parser.add_argument("--used", help="spares that a metal-only change used, one a line, and design pins that it "
+                        "tied to a spare tie as INSTANCE PIN")
     parser.add_argument("def_file")
     parser.add_argument("lef_file")
     arguments = parser.parse_args()
     PART["name"] = arguments.part
     verdict = "spare-clock-check" if arguments.part == "clock" else "spare-check"
+    used = set()
+    used_pins = set()
     try:
-        failed = check(arguments.def_file, arguments.lef_file, arguments.grid_points, arguments.placed_ceiling)
+        if arguments.used:
+            for line in open(arguments.used):
+                fields = line.split("#")[0].split()
+                if len(fields) == 1:
+                    used.add(fields[0])
+                elif len(fields) == 2:
+                    used_pins.add((fields[0], fields[1]))
+                elif fields:
+                    raise ParseError(f"{arguments.used}: unreadable line: {line.strip()}")
+            if not used:
+                raise ParseError(f"{arguments.used} lists no spare")
+        failed = check(arguments.def_file, arguments.lef_file, arguments.grid_points, arguments.placed_ceiling,
+                       used, used_pins)
     except Exception as error:
         print(f"{verdict} FAIL: {arguments.def_file}: {type(error).__name__}: {error}")
         sys.exit(1)
