@@ -1237,3 +1237,79 @@ patched RTL and testbench into ``rtl/`` and ``tb/`` unchanged, so main now
 builds the whole layout with the flag counts from synthesis on, and the
 ECO's scripts, patches and configuration stay in release 1.3's commit.
 
+
+ECO 2
+-----
+
+Release 1.7 adds the clear-on-read pixel status (section Status and the
+interface description) as a metal-only change on release 1.6's routed
+layout. ``rtl/`` and ``tb/`` stay at release 1.6, so the unchanged flow
+rebuilds release 1.6's layout byte for byte, and the RTL and testbench
+changes are patches in ``eco/`` that make applies to copies under
+``build/eco2``. The ECO's layout steps (``eco/layout.mk``) start from
+release 1.6's final DEF, checked by its digest, and no cell is added,
+removed, moved or resized. The logic is built from spares, the changed nets
+are routed with every other net held as it was, and only the masks of
+Metal1 to Metal5 and Via1 to Via4 change.
+
+The change in gates
+~~~~~~~~~~~~~~~~~~~
+
+The patched RTL needs four things: a compare of the read-back index in
+flight (``rb_index_held``) with 0x66, the same compare of a waiting restart
+(``rb_index``), a clear into each of the seven status bits, and the two
+identity bits. We wrote them by hand onto the spares nearest to the logic
+that they join (``eco/eco2_edits.tcl``).
+
+============== ===================================================== =================================================
+group          spares                                                function
+============== ===================================================== =================================================
+49             two nor2, two nand2, a21oi, mux2, o21ai               ``rb_index_held`` = 0x66, negated
+52             two nor2, two nand2, a21oi, mux2, o21ai, xor2         ``rb_index`` = 0x66, negated; identity bit 1
+48             nand2, a21oi, inv                                     refused write: busy and either index is 0x66, or
+                                                                     the pixel side in reset
+50             nor2, inv                                             the clear: index 0x66 and the holding register's
+                                                                     load enable
+41             two nand2, two inv, two nor2, a21oi, o21ai, mux2,     six status bits kept only without the clear, and
+               xor2, xnor2, buf_4                                    a repeater for the clear toward group 36
+36             nand2, inv                                            status bit 5
+============== ===================================================== =================================================
+
+A compare of eight bits takes seven spares. Two nor2 gates give the four
+bits that must be low, two nand2 gates the four that must be high, an
+a21oi with both and-inputs on one net acts as a nor of the two nand2
+outputs, the mux2 with one data input left on its tie acts as an and of
+the two nor2 outputs, and an o21ai with one input left on its tie forms the
+negated match. Each status bit keeps its own set logic. Its register
+already fed itself back through one pin of its next-state gate, so that pin
+now takes the bit anded with the negated clear, and an event at the capture
+edge still sets it. The refused write enters the ring slice's access error
+at the pin where the pixel reset already refused an index write. The
+identity term leaves read-back bit 0 for a tie-low, and joins bit 1 through
+an xor, which serves as an or because bit 1 reads 0 at address 0.
+
+Every net that the change taps keeps at most eight loads, the kit's fanout
+limit, and the load report of the ECO's first step lists them. The change
+has 80 nets: 46 existing ones (design nets and spare ties) that gained or
+lost a pin, and 34 new ones. They are routed on Metal2 to Metal5, with
+Metal1 and Via1 at the pins, and the router's antenna check finds no
+violation on them, so no diode is needed.
+
+Spares left
+~~~~~~~~~~~
+
+The change uses 34 of the 770 spare logic cells (each group has 14 and a
+reset tap). The six groups above keep 50 spares between them, and the other
+49 groups keep their 14. Group 41, beside the status register, has only its
+two flops left.
+
+===== ===== ===============================================================
+group used  left
+===== ===== ===============================================================
+36    2     12 (one nand2, one inv and all the rest)
+41    12    2 (both flops)
+48    3     11 (one nand2, one inv and all the rest)
+49    7     7 (both flops, both inv, xor2, xnor2, buf_4)
+50    2     12 (one nor2, one inv and all the rest)
+52    8     6 (both flops, both inv, xnor2, buf_4)
+===== ===== ===============================================================
