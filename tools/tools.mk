@@ -72,6 +72,11 @@ define run_equivalence
 tools/eqcheck/prove.sh $(1) $(2) $(or $(4),$(SYNTH_DIR)/stages) $(SEGMENTS) $(THREADS) $(EQUIVALENCE_BUDGET_S) $(KIT_LIBS_SLOW) -- $(3)
 endef
 
+# Two netlists compared register by register, with the points not proved equal in WORK_DIR/points.txt:
+# $(call compare_netlists,GOLDEN,CANDIDATE,WORK_DIR)
+COMPARISON_SCRIPT := tools/eqcheck/compare.sh
+compare_netlists = $(COMPARISON_SCRIPT) $(1) $(2) $(3) $(THREADS) $(EQUIVALENCE_BUDGET_S) $(KIT_LIBS_SLOW)
+
 # Registers that only the keep policy holds
 include tools/register_report.mk
 include tools/unit_cells.mk
