@@ -41,6 +41,15 @@ proc eco_pin {inst_name pin net_name} {
   }
   set old [$iterm getNet]
   set old_name "-"
+
+  # Spares and their tie nets are held from the repairs; the hold is lifted for the move and put back
+  set held {}
+  foreach object [list $inst $old $net] {
+    if {$object ne "NULL" && $object ne "" && [$object isDoNotTouch]} {
+      $object setDoNotTouch 0
+      lappend held $object
+    }
+  }
   if {$old ne "NULL" && $old ne ""} {
     set old_name [$old getName]
     if {[$old getName] eq [$net getName]} {
@@ -50,6 +59,9 @@ proc eco_pin {inst_name pin net_name} {
     lappend ::eco_nets [$old getName]
   }
   $iterm connect $net
+  foreach object $held {
+    $object setDoNotTouch 1
+  }
   lappend ::eco_nets [$net getName]
   lappend ::eco_log [list $inst_name $pin $old_name [$net getName]]
 }

@@ -60,6 +60,7 @@ $(ECO2_STEPS)/eco2.def: $(ECO2_STEPS)/route.def eco/eco2_splice.py
 	$(ECO2_PYTHON) eco/eco2_splice.py $(ECO2_STEPS)/edits.def $(ECO2_STEPS)/route.def $(ECO2_STEPS)/nets.txt $@
 
 # Final database, netlist, DEF and GDS, by the flow's own final steps
+# The database is release 1.6's own with the edits and the routed wiring laid in, and it must write the spliced DEF.
 $(ECO2_STEPS)/finish.sha256: $(ECO2_STEPS)/route.sha256 eco/eco2_splice.py eco/eco2_database.tcl flow/gds_pins.py \
   flow/stage_checks.tcl scripts/check_floorplan.tcl flow/pin_plan.csv $(FLOW_SDC) $(ECO2_COMMON) FORCE
 	$(call write_stamp,'$(PNR_VERSION)' '$(shell klayout -v)')
@@ -67,8 +68,10 @@ $(ECO2_STEPS)/finish.sha256: $(ECO2_STEPS)/route.sha256 eco/eco2_splice.py eco/e
 $(ECO2_FLOW)/final.def: $(ECO2_STEPS)/finish.sha256 $(ECO2_STEPS)/eco2.def
 	rm -rf $(ECO2_RESULTS) $(ECO2_LOGS) $(ECO2_REPORTS)
 	mkdir -p $(ECO2_RESULTS) $(ECO2_LOGS) $(ECO2_REPORTS)
-	ECO_DEF=$(CURDIR)/$(ECO2_STEPS)/eco2.def ECO_ODB=$(CURDIR)/$(ECO2_RESULTS)/6_1_fill.odb \
-	  $(call eco2_step,eco/eco2_database.tcl,database)
+	ECO_START_ODB=$(CURDIR)/$(FLOW_WORK)/final.odb ECO_ROUTED_DEF=$(CURDIR)/$(ECO2_STEPS)/route.def \
+	ECO_ODB=$(CURDIR)/$(ECO2_RESULTS)/6_1_fill.odb $(call eco2_step,eco/eco2_database.tcl,database)
+	cmp -s $(ECO2_STEPS)/database.def $(ECO2_STEPS)/eco2.def \
+	  || { echo "the ECO's database differs from the spliced DEF $(ECO2_STEPS)/eco2.def"; exit 1; }
 	cp $(FLOW_SDC) $(ECO2_RESULTS)/6_1_fill.sdc
 	cp $(FLOW_SDC) $(ECO2_RESULTS)/5_route.sdc
 	$(ECO2_RUN) do-6_final.sdc do-6_report > $(ECO2_STEPS)/finish.log 2>&1 || { tail -n 20 $(ECO2_STEPS)/finish.log; exit 1; }
