@@ -5,7 +5,10 @@ FORMAL_CHECKS := \
   accumulator_valid_reset:fit_accumulator:300 \
   engine_pass_match:fit_engine:600 \
   lane_read_enable:accumulate_lane:300 \
-  engine_fit_read:fit_engine:1200
+  engine_fit_read:fit_engine:1200 \
+  accumulator_valid_any_reset:fit_accumulator:300 \
+  engine_merge_count:fit_engine:300 \
+  write_enable_reset:bank_mux:300
 
 .PHONY: mutant-proofs mutant-proofs-bad
 
