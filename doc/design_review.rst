@@ -403,3 +403,78 @@ all 4,421 scan and test enables in shift; ``scan_mode``'s removal checked
 at 1,664 reset pins; shift hold +0.125 ns and shift setup +2.957 ns on the
 trial; every exception with a reason and a path; and the functional, power
 and skew targets of the trial. The reviewer ran no flow and no sign-off.
+
+
+Metal-only ECO of release 1.7
+-----------------------------
+
+The plan for ECO 2, the clear-on-read pixel status as a metal-only change
+on release 1.6's layout, was reviewed before it was handed over, and the
+fixes went into the plan (J1 to J5).
+
+====  ====================================================  ========  ========================================================  ==============================
+id    failing case                                          severity  fix                                                       covered by
+====  ====================================================  ========  ========================================================  ==============================
+J1    With overrun set, the host writes rb_index = 0x66     high      An rb_index write while a pixel_status read-back is busy  bench run ring: a write in
+      and at once another index. The pixel side captures              gets error and is not taken; the read-back goes on and    each ring cycle of a round
+      and clears the bits, the ring side marks a restart              returns the item.                                         trip, an event in every cycle,
+      and drops the answer, so the overrun is never seen.                                                                       each event in exactly one read
+J2    A spare input on a full net, such as a pixel reset    medium    The change taps only nets that keep at most eight loads.  load report (most: eight on
+      net with eight loads, gives it a ninth and breaks               The ECO's first step writes a load report of every        the ring-side pixel running
+      the fanout limit, and no buffer can be added.                   changed net and stops on a ninth load.                    flag); sign-off electrical of
+                                                                                                                                both grades
+J3    Release 1.6's gates and the patched resynthesis may   medium    Before any layout work, release 1.6's synthesis was       make eco2-cone-check (CI);
+      map unchanged logic (the multiplier) differently,               compared with the patched resynthesis. Twelve points      sign-off equiv and rtl of both
+      and an undecided point fails equivalence.                       differ, all in the patch's cones, and none is undecided,  ECO configurations
+                                                                      so files.synth stays the patched resynthesis.
+J4    The router reroutes neighbours and clock trunks too,  medium    Only the changed nets are routed. Every other net is      make eco2-wiring-check (fault
+      which moves skew and changes the port nets' ANTENNA             held as special wiring and the routed nets are spliced    wire_moved_outside_the_change)
+      statements.                                                     back. The ECO's database is release 1.6's own with the    ; make eco2-lef-check, byte
+                                                                      changed nets' wiring laid in.                             for byte; skew goals
+J5    A registered clear loses an event set at the capture  medium    One capture edge; the clear is not registered and acts    bench run ring: events at E-1,
+      edge or moves every item's capture one edge later.              at that edge.                                             E and E+1 (a registered clear
+                                                                                                                                fails it); timing through the
+                                                                                                                                change at both grades and in
+                                                                                                                                shift
+====  ====================================================  ========  ========================================================  ==============================
+
+
+The new interface and specification text and the RTL patch were then read
+by a reviewer who had no part in them, with small simulations of their own
+on the patched RTL and the kit's cell models. The fixes below were made
+before the release runs.
+
+====  ====================================================  ========  ========================================================  ==============================
+id    failing case                                          severity  fix                                                       covered by
+====  ====================================================  ========  ========================================================  ==============================
+L1    The first netlist edits used an a21oi as an and of    high      The decode was rebuilt from the spare mix: an a21oi with  sign-off equiv and rtl of both
+      the two low-bit nors. Index 0x66 decoded as no match            both and-inputs on one net as a nor, a mux2 with a tied   ECO configurations
+      and 16 other indices as a match, so a read of 0x67              data input as an and. The equivalence check had already
+      would have cleared the status.                                  failed on the first edits.
+L2    A restart to 0x66 waits behind an older answer while  high      The refusal also covers a waiting restart to 0x66         bench run ring: a refusal
+      rb_index_held still holds the older index, so a                 (rb_index = 0x66 while busy), and the text says that      behind a read held by the fold
+      third write is accepted. Its restart drops the 0x66             such a read-back is busy from the write that starts or    (the first patch fails it)
+      answer after the capture has cleared the bits.                  restarts it.
+L3    A ring reset after the pixel side took the request    low       The text gives both outcomes. The second needs gate       bench run reset_ring: resets
+      clears the index to 0, and the capture then takes               delays and stays a listed weakness.                       seen from E-2 to E+4; the
+      item 0x00 and clears nothing, against the text. The                                                                       weakness is in the README
+      asynchronous clear of the index can also meet a
+      capture edge of another item and look like 0x66 for
+      a moment.
+L4    A pixel reset within about one ring cycle after the   low       The text gives both outcomes; either way no event is      bench run reset_pix: a reset
+      answer toggle is taken still lets the read complete,            returned twice.                                           at three points of the round
+      against the text that promised error.                                                                                     trip
+L5    Returned bits live only in rb_data, where the next    low       The text says so, and that the host reads rb_data before  the interface description; no
+      read-back's answer or a ring reset replaces them.               it starts another read-back.                              bench case of its own
+====  ====================================================  ========  ========================================================  ==============================
+
+
+Cases that held: the capture-edge rule for events at E-1, E and E+1; a
+capture held by the fold clearing at the delayed edge; a restart to 0x66
+with no later write; the refused write leaving rb_index, rb_status and
+readback_error as they were and setting only access_error; rb_index_held
+stable at every normal capture; a pixel reset before the toggle or between
+toggle and capture; a ring reset between capture and answer losing the bits
+as written; scan shift and the first functional capture after it; and the
+identity change touching bits 7:0 only. The reviewer ran no flow, no
+sign-off and no gate-level simulation.

@@ -175,9 +175,9 @@ It is busy from the write of 0x66 that starts it, or that restarts another
 item's read-back, until ``ready`` is set. An ``rb_index`` write in that time
 gets ``error`` and is not taken. ``rb_index`` keeps its value,
 ``ring_status`` bit ``access_error`` is set, and the read-back goes on and
-returns the item. The check is made when the write's header arrives, so a
-write whose header arrives in the cycle in which the answer is copied, or
-before it, is refused.
+returns the item. The check is made when the write's header arrives: the
+write is refused if a read of ``rb_status`` in that cycle would still show
+``busy``, which includes the cycle in which the answer is copied.
 
 ============= ==================== ================================================================
 item          name                 content
@@ -217,9 +217,10 @@ Pixel status
 ~~~~~~~~~~~~
 
 The pixel-side status bits are listed in the specification's section Status.
-A bit is set at the ``pix_clk`` edge that registers its event, and from
-release 1.7 on it stays set until a read-back of ``pixel_status`` returns it
-or ``pix_rst_n`` clears it. In releases 1.0 to 1.6 only ``pix_rst_n`` clears
+A bit is set at the ``pix_clk`` edge that registers its event. For
+``bad_segment``, ``lane_misaligned`` and ``outside_frame`` that is the edge
+after the one that takes the beat. From release 1.7 on a bit stays set until
+a read-back of ``pixel_status`` returns it or ``pix_rst_n`` clears it. In releases 1.0 to 1.6 only ``pix_rst_n`` clears
 the bits.
 
 The capture edge *E* of a ``pixel_status`` read-back is the edge at which
@@ -227,10 +228,10 @@ the holding register takes the item, the same edge as for every other item.
 At *E* the item takes the bits as they were before the edge, and the status
 keeps only the bits that are set at *E* itself. So an event at an edge before
 *E* is returned by this read, and an event at *E* or later by the next one.
-For example, with ``overrun`` set at edge 500 and a capture at edge 520, the
-read returns ``overrun`` and the bit is clear from edge 520 on. Had the frame
-end that sets it come at edge 520, the bit would read 0 now and 1 in the
-next read. Every event is returned by exactly one completed read of
+For example, a beat with a bad segment taken at edge 499 sets
+``bad_segment`` at edge 500. A capture at edge 520 returns the bit, and the
+bit is clear from edge 520 on. Had the beat been taken at edge 519, the bit
+would be set at edge 520, so this read would return 0 and the next one 1. Every event is returned by exactly one completed read of
 ``pixel_status``, except those cleared by a pixel reset and those lost with
 a ring reset (below). A bit that is set again before it is read is returned
 once. Reading any other item never changes the status.
