@@ -419,10 +419,10 @@ J1    With overrun set, the host writes rb_index = 0x66     high      An rb_inde
       and at once another index. The pixel side captures              gets error and is not taken; the read-back goes on and    each ring cycle of a round
       and clears the bits, the ring side marks a restart              returns the item.                                         trip, an event in every cycle,
       and drops the answer, so the overrun is never seen.                                                                       each event in exactly one read
-J2    A spare input on a full net, such as a pixel reset    medium    The change taps only nets that keep at most eight loads.  load report (most: eight on
-      net with eight loads, gives it a ninth and breaks               The ECO's first step writes a load report of every        the ring-side pixel running
-      the fanout limit, and no buffer can be added.                   changed net and stops on a ninth load.                    flag); sign-off electrical of
-                                                                                                                                both grades
+J2    A spare input on a full net, such as a pixel reset    medium    The change taps only nets that keep at most eight loads.  load report (most: seven, on
+      net with eight loads, gives it a ninth and breaks               The ECO's first step writes a load report of every        the holding register's load
+      the fanout limit, and no buffer can be added.                   changed net and stops on a ninth load.                    enable); sign-off electrical
+                                                                                                                                of both grades
 J3    Release 1.6's gates and the patched resynthesis may   medium    Before any layout work, release 1.6's synthesis was       make eco2-cone-check (CI);
       map unchanged logic (the multiplier) differently,               compared with the patched resynthesis. Twelve points      sign-off equiv and rtl of both
       and an undecided point fails equivalence.                       differ, all in the patch's cones, and none is undecided,  ECO configurations

@@ -23,6 +23,50 @@ same sign-off figures. The power comes from trial h of run record 027, which
 built the same layout (``final.def`` digest 19555f35 in both). The pins are
 those of release 1.1, fixed by a committed plan, which is the pin map below.
 
+Release 1.7
+-----------
+
+Release 1.7 is release 1.6's layout with one functional change made on the
+metal and via masks alone (ECO 2, specification section ECO 2). A read-back
+of ``pixel_status`` (item 0x66) now clears the bits it returns. The host
+software can therefore tell a new event from an old one without a pixel
+reset, which also clears the SRAMs, the fit sequence and the flag counts.
+For the chip team these change:
+
+* The status clear (interface description, section Pixel status). The clear
+  acts at the edge that captures the item, and an event at that edge stays
+  set for the next read, so each event is returned by exactly one completed
+  read. Reading any other item never clears a bit.
+* The restart rule. An ``rb_index`` write while a ``pixel_status``
+  read-back is busy, or while a restart to it waits, is answered with
+  ``error`` and not taken (``access_error`` is set, ``rb_index`` and the
+  read-back are unchanged). A host that waits for ``ready`` before its next
+  index write never meets it.
+* The identity revision. ``identity`` bits 7:0 read 0x02 (releases 1.0 to
+  1.6: 0x01), so software can tell whether a die clears the status on read.
+* The masks that change are Metal1 to Metal5 and Via1 to Via4. Every base
+  layer up to and including Cont, the supply grid (its Metal1 rails, Metal4
+  and Metal5 straps, via stacks, TopVia1 and TopMetal1) and the empty
+  TopVia2 and TopMetal2 are release 1.6's, and so are every cell, its place
+  and the 32,535 placed instances. The change uses 34 of the 770 spare logic
+  cells, in groups 36, 41, 48, 49, 50 and 52 (section Spare cells).
+* The abstract LEF is release 1.6's byte for byte, ANTENNA statements
+  included, since no port net was rewired. The chip's LEF-level views need
+  no update.
+* The GDS, netlist and SPEF are new. The timing models of both grades are
+  written anew from the new layout, and their port figures move by a few
+  picoseconds at most, because the new wires near the ring slice and the
+  read-back logic couple into their neighbours. At the slow corner the
+  ``ring_clk`` mean register arrival is 0.478 ns (release 1.6: 0.475 ns),
+  and every ``pix_clk`` port figure is unchanged to the picosecond.
+* Power at the workload is 53.47 mW at 140 MHz and 65.79 mW at 175
+  MHz (release 1.6: 53.51 mW and 65.87 mW), of which the clock network takes
+  6.68 mW and 8.32 mW
+  (section Power). The workload now reads the status after every frame.
+
+The outline, pins, items other than 0x66, registers other than
+``identity``, flags, latency, port budgets and constraints are unchanged.
+
 Release 1.6
 -----------
 
@@ -368,6 +412,13 @@ over the free standard-cell area, and every cell of the design lies within
 Every group fits within 48 by 34 µm. Of the grid's 59 points, two on the south
 edge of the east block and two in its north-east corner reach no cell of the
 design and have no group.
+
+Release 1.7's change (ECO 2) uses 34 of the 770 spare logic cells: 12 in
+group 41 beside the status register, which keeps only its two flops, 8 in
+group 52, 7 in group 49, 3 in group 48 and 2 each in groups 36 and 50. The
+other 49 groups are untouched, and the specification's section ECO 2 lists
+what each used group has left. ``make eco2-spare-check`` checks the used
+spares apart from the others, which must still be tied with open outputs.
 
 The picture ``runs/pictures/027_spare_groups.png`` (run record 027) shows
 the groups with their numbers, their 150 µm reach and the reset taps.

@@ -120,6 +120,11 @@ ECO2_CHANGED_CONES := u_pixel_front_end.status[*] u_ring_slice.read_value[0] u_r
   u_ring_slice.packet_error u_ring_slice.ring_out_data[13] u_ring_slice.ring_status[3]
 ECO2_CONE_FROM ?= $(SYNTH_NETLIST)
 ECO2_CONE_TO ?= $(ECO2_SYNTH_NETLIST)
+
+# A copy under build/eco2/checks, which a sign-off fault changes, is made when named and missing
+build/eco2/checks/cone/%.v: $(ECO2_SYNTH_NETLIST)
+	mkdir -p $(@D)
+	cp $< $@
 ECO2_CONE_WORK := $(ECO2_DIR)/cone/$(notdir $(basename $(ECO2_CONE_TO)))
 
 $(ECO2_CONE_WORK)/inputs.sha256: $(ECO2_CONE_FROM) $(ECO2_CONE_TO) $(COMPARISON_SCRIPT) tools/tools.mk $(KIT_LIBS_SLOW) FORCE
