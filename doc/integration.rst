@@ -58,11 +58,13 @@ For the chip team these change:
   picoseconds at most, because the new wires near the ring slice and the
   read-back logic couple into their neighbours. At the slow corner the
   ``ring_clk`` mean register arrival is 0.478 ns (release 1.6: 0.475 ns),
-  and every ``pix_clk`` port figure is unchanged to the picosecond.
-* Power at the workload is 53.47 mW at 140 MHz and 65.79 mW at 175
-  MHz (release 1.6: 53.51 mW and 65.87 mW), of which the clock network takes
-  6.68 mW and 8.32 mW
-  (section Power). The workload now reads the status after every frame.
+  and the ``pix_clk`` port slacks and arrivals move by 1 ps at most. At the
+  fast corner the flag outputs' setup and hold slacks read 13 ps more, with
+  hold at 0.137 ns (release 1.6: 0.124 ns).
+* Power at the workload is 53.47 mW at 140 MHz and 65.79 mW at 175 MHz
+  (release 1.6: 53.51 mW and 65.87 mW), of which the clock network takes
+  6.68 mW and 8.32 mW (section Power). The workload now reads the status
+  after every frame.
 
 The outline, pins, items other than 0x66, registers other than
 ``identity``, flags, latency, port budgets and constraints are unchanged.
