@@ -101,7 +101,7 @@ $(ECO2_SYNTH_DIR)/kasungu_ate.sdc: $(ECO2_SYNTH_NETLIST)
 
 # Equivalence with the patched RTL, one work folder for each netlist
 ECO2_NETLIST ?= $(ECO2_SYNTH_NETLIST)
-ECO2_EQUIVALENCE_WORK := $(ECO2_DIR)/eqcheck/$(notdir $(basename $(ECO2_NETLIST)))
+ECO2_EQUIVALENCE_WORK := $(ECO2_DIR)/equivalence/$(notdir $(basename $(ECO2_NETLIST)))
 
 eco2-equivalence: $(ECO2_EQUIVALENCE_WORK)/passed
 
