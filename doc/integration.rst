@@ -22,6 +22,9 @@ constraints. Its release runs, 033 at 140 MHz and 034 at 175 MHz, read the
 same sign-off figures. The power comes from trial h of run record 027, which
 built the same layout (``final.def`` digest 19555f35 in both). The pins are
 those of release 1.1, fixed by a committed plan, which is the pin map below.
+Section Release 1.7 gives release 1.7's figures, from run 036, a clean
+rebuild of both releases, from ``make views-report`` on its ECO views, and
+from the release runs 037 and 038 (run record 030), which read the same.
 
 Release 1.7
 -----------

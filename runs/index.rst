@@ -46,6 +46,14 @@ run   commit    stage reached            instances    WNS (ns)  TNS (ns)  hold (
                 FAIL
 033   7044a15   release 140 MHz, PASS    32,535       +1.596    0         +0.127    0        0     2,249,921      `028 <028_release.rst>`_
 034   7044a15   release 175 MHz, PASS    32,535       +0.168    0         +0.127    0        0     2,249,921      `028 <028_release.rst>`_
+035   83cd7d1   ECO 2 trials, sign-off   32,535       +0.167    0         +0.128    0        0     2,249,921      `029 <029_eco2.rst>`_
+                x2 stopped in DRC
+036   762ce6f   sign-off PASS x4, own    32,535       +0.167    0         +0.128    0        0     2,249,921      `030 <030_release.rst>`_
+                FAIL
+037   762ce6f   ECO release 140 MHz,     32,535       +1.595    0         +0.128    0        0     2,249,921      `030 <030_release.rst>`_
+                PASS
+038   762ce6f   ECO release 175 MHz,     32,535       +0.167    0         +0.128    0        0     2,249,921      `030 <030_release.rst>`_
+                PASS
 ===== ========= ======================== ============ ========= ========= ========= ======== ===== ============== ================================
 
 Instances are the standard cells of the layout, ties, antenna diodes and
@@ -57,8 +65,10 @@ ECO configuration (release 1.3); runs 016 and 017 also ran release 1.2's. Run 01
 its trial 7, the release 1.4 layout. Runs 022 to 024 and 026 are timed at the 175 MHz grade's
 5.714 ns; runs 023 and 024 read +1.613 ns at 7.142 ns, as run 025 does. From run 027 on,
 the instances include the spare cells, their reset taps and the taps' feeder buffers (1,115 in
-runs 027 to 034), and the WNS column gives the 175 MHz grade, or the 140 MHz grade in its
-release runs 030 and 033. Runs 001 and 002 give the target check's count
+runs 027 to 038), and the WNS column gives the 175 MHz grade, or the 140 MHz grade in its
+release runs 030, 033 and 037. Runs 035 to 038 are of the ECO configurations (release 1.7) and
+run 036 also ran release 1.6's; run 035's DRC count comes from a run of the same configuration on
+its layout. Runs 001 and 002 give the target check's count
 at global placement, which then included the SRAMs, and run 003 the layout
 flow's own count after global route.
 

@@ -10,7 +10,7 @@ squares, with up to four rejection passes, and the new thresholds apply two
 frames later. The block is hardened flat in IHP SG13G2 (slow corner 1.08 V,
 125 C) with eight two-port SRAMs and is placed four times on the chip.
 
-![routed layout of release 1.6: the eight SRAMs in two stacks in the west half, the logic and the spare groups in the channels, the centre band and the east half, the TopMetal1 and Metal5 grid over all](runs/pictures/027_layout.png)
+![routed layout of release 1.7: the eight SRAMs in two stacks in the west half, the logic in the channels, the centre band and the east half, the spare groups as grey boxes, and the wiring of ECO 2 between the ring slice, the read-back logic and the status register, with its used spares in red](runs/pictures/029_eco2_small.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers
 are in [doc/interface.rst](doc/interface.rst), the review of the plan is
@@ -19,56 +19,58 @@ team are [doc/integration.rst](doc/integration.rst).
 
 ## Targets and results
 
-Release 1.6 is release 1.5's function and RTL in a new layout with spare
-cells for metal-only changes, signed off in the two speed grades: `pix_clk`
-at 140 MHz (`signoff/kasungu_ate.toml`) and at 175 MHz
-(`signoff/kasungu_ate_175.toml`), with the same outline, pins and port
-budgets. Figures come from the release runs of release 1.6 on a clean clone
-of commit 7044a15: `signoff run signoff/kasungu_ate.toml --release` (run
-033) and `signoff run signoff/kasungu_ate_175.toml --release` (run 034),
-recorded in [runs/028_release.rst](runs/028_release.rst) with the `make
-signoff` of the same clone (run 032), and in
-[runs/signoff.csv](runs/signoff.csv), unless the source column says
-otherwise.
+Release 1.7 is release 1.6's layout with one functional change made on the
+metal and via masks alone: a read-back of the pixel status item clears the
+bits that it returns (ECO 2). It is signed off by the command in the two
+speed grades, `pix_clk` at 140 MHz (`signoff/kasungu_ate_eco2.toml`) and
+at 175 MHz (`signoff/kasungu_ate_eco2_175.toml`), with release 1.6's
+outline, pins, port budgets and cells. Figures come from the release runs
+of release 1.7 on a clean clone of commit 762ce6f: `signoff run
+signoff/kasungu_ate_eco2.toml --release` (run 037) and `signoff run
+signoff/kasungu_ate_eco2_175.toml --release` (run 038), recorded in
+[runs/030_release.rst](runs/030_release.rst) with the `make signoff` of the
+same clone (run 036), and in [runs/signoff.csv](runs/signoff.csv), unless
+the source column says otherwise.
 
 | target | specification | 140 MHz grade | 175 MHz grade | source |
 |---|---|---|---|---|
-| clock at slow_1p08V_125C | 140 MHz (7.142 ns); 175 MHz (5.714 ns) | setup +1.596 ns (func), +2.880 ns (shift, test controls free) | setup +0.168 ns (func), +2.880 ns (shift) | sign-off, extracted, 5% OCV |
-| hold | no violation at any corner | +0.127 ns (fast corner) | +0.127 ns | sign-off |
+| clock at slow_1p08V_125C | 140 MHz (7.142 ns); 175 MHz (5.714 ns) | setup +1.595 ns (func), +2.880 ns (shift, test controls free) | setup +0.167 ns (func), +2.880 ns (shift) | sign-off, extracted, 5% OCV |
+| hold | no violation at any corner | +0.128 ns (fast corner) | +0.128 ns | sign-off |
 | throughput | 2 pixels a cycle | 2.0 (`bench_pixels_per_cycle`) | 2.0 | bench, workload run |
-| fit time | at most 9,000 cycles | 3,037 in the sustained run; worst case 3,912 at 8 segments, 5,856 at 12, 7,800 at 16 | 3,110 in the sustained run; the same worst case in cycles (22.4 µs at 8 segments) | bench; `make fit-time` (run 032) |
-| pixel to flag latency | fixed, at most 8 cycles | exactly 8 for every beat | the same | bench and `make target-check` |
+| fit time | at most 9,000 cycles | 3,037 in the sustained run; worst case 3,912 at 8 segments, 5,856 at 12, 7,800 at 16 | 3,110 in the sustained run; the same worst case in cycles | bench; `make eco2-fit-time` (run 036) |
+| pixel to flag latency | fixed, at most 8 cycles | exactly 8 for every beat | the same | bench and `make eco2-target-check` |
 | directed one-bin moments | bit-exact | count 32,768 and sum 8,556,412,928 exact | the same | bench, `one_bin` run |
-| size | about 30,000 placed instances | 32,535 placed instances, of them 31,420 of the design (+4.7%) and 1,115 spares, reset taps and tap feeders; 24,224 synthesis cells | one layout | sign-off, `make spare-check` |
+| size | about 30,000 placed instances | 32,535 placed instances, release 1.6's, of them 31,420 of the design (+4.7%) and 1,115 spares, reset taps and tap feeders; 24,468 cells in the patched RTL's synthesis | one layout | sign-off, `make eco2-spare-check` |
 | SEGMENTS | 8 to 16, nearest the size | 8 | 8 | run 001 |
-| outline | 53% at about 2.2:1, fixed at RTL freeze | core 2,220.96 x 1,013.04 µm, die 2,241.12 x 1,035.72 µm (goal at most 2,321,200 µm²) | one layout | flow, sign-off |
-| pins | west pixels, east flags, north ring, scan and clocks | all 154 where the committed pin plan puts them | one layout | floorplan check, `make views-check` |
+| outline | 53% at about 2.2:1, fixed at RTL freeze | core 2,220.96 x 1,013.04 µm, die 2,241.12 x 1,035.72 µm, release 1.6's | one layout | sign-off frozen check |
+| pins | west pixels, east flags, north ring, scan and clocks | all 154 where the committed pin plan puts them, release 1.6's shapes | one layout | sign-off frozen check, `make eco2-views-check` |
 | port skew | at most 0.5 ns on pix_clk | 0.078 ns (slow corner) | 0.078 ns | sign-off |
 | SRAMs | eight two-port | 4 x 256x16, 4 x 256x32, in two 2 x 2 stacks | one layout | layout |
-| routing layers | Metal1 to Metal5, grid on Metal5 and TopMetal1 | no signal above Metal5, nothing on TopMetal2 | one layout | sign-off routing, `make tm2-check` |
-| static IR drop | at most 3% per rail | 0.14% at 53.5 mW | 0.17% at 65.9 mW | sign-off |
-| DRC, LVS | clean, no waiver | 0 markers with all 862 rules of the kit (run 032), LVS clean | the same layout, 0 markers with all 862 rules, LVS clean | sign-off; the release runs (over 10,000 cells) leave out the kit's extra rules |
-| scan | full scan, seven balanced pix_clk chains and one ring_clk chain | 598 to 600 flops (0.33%), 205 on ring_clk; every chain shifts; the 110 spare flops tied and off the chains | one netlist | `make scan-check` on the final netlist |
-| coverage | 90% of lines and branches | 99.3% lines, 97.9% branches | the same | sign-off |
-| mutants | 26 of 30 all, 14 of 20 control | 30 of 30, 14 of 20 control | the same | sign-off |
+| routing layers | Metal1 to Metal5, grid on Metal5 and TopMetal1 | no signal above Metal5, nothing on TopMetal2 | one layout | sign-off routing, `make eco2-tm2-check` |
+| static IR drop | at most 3% per rail | 0.14% at 53.5 mW | 0.17% at 65.8 mW | sign-off |
+| DRC, LVS | clean, no waiver | 0 markers with all 862 rules of the kit (run 036), LVS clean | the same layout, 0 markers with all 862 rules, LVS clean | sign-off; the release runs (over 10,000 cells) leave out the kit's extra rules |
+| scan | full scan, seven balanced pix_clk chains and one ring_clk chain | release 1.6's chains, 598 to 600 flops and 205 on ring_clk; every chain shifts | one netlist | `make eco2-scan-check` on the final netlist |
+| coverage | 90% of lines and branches | 99.8% lines, 98.4% branches | the same bench | sign-off |
+| mutants | 26 of 30 all, 14 of 20 control | 30 of 30, 14 of 20 control; the six survivors proved unable to change an output | the same | sign-off, `make mutant-proofs` |
 
-Release 1.6's own targets, as sign-off goals of each configuration where the
-command measures the figure and own checks where it does not:
+Release 1.7's own targets, as sign-off goals of each ECO configuration where
+the command measures the figure and own checks where it does not:
 
-| release 1.6 target | release 1.5 (runs 025, 026) | release 1.6 (runs 033, 034) | source |
+| release 1.7 target | release 1.6 (runs 033, 034) | release 1.7 (runs 037, 038) | source |
 |---|---|---|---|
-| setup at slow, func, 175 MHz at least +0.05 ns; 140 MHz at least +0.90 ns | +0.185; +1.613 ns | +0.168; +1.596 ns | sign-off goals |
-| setup at slow, shift, with the test controls' changes and capture, at least +2.0 ns; hold at fast, both modes and grades, at least +0.10 ns | +2.945 (controls held); +0.125 ns | +2.880; +0.127 ns | sign-off goals |
-| power at the workload at 175 MHz at most 72.0 mW, clock network 8.8 mW | 66.19; 8.71 mW | 65.87; 8.32 mW | sign-off goals, 175 MHz |
-| power at the workload at 140 MHz at most 58.0 mW, clock network 7.0 mW | 53.77; 6.98 mW | 53.51; 6.68 mW | sign-off goals, 140 MHz |
-| sign-off clock skew at most 0.2 ns, port skew at most 0.1 ns | 0.113; 0.043 ns | 0.159; 0.078 ns | sign-off goals, both |
-| static IR drop at most 3% a rail, both grades | 0.13%; 0.16% | 0.14%; 0.17% | sign-off limit |
-| placed instances without spares at most 32,076; with spares at most 32,076 plus the specification's spare count (1,298) | 31,620 | 31,420; 32,535 of 33,374 | `make spare-check`; sign-off goals, both |
-| spare cells: the specification's groups, mix, ties (at most 8 pins) and 150 µm reach, at most 4% of the cell area | none | 55 groups on 59 grid points, worst cell 126.6 µm from a group, at most 8 pins a tie, 3.17% | `make spare-check` |
-| a reset driver with a free pin within 150 µm of every group | | every group, through its own reset tap | `make spare-check` |
-| an ungated pix_clk trunk net with a free pin within 150 µm of every group | | **51 of 55 groups, not met** (four at 160 to 290 µm) | `make spare-clock-check`, `signoff/pending` |
-| abstract LEF, pin plan and outline equal to release 1.5's in size, pins, layers and obstructions, ANTENNA statements aside | | equal | `make lef-check`, `make views-check` |
-| largest pix_clk register insertion at slow at most 1.5 ns (release 1.4's target) | 1.530 ns | **1.532 ns, not met** | `make clock-check`, `signoff/pending` |
+| setup at slow, func, 175 MHz at least +0.05 ns; 140 MHz at least +0.90 ns | +0.168; +1.596 ns | +0.167; +1.595 ns | sign-off goals |
+| setup at slow, shift, at least +2.0 ns; hold at fast, both modes and grades, at least +0.10 ns | +2.880; +0.127 ns | +2.880; +0.128 ns | sign-off goals |
+| power at the workload at 175 MHz at most 72.0 mW, clock network 8.8 mW | 65.87; 8.32 mW | 65.79; 8.32 mW | sign-off goals, 175 MHz |
+| power at the workload at 140 MHz at most 58.0 mW, clock network 7.0 mW | 53.51; 6.68 mW | 53.47; 6.68 mW | sign-off goals, 140 MHz |
+| sign-off clock skew at most 0.2 ns, port skew at most 0.1 ns | 0.159; 0.078 ns | 0.159; 0.078 ns | sign-off goals, both |
+| static IR drop at most 3% a rail | 0.14%; 0.17% | 0.14%; 0.17% | sign-off limit |
+| cells added, removed, moved, resized: none; placed instances 32,535 | | 0, 0, 0, 0; 32,535 | sign-off frozen check and goals |
+| wiring of nets outside the ECO unchanged | | 32,136 nets unchanged, only the 80 changed nets differ | `make eco2-wiring-check` |
+| abstract LEF byte-equal to release 1.6's, ANTENNA statements included | | equal | `make eco2-lef-check` |
+| coverage at least 90%; mutants at least as release 1.6, survivors tested | 99.3/97.9%; 30/30, 14/20 | 99.8/98.4%; 30/30, 14/20, each survivor with a formal check | sign-off goals, `make mutant-proofs` |
+| spare groups as in release 1.6, the used spares listed apart | | 34 used in 6 groups, the other 736 tied with open outputs | `make eco2-spare-check` |
+| largest pix_clk register insertion at slow at most 1.5 ns (release 1.4's target) | 1.532 ns | **1.532 ns, not met** | `make eco2-clock-check`, `signoff/pending` |
+| an ungated pix_clk trunk net with a free pin within 150 µm of every group | 51 of 55 groups | **51 of 55 groups, not met** | `make eco2-spare-clock-check`, `signoff/pending` |
 
 Instances are the standard cells of the layout, ties, antenna diodes and
 clock and repair buffers included, with fill cells and the eight SRAMs left
@@ -76,29 +78,48 @@ out, as the sign-off and `make target-check` count them.
 
 ## Status
 
-Release 1.6 is **not signed off**. The sign-off command ends `SIGNOFF PASS`
-on both grades in the full `make signoff` (run 032) and in the release run
-of each configuration (runs 033 and 034, lock and record compared), but
-`make checks` fails on two own targets, which stay open in
-[signoff/pending](signoff/pending):
+Release 1.7 is **not signed off**. The sign-off command ends `SIGNOFF PASS` on
+both ECO configurations in the full `make signoff` (run 036) and in the
+release run of each (runs 037 and 038, lock and record compared), but
+`make eco2-checks` fails on the two own targets that release 1.6 left open,
+which stay open in [signoff/pending](signoff/pending) with the same figures:
 
 * `clock_insertion`: the largest pix_clk register insertion at the slow
-  corner is 1.532 ns against 1.5 ns (1.530 ns on release 1.5, 1.679 ns on
-  release 1.4). The tree is release 1.4's design, and four attempts on it
-  (run record 019) missed the target or broke other clock targets.
+  corner is 1.532 ns against 1.5 ns, on release 1.6 and on release 1.7,
+  whose change left the clock tree as it was (1.530 ns on release 1.5,
+  1.679 ns on release 1.4). The tree is release 1.4's design, and four
+  attempts on it (run record 019) missed the target or broke other clock
+  targets.
 * `spare_clock_reach`: four of the 55 spare groups (28, 43, 51 and 54, at
   the die's edges in stretches without registers) have no ungated pix_clk
   trunk net with a free pin within 150 µm; the nearest is 160 to 290 µm
   away. Three attempts (run record 027) either left groups out or, with
   clock taps, took the clock skew and the clock network over their targets.
 
-Release 1.5 (commit cf7b94b) and release 1.4 (commit 2d47aa9) build from
-clean checkouts of their own commits. Release 1.3 (commit 2463b55) stays
+Release 1.6 (commit 7044a15) builds from the same main, since `rtl/`,
+`tb/` and the flow are its own, and run 036 signed its two configurations
+off again (`SIGNOFF PASS` at both grades, with all 862 DRC rules). Release
+1.5 (commit cf7b94b) and release 1.4 (commit 2d47aa9) build from clean
+checkouts of their own commits. Release 1.3 (commit 2463b55) stays
 **signed off** and builds from its own commit, which holds ECO 1's patches
 and layout steps.
 
 Closed, with the run of each figure:
 
+* ECO 2, the clear-on-read pixel status (run records 029 and 030): the
+  specification and interface text with ten new rows in "Where requests
+  meet", the RTL and testbench changes as patches in `eco/` that make
+  applies to copies, the logic built by hand on 34 spares with a load report
+  of every tapped net, only the changed nets routed with every other net
+  held, release 1.6's own database with the routed wiring laid in, no cell
+  added, removed, moved or resized, the LEF byte for byte release 1.6's,
+  `make eco2-wiring-check` and `make eco2-spare-check` with their faults,
+  `make eco2-cone-check` in CI, both ECO configurations with their
+  `[frozen]` table and goals, and review cases J1 to J5 and L1 to L5;
+* the six control mutants that survived since release 1.1 (94, 95, 99, 102,
+  109 and 110): each now has a formal check that it cannot change an
+  output, three of them new (`make mutant-proofs`), and each check fails on
+  its bad variant;
 * spare cells (run record 027): 55 groups of one mix (two scan flops, two
   nand2, two nor2, two inv2, a mux2, an xor2, an xnor2, an a21oi, an o21ai
   and a leaf buf_4) on a grid derived from the outline, every input tied and
@@ -129,8 +150,8 @@ Closed, with the run of each figure:
   and `tb/`, and everything closed in earlier releases;
 * the full RTL at full size, the reference model and the self-checking
   testbench (twelve runs), the design review cases R1 to R10, S1 to S4, S1a,
-  T1, T2, F1 to F3, E1 to E7, C1 to C3, G1 to G5, V1 to V9, H1 to H5 and K1
-  to K7, each with its covering run or test;
+  T1, T2, F1 to F3, E1 to E7, C1 to C3, G1 to G5, V1 to V9, H1 to H5, K1
+  to K7, J1 to J5 and L1 to L5, each with its covering run or test;
 * the project's own checks (`make checks`), each seen to fail on a bad
   input: scan shift through every chain of the final netlist, no unknown
   control output after reset on the RTL, the synthesized and the final
@@ -170,11 +191,32 @@ failing test:
   one kind in the mix (worst 157.7 µm), although every cell is within
   126.6 µm of a group's outline, which is the target.
 * Six control mutants survive the sign-off's draw (94, 95, 99, 102, 109 and
-  110 at release 1.4), the same six changes as at releases 1.1 to 1.3. The
-  formal checks of `make mutant-proofs` cover the scan's `b_valid`, the lane
-  1 read in the fit phase, the pass register's fit arm and lane 1's read
-  enable under stated assumptions (run record 005), and the merge count
-  loaded in every cycle but the valid one has no finished check.
+  110), the same six changes as at releases 1.1 to 1.6. Each has a formal
+  check in `make mutant-proofs` that it cannot change an output, under
+  stated assumptions (the clock gates modelled open; for 99 the SRAM read
+  port holding its output between reads; for 110 a lane reading only from
+  the second cycle after the clear ends), so no test can kill them.
+* The status read-back's refusal compares both `rb_index_held` and
+  `rb_index` with 0x66, and the sign-off proved the first term redundant
+  (one of its drawn mutants is equivalent). The compare stays, since the
+  clear needs it anyway.
+* A ring reset clears the read-back index asynchronously. A capture edge
+  that meets that clear during another item's read-back can see 0x66 for a
+  moment and clear the status; the interface description lists those
+  events as lost. Simulation has no delays, so this rests on reasoning.
+* The set edge of the status bits `overrun`, `short_frame`, `guard` and
+  `fit_waited` is not stated exactly, and the testbench checks their clear
+  with a window of eight edges; the other three bits are checked at their
+  exact edge.
+* The release 1.7 netlist rests on the sign-off's equivalence with the
+  patched RTL's synthesis and its RTL check (65 of 15,201 points on random
+  cycles, as before). The project's own equivalence checker gave no answer
+  on release 1.6's final netlist or on the ECO's (clock-gate copies and
+  spare flops have no partner there), so it proves only the placed netlist
+  and the patched synthesis.
+* Two used spare groups reach past 150 µm: group 48 to the pixel-in-reset
+  inverter (233 µm, on the ring side) and group 49 to the read-back index
+  (163 µm, a crossing with 1.67 ns in hand at 175 MHz).
 * The bank selects' write registers have no enable of their own. Their
   gate opens in a write cycle and the one after, which holds because the
   fit engine drives zeros on its write address and data in every other
@@ -195,6 +237,54 @@ failing test:
   a pass whatever the data), so four passes in every segment is the longest
   fit, but the test would not notice a later change that made the time
   depend on the data.
+
+## Release 1.7
+
+Release 1.7 is commit 762ce6f. From a clean clone of it with an empty
+`build/`, `make signoff` (run 036) built release 1.6's layout byte for byte
+(`final.def` digest 19555f35), the ECO on it and the views of both, and ran
+the sign-off and the own checks of release 1.6's two configurations and the
+ECO's two. `signoff run ... --release` ran for each ECO configuration (runs
+037 and 038). All three are recorded in
+[runs/030_release.rst](runs/030_release.rst), and the ECO's trials in
+[runs/029_eco2.rst](runs/029_eco2.rst). Changed since release 1.6 (commit
+7044a15):
+
+* function: a read-back of item 0x66 (`pixel_status`) clears the bits it
+  returns at its capture edge, an `rb_index` write while such a read-back
+  or a restart to it is busy is refused with `error`, and `identity` bits
+  7:0 read 0x02 (`eco/rtl.patch`; `rtl/` stays at release 1.6);
+* testbench: the model, the exactly-once scoreboard and the directed cases
+  of the change, and better tests of the six old survivors
+  (`eco/tb.patch`; `tb/` stays at release 1.6), with three new formal
+  checks of mutants;
+* layout: the ECO's steps in `eco/layout.mk` on release 1.6's final
+  database, 34 spares used and 80 nets rerouted, the masks of Metal1 to
+  Metal5 and Via1 to Via4 changed and no other;
+* configuration and checks: `signoff/kasungu_ate_eco2.toml` and
+  `signoff/kasungu_ate_eco2_175.toml` with the locked limits, a `[frozen]`
+  table, the release 1.7 goals and faults; `make eco2-checks`,
+  `make eco2-cone-check`, `make eco2-wiring-check`, `make eco2-spare-check`,
+  `make eco2-picture`; CI runs the ECO's sources, bench, mutants, coverage,
+  synthesis, equivalence and cone check;
+* documents: the specification's sections Status and ECO 2, the interface
+  description's Pixel status and new rows, review cases J1 to J5 and L1 to
+  L5, the integration notes' section Release 1.7, run records 029 and 030.
+
+| figure | release 1.6 (runs 033, 034) | release 1.7, 140 MHz (run 037) | release 1.7, 175 MHz (run 038) |
+|---|---|---|---|
+| placed instances; cells added, removed, moved, resized | 32,535 | 32,535; 0, 0, 0, 0 | one layout |
+| spares used; nets rerouted | none | 34 in 6 groups; 80 | |
+| setup, func, slow | +1.596; +0.168 ns | +1.595 ns | +0.167 ns |
+| setup, shift, slow | +2.880 ns | +2.880 ns | +2.880 ns |
+| hold, fast | +0.127 ns | +0.128 ns | +0.128 ns |
+| worst path through the change, setup at slow | | +3.095 ns (read-back index crossing into the status) | +1.667 ns |
+| clock skew; port skew | 0.159; 0.078 ns | 0.159; 0.078 ns | 0.159; 0.078 ns |
+| power at the workload; clock network | 53.51, 6.68; 65.87, 8.32 mW | 53.47; 6.68 mW | 65.79; 8.32 mW |
+| static IR drop | 0.14%; 0.17% | 0.14% | 0.17% |
+| wire length | 2,243 mm | 2,249 mm | |
+| coverage, lines and branches | 99.3%, 97.9% | 99.8%, 98.4% | the same |
+| mutants, all and control | 30/30, 14/20 | 30/30, 14/20 | the same |
 
 ## Release 1.6
 
@@ -237,6 +327,29 @@ The RTL and the testbench did not change.
 | static IR drop | 0.13%; 0.16% | 0.14% | 0.17% |
 | coverage, lines and branches | 99.3%, 97.9% | 99.3%, 97.9% | the same |
 | mutants, all and control | 30/30, 14/20 | 30/30, 14/20 | the same |
+
+Release 1.6's own targets, as sign-off goals of each configuration where the
+command measures the figure and own checks where it does not (runs 033 and
+034, commit 7044a15):
+
+| release 1.6 target | release 1.5 (runs 025, 026) | release 1.6 (runs 033, 034) | source |
+|---|---|---|---|
+| setup at slow, func, 175 MHz at least +0.05 ns; 140 MHz at least +0.90 ns | +0.185; +1.613 ns | +0.168; +1.596 ns | sign-off goals |
+| setup at slow, shift, with the test controls' changes and capture, at least +2.0 ns; hold at fast, both modes and grades, at least +0.10 ns | +2.945 (controls held); +0.125 ns | +2.880; +0.127 ns | sign-off goals |
+| power at the workload at 175 MHz at most 72.0 mW, clock network 8.8 mW | 66.19; 8.71 mW | 65.87; 8.32 mW | sign-off goals, 175 MHz |
+| power at the workload at 140 MHz at most 58.0 mW, clock network 7.0 mW | 53.77; 6.98 mW | 53.51; 6.68 mW | sign-off goals, 140 MHz |
+| sign-off clock skew at most 0.2 ns, port skew at most 0.1 ns | 0.113; 0.043 ns | 0.159; 0.078 ns | sign-off goals, both |
+| static IR drop at most 3% a rail, both grades | 0.13%; 0.16% | 0.14%; 0.17% | sign-off limit |
+| placed instances without spares at most 32,076; with spares at most 32,076 plus the specification's spare count (1,298) | 31,620 | 31,420; 32,535 of 33,374 | `make spare-check`; sign-off goals, both |
+| spare cells: the specification's groups, mix, ties (at most 8 pins) and 150 µm reach, at most 4% of the cell area | none | 55 groups on 59 grid points, worst cell 126.6 µm from a group, at most 8 pins a tie, 3.17% | `make spare-check` |
+| a reset driver with a free pin within 150 µm of every group | | every group, through its own reset tap | `make spare-check` |
+| an ungated pix_clk trunk net with a free pin within 150 µm of every group | | **51 of 55 groups, not met** (four at 160 to 290 µm) | `make spare-clock-check`, `signoff/pending` |
+| abstract LEF, pin plan and outline equal to release 1.5's in size, pins, layers and obstructions, ANTENNA statements aside | | equal | `make lef-check`, `make views-check` |
+| largest pix_clk register insertion at slow at most 1.5 ns (release 1.4's target) | 1.530 ns | **1.532 ns, not met** | `make clock-check`, `signoff/pending` |
+
+Instances are the standard cells of the layout, ties, antenna diodes and
+clock and repair buffers included, with fill cells and the eight SRAMs left
+out, as the sign-off and `make target-check` count them.
 
 ## Release 1.5
 
@@ -481,7 +594,7 @@ platform, OpenROAD, KLayout, Yosys with SymbiYosys and z3, and Verilator. The ki
 
 | command | result |
 |---|---|
-| `bash .ci/run` | the test command: locked limits, bench, coverage and mutants, synthesis and layout through global placement with its checks, both grades' bounds, equivalence of the placed netlist, early sign-off of both grades, own checks, worst-case fit time, formal mutant checks |
+| `bash .ci/run` | the test command: locked limits, bench, coverage and mutants of release 1.6 and of the ECO, synthesis and layout through global placement with its checks, the ECO's patched sources, synthesis, equivalence, cone check and unknown-output check, both grades' bounds, equivalence of the placed netlist, early sign-off of both grades, own checks, worst-case fit time, formal mutant checks |
 | `make synth` | netlist in `build/synth` |
 | `make layout` | floorplan and global placement with scan stitched, pictures |
 | `make gds` | clock tree, routing, repair, fill and GDS in `build/flow` (`final.def`, `final.gds`, `final.v`) |
@@ -490,7 +603,7 @@ platform, OpenROAD, KLayout, Yosys with SymbiYosys and z3, and Verilator. The ki
 | `make bound-check` | each grade's functional crossing and reset bounds against its `pix_clk` period |
 | `make spare-check`, `make spare-clock-check` | the spare groups of the final layout against the specification, and the clock item apart |
 | `make fit-time` | worst-case fit time at 8, 12 and 16 segments (four passes in every segment) |
-| `make mutant-proofs` | formal checks of four control mutants that the sign-off analysis leaves undecided (SymbiYosys) |
+| `make mutant-proofs` | formal checks of the six control mutants that no test can kill (SymbiYosys) |
 | `make register-report` | registers that synthesis would drop as redundant, by module |
 | `make views` | GDS, abstract LEF, netlist, SPEF per corner, Liberty per grade and corner, SDC per mode and grade in `build/views` |
 | `make views-report` | pin map, port slack and clock insertion of the views for each grade and corner |
@@ -498,7 +611,10 @@ platform, OpenROAD, KLayout, Yosys with SymbiYosys and z3, and Verilator. The ki
 | `make power-table [POWER_FROM=...]` | the sign-off's power at the workload by unit and class, clock gates and tree |
 | `make unit-picture congestion-picture clock-picture spare-picture` | placement by unit, global-route usage, clock trees and spare groups in `build/flow/pictures` |
 | `make unit-cells` | cells and area of each unit from a synthesis that keeps the modules |
-| `make signoff` | every stage from a clean checkout, the views, the full sign-off of both grades side by side and the own checks |
+| `make eco2-sources`, `make eco2-synth`, `make eco2-equivalence`, `make eco2-cone-check` | the ECO's patched RTL, testbench and design files in `build/eco2`, their synthesis and its equivalence, and the check that only the patch's cones differ from release 1.6's synthesis |
+| `make eco2-layout`, `make eco2-views`, `make eco2-picture` | the ECO's layout steps on release 1.6's final database, its views in `build/eco2/views`, and its picture |
+| `make eco2-checks` | the own checks on the ECO, `make eco2-wiring-check`, `make eco2-spare-check` and `make eco2-lef-check` among them |
+| `make signoff` | every stage from a clean checkout, release 1.6's layout and views, the ECO's layout and views, the full sign-off of both grades of each side by side, and the own checks of both |
 
 `build/` may be a link to a cache folder. Every stage keeps a stamp of its
 inputs' content and is redone only when that changes. Run records are in
