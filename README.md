@@ -278,7 +278,7 @@ ECO's two. `signoff run ... --release` ran for each ECO configuration (runs
 | setup, func, slow | +1.596; +0.168 ns | +1.595 ns | +0.167 ns |
 | setup, shift, slow | +2.880 ns | +2.880 ns | +2.880 ns |
 | hold, fast | +0.127 ns | +0.128 ns | +0.128 ns |
-| worst path through the change, setup at slow | | +3.095 ns (read-back index crossing into the status) | +1.667 ns |
+| worst path through the change, setup at slow (run 035, `scripts/eco_paths.tcl`) | | +3.095 ns (read-back index crossing into the status) | +1.667 ns |
 | clock skew; port skew | 0.159; 0.078 ns | 0.159; 0.078 ns | 0.159; 0.078 ns |
 | power at the workload; clock network | 53.51, 6.68; 65.87, 8.32 mW | 53.47; 6.68 mW | 65.79; 8.32 mW |
 | static IR drop | 0.14%; 0.17% | 0.14% | 0.17% |
