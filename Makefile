@@ -17,16 +17,7 @@
 #   make spare-clock-check        an ungated pix_clk trunk net with a free pin near every spare group
 #   make power-table [POWER_FROM=dir] power at the workload by unit and class, from a sign-off output folder
 #   make views [VIEWS_FROM=dir]   GDS, abstract LEF, netlist, SPEF, Liberty and SDC of the final layout in build/views
-#   make eco2-sources             patched RTL, testbench and design files of the release 1.7 ECO in build/eco2
-#   make eco2-synth               synthesis of the patched RTL in build/eco2/synth
-#   make eco2-equivalence [ECO2_NETLIST=file] proves a netlist (default: that synthesis') equal to the patched RTL
-#   make eco2-cone-check          release 1.6's synthesis against the patched one: only the patch's cones may differ
-#   make eco2-layout              the ECO's layout steps of eco/layout.mk in build/eco2/flow
-#   make eco2-views               hand-off views of the ECO's layout in build/eco2/views
-#   make eco2-checks              the own checks on the ECO's files
-#   make eco2-signoff             the ECO's views, the sign-off of both its grades and its own checks
-#   make signoff                  the flow to GDS and the views, then the ECO's layout and views, the full sign-off
-#                                 of both grades of each and the own checks of both
+#   make signoff                  the flow to GDS and the views, the full sign-off of both grades and the own checks
 #   make clean
 #
 # Each stage keeps a stamp of its inputs' content beside its results and is redone when that changes.
@@ -215,45 +206,26 @@ power-table:
 # Hand-off views
 -include tools/views.mk
 
-# Release 1.7 ECO on release 1.6's routed database
-include eco/eco2.mk
-
-# Sign-off: the whole flow to GDS and the views, then the ECO's layout and views, the sign-off command on both
-# grades of each side by side, then the own checks of both. Every result is kept, and any one failing fails the
-# target. Each run takes several GB of memory, and four run at once.
+# Sign-off: the whole flow to GDS and the views, the sign-off command on both grades side by side, then the
+# own checks. Every result is kept, and any one failing fails the target. Each run takes several GB of memory.
 SIGNOFF_CORES ?= 3
 
 # A sign-off run in the background, its log beside its folder: $(call signoff_in_background,CONFIG,OUT)
 signoff_in_background = signoff run $(1) --out $(2) -j $(SIGNOFF_CORES) > $(2).log 2>&1 &
 
 .PHONY: signoff
-signoff: $(FINISH_TARGETS) views eco2-sources eco2-synth $(ECO2_FLOW)/final.def
-	@$(MAKE) --no-print-directory eco2-views; \
-	eco2_views=$$?; \
-	mkdir -p build/signoff; \
+signoff: $(FINISH_TARGETS) views
+	@mkdir -p build/signoff; \
 	$(call signoff_in_background,signoff/kasungu_ate.toml,$(SIGNOFF_OUT)) \
 	grade_140=$$!; \
 	$(call signoff_in_background,signoff/kasungu_ate_175.toml,$(SIGNOFF_OUT_175)) \
 	grade_175=$$!; \
-	$(call signoff_in_background,signoff/kasungu_ate_eco2.toml,$(ECO2_SIGNOFF_OUT)) \
-	eco2_140=$$!; \
-	$(call signoff_in_background,signoff/kasungu_ate_eco2_175.toml,$(ECO2_SIGNOFF_OUT_175)) \
-	eco2_175=$$!; \
 	wait $$grade_140; \
 	verdict=$$?; \
 	wait $$grade_175; \
 	verdict_175=$$?; \
-	wait $$eco2_140; \
-	eco2_verdict=$$?; \
-	wait $$eco2_175; \
-	eco2_verdict_175=$$?; \
-	cat $(SIGNOFF_OUT).log $(SIGNOFF_OUT_175).log $(ECO2_SIGNOFF_OUT).log $(ECO2_SIGNOFF_OUT_175).log; \
+	cat $(SIGNOFF_OUT).log $(SIGNOFF_OUT_175).log; \
 	$(MAKE) --no-print-directory checks; \
 	checks=$$?; \
-	$(MAKE) --no-print-directory eco2-checks; \
-	eco2_checks=$$?; \
-	echo "release 1.6: sign-off command exit $$verdict at 140 MHz and $$verdict_175 at 175 MHz, own checks exit $$checks"; \
-	echo "ECO 2: views exit $$eco2_views, sign-off command exit $$eco2_verdict at 140 MHz and $$eco2_verdict_175 at 175 MHz," \
-	  "own checks exit $$eco2_checks"; \
-	test $$verdict -eq 0 -a $$verdict_175 -eq 0 -a $$checks -eq 0 -a $$eco2_views -eq 0 \
-	  -a $$eco2_verdict -eq 0 -a $$eco2_verdict_175 -eq 0 -a $$eco2_checks -eq 0
+	echo "sign-off command exit $$verdict at 140 MHz and $$verdict_175 at 175 MHz, own checks exit $$checks"; \
+	test $$verdict -eq 0 -a $$verdict_175 -eq 0 -a $$checks -eq 0
