@@ -231,12 +231,15 @@ foreach clock_pin [concat {*}[lmap sram $srams {list [$sram findITerm A_CLK] [$s
 # SRAM clock drivers
 # An SRAM clock pin loads its driver with about 0.1 pF, and the tree builder sized some of these cells for a
 # register leaf: a buf_1 gave B_CLK a 0.73 ns edge against the SRAM's limit of 0.6 ns and a 1.4 ns hold time.
+# A larger cell can overlap its neighbour, so it is released for the legalization below and held again after it
+# (a buf_8 held in place overlapped the next leaf on the folded RTL's first layout, DPL-0005 at global route).
 set strong [dict create buf [[ord::get_db] findMaster sg13g2_buf_8] inv [[ord::get_db] findMaster sg13g2_inv_8]]
 foreach sram $srams {
   foreach pin_name {A_CLK B_CLK} {
     set driver [[driver_of [[$sram findITerm $pin_name] getNet]] getInst]
     if {[regexp {^sg13g2_(buf|inv)_([0-9]+)$} [[$driver getMaster] getName] -> kind size] && $size < 8} {
       $driver swapMaster [dict get $strong $kind]
+      $driver setPlacementStatus PLACED
     }
   }
 }
