@@ -4,6 +4,8 @@
 #   make timing                   first timing estimate of that netlist at the slow corner
 #   make equivalence [NETLIST=file] proves a netlist (default: synthesis') equal to the RTL
 #   make layout                   the layout flow of flow/flow.mk
+#   make pin-plan                 the level's pin plan, written from its outline description
+#   make floorplan-check [FLOORPLAN_CHECK_STAGE=place] floorplan and scan targets of a stage's database alone
 #   make checks                   the own checks below, beside sign-off
 #   make scan-check [SCAN_NETLIST=file] shifts a pattern through every scan chain of the final netlist
 #   make xcheck                   no unknown control output after reset, on the RTL and the synthesis netlist
@@ -20,6 +22,9 @@
 #   make signoff                  the flow to GDS and the views, the full sign-off of both grades and the own checks
 #   make clean
 #
+# The layout targets and their checks take LEVEL=NAME, the outline described in flow/levels/NAME.mk: kasungu_ate
+# (the default, built in build/) or kasungu_ate_ar15 (built in build/ar15/). Both lay out the one netlist of build/synth.
+#
 # Each stage keeps a stamp of its inputs' content beside its results and is redone when that changes.
 # Tools and their options are in tools/ (tools/README.rst).
 
@@ -28,6 +33,21 @@ SIGNOFF_OUT := build/signoff/kasungu_ate
 SIGNOFF_OUT_175 := build/signoff/kasungu_ate_175
 RTL := $(sort $(wildcard rtl/*.sv))
 FLOW_SDC := constraints/kasungu_ate.sdc
+
+# Outline of the layout
+LEVEL ?= kasungu_ate
+LEVEL_FILE := flow/levels/$(LEVEL).mk
+ifeq ($(wildcard $(LEVEL_FILE)),)
+$(error no outline description $(LEVEL_FILE) for LEVEL=$(LEVEL))
+endif
+include $(LEVEL_FILE)
+
+# The sign-off configurations name the 2.2:1 outline's build folders
+ifneq ($(filter signoff,$(MAKECMDGOALS)),)
+ifneq ($(LEVEL),kasungu_ate)
+$(error make signoff has no sign-off configuration for LEVEL=$(LEVEL))
+endif
+endif
 
 include tools/tools.mk
 
@@ -106,12 +126,13 @@ include tests/formal/formal.mk
 # The largest pix_clk register insertion at the slow corner, without derates, on sign-off's extracted parasitics,
 # is held to the specification's 1.5 ns.
 CLOCK_INSERTION_LIMIT_NS := 1.5
-CLOCK_CHECK_SPEF := $(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef
+CLOCK_CHECK_PARASITICS := build/signoff/$(LEVEL)/parasitics
+CLOCK_CHECK_SPEF := $(CLOCK_CHECK_PARASITICS)/slow_1p08V_125C.spef
 CLOCK_CHECK_REPORT ?= $(FLOW_REPORTS)/clock_final_slow.txt
 
 .PHONY: clock-check lef-check
 $(FLOW_REPORTS)/clock_final_slow.txt: $(FLOW_WORK)/final.odb $(CLOCK_CHECK_SPEF) flow/clock_report.tcl
-	$(MAKE) --no-print-directory clock-report CLOCK_STAGE=final CLOCK_SPEF_DIR=$(SIGNOFF_OUT)/parasitics
+	$(MAKE) --no-print-directory clock-report CLOCK_STAGE=final CLOCK_SPEF_DIR=$(CLOCK_CHECK_PARASITICS)
 
 $(CLOCK_CHECK_SPEF):
 	@echo "clock-check FAIL: $@ is missing; sign-off's parasitics of the final layout are needed"; exit 1
@@ -127,11 +148,12 @@ clock-check: $(CLOCK_CHECK_REPORT)
 
 # The abstract LEF against release 1.4's: outline, pins, layers and obstructions must stay. The port pins' ANTENNA
 # statements are left out of the comparison, since they follow the routes from each pin to the first cells inside.
-LEF ?= build/views/kasungu_ate.lef
-LEF_DIGESTS ?= flow/abstract_lef.sha256
+LEF ?= $(VIEWS_DIR)/kasungu_ate.lef
+LEF_DIGESTS ?= $(ABSTRACT_DIGESTS)
 
-lef-check: $(LEF_DIGESTS)
+lef-check:
 	@test -f $(LEF) || { echo "lef-check FAIL: $(LEF) is missing"; exit 1; }
+	@test -f $(LEF_DIGESTS) || { echo "lef-check FAIL: $(LEF_DIGESTS) is missing"; exit 1; }
 	@frozen=$$(awk '$$1 == "without-antenna" {print $$2}' $(LEF_DIGESTS)); \
 	  test -n "$$frozen" || { echo "lef-check FAIL: $(LEF_DIGESTS) lacks the digest"; exit 1; }; \
 	  built=$$(grep -v ANTENNA $(LEF) | sha256sum | cut -d' ' -f1); \
@@ -160,11 +182,10 @@ bound-check:
 	done; \
 	test $$failed -eq 0
 
-# Spare cell groups of the final layout: members, ties, open outputs, reach, area and the placed instance count
-SPARE_DEF ?= build/flow/final.def
+# Spare cell groups of the final layout: members, ties, open outputs, reach, area and the placed instance count.
+# The grid points, the ceiling and the die are the level's.
+SPARE_DEF ?= $(FLOW_WORK)/final.def
 SPARE_LEF ?= $(PLATFORM_VIEWS)/lef/sg13g2_stdcell.lef
-SPARE_GRID_POINTS := 59
-PLACED_CEILING := 32076
 
 .PHONY: spare-check spare-clock-check
 # A part of the spare check and its verdict name: $(call spare_part,PART,NAME)
@@ -172,7 +193,7 @@ define spare_part
 @test -f $(SPARE_DEF) || { echo "$(2) FAIL: $(SPARE_DEF) is missing"; exit 1; }
 @test -f $(SPARE_LEF) || { echo "$(2) FAIL: $(SPARE_LEF) is missing"; exit 1; }
 @output=$$(python3 scripts/check_spares.py --part $(1) --grid-points $(SPARE_GRID_POINTS) \
-    --placed-ceiling $(PLACED_CEILING) $(SPARE_DEF) $(SPARE_LEF) 2>&1); \
+    --placed-ceiling $(PLACED_CEILING) --die-um $(FROZEN_DIE_UM) $(SPARE_DEF) $(SPARE_LEF) 2>&1); \
   status=$$?; \
   printf '%s\n' "$$output" | grep -v '^$(2) '; \
   verdict=$$(printf '%s\n' "$$output" | grep '^$(2) ' | tail -n 1); \
@@ -183,12 +204,12 @@ define spare_part
   esac
 endef
 
-# A copy of the final DEF under build/checks is made when named and missing, for a fault to plant a change in
-build/checks/spares/final.def: $(FLOW_WORK)/final.def
+# A copy of the final DEF under the checks folder is made when named and missing, for a fault to plant a change in
+$(CHECKS_DIR)/spares/final.def: $(FLOW_WORK)/final.def
 	mkdir -p $(@D)
 	cp $< $@
 
-spare-check: $(filter build/checks/%,$(SPARE_DEF))
+spare-check: $(filter $(CHECKS_DIR)/%,$(SPARE_DEF))
 	$(call spare_part,cells,spare-check)
 
 # An ungated pix_clk trunk net with a free pin within 150 um of every group, for a spare flop's clock

@@ -3,6 +3,15 @@
 FLOW_ROOT := $(dir $(abspath $(lastword $(MAKEFILE_LIST))))
 PROJECT_ROOT := $(abspath $(FLOW_ROOT)..)
 
+# Outline description of the level, every setting of it exported to the hooks
+LEVEL ?= kasungu_ate
+LEVEL_FILE := $(FLOW_ROOT)levels/$(LEVEL).mk
+ifeq ($(wildcard $(LEVEL_FILE)),)
+$(error no outline description $(LEVEL_FILE) for LEVEL=$(LEVEL))
+endif
+include $(LEVEL_FILE)
+export $(shell sed -n 's/^\([A-Z][A-Z0-9_]*\) *=.*/\1/p' $(LEVEL_FILE))
+
 export DESIGN_NAME = kasungu_ate
 export DESIGN_NICKNAME = kasungu_ate
 export PLATFORM = ihp-sg13g2
@@ -29,12 +38,9 @@ export TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
 export LIB_FILES = $(TYP_LIB_FILES)
 
 # Floorplan
-# The flow sizes a first core from these; flow/floorplan.tcl then redraws the outline around the SRAM stacks.
+# The flow sizes a first core from these and the level's aspect; flow/floorplan.tcl then redraws the outline
+# around the SRAM stacks and keeps the level's frozen core.
 export CORE_UTILIZATION = 53
-# Core fixed at RTL freeze (commit 2312e7c): 2220.96 x 1013.04 um, die 2241.12 x 1035.72 um, 52.8% at the floorplan
-export FROZEN_CORE_UM = 2220.96 1013.04
-export CORE_ASPECT_RATIO = 0.4545
-export CORE_MARGIN = 10
 export LOAD_ADDITIONAL_FILES = 0
 export FOOTPRINT_TCL = $(FLOW_ROOT)floorplan.tcl
 export MAKE_TRACKS = $(FLOW_ROOT)make_tracks.tcl
@@ -49,7 +55,7 @@ export CENTRE_BAND_DENSITY = 30
 export SRAM_TIE_FANOUT = 8
 export SRAM_TIE_SPAN = 20
 # Pins are placed and fixed from this plan; the flow's own pin placement after global placement is skipped.
-export PIN_PLAN = $(FLOW_ROOT)pin_plan.csv
+export PIN_PLAN = $(PROJECT_ROOT)/$(PIN_PLAN_CSV)
 # The netlist's buffers are kept. Without them repair after placement started from bare high-fanout nets
 # and ended at -2.60 ns instead of -0.77 ns after detailed placement.
 export REMOVE_ABC_BUFFERS = 0

@@ -47,11 +47,11 @@ set count_width [expr {[$count_master getWidth] / double($dbu)}]
 set sum_width [expr {[$sum_master getWidth] / double($dbu)}]
 set sram_height [expr {[$sum_master getHeight] / double($dbu)}]
 
-# Stack geometry
-set halo_outer 20.0
-set halo_channel 10.0
-set channel 140.0
-set west_column 80.0
+# Stack geometry of the level
+set halo_outer $::env(HALO_OUTER)
+set halo_channel $::env(HALO_CHANNEL)
+set channel $::env(STACK_CHANNEL)
+set west_column $::env(STACK_WEST_COLUMN)
 set centre_band_min 60.0
 set east_min 400.0
 set stack_width [expr {$count_width + $halo_outer + $sum_width}]
@@ -96,16 +96,14 @@ if {$core_width < $core_width_min || $core_height < $core_height_min} {
 set core_width [expr {ceil($core_width / $site_width) * $site_width}]
 set core_height [expr {ceil($core_height / $row_height) * $row_height}]
 
-# The outline is fixed at RTL freeze: the derivation above is kept as the record and a check
-if {[info exists ::env(FROZEN_CORE_UM)]} {
-  lassign $::env(FROZEN_CORE_UM) frozen_width frozen_height
-  if {abs($frozen_width - $core_width) > 0.01 || abs($frozen_height - $core_height) > 0.01} {
-    utl::warn FLW 6 [format "The cells would now give a core of %.2f x %.2f um; the frozen %.2f x %.2f um is kept." \
-      $core_width $core_height $frozen_width $frozen_height]
-  }
-  set core_width $frozen_width
-  set core_height $frozen_height
+# The level's outline is frozen: the derivation above is kept as the record and a check
+lassign $::env(FROZEN_CORE_UM) frozen_width frozen_height
+if {abs($frozen_width - $core_width) > 0.01 || abs($frozen_height - $core_height) > 0.01} {
+  utl::warn FLW 6 [format "The cells would now give a core of %.2f x %.2f um; the frozen %.2f x %.2f um is kept." \
+    $core_width $core_height $frozen_width $frozen_height]
 }
+set core_width $frozen_width
+set core_height $frozen_height
 set margin $::env(CORE_MARGIN)
 set core_x0 [expr {ceil($margin / $site_width) * $site_width}]
 set core_y0 [expr {ceil($margin / $row_height) * $row_height}]
@@ -113,6 +111,11 @@ set core_x1 [expr {$core_x0 + $core_width}]
 set core_y1 [expr {$core_y0 + $core_height}]
 set die_x1 [expr {ceil(($core_x1 + $margin) / $site_width) * $site_width}]
 set die_y1 [expr {ceil(($core_y1 + $margin) / $row_height) * $row_height}]
+lassign $::env(FROZEN_DIE_UM) frozen_die_x1 frozen_die_y1
+if {abs($frozen_die_x1 - $die_x1) > 0.001 || abs($frozen_die_y1 - $die_y1) > 0.001} {
+  utl::error FLW 7 [format "The core and margin give a die of %.2f x %.2f um, not the level's %.2f x %.2f um." \
+    $die_x1 $die_y1 $frozen_die_x1 $frozen_die_y1]
+}
 
 utl::info FLW 5 [format "Cells %.0f um2 (scan flops), SRAMs %.0f um2, core %.2f x %.2f um, utilization %.1f%%." \
   $cell_area $macro_area $core_width $core_height \

@@ -1,11 +1,11 @@
-# Layout flow on OpenROAD-flow-scripts
+# Layout flow on OpenROAD-flow-scripts, for the outline that the Makefile's LEVEL selects
 
 FLOW_HOME ?= /opt/orfs/flow
 OPENROAD ?= openroad
 FLOW_SDC ?= constraints/kasungu_ate.sdc
 -include tools/flow_hooks.mk
 
-FLOW_WORK := build/flow
+FLOW_WORK := $(LEVEL_BUILD)/flow
 # Pinned, because the placer and router give other results on another thread count
 FLOW_THREADS := 8
 FLOW_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/kasungu_ate/base
@@ -14,7 +14,7 @@ FLOW_REPORTS := $(FLOW_WORK)/reports/ihp-sg13g2/kasungu_ate/base
 FLOW_PICTURES := $(FLOW_WORK)/pictures
 
 FLOW_RUN = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  FLOW_HOME=$(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(FLOW_WORK) \
+  FLOW_HOME=$(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk LEVEL=$(LEVEL) WORK_HOME=$(CURDIR)/$(FLOW_WORK) \
   OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(FLOW_THREADS) SYNTH_NETLIST_FILES=$(CURDIR)/$(SYNTH_NETLIST) \
   $(PNR_FLOW_SETTINGS)
 
@@ -34,8 +34,8 @@ define flow_stamp
 @if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "inputs changed: $@"; fi
 endef
 
-FLOW_COMMON := flow/config.mk flow/flow.mk flow/layer_rc.tcl flow/stage_checks.tcl scripts/check_floorplan.tcl \
-  flow/pin_plan.csv flow/pin_plan.tcl $(wildcard tools/flow_hooks.mk)
+FLOW_COMMON := flow/config.mk flow/flow.mk $(LEVEL_FILE) flow/layer_rc.tcl flow/stage_checks.tcl \
+  scripts/check_floorplan.tcl $(PIN_PLAN_CSV) flow/pin_plan.tcl $(wildcard tools/flow_hooks.mk)
 FLOORPLAN_INPUTS := $(SYNTH_NETLIST) $(FLOW_SDC) flow/floorplan.tcl flow/make_tracks.tcl flow/fastroute.tcl \
   flow/post_floorplan.tcl flow/scan_swap.tcl flow/sram_ties.tcl flow/pdn.tcl $(FLOW_COMMON)
 PLACE_INPUTS := $(FLOW_WORK)/floorplan.sha256 flow/port_registers.tcl flow/unit_regions.tcl flow/scan_stitch.tcl $(FLOW_COMMON)
@@ -46,7 +46,7 @@ ROUTE_INPUTS := $(FLOW_WORK)/grt.sha256 $(FLOW_COMMON)
 ECO_INPUTS := $(FLOW_WORK)/route.sha256 flow/eco.tcl tools/pnr_eco.tcl $(FLOW_COMMON)
 FINISH_INPUTS := $(FLOW_WORK)/eco.sha256 flow/gds_pins.py $(FLOW_COMMON)
 
-.PHONY: floorplan place cts grt route eco finish gds pictures FORCE
+.PHONY: floorplan place cts grt route eco finish gds pictures pin-plan floorplan-check FORCE
 
 # Stages
 floorplan: $(FLOW_WORK)/floorplan.def
@@ -142,6 +142,27 @@ $(FLOW_WORK)/final.def: $(FLOW_WORK)/finish.sha256 $(FLOW_WORK)/eco.def
 	cp $(FLOW_RESULTS)/6_final.odb $(FLOW_WORK)/final.odb
 	cp $(FLOW_RESULTS)/6_final.v $(FLOW_WORK)/final.v
 	cp $(FLOW_RESULTS)/6_final.def $(FLOW_WORK)/final.def
+
+# The level's pin plan, written from its outline description
+pin-plan:
+	python3 flow/pin_plan.py $(LEVEL_FILE) $(PIN_PLAN_CSV)
+
+# Floorplan and scan targets of a stage's database on their own, so that they can be run against other bounds
+# than the level's (for example ASPECT_WINDOW="1.45 1.55" on the make command line)
+FLOORPLAN_CHECK_STAGE ?= floorplan
+
+floorplan-check:
+	@test -f $(FLOW_WORK)/$(FLOORPLAN_CHECK_STAGE).odb \
+	  || { echo "floorplan-check FAIL: $(FLOW_WORK)/$(FLOORPLAN_CHECK_STAGE).odb is missing"; exit 1; }
+	@CHECK_STAGE=$(FLOORPLAN_CHECK_STAGE) CHECK_ODB=$(CURDIR)/$(FLOW_WORK)/$(FLOORPLAN_CHECK_STAGE).odb \
+	  CHECK_REPORT_DIR=$(CURDIR)/$(FLOW_REPORTS) $(FLOW_RUN) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl \
+	  RUN_LOG_NAME_STEM=$(FLOORPLAN_CHECK_STAGE)_targets_alone > $(FLOW_LOGS)/floorplan_check.out 2>&1; \
+	  status=$$?; \
+	  grep -E '^(FAIL|utilization|channel and band|chain lengths|cells with)' $(FLOW_LOGS)/floorplan_check.out; \
+	  if [ $$status -eq 0 ] && grep -q 'FLW-0041' $(FLOW_LOGS)/floorplan_check.out; then \
+	    echo "floorplan-check PASS: $(FLOORPLAN_CHECK_STAGE) of $(LEVEL) meets its floorplan and scan targets"; \
+	  else echo "floorplan-check FAIL: $(FLOORPLAN_CHECK_STAGE) of $(LEVEL), exit $$status, see $(FLOW_LOGS)/floorplan_check.out"; \
+	    exit 1; fi
 
 # Pictures
 $(FLOW_PICTURES)/layout.png: $(FLOW_WORK)/place.def scripts/layout_picture.tcl

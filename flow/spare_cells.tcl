@@ -207,6 +207,10 @@ foreach region $regions {
     lappend points [concat $point $region]
   }
 }
+set grid_points [expr {[llength $points] + $empty}]
+if {$grid_points != $::env(SPARE_GRID_POINTS)} {
+  utl::error FLW 145 "The spare grid has $grid_points points, the level's description $::env(SPARE_GRID_POINTS)."
+}
 
 # Pixel reset network: from a resettable pix_clk register back through buffers to the reset multiplexer
 proc driver_of {net} {

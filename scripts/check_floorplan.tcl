@@ -64,16 +64,20 @@ set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 set aspect [expr {double([$core dx]) / [$core dy]}]
 puts [format "utilization %.1f%%, aspect %.2f, core %.1f x %.1f um" $utilization $aspect \
   [microns [$core dx]] [microns [$core dy]]]
-if {$utilization < 45.0 || $utilization > 60.0} {
-  fail [format "utilization %.1f%% is far from 53%%" $utilization]
+lassign $::env(UTILIZATION_WINDOW) utilization_low utilization_high
+if {$utilization < $utilization_low || $utilization > $utilization_high} {
+  fail [format "utilization %.1f%% is outside %s to %s%%" $utilization $utilization_low $utilization_high]
 }
-if {$aspect < 2.0 || $aspect > 2.6} {
-  fail [format "aspect %.2f is far from 2.2" $aspect]
+lassign $::env(ASPECT_WINDOW) aspect_low aspect_high
+if {$aspect < $aspect_low || $aspect > $aspect_high} {
+  fail [format "aspect %.2f is outside %s to %s" $aspect $aspect_low $aspect_high]
 }
 
 # SRAM stacks
 # Bank 0 is R0 above bank 1 in MX, lane 0 on the north edge and lane 1 on the south edge,
-# with a 140 um channel between the two rows of a stack.
+# with the level's channel between the two rows of a stack, and the stacks in the west part.
+set stack_channel $::env(STACK_CHANNEL)
+set bank_edge $::env(BANK_EDGE_FRACTION)
 set rows [dict create]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] ne "BLOCK"} {
@@ -98,7 +102,7 @@ foreach lane {0 1} {
     set upper [dict get $rows $lane $kind 0]
     set lower [dict get $rows $lane $kind 1]
     set channel [microns [expr {[$upper yMin] - [$lower yMax]}]]
-    if {abs($channel - 140.0) > 1.0} {
+    if {abs($channel - $stack_channel) > 1.0} {
       fail [format "lane %d %s channel is %.2f um" $lane $kind $channel]
     }
     if {$lane == 0 && [$upper yMax] != [$core yMax]} {
@@ -107,22 +111,26 @@ foreach lane {0 1} {
     if {$lane == 1 && [$lower yMin] != [$core yMin]} {
       fail "lane 1 $kind bank 1 is off the south edge"
     }
-    if {[microns [expr {[$upper xMax]}]] > [microns [$core xMax]] * 0.6} {
-      fail "lane $lane $kind banks reach past the west part"
+    if {[microns [$upper xMax]] > [microns [$core xMax]] * $bank_edge} {
+      fail [format "lane %d %s banks end at %.2f um, past %s of the core's %.2f um" $lane $kind \
+        [microns [$upper xMax]] $bank_edge [microns [$core xMax]]]
     }
   }
 }
 
 # Halos
-# Every SRAM must lie inside a hard placement blockage that reaches 10 um past its pin edge
-# and 20 um past its other edges, clipped to the core.
+# Every SRAM must lie inside a hard placement blockage that reaches the level's channel-side halo past its pin edge
+# and its outer halo past its other edges, clipped to the core.
+set halo_channel $::env(HALO_CHANNEL)
+set halo_outer $::env(HALO_OUTER)
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] ne "BLOCK"} {
     continue
   }
   set box [$inst getBBox]
   set pins_down [expr {[$inst getOrient] eq "R0"}]
-  set reach [dict create west 20 east 20 south [expr {$pins_down ? 10 : 20}] north [expr {$pins_down ? 20 : 10}]]
+  set reach [dict create west $halo_outer east $halo_outer south [expr {$pins_down ? $halo_channel : $halo_outer}] \
+    north [expr {$pins_down ? $halo_outer : $halo_channel}]]
   set wanted_x0 [expr {max([$core xMin], [$box xMin] - [dict get $reach west] * $dbu)}]
   set wanted_x1 [expr {min([$core xMax], [$box xMax] + [dict get $reach east] * $dbu)}]
   set wanted_y0 [expr {max([$core yMin], [$box yMin] - [dict get $reach south] * $dbu)}]

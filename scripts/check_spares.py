@@ -95,6 +95,11 @@ def read_def(path):
     if not units:
         raise ParseError("no UNITS DISTANCE MICRONS")
     dbu = float(units.group(1))
+    die = re.search(r"^\s*DIEAREA\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*;", text, re.M)
+    if not die:
+        raise ParseError("no rectangular DIEAREA")
+    x0, y0, x1, y1 = (int(value) for value in die.groups())
+    die_size = ((x1 - x0) / dbu, (y1 - y0) / dbu)
 
     components = {}
     for statement in def_section(text, "COMPONENTS"):
@@ -124,7 +129,7 @@ def read_def(path):
             raise ParseError(f"NETS: cannot read the connections of {name}")
         nets[name] = CONNECTION.findall(head)
         routes[name] = parts[1] if len(parts) > 1 else ""
-    return components, port_directions, nets, routes, dbu
+    return components, port_directions, nets, routes, dbu, die_size
 
 
 def wire_segments(text, dbu):
@@ -169,8 +174,8 @@ def nearest(boxes, centres):
 PART = {"name": "cells"}
 
 
-def report(label, figures, problems):
-    if (label == "clock") != (PART["name"] == "clock"):
+def report(label, figures, problems, every_part=False):
+    if not every_part and (label == "clock") != (PART["name"] == "clock"):
         return True
     print(f"{label}: {figures}: " + ("FAIL" if problems else "ok"))
     for problem in problems[:LISTED]:
@@ -180,10 +185,18 @@ def report(label, figures, problems):
     return not problems
 
 
-def check(def_path, lef_path, groups_expected, ceiling, used=(), used_pins=()):
+def check(def_path, lef_path, groups_expected, ceiling, die_expected, used=(), used_pins=()):
     masters = read_lef(lef_path)
-    components, port_directions, nets, routes, dbu = read_def(def_path)
+    components, port_directions, nets, routes, dbu, die = read_def(def_path)
     failed = []
+
+    # The grid points and the ceiling are those of one outline, so the layout must have its die
+    problems = []
+    if any(abs(size - expected) > 0.0005 for size, expected in zip(die, die_expected)):
+        problems.append(f"the die is not the {die_expected[0]:.2f} x {die_expected[1]:.2f} um that the grid "
+                        f"points and the ceiling are given for")
+    if not report("outline", f"die {die[0]:.2f} x {die[1]:.2f} um", problems, every_part=True):
+        failed.append("outline")
 
     # Cell geometry
     unknown = sorted({master for master, _ in components.values()
@@ -616,6 +629,8 @@ def main():
     parser = argparse.ArgumentParser(description="Spare-cell groups of a layout DEF")
     parser.add_argument("--grid-points", type=int, required=True)
     parser.add_argument("--placed-ceiling", type=int, required=True)
+    parser.add_argument("--die-um", type=float, nargs=2, required=True, metavar=("WIDTH", "HEIGHT"),
+                        help="the die of the outline that the grid points and the ceiling belong to")
     parser.add_argument("--part", choices=["cells", "clock"], default="cells")
     parser.add_argument("--used", help="spares that a metal-only change used, one a line, and design pins that it "
                         "tied to a spare tie as INSTANCE PIN")
@@ -639,7 +654,7 @@ def main():
             if not used:
                 raise ParseError(f"{arguments.used} lists no spare")
         failed = check(arguments.def_file, arguments.lef_file, arguments.grid_points, arguments.placed_ceiling,
-                       used, used_pins)
+                       arguments.die_um, used, used_pins)
     except Exception as error:
         print(f"{verdict} FAIL: {arguments.def_file}: {type(error).__name__}: {error}")
         sys.exit(1)
@@ -649,8 +664,8 @@ def main():
     if arguments.part == "clock":
         print(f"{verdict} PASS: {arguments.def_file}: an ungated pix_clk trunk net with a free pin near every group")
     else:
-        print(f"{verdict} PASS: {arguments.def_file}: groups, ties, open outputs, reach, area, reset and placed "
-              f"instances")
+        print(f"{verdict} PASS: {arguments.def_file}: outline, groups, ties, open outputs, reach, area, reset and "
+              f"placed instances")
     sys.exit(0)
 
 
