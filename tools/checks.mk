@@ -1,14 +1,14 @@
 # Own checks beside sign-off, each ending on a "NAME PASS" or "NAME FAIL" line
 
-CHECKS_DIR := build/checks
+CHECKS_DIR := $(LEVEL_BUILD)/checks
 CHECK_PYTHON ?= python3
 PLANNED_INSTANCES ?= 30000
 
 # Inputs, the final layout's by default
-SCAN_NETLIST ?= build/flow/final.v
+SCAN_NETLIST ?= $(FLOW_WORK)/final.v
 XCHECK_NETLIST ?= $(SYNTH_NETLIST)
-TM2_GDS ?= build/flow/final.gds
-TARGET_DEF ?= $(firstword $(wildcard build/flow/final.def) build/flow/place.def)
+TM2_GDS ?= $(FLOW_WORK)/final.gds
+TARGET_DEF ?= $(firstword $(wildcard $(FLOW_WORK)/final.def) $(FLOW_WORK)/place.def)
 
 # Kit models for the simulator
 # They run without their specify blocks, as zero-delay logic.

@@ -1,9 +1,9 @@
 # Hand-off views of the final layout, with flow/views.tcl run by the place and route program
 
-VIEWS_DIR ?= build/views
-VIEWS_WORK ?= build/views_work
+VIEWS_DIR ?= $(LEVEL_BUILD)/views
+VIEWS_WORK ?= $(LEVEL_BUILD)/views_work
 # A copy of the final files can stand in for the flow's, which another run may be rewriting
-VIEWS_FROM ?= $(or $(FLOW_WORK),build/flow)
+VIEWS_FROM ?= $(or $(FLOW_WORK),$(LEVEL_BUILD)/flow)
 VIEWS_CHECKED ?= $(VIEWS_DIR)
 VIEWS_REPORT ?= $(VIEWS_WORK)/report
 CHECK_PYTHON ?= python3
@@ -127,16 +127,16 @@ endef
 $(foreach grade,$(VIEWS_GRADES),$(eval $(call views_report,$(grade))))
 
 # Agreement of the views
-# A set of views under build/checks that is not there yet starts as a copy of the built one, with links to the
+# A set of views under the checks folder that is not there yet starts as a copy of the built one, with links to the
 # large files, so that a check of one changed file needs no full copy.
-views-check: $(filter build/checks/%,$(VIEWS_CHECKED)) flow/pin_plan.csv
+views-check: $(filter $(CHECKS_DIR)/%,$(VIEWS_CHECKED)) $(PIN_PLAN_CSV)
 	@$(CHECK_PYTHON) scripts/check_views.py --netlist $(VIEWS_CHECKED)/kasungu_ate.v \
-	  --lef $(VIEWS_CHECKED)/kasungu_ate.lef --def $(VIEWS_FROM)/final.def --pin-plan flow/pin_plan.csv \
+	  --lef $(VIEWS_CHECKED)/kasungu_ate.lef --def $(VIEWS_FROM)/final.def --pin-plan $(PIN_PLAN_CSV) \
 	  $(foreach mode,$(VIEWS_MODES),--sdc $(mode)=$(VIEWS_CHECKED)/kasungu_ate_$(mode).sdc) \
 	  $(foreach model,$(VIEWS_MODELS),--liberty $(VIEWS_CHECKED)/$(model)) \
 	  $(foreach corner,$(VIEWS_CORNERS),--spef $(VIEWS_CHECKED)/kasungu_ate_$(corner).spef)
 
-ifneq ($(filter build/checks/%,$(VIEWS_CHECKED)),)
+ifneq ($(filter $(CHECKS_DIR)/%,$(VIEWS_CHECKED)),)
 $(VIEWS_CHECKED):
 	@mkdir -p $@
 	cp $(addprefix $(VIEWS_DIR)/kasungu_ate,.lef $(foreach mode,$(VIEWS_MODES),_$(mode).sdc)) \
