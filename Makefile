@@ -15,6 +15,7 @@
 #   make clock-check              largest pix_clk register insertion of the final layout at the slow corner
 #   make lef-check [LEF=file]     the abstract LEF against release 1.4's, ANTENNA statements aside
 #   make bound-check              each grade's functional crossing and reset bounds against its pix_clk period
+#   make status-clear-check [CLEAR_NETLIST=file] the pixel status depends on one ring_clk register, the decode flop
 #   make spare-check [SPARE_DEF=file] the spare cell groups of the final layout
 #   make spare-clock-check        an ungated pix_clk trunk net with a free pin near every spare group
 #   make power-table [POWER_FROM=dir] power at the workload by unit and class, from a sign-off output folder
@@ -117,6 +118,7 @@ clean:
 
 # Own checks
 -include tools/checks.mk
+include tools/fold.mk
 include tools/fit_time.mk
 
 # Formal checks that stand in for the mutant analysis where it does not finish
@@ -181,6 +183,24 @@ bound-check:
 	    failed=1; fi; \
 	done; \
 	test $$failed -eq 0
+
+# The pixel status registers may depend on one ring_clk register, the read-back index decoded as the status item.
+# A compare of the held index there could see 0x66 while a ring reset clears its bits.
+CLEAR_NETLIST ?= $(SYNTH_NETLIST)
+CLEAR_LOG := $(CHECKS_DIR)/status_clear/check.log
+
+.PHONY: status-clear-check
+status-clear-check:
+	@test -f $(CLEAR_NETLIST) || { echo "status-clear-check FAIL: $(CLEAR_NETLIST) is missing"; exit 1; }
+	@mkdir -p $(dir $(CLEAR_LOG))
+	@CLEAR_LIBS="$(KIT_LIBS_SLOW)" CLEAR_NETLIST=$(CLEAR_NETLIST) CLEAR_SDC=constraints/func.sdc \
+	  sta -no_init -no_splash -exit scripts/check_status_clear.tcl > $(CLEAR_LOG) 2>&1; \
+	status=$$?; \
+	cat $(CLEAR_LOG); \
+	if [ $$status -ne 0 ] || ! grep -q '^status-clear-check PASS' $(CLEAR_LOG); then \
+	  grep -q '^status-clear-check FAIL' $(CLEAR_LOG) || \
+	    echo "status-clear-check FAIL: the timer ended with exit $$status and no verdict"; \
+	  exit 1; fi
 
 # Spare cell groups of the final layout: members, ties, open outputs, reach, area and the placed instance count.
 # The grid points, the ceiling and the die are the level's.

@@ -254,9 +254,16 @@ for every item. A capture before ``ring_rst_n`` falls has cleared the bits
 it took, and they are lost with the answer. After the fall, the index has
 returned to 0, so a capture before the pixel side sees the reset (at the
 third ``pix_clk`` edge after the fall) takes item 0x00 and clears nothing.
-Because the reset clears the index bits asynchronously, a capture edge that
-meets the clear of another item's index can see 0x66 for a moment and clear
-the status, and those events are lost as well.
+A capture edge that meets the fall itself either clears the bits, which are
+then lost with the answer, or leaves them set for the next read.
+
+The clear depends on a single ring-side bit, which is set while the index
+last sent to the pixel side is 0x66 and which the ring reset clears with
+the index. During the read-back of any other item that bit is 0, so a ring
+reset then never clears the status, however the eight index bits reach 0.
+In release 1.7 the clear compared the index itself, and a capture edge that
+met the reset's clear of another item's index could see 0x66 for a moment
+and clear the status.
 
 Flag counts
 ~~~~~~~~~~~
@@ -346,7 +353,10 @@ a pixel reset during a ``pixel_status``         the bits are cleared by the rese
 read-back                                       and ``error`` set and ``rb_data`` 0, or completes with the captured
                                                 bits if the answer was copied before the ring side saw the reset
 a ring reset during a ``pixel_status``          the read-back is lost; bits captured before ``ring_rst_n`` fell are
-read-back                                       lost with it, and a later capture takes item 0x00 and clears nothing
+read-back                                       lost with it, a capture at the fall clears them or keeps them for the
+                                                next read, and a later capture takes item 0x00 and clears nothing
+a ring reset during a read-back of another      the read-back is lost and the status bits are kept, whatever the
+item                                            index passes through on its way to 0 (release 1.8 on)
 an ``rb_index`` write while a restart to 0x66   ``error``; a restart to ``pixel_status`` counts as a busy
 waits for another item's answer                 ``pixel_status`` read-back
 a ``pixel_status`` capture held by the fold     the capture and the clear happen together at the first edge after the

@@ -514,6 +514,11 @@ completed read. ``pix_rst_n`` clears every bit. In releases 1.0 to 1.6 only
 ``pix_rst_n`` clears them. The interface description gives the exact edges
 and the outcome of resets during a read.
 
+The clear takes one bit from the ring side, the decode flop
+``rb_index_status`` of section ECO 2, and no other ring register. A ring
+reset during the read-back of another item therefore cannot clear the
+status.
+
 ======= ================== =========================================================
 bit     name               set when
 ======= ================== =========================================================
@@ -1241,75 +1246,50 @@ ECO's scripts, patches and configuration stay in release 1.3's commit.
 ECO 2
 -----
 
-Release 1.7 adds the clear-on-read pixel status (section Status and the
+Release 1.7 added the clear-on-read pixel status (section Status and the
 interface description) as a metal-only change on release 1.6's routed
-layout. ``rtl/`` and ``tb/`` stay at release 1.6, so the unchanged flow
-rebuilds release 1.6's layout byte for byte, and the RTL and testbench
-changes are patches in ``eco/`` that make applies to copies under
-``build/eco2``. The ECO's layout steps (``eco/layout.mk``) start from
-release 1.6's final DEF, checked by its digest, and no cell is added,
-removed, moved or resized. The logic is built from spares, the changed nets
-are routed with every other net held as it was, and only the masks of
-Metal1 to Metal5 and Via1 to Via4 change.
+layout. Its RTL and testbench changes were patches, and the logic was built
+by hand from 34 spares, so only the masks of Metal1 to Metal5 and Via1 to
+Via4 changed. Release 1.7's commit keeps the patches and the layout steps,
+and its specification lists the gates and the spares that they used.
+Release 1.8 carries the change in ``rtl/`` and builds it
+from synthesis on, with the function of release 1.7 and two changes in the
+logic.
 
-The change in gates
-~~~~~~~~~~~~~~~~~~~
+The first is a decode flop in the ring slice. ``rb_index_status`` is loaded
+with ``rb_index_held``, at the same ``ring_clk`` edges, with the value
+(new index == 0x66), and the ring reset clears both. The pixel side's clear
+is now
 
-The patched RTL needs four things: a compare of the read-back index in
-flight (``rb_index_held``) with 0x66, the same compare of a waiting restart
-(``rb_index``), a clear into each of the seven status bits, and the two
-identity bits. We wrote them by hand onto the spares nearest to the logic
-that they join (``eco/eco2_edits.tcl``).
+``status_clear = capture && !ring_in_reset && rb_index_status``
 
-============== ===================================================== =================================================
-group          spares                                                function
-============== ===================================================== =================================================
-49             two nor2, two nand2, a21oi, mux2, o21ai               ``rb_index_held`` = 0x66, negated
-52             two nor2, two nand2, a21oi, mux2, o21ai, xor2         ``rb_index`` = 0x66, negated; identity bit 1
-48             nand2, a21oi, inv                                     refused write: busy and either index is 0x66, or
-                                                                     the pixel side in reset
-50             nor2, inv                                             the clear: index 0x66 and the holding register's
-                                                                     load enable
-41             two nand2, two inv, two nor2, a21oi, o21ai, mux2,     six status bits kept only without the clear, and
-               xor2, xnor2, buf_4                                    a repeater for the clear toward group 36
-36             nand2, inv                                            status bit 5
-============== ===================================================== =================================================
+so the status depends on one ring-domain register, where release 1.7
+compared all eight bits of ``rb_index_held`` with 0x66. The flop has no
+synchronizer of its own. It crosses as ``rb_index_held`` does, and the pixel
+side reads it only in the capture cycle, which the synchronized request
+toggle qualifies. A synchronizer would be wrong here. Its pixel-side copy
+would stay set after ``ring_rst_n`` falls and clear the status when item
+0x00 is captured.
 
-A compare of eight bits takes seven spares. Two nor2 gates give the four
-bits that must be low, two nand2 gates the four that must be high, an
-a21oi with both and-inputs on one net acts as a nor of the two nand2
-outputs, the mux2 with one data input left on its tie acts as an and of
-the two nor2 outputs, and an o21ai with one input left on its tie forms the
-negated match. Each status bit keeps its own set logic. Its register
-already fed itself back through one pin of its next-state gate, so that pin
-now takes the bit anded with the negated clear, and an event at the capture
-edge still sets it. The refused write enters the ring slice's access error
-at the pin where the pixel reset already refused an index write. The
-identity term leaves read-back bit 0 for a tie-low, and joins bit 1 through
-an xor, which serves as an or because bit 1 reads 0 at address 0.
+===================== ============ ===== ======================================= ==================================
+register              clock        reset loads                                   used by
+===================== ============ ===== ======================================= ==================================
+``rb_index_status``   ``ring_clk`` 0     (index == 0x66) at every load of        the status clear on the pixel
+                                         ``rb_index_held``, from the same index  side, in the capture cycle
+===================== ============ ===== ======================================= ==================================
 
-Every net that the change taps keeps at most eight loads, the kit's fanout
-limit, and the load report of the ECO's first step lists them. The change
-has 80 nets: 46 existing ones (design nets and spare ties) that gained or
-lost a pin, and 34 new ones. They are routed on Metal2 to Metal5, with
-Metal1 and Via1 at the pins, and the router's antenna check finds no
-violation on them, so no diode is needed.
+A ring reset clears the eight bits of ``rb_index_held`` at slightly
+different times, and in release 1.7 an index such as 0x67 could pass
+through 0x66 on its way to 0. A capture at that moment, during another
+item's read-back, cleared the status and lost its events. Now the decode
+flop is 0 during every other item's read-back and the reset can only clear
+it, so no capture of another item clears the status. During a
+``pixel_status`` read-back the flop falls once, and a capture at that
+moment clears the bits or keeps them, with the answer lost either way.
 
-Spares left
-~~~~~~~~~~~
-
-The change uses 34 of the 770 spare logic cells (each group has 14 and a
-reset tap). The six groups above keep 50 spares between them, and the other
-49 groups keep their 14. Group 41, beside the status register, has only its
-two flops left.
-
-===== ===== ===============================================================
-group used  left
-===== ===== ===============================================================
-36    2     12 (one nand2, one inv and all the rest)
-41    12    2 (both flops)
-48    3     11 (one nand2, one inv and all the rest)
-49    7     7 (both flops, both inv, xor2, xnor2, buf_4)
-50    2     12 (one nor2, one inv and all the rest)
-52    8     6 (both flops, both inv, xnor2, buf_4)
-===== ===== ===============================================================
+The second change drops a redundant term. The refused ``rb_index`` write
+compared both ``rb_index_held`` and ``rb_index`` with 0x66 while busy.
+While busy, a held 0x66 means ``rb_index`` is 0x66 as well, since every
+write in that time is refused, so only the ``rb_index`` compare is left.
+A formal proof shows the ring slice equal to release 1.7's at every output
+in every cycle from reset (``make refusal-proof``).

@@ -123,6 +123,11 @@ reason = "read-back index held on the ring side, used by the pixel side on the s
 
 [[crossing]]
 scheme = "qualified"
+from = ["u_ring_slice.rb_index_status"]
+reason = "read-back index decoded as the status item, loaded and reset with rb_index_held, and used by the pixel side only in the capture cycle of the synchronized request toggle"
+
+[[crossing]]
+scheme = "qualified"
 from = ["u_readback_responder.rb_hold_data", "u_readback_responder.rb_hold_error"]
 reason = "read-back answer held on the pixel side, copied by the ring side on the synchronized answer toggle"
 

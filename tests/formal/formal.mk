@@ -10,22 +10,36 @@ FORMAL_CHECKS := \
   engine_merge_count:fit_engine:300 \
   write_enable_reset:bank_mux:300
 
-.PHONY: mutant-proofs mutant-proofs-bad
+# Proofs that a module as it stands keeps the function of its released copy in tests/cases
+# Each line: folder, module, time limit in seconds
+RELEASE_CHECKS := \
+  ring_slice_refusal:ring_slice:300
 
-# $(call run_formal_checks,VARIANT)
+.PHONY: mutant-proofs mutant-proofs-bad refusal-proof refusal-proof-bad
+
+# $(call run_formal_checks,VARIANT,RELEASE_VARIANT)
 define run_formal_checks
 @failed=""; \
-for check in $(FORMAL_CHECKS); do \
+for check in $(addsuffix :$(1),$(FORMAL_CHECKS)) $(addsuffix :$(2),$(RELEASE_CHECKS)); do \
   set -- $$(echo $$check | tr : ' '); \
-  bash tests/formal/prove.sh $$1 $$2 $$3 $(1) || failed="$$failed $$1"; \
+  bash tests/formal/prove.sh $$1 $$2 $$3 $$4 || failed="$$failed $$1"; \
 done; \
 if [ -n "$$failed" ]; then echo "$@ FAIL:$$failed"; exit 1; fi; \
 echo "$@ PASS"
 endef
 
 mutant-proofs:
-	$(call run_formal_checks,mutant)
+	$(call run_formal_checks,mutant,rtl)
 
 # Each check on a mutation that changes an output, so that it must fail
 mutant-proofs-bad:
-	$(call run_formal_checks,bad)
+	$(call run_formal_checks,bad,bad)
+
+# The ring slice without release 1.7's redundant compare of rb_index_held, against release 1.7's
+REFUSAL_PROOF := $(subst :, ,$(filter ring_slice_refusal:%,$(RELEASE_CHECKS)))
+
+refusal-proof:
+	@bash tests/formal/prove.sh $(REFUSAL_PROOF) rtl
+
+refusal-proof-bad:
+	@bash tests/formal/prove.sh $(REFUSAL_PROOF) bad

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Usage: prove.sh CHECK MODULE LIMIT_S [mutant|bad]
+# Usage: prove.sh CHECK MODULE LIMIT_S [mutant|rtl|bad]
 set -u
 
 check=$1
@@ -17,13 +17,22 @@ fail() {
   exit 1
 }
 
-# Work folder with the RTL, the models and a mutated copy of one module
+case $variant in
+  mutant|rtl|bad) ;;
+  *) fail "unknown variant" ;;
+esac
+
+# Work folder with the RTL, the models, the released copies and a mutated copy of one module
+# Variant rtl takes the module as it stands, for a check against a released copy in tests/cases.
 rm -rf "$work"
 mkdir -p "$work"
-cp "$root"/rtl/*.sv "$root"/tests/formal/models/*.sv "$root"/tests/formal/write_proof.py "$source_dir"/* "$work"/ || fail "cannot fill $work"
+cp "$root"/rtl/*.sv "$root"/tests/formal/models/*.sv "$root"/tests/cases/*.sv "$root"/tests/formal/write_proof.py \
+  "$source_dir"/* "$work"/ || fail "cannot fill $work"
 cp "$root/rtl/$module.sv" "$work/${module}_mutant.sv"
-patch --quiet --forward --fuzz=3 "$work/${module}_mutant.sv" "$source_dir/$variant.patch" > "$work/patch.log" 2>&1 \
-  || fail "$variant.patch does not apply to rtl/$module.sv (see $work/patch.log)"
+if [ "$variant" != rtl ]; then
+  patch --quiet --forward --fuzz=3 "$work/${module}_mutant.sv" "$source_dir/$variant.patch" > "$work/patch.log" 2>&1 \
+    || fail "$variant.patch does not apply to rtl/$module.sv (see $work/patch.log)"
+fi
 sed -i "s/^module $module\b/module ${module}_mutant/" "$work/${module}_mutant.sv"
 grep -q "^module ${module}_mutant\b" "$work/${module}_mutant.sv" || fail "module $module not found"
 
@@ -37,9 +46,9 @@ if [ -f prepare.ys ]; then
   python3 write_proof.py miter.il miter proof proof.sv || fail "cannot write proof.sv"
 fi
 
-# The proof for the mutant, a counterexample search for the bad mutation
+# The proof for the mutant or the RTL, a counterexample search for the bad mutation
 task=proof
-[ "$variant" = mutant ] || task=search
+[ "$variant" = bad ] && task=search
 
 left=$((limit - $(date +%s) + start))
 [ "$left" -gt 0 ] || fail "no time left for the proof"
@@ -54,7 +63,7 @@ if [ -f prepare.log ]; then
   echo "  left to the proof: $(grep -E 'Unproven' prepare.log | sed -E 's/.*: \\(\S+)_gold.*/\1/' | sort -u | tr '\n' ' ')"
 fi
 
-if [ "$variant" = mutant ]; then
+if [ "$variant" != bad ]; then
   case $summary in
     *"DONE (PASS"*) echo "$label PASS in $seconds s" ;;
     *) grep -E 'failed assertion|Assert failed|ERROR' sby.log | head -n 3
