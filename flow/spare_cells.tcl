@@ -248,6 +248,67 @@ set row_height [[lindex [$block getRows] 0] getSite]
 set row_height [$row_height getHeight]
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 
+# Held cells, the port registers beside their pins
+# A group laid over them was spread by the legalization, up to 49 um tall at the lane 1 flag pins, against the
+# 40 um of a group's outline. Each group moves to the nearest spot of its rectangle that no held cell takes.
+set held_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE" && [$inst getPlacementStatus] in {FIRM LOCKED FIXED}} {
+    set box [$inst getBBox]
+    lappend held_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+
+proc clear_spot {left bottom width height rx0 ry0 rx1 ry1 held site_width row_height} {
+  set span [expr {100 * $site_width + 12 * $row_height}]
+  set near {}
+  foreach box $held {
+    lassign $box hx0 hy0 hx1 hy1
+    if {$hx1 > $left - $span && $hx0 < $left + $width + $span && $hy1 > $bottom - $span && $hy0 < $bottom + $height + $span} {
+      lappend near $box
+    }
+  }
+  set held $near
+  set best {}
+  for {set rows 0} {$rows <= 12} {incr rows} {
+    foreach dy [lsort -unique [list [expr {$rows * $row_height}] [expr {-$rows * $row_height}]]] {
+      for {set sites 0} {$sites <= 100} {incr sites 4} {
+        foreach dx [lsort -unique [list [expr {$sites * $site_width}] [expr {-$sites * $site_width}]]] {
+          set x0 [expr {$left + $dx}]
+          set y0 [expr {$bottom + $dy}]
+          if {$x0 < $rx0 || $y0 < $ry0 || $x0 + $width > $rx1 || $y0 + $height > $ry1} {
+            continue
+          }
+          set cost [expr {abs($dx) + abs($dy)}]
+          if {$best ne "" && $cost >= [lindex $best 0]} {
+            continue
+          }
+          set clear 1
+          foreach box $held {
+            lassign $box hx0 hy0 hx1 hy1
+            if {$hx0 < $x0 + $width && $hx1 > $x0 && $hy0 < $y0 + $height && $hy1 > $y0} {
+              set clear 0
+              break
+            }
+          }
+          if {$clear} {
+            set best [list $cost $x0 $y0]
+          }
+        }
+      }
+    }
+  }
+  if {$best eq ""} {
+    return [list $left $bottom]
+  }
+  return [lrange $best 1 2]
+}
+
+set row_orient [dict create]
+foreach row [$block getRows] {
+  dict set row_orient [lindex [$row getOrigin] 1] [$row getOrient]
+}
+
 set group 0
 set cells 0
 set ties 0
@@ -307,16 +368,22 @@ foreach point $points {
   set bottom [expr {max($ry0, min($ry1 - $block_height, $py - $block_height / 2))}]
   set left [expr {($left - [$core xMin] + $site_width - 1) / $site_width * $site_width + [$core xMin]}]
   set bottom [expr {($bottom - [$core yMin] + $row_height - 1) / $row_height * $row_height + [$core yMin]}]
+  lassign [clear_spot $left $bottom $block_width $block_height $rx0 $ry0 $rx1 $ry1 $held_boxes \
+    $site_width $row_height] left bottom
+  # The group is placed legally and held, so that the legalization moves the design's cells around it. Left to
+  # the legalizer, a group in a crowded part of the east half spread over 64 um.
   for {set row 0} {$row < 3} {incr row} {
     set x $left
+    set y [expr {$bottom + $row * $row_height}]
     foreach inst [lindex $rows $row] {
-      $inst setLocation $x [expr {$bottom + $row * $row_height}]
-      $inst setPlacementStatus PLACED
+      $inst setOrient [dict get $row_orient $y]
+      $inst setLocation $x $y
+      $inst setPlacementStatus FIRM
       set x [expr {$x + [[$inst getMaster] getWidth]}]
     }
   }
 
-  # Logic and ties held; the flops stay free, since the tree builder stops on a held register
+  # Logic and ties kept from the repair; the flops are not, since the tree builder stops on a flop kept so
   foreach inst $members {
     if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} {
       $inst setDoNotTouch 1
@@ -325,6 +392,44 @@ foreach point $points {
   }
   incr group
 }
+# Rows out of every group's reach
+# A grid point without cells in its reach gets no group, but the repair can still put a cell there later: a
+# scan enable inverter landed 232 um from the nearest group in the north-east corner of the 2.2:1 block. Every
+# stretch of a free row that lies beyond the grid's reach from each kept point is therefore blocked, so no later
+# cell lands out of reach.
+set blocked 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set y0 [$box yMin]
+  set y1 [$box yMax]
+  set reached {}
+  foreach point $points {
+    lassign $point px py
+    set dy [expr {$py < $y0 ? $y0 - $py : ($py > $y1 ? $py - $y1 : 0)}]
+    set half [expr {$reach * $dbu - $dy}]
+    if {$half >= 0} {
+      lappend reached [list [expr {$px - $half}] [expr {$px + $half}]]
+    }
+  }
+  set x [$box xMin]
+  foreach span [concat [lsort -integer -index 0 $reached] [list [list [$box xMax] [$box xMax]]]] {
+    lassign $span sx0 sx1
+    if {$sx0 > $x} {
+      foreach region $regions {
+        lassign $region fx0 fy0 fx1 fy1
+        set bx0 [expr {max($x, $fx0)}]
+        set bx1 [expr {min($sx0, $fx1)}]
+        if {$fy0 <= $y0 && $fy1 >= $y1 && $bx1 > $bx0} {
+          odb::dbBlockage_create $block $bx0 $y0 $bx1 $y1
+          incr blocked
+        }
+      }
+    }
+    set x [expr {max($x, $sx1)}]
+  }
+}
+utl::info FLW 146 "$blocked stretches of rows lie out of every group's reach and are blocked."
+
 global_connect
 utl::info FLW 142 "$empty grid points hold no cell of the design within their reach and get no group."
 utl::info FLW 141 "Added $group spare groups, $cells cells with $ties ties and $group reset taps."
