@@ -20,7 +20,8 @@
 #   make spare-clock-check        an ungated pix_clk trunk net with a free pin near every spare group
 #   make power-table [POWER_FROM=dir] power at the workload by unit and class, from a sign-off output folder
 #   make views [VIEWS_FROM=dir]   GDS, abstract LEF, netlist, SPEF, Liberty and SDC of the final layout in build/views
-#   make signoff                  the flow to GDS and the views, the full sign-off of both grades and the own checks
+#   make signoff                  both outlines to GDS with their views, the full sign-off of the 2.2:1 layout at both
+#                                 grades and of the 1.5:1 derivative, and the own checks of each
 #   make clean
 #
 # The layout targets and their checks take LEVEL=NAME, the outline described in flow/levels/NAME.mk: kasungu_ate
@@ -43,10 +44,10 @@ $(error no outline description $(LEVEL_FILE) for LEVEL=$(LEVEL))
 endif
 include $(LEVEL_FILE)
 
-# The sign-off configurations name the 2.2:1 outline's build folders
+# make signoff builds and signs off both levels itself, from the default one
 ifneq ($(filter signoff,$(MAKECMDGOALS)),)
 ifneq ($(LEVEL),kasungu_ate)
-$(error make signoff has no sign-off configuration for LEVEL=$(LEVEL))
+$(error make signoff takes no LEVEL: it builds both outlines)
 endif
 endif
 
@@ -247,26 +248,39 @@ power-table:
 # Hand-off views
 -include tools/views.mk
 
-# Sign-off: the whole flow to GDS and the views, the sign-off command on both grades side by side, then the
-# own checks. Every result is kept, and any one failing fails the target. Each run takes several GB of memory.
+# Sign-off: both outlines' flows to GDS and their views, the sign-off command on the 2.2:1 layout at both grades and
+# on the 1.5:1 derivative side by side, then the own checks of each level. Every result is kept, and any one failing
+# fails the target. Each run takes several GB of memory.
 SIGNOFF_CORES ?= 3
+SIGNOFF_OUT_AR15 := build/signoff/kasungu_ate_ar15
 
 # A sign-off run in the background, its log beside its folder: $(call signoff_in_background,CONFIG,OUT)
 signoff_in_background = signoff run $(1) --out $(2) -j $(SIGNOFF_CORES) > $(2).log 2>&1 &
 
 .PHONY: signoff
 signoff: $(FINISH_TARGETS) views
-	@mkdir -p build/signoff; \
+	@$(MAKE) --no-print-directory LEVEL=kasungu_ate_ar15 finish final-pictures views; \
+	derivative=$$?; \
+	mkdir -p build/signoff; \
 	$(call signoff_in_background,signoff/kasungu_ate.toml,$(SIGNOFF_OUT)) \
 	grade_140=$$!; \
 	$(call signoff_in_background,signoff/kasungu_ate_175.toml,$(SIGNOFF_OUT_175)) \
 	grade_175=$$!; \
+	$(call signoff_in_background,signoff/kasungu_ate_ar15.toml,$(SIGNOFF_OUT_AR15)) \
+	ar15=$$!; \
 	wait $$grade_140; \
 	verdict=$$?; \
 	wait $$grade_175; \
 	verdict_175=$$?; \
-	cat $(SIGNOFF_OUT).log $(SIGNOFF_OUT_175).log; \
+	wait $$ar15; \
+	verdict_ar15=$$?; \
+	cat $(SIGNOFF_OUT).log $(SIGNOFF_OUT_175).log $(SIGNOFF_OUT_AR15).log; \
 	$(MAKE) --no-print-directory checks; \
 	checks=$$?; \
-	echo "sign-off command exit $$verdict at 140 MHz and $$verdict_175 at 175 MHz, own checks exit $$checks"; \
-	test $$verdict -eq 0 -a $$verdict_175 -eq 0 -a $$checks -eq 0
+	$(MAKE) --no-print-directory LEVEL=kasungu_ate_ar15 checks; \
+	checks_ar15=$$?; \
+	echo "2.2:1 layout: sign-off command exit $$verdict at 140 MHz and $$verdict_175 at 175 MHz, own checks exit $$checks"; \
+	echo "1.5:1 derivative: layout and views exit $$derivative, sign-off command exit $$verdict_ar15," \
+	  "own checks exit $$checks_ar15"; \
+	test $$verdict -eq 0 -a $$verdict_175 -eq 0 -a $$checks -eq 0 -a $$derivative -eq 0 \
+	  -a $$verdict_ar15 -eq 0 -a $$checks_ar15 -eq 0

@@ -165,6 +165,22 @@ command = "make spare-check SPARE_DEF=build/checks/spares/final.def"
 needs = ["build/flow/final.def"]
 says = "spare-check FAIL"
 
+# Each level's floorplan and spare checks on the other level's bounds: the derivative's aspect window, and its
+# die and grid points
+[[fault]]
+name = "floorplan_on_the_derivative_bounds"
+build = "sed -i 's/^ASPECT_WINDOW = .*/ASPECT_WINDOW = 1.45 1.55/' flow/levels/kasungu_ate.mk"
+command = "make floorplan-check"
+needs = ["build/flow/floorplan.odb"]
+says = "floorplan-check FAIL"
+
+[[fault]]
+name = "spares_on_the_derivative_grid"
+build = "sed -i -e 's/^FROZEN_DIE_UM = .*/FROZEN_DIE_UM = 1767.36 1190.70/' -e 's/^SPARE_GRID_POINTS = .*/SPARE_GRID_POINTS = 55/' flow/levels/kasungu_ate.mk"
+command = "make spare-check"
+needs = ["build/flow/final.def"]
+says = "spare-check FAIL"
+
 # Clock-domain crossings
 [[crossing]]
 scheme = "synchroniser"
@@ -208,7 +224,7 @@ scheme = "qualified"
 from = ["u_readback_responder.rb_hold_data", "u_readback_responder.rb_hold_error"]
 reason = "read-back answer held on the pixel side, copied by the ring side on the synchronized answer toggle"
 
-# Targets of release 1.6 that the command measures
+# Targets of release 1.8 that the command measures
 [[goal]]
 figure = "power_mw"
 max = 58.0

@@ -131,7 +131,7 @@ scheme = "qualified"
 from = ["u_readback_responder.rb_hold_data", "u_readback_responder.rb_hold_error"]
 reason = "read-back answer held on the pixel side, copied by the ring side on the synchronized answer toggle"
 
-# Targets of release 1.6's 175 MHz grade that the command measures
+# Targets of release 1.8's 175 MHz grade that the command measures
 [[goal]]
 figure = "power_mw"
 max = 72.0
