@@ -22,14 +22,22 @@ space := $(empty) $(empty)
 
 .PHONY: checks scan-check xcheck tm2-check target-check
 
+# Checks of the RTL and the netlist run with the 2.2:1 level, checks of a layout with each level
+LAYOUT_CHECKS := scan-check tm2-check target-check clock-check lef-check spare-check spare-clock-check
+ifeq ($(LEVEL),kasungu_ate)
+LEVEL_CHECKS := xcheck bound-check status-clear-check fold-cone-check fit-time mutant-proofs $(LAYOUT_CHECKS)
+else
+LEVEL_CHECKS := $(LAYOUT_CHECKS)
+endif
+
 checks:
 	@failed=""; \
-	for check in scan-check xcheck tm2-check target-check clock-check lef-check bound-check spare-check spare-clock-check fit-time mutant-proofs; do \
+	for check in $(LEVEL_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	$(MAKE) --no-print-directory xcheck XCHECK_NETLIST=$(SCAN_NETLIST) || failed="$$failed xcheck-final"; \
-	if [ -n "$$failed" ]; then echo "checks FAIL:$$failed"; exit 1; fi; \
-	echo "checks PASS: scan-check, xcheck (RTL, synthesis and final netlists), tm2-check, target-check, clock-check, lef-check, bound-check, spare-check, spare-clock-check, fit-time and mutant-proofs"
+	if [ -n "$$failed" ]; then echo "checks FAIL ($(LEVEL)):$$failed"; exit 1; fi; \
+	echo "checks PASS ($(LEVEL)): $(LEVEL_CHECKS) xcheck-final"
 
 # A simulation that exits 0 after its PASS line, as a shell condition: $(call sim_passes,WORK_DIR,TOP,CHECK,FILES..)
 define sim_passes
