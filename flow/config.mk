@@ -66,7 +66,9 @@ export SCAN_BALANCE_PCT = 5
 export SCAN_ENABLE_FANOUT = 8
 
 # Placement
-export PLACE_DENSITY = 0.60
+# A level may set its own density in its outline description
+PLACE_DENSITY ?= 0.60
+export PLACE_DENSITY
 # Timing-driven placement would strip the netlist's buffers (remove_buffers) before placing.
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
@@ -114,7 +116,9 @@ export HOLD_SLACK_MARGIN = 0.1
 # The repair's timing is made to foretell sign-off's (tools/flow_hooks.mk), so setup repair keeps only a little
 # slack in hand. At 5.714 ns the aims of 0.6 and 0.95 ns that served 7.142 ns bought about 2,000 more buffers than
 # 0.15 and 0.2 ns, past the instance ceiling, and left the same paths no faster at sign-off (run record 022).
-export SETUP_SLACK_MARGIN = 0.15
+# A level graded otherwise sets its own aims in its outline description.
+SETUP_SLACK_MARGIN ?= 0.15
+export SETUP_SLACK_MARGIN
 # A weak gate that drives an SRAM input and its antenna diode ended 28% over the SRAM's slew limit after
 # detailed routing, so design repair keeps a fifth of every slew limit in hand.
 export SLEW_MARGIN = 20
@@ -132,7 +136,8 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_ROOT)post_grt.tcl
 # The extraction rules give nominal wires and sign-off reads the slow corner 12% heavier, so limits are repaired
 # with that much in hand. Setup is repaired to 0.2 ns, as after the tree.
 export ECO_ROUNDS = 3
-export ECO_SETUP_MARGIN = 0.2
+ECO_SETUP_MARGIN ?= 0.2
+export ECO_SETUP_MARGIN
 # Hold is repaired to 0.1 ns on the routes: at 0.05 the repair left an SRAM data input at +0.082 ns by its own
 # estimate, which sign-off read as +0.054 ns.
 export ECO_HOLD_MARGIN = 0.1

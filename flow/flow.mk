@@ -71,8 +71,9 @@ $(FLOW_WORK)/floorplan.def: $(FLOW_WORK)/floorplan.sha256
 	$(call flow_check,floorplan,$(FLOW_RESULTS)/2_floorplan.odb)
 	cp $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_WORK)/floorplan.odb
 
+# The regions switch may come from make's command line, so its value is stamped as well as the level file
 $(FLOW_WORK)/place.sha256: $(PLACE_INPUTS) FORCE
-	$(call flow_stamp,'$(PNR_VERSION)' THREADS=$(FLOW_THREADS))
+	$(call flow_stamp,'$(PNR_VERSION)' THREADS=$(FLOW_THREADS) UNIT_REGIONS=$(UNIT_REGIONS))
 
 $(FLOW_WORK)/place.def: $(FLOW_WORK)/place.sha256 $(FLOW_WORK)/floorplan.def
 	rm -f $(FLOW_RESULTS)/3_* $(FLOW_LOGS)/3_*

@@ -1,5 +1,11 @@
 # Placement regions for the threshold lanes and the ring slice
 
+# Off for a trial placement that shows where the units settle by themselves
+if {!$::env(UNIT_REGIONS)} {
+  utl::info FLW 122 "Unit regions are off (UNIT_REGIONS = $::env(UNIT_REGIONS))."
+  return
+}
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -106,13 +112,13 @@ dict set boxes u_lane0_threshold [list [expr {$core_x1 - $side}] $split $core_x1
 # Ring slice under its pins
 # With the lanes at the east edge, the coefficient store followed them, the read-back responder followed the
 # store, and the ring slice followed the responder to about 580 um east of the ring pins. The slice stands against
-# the north edge under the ring group, clear of the SRAM keep-outs to the west.
+# the north edge under the ring group, clear of the SRAM keep-outs to the west and inside the core to the east.
 set keepout_x1 [expr {[tcl::mathfunc::max {*}[lmap blockage [$block getBlockages] {
   [$blockage getBBox] xMax
 }]] / double($dbu)}]
 lassign [pins_box ring_*] pins_x0 pins_y0 pins_x1
 set side [expr {sqrt([dict get $room u_ring_slice])}]
-set x0 [expr {max(($pins_x0 + $pins_x1 - $side) / 2, $keepout_x1)}]
+set x0 [expr {min(max(($pins_x0 + $pins_x1 - $side) / 2, $keepout_x1), $core_x1 - $side)}]
 dict set boxes u_ring_slice [list $x0 [expr {$core_y1 - $side}] [expr {$x0 + $side}] $core_y1]
 
 # Regions and their groups

@@ -176,3 +176,9 @@ max = 0.2
 [[goal]]
 figure = "port_skew_ns"
 max = 0.1
+
+# 32,076 placed instances and the derivative's spare count: its own grid of 55 points at 20 cells and two tap
+# feeders, 32,076 + 55 x 22 = 33,286
+[[goal]]
+figure = "placed_cells"
+max = 33286

@@ -35,6 +35,12 @@ RING_GROUP_X = 1267.20
 # pix_clk over the mean of its sinks (1,449 um in run 010)
 PIX_CLK_X = 1440.00
 
+# Speed grades of the hand-off timing models, MHz
+VIEWS_GRADES = 140 175
+
+# Placement regions of the threshold lanes and the ring slice (flow/unit_regions.tcl), 1 on and 0 off
+UNIT_REGIONS = 1
+
 # Metal4 straps: pitch and offset from the core's west edge, um
 PDN_METAL4_PITCH = 50.0
 PDN_METAL4_OFFSET = 24.0

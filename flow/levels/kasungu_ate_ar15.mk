@@ -5,7 +5,7 @@ LEVEL_BUILD = build/ar15
 # Pin plan that flow/pin_plan.py writes from this file
 PIN_PLAN_CSV = flow/pin_plan_ar15.csv
 # Status line of the pin plan
-PIN_PLAN_NOTE = flag groups, pix_clk and ring group provisional
+PIN_PLAN_NOTE = frozen from the derivative's placement without regions
 # Digests of the frozen abstract, once there is one
 ABSTRACT_DIGESTS = flow/abstract_lef_ar15.sha256
 
@@ -27,13 +27,39 @@ HALO_CHANNEL = 10
 # Halo on its other sides, um
 HALO_OUTER = 20
 
-# Provisional flag group centres: the 2.2:1 ones scaled by the core height, um
-FLAG_LANE0_Y = 326.87
-FLAG_LANE1_Y = 240.39
-# Provisional west end of the ring group: the 2.2:1 one scaled by the east region's width, um
-RING_GROUP_X = 1260.48
-# Provisional pix_clk: the 2.2:1 one scaled by the east region's width, um
-PIX_CLK_X = 1349.28
+# Flag group centres, level with the threshold lanes' registers in the derivative's placement without regions
+# (mean y 266.6 and 135.2 um, the flag registers held at the earlier pins left out), um
+FLAG_LANE0_Y = 266.6
+FLAG_LANE1_Y = 135.2
+# West end of the ring group: the north window's west end, as on the main, with the ring slice's region under it.
+# In that placement the ring registers settled at x = 1,672 um, and a ring group there would put the pixel group,
+# which follows it on the north edge, 566 um east of the pix_clk sinks. The ring paths have 16 ns budgets, while
+# the pix_clk root's place sets the clock tree's insertion and skew, um
+RING_GROUP_X = 1267.20
+# pix_clk. Its sinks' mean in that placement (1,155.7 um) lies west of the north window, which starts at the stacks'
+# keep-out (1,253.23 um), so pix_clk takes the first place east of the ring group that keeps a free position on
+# either side of pix_rst_n, um
+PIX_CLK_X = 1357.44
+
+# Setup aims of the repairs after the tree and on global and detailed routes, taken at the flow's 5.714 ns, ns.
+# Graded at 140 MHz alone, the derivative's target of +0.90 ns reads -0.53 ns at 5.714 ns, since every pix_clk
+# check and crossing bound moves with the period, and the aims keep the main's 0.10 and 0.15 ns above it. With the
+# main's aims the repair after global route added about 1,600 buffers, and the layout ended 468 instances over
+# its ceiling.
+SETUP_SLACK_MARGIN = -0.43
+ECO_SETUP_MARGIN = -0.38
+
+# Speed grades of the hand-off timing models, MHz
+VIEWS_GRADES = 140
+
+# Global placement density. The east region, 504 um wide, takes the fit engine, the coefficient store, both
+# threshold lanes and the ring slice, about 395,000 um2 of cells. At the main's 0.60 a third of the fit engine
+# spread through the centre band and the west column, and global route stopped with 6,937 tracks of overflow in
+# the channels, over lane 1's stack and in the west column. At 0.70 the wire fell 9% and the overflow to 5 tracks.
+PLACE_DENSITY = 0.70
+
+# Placement regions of the threshold lanes and the ring slice (flow/unit_regions.tcl), 1 on and 0 off
+UNIT_REGIONS = 1
 
 # Metal4 straps: pitch and offset from the core's west edge, um
 PDN_METAL4_PITCH = 50.0
