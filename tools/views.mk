@@ -8,13 +8,17 @@ VIEWS_CHECKED ?= $(VIEWS_DIR)
 VIEWS_REPORT ?= $(VIEWS_WORK)/report
 CHECK_PYTHON ?= python3
 VIEWS_RULES := $(PLATFORM_VIEWS)/rcx_patterns.rules
-VIEWS_MODES := func func_175 shift
-# Timing models of the two speed grades: the 140 MHz grade keeps release 1.4's names, the 175 MHz grade's have _175
-VIEWS_GRADES := 140 175
+# Timing models of the level's speed grades (VIEWS_GRADES in its outline description): the 140 MHz grade keeps
+# release 1.4's names, the 175 MHz grade's have _175
+ifeq ($(strip $(VIEWS_GRADES)),)
+$(error $(LEVEL_FILE) gives no VIEWS_GRADES)
+endif
 VIEWS_GRADE_SDC_140 := func
 VIEWS_GRADE_SDC_175 := func_175
 VIEWS_GRADE_NAME_140 :=
 VIEWS_GRADE_NAME_175 := _175
+# Constraints of each grade's functional mode, and of shift
+VIEWS_MODES := $(foreach grade,$(VIEWS_GRADES),$(VIEWS_GRADE_SDC_$(grade))) shift
 VIEWS_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 VIEWS_LIBS_slow_1p08V_125C := $(KIT_LIBS_SLOW)
 VIEWS_LIBS_typ_1p20V_25C := $(KIT_LIBS_TYP)
