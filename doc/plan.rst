@@ -1165,14 +1165,23 @@ Insertion
 
 The flow adds the groups after global placement and the scan stitch, at the
 start of the repair before detailed placement (``flow/spare_cells.tcl``).
-Each group's cells are put in three rows around its grid point, inside the
-point's rectangle, and detailed placement legalizes them. The logic cells,
-ties and taps are held from the repair, and the tie nets kept. The spare
-flops stay free until the clock tree is built, because the tree builder
-stops on a held register. From the stage after the tree on, every spare is
-held in place: the spares have no nets but their ties, so a legalization
-moves them at no cost in wire, and the one after the tree had taken the
-logic of channel groups 180 to 345 µm away from their flops. Spare cells are
+Each group's cells are put on legal sites in three rows around its grid
+point, inside the point's rectangle and clear of the port registers that are
+already held at the pins, and the group is held in place from then on, so
+that detailed placement moves the design's cells around it. Release 1.6 left
+the groups to the legalizer, and on the folded RTL's first layout a group at
+the lane 1 flag pins spread over 64 µm (run record 033). The spares have no
+nets but their ties, so holding them costs no wire. The logic cells, ties
+and taps are also kept from the repair, and the tie nets kept. The spare
+flops are not kept from the repair, because the tree builder stops on a
+register kept so.
+
+A grid point without cells in its reach gets no group, but a later repair can
+still put a buffer there. On the same layout a scan-enable inverter landed
+232 µm from the nearest group in the north-east corner. Every stretch of a
+row that lies beyond 145 µm of all kept grid points is therefore blocked for
+placement once the groups are in, so every later cell stays within reach.
+Spare cells are
 named ``spare_NN_CELL`` with ``NN`` the group, for example ``spare_07_mux``
 or ``spare_07_flop1``, so that a later change and its ``[frozen]`` table
 find them.
