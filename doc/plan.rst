@@ -1046,6 +1046,156 @@ inside, which every layout built anew changes, so the target is the LEF
 without them, and ``make lef-check`` compares that part with release 1.4's
 digest. The chip's antenna check must read the new file.
 
+Derivative on a 1.5:1 outline
+-----------------------------
+
+A second inspection die stacks the chip's four sections in two rows, so
+each instance there gets a slot of about 1.5:1 instead of 2.2:1, with the
+same neighbours on the same edges. The derivative ``kasungu_ate_ar15`` is
+the same block on that slot: the same netlist, clocks, port budgets and
+SRAMs, graded at 140 MHz alone. Only the outline and what the outline sets
+change. Each outline has a description (``flow/levels/NAME.mk``) with its
+frozen core and die, pin positions, strap pitches, spare grid and the
+bounds of its checks, and one set of scripts lays out both
+(``make LEVEL=kasungu_ate_ar15``, built in ``build/ar15``).
+
+Outline
+~~~~~~~
+
+The outline follows the 2.2:1 block's rule, a starting utilization of 53%,
+at an aspect of 1.5 with the long side east-west. The cell area is that of
+the folded RTL's synthesis, with every flop counted at its scan twin's area.
+That netlist is smaller than the one that the 2.2:1 outline was frozen with
+(463,358 against 572,695 µm²), so the 2.2:1 block now starts at 47.9%. Its
+outline stays as frozen.
+
+=============================== ===================== ==============================================
+item                            size                  derivation
+=============================== ===================== ==============================================
+cells (scan flops)              463,358 µm²           synthesis at 8 segments, 24,468 cells
+SRAMs                           615,149 µm²           the eight macros
+core area                       2,034,918 µm²         (cells + SRAMs) / 0.53
+core before rounding            1,747.11 x 1,164.74   aspect 1.5
+                                µm
+core                            1,747.20 x 1,168.02   3,640 sites of 0.48 µm and 309 rows of
+                                µm                    3.78 µm (308 rows fall 0.5 µm short); aspect
+                                                      1.496, 52.8% at the floorplan
+die                             1,767.36 x 1,190.70   core plus the 10 µm margin, rounded up to
+                                µm                    sites and rows
+die area                        2,104,396 µm²         90.7% of the 2,321,200 µm² that the
+                                                      specification allows (the 2.2:1 die)
+centre band                     300.14 µm             core height less two stacks and their 20 µm
+                                                      outer halos
+east region                     504.05 µm             core width less the 80 µm west column and
+                                                      the stacks with their halos
+=============================== ===================== ==============================================
+
+Inside
+~~~~~~
+
+The two 2 x 2 SRAM stacks are the 2.2:1 block's (1,142.78 x 413.94 µm, the
+140 µm channel, halos of 10 and 20 µm), at the same x against the west
+column, lane 0's on the north edge and lane 1's on the south edge. The
+centre band between them is 300 µm high and holds the front end at the
+pixel pins. The east region, 504 µm wide over the whole height, takes the
+fit engine against both channels' mouths (x = 1,253 µm, y = 158 to 278 µm
+and 912 to 1,032 µm, 754 µm apart), the coefficient store, the two threshold
+lanes against the east edge and the ring slice under the north pins. The
+channel and band caps and the unit regions are the 2.2:1 block's.
+
+That region holds about 395,000 µm² of cells. At the 2.2:1 block's
+placement density of 0.60 a third of the fit engine spread through the band
+and into the west column, and its wires to the channels crossed the stacks:
+global route overflowed by 6,937 tracks (run record 034, trial 0). The
+derivative is therefore placed at a density of 0.70, which keeps the fit
+engine in the east region and cut the overflow to a few tracks.
+
+Pins
+~~~~
+
+The pins keep the 2.2:1 block's edges, layers, order and spacing. Their
+positions on this outline come from one global placement without unit
+regions (run record 034), in which the units settled where their own wiring
+took them.
+
+======= ======== ============================ =======================================================
+edge    layer    position (µm)                group and source
+======= ======== ============================ =======================================================
+west    Metal3   y = 658.56 down to 613.20    lane 0 pixels, above the band's centre line
+west    Metal3   y = 577.08 down to 531.72    lane 1 pixels, 81.48 µm below lane 0 as on the 2.2:1
+                                              block
+east    Metal3   y = 282.66 down to 250.74    lane 0 flags, centred on lane 0's cells (y = 266.6 µm)
+east    Metal3   y = 151.20 down to 119.28    lane 1 flags, centred on lane 1's cells (y = 135.2 µm)
+north   Metal4   x = 1,267.20 to 1,349.76     ring group, at the north window's west end
+north   Metal4   x = 1,353.60 to 1,390.08     pixel group, ``pix_clk`` at 1,357.44
+======= ======== ============================ =======================================================
+
+Both threshold lanes settled in the south of the east region, lane 1 in
+the south-east corner and lane 0 above it, so both flag groups are lower
+than on the 2.2:1 block. The ``pix_clk`` sinks averaged x = 1,156 µm, west of
+the north window, which starts at the stacks' keep-out (1,253 µm), and the
+ring registers settled at x = 1,672 µm. The north edge keeps its order, ring
+group first, so both cannot have their places: a ring group over the ring
+registers puts ``pix_clk`` 566 µm east of its sinks, and with it the tree's
+root, which gave 0.244 ns of clock skew against the 0.2 ns limit and a
+largest insertion of 1.758 ns. The ring paths have 16 ns budgets in a 40 ns
+period and the crossings a full ``pix_clk`` period, so the ring group stands
+at the window's west end as on the 2.2:1 block, with the ring slice's region
+under it, and ``pix_clk`` takes the first place after it that keeps a free
+position beside ``pix_rst_n``, 198 µm from its sinks' mean. The plan is
+frozen in ``flow/pin_plan_ar15.csv`` and given to the chip team in the
+integration notes.
+
+Power grid and spares
+~~~~~~~~~~~~~~~~~~~~~
+
+The grid is the 2.2:1 block's design. Its pitches are set by the SRAM
+supply pins and the straps' routing share, neither of which depends on the
+outline (Metal4 50 µm, Metal5 52.92 µm, TopMetal1 100 µm). Metal4 and
+TopMetal1 count from the core's west edge, where both outlines have their
+stacks, so every SRAM meets the same straps (offsets 24 and 20 µm). The
+Metal5 pairs count from the north edge, with the last pair flush with the
+core's top, which gives an offset of (H − 4.88) mod 52.92 µm for a core
+height H: 2.68 µm on the 2.2:1 core and 51.82 µm on the derivative's. The
+rows below the lowest pair reach Metal5 through the Metal4 straps 50 µm
+apart, which drops well under a millivolt.
+
+The spare grid follows section Spare cells, Grid, on the derivative's free
+rectangles:
+
+=============== ==================== =============== =========================== ========
+rectangle       size (µm)            rows            pitch along the row (µm)    groups
+=============== ==================== =============== =========================== ========
+west column     60.16 x 1,168.02     1, upright      229.8                       6
+lane 1 channel  1,182.99 x 120.00    1               170.0                       7
+centre band     1,182.99 x 300.14    2, staggered    186.6                       15
+lane 0 channel  1,182.99 x 120.00    1               170.0                       7
+east region     504.05 x 1,168.02    8, staggered    256.0                       20
+total                                                                            55
+=============== ==================== =============== =========================== ========
+
+The placed-instance ceiling without the spares stays at 32,076, since the
+netlist is the same, and with the spares it is 32,076 + 55 x 22 = 33,286.
+
+Timing
+~~~~~~
+
+The layout flow times both levels at the 175 MHz period, because they share
+the flow's constraints. The derivative's target is +0.90 ns at 140 MHz,
+which reads −0.53 ns at 5.714 ns, since every ``pix_clk`` check and crossing
+bound moves with the period. Its repairs therefore aim at −0.43 ns after the
+tree and −0.38 ns on the routes, 0.10 and 0.15 ns above that target, as the
+2.2:1 block's aims stand above its own. With the 2.2:1 block's aims the
+repair after global route added about 1,600 buffers and the layout ended
+over its instance ceiling. Sign-off times the derivative at 140 MHz with
+the 2.2:1 block's functional and shift constraints.
+
+Each level's floorplan and spare checks take their bounds from the level:
+an aspect of 1.45 to 1.55 and the stacks' east edge at most 0.72 of the core
+width for the derivative (2.0 to 2.6 and 0.6 for the 2.2:1 block), its die
+and its 55 grid points. Each was seen to fail on the other level's values,
+and those runs stand as sign-off faults.
+
 Spare cells
 -----------
 
