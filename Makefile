@@ -225,10 +225,13 @@ define spare_part
   esac
 endef
 
-# A copy of the final DEF under the checks folder is made when named and missing, for a fault to plant a change in
-$(CHECKS_DIR)/spares/final.def: $(FLOW_WORK)/final.def
+# A copy of the final DEF under the checks folder is made when named and missing, for a fault to plant a change in.
+# It has no prerequisite, so that a copy of the project whose flow stamps are missing does not rebuild the layout
+# and copy it over the planted change.
+$(CHECKS_DIR)/spares/final.def:
+	@test -f $(FLOW_WORK)/final.def || { echo "spare-check FAIL: $(FLOW_WORK)/final.def is missing"; exit 1; }
 	mkdir -p $(@D)
-	cp $< $@
+	cp $(FLOW_WORK)/final.def $@
 
 spare-check: $(filter $(CHECKS_DIR)/%,$(SPARE_DEF))
 	$(call spare_part,cells,spare-check)
