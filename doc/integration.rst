@@ -4,27 +4,206 @@ Kasungu-ATE integration notes
 Kasungu-ATE is one flat hardened block in IHP SG13G2, 2241.12 µm wide and
 1035.72 µm high, and the chip places four copies of it. It holds eight SRAMs
 (``RM_IHPSG13_2P_256x16_c2_bm_bist`` and ``RM_IHPSG13_2P_256x32_c2_bm_bist``)
-and 32,535 placed instances, which count every standard cell of the layout
+and 32,450 placed instances, which count every standard cell of the layout
 (ties, antenna diodes, clock and repair buffers and spare cells included) but
 the fill cells and leave the SRAMs out. Of these, 1,100 are spare cells with
 their ties and reset taps and 15 are the buffers that feed the taps, which
-leaves 31,420 for the design itself.
+leaves 31,335 for the design itself.
 Pixels come in from the west on ``pix_clk``, at 140 MHz (7.142 ns) or
 175 MHz (5.714 ns) by speed grade, flags leave to the east eight cycles
 later, and a node of the chip's register ring on ``ring_clk`` (25 MHz) sits
-on the north edge with the clocks, resets and scan ports. These notes give
-the chip team what we hand over and what the block expects from the chip.
+on the north edge with the clocks, resets and scan ports. A derivative of
+the same block for a 1.5:1 slot, 1767.36 µm by 1190.70 µm and graded at
+140 MHz, has a section of its own. These notes give the chip team what we
+hand over and what the block expects from the chip.
 
-Unless a table says otherwise, every figure comes from run 032 (run record
-028), a clean rebuild of the release 1.6 layout that timed it at both grades,
-and from ``make views-report`` on its views under each grade's functional
-constraints. Its release runs, 033 at 140 MHz and 034 at 175 MHz, read the
-same sign-off figures. The power comes from trial h of run record 027, which
-built the same layout (``final.def`` digest 19555f35 in both). The pins are
-those of release 1.1, fixed by a committed plan, which is the pin map below.
-Section Release 1.7 gives release 1.7's figures, from run 036, a clean
-rebuild of both releases, from ``make views-report`` on its ECO views, and
-from the release runs 037 and 038 (run record 030), which read the same.
+Unless a table says otherwise, the figures of the 2.2:1 block come from run
+047 (run record 035), a clean rebuild of release 1.8 that timed it at both
+grades, from its release runs 048 at 140 MHz and 049 at 175 MHz, which read
+the same, and from ``make views-report`` on its views under each grade's
+functional constraints. The pins are those of release 1.1, fixed by a
+committed plan, which is the pin map below. The sections of earlier releases
+give what changed at each.
+
+Release 1.8
+-----------
+
+Release 1.8 carries release 1.7's function in the RTL and lays the block out
+anew, and it adds a derivative of the same block on a 1.5:1 outline (section
+The 1.5:1 derivative). For the chip team these change on the 2.2:1 block:
+
+* The function is release 1.7's: a read-back of ``pixel_status`` (item
+  0x66) clears the bits it returns, an ``rb_index`` write while such a
+  read-back is busy is answered with ``error``, and ``identity`` bits 7:0
+  read 0x02. One fault of release 1.7 is gone: a ring reset during the
+  read-back of another item could clear the status without returning it,
+  since the pixel side compared the eight index bits while the reset
+  cleared them. It now takes one decode bit of the ring side, which a reset
+  can only clear (interface description, section Pixel status). Software
+  needs no change.
+* The outline, the pins and their layers, the supply pins and the port
+  budgets are release 1.7's. The abstract LEF equals release 1.7's but for
+  its ANTENNA statements, which follow the new routes from each pin to the
+  first cells inside (``make lef-check``). The chip's antenna check must
+  read the new file.
+* Every base layer is new: the cells, their places, the clock tree and the
+  spare groups. A metal-only fix to release 1.7's masks does not apply to
+  release 1.8's, and release 1.8 has its own 55 spare groups on the same
+  grid (section Spare cells).
+* The GDS, netlist, SPEF and the timing models of both grades are written
+  anew. The clock reaches the registers later than on release 1.7 (mean
+  1.619 ns at the slow corner on the views, 1.415 ns before), and the
+  chip's tree must balance against the new table (section Clocks). The port
+  slacks move by up to 0.30 ns at the slow corner and stay positive at both
+  grades (section Port budgets).
+* Power at the workload is 53.52 mW at 140 MHz and 65.85 mW at 175 MHz
+  (release 1.7: 53.47 mW and 65.79 mW), with the clock network at 6.79 mW
+  and 8.46 mW (section Power).
+
+Every figure of release 1.8 comes from the clean rebuild of run 047 (run
+record 035), whose release runs 048 and 049 read the same, and from ``make
+views-report`` on its views.
+
+The 1.5:1 derivative
+--------------------
+
+``kasungu_ate_ar15`` is the same block for a die that stacks the four
+sections in two rows, so each instance gets a slot of about 1.5:1 with the
+same neighbours on the same edges. Its RTL, netlist, function, registers,
+clocks, port budgets, constraints and SRAMs are the 2.2:1 block's. It is
+signed off at 140 MHz alone (``signoff/kasungu_ate_ar15.toml``), and its
+views (``make LEVEL=kasungu_ate_ar15 views``, in ``build/ar15/views``) hold
+the 140 MHz timing models and the ``func`` and ``shift`` constraints only.
+Its figures come from the same run 047 and its release run 050.
+
+============================== ======================================= =======================================
+item                           1.5:1 derivative                        2.2:1 block
+============================== ======================================= =======================================
+die                            1,767.36 x 1,190.70 µm (2,104,396 µm²)  2,241.12 x 1,035.72 µm (2,321,173 µm²)
+core                           1,747.20 x 1,168.02 µm                  2,220.96 x 1,013.04 µm
+placed instances               32,393 (31,299 without spares)          32,450 (31,335 without spares)
+spare groups                   55 on a grid of 55 points               55 on a grid of 59 points
+speed grades                   140 MHz                                 140 and 175 MHz
+power at the workload          52.20 mW, clock network 6.69 mW         53.52 mW, clock network 6.79 mW
+setup, func, slow, 140 MHz     +1.523 ns                               +1.711 ns
+hold, fast                     +0.118 ns                               +0.138 ns
+clock skew; port skew          0.192; 0.066 ns                         0.159; 0.095 ns
+============================== ======================================= =======================================
+
+Pins
+~~~~
+
+The pins keep the 2.2:1 block's edges, layers, order, shapes and spacing,
+so the neighbours' routing to them has the same structure. Their positions
+follow the derivative's own placement and are frozen in
+``flow/pin_plan_ar15.csv``, which ``make LEVEL=kasungu_ate_ar15 views-check``
+holds the LEF to.
+
+======= ======== ======================== ===================================================================
+edge    layer    position (µm)            pins in order
+======= ======== ======================== ===================================================================
+west    Metal3   y = 658.56 down to       lane 0: ``pixel0_tvalid``, ``pixel0_tuser``, ``pixel0_tlast``,
+                 613.20                   ``pixel0_tdata[24]`` down to ``pixel0_tdata[0]``
+west    Metal3   y = 577.08 down to       lane 1 in the same order
+                 531.72
+east    Metal3   y = 282.66 down to       lane 0: ``flag0_tvalid``, ``flag0_tuser``, ``flag0_tlast``,
+                 250.74                   ``flag0_tdata[16]`` down to ``flag0_tdata[0]``
+east    Metal3   y = 151.20 down to       lane 1 in the same order
+                 119.28
+north   Metal4   x = 1267.20 to 1349.76   ``ring_in_valid``, ``ring_in_first``, ``ring_in_data[0]`` to ``[15]``,
+                                          ``ring_rst_n``, ``ring_clk``, ``ring_out_valid``, ``ring_out_first``,
+                                          ``ring_out_data[0]`` to ``[15]``, ``scan_in[7]``, ``scan_out[7]``
+north   Metal4   x = 1353.60 to 1390.08   ``pix_rst_n``, ``pix_clk``, ``scan_en``, ``scan_mode``,
+                                          ``scan_in[0]`` to ``[6]``, ``scan_out[0]`` to ``[6]``
+south   none
+======= ======== ======================== ===================================================================
+
+The two pixel lanes stand 81.48 µm apart, as on the 2.2:1 block. The two
+flag lanes stand 131.46 µm apart (75.18 µm there), level with the threshold
+lanes that drive them. On the north edge the pixel group follows the ring
+group at once, where the 2.2:1 block leaves 86 µm between them.
+
+Supply
+~~~~~~
+
+``VDD`` and ``VSS`` are pins on the TopMetal1 straps, which run north to
+south from y = 11.12 µm to 1,179.58 µm, 4 µm wide, a ``VSS`` and a ``VDD``
+strap 4 µm apart in each pair every 100 µm, at the same x as on the 2.2:1
+block.
+
+=========== ================================================= ===========================================
+net         strap x (left edge, µm)                           shapes
+=========== ================================================= ===========================================
+``VSS``     28.08 + 100 k, k = 0 to 17                        18, full height
+``VDD``     36.08 + 100 k, k = 0 to 17, and 517.02            22, as the strap at 517.02 is in four
+                                                              pieces, with gaps at y = 173.9 to 277.5,
+                                                              438.5 to 753.8 and 914.8 to 1,018.4
+=========== ================================================= ===========================================
+
+The chip joins them from TopMetal2 as on the 2.2:1 block, with straps
+between y = 11.12 µm and 1,179.58 µm, and rule TM2.bR applies over the
+block's 1,767 µm width in the same way. The block's own static drop at
+the workload is given with the release runs in the table below.
+
+Power and timing
+~~~~~~~~~~~~~~~~
+
+Power at the workload, at ``typ_1p20V_25C`` in the functional mode, is
+52.20 mW, of which the SRAMs take 25.69 mW, the flops 14.90 mW, the clock
+network 6.69 mW and the logic 4.92 mW. The SRAMs draw the same as on the
+2.2:1 block, and the logic 1.0 mW less.
+
+Clock insertion from ``make LEVEL=kasungu_ate_ar15 views-report``, without
+derating, with the sign-off's ``sg13g2_buf_4`` driving the port:
+
+=================== ========== ======================= ================= ================= =================
+corner              clock      every register (ns)     mean (ns)         SRAM clock pins   port registers
+                                                                         (ns)              (ns)
+=================== ========== ======================= ================= ================= =================
+``slow_1p08V_125C`` pix_clk    1.434 to 1.595          1.503             0.570 to 0.776    1.448 to 1.578
+``slow_1p08V_125C`` ring_clk   0.449 to 0.460          0.455             --                0.451 to 0.460
+``typ_1p20V_25C``   pix_clk    0.888 to 1.004          0.940             0.387 to 0.487    0.895 to 0.985
+``fast_1p32V_m40C`` pix_clk    0.579 to 0.665          0.616             0.254 to 0.321    0.582 to 0.645
+``fast_1p32V_m40C`` ring_clk   0.188 to 0.192          0.190             --                0.188 to 0.192
+=================== ========== ======================= ================= ================= =================
+
+The port budgets are the 2.2:1 block's at 140 MHz, with these slacks, setup
+at the slow corner and hold at the fast corner:
+
+======= ================================== ========== =========== ==========
+edge    ports                              clock      setup       hold
+                                                      slack (ns)  slack (ns)
+======= ================================== ========== =========== ==========
+west    ``pixel0_*``, ``pixel1_*`` (in)    pix_clk    2.412       0.259
+east    ``flag0_*``, ``flag1_*`` (out)     pix_clk    2.953       0.092
+north   ``ring_in_*`` (in)                 ring_clk   23.012      0.138
+north   ``ring_out_*`` (out)               ring_clk   23.000      0.139
+north   ``scan_in[0]`` to ``[6]`` (in)     pix_clk    2.077       0.156
+north   ``scan_in[7]`` (in)                ring_clk   23.141      0.119
+north   ``scan_out[0]`` to ``[6]`` (out)   pix_clk    2.849       0.131
+north   ``scan_out[7]`` (out)              ring_clk   22.918      0.234
+north   ``pix_rst_n`` (in)                 --         6.693       --
+north   ``ring_rst_n`` (in)                --         6.473       --
+======= ================================== ========== =========== ==========
+
+What differs from the 2.2:1 block
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Outline, pin positions, supply strap count and lengths, and the spare
+  groups' places (55 groups, named as on the 2.2:1 block).
+* One speed grade, 140 MHz: the derivative has no 175 MHz timing model, and
+  its ``pix_clk`` must not run faster.
+* The clock's insertion, the port slacks and the power, as the tables give.
+  The views read the flag outputs' hold at 0.092 ns at the fast corner,
+  against 0.112 ns on the 2.2:1 block, so a chip that times them from the
+  views has that much margin on the derivative.
+* The placed-instance count and the cells' places. A metal-only fix must be
+  made for each outline on its own database.
+
+Everything else, the registers, the interface description, the scan ports
+and chain scheme (seven balanced ``pix_clk`` chains and one ``ring_clk``
+chain, stitched by location on each layout), the resets, the test-control
+rules and the known limits, is the 2.2:1 block's.
 
 Release 1.7
 -----------
@@ -413,21 +592,18 @@ chip's base layers are made, a late fix can change only the metal and via
 masks, so the gates and flops that it would need are placed in the block
 already (the specification, section Spare cells). The groups stand on a grid
 over the free standard-cell area, and every cell of the design lies within
-150 µm (Manhattan) of a group's outline, 126.6 µm at most in this layout.
-Every group fits within 48 by 34 µm. Of the grid's 59 points, two on the south
-edge of the east block and two in its north-east corner reach no cell of the
-design and have no group.
+150 µm (Manhattan) of a group's outline, 128.6 µm at most in the release 1.8
+layout. Every group fits within 29 by 12 µm. Of the grid's 59 points, two on
+the south edge of the east block and two in its north-east corner reach no
+cell of the design and have no group, and the rows out of every group's
+reach there hold no cell.
 
-Release 1.7's change (ECO 2) uses 34 of the 770 spare logic cells: 12 in
-group 41 beside the status register, which keeps only its two flops, 8 in
-group 52, 7 in group 49, 3 in group 48 and 2 each in groups 36 and 50. The
-other 49 groups are untouched, and the specification's section ECO 2 lists
-what each used group has left. ``make eco2-spare-check`` checks the used
-spares apart from the others, which must still be tied with open outputs.
+Release 1.8's groups are new, since its base layers are, and none is used.
+Release 1.7's change used 34 spares of release 1.7's own groups, and its
+section ECO 2 in that release's specification lists them.
 
-The picture ``runs/pictures/027_spare_groups.png`` (run record 027) shows
-the groups with their numbers, their 150 µm reach and the reset taps.
-``make spare-picture`` draws it from the final DEF into
+``make spare-picture`` draws the groups with their numbers, their 150 µm
+reach and the reset taps from the final DEF into
 ``build/flow/pictures/spare_groups.png`` and writes the centres beside it
 into ``spare_groups.tsv`` (group, centre x and y in µm, cells). The centres
 by area, numbered from west to east in each row and from south to north in
@@ -436,23 +612,28 @@ the west column:
 =============== ========= ================== =====================================================
 area            groups    y (µm)             x (µm)
 =============== ========= ================== =====================================================
-west column     00 to 04  113.40, 317.52,    40.32 to 46.56
-                          519.75, 721.98,
-                          922.32
-lane 1 channel  05 to 11  219.24 to 223.02   156.00, 324.72, 497.04, 661.92, 832.32, 1001.76,
-                                             1170.00
-centre band     12 to 20  515.97 to 521.64   134.64, 266.64, 399.84, 532.08, 665.28, 793.68,
-                                             926.40, 1055.28, 1188.24
-lane 0 channel  21 to 27  816.48 to 820.26   156.24, 324.48, 495.84, 659.76, 828.24, 1001.04,
-                                             1172.40
-east block      28, 29    37.80              1863.36, 2111.76
-east block      30 to 34  198.45 to 200.34   1265.52, 1496.88, 1745.76, 1993.68, 2219.28
-east block      35 to 38  353.43 to 360.99   1380.96, 1627.92, 1865.04, 2110.08
-east block      39 to 43  517.86 to 523.53   1270.80, 1495.44, 1744.08, 1987.68, 2215.44
-east block      44 to 47  682.29 to 684.18   1385.76, 1621.92, 1868.16, 2106.96
-east block      48 to 51  841.05 to 842.94   1266.96, 1497.84, 1745.28, 1984.08
-east block      52 to 54  1001.70 to 1005.48 1383.84, 1621.92, 1863.12
+west column     00 to 04  115.29, 315.63,    40.32
+                          519.75, 723.87,
+                          924.21
+lane 1 channel  05 to 11  221.13             155.04, 324.00, 492.96, 661.92, 830.88, 999.84,
+                                             1168.80
+centre band     12 to 20  519.75             136.32, 267.84, 398.88, 530.40, 661.92, 793.44,
+                                             924.96, 1056.48, 1187.52
+lane 0 channel  21 to 27  818.37             155.04, 324.00, 492.96, 661.92, 830.88, 999.84,
+                                             1168.80
+east block      28, 29    35.91              1864.80, 2109.12
+east block      30 to 34  198.45 (34:        1267.68, 1498.08, 1742.40, 1986.72, 2216.64
+                          187.11)
+east block      35 to 38  357.21             1375.68, 1620.00, 1864.80, 2109.12
+east block      39 to 43  519.75             1267.68, 1498.08, 1742.40, 1986.72, 2216.64
+east block      44 to 47  682.29             1375.68, 1620.00, 1864.80, 2109.12
+east block      48 to 51  841.05             1267.68, 1498.08, 1742.40, 1986.72
+east block      52 to 54  1003.59            1375.68, 1620.00, 1864.80
 =============== ========= ================== =====================================================
+
+Group 34 stands 11 µm below its row, clear of the lane 1 flag registers that
+are held at their pins. The derivative's 55 groups are listed the same way by
+``make LEVEL=kasungu_ate_ar15 spare-picture``.
 
 Every group has the same 20 cells. Each cell is named ``spare_NN_`` and its
 name in the table, with ``NN`` the group, so the second flop of group 07 is
@@ -479,7 +660,7 @@ cell                 count name                       use
 
 The first ten rows are the 14 spares of a group, 770 in the layout with 110
 flops. With the 275 ties and 55 reset taps the groups hold 1,100 cells and
-take 17,463.6 µm², 3.17% of the standard-cell area. The reset tap is the one
+take 17,463.6 µm², 3.19% of the standard-cell area. The reset tap is the one
 cell of a group whose input is connected. The taps hang on the pixel reset
 network behind the reset multiplexer, fed through 15 buffers of their own
 that the repair built, and their outputs are open. The reset does not toggle
@@ -498,20 +679,27 @@ needs one more register stage takes ``spare_23_flop0``, clocks it through
 ``spare_23_buf`` from a trunk net and resets it from
 ``spare_23_reset_tap``.
 
-Four groups stand at the die's edges in stretches without registers, where
-the tree has no trunk, and have no ungated trunk net with a free pin within
-150 µm. A flop of one of them needs a longer clock wire, as ``make
-spare-clock-check`` on run 032's final DEF measures it:
+Seven groups stand at the die's edges or in the north-east corner, in
+stretches without registers, where the tree has no trunk, and have no
+ungated trunk net with a free pin within 150 µm. A flop of one of them needs
+a longer clock wire, as ``make spare-clock-check`` on the release 1.8 layout
+measures it:
 
 ========== ==================================
 group      distance to the nearest ungated
            trunk net with a free pin (µm)
 ========== ==================================
-28         289.5
-43         226.8
-51         160.4
-54         220.0
+28         255.4
+29         400.3
+34         356.6
+38         199.6
+43         274.6
+51         171.7
+54         221.1
 ========== ==================================
+
+On the derivative two groups are in the same case, 00 at 173.0 µm and 35 at
+178.1 µm.
 
 Every input of a spare is tied and every output is open, so every stuck-at
 fault inside the spares is untestable (redundant) for the chip's ATPG. The
@@ -592,41 +780,32 @@ over the clock pins. Port registers are the registers that take an input or
 drive an output. The tree is the same at both grades, and so are these
 figures.
 
-=================== ========== ======================= ================= ================= ===========
-corner              clock      every register (ns)     mean (ns)         SRAM clock pins   port
-                                                                         (ns)              registers
-                                                                                           (ns)
-=================== ========== ======================= ================= ================= ===========
-``slow_1p08V_125C`` pix_clk    1.335 to 1.493          1.415             0.582 to 0.664    1.335 to
-                                                                                           1.462
-``slow_1p08V_125C`` ring_clk   0.470 to 0.479          0.475             --                0.470 to
-                                                                                           0.475
-``typ_1p20V_25C``   pix_clk    0.834 to 0.942          0.886             0.405 to 0.439    0.834 to
-                                                                                           0.911
-``typ_1p20V_25C``   ring_clk   0.292 to 0.298          0.295             --                0.292 to
-                                                                                           0.296
-``fast_1p32V_m40C`` pix_clk    0.543 to 0.630          0.585             0.274 to 0.316    0.547 to
-                                                                                           0.602
-``fast_1p32V_m40C`` ring_clk   0.194 to 0.198          0.196             --                0.194 to
-                                                                                           0.197
-=================== ========== ======================= ================= ================= ===========
+=================== ========== ======================= ================= ================= =================
+corner              clock      every register (ns)     mean (ns)         SRAM clock pins   port registers
+                                                                         (ns)              (ns)
+=================== ========== ======================= ================= ================= =================
+``slow_1p08V_125C`` pix_clk    1.509 to 1.675          1.619             0.659 to 0.834    1.522 to 1.662
+``slow_1p08V_125C`` ring_clk   0.466 to 0.485          0.478             --                0.472 to 0.483
+``typ_1p20V_25C``   pix_clk    0.935 to 1.042          1.011             0.414 to 0.522    0.941 to 1.036
+``typ_1p20V_25C``   ring_clk   0.290 to 0.301          0.297             --                0.293 to 0.299
+``fast_1p32V_m40C`` pix_clk    0.607 to 0.679          0.657             0.267 to 0.365    0.607 to 0.672
+``fast_1p32V_m40C`` ring_clk   0.193 to 0.199          0.197             --                0.195 to 0.198
+=================== ========== ======================= ================= ================= =================
 
-The skew across the port registers is therefore 0.127 ns, 0.077 ns and
-0.055 ns on ``pix_clk`` at the slow, typical and fast corners, and under
+The skew across the port registers is therefore 0.140 ns, 0.095 ns and
+0.065 ns on ``pix_clk`` at the slow, typical and fast corners, and about
 0.01 ns on ``ring_clk``. The pixel and flag registers stand at their pins, at
 the far west and east edges. A leaf cell whose port register would be
 clocked more than 0.15 ns after the mean is moved up the tree through a tap
-cell. On this layout the latest port register comes 0.05 ns after the mean
-at the slow corner, and the earliest 0.08 ns before it. The chip's tree
-should balance each block's clock port against the registers that talk to it
-with this latency, not with zero. The SRAM
-clock pins are fed ahead of the registers, which does not reach the ports.
+cell. The chip's tree should balance each block's clock port against the
+registers that talk to it with this latency, not with zero. The SRAM clock
+pins are fed ahead of the registers, which does not reach the ports.
 
 The clock report on the sign-off's own extraction reads the same tree a
-little later, 1.372 to 1.532 ns over the registers at the slow corner (mean
-1.451 ns) and 0.581 to 0.670 ns at the fast corner (mean 0.622 ns), on trial
-h of run record 027, which has run 032's layout. The chip should balance
-against the table above, which is measured on the views that it receives.
+little later, 1.557 to 1.717 ns over the registers at the slow corner, on the
+release 1.8 layout. The chip should balance against the table above, which
+is measured on the views that it receives. Release 1.7's tree reached its
+registers in 1.335 to 1.493 ns on its views.
 
 Port budgets
 ------------
@@ -638,7 +817,7 @@ budget is the time that the outside needs after the pin before the next edge.
 The block assumes an ``sg13g2_buf_4`` driving each input and 10 fF on each
 output. The slack is the worst of the port's paths inside the block in the
 functional mode, setup at the slow corner and hold at the fast corner, from
-``make views-report`` on run 032 (run record 028) under each grade's functional
+``make views-report`` on run 047 (run record 035) under each grade's functional
 constraints. Hold does not depend on the period and is the same at both
 grades.
 
@@ -648,27 +827,27 @@ edge    ports                              clock      max (ns)    min (ns) setup
                                                                            140 MHz    175 MHz    (ns)
                                                                            (ns)       (ns)
 ======= ================================== ========== =========== ======== ========== ========== ==========
-west    ``pixel0_*``, ``pixel1_*`` (in)    pix_clk    3.2         0.0      2.684      1.256      0.152
-east    ``flag0_*``, ``flag1_*`` (out)     pix_clk    2.9         0.0      2.905      1.477      0.124
-north   ``ring_in_*`` (in)                 ring_clk   16.0        0.0      23.055     23.055     0.128
-north   ``ring_out_*`` (out)               ring_clk   16.0        0.0      23.017     23.017     0.129
-north   ``scan_in[0]`` to ``[6]`` (in)     pix_clk    3.2         0.0      2.223      0.795      0.153
-north   ``scan_in[7]`` (in)                ring_clk   16.0        0.0      23.070     23.070     0.146
-north   ``scan_out[0]`` to ``[6]`` (out)   pix_clk    2.9         0.0      2.682      1.254      0.199
-north   ``scan_out[7]`` (out)              ring_clk   16.0        0.0      23.003     23.003     0.194
-north   ``pix_rst_n`` (in)                 --         one period  --       6.626      5.198      --
+west    ``pixel0_*``, ``pixel1_*`` (in)    pix_clk    3.2         0.0      2.387      0.959      0.177
+east    ``flag0_*``, ``flag1_*`` (out)     pix_clk    2.9         0.0      3.049      1.621      0.112
+north   ``ring_in_*`` (in)                 ring_clk   16.0        0.0      23.061     23.061     0.139
+north   ``ring_out_*`` (out)               ring_clk   16.0        0.0      23.048     23.048     0.132
+north   ``scan_in[0]`` to ``[6]`` (in)     pix_clk    3.2         0.0      2.035      0.607      0.159
+north   ``scan_in[7]`` (in)                ring_clk   16.0        0.0      23.053     23.053     0.152
+north   ``scan_out[0]`` to ``[6]`` (out)   pix_clk    2.9         0.0      2.647      1.219      0.172
+north   ``scan_out[7]`` (out)              ring_clk   16.0        0.0      22.924     22.924     0.218
+north   ``pix_rst_n`` (in)                 --         one period  --       6.716      5.288      --
                                                       to every
                                                       flop
-north   ``ring_rst_n`` (in)                --         one period  --       6.610      5.182      --
+north   ``ring_rst_n`` (in)                --         one period  --       6.627      5.199      --
                                                       to every
                                                       flop
 ======= ================================== ========== =========== ======== ========== ========== ==========
 
 For example, a pixel launched by a chip register on a ``pix_clk`` edge must
 reach the west pins within 3.2 ns of that edge, counted at the block's mean
-register arrival (1.415 ns after the clock port at the slow corner). The
+register arrival (1.619 ns after the clock port at the slow corner). The
 block's own path from the pin to its register beside the pin then still has
-2.684 ns of slack at that corner at 140 MHz and 1.256 ns at 175 MHz. The
+2.387 ns of slack at that corner at 140 MHz and 0.959 ns at 175 MHz. The
 difference of 1.428 ns is that of the periods, because the budget stays at
 3.2 ns.
 
@@ -676,9 +855,8 @@ The resets are bounded at one functional ``pix_clk`` period from the pin to
 every flop of their domain, with no hold check. The bound is 7.142 ns in
 ``kasungu_ate_func.sdc`` and 5.714 ns in ``kasungu_ate_func_175.sdc``, and
 scan shift keeps 7.142 ns at both grades. The views read the hold of the
-flag outputs at 0.124 ns at the fast corner, under the sign-off's 0.172 ns
-for its worst flag output (``flag1_tdata[0]``) on its own extraction, so a
-chip that times the flag outputs from the views will see the smaller margin.
+flag outputs at 0.112 ns at the fast corner, the smallest port hold margin
+of the block.
 
 ``scan_en`` and ``scan_mode`` come from the chip's tester. The functional
 mode holds both at 0, so the timing models give them no arcs. The shift mode
@@ -822,10 +1000,10 @@ Power
 ================================ ================================== ==================================
 item                             140 MHz grade                      175 MHz grade
 ================================ ================================== ==================================
-total                            53.51 mW (release 1.5: 53.77 mW)   65.87 mW (release 1.5: 66.19 mW)
-internal, switching, leakage     44.87 mW, 8.63 mW, 0.01 mW         55.29 mW, 10.57 mW, 0.01 mW
-SRAMs, flops, clock, logic       25.72 mW, 15.05 mW, 6.68 mW,       31.72 mW, 18.47 mW, 8.32 mW,
-                                 6.07 mW                            7.36 mW
+total                            53.52 mW (release 1.7: 53.47 mW)   65.85 mW (release 1.7: 65.79 mW)
+internal, switching, leakage     44.67 mW, 8.85 mW, 0.01 mW         55.02 mW, 10.82 mW, 0.01 mW
+SRAMs, flops, clock, logic       25.69 mW, 15.12 mW, 6.79 mW,       31.67 mW, 18.54 mW, 8.46 mW,
+                                 5.93 mW                            7.18 mW
 clocks                           ``pix_clk`` 7.142 ns,              ``pix_clk`` 5.714 ns,
                                  ``ring_clk`` 40 ns                 ``ring_clk`` 40 ns
 workload length                  624.1 µs                           506.1 µs
@@ -839,22 +1017,22 @@ glitch power is left out.
 
 The workload takes about the same energy at both grades (33.4 µJ and
 33.3 µJ) and runs in less time at 175 MHz. The total therefore grows by 1.23
-and the units by 1.22 to 1.29, close to the clock ratio of 1.25, while the
+and the units by 1.22 to 1.30, close to the clock ratio of 1.25, while the
 ring slice stays the same on its 25 MHz clock. By unit, from ``make
-power-table`` on trial h of run record 027, which has run 032's layout:
+power-table`` on the release 1.8 layout:
 
 =============================================================================== ========== ==========
 unit                                                                            140 MHz    175 MHz
                                                                                 (mW)       (mW)
 =============================================================================== ========== ==========
-accumulate lanes 0 and 1 with their SRAMs                                       36.69      45.09
-threshold lanes 0 and 1                                                         9.08       11.11
-fit engine                                                                      2.65       3.42
-front end                                                                       2.64       3.25
-clock trunk                                                                     1.54       1.92
+accumulate lanes 0 and 1 with their SRAMs                                       36.89      45.34
+threshold lanes 0 and 1                                                         9.02       11.01
+fit engine                                                                      2.65       3.44
+front end                                                                       2.69       3.32
+clock trunk                                                                     1.34       1.67
 ring slice                                                                      0.34       0.34
-coefficient store, configuration receiver, flag counter, read-back responder    0.30       0.37
-reset control and other logic                                                   0.29       0.35
+coefficient store, configuration receiver, flag counter, read-back responder    0.33       0.41
+reset control and other logic                                                   0.28       0.34
 =============================================================================== ========== ==========
 
 The units in the second-last row are idle almost all the time. The spare
