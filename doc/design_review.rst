@@ -410,7 +410,9 @@ Metal-only ECO of release 1.7
 
 The plan for ECO 2, the clear-on-read pixel status as a metal-only change
 on release 1.6's layout, was reviewed before it was handed over, and the
-fixes went into the plan (J1 to J5).
+fixes went into the plan (J1 to J5). The ECO's make targets and
+configurations named below are release 1.7's (commit 762ce6f); release 1.8
+carries the change in the RTL and left them.
 
 ====  ====================================================  ========  ========================================================  ==============================
 id    failing case                                          severity  fix                                                       covered by
@@ -478,3 +480,117 @@ toggle and capture; a ring reset between capture and answer losing the bits
 as written; scan shift and the first functional capture after it; and the
 identity change touching bits 7:0 only. The reviewer ran no flow, no
 sign-off and no gate-level simulation.
+
+Review of the plan for release 1.8
+----------------------------------
+
+The plan for release 1.8 (ECO 2 folded into the RTL with two fixes, the
+2.2:1 layout redone, and a derivative on a 1.5:1 outline) was reviewed
+before the work by one reviewer who had no part in it, hunting faults in
+ordinary operation, at limits and mode changes, and against the budgets.
+The plan was fixed before the work began.
+
+====  ====================================================  ========  ========================================================  ====================================
+id    failing case                                          severity  fix                                                       covered by
+====  ====================================================  ========  ========================================================  ====================================
+M1    The floorplan check fails outside an aspect of 2.0    high      Each level's outline description gives the floorplan      sign-off faults
+      to 2.6 and when a bank's east edge passes 0.6 of the            check's aspect window (1.45 to 1.55 for the derivative),  floorplan_on_the_derivative_bounds,
+      core width (1,233 µm against 1,108 µm on a 1,837 µm             bank-edge share (0.72), utilization window, the spare     spares_on_the_derivative_grid,
+      core), and it runs at every stage, so the derivative            grid's point count, the ceiling and the die. The spare    floorplan_on_the_main_bounds and
+      stops at its floorplan. The spare grid count, the               grid formula gives the derivative 55 points on its 1,747  spares_on_the_main_grid (run record
+      placed-instance ceiling and the goal built on them              x 1,168 µm core (the review counted 60 on a larger one),  032); placed-instance goals of both
+      are constants.                                                  so its goal is 32,076 + 55 x 22 = 33,286.                 levels
+M2    Copying the locked bench with its pending list        high      The lock was copied without its pending list, as the      signoff lock and every
+      leaves a second list of open items beside                       first commit of the release, and the open rows stay in    configuration's run in CI
+      signoff/pending, and the sign-off refuses to run.               signoff/pending.
+M3    The main's core area on a 1.5:1 outline rounds up to  high      The derivative's outline follows from 53% of the folded   the floorplan check's utilization
+      a die over the locked 2,321,200 µm², and the main's             netlist's cells (flops at their scan twins' area) and     (53.0% at the floorplan) and the
+      outline now starts near 48%, not 53%.                           the SRAMs at 1.5:1, rounded to sites and rows: core       sign-off goal die_area_um2 of the
+                                                                      1,747.20 x 1,168.02 µm, die 2,104,396 µm². The main's     derivative
+                                                                      outline stays as frozen, and the specification states
+                                                                      that it now starts at 47.9%.
+M4    Neither planned RTL change can fail a test on         medium    The term's removal is covered by a k-induction proof      make mutant-proofs
+      release 1.7: dropping the redundant term changes no             that release 1.7's ring slice and the new one give equal  (ring_slice_refusal, its bad variant
+      output, and the glitch through 0x66 needs the index             outputs. The decode flop loads at the edges that load     failing), make status-clear-check
+      bits to clear at different times, which no                      rb_index_held, with no synchronizer, and the pixel side   (CI), the locked bench's ring-reset
+      delay-free simulation shows. A decode flop with a               clears on it alone; make status-clear-check counts the    sweep, make fold-cone-check (run
+      synchronizer of its own would clear the status while            ring_clk registers in the status registers' fan-in and    record 031)
+      item 0x00 is taken.                                             fails on release 1.7's synthesis with eight.
+M5    The pin positions and the unit regions built from     medium    The flow was made per level first and gave the main's     the comparison in run record 032;
+      them come from placements of the 2.2:1 layout, so               pin plan and floorplan DEF byte for byte from the same    the placement without regions and
+      copied pins only show where the pins were put, and              netlist. The derivative was then placed once without      the pin plan in run record 034
+      every edit to the shared scripts restarts the main's            unit regions, its flag groups set from where its lanes
+      layout.                                                         settled and its north groups from its sinks and ring
+                                                                      slice, and its pin plan frozen before both outlines were
+                                                                      laid out from the folded RTL.
+====  ====================================================  ========  ========================================================  ====================================
+
+
+Cases that held: the derivative's name and its include meet the lock rule;
+both 2 x 2 stacks fit one above the other; the east region keeps about 500 µm
+against the floorplan script's 400 µm minimum; the north edge still holds
+both pin groups over the east part; and the locked bench equals release
+1.6's with ECO 2's patch applied and passes on the folded RTL.
+
+The derivative's floorplan derivation and pin plan and the fold's new
+specification and interface text were then read by a reviewer who had no
+part in them, who recomputed the figures from the layouts and logs and ran
+zero-delay simulations of the RTL of their own. The fixes below are in the
+documents; no RTL or layout changed for them.
+
+====  ====================================================  ========  ========================================================  ====================================
+id    failing case                                          severity  fix                                                       covered by
+====  ====================================================  ========  ========================================================  ====================================
+N1    The specification said that a density of 0.70 keeps   medium    The text now says what 0.70 did: the fit engine left the  run record 034 (trials 0 and 1, and
+      the fit engine in the east region, which holds about            west column and the overflow fell to a few tracks, while  the kept layout's placement
+      395,000 µm² of cells. In the derivative's layout 379            a quarter of its registers stay in the band. No region    figures); the derivative's sign-off
+      of the fit engine's 1,432 registers stand in the                was added, since the derivative meets its timing with     slack
+      centre band (62 on the 2.2:1 block), and the cells              +1.52 ns at 140 MHz.
+      east of the keep-out take 339,131 µm².
+N2    The outline table gave 463,358 µm² and 24,468 cells   low       The table names the netlist the outline was frozen from   the floorplan log's FLW-0005 and
+      as the folded RTL's synthesis; the release netlist              (ECO 2's RTL as released, before the decode flop), and    FLW-0006 lines of each level
+      has 462,877 µm² and would derive a core one site                the text gives the release netlist's figure and the kept
+      narrower, which the floorplan already warns of                  core.
+      (FLW-0006).
+N3    pix_clk at 1,357.44 µm was given as 198 µm from its   low       Corrected to 202 µm.                                      recomputed from the placement
+      sinks' mean of 1,155.7 µm; it is 202 µm.                                                                                  without regions (run record 034)
+N4    The derivative's spare grid table gave each rule's    low       The table gives the pitches used (194.7, 169.0, 169.0,    the spare script's FLW-0140 lines;
+      largest pitch (229.8 µm in the west column, 6 x                 169.0 and 252.0 µm) and says that one point gets no       make spare-check of the derivative
+      229.8 µm longer than the column) where the 2.2:1                group.                                                    (54 groups on 55 points)
+      table gives the pitch used.
+N5    Run record 034 was cited before it was committed and  low       The record is committed with its pictures and has its     runs/index.rst
+      had no row in the run table.                                    rows in the run table.
+N6    The clock tree section and the integration notes      low       Corrected to 206, with the chain lengths of the release   the tree stage's sink count; make
+      gave 205 ring_clk registers and a chain 7 of 205;               1.8 layout.                                               scan-check's traced chains
+      the decode flop makes 206.
+N7    After a ring reset, an rb_index write whose header    low       The interface description states the case in Ring         the reviewer's zero-delay simulation
+      arrives in the first cycle in which words are taken             packets and in "Where requests meet"; the host repeats a  of the RTL in both modes; no bench
+      again gets error, because the ring side's view of               refused write. The RTL did not change.                    case, since the bench is locked
+      the pixel side, behind a synchronizer that the ring
+      reset also clears, still reads in reset. The text
+      promised error only while the pixel side is in
+      reset.
+N8    A read-back header taken at the first ring_clk edge   low       The row gives that boundary: such a request ends as a     the reviewer's simulation with the
+      after pix_rst_n falls is accepted, against the row              pixel reset during a pending read-back.                   header at the first and second ring
+      that promised an error for a read-back while the                                                                          edges after the fall; no bench case
+      pixel reset is low.
+N9    The status text said that a read completes if the     low       The exact rule is stated in Pixel status and in the       the reviewer's sweep of the fall
+      pixel reset falls within about one ring_clk cycle               general row for a pixel reset during a pending            time around that edge; the locked
+      after the answer toggle is taken; simulation showed             read-back.                                                bench's reset_pix run covers three
+      the exact rule: the read completes whenever the fall                                                                      points of the round trip
+      comes after the ring edge whose first synchronizer
+      flop takes the toggle.
+====  ====================================================  ========  ========================================================  ====================================
+
+
+Cases that held: the outline arithmetic (core, rows and sites, die area
+against the limit, band and east region, the stacks' east edge at 0.700 of
+the core width); the Metal5 offset rule on both outlines; the spare grid of
+55 and 59 points and the instance goal; every pin on its track, in order,
+inside its window and four tracks from its neighbours, with a free position
+beside each clock and reset; the repair aims against the 140 MHz target; the
+unit regions; the status clear, the decode flop's loads and reset, the
+restart and the single-compare refusal as written, in simulation; and a
+ring reset around a status capture, which captures item 0x00 without a clear
+or clears the bits and loses the answer, as written. The reviewer did not
+read the run records or the testbench, and ran no layout or sign-off.

@@ -82,7 +82,7 @@ item                           1.5:1 derivative                        2.2:1 blo
 die                            1,767.36 x 1,190.70 µm (2,104,396 µm²)  2,241.12 x 1,035.72 µm (2,321,173 µm²)
 core                           1,747.20 x 1,168.02 µm                  2,220.96 x 1,013.04 µm
 placed instances               32,393 (31,299 without spares)          32,450 (31,335 without spares)
-spare groups                   55 on a grid of 55 points               55 on a grid of 59 points
+spare groups                   54 on a grid of 55 points               55 on a grid of 59 points
 speed grades                   140 MHz                                 140 and 175 MHz
 power at the workload          52.20 mW, clock network 6.69 mW         53.52 mW, clock network 6.79 mW
 setup, func, slow, 140 MHz     +1.523 ns                               +1.711 ns
@@ -190,7 +190,8 @@ What differs from the 2.2:1 block
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 * Outline, pin positions, supply strap count and lengths, and the spare
-  groups' places (55 groups, named as on the 2.2:1 block).
+  groups' places (54 groups, as one grid point reaches no cell, named as on
+  the 2.2:1 block).
 * One speed grade, 140 MHz: the derivative has no 175 MHz timing model, and
   its ``pix_clk`` must not run faster.
 * The clock's insertion, the port slacks and the power, as the tables give.
@@ -632,7 +633,7 @@ east block      52 to 54  1003.59            1375.68, 1620.00, 1864.80
 =============== ========= ================== =====================================================
 
 Group 34 stands 11 µm below its row, clear of the lane 1 flag registers that
-are held at their pins. The derivative's 55 groups are listed the same way by
+are held at their pins. The derivative's 54 groups are listed the same way by
 ``make LEVEL=kasungu_ate_ar15 spare-picture``.
 
 Every group has the same 20 cells. Each cell is named ``spare_NN_`` and its
@@ -947,22 +948,23 @@ defaults, never a mix.
 Scan
 ----
 
-Every flop of the design, 4,397 in all, is a scan flop on one of eight
+Every flop of the design, 4,398 in all, is a scan flop on one of eight
 chains. No chain mixes clocks, no chain has a lockup latch and no chain
-inverts. The lengths are those of release 1.5, traced through the final
-netlist of run 032.
+inverts. The lengths are those of release 1.8's 2.2:1 layout, traced through
+the final netlist of run 047. The derivative's chains, stitched by location
+on its own layout, hold 597 to 600 flops and 206 on ``ring_clk``.
 
 ======= ========== =============== ================ ========
 chain   clock      input           output           flops
 ======= ========== =============== ================ ========
 0       pix_clk    ``scan_in[0]``  ``scan_out[0]``  599
-1       pix_clk    ``scan_in[1]``  ``scan_out[1]``  598
-2       pix_clk    ``scan_in[2]``  ``scan_out[2]``  600
+1       pix_clk    ``scan_in[1]``  ``scan_out[1]``  599
+2       pix_clk    ``scan_in[2]``  ``scan_out[2]``  599
 3       pix_clk    ``scan_in[3]``  ``scan_out[3]``  598
 4       pix_clk    ``scan_in[4]``  ``scan_out[4]``  600
-5       pix_clk    ``scan_in[5]``  ``scan_out[5]``  598
-6       pix_clk    ``scan_in[6]``  ``scan_out[6]``  599
-7       ring_clk   ``scan_in[7]``  ``scan_out[7]``  205
+5       pix_clk    ``scan_in[5]``  ``scan_out[5]``  597
+6       pix_clk    ``scan_in[6]``  ``scan_out[6]``  600
+7       ring_clk   ``scan_in[7]``  ``scan_out[7]``  206
 ======= ========== =============== ================ ========
 
 The 110 spare flops (``spare_NN_flop0`` and ``spare_NN_flop1``) are scan

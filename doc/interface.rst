@@ -101,6 +101,14 @@ read-back index write while a read-back of ``pixel_status`` is busy, gets
 While ``ring_rst_n`` is low, and for the two cycles of its synchronizer after
 it rises, no word is taken and ``ring_out_valid`` is low.
 
+The ring side learns that the pixel side runs through a synchronizer that a
+ring reset also clears, one cycle behind the ring side's own release. In the
+first cycle in which words are taken again, the pixel side therefore still
+counts as in reset: a read-back index write whose header arrives in that
+cycle gets ``error`` and sets ``access_error``, and ``pixel_reset_seen``
+stays 0. A header one cycle later is taken. The host repeats a refused
+write.
+
 The ring outputs are defined in every cycle. A word is ``ring_in_valid``,
 ``ring_in_first`` and ``ring_in_data`` together, valid or not. Every word that
 arrives while the slice is out of reset leaves two ``ring_clk`` cycles later,
@@ -245,9 +253,10 @@ during the wait are returned by that read.
 
 ``pix_rst_n`` clears the bits at once, as before. A read-back that the ring
 side still sees as busy when it sees the pixel reset ends with ``ready`` and
-``error`` set and ``rb_data`` 0. If the answer was copied first, which can
-happen when the reset falls within about one ``ring_clk`` cycle after the
-answer toggle is taken, the read completes with the captured bits. Either
+``error`` set and ``rb_data`` 0. If ``pix_rst_n`` falls after the
+``ring_clk`` edge at which the first flop of the ring side's synchronizer
+takes the answer toggle, the answer is copied two ``ring_clk`` edges later
+and the read completes with the captured bits. Either
 way no event is returned twice, and the events that the reset cleared are
 lost. A ring reset during a ``pixel_status`` read-back loses the answer, as
 for every item. A capture before ``ring_rst_n`` falls has cleared the bits
@@ -315,8 +324,15 @@ a frame end while the fit engine is busy        no swap; the next frame accumula
 a ring write of the configuration during a fit  the running fit keeps its sampled values; the next fit uses the new
 a read-back of the next set while the engine    the item is captured in one ``pix_clk`` cycle and is either the old or
 folds                                           the new value; ``fit_sequence`` tells which fit it belongs to
-a read-back while ``pix_rst_n`` is low          the request gets an error response and changes nothing
-a pixel reset during a pending read-back        ``ready`` and ``error`` are set, ``rb_data`` is 0
+a read-back while ``pix_rst_n`` is low          the request gets an error response and changes nothing; a header
+                                                taken at the first ``ring_clk`` edge after the fall is still
+                                                accepted and ends as a pixel reset during a pending read-back
+a pixel reset during a pending read-back        ``ready`` and ``error`` are set, ``rb_data`` is 0; if the fall comes
+                                                after the ``ring_clk`` edge that takes the answer toggle into the
+                                                ring side's synchronizer, the read completes with the item
+an ``rb_index`` write in the first ring cycle   ``error``, ``access_error`` set, ``pixel_reset_seen`` 0; a write one
+in which words are taken after ``ring_rst_n``   cycle later is taken
+rises
 a ring reset during a read-back                 the read-back is lost with the ring registers; ``ready`` is 0
 a next set apply and an engine write            the engine never writes while a set waits to be applied, so the
                                                 apply always copies a complete set

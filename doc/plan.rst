@@ -744,7 +744,7 @@ Clock tree
 ----------
 
 ``pix_clk`` reaches 4,192 registers and 16 SRAM clock pins, and ``ring_clk``
-205 registers. Since release 1.4, 3,766 of the ``pix_clk`` registers sit
+206 registers (205 before release 1.8). Since release 1.4, 3,766 of the ``pix_clk`` registers sit
 behind one of 14 clock gates (section Clocks, resets and crossings). Most of
 the clock power is in the leaf nets and the cells that drive them, because
 the registers of a unit are spread over the core and the tree's wire (about
@@ -854,7 +854,7 @@ by 0.33 ns.
 ``ring_clk``
 ~~~~~~~~~~~~
 
-The ring clock drives the 205 registers of the ring slice under its pin with
+The ring clock drives the 206 registers of the ring slice under its pin with
 the same cells, in three levels: six ``sg13g2_buf_16`` and 29
 ``sg13g2_buf_4`` leaves, with about 3.3 mm of wire. Its crossings into
 ``pix_clk`` are bounded by the constraints without clock latency, so its
@@ -1064,7 +1064,8 @@ Outline
 
 The outline follows the 2.2:1 block's rule, a starting utilization of 53%,
 at an aspect of 1.5 with the long side east-west. The cell area is that of
-the folded RTL's synthesis, with every flop counted at its scan twin's area.
+the synthesis of ECO 2's RTL as released, before the decode flop of section
+Status, with every flop counted at its scan twin's area.
 That netlist is smaller than the one that the 2.2:1 outline was frozen with
 (463,358 against 572,695 µm²), so the 2.2:1 block now starts at 47.9%. Its
 outline stays as frozen.
@@ -1103,12 +1104,18 @@ and 912 to 1,032 µm, 754 µm apart), the coefficient store, the two threshold
 lanes against the east edge and the ring slice under the north pins. The
 channel and band caps and the unit regions are the 2.2:1 block's.
 
-That region holds about 395,000 µm² of cells. At the 2.2:1 block's
-placement density of 0.60 a third of the fit engine spread through the band
-and into the west column, and its wires to the channels crossed the stacks:
-global route overflowed by 6,937 tracks (run record 034, trial 0). The
-derivative is therefore placed at a density of 0.70, which keeps the fit
-engine in the east region and cut the overflow to a few tracks.
+At the 2.2:1 block's placement density of 0.60 a third of the fit engine
+spread through the band and into the west column, and its wires to the
+channels crossed the stacks: global route overflowed by 6,937 tracks (run
+record 034, trial 0). The derivative is therefore placed at a density of
+0.70, which took the fit engine out of the west column and cut the overflow
+to a few tracks. About a quarter of the fit engine's registers still stand in
+the centre band (379 of 1,432 in the final layout, against 62 on the 2.2:1
+block), and the cells east of the keep-out take 339,131 µm².
+
+The release netlist, with the decode flop, has 462,877 µm² of cells and
+would derive a core one site narrower (1,746.72 µm). The floorplan keeps the
+frozen core and says so in a warning (FLW-0006), as on the 2.2:1 block.
 
 Pins
 ~~~~
@@ -1142,7 +1149,7 @@ largest insertion of 1.758 ns. The ring paths have 16 ns budgets in a 40 ns
 period and the crossings a full ``pix_clk`` period, so the ring group stands
 at the window's west end as on the 2.2:1 block, with the ring slice's region
 under it, and ``pix_clk`` takes the first place after it that keeps a free
-position beside ``pix_rst_n``, 198 µm from its sinks' mean. The plan is
+position beside ``pix_rst_n``, 202 µm from its sinks' mean. The plan is
 frozen in ``flow/pin_plan_ar15.csv`` and given to the chip team in the
 integration notes.
 
@@ -1164,18 +1171,20 @@ The spare grid follows section Spare cells, Grid, on the derivative's free
 rectangles:
 
 =============== ==================== =============== =========================== ========
-rectangle       size (µm)            rows            pitch along the row (µm)    groups
+rectangle       size (µm)            rows            pitch along the row (µm)    points
 =============== ==================== =============== =========================== ========
-west column     60.16 x 1,168.02     1, upright      229.8                       6
-lane 1 channel  1,182.99 x 120.00    1               170.0                       7
-centre band     1,182.99 x 300.14    2, staggered    186.6                       15
-lane 0 channel  1,182.99 x 120.00    1               170.0                       7
-east region     504.05 x 1,168.02    8, staggered    256.0                       20
+west column     60.16 x 1,168.02     1, upright      194.7                       6
+lane 1 channel  1,182.99 x 120.00    1               169.0                       7
+centre band     1,182.99 x 300.14    2, staggered    169.0                       15
+lane 0 channel  1,182.99 x 120.00    1               169.0                       7
+east region     504.05 x 1,168.02    8, staggered    252.0                       20
 total                                                                            55
 =============== ==================== =============== =========================== ========
 
-The placed-instance ceiling without the spares stays at 32,076, since the
-netlist is the same, and with the spares it is 32,076 + 55 x 22 = 33,286.
+One point of the east region reaches no cell of the design in the layout and
+gets no group, so the derivative has 54 groups. The placed-instance ceiling
+without the spares stays at 32,076, since the netlist is the same, and with
+the spares it is 32,076 + 55 x 22 = 33,286.
 
 Timing
 ~~~~~~

@@ -118,7 +118,7 @@ skew 0.117 ns. Trial 6 moved only where no register near it shifts by more
 than 0.03 ns, and no leaf qualified. The tree script stayed as it was.
 
 Trial 7, the pin plan with the ring group at the window's west end and
-``pix_clk`` at 1,357.44 µm, 198 µm from its sinks' mean instead of 566 µm
+``pix_clk`` at 1,357.44 µm, 202 µm from its sinks' mean instead of 566 µm
 (run 045). The root now stands west of the east region, and the trunk to the
 band no longer crosses lane 0's stack: skew 0.192 ns, port skew 0.066 ns,
 and the register insertion fell by 0.09 ns. This is the kept layout.
@@ -156,7 +156,7 @@ Open
   2.2:1 block. The trials above are the attempts: the leaf moves of trials 4
   to 6 and the root's place in trial 7. The gated branches set the depth of
   the tree, as on the 2.2:1 block.
-* Spare clock reach: 53 of 55 groups have an ungated trunk net with a free
+* Spare clock reach: 52 of its 54 groups have an ungated trunk net with a free
   pin within 150 µm; ``spare_00`` (173.0 µm) and ``spare_35`` (178.1 µm) do
   not. This target is open on the 2.2:1 block too.
 * The whole sign-off of the kept layout, DRC and LVS included, is in run
