@@ -142,8 +142,10 @@ net         strap x (left edge, µm)                           shapes
 
 The chip joins them from TopMetal2 as on the 2.2:1 block, with straps
 between y = 11.12 µm and 1,179.58 µm, and rule TM2.bR applies over the
-block's 1,767 µm width in the same way. The block's own static drop at
-the workload is given with the release runs in the table below.
+block's 1,767 µm width in the same way. The block's own static drop at the
+workload (52.20 mW at 140 MHz, about 44 mA) is 1.72 mV (0.143%) on ``VDD``
+and 1.76 mV (0.147%) on ``VSS`` (run 047), which leaves 34.3 and 34.2 mV of
+the 36 mV share to the chip's grid.
 
 Power and timing
 ~~~~~~~~~~~~~~~~
@@ -741,21 +743,21 @@ each crossing.
 
 The supply share is 3% of 1.2 V per rail, 36 mV, from the chip's supply pads
 to every cell. The table gives the block's own static drop at the workload
-(section Power) at both grades, as run 032 analysed it, and what remains for
+(section Power) at both grades, as run 047 analysed it, and what remains for
 the chip at 175 MHz, the grade with the larger current.
 
 ======== ========================= ========================= ============================
 rail     block's own drop,         block's own drop,         left for the chip's grid,
          140 MHz                   175 MHz                   175 MHz
 ======== ========================= ========================= ============================
-``VDD``  1.56 mV (0.130%)          1.90 mV (0.158%)          34.1 mV (2.84%)
-``VSS``  1.69 mV (0.141%)          2.07 mV (0.173%)          33.9 mV (2.83%)
+``VDD``  1.61 mV (0.134%)          1.99 mV (0.166%)          34.0 mV (2.83%)
+``VSS``  1.54 mV (0.129%)          1.90 mV (0.159%)          34.1 mV (2.84%)
 ======== ========================= ========================= ============================
 
 The block's figure holds every TopMetal1 pin shape at the ideal supply, so
 the chip's share covers its pads, its grid, the TopVia2 arrays and the
 TopMetal1 straps between two crossings. Each copy draws about 55 mA at
-175 MHz (65.87 mW at 1.2 V) and 45 mA at 140 MHz (53.51 mW). With the
+175 MHz (65.85 mW at 1.2 V) and 45 mA at 140 MHz (53.52 mW). With the
 example straps above, 10 pairs over a block, each strap carries 5.5 mA at
 175 MHz. Fed at both block edges, a strap of 0.0145 Ω/square drops
 5.5 mA x 0.0145 Ω x 2241 / 15 / 8 = 1.5 mV at its middle, and 6.0 mV when it

@@ -85,8 +85,8 @@ on releases 1.5 to 1.7 (``signoff/pending``, ``clock_insertion``).
 Before and after
 ----------------
 
-Sign-off figures of trial d at both grades (runs 041 and 042 in the
-index), against release 1.7's release runs:
+Sign-off figures of trial d at both grades (run 042 in the index),
+against release 1.7's release runs:
 
 ============================================ ==================== ====================
 figure                                       release 1.7          release 1.8 layout

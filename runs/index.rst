@@ -54,6 +54,23 @@ run   commit    stage reached            instances    WNS (ns)  TNS (ns)  hold (
                 PASS
 038   762ce6f   ECO release 175 MHz,     32,535       +0.167    0         +0.128    0        0     2,249,921      `030 <030_release.rst>`_
                 PASS
+039   0b8c884   CI, fold RTL, 15 of 15   --           --        --        --        --       --    --             `031 <031_fold.rst>`_
+040   e251114   2.2:1 trial a, routed    31,914       +0.073    0         +0.138    0        --    2,249,921      `033 <033_main_layout.rst>`_
+041   cf8f1ea   2.2:1 trial b, spares    33,076       +0.239    0         +0.137    0        --    2,249,921      `033 <033_main_layout.rst>`_
+                FAIL
+042   9b2a644   2.2:1 trial d, kept      32,450       +0.283    0         +0.138    0        --    2,249,921      `033 <033_main_layout.rst>`_
+043   cf8f1ea   1.5:1 placement, no      --           --        --        --        --       --    2,040,764      `034 <034_derivative.rst>`_
+                regions
+044   cf8f1ea   1.5:1 trial 0, global    --           --        --        --        6,937    --    2,040,764      `034 <034_derivative.rst>`_
+                route stopped
+045   703e079   1.5:1 trial 7, kept      32,393       +1.523    0         +0.118    8        --    2,040,764      `034 <034_derivative.rst>`_
+046   f2840c5   records of 3             32,450       +0.283    0         +0.118    0        --    2,249,921      `035 <035_release.rst>`_
+                configurations
+047   f2840c5   sign-off PASS x3, own    32,450       +0.283    0         +0.118    0        0     2,249,921      `035 <035_release.rst>`_
+                FAIL
+048   f2840c5   release 140 MHz, PASS    32,450       +1.711    0         +0.138    0        0     2,249,921      `035 <035_release.rst>`_
+049   f2840c5   release 175 MHz, PASS    32,450       +0.283    0         +0.138    0        0     2,249,921      `035 <035_release.rst>`_
+050   f2840c5   release 1.5:1, PASS      32,393       +1.523    0         +0.118    0        0     2,040,764      `035 <035_release.rst>`_
 ===== ========= ======================== ============ ========= ========= ========= ======== ===== ============== ================================
 
 Instances are the standard cells of the layout, ties, antenna diodes and
@@ -71,6 +88,11 @@ run 036 also ran release 1.6's; run 035's DRC count comes from a run of the same
 its layout. Runs 001 and 002 give the target check's count
 at global placement, which then included the SRAMs, and run 003 the layout
 flow's own count after global route.
+
+Runs 043 and 044 ran in the derivative's working build on commit cf8f1ea
+with the level settings that commit 703e079 then took in. Row 047 gives the
+2.2:1 layout's figures, the worst slack over its two grades, and the worst
+hold of the three configurations; the derivative's are in row 050.
 
 Pictures are made from the DEF of each run by ``scripts/layout_picture.tcl``
 (``make final-pictures``) and kept in ``runs/pictures/``. Global placement slack is not listed, because the nets are not yet buffered

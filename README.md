@@ -8,9 +8,14 @@ cycle, compared with its segment's threshold `a + b·g`. After every 32-line
 frame a fit engine fits mean square against gray level by weighted least
 squares, with up to four rejection passes, and the new thresholds apply two
 frames later. The block is hardened flat in IHP SG13G2 (slow corner 1.08 V,
-125 C) with eight two-port SRAMs and is placed four times on the chip.
+125 C) with eight two-port SRAMs and is placed four times on the chip. It
+comes on two outlines: the 2.2:1 block of every release, and since release
+1.8 a derivative on a 1.5:1 outline for a die that stacks the sections in
+two rows.
 
-![routed layout of release 1.7: the eight SRAMs in two stacks in the west half, the logic in the channels, the centre band and the east half, the spare groups as grey boxes, and the wiring of ECO 2 between the ring slice, the read-back logic and the status register, with its used spares in red](runs/pictures/029_eco2_small.png)
+![routed layout of release 1.8 on the 2.2:1 outline: the eight SRAMs in two stacks in the west half, the accumulate logic in the channels, the front end in the centre band, and the fit engine, coefficient store, threshold lanes and ring slice in the east half](runs/pictures/033_layout_small.png)
+
+![routed layout of the 1.5:1 derivative: the same stacks one above the other against the west column, a 300 µm centre band, and the east region of 504 µm](runs/pictures/034_derivative.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers
 are in [doc/interface.rst](doc/interface.rst), the review of the plan is
@@ -19,58 +24,55 @@ team are [doc/integration.rst](doc/integration.rst).
 
 ## Targets and results
 
-Release 1.7 is release 1.6's layout with one functional change made on the
-metal and via masks alone: a read-back of the pixel status item clears the
-bits that it returns (ECO 2). It is signed off by the command in the two
-speed grades, `pix_clk` at 140 MHz (`signoff/kasungu_ate_eco2.toml`) and
-at 175 MHz (`signoff/kasungu_ate_eco2_175.toml`), with release 1.6's
-outline, pins, port budgets and cells. Figures come from the release runs
-of release 1.7 on a clean clone of commit 762ce6f: `signoff run
-signoff/kasungu_ate_eco2.toml --release` (run 037) and `signoff run
-signoff/kasungu_ate_eco2_175.toml --release` (run 038), recorded in
-[runs/030_release.rst](runs/030_release.rst) with the `make signoff` of the
-same clone (run 036), and in [runs/signoff.csv](runs/signoff.csv), unless
+Release 1.8 is commit f2840c5. It carries release 1.7's clear-on-read pixel
+status in the RTL, lays the 2.2:1 block out anew, and adds the 1.5:1
+derivative. The sign-off command signs off three configurations: the 2.2:1
+layout at 140 MHz (`signoff/kasungu_ate.toml`) and at 175 MHz
+(`signoff/kasungu_ate_175.toml`), and the derivative at 140 MHz
+(`signoff/kasungu_ate_ar15.toml`). Figures come from the release runs on a
+clean clone of commit f2840c5, `signoff run ... --release` of each
+configuration (runs 048, 049 and 050), recorded in
+[runs/035_release.rst](runs/035_release.rst) with the `make signoff` of the
+same clone (run 047), and in [runs/signoff.csv](runs/signoff.csv), unless
 the source column says otherwise.
 
-| target | specification | 140 MHz grade | 175 MHz grade | source |
+| target | specification | 2.2:1, 140 MHz | 2.2:1, 175 MHz | 1.5:1, 140 MHz | source |
+|---|---|---|---|---|---|
+| clock at slow_1p08V_125C | 140 MHz (7.142 ns); 175 MHz (5.714 ns) | setup +1.711 ns (func), +2.970 ns (shift, test controls free) | setup +0.283 ns (func), +2.970 ns (shift) | setup +1.523 ns (func), +2.482 ns (shift) | sign-off, extracted, 5% OCV |
+| hold | no violation at any corner | +0.138 ns (fast corner) | +0.138 ns | +0.118 ns | sign-off |
+| throughput | 2 pixels a cycle | 2.0 (`bench_pixels_per_cycle`) | 2.0 | 2.0 | bench, workload run |
+| fit time | at most 9,000 cycles | 3,037 in the sustained run; worst case 3,912 at 8 segments, 5,856 at 12, 7,800 at 16 | 3,110 in the sustained run; the same worst case | 3,037; the same worst case | bench; `make fit-time` (run 047) |
+| pixel to flag latency | fixed, at most 8 cycles | exactly 8 for every beat | the same | the same | bench, `make target-check` |
+| directed one-bin moments | bit-exact | count 32,768 and sum 8,556,412,928 exact | the same | the same | bench, `one_bin` run |
+| size | about 30,000 placed instances | 32,450 placed instances, of them 31,335 of the design (+4.5%) and 1,115 spares, reset taps and tap feeders; 24,444 cells in synthesis | one layout | 32,393, of them 31,299 of the design | sign-off, `make spare-check` |
+| SEGMENTS | 8 to 16, nearest the size | 8 | 8 | 8 | run 001 |
+| outline | 53% at about 2.2:1, fixed at RTL freeze; the derivative about 1.5:1, its die at most the 2.2:1 die | core 2,220.96 x 1,013.04 µm, die 2,241.12 x 1,035.72 µm, as frozen | one layout | core 1,747.20 x 1,168.02 µm, die 1,767.36 x 1,190.70 µm (2,104,396 µm² of at most 2,321,200) | floorplan check, sign-off goal |
+| pins | west pixels, east flags, north ring, scan and clocks | all 154 where the pin plan of release 1.1 puts them | one layout | all 154 where the derivative's frozen plan puts them | floorplan check, `make views-check` |
+| port skew | at most 0.5 ns on pix_clk | 0.095 ns (slow corner) | 0.095 ns | 0.066 ns | sign-off |
+| SRAMs | eight two-port | 4 x 256x16, 4 x 256x32, in two 2 x 2 stacks | one layout | the same stacks | layout |
+| routing layers | Metal1 to Metal5, grid on Metal5 and TopMetal1 | no signal above Metal5, nothing on TopMetal2 | one layout | the same | sign-off routing, `make tm2-check` |
+| static IR drop | at most 3% per rail | 0.13% at 53.5 mW | 0.17% at 65.9 mW | 0.15% at 52.2 mW | sign-off |
+| DRC, LVS | clean, no waiver | 0 markers with all 862 rules of the kit (run 047), LVS clean | the same layout | 0 markers with all 862 rules (run 047), LVS clean | sign-off; the release runs (over 10,000 cells) ran 590 rules, 0 markers |
+| scan | full scan, seven balanced pix_clk chains and one ring_clk chain | 597 to 600 flops and 206 on ring_clk; every chain shifts | one netlist | 597 to 600 and 206; every chain shifts | `make scan-check` on each final netlist |
+| coverage | 90% of lines and branches | 99.8% lines, 98.4% branches | the same bench | the same bench | sign-off |
+| mutants | 26 of 30 all, 14 of 20 control | 30 of 30, 14 of 20 control; the six survivors proved unable to change an output | the same | the same | sign-off, `make mutant-proofs` |
+
+Release 1.8's own targets, as sign-off goals of each configuration where the
+command measures the figure and own checks where it does not:
+
+| release 1.8 target | release 1.7 (runs 037, 038) | 2.2:1 layout (runs 048, 049) | 1.5:1 derivative (run 050) | source |
 |---|---|---|---|---|
-| clock at slow_1p08V_125C | 140 MHz (7.142 ns); 175 MHz (5.714 ns) | setup +1.595 ns (func), +2.880 ns (shift, test controls free) | setup +0.167 ns (func), +2.880 ns (shift) | sign-off, extracted, 5% OCV |
-| hold | no violation at any corner | +0.128 ns (fast corner) | +0.128 ns | sign-off |
-| throughput | 2 pixels a cycle | 2.0 (`bench_pixels_per_cycle`) | 2.0 | bench, workload run |
-| fit time | at most 9,000 cycles | 3,037 in the sustained run; worst case 3,912 at 8 segments, 5,856 at 12, 7,800 at 16 | 3,110 in the sustained run; the same worst case in cycles | bench; `make eco2-fit-time` (run 036) |
-| pixel to flag latency | fixed, at most 8 cycles | exactly 8 for every beat | the same | bench and `make eco2-target-check` |
-| directed one-bin moments | bit-exact | count 32,768 and sum 8,556,412,928 exact | the same | bench, `one_bin` run |
-| size | about 30,000 placed instances | 32,535 placed instances, release 1.6's, of them 31,420 of the design (+4.7%) and 1,115 spares, reset taps and tap feeders; 24,468 cells in the patched RTL's synthesis | one layout | sign-off, `make eco2-spare-check` |
-| SEGMENTS | 8 to 16, nearest the size | 8 | 8 | run 001 |
-| outline | 53% at about 2.2:1, fixed at RTL freeze | core 2,220.96 x 1,013.04 µm, die 2,241.12 x 1,035.72 µm, release 1.6's | one layout | sign-off frozen check |
-| pins | west pixels, east flags, north ring, scan and clocks | all 154 where the committed pin plan puts them, release 1.6's shapes | one layout | sign-off frozen check, `make eco2-views-check` |
-| port skew | at most 0.5 ns on pix_clk | 0.078 ns (slow corner) | 0.078 ns | sign-off |
-| SRAMs | eight two-port | 4 x 256x16, 4 x 256x32, in two 2 x 2 stacks | one layout | layout |
-| routing layers | Metal1 to Metal5, grid on Metal5 and TopMetal1 | no signal above Metal5, nothing on TopMetal2 | one layout | sign-off routing, `make eco2-tm2-check` |
-| static IR drop | at most 3% per rail | 0.14% at 53.5 mW | 0.17% at 65.8 mW | sign-off |
-| DRC, LVS | clean, no waiver | 0 markers with all 862 rules of the kit (run 036), LVS clean | the same layout, 0 markers with all 862 rules, LVS clean | sign-off; the release runs (over 10,000 cells) leave out the kit's extra rules |
-| scan | full scan, seven balanced pix_clk chains and one ring_clk chain | release 1.6's chains, 598 to 600 flops and 205 on ring_clk; every chain shifts | one netlist | `make eco2-scan-check` on the final netlist |
-| coverage | 90% of lines and branches | 99.8% lines, 98.4% branches | the same bench | sign-off |
-| mutants | 26 of 30 all, 14 of 20 control | 30 of 30, 14 of 20 control; the six survivors proved unable to change an output | the same | sign-off, `make mutant-proofs` |
-
-Release 1.7's own targets, as sign-off goals of each ECO configuration where
-the command measures the figure and own checks where it does not:
-
-| release 1.7 target | release 1.6 (runs 033, 034) | release 1.7 (runs 037, 038) | source |
-|---|---|---|---|
-| setup at slow, func, 175 MHz at least +0.05 ns; 140 MHz at least +0.90 ns | +0.168; +1.596 ns | +0.167; +1.595 ns | sign-off goals |
-| setup at slow, shift, at least +2.0 ns; hold at fast, both modes and grades, at least +0.10 ns | +2.880; +0.127 ns | +2.880; +0.128 ns | sign-off goals |
-| power at the workload at 175 MHz at most 72.0 mW, clock network 8.8 mW | 65.87; 8.32 mW | 65.79; 8.32 mW | sign-off goals, 175 MHz |
-| power at the workload at 140 MHz at most 58.0 mW, clock network 7.0 mW | 53.51; 6.68 mW | 53.47; 6.68 mW | sign-off goals, 140 MHz |
-| sign-off clock skew at most 0.2 ns, port skew at most 0.1 ns | 0.159; 0.078 ns | 0.159; 0.078 ns | sign-off goals, both |
-| static IR drop at most 3% a rail | 0.14%; 0.17% | 0.14%; 0.17% | sign-off limit |
-| cells added, removed, moved, resized: none; placed instances 32,535 | | 0, 0, 0, 0; 32,535 | sign-off frozen check and goals |
-| wiring of nets outside the ECO unchanged | | 32,136 nets unchanged, only the 80 changed nets differ | `make eco2-wiring-check` |
-| abstract LEF byte-equal to release 1.6's, ANTENNA statements included | | equal | `make eco2-lef-check` |
-| coverage at least 90%; mutants at least as release 1.6, survivors tested | 99.3/97.9%; 30/30, 14/20 | 99.8/98.4%; 30/30, 14/20, each survivor with a formal check | sign-off goals, `make mutant-proofs` |
-| spare groups as in release 1.6, the used spares listed apart | | 34 used in 6 groups, the other 736 tied with open outputs | `make eco2-spare-check` |
-| largest pix_clk register insertion at slow at most 1.5 ns (release 1.4's target) | 1.532 ns | **1.532 ns, not met** | `make eco2-clock-check`, `signoff/pending` |
-| an ungated pix_clk trunk net with a free pin within 150 µm of every group | 51 of 55 groups | **51 of 55 groups, not met** | `make eco2-spare-clock-check`, `signoff/pending` |
+| setup at slow, func: 175 MHz at least +0.05 ns; 140 MHz at least +0.90 ns | +0.167; +1.595 ns | +0.283; +1.711 ns | 140 MHz: +1.523 ns | sign-off goals |
+| setup at slow, shift, at least +2.0 ns; hold at fast, both modes, at least +0.10 ns | +2.880; +0.128 ns | +2.970; +0.138 ns | +2.482; +0.118 ns | sign-off goals |
+| power at the workload, 175 MHz, at most 72.0 mW, clock network 8.8 mW | 65.79; 8.32 mW | 65.85; 8.46 mW | | sign-off goals |
+| power at the workload, 140 MHz, at most 58.0 mW, clock network 7.0 mW | 53.47; 6.68 mW | 53.52; 6.79 mW | 52.20; 6.69 mW | sign-off goals |
+| sign-off clock skew at most 0.2 ns; port skew at most 0.1 ns | 0.159; 0.078 ns | 0.159; 0.095 ns | 0.192; 0.066 ns | sign-off goals |
+| largest pix_clk register insertion at slow at most 1.5 ns | 1.532 ns, not met | **1.717 ns, not met** | **1.668 ns, not met** | `make clock-check`, `signoff/pending` |
+| spare groups on the specification's grid; a trunk net with a free pin within 150 µm of every group | 55; 51 of 55, not met | 55 on 59 points; **48 of 55, not met** | 54 on 55 points; **52 of 54, not met** | `make spare-check`, `make spare-clock-check`, `signoff/pending` |
+| static IR drop at most 3% per rail | 0.14%; 0.17% | 0.13%; 0.17% | 0.15% | sign-off limit |
+| outline and pins unchanged, LEF equal to release 1.7's but for ANTENNA statements; the derivative's own frozen pin plan | | equal | its own frozen plan and abstract | `make lef-check`, `make views-check` |
+| placed instances under the grid's ceiling | 32,535 of 33,374 | 32,450 of 33,374 | 32,393 of 33,286 | sign-off goals |
+| coverage at least 90%; mutants at least as release 1.7 | 99.8/98.4%; 30/30, 14/20 | 99.8/98.4%; 30/30, 14/20 | the same bench | sign-off |
 
 Instances are the standard cells of the layout, ties, antenna diodes and
 clock and repair buffers included, with fill cells and the eight SRAMs left
@@ -78,87 +80,59 @@ out, as the sign-off and `make target-check` count them.
 
 ## Status
 
-Release 1.7 is **not signed off**. The sign-off command ends `SIGNOFF PASS` on
-both ECO configurations in the full `make signoff` (run 036) and in the
-release run of each (runs 037 and 038, lock and record compared), but
-`make eco2-checks` fails on the two own targets that release 1.6 left open,
-which stay open in [signoff/pending](signoff/pending) with the same figures:
+Release 1.8 is **not signed off**. The sign-off command ends `SIGNOFF PASS` on
+all three configurations in the full `make signoff` (run 047) and in the
+release run of each (runs 048 to 050, lock and record compared), but the own
+checks fail on two targets, on both outlines, which stay open in
+[signoff/pending](signoff/pending):
 
 * `clock_insertion`: the largest pix_clk register insertion at the slow
-  corner is 1.532 ns against 1.5 ns, on release 1.6 and on release 1.7,
-  whose change left the clock tree as it was (1.530 ns on release 1.5,
-  1.679 ns on release 1.4). The tree is release 1.4's design, and four
-  attempts on it (run record 019) missed the target or broke other clock
-  targets.
-* `spare_clock_reach`: four of the 55 spare groups (28, 43, 51 and 54, at
-  the die's edges in stretches without registers) have no ungated pix_clk
-  trunk net with a free pin within 150 µm; the nearest is 160 to 290 µm
-  away. Three attempts (run record 027) either left groups out or, with
-  clock taps, took the clock skew and the clock network over their targets.
+  corner is 1.717 ns on the 2.2:1 layout and 1.668 ns on the derivative,
+  against 1.5 ns (release 1.7: 1.532 ns). The gated branches set the tree's
+  depth and the tree builder deepens the other branches to meet its skew
+  bound; one netlist change took the depth from 6-9 to 8-9 levels. A looser
+  skew bound gave 1.514 ns and broke the clock power target (run record
+  033), and on the derivative the root's place and three leaf moves were
+  tried (run record 034).
+* `spare_clock_reach`: seven of the 2.2:1 layout's 55 spare groups and two of
+  the derivative's 54 have no ungated pix_clk trunk net with a free pin
+  within 150 µm. They stand at the die's edges and in the north-east
+  corners, where the tree has no trunk. Release 1.6's three attempts (run
+  record 027) stand.
 
-Release 1.6 (commit 7044a15) builds from the same main, since `rtl/`,
-`tb/` and the flow are its own, and run 036 signed its two configurations
-off again (`SIGNOFF PASS` at both grades, with all 862 DRC rules). Release
-1.5 (commit cf7b94b) and release 1.4 (commit 2d47aa9) build from clean
-checkouts of their own commits. Release 1.3 (commit 2463b55) stays
-**signed off** and builds from its own commit, which holds ECO 1's patches
-and layout steps.
+Release 1.7 (commit 762ce6f) and release 1.6 (commit 7044a15) build from
+clean checkouts of their own commits with `make signoff`; ECO 2's patches,
+layout steps and configurations are on 762ce6f only. Release 1.5 (commit
+cf7b94b) and release 1.4 (commit 2d47aa9) build from their own commits too.
+Release 1.3 (commit 2463b55) stays **signed off** and builds from its own
+commit, which holds ECO 1's patches and layout steps.
 
 Closed, with the run of each figure:
 
-* ECO 2, the clear-on-read pixel status (run records 029 and 030): the
-  specification and interface text with ten new rows in "Where requests
-  meet", the RTL and testbench changes as patches in `eco/` that make
-  applies to copies, the logic built by hand on 34 spares with a load report
-  of every tapped net, only the changed nets routed with every other net
-  held, release 1.6's own database with the routed wiring laid in, no cell
-  added, removed, moved or resized, the LEF byte for byte release 1.6's,
-  `make eco2-wiring-check` and `make eco2-spare-check` with their faults,
-  `make eco2-cone-check` in CI, both ECO configurations with their
-  `[frozen]` table and goals, and review cases J1 to J5 and L1 to L5;
-* the six control mutants that survived since release 1.1 (94, 95, 99, 102,
-  109 and 110): each now has a formal check that it cannot change an
-  output, three of them new (`make mutant-proofs`), and each check fails on
-  its bad variant;
-* spare cells (run record 027): 55 groups of one mix (two scan flops, two
-  nand2, two nor2, two inv2, a mux2, an xor2, an xnor2, an a21oi, an o21ai
-  and a leaf buf_4) on a grid derived from the outline, every input tied and
-  every output open, ties of their own at eight pins at most, a reset tap in
-  every group, held in place from the stage after the clock tree, named
-  `spare_NN_CELL`, and `make spare-check` with its fault; the specification
-  gives the mix, the grid and the layers a metal-only change may alter;
-* the test controls timed: shift mode leaves `scan_en` and `scan_mode` free,
-  each control's budget applies at its own clock's flops, every path from a
-  control to the other clock's flops is bounded at one test period, and the
-  reset bypass has a shift-mode crossing entry; the flow's setup exception on
-  the controls now has the sign-off's shift mode behind it;
-* the 175 MHz grade (run record 022): its locked limits and configuration,
-  functional constraints for each grade whose crossing and reset bounds are
-  taken from the grade's period (`make bound-check`, seen to fail on a bound
-  typed at 7.142 ns), the path table of release 1.4 at 5.714 ns by path
-  class, and a layout closed at 5.714 ns without an RTL change: SRAM clocks
-  0.7 ns ahead, setup aims of 0.15 and 0.2 ns, registers held through the
-  repair after the tree, the test controls' setup paths out of the flow's
-  constraints, SRAM ties shared and the output port nets kept from the
-  repair's inverters;
-* the hand-off views of both grades (`make views`): one GDS, LEF, netlist
-  and SPEF set, SDC files of `func`, `func_175` and `shift`, and Liberty
-  models of both grades at three corners, with their agreement check;
-* the abstract target of release 1.4, corrected in the specification: the
-  LEF equals release 1.4's but for its ANTENNA statements (`make lef-check`);
-* the power work of release 1.4 (run record 019), ECO 1 folded into `rtl/`
-  and `tb/`, and everything closed in earlier releases;
-* the full RTL at full size, the reference model and the self-checking
-  testbench (twelve runs), the design review cases R1 to R10, S1 to S4, S1a,
-  T1, T2, F1 to F3, E1 to E7, C1 to C3, G1 to G5, V1 to V9, H1 to H5, K1
-  to K7, J1 to J5 and L1 to L5, each with its covering run or test;
-* the project's own checks (`make checks`), each seen to fail on a bad
-  input: scan shift through every chain of the final netlist, no unknown
-  control output after reset on the RTL, the synthesized and the final
-  netlist, TopMetal2 spacing (TM2.bR), SEGMENTS, instance count and latency,
-  the register insertion, the abstract LEF, the grades' bounds, the spare
-  groups, the worst-case fit time, and the formal checks of four control
-  mutants.
+* the fold (run record 031): ECO 2 in `rtl/` as released; the refusal's
+  redundant term removed with a k-induction proof that release 1.7's ring
+  slice and the new one give equal outputs (`make mutant-proofs`, its bad
+  variant failing); the status clear taken from one ring-domain decode flop,
+  so a ring reset can no longer clear the status during another item's
+  read-back, with `make status-clear-check` (CI), which fails on release
+  1.7's synthesis; `make fold-cone-check`, in which only the fix's cones
+  differ from release 1.7's synthesis; the locked bench of release 1.7
+  passing with the same coverage and mutants;
+* one flow for two outlines (run record 032): an outline description per
+  level, the 2.2:1 level's pin plan and floorplan DEF unchanged byte for
+  byte from the same netlist, each level's floorplan and spare checks seen
+  to fail on the other's bounds (four sign-off faults);
+* the 2.2:1 layout from the folded RTL (run record 033), with the clock
+  tree's held driver and the spare groups' reach and outlines fixed in the
+  flow;
+* the 1.5:1 derivative (run record 034): its outline from 53% of the
+  netlist, a placement without unit regions, its pin plan frozen from it,
+  its layout closed at 140 MHz, its configuration, views, abstract and
+  integration notes;
+* review cases M1 to M5 and N1 to N9, and every case of earlier releases,
+  each with its covering run or test;
+* the project's own checks (`make checks` of each level), each seen to fail
+  on a bad input, and everything closed in earlier releases.
 
 Not checked: metal density. The block draws filler cells and no metal fill,
 and its density is left to the chip's fill step (integration notes, section
@@ -166,77 +140,97 @@ Metal fill and density).
 
 Not applicable: flat timing across a hierarchy (the block is one flat level),
 and a clock-path slew check of our own, because the constraints set no
-`set_max_transition -clock_path` (the command's clock slew is 57 ps).
+`set_max_transition -clock_path`.
 
 Known weaknesses, found by reasoning, a review or trials and not by a
 failing test:
 
-* No test models metastability. A toggle and the other domain's reset
-  synchronizer that resolve a cycle apart could break the "clear before
-  toggle" ordering for one cycle; the clear then follows and restores the
-  crossing ends.
-* Simulation has no delays, so the configuration bits that a ring reset
-  clears at slightly different times are covered by reasoning only.
+* No test models metastability, and simulation has no delays. The ring
+  reset's clear of the read-back index at different moments, which release
+  1.8 made harmless by structure, is covered by `make status-clear-check`
+  and by reasoning, not by simulation.
+* Three boundaries found by the review's own simulation (N7 to N9) are in
+  the interface description but have no case in the locked bench: an
+  `rb_index` write in the first ring cycle after a ring reset gets `error`,
+  a read-back header at the first ring edge after `pix_rst_n` falls is still
+  accepted, and the exact edge that decides whether a read completes during
+  a pixel reset.
+* `make fold-cone-check` reads release 1.7 from git, so it needs a clone
+  with history.
+* The derivative's clock skew is 0.192 ns against 0.2 ns, with 8 ps in hand,
+  and its flag outputs' hold reads 0.092 ns on the views at the fast corner.
+  A quarter of its fit engine's registers stand in the centre band.
 * Nothing but the reset bypass and ordinary traffic is simulated with
   `scan_mode` at 1, and capture across a reset is not simulated (the
-  testbench is locked).
-* The reset pins' removal is not timed in any mode. In test, where
-  `scan_mode` takes them straight to every reset, that rests on the
-  tester's rule in the integration notes (section Resets) that they change
-  only with the clocks stopped.
+  testbench is locked). The reset pins' removal is not timed in any mode;
+  in test that rests on the tester's rule that they change only with the
+  clocks stopped.
 * Every stuck-at fault inside the spare cells is untestable, since their
-  inputs are tied and their outputs open; the chip's test coverage must
-  count them as such. A spare flop keeps its power-up value.
-* 45 cells of the design are more than 150 µm from the nearest spare of
-  one kind in the mix (worst 157.7 µm), although every cell is within
-  126.6 µm of a group's outline, which is the target.
+  inputs are tied and their outputs open. A spare flop keeps its power-up
+  value.
 * Six control mutants survive the sign-off's draw (94, 95, 99, 102, 109 and
-  110), the same six changes as at releases 1.1 to 1.6. Each has a formal
-  check in `make mutant-proofs` that it cannot change an output, under
-  stated assumptions (the clock gates modelled open; for 99 the SRAM read
-  port holding its output between reads; for 110 a lane reading only from
-  the second cycle after the clear ends), so no test can kill them.
-* The status read-back's refusal compares both `rb_index_held` and
-  `rb_index` with 0x66, and the sign-off proved the first term redundant
-  (one of its drawn mutants is equivalent). The compare stays, since the
-  clear needs it anyway.
-* A ring reset clears the read-back index asynchronously. A capture edge
-  that meets that clear during another item's read-back can see 0x66 for a
-  moment and clear the status; the interface description lists those
-  events as lost. Simulation has no delays, so this rests on reasoning.
+  110), the same six as in every release. Each has a formal check that it
+  cannot change an output, under stated assumptions, so no test can kill
+  them.
 * The set edge of the status bits `overrun`, `short_frame`, `guard` and
   `fit_waited` is not stated exactly, and the testbench checks their clear
-  with a window of eight edges; the other three bits are checked at their
-  exact edge.
-* The release 1.7 netlist rests on the sign-off's equivalence with the
-  patched RTL's synthesis and its RTL check (65 of 15,201 points on random
-  cycles, as before). The project's own equivalence checker gave no answer
-  on release 1.6's final netlist or on the ECO's (clock-gate copies and
-  spare flops have no partner there), so it proves only the placed netlist
-  and the patched synthesis.
-* Two used spare groups reach past 150 µm: group 48 to the pixel-in-reset
-  inverter (233 µm, on the ring side) and group 49 to the read-back index
-  (163 µm, a crossing with 1.67 ns in hand at 175 MHz).
-* The bank selects' write registers have no enable of their own. Their
-  gate opens in a write cycle and the one after, which holds because the
-  fit engine drives zeros on its write address and data in every other
-  cycle; a later change that broke that would change only SRAM pins while
-  no write is enabled.
-* The sign-off's RTL-to-netlist check rests some compare points (bits of
-  the multiply-accumulate unit's product) on random runs instead of proving
-  them; CI's equivalence check proves them.
+  within eight edges.
+* The bank selects' write registers have no enable of their own; their gate
+  opens in a write cycle and the one after, which holds because the fit
+  engine drives zeros on its write address and data in every other cycle.
+* The sign-off's RTL-to-netlist check rests some compare points on random
+  runs; CI's equivalence check proves them.
 * The flow's port step moves only west and east port registers that come
   late; the scan-chain ends and early registers are left to the sign-off's
-  port skew goal (review row C1).
-* Twice, in release 1.4's trials on other settings, an antenna diode of the
-  global-route stage landed beside a held clock tree cell and the placement
-  check stopped the stage (run record 019); the release settings do not meet
-  it.
-* `frame_sequence` wraps after 2^32 frames, which no test reaches.
-* The fit-time test drives one worst case. The schedule is fixed (73 cycles
-  a pass whatever the data), so four passes in every segment is the longest
-  fit, but the test would not notice a later change that made the time
-  depend on the data.
+  port skew goal.
+* `frame_sequence` wraps after 2^32 frames, which no test reaches, and the
+  fit-time test drives one worst case.
+
+## Release 1.8
+
+Release 1.8 is commit f2840c5. From a clean clone of it with an empty
+`build/`, `make signoff` (run 047) built both outlines and their views and
+ran the sign-off of the three configurations and the own checks of both
+levels, and `signoff run ... --release` ran for each configuration (runs
+048 to 050). All are recorded in [runs/035_release.rst](runs/035_release.rst).
+Changed since release 1.7 (commit 762ce6f):
+
+* RTL: ECO 2 folded in; the status clear on the ring side's decode flop
+  `rb_index_status`; the refusal without its redundant term;
+* tests: the locked bench of release 1.7, the ring slice proof, `make
+  status-clear-check`, `make fold-cone-check`;
+* flow: one set of scripts for two outlines (`flow/levels`, `make
+  LEVEL=kasungu_ate_ar15`), the SRAM clock driver released for its
+  legalization, spare groups held clear of the port registers and rows out
+  of reach blocked;
+* the derivative: its outline, frozen pin plan, density and repair aims, its
+  configuration with the new locked limits, its views and abstract digest;
+* configuration and checks: three configurations in `make signoff`, faults
+  of each level's checks on the other's bounds, own checks by level, CI with
+  the derivative's lock, design, layout through global placement, early
+  sign-off and placed checks; ECO 2's patches, steps and configurations
+  left main;
+* documents: the specification's sections Status and Derivative on a 1.5:1
+  outline, the interface description's status and reset boundaries, review
+  cases M1 to M5 and N1 to N9, the integration notes' sections Release 1.8
+  and The 1.5:1 derivative, run records 031 to 035.
+
+| figure | release 1.7 (runs 037, 038) | 2.2:1, 140 MHz (run 048) | 2.2:1, 175 MHz (run 049) | 1.5:1, 140 MHz (run 050) |
+|---|---|---|---|---|
+| placed instances | 32,535 | 32,450 | one layout | 32,393 |
+| synthesis cells; registers | 24,468; 4,397 | 24,444; 4,398 | | the same netlist |
+| setup, func, slow | +1.595; +0.167 ns | +1.711 ns | +0.283 ns | +1.523 ns |
+| setup, shift, slow | +2.880 ns | +2.970 ns | +2.970 ns | +2.482 ns |
+| hold, fast | +0.128 ns | +0.138 ns | +0.138 ns | +0.118 ns |
+| clock skew; port skew | 0.159; 0.078 ns | 0.159; 0.095 ns | the same | 0.192; 0.066 ns |
+| pix_clk register insertion, slow (views) | 1.335 to 1.493 ns | 1.509 to 1.675 ns | the same | 1.434 to 1.595 ns |
+| power at the workload; clock network | 53.47, 6.68; 65.79, 8.32 mW | 53.52; 6.79 mW | 65.85; 8.46 mW | 52.20; 6.69 mW |
+| power: SRAMs, flops, clock, logic | | 25.7, 15.1, 6.8, 5.9 mW | 31.7, 18.5, 8.5, 7.2 mW | 25.7, 14.9, 6.7, 4.9 mW |
+| cell area; wire length | 550,933 µm²; 2,249 mm | 548,018 µm²; 2,245 mm | | 556,974 µm²; 2,240 mm |
+| static IR drop | 0.14%; 0.17% | 0.13% | 0.17% | 0.15% |
+| coverage, lines and branches | 99.8%, 98.4% | 99.8%, 98.4% | the same | the same |
+| mutants, all and control | 30/30, 14/20 | 30/30, 14/20 | the same | the same |
+
 
 ## Release 1.7
 
@@ -558,7 +552,8 @@ of the functional and the shift mode. The integration notes describe them.
 ## RTL freeze
 
 The RTL is frozen at commit 2312e7c. The outline that follows from 53%
-starting utilization and about 2.2:1 is fixed in `flow/config.mk`: core
+starting utilization and about 2.2:1 is fixed in the 2.2:1 level's outline
+description (`flow/levels/kasungu_ate.mk`): core
 2,220.96 x 1,013.04 µm, die 2,241.12 x 1,035.72 µm, 52.8% at the floorplan
 (derivation in the specification, section Floorplan). After the freeze an
 RTL change needs a reason from a report, a review or a failing test.
@@ -583,38 +578,47 @@ Release 1.5 did not change the RTL: the path table of release 1.4's layout
 at 5.714 ns named no class that synthesis and repair for the faster clock
 could not close (run record 022). Release 1.6 did not change it either.
 
+Release 1.8 took ECO 2's RTL patch into `rtl/` as released (commit cfcd66e)
+and made two changes (commit cf8f1ea), whose reasons are review case L3 of
+release 1.7 and the weakness it listed (a ring reset's clear of the
+read-back index passing through 0x66), the drawn mutant that the sign-off
+proved equivalent (the refusal's redundant term), and review case M4. The
+ports, items, latencies and flags did not change, and the locked bench of
+release 1.7 passes unchanged.
+
 ## Building
 
 The project needs the `signoff` command (the sign-off; only `SIGNOFF PASS`
 is signed off), the synthesis, place and route, simulation and equivalence
 tools described in [tools/README.rst](tools/README.rst), and the open tools
 installed on the machine: OpenROAD-flow-scripts with the `ihp-sg13g2`
-platform, OpenROAD, KLayout, Yosys with SymbiYosys and z3, and Verilator. The kit is `ihp-sg13g2` in
-`$PDK_ROOT`.
+platform, OpenROAD, OpenSTA, KLayout, Yosys with SymbiYosys and z3, and
+Verilator. The kit is `ihp-sg13g2` in `$PDK_ROOT`.
+
+The layout targets take `LEVEL=kasungu_ate` (the default, the 2.2:1 outline,
+built in `build/`) or `LEVEL=kasungu_ate_ar15` (the 1.5:1 derivative, built
+in `build/ar15/`); both lay out the one netlist of `build/synth`.
 
 | command | result |
 |---|---|
-| `bash .ci/run` | the test command: locked limits, bench, coverage and mutants of release 1.6 and of the ECO, synthesis and layout through global placement with its checks, the ECO's patched sources, synthesis, equivalence, cone check and unknown-output check, both grades' bounds, equivalence of the placed netlist, early sign-off of both grades, own checks, worst-case fit time, formal mutant checks |
+| `bash .ci/run` | the test command: locked limits, bench, coverage and mutants, the derivative's lock and design, synthesis and both outlines through global placement with their checks, the status-clear check, both grades' bounds, equivalence of the placed netlist, early sign-off of all three configurations, own checks on both placed designs, worst-case fit time, formal mutant checks |
 | `make synth` | netlist in `build/synth` |
-| `make layout` | floorplan and global placement with scan stitched, pictures |
-| `make gds` | clock tree, routing, repair, fill and GDS in `build/flow` (`final.def`, `final.gds`, `final.v`) |
+| `make [LEVEL=...] layout` | floorplan and global placement with scan stitched, pictures |
+| `make [LEVEL=...] gds` | clock tree, routing, repair, fill and GDS (`final.def`, `final.gds`, `final.v`) |
+| `make [LEVEL=...] pin-plan` | the level's pin plan, written from its outline description |
+| `make [LEVEL=...] floorplan-check` | a stage's floorplan and scan targets alone |
 | `make equivalence NETLIST=...` | proves a netlist equal to the RTL |
-| `make checks` | the own checks, `make clock-check`, `make lef-check`, `make bound-check`, `make fit-time` and `make mutant-proofs` among them |
-| `make bound-check` | each grade's functional crossing and reset bounds against its `pix_clk` period |
-| `make spare-check`, `make spare-clock-check` | the spare groups of the final layout against the specification, and the clock item apart |
-| `make fit-time` | worst-case fit time at 8, 12 and 16 segments (four passes in every segment) |
-| `make mutant-proofs` | formal checks of the six control mutants that no test can kill (SymbiYosys) |
-| `make register-report` | registers that synthesis would drop as redundant, by module |
-| `make views` | GDS, abstract LEF, netlist, SPEF per corner, Liberty per grade and corner, SDC per mode and grade in `build/views` |
-| `make views-report` | pin map, port slack and clock insertion of the views for each grade and corner |
-| `make clock-report [CLOCK_STAGE=...] [CLOCK_SPEF_DIR=...]` | clock tree cells by level, insertion and slew at slow and fast |
+| `make [LEVEL=...] checks` | the own checks of the level: with the 2.2:1 level also the RTL and netlist checks (`make status-clear-check`, `make fold-cone-check`, `make bound-check`, `make fit-time`, `make mutant-proofs`) |
+| `make status-clear-check [CLEAR_NETLIST=...]` | the pixel status registers depend on one `ring_clk` register, the decode flop |
+| `make fold-cone-check` | release 1.7's patched synthesis against the RTL's; only the fix's cones may differ |
+| `make [LEVEL=...] spare-check`, `make [LEVEL=...] spare-clock-check` | the spare groups of the final layout against the specification, and the clock item apart |
+| `make [LEVEL=...] views` | GDS, abstract LEF, netlist, SPEF per corner, Liberty per grade and corner, SDC per mode and grade |
+| `make [LEVEL=...] views-report` | pin map, port slack and clock insertion of the views for each grade and corner |
+| `make [LEVEL=...] clock-report [CLOCK_STAGE=...] [CLOCK_SPEF_DIR=...]` | clock tree cells by level, insertion and slew at slow and fast |
 | `make power-table [POWER_FROM=...]` | the sign-off's power at the workload by unit and class, clock gates and tree |
-| `make unit-picture congestion-picture clock-picture spare-picture` | placement by unit, global-route usage, clock trees and spare groups in `build/flow/pictures` |
-| `make unit-cells` | cells and area of each unit from a synthesis that keeps the modules |
-| `make eco2-sources`, `make eco2-synth`, `make eco2-equivalence`, `make eco2-cone-check` | the ECO's patched RTL, testbench and design files in `build/eco2`, their synthesis and its equivalence, and the check that only the patch's cones differ from release 1.6's synthesis |
-| `make eco2-layout`, `make eco2-views`, `make eco2-picture` | the ECO's layout steps on release 1.6's final database, its views in `build/eco2/views`, and its picture |
-| `make eco2-checks` | the own checks on the ECO, `make eco2-wiring-check`, `make eco2-spare-check` and `make eco2-lef-check` among them |
-| `make signoff` | every stage from a clean checkout, release 1.6's layout and views, the ECO's layout and views, the full sign-off of both grades of each side by side, and the own checks of both |
+| `make unit-picture congestion-picture clock-picture spare-picture` | placement by unit, global-route usage, clock trees and spare groups in the level's `flow/pictures` |
+| `make register-report`, `make unit-cells` | registers that synthesis would drop as redundant, and cells and area by unit |
+| `make signoff` | every stage from a clean checkout, both outlines and their views, the full sign-off of the three configurations side by side, and the own checks of both levels |
 
 `build/` may be a link to a cache folder. Every stage keeps a stamp of its
 inputs' content and is redone only when that changes. Run records are in
