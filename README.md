@@ -241,8 +241,10 @@ the sign-off and the own checks of release 1.6's two configurations and the
 ECO's two. `signoff run ... --release` ran for each ECO configuration (runs
 037 and 038). All three are recorded in
 [runs/030_release.rst](runs/030_release.rst), and the ECO's trials in
-[runs/029_eco2.rst](runs/029_eco2.rst). Changed since release 1.6 (commit
-7044a15):
+[runs/029_eco2.rst](runs/029_eco2.rst). The ECO's patches, steps,
+configurations and make targets named below are on commit 762ce6f; release
+1.8 took the change into the RTL and left them. Changed since release 1.6
+(commit 7044a15):
 
 * function: a read-back of item 0x66 (`pixel_status`) clears the bits it
   returns at its capture edge, an `rb_index` write while such a read-back
