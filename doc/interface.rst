@@ -124,7 +124,7 @@ Registers
 ======== ================ ====== ======= ===============================================================
 address  name             access reset   content
 ======== ================ ====== ======= ===============================================================
-0x00     ``identity``     r      --      ``{16'h4B41, 8'(SEGMENTS), 8'h02}``; bits 7:0 are the revision
+0x00     ``identity``     r      --      ``{16'h4B41, 8'(SEGMENTS), 8'h03}``; bits 7:0 are the revision
 0x01     ``k2``           rw     0x0900  k², unsigned, 8 fraction bits (bits 15:0)
 0x02     ``ratio``        rw     0x2000  rejection ratio, unsigned, 12 fraction bits (bits 15:0)
 0x03     ``min_count``    rw     16      minimum merged count for a bin to take part (bits 15:0)
@@ -133,11 +133,15 @@ address  name             access reset   content
 0x06     ``rb_data``      r      0       the item read back
 0x07     ``rb_status``    r      0       bit 0 ``ready``, bit 1 ``error``, bit 2 ``busy``
 0x08     ``ring_status``  r/w1c  0       sticky ring-side status, a write of 1 clears a bit
+0x09     ``memory_test``  rw     0x003F  bits 5:0 ``backgrounds``; bit 8 ``start``, a write of 1 starts
+                                         a memory self-test and the bit reads 0 (release 1.9 on)
 ======== ================ ====== ======= ===============================================================
 
-The revision in ``identity`` bits 7:0 is 0x02 from release 1.7 on and 0x01
-in releases 1.0 to 1.6, so the host can tell whether a die clears
-``pixel_status`` on a read.
+The revision in ``identity`` bits 7:0 is 0x03 from release 1.9 on, 0x02 in
+releases 1.7 and 1.8 and 0x01 in releases 1.0 to 1.6, so the host can tell
+whether a die clears ``pixel_status`` on a read and whether it has the memory
+self-test. In releases before 1.9 address 0x09 answers ``error`` like any
+address that is not listed.
 
 Only the listed bits of a register are kept; other bits read as 0. A write
 of k², ratio, minimum count or probe bin is sent to the pixel side, where the
@@ -206,6 +210,9 @@ item          name                 content
 0x68          ``flag_count[1]``    the same for lane 1 (release 1.3 on)
 0x69          ``frame_sequence``   complete frames since ``pix_rst_n``, 32 bits, wrapping
                                    (release 1.3 on)
+0x6A          ``test_status``      state, result and fail bits of the memory self-test
+                                   (release 1.9 on, section Memory self-test)
+0x6B          ``test_failure``     the self-test's first failure (release 1.9 on)
 ============= ==================== ================================================================
 
 ``s`` runs from 0 to ``SEGMENTS - 1``. Any other item returns 0 with
@@ -310,6 +317,148 @@ the counts of an open frame. A ring reset leaves them as they are. The
 counting does not depend on the fit engine, so a frame that ends while the
 engine is busy (``overrun``) is counted and published like any other.
 
+Memory self-test
+----------------
+
+From release 1.9 on the block can test its eight SRAMs through their own test
+ports. The host starts a run with a ring write of ``memory_test`` and follows
+it through the read-back items ``test_status`` and ``test_failure``. A run
+tests all eight macros in parallel with March C- over the data backgrounds
+selected in ``memory_test`` bits 5:0, and it ends with every word of every
+macro zero. The algorithm and the faults that it finds are in the
+specification, section Memory self-test.
+
+A write of ``memory_test`` stores bits 5:0 and, when bit 8 is 1, asks the
+pixel side for a run with those backgrounds. Bit 8 is not stored and reads 0.
+The request crosses like a configuration write: the ring side toggles its
+request at the ``ring_clk`` edge after the one that takes the write's third
+word, and the pixel side captures the request, with the backgrounds, at the
+third ``pix_clk`` edge strictly after that toggle edge. We call that edge *C*.
+A write while the pixel side is in reset gets ``error``, sets
+``access_error`` and changes nothing, as for ``rb_index``. ``memory_test``
+is not part of the configuration that the ring side sends again after a
+pixel reset, so a reset never starts a run. A ring reset returns bits 5:0 to
+0x3F and drops a request that the pixel side has not yet captured, but it
+does not stop or change a run that the pixel side has captured.
+
+========== ==================================================================
+background word written by ``w0``, in a 256 x 32 macro (a 256 x 16 macro
+           takes bits 15:0)
+========== ==================================================================
+0          0x0000_0000
+1          0x5555_5555
+2          0x3333_3333
+3          0x0F0F_0F0F
+4          0x00FF_00FF
+5          0x0000_FFFF
+========== ==================================================================
+
+The macros are numbered as follows in the items below.
+
+====== ===========================
+macro  instance
+====== ===========================
+0      ``u_lane0_count_bank0``
+1      ``u_lane0_count_bank1``
+2      ``u_lane0_sum_bank0``
+3      ``u_lane0_sum_bank1``
+4      ``u_lane1_count_bank0``
+5      ``u_lane1_count_bank1``
+6      ``u_lane1_sum_bank0``
+7      ``u_lane1_sum_bank1``
+====== ===========================
+
+States and edges
+~~~~~~~~~~~~~~~~
+
+``test_status`` bits 1:0 give the state: 0 idle, 1 waiting, 2 running,
+3 done. A pixel reset returns the state to idle and clears every result.
+
+* At *C*, a request in the idle or done state moves the state to waiting,
+  clears ``pass``, ``fail``, the fail bits and ``test_failure``, and takes
+  the backgrounds. A request that is captured while the state is waiting or
+  running is ignored, so no run is ever restarted or started twice.
+* The run starts at the first edge *S* after *C* such that, in the cycle
+  before *S*, no frame is open, no lane 0 ``tuser`` beat is in the front
+  end's pin registers opening a frame, the fit engine is idle, no fit start
+  is pending and the SRAM clear after a pixel reset has ended. The state is
+  running from *S*. With the block idle at *C*, *S* is *C* + 1. A frame end
+  therefore always starts its fit and swaps its bank before a run can start,
+  and a request made under a stream that never pauses stays waiting.
+* From *S* to the end of the run the block behaves as in the SRAM clear
+  after a pixel reset. A ``tuser`` beat taken at the pins at edge *S* or
+  later opens no frame, so it is not accumulated and the flag counts do not
+  count it or the beats after it. Every beat is still thresholded with the
+  active coefficients and leaves on the flag ports 8 cycles later, and
+  ``outside_frame`` is set for valid beats as outside any frame. A ``tuser``
+  beat during a run is still a frame start for the coefficient store, so a
+  pending next set is applied by it as at any other frame start.
+* The run ends at edge *D* = *S* + 2,560 *B* + 272, where *B* is the number
+  of backgrounds selected. The state is done from *D*, with ``pass`` or
+  ``fail`` set. A ``tuser`` beat taken at edge *D* or later opens a frame
+  again, so accumulation and flag counting start with the first frame after
+  the run. With all six backgrounds a run takes 15,632 ``pix_clk`` cycles,
+  111.7 µs at 140 MHz and 89.3 µs at 175 MHz. With no background selected
+  the run only writes every word zero and ends with ``pass``.
+
+Coefficient sets, ring registers, configuration, fit results, flag counts
+and the other status bits keep their values through a run. ``pixel_status``
+gains no new bit. The SRAM contents are lost: every word is zero when the
+run ends, as after the clear that follows a pixel reset.
+
+A ``pix_rst_n`` during a run ends it at once. The host sees the reset as
+``ring_status`` bit ``pixel_reset_seen``, and ``test_status`` then reads
+idle with every result clear. The SRAM clear of the reset follows as usual,
+and no run starts again until the host writes ``start`` once more. A waiting
+request is dropped by a pixel reset in the same way.
+
+Items
+~~~~~
+
+======== ====== ===============================================================================
+item     bits   content
+======== ====== ===============================================================================
+0x6A     1:0    state: 0 idle, 1 waiting, 2 running, 3 done
+0x6A     2      ``pass``: done, and no macro failed
+0x6A     3      ``fail``: done, and at least one macro failed
+0x6A     15:8   fail bits, bit 8 + *m* for macro *m*, set during the run by its first mismatch
+0x6A     21:16  the backgrounds taken at *C*
+0x6B     7:0    address of the first failing read
+0x6B     10:8   macro of the first failing read, the lowest number when several fail on that read
+0x6B     14:12  March element of that read (1 to 5, below)
+0x6B     18:16  background of that read (0 to 5)
+0x6B     31     ``valid``: a failure was found in this run
+======== ====== ===============================================================================
+
+Bits not listed read 0. Both items follow the rule of every item: the
+capture takes the values as they stand before its edge. The fail bits and
+``test_failure`` change during a run and are final from *D*. ``pass`` and
+``fail`` are set at *D*. ``test_failure`` holds the first mismatch in the
+order of the run's reads, whichever macro it is in.
+
+============ ==================== ==========================================
+element      operations           address order
+============ ==================== ==========================================
+0            ``w0``               ascending
+1            ``r0``, ``w1``       ascending
+2            ``r1``, ``w0``       ascending
+3            ``r0``, ``w1``       descending
+4            ``r1``, ``w0``       descending
+5            ``r0``               ascending
+============ ==================== ==========================================
+
+``w0`` writes the background's word and ``w1`` its complement, and ``r0``
+and ``r1`` expect them. Each background runs the six elements in order, and
+after the last background the run writes zero to every word in ascending
+order. For example, a stuck-at-1 bit 3 in word 17 of macro 4 with all
+backgrounds selected fails the first ``r0`` of word 17, so ``test_failure``
+reads ``valid``, background 0, element 1, macro 4 and address 17, and
+``test_status`` has bit 12 and, at *D*, ``fail`` set.
+
+A read of ``test_status`` or ``test_failure`` does not change them. Reading
+them while the state is running is allowed and returns the values of the
+capture edge.
+
 Where requests meet
 -------------------
 
@@ -378,4 +527,25 @@ waits for another item's answer                 ``pixel_status`` read-back
 a ``pixel_status`` capture held by the fold     the capture and the clear happen together at the first edge after the
                                                 fold ends, and the read returns every event before that edge
 a read-back of any other item                   never changes the status bits
+a ``start`` write while a frame is open, the     the request waits; the run starts at the first edge after a cycle with
+engine is busy or a fit start is pending        no frame open, the engine idle and no start pending, so the frame end's
+                                                fit and bank swap always come first
+a ``start`` write under back-to-back frames     the request waits, and ``test_status`` reads waiting, as long as the
+                                                stream does not pause
+a ``tuser`` beat in the cycle before *S*        it opens its frame and the run waits for that frame and its fit
+a ``tuser`` beat at *S* or later, before *D*    opens no frame; beats are thresholded and leave as usual, are not
+                                                accumulated or counted, and ``outside_frame`` is set
+a ``start`` write while a run is waiting or     ignored; the run goes on with the backgrounds taken at its own *C*
+running
+a ``start`` write while the pixel side is in    ``error``, ``access_error`` set, nothing changes, and no run starts
+reset
+``pix_rst_n`` during a run or while a request   the run ends, ``test_status`` reads idle with every result clear,
+waits                                           ``pixel_reset_seen`` is set, the SRAM clear follows, and no run starts
+                                                until ``start`` is written again
+``ring_rst_n`` during a run                     the run goes on and ends as without the reset; ``memory_test`` bits
+                                                5:0 return to 0x3F
+``ring_rst_n`` between a ``start`` write and    the request is dropped
+its capture
+a read-back of ``test_status`` or               returns the values before the capture edge; a capture at *D* returns
+``test_failure`` at *D*                         running, a capture after *D* returns done and the result
 =============================================== ===================================================================

@@ -593,6 +593,145 @@ itself. The marker paths from the flag registers are about 400 µm long and
 have more than a nanosecond of slack (run record 015). How the change enters
 the release 1.2 layout is given in section ECO 1.
 
+Memory self-test
+----------------
+
+Scan reaches no SRAM cell, so from release 1.9 on the block tests its eight
+macros itself, through the macros' own test ports. The chip's tester starts a
+run and reads its result through the register ring, and the block gains no
+pin. The register, the two read-back items and their exact edges are in the
+interface description, section Memory self-test.
+
+Algorithm
+~~~~~~~~~
+
+A run applies March C- to all eight macros in parallel, once for each data
+background selected, in the order 0 to 5:
+
+    {⇕(w0); ⇑(r0, w1); ⇑(r1, w0); ⇓(r0, w1); ⇓(r1, w0); ⇕(r0)}
+
+``w0`` writes the background word *P*, ``w1`` its complement, and each read
+compares the word with the one that it expects. Reads go through port A and
+writes through port B, one operation a cycle and in strict order, so an
+element with two operations reads word *i* in one cycle and writes it in the
+next. No edge ever carries a read and a write of the same word, which the
+macro does not arbitrate. After the last background the run writes zero to
+every word, so the banks are left as after the clear that follows a pixel
+reset.
+
+The backgrounds are the ceil(log2 32) + 1 = 6 words 0x0000_0000,
+0x5555_5555, 0x3333_3333, 0x0F0F_0F0F, 0x00FF_00FF and 0x0000_FFFF. The
+256 x 16 macros take bits 15:0, where the last background is solid ones and
+only repeats the first. With them every pair of bits in a word takes both
+unequal value pairs in some background, which a word-oriented memory needs to
+expose couplings inside a word.
+
+======================================= ==========================================
+item                                    cycles
+======================================= ==========================================
+one background                          10 x 256 = 2,560
+final zero write                        256
+start and end (select, pipeline, drain) 16
+run with all six backgrounds            6 x 2,560 + 272 = 15,632
+bound                                   20,000
+======================================= ==========================================
+
+A run therefore takes 111.7 µs at 140 MHz and 89.3 µs at 175 MHz.
+
+Faults found
+~~~~~~~~~~~~
+
+The macros are two-port and word-oriented, with 256 words of 16 or 32 bits.
+The following table says which fault classes a run detects and locates.
+
+============================================ ========= =======================================================
+fault class                                  detected  why
+============================================ ========= =======================================================
+stuck-at 0 or 1 of a cell                    yes       each cell is read as 0 and as 1 in every background
+transition fault, rising or falling          yes       each cell is written up and down and read after each
+address decoder faults (no access, several   yes       March C- reads every word after each ascending and
+words at one address, one word at several              descending write sweep, so an alias shows as a word
+addresses)                                             that changed before its turn
+coupling between words (idempotent,          yes       the ascending and descending elements excite and
+inversion, state) at one bit position                  read every aggressor and victim order
+coupling between two bits of one word        yes       the backgrounds give every bit pair unequal values, so
+                                                       an aggressor transition can meet a victim that differs
+stuck bit of the port A read path            yes       reads expect both values at every bit
+port B write path (data, address, enable)    yes       seen as cell or decoder faults by the port A reads
+data retention                               no        there is no pause element
+read disturb and destructive read            partly    each read is followed by another operation only in
+                                                       elements 1 to 4
+faults between the two ports (a read and a   no        the run never uses both ports on one word on one edge,
+write of one word on one edge)                         which the functional logic never does either
+port A write path, port B read path          no        unused by the function, and not tested
+linked and neighbourhood pattern faults      partly    only those that March C- covers
+functional paths into the macro pins         no        the test ports bypass them; scan covers the logic up to
+                                                       the functional pins, but not the pins' own wiring
+============================================ ========= =======================================================
+
+Structure
+~~~~~~~~~
+
+The self-test is a controller, ``memory_test``, in the west half between
+the two stacks, a port unit ``memory_test_port`` beside each stack and a
+compare unit ``memory_test_compare`` beside each stack. The controller keeps
+the state, steps through the backgrounds, elements and addresses, and keeps
+the fail bits and the first failure. It sends each operation as an
+address, read and write enables, the background number and the polarity.
+Each port unit registers these again beside its stack and forms the 16 or
+32-bit word there, so only a dozen wires cross to each stack, and drives the
+test ports of its four macros: ``A_BIST_MEN``, ``A_BIST_REN`` and
+``A_BIST_ADDR`` for the reads, ``B_BIST_MEN``, ``B_BIST_WEN``,
+``B_BIST_ADDR`` and ``B_BIST_DIN`` for the writes. The other test inputs
+are tied, the write masks high. ``A_BIST_CLK`` and ``B_BIST_CLK`` are on the
+macro's own SRAM clock net, the same as ``A_CLK`` and ``B_CLK``. The
+compare unit takes each macro's read data from its existing read register
+``rd_data_q``, two edges after the read, forms the expected word from the
+delayed background and polarity, and reports a mismatch of each macro to the
+controller.
+
+The functional address, data and enable paths into the macros are unchanged,
+since the macro selects its test inputs itself. Neither the accumulate loop
+nor the fit engine's paths gain logic.
+
+``A_BIST_EN`` and ``B_BIST_EN`` also switch the macro's clock between
+``A_CLK`` and ``A_BIST_CLK``. Both carry the same clock, but a select that
+changes while the clock is high can clip the pulse below its minimum width,
+and the Liberty gives the pin no timing arc, so no ordinary check sees it.
+Each port unit therefore drives the select from a register clocked on the
+falling edge of ``pix_clk``, so it changes only while the macro clock is low.
+The controller requests the change with every test and functional enable of
+the macros low at the edges before and after it. The select is forced low
+while ``scan_mode`` is 1 and whenever no run is active. The constraints hold
+it with a data check at each macro's clock pin: the select must settle before
+the rising edge and must not change within half a period after it. The
+macro model of the testbench checks the same at every change.
+
+While the run is active the controller holds the fit engine's
+``clear_done`` low for the front end and the flag counter, so that both
+frame trackers refuse every frame, as in the clear after a pixel reset.
+This is why a run starts only when no frame is open, no fit start is pending
+and the engine is idle: the frame end's bank swap and fit always come
+first. Once two frames have been fitted, the engine keeps each new fit
+waiting for the frame start that applies the older set, so it is idle only
+while a frame is open. A run is therefore started after a pixel reset, or in
+a pause after the first frame, and a request under a running stream waits.
+
+The controller has its own clock gate, with ``scan_en`` as its test enable,
+open while a request waits or a run is active and in the capture cycle of a
+request. Each port and compare unit has a gate of its own, open while a run
+is active. The falling-edge select registers and the request's synchronizer
+run on the ungated clock. Every new flop is a scan flop on the seven
+``pix_clk`` chains. The two falling-edge select registers sit at the end of
+their chains, where they add no shift cycle.
+
+A ``pix_rst_n`` resets the controller, the port and compare units and the
+select registers at once, so a run ends with the reset. The request crosses
+from the ring side as a toggle, like a configuration write, and its
+synchronizer and edge detector are held while either side is in reset. A
+ring reset therefore only drops a request that the pixel side has not yet
+captured.
+
 Scan
 ----
 
