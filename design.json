@@ -6,6 +6,8 @@
     "rtl/clock_gate.sv",
     "rtl/sram_2p_256x16.sv",
     "rtl/sram_2p_256x32.sv",
+    "rtl/memory_test_port.sv",
+    "rtl/memory_test_compare.sv",
     "rtl/pixel_front_end.sv",
     "rtl/accumulate_lane.sv",
     "rtl/bank_mux.sv",
@@ -17,6 +19,7 @@
     "rtl/fit_engine.sv",
     "rtl/ring_slice.sv",
     "rtl/config_receiver.sv",
+    "rtl/memory_test.sv",
     "rtl/flag_counter.sv",
     "rtl/readback_responder.sv",
     "rtl/kasungu_ate.sv"

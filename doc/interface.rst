@@ -338,8 +338,10 @@ A write while the pixel side is in reset gets ``error``, sets
 ``access_error`` and changes nothing, as for ``rb_index``. ``memory_test``
 is not part of the configuration that the ring side sends again after a
 pixel reset, so a reset never starts a run. A ring reset returns bits 5:0 to
-0x3F and drops a request that the pixel side has not yet captured, but it
-does not stop or change a run that the pixel side has captured.
+0x3F. One whose ``ring_rst_n`` falls a ``pix_clk`` cycle or more before edge
+*C* drops the request, and the state then reads idle. One that falls after
+*C* does not stop or change the request or the run. In the cycle between,
+either can happen, since the reset passes a synchronizer.
 
 ========== ==================================================================
 background word written by ``w0``, in a 256 x 32 macro (a 256 x 16 macro
@@ -378,11 +380,16 @@ States and edges
   clears ``pass``, ``fail``, the fail bits and ``test_failure``, and takes
   the backgrounds. A request that is captured while the state is waiting or
   running is ignored, so no run is ever restarted or started twice.
-* The run starts at the first edge *S* after *C* such that, in the cycle
+* The request is committed at edge *C* + 3. A ring reset that the pixel
+  side sees at *C* + 1, *C* + 2 or *C* + 3 drops it instead and returns the
+  state to idle. The ring reset clears the request toggle, which can look
+  like a new request, and its synchronizer can resolve a cycle after the
+  toggle's, so the three cycles keep a ring reset from ever starting a run.
+* The run starts at the first edge *S* after *C* + 3 such that, in the cycle
   before *S*, no frame is open, no lane 0 ``tuser`` beat is in the front
   end's pin registers opening a frame, the fit engine is idle, no fit start
   is pending and the SRAM clear after a pixel reset has ended. The state is
-  running from *S*. With the block idle at *C*, *S* is *C* + 1. A frame end
+  running from *S*. With the block idle, *S* is *C* + 4. A frame end
   therefore always starts its fit and swaps its bank before a run can start,
   and a request made under a stream that never pauses stays waiting.
 * From *S* to the end of the run the block behaves as in the SRAM clear
@@ -422,7 +429,7 @@ item     bits   content
 0x6A     2      ``pass``: done, and no macro failed
 0x6A     3      ``fail``: done, and at least one macro failed
 0x6A     15:8   fail bits, bit 8 + *m* for macro *m*, set during the run by its first mismatch
-0x6A     21:16  the backgrounds taken at *C*
+0x6A     21:16  the backgrounds taken at *C*, 0 after a pixel reset
 0x6B     7:0    address of the first failing read
 0x6B     10:8   macro of the first failing read, the lowest number when several fail on that read
 0x6B     14:12  March element of that read (1 to 5, below)
@@ -544,8 +551,9 @@ waits                                           ``pixel_reset_seen`` is set, the
                                                 until ``start`` is written again
 ``ring_rst_n`` during a run                     the run goes on and ends as without the reset; ``memory_test`` bits
                                                 5:0 return to 0x3F
-``ring_rst_n`` between a ``start`` write and    the request is dropped
-its capture
+``ring_rst_n`` falling between a ``start``      the request is dropped and the state reads idle, for a fall a cycle
+write and edge *C*                              or more before *C*; a fall after *C* leaves the request and its run
+                                                as they are
 a read-back of ``test_status`` or               returns the values before the capture edge; a capture at *D* returns
 ``test_failure`` at *D*                         running, a capture after *D* returns done and the result
 =============================================== ===================================================================

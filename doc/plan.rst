@@ -729,8 +729,11 @@ A ``pix_rst_n`` resets the controller, the port and compare units and the
 select registers at once, so a run ends with the reset. The request crosses
 from the ring side as a toggle, like a configuration write, and its
 synchronizer and edge detector are held while either side is in reset. A
-ring reset therefore only drops a request that the pixel side has not yet
-captured.
+ring reset clears the toggle, which the pixel side can take for a request
+when the reset's own synchronizer resolves a cycle late. As for a
+configuration write, the controller therefore commits a captured request
+only three cycles later, and a ring reset seen in those cycles drops it. A
+ring reset never stops a committed request or a run.
 
 Scan
 ----

@@ -20,9 +20,10 @@ UNITS = [
     ('threshold lane 1', ['u_lane1_threshold']),
     ('ring slice', ['u_ring_slice', 'u_config_receiver', 'u_readback_responder', 'u_reset_control']),
     ('flag counter', ['u_flag_counter']),
+    ('memory self-test', ['u_memory_test', 'u_lane0_memory_test_*', 'u_lane1_memory_test_*']),
 ]
-# Units that a release may lack: the flag counter comes with ECO 1 (release 1.3)
-LATER_UNITS = {'flag counter'}
+# Units that a release may lack: the flag counter comes with ECO 1 (release 1.3), the self-test with release 1.9
+LATER_UNITS = {'flag counter', 'memory self-test'}
 TOP_ROW = 'top level'
 MACRO_ROW = 'SRAM macros'
 
