@@ -735,6 +735,21 @@ configuration write, the controller therefore commits a captured request
 only three cycles later, and a ring reset seen in those cycles drops it. A
 ring reset never stops a committed request or a run.
 
+Size
+~~~~
+
+The placed-instance goal of each outline rises by the self-test's share,
+estimated from synthesis before any layout. The flat synthesis of the
+release 1.9 RTL has 25,421 cells with 4,596 registers, against release
+1.8's 24,452 and 4,398, so the self-test and its ring register and items
+add 969 cells. Synthesized by unit, the controller takes 412 cells, the
+compare units 234 and 226 and the port units 18 and 19. Release 1.8 placed
+31,335 instances without the spares from its 24,452 cells, 1.2815 for each,
+so the self-test is estimated at 969 x 1.2815 = 1,242 placed instances. The
+ceiling without the spares becomes 32,076 + 1,242 = 33,318, and the goals
+with the spares 33,318 + 59 x 22 = 34,616 on the 2.2:1 outline and
+33,318 + 55 x 22 = 34,528 on the derivative.
+
 Scan
 ----
 

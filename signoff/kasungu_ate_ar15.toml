@@ -104,8 +104,8 @@ says = "spare-check FAIL"
 # Clock-domain crossings
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_readback_responder.rb_ack_toggle", "u_ring_slice.cfg_toggle", "u_ring_slice.rb_req_toggle"]
-reason = "request and answer toggles of the configuration and read-back handshakes, each into a two-flop synchronizer"
+from = ["u_readback_responder.rb_ack_toggle", "u_ring_slice.cfg_toggle", "u_ring_slice.rb_req_toggle", "u_ring_slice.test_toggle"]
+reason = "request and answer toggles of the configuration and read-back handshakes and the self-test request, each into a two-flop synchronizer"
 
 [[crossing]]
 scheme = "other"
@@ -128,6 +128,11 @@ reason = "each domain's released reset, seen in the other domain through a two-f
 scheme = "qualified"
 from = ["u_ring_slice.k2", "u_ring_slice.ratio", "u_ring_slice.min_count", "u_ring_slice.probe_bin"]
 reason = "configuration held in the ring registers, taken by the pixel side on the synchronized configuration toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_slice.test_backgrounds"]
+reason = "self-test backgrounds held in the ring register, taken by the pixel side with the synchronized request toggle"
 
 [[crossing]]
 scheme = "qualified"
@@ -177,8 +182,8 @@ max = 0.2
 figure = "port_skew_ns"
 max = 0.1
 
-# 32,076 placed instances and the derivative's spare count: its own grid of 55 points at 20 cells and two tap
-# feeders, 32,076 + 55 x 22 = 33,286
+# 32,076 placed instances, the self-test's 1,242 estimated from its synthesis (section Memory self-test), and the
+# derivative's spare count: its own grid of 55 points at 20 cells and two tap feeders, 33,318 + 55 x 22 = 34,528
 [[goal]]
 figure = "placed_cells"
-max = 33286
+max = 34528

@@ -59,5 +59,5 @@ BANK_EDGE_FRACTION = 0.6
 
 # Spare grid points by the specification's rule (section Spare cells, Grid)
 SPARE_GRID_POINTS = 59
-# Placed instances without the spares and their tap feeders
-PLACED_CEILING = 32076
+# Placed instances without the spares and their tap feeders: 32,076 and the self-test's estimate of 1,242
+PLACED_CEILING = 33318
