@@ -2,10 +2,13 @@
 //
 // The RTL's slice compares only rb_index with 0x66 for the refused index
 // write, where release 1.7 also compared rb_index_held, and it adds the decode
-// flop rb_index_status. From a reset in the first cycle, with every input free
-// after it and the ring reset free as well, every output of the two must be
-// equal in every cycle, and the decode flop must equal release 1.7's compare
-// of the held index, which its status clear used.
+// flop rb_index_status. From release 1.9 on it also has the memory test
+// register 0x09 and a new identity revision, so no request served here may
+// address 0x00 or 0x09. From a reset in the first cycle, with every other input
+// free after it and the ring reset free as well, every output of the two must
+// be equal in every cycle, the decode flop must equal release 1.7's compare of
+// the held index, which its status clear used, and the memory test request
+// must never leave.
 module ring_slice_refusal (
   input  logic        ring_clk,
   input  logic        rst_n,
@@ -63,7 +66,15 @@ module ring_slice_refusal (
     end
   end
 
+  // No served request for identity or the memory test register
+  always_comb begin
+    if (ring_in_valid && ring_in_first && !ring_in_data[14] && ring_in_data[12:8] == 5'd0) begin
+      assume (ring_in_data[7:0] != 8'h00 && ring_in_data[7:0] != 8'h09);
+    end
+  end
+
   // Same state in both copies
+  // The error of a packet that is not served is never used, and it differs for 0x09 from release 1.9 on.
   logic same_state;
 
   assign same_state
@@ -73,7 +84,7 @@ module ring_slice_refusal (
     && (released.position               == folded.position)
     && (released.packet_served          == folded.packet_served)
     && (released.packet_write           == folded.packet_write)
-    && (released.packet_error           == folded.packet_error)
+    && (released.packet_error           == folded.packet_error || !released.packet_served)
     && (released.packet_address         == folded.packet_address)
     && (released.read_value             == folded.read_value)
     && (released.k2                     == folded.k2)
@@ -108,6 +119,9 @@ module ring_slice_refusal (
 
   always_comb begin
     assert (same_state);
+    assert (!(folded.packet_served && folded.packet_address == 8'h09));
+    assert (folded.test_toggle == 1'b0);
+    assert (folded.test_backgrounds == 6'h3F);
     assert (!(released.rb_busy && rb_index_held[0] == INDEX_PIXEL_STATUS) || status_busy);
     assert (!(index_write_waits && status_busy));
   end
