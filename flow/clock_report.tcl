@@ -83,16 +83,55 @@ foreach clock_port {pix_clk ring_clk} {
   puts $report $line
 }
 
+# Inverters between a clock pin and its port
+# The self-test's select registers take the falling edge through an inverter, so their insertion counts from
+# the clock's falling edge, half a period after the rising one.
+proc clock_inversions {iterm} {
+  set inversions 0
+  set net [$iterm getNet]
+  while {[$net getBTerms] eq ""} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      utl::error FLW 150 "Clock net [$net getName] has no driver."
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_inv* $master]} {
+      incr inversions
+    }
+    set input [expr {[string match sg13g2_slgcp* $master] ? "CLK" : "A"}]
+    set next [$inst findITerm $input]
+    if {$next eq "NULL" || [$next getNet] eq "NULL"} {
+      utl::error FLW 151 "Clock cell [$inst getName] ($master) has no input $input on the clock's path."
+    }
+    set net [$next getNet]
+  }
+  return $inversions
+}
+
 # Insertion and slew
 foreach clock [all_clocks] {
   set name [get_name $clock]
+  set half_period [expr {[get_property $clock period] / 2.0}]
   set arrivals [dict create registers {} macros {}]
+  set falling {}
   set slews {}
   foreach pin [all_registers -clock $clock -clock_pins] {
-    set master [[$block findInst [get_full_name [get_cells -of_objects $pin]]] getMaster]
+    set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+    set master [$inst getMaster]
     set kind [expr {[$master isBlock] ? "macros" : "registers"}]
-    dict lappend arrivals $kind [get_property $pin arrival_max_rise]
+    set arrival [get_property $pin arrival_max_rise]
+    set iterm [$inst findITerm [get_property $pin lib_pin_name]]
+    if {[clock_inversions $iterm] % 2} {
+      set arrival [expr {$arrival - $half_period}]
+      lappend falling $arrival
+    }
+    dict lappend arrivals $kind $arrival
     lappend slews [get_property $pin slew_max_rise]
+  }
+  if {[llength $falling]} {
+    puts $report [format "insertion %-6s %-8s falling-edge registers %d  %.3f to %.3f, from the falling edge" \
+      $corner_name $name [llength $falling] [tcl::mathfunc::min {*}$falling] [tcl::mathfunc::max {*}$falling]]
   }
   set registers [dict get $arrivals registers]
   set mean [expr {[tcl::mathop::+ {*}$registers] / [llength $registers]}]
