@@ -77,6 +77,10 @@ endef
 COMPARISON_SCRIPT := tools/eqcheck/compare.sh
 compare_netlists = $(COMPARISON_SCRIPT) $(1) $(2) $(3) $(THREADS) $(EQUIVALENCE_BUDGET_S) $(KIT_LIBS_SLOW)
 
+# Synthesis of one of the idle check's two tops, whose units are ports: $(call synthesize_idle_top,RTL_FILE,NETLIST)
+IDLE_SYNTH_SCRIPT := tools/idle_synth.tcl
+synthesize_idle_top = $(SYNTH) $(IDLE_SYNTH_SCRIPT) $(2) $(THREADS) $(1) $(KIT_LIBS_SLOW) > $(2).log 2>&1
+
 # Registers that only the keep policy holds
 include tools/register_report.mk
 include tools/unit_cells.mk
