@@ -16,6 +16,8 @@
 #   make lef-check [LEF=file]     the abstract LEF against release 1.4's, ANTENNA statements aside
 #   make bound-check              each grade's functional crossing and reset bounds against its pix_clk period
 #   make status-clear-check [CLEAR_NETLIST=file] the pixel status depends on one ring_clk register, the decode flop
+#   make idle-check               with no self-test run started, outputs and SRAM pins as release 1.8's, test selects 0
+#   make idle-check-bad           the idle check's proofs, each on a bad change that must fail
 #   make spare-check [SPARE_DEF=file] the spare cell groups of the final layout
 #   make spare-clock-check        an ungated pix_clk trunk net with a free pin near every spare group
 #   make power-table [POWER_FROM=dir] power at the workload by unit and class, from a sign-off output folder

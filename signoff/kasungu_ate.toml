@@ -135,6 +135,13 @@ build = "cp tests/formal/accumulator_valid_reset/bad.patch tests/formal/accumula
 command = "make mutant-proofs"
 says = "mutant-proofs FAIL"
 
+# The idle check on a self-test select register that resets to 1
+[[fault]]
+name = "idle_check_on_a_raised_select"
+build = '''sed -i "s/^      select <= 1'b0;/      select <= 1'b1;/" rtl/memory_test_port.sv && grep -q "select <= 1'b1;" rtl/memory_test_port.sv'''
+command = "make idle-check"
+says = "idle-check FAIL"
+
 # The own checks' logic on committed test inputs: a clock report whose largest register insertion is raised
 # from 1.42 to 1.62 ns, and an abstract whose size changes
 [[fault]]

@@ -36,6 +36,13 @@ fi
 sed -i "s/^module $module\b/module ${module}_mutant/" "$work/${module}_mutant.sv"
 grep -q "^module ${module}_mutant\b" "$work/${module}_mutant.sv" || fail "module $module not found"
 
+# A fifth argument in-rtl puts the mutated module under its own name in place of the RTL's copy, for a check
+# through the RTL's own hierarchy
+if [ "${5:-}" = in-rtl ]; then
+  sed "s/^module ${module}_mutant\b/module $module/" "$work/${module}_mutant.sv" > "$work/$module.sv" \
+    || fail "cannot put the mutated $module in place"
+fi
+
 # Preparation and proof share one time limit
 start=$(date +%s)
 cd "$work"
