@@ -15,6 +15,7 @@
 #   make clock-check              largest pix_clk register insertion of the final layout at the slow corner
 #   make lef-check [LEF=file]     the abstract LEF against release 1.4's, ANTENNA statements aside
 #   make bound-check              each grade's functional crossing and reset bounds against its pix_clk period
+#   make select-check [SELECT_NETLIST=file] the data checks of the 16 SRAM test-port selects at both grades
 #   make status-clear-check [CLEAR_NETLIST=file] the pixel status depends on one ring_clk register, the decode flop
 #   make idle-check               with no self-test run started, outputs and SRAM pins as release 1.8's, test selects 0
 #   make idle-check-bad           the idle check's proofs, each on a bad change that must fail
@@ -36,7 +37,10 @@ SEGMENTS ?= 8
 SIGNOFF_OUT := build/signoff/kasungu_ate
 SIGNOFF_OUT_175 := build/signoff/kasungu_ate_175
 RTL := $(sort $(wildcard rtl/*.sv))
-FLOW_SDC := constraints/kasungu_ate.sdc
+# One netlist for both levels, synthesized at the 175 MHz grade
+SYNTH_CONSTRAINTS := constraints/kasungu_ate.sdc
+# Layout flow constraints at the same grade, unless the level's outline description names those of its own grade
+FLOW_SDC := $(SYNTH_CONSTRAINTS)
 
 # Outline of the layout
 LEVEL ?= kasungu_ate
@@ -75,10 +79,10 @@ $(SYNTH_STAMP): $(RTL) $(wildcard constraints/*.sdc) $(SYNTH_SCRIPT) tools/tools
 
 $(SYNTH_NETLIST): $(SYNTH_STAMP)
 	@test -n "$(RTL)" || { echo "no RTL in rtl/"; exit 1; }
-	$(call run_synthesis,$(FLOW_SDC),$(RTL))
+	$(call run_synthesis,$(SYNTH_CONSTRAINTS),$(RTL))
 
 $(SYNTH_SDC): $(SYNTH_NETLIST)
-	cp $(FLOW_SDC) $@
+	cp $(SYNTH_CONSTRAINTS) $@
 
 # First timing estimate
 TIMING_DIR := $(SYNTH_DIR)/timing
@@ -106,6 +110,9 @@ $(EQUIVALENCE_WORK)/passed: $(EQUIVALENCE_WORK)/inputs.sha256
 
 # Layout flow, when present
 -include flow/flow.mk
+
+# The flow settings give the hooks the 175 MHz constraints, so the level's own reach them on the flow's command line
+FLOW_RUN += FLOW_SDC_FILE=$(CURDIR)/$(FLOW_SDC)
 
 ifeq ($(wildcard flow/flow.mk),)
 layout:
@@ -183,6 +190,30 @@ bound-check:
 	  if [ $$status -ne 0 ] || ! grep -q '^bound-check PASS' $(CHECKS_DIR)/bounds/$$name.log; then \
 	    grep -q '^bound-check FAIL' $(CHECKS_DIR)/bounds/$$name.log || \
 	      echo "bound-check FAIL: $$sdc: the timer ended with exit $$status and no verdict"; \
+	    failed=1; fi; \
+	done; \
+	test $$failed -eq 0
+
+# SRAM test-port selects: each grade's functional constraints hold all 16 with a data check at their macro's clock
+# pin, and the netlist meets them
+SELECT_NETLIST ?= $(SYNTH_NETLIST)
+SELECT_SDCS ?= constraints/func.sdc constraints/func_175.sdc
+
+.PHONY: select-check
+select-check:
+	@test -f $(SELECT_NETLIST) || { echo "select-check FAIL: $(SELECT_NETLIST) is missing"; exit 1; }
+	@mkdir -p $(CHECKS_DIR)/select
+	@failed=0; \
+	for sdc in $(SELECT_SDCS); do \
+	  name=$$(basename $$sdc .sdc); \
+	  SELECT_LIBS="$(KIT_LIBS_SLOW)" SELECT_NETLIST=$(SELECT_NETLIST) SELECT_SDC=$$sdc \
+	    SELECT_OUT=$(CHECKS_DIR)/select/$$name.sdc \
+	    sta -no_init -no_splash -exit scripts/check_select.tcl > $(CHECKS_DIR)/select/$$name.log 2>&1; \
+	  status=$$?; \
+	  grep -E '^  |^select-check' $(CHECKS_DIR)/select/$$name.log; \
+	  if [ $$status -ne 0 ] || ! grep -q '^select-check PASS' $(CHECKS_DIR)/select/$$name.log; then \
+	    grep -q '^select-check FAIL' $(CHECKS_DIR)/select/$$name.log || \
+	      echo "select-check FAIL: $$sdc: the timer ended with exit $$status and no verdict"; \
 	    failed=1; fi; \
 	done; \
 	test $$failed -eq 0

@@ -338,10 +338,11 @@ A write while the pixel side is in reset gets ``error``, sets
 ``access_error`` and changes nothing, as for ``rb_index``. ``memory_test``
 is not part of the configuration that the ring side sends again after a
 pixel reset, so a reset never starts a run. A ring reset returns bits 5:0 to
-0x3F. One whose ``ring_rst_n`` falls a ``pix_clk`` cycle or more before edge
-*C* drops the request, and the state then reads idle. One that falls after
-*C* does not stop or change the request or the run. In the cycle between,
-either can happen, since the reset passes a synchronizer.
+0x3F. One whose ``ring_rst_n`` falls before edge *C* drops the request,
+and the state then reads as it did before the request. One that falls in the
+cycle after *C* can do either, since the reset passes a synchronizer, and
+one that falls after edge *C* + 1 does not stop or change the request or the
+run.
 
 ========== ==================================================================
 background word written by ``w0``, in a 256 x 32 macro (a 256 x 16 macro
@@ -376,15 +377,17 @@ States and edges
 ``test_status`` bits 1:0 give the state: 0 idle, 1 waiting, 2 running,
 3 done. A pixel reset returns the state to idle and clears every result.
 
-* At *C*, a request in the idle or done state moves the state to waiting,
-  clears ``pass``, ``fail``, the fail bits and ``test_failure``, and takes
-  the backgrounds. A request that is captured while the state is waiting or
-  running is ignored, so no run is ever restarted or started twice.
-* The request is committed at edge *C* + 3. A ring reset that the pixel
-  side sees at *C* + 1, *C* + 2 or *C* + 3 drops it instead and returns the
-  state to idle. The ring reset clears the request toggle, which can look
+* At *C*, a request in the idle or done state moves the state to waiting.
+  A request that is captured while the state is waiting or running is
+  ignored, so no run is ever restarted or started twice.
+* The request is committed at edge *C* + 3, which clears ``pass``,
+  ``fail``, the fail bits and ``test_failure`` and takes the backgrounds. A
+  ring reset that the pixel side sees at *C* + 1, *C* + 2 or *C* + 3 drops
+  the request instead and returns the state to idle or done, as it was, with
+  the results kept. The ring reset clears the request toggle, which can look
   like a new request, and its synchronizer can resolve a cycle after the
-  toggle's, so the three cycles keep a ring reset from ever starting a run.
+  toggle's, so the three cycles keep a ring reset from ever starting a run
+  or clearing a result.
 * The run starts at the first edge *S* after *C* + 3 such that, in the cycle
   before *S*, no frame is open, no lane 0 ``tuser`` beat is in the front
   end's pin registers opening a frame, the fit engine is idle, no fit start
@@ -392,6 +395,13 @@ States and edges
   running from *S*. With the block idle, *S* is *C* + 4. A frame end
   therefore always starts its fit and swaps its bank before a run can start,
   and a request made under a stream that never pauses stays waiting.
+* Once two frames have been fitted, the fit engine keeps each new fit
+  waiting, and busy, until the frame start that applies the older set, so
+  it is idle only while a frame is open. A request then stays waiting
+  through pauses as well, until a pixel reset drops it. The host therefore
+  starts a run after a pixel reset, before the first frame, or in a pause
+  after the first frame. For example, with two frames each followed by a
+  pause of 6,000 cycles, a request made in the second pause never starts.
 * From *S* to the end of the run the block behaves as in the SRAM clear
   after a pixel reset. A ``tuser`` beat taken at the pins at edge *S* or
   later opens no frame, so it is not accumulated and the flag counts do not
@@ -415,9 +425,19 @@ run ends, as after the clear that follows a pixel reset.
 
 A ``pix_rst_n`` during a run ends it at once. The host sees the reset as
 ``ring_status`` bit ``pixel_reset_seen``, and ``test_status`` then reads
-idle with every result clear. The SRAM clear of the reset follows as usual,
-and no run starts again until the host writes ``start`` once more. A waiting
-request is dropped by a pixel reset in the same way.
+idle with every result clear. The test selects fall at the first falling
+edge of ``pix_clk`` after the reset is asserted, while the clock is low, as
+at the end of a run. The SRAM clear of the reset follows as usual, and no
+run starts again until the host writes ``start`` once more. A waiting
+request is dropped by a pixel reset in the same way. A ``start`` write
+whose header is taken before the ring side sees a pixel reset, and whose
+third word arrives after it, stores bits 5:0 and gets no ``error``, but no
+request is sent. ``pixel_reset_seen`` and an idle ``test_status`` then show
+the host that it must write ``start`` again.
+
+A run needs ``scan_mode`` at 0, as in every functional use. With
+``scan_mode`` at 1 the test selects are held low, so a run writes nothing
+and ends with every macro's fail bit set.
 
 Items
 ~~~~~
@@ -551,9 +571,9 @@ waits                                           ``pixel_reset_seen`` is set, the
                                                 until ``start`` is written again
 ``ring_rst_n`` during a run                     the run goes on and ends as without the reset; ``memory_test`` bits
                                                 5:0 return to 0x3F
-``ring_rst_n`` falling between a ``start``      the request is dropped and the state reads idle, for a fall a cycle
-write and edge *C*                              or more before *C*; a fall after *C* leaves the request and its run
-                                                as they are
+``ring_rst_n`` falling between a ``start``      the request is dropped and the state and results read as before it;
+write and edge *C*                              a fall in the cycle after *C* may drop it, and a later fall leaves the
+                                                request and its run as they are
 a read-back of ``test_status`` or               returns the values before the capture edge; a capture at *D* returns
 ``test_failure`` at *D*                         running, a capture after *D* returns done and the result
 =============================================== ===================================================================

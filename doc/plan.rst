@@ -725,15 +725,18 @@ run on the ungated clock. Every new flop is a scan flop on the seven
 ``pix_clk`` chains. The two falling-edge select registers sit at the end of
 their chains, where they add no shift cycle.
 
-A ``pix_rst_n`` resets the controller, the port and compare units and the
-select registers at once, so a run ends with the reset. The request crosses
+A ``pix_rst_n`` resets the controller and the port and compare units at
+once, so a run ends with the reset. The select registers have no reset of
+their own: they take the cleared request at the next falling edge, so that a
+reset asserted in the clock's high phase cannot clip a pulse either. The request crosses
 from the ring side as a toggle, like a configuration write, and its
 synchronizer and edge detector are held while either side is in reset. A
 ring reset clears the toggle, which the pixel side can take for a request
 when the reset's own synchronizer resolves a cycle late. As for a
 configuration write, the controller therefore commits a captured request
-only three cycles later, and a ring reset seen in those cycles drops it. A
-ring reset never stops a committed request or a run.
+only three cycles later, and a ring reset seen in those cycles drops it and
+keeps the results of the last run. A ring reset never stops a committed
+request or a run.
 
 Size
 ~~~~

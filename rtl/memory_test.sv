@@ -46,7 +46,6 @@ module memory_test (
   logic toggle_sync;
   logic toggle_seen;
   logic capture;
-  logic take_request;
 
   sync_bit #(.RESET_VALUE(1'b0)) u_toggle_sync (
     .clk   (clk),
@@ -56,7 +55,11 @@ module memory_test (
   );
 
   assign capture      = toggle_sync != toggle_seen && !ring_in_reset;
-  assign take_request = capture && (state == STATE_IDLE || state == STATE_DONE);
+  // commit of a captured request, three cycles after it
+  logic [1:0] commit_count;
+  logic       commit;
+
+  assign commit = state == STATE_WAITING && commit_count == 2'd1 && !ring_in_reset;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -102,21 +105,23 @@ module memory_test (
 
   // A ring reset toggles the request as it clears it, and its synchronizer can
   // resolve a cycle after the request's. A request therefore waits three cycles
-  // before it is committed, and a ring reset seen in that time drops it.
-  logic [1:0] commit_count;
+  // before it is committed, and a ring reset seen in that time drops it and
+  // returns the state it found, results included.
+  logic was_done;
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       state        <= STATE_IDLE;
       hold         <= 1'b0;
       commit_count <= '0;
+      was_done     <= 1'b0;
     end else begin
       case (state)
         STATE_WAITING: begin
           if (commit_count != 2'd0) begin
             commit_count <= commit_count - 2'd1;
             if (ring_in_reset) begin
-              state        <= STATE_IDLE;
+              state        <= was_done ? STATE_DONE : STATE_IDLE;
               commit_count <= '0;
             end
           end else if (block_quiet) begin
@@ -134,6 +139,7 @@ module memory_test (
           if (capture) begin
             state        <= STATE_WAITING;
             commit_count <= 2'd3;
+            was_done     <= state == STATE_DONE;
           end
         end
       endcase
@@ -261,7 +267,7 @@ module memory_test (
       op_read       <= 1'b0;
       op_write      <= 1'b0;
     end else begin
-      if (take_request) begin
+      if (commit) begin
         remaining <= test_backgrounds;
       end else if (issue) begin
         remaining <= remaining_next;
@@ -325,7 +331,7 @@ module memory_test (
       failure_macro      <= '0;
       failure_element    <= '0;
       failure_background <= '0;
-    end else if (take_request) begin
+    end else if (commit) begin
       backgrounds        <= test_backgrounds;
       fail_bits          <= '0;
       pass               <= 1'b0;

@@ -22,15 +22,13 @@ module memory_test_port (
 
   // test select
   // It changes on the falling edge only, while the macro clock is low, because
-  // the select also switches the macro between its two clock pins.
+  // the select also switches the macro between its two clock pins. It has no
+  // reset of its own: a pixel reset clears the request, and the select follows
+  // at the next falling edge, so a reset in the high phase clips no pulse.
   logic select;
 
-  always_ff @(negedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      select <= 1'b0;
-    end else begin
-      select <= select_request;
-    end
+  always_ff @(negedge clk) begin
+    select <= select_request;
   end
 
   // low in scan mode, where the register shifts with its chain

@@ -94,6 +94,14 @@ command = "make scan-check SCAN_NETLIST=build/checks/scan/place.v"
 needs = ["build/flow/place.odb"]
 says = "scan-check FAIL"
 
+# The first flop of chain 2 on the inverted clock of the test-port select registers, a falling-edge flop inside a chain
+[[fault]]
+name = "falling_edge_flop_inside_a_chain"
+build = '''make build/checks/scan/place.v && mkdir -p build/checks/scan_falling && net=$(perl -0ne 'print $1 if /memory_test_port\.select[^;]*?\.CLK\(([^)]*)\)/s' build/checks/scan/place.v) && test -n "$net" && perl -0pe "s/\.CLK\([^)]*\)([^;]*?\.SCD\(scan_in_2_chain\))/.CLK($net)\$1/s" build/checks/scan/place.v > build/checks/scan_falling/place.v && ! cmp -s build/checks/scan/place.v build/checks/scan_falling/place.v'''
+command = "make scan-check SCAN_NETLIST=build/checks/scan_falling/place.v"
+needs = ["build/flow/place.odb"]
+says = "scan-check FAIL"
+
 [[fault]]
 name = "pixel_reset_open"
 build = "sed -i 's/[.]RESET_B(pix_rst_n)/.RESET_B(pix_rst_n_open)/' build/synth/kasungu_ate.v"
@@ -135,10 +143,10 @@ build = "cp tests/formal/accumulator_valid_reset/bad.patch tests/formal/accumula
 command = "make mutant-proofs"
 says = "mutant-proofs FAIL"
 
-# The idle check on a self-test select register that resets to 1
+# The idle check on a self-test select register stuck at 1
 [[fault]]
 name = "idle_check_on_a_raised_select"
-build = '''sed -i "s/^      select <= 1'b0;/      select <= 1'b1;/" rtl/memory_test_port.sv && grep -q "select <= 1'b1;" rtl/memory_test_port.sv'''
+build = '''sed -i "s/^    select <= select_request;/    select <= 1'b1;/" rtl/memory_test_port.sv && grep -q "select <= 1'b1;" rtl/memory_test_port.sv'''
 command = "make idle-check"
 says = "idle-check FAIL"
 
@@ -163,6 +171,14 @@ build = "sed -i 's/    set crossing_bound [$]pix_period/    set crossing_bound 7
 command = "make bound-check"
 needs = ["build/synth/kasungu_ate.v"]
 says = "bound-check FAIL"
+
+# Test-port select registers clocked on the rising edge, so that each select changes in its macro clock's high phase
+[[fault]]
+name = "select_on_rising_edge"
+build = "mkdir -p build/checks/select && sed -e '/memory_test_port[.]select[^ ]* *(/,/);/s/[.]CLK([^)]*)/.CLK(pix_clk)/' build/synth/kasungu_ate.v > build/checks/select/rising.v && ! cmp -s build/synth/kasungu_ate.v build/checks/select/rising.v"
+command = "make select-check SELECT_NETLIST=build/checks/select/rising.v"
+needs = ["build/synth/kasungu_ate.v"]
+says = "select-check FAIL"
 
 # A spare tie-low net that takes the buffer's input from its neighbour, so it drives nine pins
 [[fault]]

@@ -52,6 +52,13 @@ module idle_test_units (
     assume (!dut.test_toggle);
   end
 
+  // The test selects have no reset and take the cleared request at the first falling edge of pix_clk
+  logic fallen = 1'b0;
+
+  always_ff @(negedge pix_clk) begin
+    fallen <= 1'b1;
+  end
+
   // idle outputs
   always_comb begin
     assert (!dut.test_hold);
@@ -63,7 +70,7 @@ module idle_test_units (
     assert (!dut.test_op_polarity);
     assert (dut.test_status == '0);
     assert (dut.test_failure == '0);
-    assert (dut.test_select == '0);
+    assert (!fallen || dut.test_select == '0);
     assert (dut.test_rd_en == '0);
     assert (dut.test_wr_en == '0);
     assert (dut.test_mismatch == '0);
@@ -77,8 +84,8 @@ module idle_test_units (
     assert (dut.u_memory_test.state == 2'd0);
     assert (!dut.u_memory_test.operating);
     assert (!dut.u_memory_test.tail);
-    assert (!dut.u_lane0_memory_test_port.select);
-    assert (!dut.u_lane1_memory_test_port.select);
+    assert (!fallen || !dut.u_lane0_memory_test_port.select);
+    assert (!fallen || !dut.u_lane1_memory_test_port.select);
     assert (dut.u_lane0_memory_test_compare.read == '0);
     assert (dut.u_lane1_memory_test_compare.read == '0);
   end
