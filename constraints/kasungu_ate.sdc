@@ -72,6 +72,34 @@ set_input_delay {*}$pixel_side -min 0.0 $pixel_scan_inputs
 set_output_delay {*}$pixel_side -max 2.9 $pixel_scan_outputs
 set_output_delay {*}$pixel_side -min 0.0 $pixel_scan_outputs
 
+# pix_clk: SRAM test-port selects
+# A_BIST_EN and B_BIST_EN also switch their macro between its functional and test clock pins, and the Liberty gives
+# them no arc, so no other check times them. A select that changes while the clock is high can clip the pulse. Each
+# is therefore checked against its macro's own clock pin: settled before the rising edge, and not changed within
+# half a period after it, so that it changes only in the low phase. The selects are held low while scan_mode is 1,
+# so the check belongs to the functional modes. The flow takes it once the tree is built: with ideal clocks the timer
+# starts the select at the edge but brings the clock pin through the unbuffered port net, and at the floorplan it
+# read the hold 4.4 ns short and padded the selects with hold buffers.
+if {$sdc_mode eq "func" || ($sdc_mode eq "flow" && [info exists ::clock_tree_built])} {
+    set select_hold [expr {$pix_period / 2.0}]
+    foreach macro [get_cells -filter "ref_name =~ RM_IHPSG13_2P_*" *] {
+        foreach {select_name clock_name} {A_BIST_EN A_CLK B_BIST_EN B_CLK} {
+            set select_pin [get_pins -of_objects $macro -filter "lib_pin_name == $select_name"]
+            set clock_pin [get_pins -of_objects $macro -filter "lib_pin_name == $clock_name"]
+            # Select settled before the rising edge at the macro's clock pin
+            set_data_check -rise_from $clock_pin -to $select_pin -setup 0.0
+            # Select held through the high phase after that edge
+            set_data_check -rise_from $clock_pin -to $select_pin -hold $select_hold
+            # The timer takes a data check's setup against the rising edge before the select's falling-edge launch,
+            # which the select can never meet, so the setup moves one cycle on, to the next rising edge
+            set_multicycle_path -setup 1 -through $select_pin
+            # It takes the hold against the rising edge a cycle before that one, which the select always meets, so
+            # the hold moves one cycle on as well, to the rising edge half a period before the launch
+            set_multicycle_path -hold -1 -through $select_pin
+        }
+    }
+}
+
 # ring_clk: register ring on the north edge
 set ring_side [at_mean_arrival ring_clk]
 set_input_delay {*}$ring_side -max 16.0 [get_ports ring_in_*]

@@ -185,12 +185,45 @@ foreach inst [$block getInsts] {
     lappend srams $inst
   }
 }
+# Test clock pins
+# A_BIST_CLK and B_BIST_CLK carry the same clock as A_CLK and B_CLK, and the macro switches between them with its
+# test select. The tree builder took them for sinks of their own and left them on register leaves, 0.56 to 0.79 ns
+# after the functional pins that are moved up below, so each joins its functional pin's net first and moves with it.
+proc remove_idle_branch {net} {
+  while {[llength [loads_of $net]] == 0} {
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+      break
+    }
+    set cell [$driver getInst]
+    set next_net [[signal_input $cell] getNet]
+    odb::dbInst_destroy $cell
+    odb::dbNet_destroy $net
+    set net $next_net
+  }
+}
+
+foreach sram $srams {
+  foreach {clock_name test_name} {A_CLK A_BIST_CLK B_CLK B_BIST_CLK} {
+    set clock_net [[$sram findITerm $clock_name] getNet]
+    set test_pin [$sram findITerm $test_name]
+    set test_net [$test_pin getNet]
+    if {$test_net ne $clock_net} {
+      $test_pin disconnect
+      $test_pin connect $clock_net
+      remove_idle_branch $test_net
+    }
+  }
+}
+estimate_parasitics -placement
+
 foreach clock_pin [concat {*}[lmap sram $srams {list [$sram findITerm A_CLK] [$sram findITerm B_CLK]}]] {
   set name [pin_name $clock_pin]
+  set test_name "[[$clock_pin getInst] getName]/[string index [[$clock_pin getMTerm] getName] 0]_BIST_CLK"
   set before [clock_arrival $name rise]
-  if {[llength [loads_of [$clock_pin getNet]]] > 1} {
-    insert_buffer -load_pins [get_pins $name] -buffer_cell sg13g2_buf_8 -buffer_name sram_clock_buffer \
-      -net_name sram_clock_net
+  if {[llength [loads_of [$clock_pin getNet]]] > 2} {
+    insert_buffer -load_pins [get_pins [list $name $test_name]] -buffer_cell sg13g2_buf_8 \
+      -buffer_name sram_clock_buffer -net_name sram_clock_net
   }
   set leaf [[driver_of [$clock_pin getNet]] getInst]
   set leaf_input [signal_input $leaf]
@@ -212,16 +245,8 @@ foreach clock_pin [concat {*}[lmap sram $srams {list [$sram findITerm A_CLK] [$s
   remove_idle_taps
 
   # Cells left without loads on the old branch
-  while {$old_net ne $best && [llength [loads_of $old_net]] == 0} {
-    set driver [driver_of $old_net]
-    if {$driver eq ""} {
-      break
-    }
-    set cell [$driver getInst]
-    set next_net [[signal_input $cell] getNet]
-    odb::dbInst_destroy $cell
-    odb::dbNet_destroy $old_net
-    set old_net $next_net
+  if {$old_net ne $best} {
+    remove_idle_branch $old_net
   }
   estimate_parasitics -placement
   utl::info FLW 62 [format "%s moved from %.2f to %.2f ns, registers' mean %.2f ns." $name $before \

@@ -37,12 +37,22 @@ proc new_net {name} {
   return [odb::dbNet_create [ord::get_db_block] $name]
 }
 
-# Scan flops by clock
+# Scan flops by clock, the pix_clk flops that take the falling edge apart
+set falling_edge [dict create]
+foreach cell [all_registers -cells -fall_clock [get_clocks pix_clk]] {
+  dict set falling_edge [get_full_name $cell] 1
+}
 set pixel_flops {}
+set falling_flops {}
 set ring_flops {}
 foreach cell [all_registers -cells -clock [get_clocks pix_clk]] {
   set inst [sta::sta_to_db_inst $cell]
-  if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+  if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+    continue
+  }
+  if {[dict exists $falling_edge [get_full_name $cell]]} {
+    lappend falling_flops $inst
+  } else {
     lappend pixel_flops $inst
   }
 }
@@ -59,8 +69,8 @@ foreach inst [$block getInsts] {
     incr scan_flop_count
   }
 }
-set both [llength [lsort -unique [concat $pixel_flops $ring_flops]]]
-if {$both != [llength $pixel_flops] + [llength $ring_flops]} {
+set both [llength [lsort -unique [concat $pixel_flops $falling_flops $ring_flops]]]
+if {$both != [llength $pixel_flops] + [llength $falling_flops] + [llength $ring_flops]} {
   utl::error FLW 20 "Some scan flops are clocked by both pix_clk and ring_clk."
 }
 if {$both != $scan_flop_count} {
@@ -223,6 +233,34 @@ proc remove_dead_drivers {net} {
 set end_clearance [expr {80 * $dbu}]
 set chains [end_chains $chains 0 [expr {$chain_count - 1}] $sram_boxes $end_clearance]
 set chains [end_chains $chains $chain_count $chain_count $sram_boxes $end_clearance]
+
+# Falling-edge flops one place before chain ends
+# Between two rising-edge flops, a falling-edge flop takes each bit half a cycle after the first and hands it to the
+# second, so it adds no shift cycle. A second one behind it would add a cycle, so each goes alone before the last
+# flop of the pix_clk chain whose end is nearest. At the end itself it would drive scan_out with half a cycle, short
+# of the functional output budget (-0.774 ns at 175 MHz in a trial), and the chain's last flop keeps the chain-end
+# rules above. In a capture the flop ahead of it loses its bit, since the falling-edge flop takes the next one.
+if {[llength $falling_flops] > $chain_count} {
+  utl::error FLW 27 "[llength $falling_flops] falling-edge flops for $chain_count pix_clk chains."
+}
+set free_chains {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  lappend free_chains $chain
+}
+foreach flop $falling_flops {
+  lassign [inst_centre $flop] x y
+  set best ""
+  foreach chain $free_chains {
+    lassign [inst_centre [lindex $chains $chain end]] end_x end_y
+    set distance [expr {abs($x - $end_x) + abs($y - $end_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      lassign [list $chain $distance] best best_distance
+    }
+  }
+  lset chains $best [linsert [lindex $chains $best] end-1 $flop]
+  set free_chains [lsearch -all -inline -not -exact $free_chains $best]
+  utl::info FLW 28 "[$flop getName] takes the falling edge and stands before the end of chain $best."
+}
 
 set buffer_master [$db findMaster sg13g2_buf_2]
 for {set chain 0} {$chain < [llength $chains]} {incr chain} {

@@ -1,4 +1,4 @@
-# Placement regions for the threshold lanes and the ring slice
+# Placement regions for the threshold lanes, the ring slice and the self-test controller
 
 # Off for a trial placement that shows where the units settle by themselves
 if {!$::env(UNIT_REGIONS)} {
@@ -62,7 +62,7 @@ dict for {inst unit} $unit_of {
   dict lappend members $unit $inst
   dict incr area $unit [expr {[$master getWidth] * [$master getHeight]}]
 }
-foreach unit {u_lane0_threshold u_lane1_threshold u_ring_slice} {
+foreach unit {u_lane0_threshold u_lane1_threshold u_ring_slice u_memory_test} {
   if {![dict exists $members $unit]} {
     utl::error FLW 121 "No movable cell of $unit was found."
   }
@@ -120,6 +120,37 @@ lassign [pins_box ring_*] pins_x0 pins_y0 pins_x1
 set side [expr {sqrt([dict get $room u_ring_slice])}]
 set x0 [expr {min(max(($pins_x0 + $pins_x1 - $side) / 2, $keepout_x1), $core_x1 - $side)}]
 dict set boxes u_ring_slice [list $x0 [expr {$core_y1 - $side}] [expr {$x0 + $side}] $core_y1]
+
+# Self-test controller in the band between the stacks
+# Without a region the controller settled east of the stacks, once beside lane 1's channel mouth and once with the
+# fit engine, 500 um from one stack. Its operations go to both stacks' port units and its mismatches come from their
+# compare units, so it stands in the band, halfway along the stacks.
+set stacks_x0 Inf
+set stacks_x1 -Inf
+set south_y1 -Inf
+set north_y0 Inf
+set srams [lmap inst [$block getInsts] {expr {[[$inst getMaster] getType] eq "BLOCK" ? $inst : [continue]}}]
+set middle_y [expr {([$core yMin] + [$core yMax]) / 2.0 / $dbu}]
+foreach sram $srams {
+  set box [$sram getBBox]
+  set stacks_x0 [expr {min($stacks_x0, [$box xMin] / double($dbu))}]
+  set stacks_x1 [expr {max($stacks_x1, [$box xMax] / double($dbu))}]
+  if {([$box yMin] + [$box yMax]) / 2.0 / $dbu < $middle_y} {
+    set south_y1 [expr {max($south_y1, [$box yMax] / double($dbu))}]
+  } else {
+    set north_y0 [expr {min($north_y0, [$box yMin] / double($dbu))}]
+  }
+}
+set band_y0 [expr {$south_y1 + $::env(HALO_OUTER)}]
+set band_y1 [expr {$north_y0 - $::env(HALO_OUTER)}]
+# The band's density cap (floorplan.tcl) leaves that share of its rows to the placer
+set band_room [expr {[dict get $room u_memory_test] * $density / ($::env(CENTRE_BAND_DENSITY) / 100.0)}]
+set height [expr {$band_y1 - $band_y0}]
+set width [expr {$band_room / $height}]
+set centre_x [expr {($stacks_x0 + $stacks_x1) / 2}]
+set centre_y [expr {($band_y0 + $band_y1) / 2}]
+dict set boxes u_memory_test [list [expr {$centre_x - $width / 2}] [expr {$centre_y - $height / 2}] \
+  [expr {$centre_x + $width / 2}] [expr {$centre_y + $height / 2}]]
 
 # Regions and their groups
 # The global placer keeps a region's cells inside it and all other cells out, whatever the region type. The regions

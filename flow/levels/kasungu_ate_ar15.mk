@@ -41,13 +41,14 @@ RING_GROUP_X = 1267.20
 # either side of pix_rst_n, um
 PIX_CLK_X = 1357.44
 
-# Setup aims of the repairs after the tree and on global and detailed routes, taken at the flow's 5.714 ns, ns.
-# Graded at 140 MHz alone, the derivative's target of +0.90 ns reads -0.53 ns at 5.714 ns, since every pix_clk
-# check and crossing bound moves with the period, and the aims keep the main's 0.10 and 0.15 ns above it. With the
-# main's aims the repair after global route added about 1,600 buffers, and the layout ended 468 instances over
-# its ceiling.
-SETUP_SLACK_MARGIN = -0.43
-ECO_SETUP_MARGIN = -0.38
+# Layout flow constraints of its own grade, 140 MHz
+FLOW_SDC = constraints/flow_140.sdc
+
+# Setup aims of the repairs after the tree and on global and detailed routes, ns. They stand 0.10 and 0.15 ns over
+# the target of +0.90 ns at 140 MHz, as the main's stand over its target at 175 MHz. Repaired at 5.714 ns to the
+# main's aims, this layout gained about 1,600 buffers after global route and ended 468 instances over its ceiling.
+SETUP_SLACK_MARGIN = 1.00
+ECO_SETUP_MARGIN = 1.05
 
 # Speed grades of the hand-off timing models, MHz
 VIEWS_GRADES = 140

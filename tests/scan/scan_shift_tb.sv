@@ -80,10 +80,13 @@ module scan_shift_tb;
     foreach (pattern[cycle]) pattern[cycle] = CHAINS'($urandom);
 
     // Bit k is taken by rising edge k + 1, so after edge n the chain end holds bit n - length.
+    // A falling-edge flop at a chain's end takes that bit at the falling edge after it, so scan_out
+    // is read a quarter period later, ahead of the next rising edge.
     // A chain whose repair buffers hold an odd number of inverters returns every bit inverted.
     scan_in = pattern[0];
     for (int edges = 1; edges <= cycles; edges++) begin
       @(negedge pix_clk);
+      #(PERIOD_NS / 4);
       for (int chain = 0; chain < CHAINS; chain++) begin
         if (edges >= lengths[chain]) begin
           checked[chain]++;
@@ -100,7 +103,7 @@ module scan_shift_tb;
 
     failed = 1'b0;
     for (int chain = 0; chain < CHAINS; chain++) begin
-      $display("chain %0d: %0d flops on %s, %0d bits checked, %0d wrong", chain, lengths[chain],
+      $display("chain %0d: %0d shift cycles on %s, %0d bits checked, %0d wrong", chain, lengths[chain],
                chain == 7 ? "ring_clk" : "pix_clk", checked[chain], mismatches[chain]);
       if (mismatches[chain] > 0 || checked[chain] < lengths[chain]) failed = 1'b1;
     end
