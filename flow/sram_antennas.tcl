@@ -34,6 +34,7 @@ foreach inst [$block getInsts] {
 }
 foreach sram $srams {
   set box [$sram getBBox]
+  set buffered_pins {}
   foreach iterm [$sram getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$iterm getSigType] ne "SIGNAL" || [string match *CLK [[$iterm getMTerm] getName]]} {
@@ -46,18 +47,29 @@ foreach sram $srams {
           set tied 1
         }
       }
-      if {$tied} {
+      if {$tied || "[$sram getName]/[[$iterm getMTerm] getName]" in $buffered_pins} {
         continue
       }
+      # Pins of one SRAM on one net, such as a test enable on both MEN and REN or one test address on both ports,
+      # share a buffer, which stands at their middle.
+      set pins {}
+      set x 0.0
+      foreach other [$sram getITerms] {
+        if {[$other getNet] eq $net && [$other isInputSignal]} {
+          lappend pins "[$sram getName]/[[$other getMTerm] getName]"
+          set x [expr {$x + ([[$other getBBox] xMin] + [[$other getBBox] xMax]) / 2.0 / $dbu}]
+        }
+      }
+      set x [expr {$x / [llength $pins]}]
+      lappend buffered_pins {*}$pins
       # Bank 0 faces its pins down and bank 1 up, so the buffer goes just past the halo on the pin side.
       set pin [$iterm getBBox]
-      set x [expr {([$pin xMin] + [$pin xMax]) / 2.0 / $dbu}]
       if {[$pin yMin] - [$box yMin] < [$box yMax] - [$pin yMax]} {
         set y [expr {[$box yMin] / double($dbu) - $clearance}]
       } else {
         set y [expr {[$box yMax] / double($dbu) + $clearance}]
       }
-      insert_buffer -load_pins [get_pins "[$sram getName]/[[$iterm getMTerm] getName]"] -buffer_cell sg13g2_buf_4 \
+      insert_buffer -load_pins [get_pins $pins] -buffer_cell sg13g2_buf_4 \
         -buffer_name sram_input_buffer -net_name sram_input_net -location [list $x $y]
       incr buffers
     } elseif {[$iterm isOutputSignal]} {

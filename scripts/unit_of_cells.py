@@ -16,6 +16,7 @@ UNITS = [
     ('threshold0', 'threshold lane 0', (30, 150, 40), r'u_lane0_threshold'),
     ('threshold1', 'threshold lane 1', (140, 210, 100), r'u_lane1_threshold'),
     ('ring_slice', 'ring slice', (150, 95, 70), r'u_(ring_slice|config_receiver|readback_responder|reset_control)'),
+    ('memory_test', 'memory self-test', (230, 40, 210), r'u_(memory_test|lane\d_memory_test_\w+)'),
     ('clock_tree', 'clock tree', (220, 20, 60), None),
     ('other', 'ties, antennas, rest', (185, 185, 185), None),
 ]
