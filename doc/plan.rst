@@ -1349,15 +1349,20 @@ the spares it is 32,076 + 55 x 22 = 33,286.
 Timing
 ~~~~~~
 
-The layout flow times both levels at the 175 MHz period, because they share
-the flow's constraints. The derivative's target is +0.90 ns at 140 MHz,
-which reads −0.53 ns at 5.714 ns, since every ``pix_clk`` check and crossing
-bound moves with the period. Its repairs therefore aim at −0.43 ns after the
-tree and −0.38 ns on the routes, 0.10 and 0.15 ns above that target, as the
-2.2:1 block's aims stand above its own. With the 2.2:1 block's aims the
-repair after global route added about 1,600 buffers and the layout ended
-over its instance ceiling. Sign-off times the derivative at 140 MHz with
-the 2.2:1 block's functional and shift constraints.
+From release 1.9 on each level's flow takes the constraints of its own
+grades. The derivative's flow times it at 140 MHz (``constraints/flow_140.sdc``,
+which sets the period and takes the rest from the block's constraints, so
+the crossing and reset bounds follow the period), and its repairs aim at
++1.00 ns after the tree and +1.05 ns on the routes, 0.10 and 0.15 ns above
+its target of +0.90 ns, as the 2.2:1 block's aims stand above its own at
+175 MHz. Both levels still lay out the one netlist, synthesized at 175 MHz.
+In release 1.8 the derivative's flow shared the 175 MHz constraints and
+aimed at −0.43 and −0.38 ns for the same target. On release 1.8's netlist
+the flow at its own grade came to +1.02 ns at global route with 435 fewer
+instances than those aims gave (31,770 against 32,239), the old aims having
+held the layout about 0.5 ns above its target. Sign-off times the
+derivative at 140 MHz with the 2.2:1 block's functional and shift
+constraints.
 
 Each level's floorplan and spare checks take their bounds from the level:
 an aspect of 1.45 to 1.55 and the stacks' east edge at most 0.72 of the core

@@ -27,7 +27,7 @@ SDC_OTHER = {
     "set_clock_transition", "set_clock_groups", "set_clock_sense", "set_max_delay", "set_min_delay",
     "set_false_path", "set_multicycle_path", "set_disable_timing", "set_timing_derate", "set_max_fanout",
     "set_max_transition", "set_max_capacitance", "set_driving_cell", "set_input_transition", "set_load",
-    "set_ideal_network", "set_operating_conditions", "group_path",
+    "set_ideal_network", "set_operating_conditions", "group_path", "set_data_check",
 }
 SDC_VALUED_OPTIONS = {"-name", "-period", "-waveform", "-clock", "-reference_pin", "-source", "-lib_cell", "-pin",
                       "-from", "-to", "-through", "-comment", "-input_transition_rise", "-input_transition_fall",
