@@ -719,9 +719,12 @@ a pause after the first frame, and a request under a running stream waits.
 
 The controller has its own clock gate, with ``scan_en`` as its test enable,
 open while a request waits or a run is active and in the capture cycle of a
-request. Each port and compare unit has a gate of its own, open while a run
-is active. The falling-edge select registers and the request's synchronizer
-run on the ungated clock. Every new flop is a scan flop on the seven
+request. Each stack's port unit has a gate, open while a run is active, and
+its compare unit and its falling-edge select register share it. The
+request's synchronizer and edge detector run on the ungated clock. A gate of
+their own for the compare units and ungated select registers had added four
+sinks to the ungated tree beside the stacks and about 0.06 mW of clock power
+at 140 MHz. Every new flop is a scan flop on the seven
 ``pix_clk`` chains. The two falling-edge select registers sit at the end of
 their chains, where they add no shift cycle.
 

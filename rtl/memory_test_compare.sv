@@ -2,8 +2,6 @@
 module memory_test_compare (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        scan_en,
-  input  logic        active,
   input  logic        test_rd_en,
   input  logic [2:0]  test_background,
   input  logic        test_polarity,
@@ -14,22 +12,13 @@ module memory_test_compare (
   output logic [3:0]  mismatch
 );
 
-  logic compare_clk;
-
-  clock_gate u_clock_gate (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .enable     (active),
-    .test_enable(scan_en),
-    .gated_clk  (compare_clk)
-  );
-
+  // The clock is the port unit's gated one, open while a run is active.
   // delay to the read registers
   logic [2:1]      read;
   logic [2:1][2:0] background;
   logic [2:1]      polarity;
 
-  always_ff @(posedge compare_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read <= '0;
     end else begin
@@ -37,7 +26,7 @@ module memory_test_compare (
     end
   end
 
-  always_ff @(posedge compare_clk) begin
+  always_ff @(posedge clk) begin
     background <= {background[1], test_background};
     polarity   <= {polarity[1], test_polarity};
   end
@@ -60,7 +49,7 @@ module memory_test_compare (
   assign expected = pattern ^ {32{polarity[2]}};
 
   // mismatch per macro
-  always_ff @(posedge compare_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       mismatch <= '0;
     end else begin

@@ -17,24 +17,11 @@ module memory_test_port (
   output logic [7:0]  test_addr,
   output logic [31:0] test_wr_data,
   output logic [2:0]  test_background,
-  output logic        test_polarity
+  output logic        test_polarity,
+  output logic        unit_clk
 );
 
-  // test select
-  // It changes on the falling edge only, while the macro clock is low, because
-  // the select also switches the macro between its two clock pins. It has no
-  // reset of its own: a pixel reset clears the request, and the select follows
-  // at the next falling edge, so a reset in the high phase clips no pulse.
-  logic select;
-
-  always_ff @(negedge clk) begin
-    select <= select_request;
-  end
-
-  // low in scan mode, where the register shifts with its chain
-  assign test_select = select & ~scan_mode;
-
-  // operation registers
+  // operation registers and their clock, which the compare unit shares
   logic port_clk;
 
   clock_gate u_clock_gate (
@@ -44,6 +31,23 @@ module memory_test_port (
     .test_enable(scan_en),
     .gated_clk  (port_clk)
   );
+
+  assign unit_clk = port_clk;
+
+  // test select
+  // It changes on the falling edge only, while the macro clock is low, because
+  // the select also switches the macro between its two clock pins. It has no
+  // reset of its own: a pixel reset clears the request, and the select follows
+  // at the next falling edge, while the gate is held open by the reset, so a
+  // reset in the high phase clips no pulse.
+  logic select;
+
+  always_ff @(negedge port_clk) begin
+    select <= select_request;
+  end
+
+  // low in scan mode, where the register shifts with its chain
+  assign test_select = select & ~scan_mode;
 
   always_ff @(posedge port_clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -52,7 +52,7 @@ refusal-proof-bad:
 #    after a served write of 0x09 with bit 8 set, or returns to 0 in a reset.
 # 2. idle_test_units: in the RTL's top with every other unit cut free and that toggle held at 0, the self-test
 #    hold, select requests, operations and items, and every enable and mismatch stay 0, and every test select
-#    from the first falling edge of pix_clk, since the selects have no reset of their own.
+#    from the first falling edge of its port unit's clock, since the selects have no reset of their own.
 # 3. idle_test_readback: while the held index names no test item, the read-back responder's outputs are
 #    release 1.8's, whatever the memory test items hold.
 # 4. idle_test_top: the two tops, each unit but the front end and the SRAM wrappers turned into ports that both

@@ -52,11 +52,16 @@ module idle_test_units (
     assume (!dut.test_toggle);
   end
 
-  // The test selects have no reset and take the cleared request at the first falling edge of pix_clk
-  logic fallen = 1'b0;
+  // The test selects have no reset and take the cleared request at the first falling edge of their port
+  // unit's clock
+  logic [1:0] fallen = 2'b00;
 
-  always_ff @(negedge pix_clk) begin
-    fallen <= 1'b1;
+  always_ff @(negedge dut.u_lane0_memory_test_port.port_clk) begin
+    fallen[0] <= 1'b1;
+  end
+
+  always_ff @(negedge dut.u_lane1_memory_test_port.port_clk) begin
+    fallen[1] <= 1'b1;
   end
 
   // idle outputs
@@ -70,7 +75,8 @@ module idle_test_units (
     assert (!dut.test_op_polarity);
     assert (dut.test_status == '0);
     assert (dut.test_failure == '0);
-    assert (!fallen || dut.test_select == '0);
+    assert (!fallen[0] || !dut.test_select[0]);
+    assert (!fallen[1] || !dut.test_select[1]);
     assert (dut.test_rd_en == '0);
     assert (dut.test_wr_en == '0);
     assert (dut.test_mismatch == '0);
@@ -84,8 +90,8 @@ module idle_test_units (
     assert (dut.u_memory_test.state == 2'd0);
     assert (!dut.u_memory_test.operating);
     assert (!dut.u_memory_test.tail);
-    assert (!fallen || !dut.u_lane0_memory_test_port.select);
-    assert (!fallen || !dut.u_lane1_memory_test_port.select);
+    assert (!fallen[0] || !dut.u_lane0_memory_test_port.select);
+    assert (!fallen[1] || !dut.u_lane1_memory_test_port.select);
     assert (dut.u_lane0_memory_test_compare.read == '0);
     assert (dut.u_lane1_memory_test_compare.read == '0);
   end
