@@ -52,6 +52,7 @@
   "bench": {
     "top": "kasungu_ate_tb",
     "files": [
+      "tb/memory_test_model.sv",
       "tb/kasungu_model.sv",
       "tb/kasungu_ate_tb.sv"
     ],
@@ -64,13 +65,13 @@
       "+test=gaps",
       "+test=min_count_zero",
       "+test=forwarding",
-      "+test=reset_pix",
-      "+test=reset_ring",
+      "+test=reset_pix,memory_reset",
+      "+test=reset_ring,reset_edges",
       "+test=reset_both",
-      "+test=errors",
-      "+test=ring",
-      "+test=late_segment",
-      "+test=random"
+      "+test=errors,memory_frames",
+      "+test=ring,memory_register",
+      "+test=late_segment,memory_runs",
+      "+test=random,memory_faults +memory_faults=1:sa0:1:17:3,2:sa1:6:200:31,3:sa1:4:5:14,4:sa0:3:128:0,5:tfr:0:99:5,6:tfr:7:254:16,7:tff:5:0:0,8:tff:2:31:8,9:alias:1:10:200,10:alias:6:200:10,11:cfw:4:64:7,12:cfw:0:33:12,13:cfw:7:2:31,14:cfw:3:129:20,15:cfb:5:77:0:2,16:cfb:2:200:0:2,17:cfb:5:77:0:2,18:cfb:2:200:0:2,19:rsa1:0:0:9,20:rsa0:7:0:30,21:sa1:6:40:1,21:sa1:2:40:1,22:sa1:5:100:0,22:sa0:1:50:0,23:sa1:4:9:2 +memory_runs=3F,3F,02,30,3F,04,3F,08,3F,3F,3F,3F,3F,3F,3F,3F,3B,3B,3F,3F,3F,3F,00,3F"
     ]
   },
   "spec": "doc/plan.rst",
