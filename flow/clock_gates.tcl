@@ -132,3 +132,19 @@ foreach gate $gates {
   utl::info FLW 70 [format "Clock gate %s: %d registers over %.0f um, %d placed at their clusters." \
     [$gate getName] [llength $sinks] [expr {$span / $dbu}] $copies]
 }
+
+# SRAM test clock pins off the tree
+# A_BIST_CLK and B_BIST_CLK carry the same clock as A_CLK and B_CLK (post_cts.tcl joins them there), so the tree
+# builder does not see them. Taken for sinks of their own, the 16 pins deepened the root tree by two levels and
+# added about 0.35 mW of clock power at 140 MHz.
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "BLOCK"} {
+    continue
+  }
+  foreach pin_name {A_BIST_CLK B_BIST_CLK} {
+    set iterm [$inst findITerm $pin_name]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      $iterm disconnect
+    }
+  }
+}

@@ -187,8 +187,9 @@ foreach inst [$block getInsts] {
 }
 # Test clock pins
 # A_BIST_CLK and B_BIST_CLK carry the same clock as A_CLK and B_CLK, and the macro switches between them with its
-# test select. The tree builder took them for sinks of their own and left them on register leaves, 0.56 to 0.79 ns
-# after the functional pins that are moved up below, so each joins its functional pin's net first and moves with it.
+# test select. Left on the net for the tree builder, they ended on register leaves, 0.56 to 0.79 ns after the
+# functional pins that are moved up below, so they are taken off before the tree (clock_gates.tcl), and each
+# joins its functional pin's net here and moves with it.
 proc remove_idle_branch {net} {
   while {[llength [loads_of $net]] == 0} {
     set driver [driver_of $net]
@@ -208,7 +209,9 @@ foreach sram $srams {
     set clock_net [[$sram findITerm $clock_name] getNet]
     set test_pin [$sram findITerm $test_name]
     set test_net [$test_pin getNet]
-    if {$test_net ne $clock_net} {
+    if {$test_net eq "NULL"} {
+      $test_pin connect $clock_net
+    } elseif {$test_net ne $clock_net} {
       $test_pin disconnect
       $test_pin connect $clock_net
       remove_idle_branch $test_net

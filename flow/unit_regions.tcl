@@ -62,7 +62,20 @@ dict for {inst unit} $unit_of {
   dict lappend members $unit $inst
   dict incr area $unit [expr {[$master getWidth] * [$master getHeight]}]
 }
-foreach unit {u_lane0_threshold u_lane1_threshold u_ring_slice u_memory_test} {
+# Each stack's self-test port and compare units form one group
+foreach lane {0 1} {
+  set unit u_lane${lane}_memory_test
+  foreach part {port compare} {
+    set name u_lane${lane}_memory_test_$part
+    if {[dict exists $members $name]} {
+      foreach inst [dict get $members $name] {
+        dict lappend members $unit $inst
+      }
+      dict incr area $unit [dict get $area $name]
+    }
+  }
+}
+foreach unit {u_lane0_threshold u_lane1_threshold u_ring_slice u_memory_test u_lane0_memory_test u_lane1_memory_test} {
   if {![dict exists $members $unit]} {
     utl::error FLW 121 "No movable cell of $unit was found."
   }
@@ -124,7 +137,9 @@ dict set boxes u_ring_slice [list $x0 [expr {$core_y1 - $side}] [expr {$x0 + $si
 # Self-test controller in the band between the stacks
 # Without a region the controller settled east of the stacks, once beside lane 1's channel mouth and once with the
 # fit engine, 500 um from one stack. Its operations go to both stacks' port units and its mismatches come from their
-# compare units, so it stands in the band, halfway along the stacks.
+# compare units, so it stands in the band, at MEMORY_TEST_REGION_AT along the stacks from their west end (0 there,
+# 1 at their east end). Its always-on clock sinks (its gate and the request's synchronizer) then join the tree's
+# branches that the units beside them already use.
 set stacks_x0 Inf
 set stacks_x1 -Inf
 set south_y1 -Inf
@@ -147,10 +162,38 @@ set band_y1 [expr {$north_y0 - $::env(HALO_OUTER)}]
 set band_room [expr {[dict get $room u_memory_test] * $density / ($::env(CENTRE_BAND_DENSITY) / 100.0)}]
 set height [expr {$band_y1 - $band_y0}]
 set width [expr {$band_room / $height}]
-set centre_x [expr {($stacks_x0 + $stacks_x1) / 2}]
+set span_x0 [expr {$stacks_x0 + $::env(HALO_OUTER) + $width / 2}]
+set span_x1 [expr {$stacks_x1 - $::env(HALO_OUTER) - $width / 2}]
+set centre_x [expr {$span_x0 + $::env(MEMORY_TEST_REGION_AT) * ($span_x1 - $span_x0)}]
 set centre_y [expr {($band_y0 + $band_y1) / 2}]
 dict set boxes u_memory_test [list [expr {$centre_x - $width / 2}] [expr {$centre_y - $height / 2}] \
   [expr {$centre_x + $width / 2}] [expr {$centre_y + $height / 2}]]
+
+# Self-test port and compare units in their stack's channel
+# From the band, the test address and data buses reached the pins that face the channel through the 20 um gap
+# between the count and sum macros of bank 1, which filled it (114% of its tracks at global route), and the clock
+# leaf of the read registers beside that gap came 0.26 ns late on the routed wires, which took the derivative's
+# clock skew to 0.375 ns. Each stack's units therefore stand in its channel, halfway along it, where every test
+# pin is within reach of the channel's own tracks. On the 2.2:1 outline the units settle beside their stacks by
+# themselves, and MEMORY_TEST_PORT_REGIONS is 0 there.
+foreach lane [expr {$::env(MEMORY_TEST_PORT_REGIONS) ? {0 1} : {}}] {
+  set rows {}
+  foreach sram $srams {
+    if {[string match u_lane${lane}_* [$sram getName]]} {
+      set box [$sram getBBox]
+      lappend rows [list [expr {[$box yMin] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+    }
+  }
+  set rows [lsort -real -index 0 $rows]
+  set channel_y0 [expr {[lindex $rows 0 1] + $::env(HALO_CHANNEL)}]
+  set channel_y1 [expr {[lindex $rows end 0] - $::env(HALO_CHANNEL)}]
+  set channel_room [expr {[dict get $room u_lane${lane}_memory_test] * $density / ($::env(CHANNEL_DENSITY) / 100.0)}]
+  set height [expr {$channel_y1 - $channel_y0}]
+  set width [expr {$channel_room / $height}]
+  set centre_x [expr {($stacks_x0 + $stacks_x1) / 2}]
+  dict set boxes u_lane${lane}_memory_test [list [expr {$centre_x - $width / 2}] $channel_y0 \
+    [expr {$centre_x + $width / 2}] $channel_y1]
+}
 
 # Regions and their groups
 # The global placer keeps a region's cells inside it and all other cells out, whatever the region type. The regions

@@ -41,6 +41,14 @@ VIEWS_GRADES = 140 175
 # Placement regions of the threshold lanes and the ring slice (flow/unit_regions.tcl), 1 on and 0 off
 UNIT_REGIONS = 1
 
+# Self-test controller's region along the stacks, from their west end (0) to their east end (1). At the west end,
+# by the front end's branches, the workload's clock network read 6.831 mW at 140 MHz, against 7.017 mW halfway
+# along and a target of 7.0 mW.
+MEMORY_TEST_REGION_AT = 0.0
+
+# Self-test port and compare units in their stack's channel (flow/unit_regions.tcl), 1 on and 0 off
+MEMORY_TEST_PORT_REGIONS = 0
+
 # Metal4 straps: pitch and offset from the core's west edge, um
 PDN_METAL4_PITCH = 50.0
 PDN_METAL4_OFFSET = 24.0

@@ -62,6 +62,16 @@ PLACE_DENSITY = 0.70
 # Placement regions of the threshold lanes and the ring slice (flow/unit_regions.tcl), 1 on and 0 off
 UNIT_REGIONS = 1
 
+# Self-test controller's region along the stacks, from their west end (0) to their east end (1). Halfway along,
+# the derivative read +1.175 ns at 140 MHz at the flow's estimate and 6.945 mW of clock network; at the west end
+# it read +0.872 ns at sign-off, under its +0.90 ns target, and a clock skew of 0.205 ns.
+MEMORY_TEST_REGION_AT = 0.5
+
+# Self-test port and compare units in their stack's channel (flow/unit_regions.tcl), 1 on and 0 off. With the
+# units in the band the derivative's read registers beside bank 1's gap came 0.26 ns late on the routed clock and
+# the clock skew read 0.375 ns; in the channels it read 0.248 ns
+MEMORY_TEST_PORT_REGIONS = 1
+
 # Metal4 straps: pitch and offset from the core's west edge, um
 PDN_METAL4_PITCH = 50.0
 PDN_METAL4_OFFSET = 24.0
