@@ -1,6 +1,13 @@
 include = "signoff/kasungu_ate.limits.toml"
 design = "design.json"
 
+# The power analysis of a self-test run names its bench test with -D (README, section Building)
+[vars]
+power_run = "test=workload"
+
+[power]
+workload = "$power_run"
+
 [files]
 synth = "build/synth/kasungu_ate.v"
 def = "build/flow/final.def"
@@ -17,9 +24,11 @@ sdc = ["constraints/shift.sdc"]
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
+model = ["tb/sram_macros.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+model = ["tb/sram_macros.sv"]
 
 [[inserted]]
 hold = { scan_en = 0 }
