@@ -25,7 +25,7 @@ space := $(empty) $(empty)
 # Checks of the RTL and the netlist run with the 2.2:1 level, checks of a layout with each level
 LAYOUT_CHECKS := scan-check tm2-check target-check clock-check lef-check spare-check spare-clock-check
 ifeq ($(LEVEL),kasungu_ate)
-LEVEL_CHECKS := xcheck bound-check status-clear-check idle-check fold-cone-check fit-time mutant-proofs $(LAYOUT_CHECKS)
+LEVEL_CHECKS := xcheck bound-check select-check status-clear-check idle-check fold-cone-check fit-time mutant-proofs $(LAYOUT_CHECKS)
 else
 LEVEL_CHECKS := $(LAYOUT_CHECKS)
 endif
