@@ -564,22 +564,22 @@ N6    The clock tree section and the integration notes      low       Corrected 
       gave 205 ring_clk registers and a chain 7 of 205;               1.8 layout.                                               scan-check's traced chains
       the decode flop makes 206.
 N7    After a ring reset, an rb_index write whose header    low       The interface description states the case in Ring         the reviewer's zero-delay simulation
-      arrives in the first cycle in which words are taken             packets and in "Where requests meet"; the host repeats a  of the RTL in both modes; no bench
-      again gets error, because the ring side's view of               refused write. The RTL did not change.                    case, since the bench is locked
+      arrives in the first cycle in which words are taken             packets and in "Where requests meet"; the host repeats a  of the RTL in both modes; from
+      again gets error, because the ring side's view of               refused write. The RTL did not change.                    release 1.9 reset_ring,reset_edges
       the pixel side, behind a synchronizer that the ring
       reset also clears, still reads in reset. The text
       promised error only while the pixel side is in
       reset.
 N8    A read-back header taken at the first ring_clk edge   low       The row gives that boundary: such a request ends as a     the reviewer's simulation with the
       after pix_rst_n falls is accepted, against the row              pixel reset during a pending read-back.                   header at the first and second ring
-      that promised an error for a read-back while the                                                                          edges after the fall; no bench case
-      pixel reset is low.
+      that promised an error for a read-back while the                                                                          edges after the fall; from release
+      pixel reset is low.                                                                                                       1.9 reset_ring,reset_edges
 N9    The status text said that a read completes if the     low       The exact rule is stated in Pixel status and in the       the reviewer's sweep of the fall
       pixel reset falls within about one ring_clk cycle               general row for a pixel reset during a pending            time around that edge; the locked
       after the answer toggle is taken; simulation showed             read-back.                                                bench's reset_pix run covers three
-      the exact rule: the read completes whenever the fall                                                                      points of the round trip
-      comes after the ring edge whose first synchronizer
-      flop takes the toggle.
+      the exact rule: the read completes whenever the fall                                                                      points of the round trip; from
+      comes after the ring edge whose first synchronizer                                                                        release 1.9 reset_ring,reset_edges
+      flop takes the toggle.                                                                                                    at -2, +2 and +20 ns
 ====  ====================================================  ========  ========================================================  ====================================
 
 
@@ -594,3 +594,101 @@ restart and the single-compare refusal as written, in simulation; and a
 ring reset around a status capture, which captures item 0x00 without a clear
 or clears the bits and loses the answer, as written. The reviewer did not
 read the run records or the testbench, and ran no layout or sign-off.
+
+
+Review of the memory self-test (release 1.9)
+--------------------------------------------
+
+The plan for release 1.9 (a memory self-test of the eight SRAMs through
+their test ports, started and read through the ring, on both outlines) was
+reviewed before design work by one reviewer who had no part in it, hunting
+faults at limits, errors and mode changes and against the budgets. The plan
+was fixed before it was handed over.
+
+====  ====================================================  ========  ========================================================  ====================================
+id    failing case                                          severity  fix                                                       covered by
+====  ====================================================  ========  ========================================================  ====================================
+P1    A waiting request that checks only for no open frame  high      A run starts only when, in the cycle before, no frame is  errors,memory_frames: a request
+      and an idle engine starts on the edge at which a                open or opening, the engine is idle, no fit start is      across the frame end of back-to-back
+      frame end's fit start is registered, and the test               pending and the clear after a reset has ended; the        frames waits, and the frames'
+      ports take the banks from the fit's merge.                      request waits otherwise and test_status shows it.         coefficients and flags equal the
+                                                                                                                                model's; late_segment,memory_runs:
+                                                                                                                                starts while a frame is open
+P2    A pipelined March C- reads and writes one word on     high      Strict order, one operation a cycle, reads on port A and  random,memory_faults: 24 runs, every
+      one edge at each element's turn, which the macro                writes on port B, six backgrounds; 15,632 cycles with     class located in macros of both
+      does not arbitrate, and solid and checkerboard                  all six.                                                  sizes, the bit 0 to 2 coupling found
+      backgrounds miss couplings between bits of equal                                                                          only with background 2 and passing
+      parity.                                                                                                                   without it;
+                                                                                                                                late_segment,memory_runs: fault-free
+                                                                                                                                runs and the exact length
+P3    An aborted bit in the pixel status is cleared by the  medium    Start is a write-one trigger, never resent; a pixel       reset_pix,memory_reset: the reset in
+      reset that aborts, and a start held as configuration            reset ends the run and the host sees pixel_reset_seen     both clock phases during a run, the
+      would be resent after the reset.                                with test_status idle.                                    status after it, the clear and no
+                                                                                                                                second run; a waiting request
+                                                                                                                                dropped
+P4    The test select also selects the macro's clock and    medium    The select comes from a falling-edge register beside      make select-check (FAIL on a rising-
+      has no Liberty arc; launched after the rising edge              each stack, with every enable low at the edges around a   edge select, sign-off fault
+      it can clip a pulse, and no check sees it.                      change, and a data check at each macro's clock pin holds  select_on_rising_edge); the data
+                                                                      it to the low phase.                                      checks in the sign-off's timing at
+                                                                                                                                both grades; the macro model's
+                                                                                                                                assertion in every bench run
+P5    The flag counter opens frames from clear_done         medium    clear_done is held low for both trackers from S to D.     errors,memory_frames: a tuser beat
+      delayed by seven flops, so a tuser beat during a run                                                                      during a run, the flag counts and
+      would publish counts of a frame never accumulated.                                                                        frame_sequence after it equal to the
+                                                                                                                                model's; a frame after the run
+                                                                                                                                accumulates from zero
+====  ====================================================  ========  ========================================================  ====================================
+
+Cases that held: scan with ``scan_mode`` forcing the test ports off keeps
+the macros on their functional clock in shift and capture; the power of a
+run gives a static IR drop well under 3%; the placed-instance headroom of
+either outline covers a controller of the expected size.
+
+The specification, interface text and RTL of the self-test were then read by
+a reviewer who had no part in them, who also ran zero-delay simulations of
+the RTL of their own. Q7 was found by the RTL's designer while writing it.
+The RTL fixes of Q2, Q3 and Q7 and the text fixes of the others went in
+before the testbench was finished, and the testbench covers each.
+
+====  ====================================================  ========  ========================================================  ====================================
+id    failing case                                          severity  fix                                                       covered by
+====  ====================================================  ========  ========================================================  ====================================
+Q1    From the second fitted frame on, the engine stays     high      The interface says that once two frames have been fitted  the reviewer's simulation (two
+      busy waiting for the frame start that applies the               a request waits through pauses too, until a pixel reset   frames, a pause of 6,000 cycles, a
+      older set, so a request never starts in a pause,                drops it, and that a run is started after a pixel reset   start that stays waiting);
+      while the interface said it waits only under a                  or in a pause after the first frame. The RTL did not      errors,memory_frames and
+      stream that never pauses.                                       change.                                                   reset_pix,memory_reset for a start
+                                                                                                                                after a reset
+Q2    A ring reset clears the request toggle; with its      medium    Results are cleared and the backgrounds taken at the      late_segment,memory_runs: ring
+      synchronizer a cycle late the pixel side takes that             commit edge C + 3, and a request dropped in the commit    resets around C, the drop on an idle
+      for a request, and the capture cleared a finished               window returns the state it found with its results.       block and after a run; make idle-
+      run's results.                                                                                                            check
+Q3    The select register's asynchronous reset dropped the  medium    The select has no reset and takes the cleared request at  reset_pix,memory_reset: the reset in
+      test selects in the clock's high phase when                     the next falling edge, while the reset holds its gate     the high and low phase, with the
+      pix_rst_n fell during a run.                                    open.                                                     macro model's select assertion
+Q4    With scan_mode at 1 the selects are held low but a    medium    The interface states that a run needs scan_mode at 0 and  late_segment,memory_runs: a run in
+      run goes on and reports every macro failed.                     what a run in scan mode reports. The RTL did not change.  scan mode reads every fail bit set
+Q5    The interface placed the ring reset's undecided       low       The interface gives the window as it is: a fall before C  late_segment,memory_runs: ring
+      window before C, while the RTL drops a request for a            drops the request, a fall in the cycle after C may, a     resets around C
+      fall in the cycle after C.                                      later one does not.
+Q6    A start whose header is taken before the ring side    low       Stated in the interface: pixel_reset_seen and an idle     ring,memory_register: a start across
+      sees a pixel reset and whose third word comes after             test_status tell the host to write start again.           a pixel reset
+      it gets no error, stores bits 5:0 and sends no
+      request.
+Q7    A ring reset toggles the request as it clears it;     high      The controller commits a captured request three cycles    late_segment,memory_runs: ring
+      the reset's synchronizer can resolve a cycle after              later, and a ring reset seen in that time drops it; S is  resets around C and the exact S;
+      the toggle's, so a ring reset alone could start a               C + 4 on an idle block.                                   make idle-check
+      run that nobody asked for (found while the RTL was
+      written).
+====  ====================================================  ========  ========================================================  ====================================
+
+Cases that held in the reviewer's simulation: C is the third edge after the
+toggle and S is C + 4 on an idle block; D - S is 272, 2,832, 5,392 and
+15,632 for zero, one, two and six backgrounds at both grades; the March C-
+order, addresses and data match a model trace on a 16-bit and a 32-bit
+macro, backgrounds run lowest first and every word is zero at D; the
+enables are low at the edges around both select changes, also after an
+overrun frame; the first-failure record and its tie to the lowest macro;
+frames refused from S to D - 1 and opened at D; a second start ignored; a
+ring reset during a run and a pixel reset ending it. The reviewer did not
+run the project's testbench, synthesis, timing or layout.
