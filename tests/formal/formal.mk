@@ -8,7 +8,9 @@ FORMAL_CHECKS := \
   engine_fit_read:fit_engine:1200 \
   accumulator_valid_any_reset:fit_accumulator:300 \
   engine_merge_count:fit_engine:300 \
-  write_enable_reset:bank_mux:300
+  write_enable_reset:bank_mux:300 \
+  memory_test_toggle_reset:memory_test:300 \
+  memory_test_gate_reset:clock_gate:300
 
 # Proofs that a module as it stands keeps the function of its released copy in tests/cases
 # Each line: folder, module, time limit in seconds
