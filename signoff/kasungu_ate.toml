@@ -103,11 +103,12 @@ command = "make scan-check SCAN_NETLIST=build/checks/scan/place.v"
 needs = ["build/flow/place.odb"]
 says = "scan-check FAIL"
 
-# The first flop of chain 2 on the inverted clock of the test-port select registers, a falling-edge flop inside a chain
+# The first flop of chain 2 on the inverted clock of the test-port select registers, a falling-edge flop at a
+# chain's head
 [[fault]]
 name = "falling_edge_flop_inside_a_chain"
-build = '''make build/checks/scan/place.v && mkdir -p build/checks/scan_falling && net=$(perl -0ne 'print $1 if /memory_test_port\.select[^;]*?\.CLK\(([^)]*)\)/s' build/checks/scan/place.v) && test -n "$net" && perl -0pe "s/\.CLK\([^)]*\)([^;]*?\.SCD\(scan_in_2_chain\))/.CLK($net)\$1/s" build/checks/scan/place.v > build/checks/scan_falling/place.v && ! cmp -s build/checks/scan/place.v build/checks/scan_falling/place.v'''
-command = "make scan-check SCAN_NETLIST=build/checks/scan_falling/place.v"
+build = '''make build/checks/scan/place.v && cp build/checks/scan/place.v build/checks/scan/place.v.clean && net=$(perl -0ne 'print $1 if /memory_test_port\.select[^;]*?\.CLK\(([^)]*)\)/s' build/checks/scan/place.v) && test -n "$net" && perl -0pi -e "s/\.CLK\([^)]*\)([^;]*?\.SCD\(scan_in_2_chain\))/.CLK($net)\$1/s" build/checks/scan/place.v && ! cmp -s build/checks/scan/place.v.clean build/checks/scan/place.v'''
+command = "make scan-check SCAN_NETLIST=build/checks/scan/place.v"
 needs = ["build/flow/place.odb"]
 says = "scan-check FAIL"
 
@@ -184,17 +185,19 @@ says = "bound-check FAIL"
 # Test-port select registers clocked on the rising edge, so that each select changes in its macro clock's high phase
 [[fault]]
 name = "select_on_rising_edge"
-build = "mkdir -p build/checks/select && sed -e '/memory_test_port[.]select[^ ]* *(/,/);/s/[.]CLK([^)]*)/.CLK(pix_clk)/' build/synth/kasungu_ate.v > build/checks/select/rising.v && ! cmp -s build/synth/kasungu_ate.v build/checks/select/rising.v"
-command = "make select-check SELECT_NETLIST=build/checks/select/rising.v"
+build = "cp build/synth/kasungu_ate.v build/synth/kasungu_ate.v.clean && sed -i -e '/memory_test_port[.]select[^ ]* *(/,/);/s/[.]CLK([^)]*)/.CLK(pix_clk)/' build/synth/kasungu_ate.v && ! cmp -s build/synth/kasungu_ate.v.clean build/synth/kasungu_ate.v"
+command = "make select-check"
 needs = ["build/synth/kasungu_ate.v"]
 says = "select-check FAIL"
 
-# A spare tie-low net that takes the buffer's input from its neighbour, so it drives nine pins
+# A spare tie-low net that takes the buffer's input from its neighbour, so it drives nine pins. It is planted in the
+# derivative's layout, whose spare check passes as a whole, since the 2.2:1 layout's fails on its placed ceiling
+# (signoff/pending, placed_ceiling); the check's code is one for both levels.
 [[fault]]
 name = "spare_tie_ninth_pin"
-build = '''mkdir -p build/checks/spares && sed -e 's/ ( spare_00_buf A )//' -e 's/^\( *- spare_00_low0 ( spare_00_tielow0 L_LO )\)/\1 ( spare_00_buf A )/' build/flow/final.def > build/checks/spares/final.def && grep -q 'spare_00_low0 ( spare_00_tielow0 L_LO ) ( spare_00_buf A )' build/checks/spares/final.def'''
-command = "make spare-check SPARE_DEF=build/checks/spares/final.def"
-needs = ["build/flow/final.def"]
+build = '''mkdir -p build/ar15/checks/spares && sed -e 's/ ( spare_00_buf A )//' -e 's/^\( *- spare_00_low0 ( spare_00_tielow0 L_LO )\)/\1 ( spare_00_buf A )/' build/ar15/flow/final.def > build/ar15/checks/spares/final.def && grep -q 'spare_00_low0 ( spare_00_tielow0 L_LO ) ( spare_00_buf A )' build/ar15/checks/spares/final.def'''
+command = "make LEVEL=kasungu_ate_ar15 spare-check SPARE_DEF=build/ar15/checks/spares/final.def"
+needs = ["build/ar15/flow/final.def"]
 says = "spare-check FAIL"
 
 # Each level's floorplan and spare checks on the other level's bounds: the derivative's aspect window, and its
@@ -206,10 +209,12 @@ command = "make floorplan-check"
 needs = ["build/flow/floorplan.odb"]
 says = "floorplan-check FAIL"
 
+# The 2.2:1 layout's spare check fails on its placed ceiling (signoff/pending, placed_ceiling), so this fault's
+# command holds the ceiling at the layout's own count, 33,353, and the planted grid is the only change it can see.
 [[fault]]
 name = "spares_on_the_derivative_grid"
 build = "sed -i -e 's/^FROZEN_DIE_UM = .*/FROZEN_DIE_UM = 1767.36 1190.70/' -e 's/^SPARE_GRID_POINTS = .*/SPARE_GRID_POINTS = 55/' flow/levels/kasungu_ate.mk"
-command = "make spare-check"
+command = "make spare-check PLACED_CEILING=33353"
 needs = ["build/flow/final.def"]
 says = "spare-check FAIL"
 
