@@ -4,11 +4,11 @@ Kasungu-ATE integration notes
 Kasungu-ATE is one flat hardened block in IHP SG13G2, 2241.12 µm wide and
 1035.72 µm high, and the chip places four copies of it. It holds eight SRAMs
 (``RM_IHPSG13_2P_256x16_c2_bm_bist`` and ``RM_IHPSG13_2P_256x32_c2_bm_bist``)
-and 32,450 placed instances, which count every standard cell of the layout
+and 34,469 placed instances, which count every standard cell of the layout
 (ties, antenna diodes, clock and repair buffers and spare cells included) but
-the fill cells and leave the SRAMs out. Of these, 1,100 are spare cells with
-their ties and reset taps and 15 are the buffers that feed the taps, which
-leaves 31,335 for the design itself.
+the fill cells and leave the SRAMs out. Of these, 1,116 are spare cells with
+their ties and reset taps and the buffers that feed the taps, which leaves
+33,353 for the design itself.
 Pixels come in from the west on ``pix_clk``, at 140 MHz (7.142 ns) or
 175 MHz (5.714 ns) by speed grade, flags leave to the east eight cycles
 later, and a node of the chip's register ring on ``ring_clk`` (25 MHz) sits
@@ -17,13 +17,107 @@ the same block for a 1.5:1 slot, 1767.36 µm by 1190.70 µm and graded at
 140 MHz, has a section of its own. These notes give the chip team what we
 hand over and what the block expects from the chip.
 
-Unless a table says otherwise, the figures of the 2.2:1 block come from run
-047 (run record 035), a clean rebuild of release 1.8 that timed it at both
-grades, from its release runs 048 at 140 MHz and 049 at 175 MHz, which read
-the same, and from ``make views-report`` on its views under each grade's
-functional constraints. The pins are those of release 1.1, fixed by a
+The section Release 1.9 gives this release's figures of both outlines, from
+run 057 (run record 040), a clean rebuild of release 1.9, and its release
+runs 058 to 060. The tables of the later sections keep release 1.8's figures
+from run 047 (run record 035) and ``make views-report`` on its views, unless
+they say otherwise; release 1.9 leaves their structure as it was, and its own
+figures differ as the table in section Release 1.9 gives. The pins are those of release 1.1, fixed by a
 committed plan, which is the pin map below. The sections of earlier releases
 give what changed at each.
+
+Release 1.9
+-----------
+
+Release 1.9 adds a memory self-test of the eight SRAMs, started and read
+through the register ring (section Memory self-test below), and lays both
+outlines out again from the new RTL. For the chip team these change:
+
+* ``identity`` bits 7:0 read 0x03. Register 0x09 ``memory_test`` and items
+  0x6A ``test_status`` and 0x6B ``test_failure`` are new, and every other
+  register and item keeps its meaning. With no run started, the block's
+  outputs are release 1.8's (``make idle-check``).
+* The outline, pins, pin plans and abstracts of both outlines are
+  unchanged: each LEF equals release 1.8's but for its ANTENNA statements
+  (``make lef-check``).
+* The SDC views hold a data check on each SRAM's test select against its
+  clock pin, with two multicycle lines that set its edges. They time paths
+  inside the block only.
+* The figures of both outlines moved with their new layouts, as the table
+  below gives. The derivative's clock skew and port skew miss their goals
+  (README, Status), and the port registers' clock arrivals on it spread
+  0.148 ns from their mean.
+
+============================== ======================= ======================= =======================
+figure                         2.2:1, 140 MHz          2.2:1, 175 MHz          1.5:1, 140 MHz
+============================== ======================= ======================= =======================
+placed instances (design)      34,469 (33,353)         one layout              33,220 (32,106)
+setup, func, slow              +1.175 ns               +0.216 ns               +1.058 ns
+setup, shift, slow             +2.974 ns               +2.974 ns               +2.629 ns
+hold, fast                     +0.122 ns               +0.122 ns               +0.126 ns
+clock skew; port skew          0.147; 0.075 ns         the same                0.248; 0.148 ns
+power at the workload          53.19 mW (clock 6.83)   65.50 mW (clock 8.52)   52.99 mW (clock 6.85)
+power during a self-test run   27.9 mW                 34.5 mW                 27.2 mW
+static IR drop, workload       0.130%                  0.160%                  0.151%
+pix_clk insertion, slow        1.390 to 1.536 ns       the same                1.600 to 1.848 ns
+============================== ======================= ======================= =======================
+
+Memory self-test
+----------------
+
+This section is for the chip's test team. Scan reaches no SRAM cell, so the
+block tests its own macros with March C- through their test ports, and the
+tester starts and reads a run through the ring it already drives. The
+interface description, section Memory self-test, gives every bit and edge.
+
+To run it:
+
+#. Reset the pixel side (``pix_rst_n``) and wait for the SRAM clear, 256
+   cycles after the reset is released. Send no frame, and hold
+   ``scan_mode`` and ``scan_en`` at 0.
+#. Write ``memory_test`` (0x09) with bit 8 set and bits 5:0 selecting the
+   backgrounds, 0x013F for all six.
+#. Read back item 0x6A ``test_status`` until bits 1:0 read 3 (done). Bit 2
+   is pass and bit 3 fail, and bits 15:8 give a fail bit for each macro.
+#. On a fail, read item 0x6B ``test_failure`` for the first failure's
+   macro, address, March element and background.
+
+A request waits while a frame is open or the fit engine is busy, and once
+two frames have been fitted the engine stays busy until the next frame
+start, so a run is started after a pixel reset, before the first frame. The
+SRAMs hold zeros after a run, as after the clear that follows a reset, and
+the first frame after it is accumulated from zero. A pixel reset ends a
+run. Coefficients, configuration and flag counts are kept through it.
+
+============================================ ==============================
+item                                         value
+============================================ ==============================
+length with all six backgrounds              15,632 ``pix_clk`` cycles
+at 140 MHz; at 175 MHz                       111.7 µs; 89.3 µs
+length with *B* backgrounds                  2,560 *B* + 272 cycles
+power of a run on the 2.2:1 block, 140 MHz   27.9 mW (workload: 53.2 mW)
+the same at 175 MHz; on the derivative       34.5 mW; 27.2 mW
+static IR drop during a run                  0.13 to 0.17%
+============================================ ==============================
+
+The power figures average the bench test of a run, 95% of which is the run
+itself (run record 039).
+
+Faults that a run detects and locates: stuck-at cells, transition faults in
+both directions, address decoder faults, couplings between words, couplings
+between bits of one word, and stuck bits of the port A read path, in both
+macro sizes (run record 037 injects each). Faults of the port B write path
+show as cell or decoder faults. It does not detect data retention faults,
+faults between the two ports on one word and edge, or faults of the port A
+write and port B read paths, which the block never uses.
+
+Neither scan nor the self-test reaches the functional paths into the macro
+pins: the wiring from the last functional gate to each macro's ``A_ADDR``,
+``A_MEN``, ``B_ADDR``, ``B_DIN`` and ``B_MEN`` pins and the macros' own
+functional input stages, since the test ports bypass them inside the macro
+and scan stops at the gate that drives them. The read data paths from
+``A_DOUT`` to ``rd_data_q`` are covered by the self-test, which compares the
+read registers.
 
 Release 1.8
 -----------

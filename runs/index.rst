@@ -71,6 +71,17 @@ run   commit    stage reached            instances    WNS (ns)  TNS (ns)  hold (
 048   f2840c5   release 140 MHz, PASS    32,450       +1.711    0         +0.138    0        0     2,249,921      `035 <035_release.rst>`_
 049   f2840c5   release 175 MHz, PASS    32,450       +0.283    0         +0.138    0        0     2,249,921      `035 <035_release.rst>`_
 050   f2840c5   release 1.5:1, PASS      32,393       +1.523    0         +0.118    0        0     2,040,764      `035 <035_release.rst>`_
+051   0949d8e   2.2:1 trial 1, routed    34,252       +0.142    0         +0.119    --       --    2,249,921      `038 <038_layouts.rst>`_
+052   c72dbfa   2.2:1 trial 3, routed    34,557       +0.251    0         +0.120    --       --    2,249,921      `038 <038_layouts.rst>`_
+053   6f5935c   2.2:1 trial 8, kept      34,469       +0.216    0         +0.122    4        --    2,249,921      `038 <038_layouts.rst>`_
+054   6f5935c   1.5:1, region west end   33,395       +0.872    0         +0.129    --       --    2,040,764      `038 <038_layouts.rst>`_
+055   6f5935c   1.5:1, region halfway    33,866       +1.048    0         +0.120    --       --    2,040,764      `038 <038_layouts.rst>`_
+056   68bde7b   1.5:1, ports in          33,220       +1.058    0         +0.126    6        --    2,040,764      `038 <038_layouts.rst>`_
+                channels, kept
+058   ce6c80c   release 140 MHz, PASS    34,469       +1.175    0         +0.122    0        0     2,249,921      `040 <040_release.rst>`_
+059   ce6c80c   release 175 MHz, PASS    34,469       +0.216    0         +0.122    0        0     2,249,921      `040 <040_release.rst>`_
+060   ce6c80c   release 1.5:1, FAIL on   33,220       +1.058    0         +0.126    0        0     2,040,764      `040 <040_release.rst>`_
+                two skew goals
 ===== ========= ======================== ============ ========= ========= ========= ======== ===== ============== ================================
 
 Instances are the standard cells of the layout, ties, antenna diodes and
@@ -93,6 +104,11 @@ Runs 043 and 044 ran in the derivative's working build on commit cf8f1ea
 with the level settings that commit 703e079 then took in. Row 047 gives the
 2.2:1 layout's figures, the worst slack over its two grades, and the worst
 hold of the three configurations; the derivative's are in row 050.
+
+Runs 051 to 056 ran in the working build, with the flow settings that the
+named commit or the next one took in (run record 038). Their WNS is the
+175 MHz grade's for the 2.2:1 layout and the 140 MHz grade's for the
+derivative.
 
 Pictures are made from the DEF of each run by ``scripts/layout_picture.tcl``
 (``make final-pictures``) and kept in ``runs/pictures/``. Global placement slack is not listed, because the nets are not yet buffered

@@ -7,15 +7,17 @@ added into a per-segment, per-gray-bin histogram in SRAM and, in the same
 cycle, compared with its segment's threshold `a + b·g`. After every 32-line
 frame a fit engine fits mean square against gray level by weighted least
 squares, with up to four rejection passes, and the new thresholds apply two
-frames later. The block is hardened flat in IHP SG13G2 (slow corner 1.08 V,
+frames later. From release 1.9 on the block tests its own SRAMs with
+March C- through their test ports, started and read through the register
+ring. The block is hardened flat in IHP SG13G2 (slow corner 1.08 V,
 125 C) with eight two-port SRAMs and is placed four times on the chip. It
 comes on two outlines: the 2.2:1 block of every release, and since release
 1.8 a derivative on a 1.5:1 outline for a die that stacks the sections in
 two rows.
 
-![routed layout of release 1.8 on the 2.2:1 outline: the eight SRAMs in two stacks in the west half, the accumulate logic in the channels, the front end in the centre band, and the fit engine, coefficient store, threshold lanes and ring slice in the east half](runs/pictures/033_layout_small.png)
+![routed layout of release 1.9 on the 2.2:1 outline: the eight SRAMs in two stacks in the west half, the accumulate logic in the channels, the front end and the self-test controller in the centre band, and the fit engine, coefficient store, threshold lanes and ring slice in the east half](runs/pictures/038_layout_small.png)
 
-![routed layout of the 1.5:1 derivative: the same stacks one above the other against the west column, a 300 µm centre band, and the east region of 504 µm](runs/pictures/034_derivative.png)
+![routed layout of the 1.5:1 derivative of release 1.9: the same stacks one above the other against the west column, a 300 µm centre band, and the east region of 504 µm](runs/pictures/038_derivative.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers
 are in [doc/interface.rst](doc/interface.rst), the review of the plan is
@@ -24,55 +26,56 @@ team are [doc/integration.rst](doc/integration.rst).
 
 ## Targets and results
 
-Release 1.8 is commit f2840c5. It carries release 1.7's clear-on-read pixel
-status in the RTL, lays the 2.2:1 block out anew, and adds the 1.5:1
-derivative. The sign-off command signs off three configurations: the 2.2:1
-layout at 140 MHz (`signoff/kasungu_ate.toml`) and at 175 MHz
-(`signoff/kasungu_ate_175.toml`), and the derivative at 140 MHz
-(`signoff/kasungu_ate_ar15.toml`). Figures come from the release runs on a
-clean clone of commit f2840c5, `signoff run ... --release` of each
-configuration (runs 048, 049 and 050), recorded in
-[runs/035_release.rst](runs/035_release.rst) with the `make signoff` of the
-same clone (run 047), and in [runs/signoff.csv](runs/signoff.csv), unless
+Release 1.9 is commit ce6c80c. It adds the memory self-test to the RTL and
+lays both outlines out again from it. The sign-off command signs off three
+configurations: the 2.2:1 layout at 140 MHz (`signoff/kasungu_ate.toml`)
+and at 175 MHz (`signoff/kasungu_ate_175.toml`), and the derivative at
+140 MHz (`signoff/kasungu_ate_ar15.toml`). Figures come from the release
+runs on a clean clone of commit ce6c80c, `signoff run ... --release` of each
+configuration (runs 058, 059 and 060), recorded in
+[runs/040_release.rst](runs/040_release.rst) with the `make signoff` of the
+same clone (run 057), and in [runs/signoff.csv](runs/signoff.csv), unless
 the source column says otherwise.
 
 | target | specification | 2.2:1, 140 MHz | 2.2:1, 175 MHz | 1.5:1, 140 MHz | source |
 |---|---|---|---|---|---|
-| clock at slow_1p08V_125C | 140 MHz (7.142 ns); 175 MHz (5.714 ns) | setup +1.711 ns (func), +2.970 ns (shift, test controls free) | setup +0.283 ns (func), +2.970 ns (shift) | setup +1.523 ns (func), +2.482 ns (shift) | sign-off, extracted, 5% OCV |
-| hold | no violation at any corner | +0.138 ns (fast corner) | +0.138 ns | +0.118 ns | sign-off |
+| clock at slow_1p08V_125C | 140 MHz (7.142 ns); 175 MHz (5.714 ns) | setup +1.175 ns (func, a test select's data check), +2.974 ns (shift) | setup +0.216 ns (func), +2.974 ns (shift) | setup +1.058 ns (func), +2.629 ns (shift) | sign-off, extracted, 5% OCV |
+| hold | no violation at any corner | +0.122 ns (fast corner) | +0.122 ns | +0.126 ns | sign-off |
 | throughput | 2 pixels a cycle | 2.0 (`bench_pixels_per_cycle`) | 2.0 | 2.0 | bench, workload run |
-| fit time | at most 9,000 cycles | 3,037 in the sustained run; worst case 3,912 at 8 segments, 5,856 at 12, 7,800 at 16 | 3,110 in the sustained run; the same worst case | 3,037; the same worst case | bench; `make fit-time` (run 047) |
+| fit time | at most 9,000 cycles | 3,037 in the sustained run; worst case 3,912 at 8 segments, 5,856 at 12, 7,800 at 16 | 3,110 in the sustained run; the same worst case | 3,037; the same worst case | bench; `make fit-time` (run 057) |
 | pixel to flag latency | fixed, at most 8 cycles | exactly 8 for every beat | the same | the same | bench, `make target-check` |
 | directed one-bin moments | bit-exact | count 32,768 and sum 8,556,412,928 exact | the same | the same | bench, `one_bin` run |
-| size | about 30,000 placed instances | 32,450 placed instances, of them 31,335 of the design (+4.5%) and 1,115 spares, reset taps and tap feeders; 24,444 cells in synthesis | one layout | 32,393, of them 31,299 of the design | sign-off, `make spare-check` |
+| size | about 30,000 placed instances | 34,469 placed instances, of them 33,353 of the design and 1,116 spares, reset taps and tap feeders; 25,357 cells in synthesis | one layout | 33,220, of them 32,106 of the design | sign-off, `make spare-check` |
 | SEGMENTS | 8 to 16, nearest the size | 8 | 8 | 8 | run 001 |
-| outline | 53% at about 2.2:1, fixed at RTL freeze; the derivative about 1.5:1, its die at most the 2.2:1 die | core 2,220.96 x 1,013.04 µm, die 2,241.12 x 1,035.72 µm, as frozen | one layout | core 1,747.20 x 1,168.02 µm, die 1,767.36 x 1,190.70 µm (2,104,396 µm² of at most 2,321,200) | floorplan check, sign-off goal |
+| outline | 53% at about 2.2:1, fixed at RTL freeze; the derivative about 1.5:1, its die at most the 2.2:1 die | core 2,220.96 x 1,013.04 µm, die 2,241.12 x 1,035.72 µm, as frozen | one layout | core 1,747.20 x 1,168.02 µm, die 1,767.36 x 1,190.70 µm, as frozen | floorplan check, sign-off goal |
 | pins | west pixels, east flags, north ring, scan and clocks | all 154 where the pin plan of release 1.1 puts them | one layout | all 154 where the derivative's frozen plan puts them | floorplan check, `make views-check` |
-| port skew | at most 0.5 ns on pix_clk | 0.095 ns (slow corner) | 0.095 ns | 0.066 ns | sign-off |
+| port skew | at most 0.5 ns on pix_clk | 0.075 ns (slow corner) | 0.075 ns | 0.148 ns | sign-off |
 | SRAMs | eight two-port | 4 x 256x16, 4 x 256x32, in two 2 x 2 stacks | one layout | the same stacks | layout |
 | routing layers | Metal1 to Metal5, grid on Metal5 and TopMetal1 | no signal above Metal5, nothing on TopMetal2 | one layout | the same | sign-off routing, `make tm2-check` |
-| static IR drop | at most 3% per rail | 0.13% at 53.5 mW | 0.17% at 65.9 mW | 0.15% at 52.2 mW | sign-off |
-| DRC, LVS | clean, no waiver | 0 markers with all 862 rules of the kit (run 047), LVS clean | the same layout | 0 markers with all 862 rules (run 047), LVS clean | sign-off; the release runs (over 10,000 cells) ran 590 rules, 0 markers |
-| scan | full scan, seven balanced pix_clk chains and one ring_clk chain | 597 to 600 flops and 206 on ring_clk; every chain shifts | one netlist | 597 to 600 and 206; every chain shifts | `make scan-check` on each final netlist |
-| coverage | 90% of lines and branches | 99.8% lines, 98.4% branches | the same bench | the same bench | sign-off |
-| mutants | 26 of 30 all, 14 of 20 control | 30 of 30, 14 of 20 control; the six survivors proved unable to change an output | the same | the same | sign-off, `make mutant-proofs` |
+| static IR drop | at most 3% per rail | 0.130% at 53.2 mW | 0.160% at 65.5 mW | 0.151% at 53.0 mW | sign-off |
+| DRC, LVS | clean, no waiver | 0 markers with the 590 rules of the release runs, LVS clean | the same layout | 0 markers with the 590 rules of the release run, LVS clean | sign-off |
+| scan | full scan, seven balanced pix_clk chains and one ring_clk chain | 624 to 627 flops and 213 on ring_clk; every chain shifts | one netlist | 625 to 627 and 213; every chain shifts | `make scan-check` on each final netlist |
+| coverage | 90% of lines and branches | 99.85% lines, 98.64% branches | the same bench | the same bench | sign-off |
+| mutants | 26 of 30 all, 14 of 20 control | 30 of 30, 14 of 20 control | the same | the same | sign-off, `make mutant-proofs` |
 
-Release 1.8's own targets, as sign-off goals of each configuration where the
+Release 1.9's own targets, as sign-off goals of each configuration where the
 command measures the figure and own checks where it does not:
 
-| release 1.8 target | release 1.7 (runs 037, 038) | 2.2:1 layout (runs 048, 049) | 1.5:1 derivative (run 050) | source |
+| release 1.9 target | release 1.8 (runs 048 to 050) | 2.2:1 layout (runs 058, 059) | 1.5:1 derivative (run 060) | source |
 |---|---|---|---|---|
-| setup at slow, func: 175 MHz at least +0.05 ns; 140 MHz at least +0.90 ns | +0.167; +1.595 ns | +0.283; +1.711 ns | 140 MHz: +1.523 ns | sign-off goals |
-| setup at slow, shift, at least +2.0 ns; hold at fast, both modes, at least +0.10 ns | +2.880; +0.128 ns | +2.970; +0.138 ns | +2.482; +0.118 ns | sign-off goals |
-| power at the workload, 175 MHz, at most 72.0 mW, clock network 8.8 mW | 65.79; 8.32 mW | 65.85; 8.46 mW | | sign-off goals |
-| power at the workload, 140 MHz, at most 58.0 mW, clock network 7.0 mW | 53.47; 6.68 mW | 53.52; 6.79 mW | 52.20; 6.69 mW | sign-off goals |
-| sign-off clock skew at most 0.2 ns; port skew at most 0.1 ns | 0.159; 0.078 ns | 0.159; 0.095 ns | 0.192; 0.066 ns | sign-off goals |
-| largest pix_clk register insertion at slow at most 1.5 ns | 1.532 ns, not met | **1.717 ns, not met** | **1.668 ns, not met** | `make clock-check`, `signoff/pending` |
-| spare groups on the specification's grid; a trunk net with a free pin within 150 µm of every group | 55; 51 of 55, not met | 55 on 59 points; **48 of 55, not met** | 54 on 55 points; **52 of 54, not met** | `make spare-check`, `make spare-clock-check`, `signoff/pending` |
-| static IR drop at most 3% per rail | 0.14%; 0.17% | 0.13%; 0.17% | 0.15% | sign-off limit |
-| outline and pins unchanged, LEF equal to release 1.7's but for ANTENNA statements; the derivative's own frozen pin plan | | equal | its own frozen plan and abstract | `make lef-check`, `make views-check` |
-| placed instances under the grid's ceiling | 32,535 of 33,374 | 32,450 of 33,374 | 32,393 of 33,286 | sign-off goals |
-| coverage at least 90%; mutants at least as release 1.7 | 99.8/98.4%; 30/30, 14/20 | 99.8/98.4%; 30/30, 14/20 | the same bench | sign-off |
+| setup at slow, func: 175 MHz at least +0.05 ns; 140 MHz at least +0.90 ns | +0.283; +1.711 ns; derivative +1.523 ns | +0.216; +1.175 ns | 140 MHz: +1.058 ns | sign-off goals |
+| setup at slow, shift, at least +2.0 ns; hold at fast, both modes, at least +0.10 ns | +2.970; +0.138 ns; derivative +2.482; +0.118 ns | +2.974; +0.122 ns | +2.629; +0.126 ns | sign-off goals |
+| power at the workload with no run, 175 MHz, at most 72.0 mW, clock network 8.8 mW | 65.85; 8.46 mW | 65.50; 8.52 mW | | sign-off goals |
+| power at the workload with no run, 140 MHz, at most 58.0 mW, clock network 7.0 mW | 53.52; 6.79 mW; derivative 52.20; 6.69 mW | 53.19; 6.83 mW | 52.99; 6.85 mW | sign-off goals |
+| power during a run, 140 and 175 MHz; static IR drop at that activity at most 3% per rail | | 27.9 mW, 0.134%; 34.5 mW, 0.167% | 27.2 mW, 0.145% | sign-off's power and IR with the run's activity (run record 039) |
+| sign-off clock skew at most 0.2 ns; port skew at most 0.1 ns | 0.159; 0.095 ns; derivative 0.192; 0.066 ns | 0.147; 0.075 ns | **0.248; 0.148 ns, not met** | sign-off goals, `signoff/pending` |
+| largest pix_clk register insertion at slow at most 1.5 ns, and not above release 1.8's | 1.717; 1.668 ns, not met | **1.536 ns, not met**; below release 1.8's 1.717 ns | **1.848 ns, not met**; above release 1.8's 1.668 ns | `make clock-check`, `signoff/pending` |
+| spare groups with a trunk net within 150 µm | 48 of 55; 52 of 54, not met | **49 of 55, not met** | **49 of 54, not met** | `make spare-clock-check`, `signoff/pending` |
+| self-test run length at most 20,000 cycles; every fault class detected and located in both macro sizes | | 15,632 cycles with six backgrounds; all 24 injected faults located as predicted | one RTL | bench (`memory_runs`, `memory_faults`) |
+| static IR drop at the workload at most 3% per rail | 0.13%; 0.17%; 0.15% | 0.130%; 0.160% | 0.151% | sign-off limit |
+| outline, pins, abstract unchanged; LEF equal to release 1.8's but for ANTENNA | | equal | equal | `make lef-check`, `make views-check` |
+| placed instances under the raised goal | 32,450; 32,393 | 34,469 of 34,616 (without the spares **33,353 of 33,318, not met**) | 33,220 of 34,528 | sign-off goals, `make spare-check`, `signoff/pending` |
+| coverage at least 90%; mutants with survivors tested or proved | 99.8/98.4%; 30/30, 14/20 | 99.85/98.64%; 30/30, 14/20; the six control survivors each with a formal check | the same bench | sign-off, `make mutant-proofs` |
 
 Instances are the standard cells of the layout, ties, antenna diodes and
 clock and repair buffers included, with fill cells and the eight SRAMs left
@@ -80,59 +83,45 @@ out, as the sign-off and `make target-check` count them.
 
 ## Status
 
-Release 1.8 is **not signed off**. The sign-off command ends `SIGNOFF PASS` on
-all three configurations in the full `make signoff` (run 047) and in the
-release run of each (runs 048 to 050, lock and record compared), but the own
-checks fail on two targets, on both outlines, which stay open in
+Release 1.9 is **not signed off**. The sign-off command ends `SIGNOFF PASS` on the 2.2:1 layout at 140 MHz and at 175 MHz in their release runs (runs 058 and 059), and `SIGNOFF FAIL` on the derivative's release run (run 060) on two goals alone, its clock skew and port skew. The own checks fail on the items below, on both outlines (`make clock-check`, `make spare-clock-check`, `make spare-check`). The open items stand in
 [signoff/pending](signoff/pending):
 
 * `clock_insertion`: the largest pix_clk register insertion at the slow
-  corner is 1.717 ns on the 2.2:1 layout and 1.668 ns on the derivative,
-  against 1.5 ns (release 1.7: 1.532 ns). The gated branches set the tree's
-  depth and the tree builder deepens the other branches to meet its skew
-  bound; one netlist change took the depth from 6-9 to 8-9 levels. A looser
-  skew bound gave 1.514 ns and broke the clock power target (run record
-  033), and on the derivative the root's place and three leaf moves were
-  tried (run record 034).
-* `spare_clock_reach`: seven of the 2.2:1 layout's 55 spare groups and two of
+  corner is 1.536 ns on the 2.2:1 layout and 1.848 ns on the
+  derivative, against 1.5 ns and release 1.8's 1.717 and 1.668 ns. The
+  gated branches set the tree's depth and the tree builder deepens the
+  other branches to meet its skew bound; the attempts of earlier releases
+  and release 1.9's tree changes for the clock power (run record 038) stand.
+* `spare_clock_reach`: six of the 2.2:1 layout's 55 spare groups and five of
   the derivative's 54 have no ungated pix_clk trunk net with a free pin
   within 150 µm. They stand at the die's edges and in the north-east
   corners, where the tree has no trunk. Release 1.6's three attempts (run
   record 027) stand.
-
-Release 1.7 (commit 762ce6f) and release 1.6 (commit 7044a15) build from
-clean checkouts of their own commits with `make signoff`; ECO 2's patches,
-layout steps and configurations are on 762ce6f only. Release 1.5 (commit
-cf7b94b) and release 1.4 (commit 2d47aa9) build from their own commits too.
-Release 1.3 (commit 2463b55) stays **signed off** and builds from its own
-commit, which holds ECO 1's patches and layout steps.
+* `placed_ceiling`: the 2.2:1 layout places 33,353 instances without the
+  spares, 35 over the ceiling of 33,318 that `make spare-check` holds
+  (32,076 and the self-test's estimate of 1,242 from its synthesis); with
+  the spares it is under the sign-off goal (34,469 of 34,616). The estimate
+  left out the SRAM input buffers of the 368 new test pins.
+* the derivative's clock skew (0.248 ns) and port skew (0.148 ns), against
+  0.2 and 0.1 ns: one clock leaf in a channel comes up to 0.26 ns late on
+  the routed wires. Three placements of the self-test were tried (run
+  record 038).
 
 Closed, with the run of each figure:
 
-* the fold (run record 031): ECO 2 in `rtl/` as released; the refusal's
-  redundant term removed with a k-induction proof that release 1.7's ring
-  slice and the new one give equal outputs (`make mutant-proofs`, its bad
-  variant failing); the status clear taken from one ring-domain decode flop,
-  so a ring reset can no longer clear the status during another item's
-  read-back, with `make status-clear-check` (CI), which fails on release
-  1.7's synthesis; `make fold-cone-check`, in which only the fix's cones
-  differ from release 1.7's synthesis; the locked bench of release 1.7
-  passing with the same coverage and mutants;
-* one flow for two outlines (run record 032): an outline description per
-  level, the 2.2:1 level's pin plan and floorplan DEF unchanged byte for
-  byte from the same netlist, each level's floorplan and spare checks seen
-  to fail on the other's bounds (four sign-off faults);
-* the 2.2:1 layout from the folded RTL (run record 033), with the clock
-  tree's held driver and the spare groups' reach and outlines fixed in the
-  flow;
-* the 1.5:1 derivative (run record 034): its outline from 53% of the
-  netlist, a placement without unit regions, its pin plan frozen from it,
-  its layout closed at 140 MHz, its configuration, views, abstract and
-  integration notes;
-* review cases M1 to M5 and N1 to N9, and every case of earlier releases,
-  each with its covering run or test;
-* the project's own checks (`make checks` of each level), each seen to fail
-  on a bad input, and everything closed in earlier releases.
+* the memory self-test (run records 036 and 037): the register, the items
+  and identity 0x03, March C- over six backgrounds in 15,632 cycles, every
+  injected fault class located in both macro sizes, the cases of review P1
+  to P5 and Q1 to Q7 and the reset boundaries N7 to N9 in the bench;
+* `make idle-check` (CI): with no run started the block's outputs and the
+  SRAMs' functional pins are release 1.8's and the test selects stay 0;
+* the select's data checks in the constraints at both grades, with `make
+  select-check` (CI) and its failing input;
+* both outlines laid out again with their outlines, pins and abstracts
+  unchanged (run record 038), the derivative's flow at its own 140 MHz
+  grade, and the power and IR of a run (run record 039);
+* every case of earlier releases, and the project's own checks (`make
+  checks` of each level), each seen to fail on a bad input.
 
 Not checked: metal density. The block draws filler cells and no metal fill,
 and its density is left to the chip's fill step (integration notes, section
@@ -145,33 +134,29 @@ and a clock-path slew check of our own, because the constraints set no
 Known weaknesses, found by reasoning, a review or trials and not by a
 failing test:
 
+* A run starts only after a pixel reset or in a pause after the first
+  frame: once two frames have been fitted the engine stays busy until the
+  next frame start (review Q1). A run with `scan_mode` at 1 reports every
+  macro failed. Both are stated in the interface description.
+* In a scan capture the flop ahead of each falling-edge select register
+  loses its bit. Nothing but the reset bypass and ordinary traffic is
+  simulated with `scan_mode` at 1, and capture across a reset is not
+  simulated.
 * No test models metastability, and simulation has no delays. The ring
-  reset's clear of the read-back index at different moments, which release
-  1.8 made harmless by structure, is covered by `make status-clear-check`
-  and by reasoning, not by simulation.
-* Three boundaries found by the review's own simulation (N7 to N9) are in
-  the interface description but have no case in the locked bench: an
-  `rb_index` write in the first ring cycle after a ring reset gets `error`,
-  a read-back header at the first ring edge after `pix_rst_n` falls is still
-  accepted, and the exact edge that decides whether a read completes during
-  a pixel reset.
+  reset's false request is stopped by the commit window by reasoning and a
+  zero-delay simulation with a forced late synchronizer.
+* The idle check takes the kit's model for a macro ignoring its test pins
+  while the selects are 0, fixes `scan_en` at 0 and runs at 8 segments.
+* Faults between the two ports on one word and edge, data retention, and the
+  port A write and port B read paths are not tested by the self-test, and
+  neither scan nor the self-test reaches the functional paths into the
+  macro pins (integration notes, section Memory self-test).
 * `make fold-cone-check` reads release 1.7 from git, so it needs a clone
   with history.
-* The derivative's clock skew is 0.192 ns against 0.2 ns, with 8 ps in hand,
-  and its flag outputs' hold reads 0.092 ns on the views at the fast corner.
-  A quarter of its fit engine's registers stand in the centre band.
-* Nothing but the reset bypass and ordinary traffic is simulated with
-  `scan_mode` at 1, and capture across a reset is not simulated (the
-  testbench is locked). The reset pins' removal is not timed in any mode;
-  in test that rests on the tester's rule that they change only with the
-  clocks stopped.
 * Every stuck-at fault inside the spare cells is untestable, since their
   inputs are tied and their outputs open. A spare flop keeps its power-up
   value.
-* Six control mutants survive the sign-off's draw (94, 95, 99, 102, 109 and
-  110), the same six as in every release. Each has a formal check that it
-  cannot change an output, under stated assumptions, so no test can kill
-  them.
+* Six control mutants survive the sign-off's draw, four long-standing ones and two new (the controller's `toggle_seen` without its reset, and its gate not held open in reset). Each has a formal check that it cannot change an output, under stated assumptions, so no test can kill them.
 * The set edge of the status bits `overrun`, `short_frame`, `guard` and
   `fit_waited` is not stated exactly, and the testbench checks their clear
   within eight edges.
@@ -180,11 +165,39 @@ failing test:
   engine drives zeros on its write address and data in every other cycle.
 * The sign-off's RTL-to-netlist check rests some compare points on random
   runs; CI's equivalence check proves them.
-* The flow's port step moves only west and east port registers that come
-  late; the scan-chain ends and early registers are left to the sign-off's
-  port skew goal.
 * `frame_sequence` wraps after 2^32 frames, which no test reaches, and the
   fit-time test drives one worst case.
+
+## Release 1.9
+
+Release 1.9 is commit ce6c80c. From a clean clone of it with an empty
+`build/`, `make signoff` (run 057) built both outlines and their views and
+ran the sign-off of the three configurations and the own checks of both
+levels, and `signoff run ... --release` ran for each configuration (runs
+058 to 060). All are recorded in [runs/040_release.rst](runs/040_release.rst).
+Changed since release 1.8 (commit f2840c5):
+
+* RTL: the controller `memory_test`, a port unit and a compare unit beside
+  each stack, the SRAM wrappers' test ports, register 0x09, items 0x6A and
+  0x6B, identity 0x03, the front end's two new outputs;
+* tests: the bench's self-test cases and its model of the macros with
+  fault injection, `make idle-check` and its release 1.8 copies in
+  `tests/cases`, `make select-check`, the refusal proof on the new ring
+  slice, the scan check by clock edge, the bench test for the power of a
+  run;
+* constraints and flow: the select's data checks, the derivative's flow at
+  140 MHz, the test clock pins off the tree and joined after it, SRAM input
+  buffers shared by the pins of one net, the select registers one place
+  before a chain's end, regions for the self-test, the clock report from
+  the falling edge;
+* configuration: the macros' model from the bench, the power workload as a
+  variable, the raised placed-instance goals, the self-test's crossings,
+  three new faults (`select_on_rising_edge`,
+  `falling_edge_flop_inside_a_chain`, `idle_check_on_a_raised_select`);
+* documents: the specification's section Memory self-test, the interface
+  description's section Memory self-test and its rows in "Where requests
+  meet", review cases P1 to P5 and Q1 to Q7, the integration notes'
+  sections Release 1.9 and Memory self-test, run records 036 to 040.
 
 ## Release 1.8
 
@@ -588,6 +601,18 @@ proved equivalent (the refusal's redundant term), and review case M4. The
 ports, items, latencies and flags did not change, and the locked bench of
 release 1.7 passes unchanged.
 
+Release 1.9 adds the memory self-test to the RTL (commit 0949d8e), as the
+release asked. Three changes followed it before the testbench was done,
+from findings of the RTL's designer and the review (cases Q2, Q3 and Q7):
+the request committed three cycles after its capture, the results cleared at
+that commit, and the select registers without a reset of their own (commits
+0949d8e and 96366a3). A fourth, the compare units and select registers on
+their port unit's gate (commit 6f5935c), came from the power table of the
+2.2:1 layout, whose clock network read 7.075 mW against 7.0 mW with four
+always-on self-test sinks on the tree beside the stacks. The ports and the
+function of release 1.8 did not change, which `make idle-check` proves with
+no run started.
+
 ## Building
 
 The project needs the `signoff` command (the sign-off; only `SIGNOFF PASS`
@@ -603,16 +628,19 @@ in `build/ar15/`); both lay out the one netlist of `build/synth`.
 
 | command | result |
 |---|---|
-| `bash .ci/run` | the test command: locked limits, bench, coverage and mutants, the derivative's lock and design, synthesis and both outlines through global placement with their checks, the status-clear check, both grades' bounds, equivalence of the placed netlist, early sign-off of all three configurations, own checks on both placed designs, worst-case fit time, formal mutant checks |
+| `bash .ci/run` | the test command: locked limits, bench, coverage and mutants, the derivative's lock and design, synthesis and both outlines through global placement with their checks, the status-clear check, both grades' bounds, the idle self-test check, the select check, equivalence of the placed netlist, early sign-off of all three configurations, own checks on both placed designs, worst-case fit time, formal mutant checks |
 | `make synth` | netlist in `build/synth` |
 | `make [LEVEL=...] layout` | floorplan and global placement with scan stitched, pictures |
 | `make [LEVEL=...] gds` | clock tree, routing, repair, fill and GDS (`final.def`, `final.gds`, `final.v`) |
 | `make [LEVEL=...] pin-plan` | the level's pin plan, written from its outline description |
 | `make [LEVEL=...] floorplan-check` | a stage's floorplan and scan targets alone |
 | `make equivalence NETLIST=...` | proves a netlist equal to the RTL |
-| `make [LEVEL=...] checks` | the own checks of the level: with the 2.2:1 level also the RTL and netlist checks (`make status-clear-check`, `make fold-cone-check`, `make bound-check`, `make fit-time`, `make mutant-proofs`) |
+| `make [LEVEL=...] checks` | the own checks of the level: with the 2.2:1 level also the RTL and netlist checks (`make status-clear-check`, `make idle-check`, `make select-check`, `make fold-cone-check`, `make bound-check`, `make fit-time`, `make mutant-proofs`) |
 | `make status-clear-check [CLEAR_NETLIST=...]` | the pixel status registers depend on one `ring_clk` register, the decode flop |
 | `make fold-cone-check` | release 1.7's patched synthesis against the RTL's; only the fix's cones may differ |
+| `make idle-check`, `make idle-check-bad` | with no self-test run started, the outputs and the SRAMs' functional pins are release 1.8's and the test selects stay 0; each proof on a bad change |
+| `make select-check [SELECT_NETLIST=...]` | the data checks of the 16 SRAM test selects at both grades |
+| `signoff run signoff/NAME.toml --only power,ir -D power_run=+test=memory_power --out DIR` | the sign-off's power and static IR drop during a self-test run |
 | `make [LEVEL=...] spare-check`, `make [LEVEL=...] spare-clock-check` | the spare groups of the final layout against the specification, and the clock item apart |
 | `make [LEVEL=...] views` | GDS, abstract LEF, netlist, SPEF per corner, Liberty per grade and corner, SDC per mode and grade |
 | `make [LEVEL=...] views-report` | pin map, port slack and clock insertion of the views for each grade and corner |
