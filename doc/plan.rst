@@ -453,6 +453,11 @@ gate                                         registers behind it              en
                                              ``fit_wr_sum_q``,                                               write cycle and the cycle
                                              ``fit_wr_count_q`` (46 on lane                                  after
                                              0, 32 on lane 1)
+``u_memory_test.u_clock_gate``               the self-test controller (131)   a request waiting or a run     idle but for a self-test
+                                                                              active, or a request's capture
+``u_laneN_memory_test_port.u_clock_gate``    the port and compare units and   the run active (S to D)        idle but for a self-test
+                                             the select register (33 on
+                                             lane 0)
 ============================================ ================================ ============================== ============================
 
 Take the bank select as an example. Its write registers take the engine's
@@ -725,8 +730,10 @@ request's synchronizer and edge detector run on the ungated clock. A gate of
 their own for the compare units and ungated select registers had added four
 sinks to the ungated tree beside the stacks and about 0.06 mW of clock power
 at 140 MHz. Every new flop is a scan flop on the seven
-``pix_clk`` chains. The two falling-edge select registers sit at the end of
-their chains, where they add no shift cycle.
+``pix_clk`` chains. The two falling-edge select registers each stand one
+place before the end of a chain, where they add no shift cycle and leave
+the chain's last flop, a rising-edge one, to drive ``scan_out`` with its
+full budget. In a capture the flop ahead of each loses its bit.
 
 A ``pix_rst_n`` resets the controller and the port and compare units at
 once, so a run ends with the reset. The select registers have no reset of
