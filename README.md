@@ -184,7 +184,7 @@ Changed since release 1.8 (commit f2840c5):
   fault injection, `make idle-check` and its release 1.8 copies in
   `tests/cases`, `make select-check`, the refusal proof on the new ring
   slice, the scan check by clock edge, the bench test for the power of a
-  run;
+  run, formal checks of the two new control survivors;
 * constraints and flow: the select's data checks, the derivative's flow at
   140 MHz, the test clock pins off the tree and joined after it, SRAM input
   buffers shared by the pins of one net, the select registers one place
