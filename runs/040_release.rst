@@ -44,9 +44,43 @@ and it was run again alone (run 059).
 Run 057: make signoff
 ---------------------
 
-``make signoff`` was running when this record was written; its verdict
-lines follow in the next revision of this record. Until then the release
-runs below are release 1.9's sign-off.
+The second invocation took 69.5 minutes, ran the three configurations side
+by side with all 862 of the kit's DRC rules and then the own checks of each
+level::
+
+    SIGNOFF FAIL kasungu_ate (not signed off): 30 passed; failed: rtl; not applicable: frozen, rebuilt, levels
+    SIGNOFF FAIL kasungu_ate_175 (not signed off): 29 passed; failed: rtl; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF OPEN kasungu_ate_ar15 (not signed off): 30 passed; open: goals; not applicable: frozen, rebuilt, levels
+    checks FAIL (kasungu_ate): fold-cone-check clock-check spare-check spare-clock-check
+    checks FAIL (kasungu_ate_ar15): clock-check spare-clock-check
+
+DRC passed with all 862 rules and no marker on both outlines, LVS was clean,
+and the faults passed, 16 of 16 and 2 of 2. The RTL-to-netlist check of the
+2.2:1 netlist failed in both of its configurations::
+
+    FAIL  rtl          4 of 6 items passed, 2530 s
+        error registers: 155 of 4597 registers' next states are undecided, with differences elsewhere: u_fit_engine.u_multiplier.product[10], ...
+        fail clocks: 2 of 4595 registers' clocks and edges differ from the RTL: u_lane0_memory_test_port.select, u_lane1_memory_test_port.select
+        note: 2 registers of the final netlist have no partner: u_lane0_memory_test_port.u_clock_gate.u_cell_copy1, u_lane1_memory_test_port.u_clock_gate.u_cell_copy1
+
+The check took 42 minutes here, against 14 in the release run of the same
+netlist, which proved all 4,597 registers' clocks and edges equal and found
+no difference in 64 random runs. Run again alone on the same clone, ``signoff
+run signoff/kasungu_ate.toml --only rtl`` passed, 7 of 7 items in 111 s. We
+read the failure as the check running out of its budget while the machine
+was loaded with three sign-offs and a release run, when it did not pair the
+port units' clock gate copies with their gates, and we did not run
+``make signoff`` a third time.
+
+The own checks give the open items of ``signoff/pending`` and one more:
+``make fold-cone-check`` compares release 1.7's patched synthesis with the
+RTL's and allows differences only in release 1.8's fix cones, so every
+register of the self-test now counts against it. It holds for release
+1.8's RTL and is kept, failing, with a pending row. ``make clock-check``
+read 1.536 ns (1.390 to 1.536, mean 1.470) and 1.848 ns (1.600 to 1.848,
+mean 1.677), ``make lef-check`` passed on both outlines, and ``make
+scan-check``, ``select-check``, ``idle-check``, ``fit-time`` (3,912, 5,856
+and 7,800 cycles) and ``mutant-proofs`` passed.
 
 Runs 058 to 060: release runs
 -----------------------------
@@ -91,5 +125,5 @@ runs' extraction is 1.536 ns on the 2.2:1 layout (1.390 to 1.536, mean
 from ``make clock-report`` on the release runs' parasitics.
 
 Open after the release: ``clock_insertion``, ``spare_clock_reach``,
-``placed_ceiling`` and the derivative's two skew goals, in
-``signoff/pending``.
+``placed_ceiling``, ``fold_cone_check`` and the derivative's two skew goals,
+in ``signoff/pending``.

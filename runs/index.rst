@@ -78,6 +78,8 @@ run   commit    stage reached            instances    WNS (ns)  TNS (ns)  hold (
 055   6f5935c   1.5:1, region halfway    33,866       +1.048    0         +0.120    --       --    2,040,764      `038 <038_layouts.rst>`_
 056   68bde7b   1.5:1, ports in          33,220       +1.058    0         +0.126    6        --    2,040,764      `038 <038_layouts.rst>`_
                 channels, kept
+057   ce6c80c   make signoff: 2.2:1 FAIL 34,469       +0.216    0         +0.122    0        0     2,249,921      `040 <040_release.rst>`_
+                on rtl, 1.5:1 OPEN
 058   ce6c80c   release 140 MHz, PASS    34,469       +1.175    0         +0.122    0        0     2,249,921      `040 <040_release.rst>`_
 059   ce6c80c   release 175 MHz, PASS    34,469       +0.216    0         +0.122    0        0     2,249,921      `040 <040_release.rst>`_
 060   ce6c80c   release 1.5:1, FAIL on   33,220       +1.058    0         +0.126    0        0     2,040,764      `040 <040_release.rst>`_

@@ -53,7 +53,7 @@ the source column says otherwise.
 | SRAMs | eight two-port | 4 x 256x16, 4 x 256x32, in two 2 x 2 stacks | one layout | the same stacks | layout |
 | routing layers | Metal1 to Metal5, grid on Metal5 and TopMetal1 | no signal above Metal5, nothing on TopMetal2 | one layout | the same | sign-off routing, `make tm2-check` |
 | static IR drop | at most 3% per rail | 0.130% at 53.2 mW | 0.160% at 65.5 mW | 0.151% at 53.0 mW | sign-off |
-| DRC, LVS | clean, no waiver | 0 markers with the 590 rules of the release runs, LVS clean | the same layout | 0 markers with the 590 rules of the release run, LVS clean | sign-off |
+| DRC, LVS | clean, no waiver | 0 markers with all 862 rules of the kit (run 057), LVS clean | the same layout | 0 markers with all 862 rules (run 057), LVS clean | sign-off; the release runs ran 590 rules, 0 markers |
 | scan | full scan, seven balanced pix_clk chains and one ring_clk chain | 624 to 627 flops and 213 on ring_clk; every chain shifts | one netlist | 625 to 627 and 213; every chain shifts | `make scan-check` on each final netlist |
 | coverage | 90% of lines and branches | 99.85% lines, 98.64% branches | the same bench | the same bench | sign-off |
 | mutants | 26 of 30 all, 14 of 20 control | 30 of 30, 14 of 20 control | the same | the same | sign-off, `make mutant-proofs` |
@@ -83,7 +83,7 @@ out, as the sign-off and `make target-check` count them.
 
 ## Status
 
-Release 1.9 is **not signed off**. The sign-off command ends `SIGNOFF PASS` on the 2.2:1 layout at 140 MHz and at 175 MHz in their release runs (runs 058 and 059), and `SIGNOFF FAIL` on the derivative's release run (run 060) on two goals alone, its clock skew and port skew. The own checks fail on the items below, on both outlines (`make clock-check`, `make spare-clock-check`, `make spare-check`). The open items stand in
+Release 1.9 is **not signed off**. The sign-off command ends `SIGNOFF PASS` on the 2.2:1 layout at 140 MHz and at 175 MHz in their release runs (runs 058 and 059), and `SIGNOFF FAIL` on the derivative's release run (run 060) on two goals alone, its clock skew and port skew. In `make signoff` (run 057) the 2.2:1 layout's two configurations failed on the RTL-to-netlist check alone, which passed when run again alone on the same clone and in the release runs, and the derivative's ended `SIGNOFF OPEN` on its two goals. The own checks fail on the items below (`make clock-check`, `make spare-clock-check`, `make spare-check`, `make fold-cone-check`). The open items stand in
 [signoff/pending](signoff/pending):
 
 * `clock_insertion`: the largest pix_clk register insertion at the slow
@@ -102,6 +102,10 @@ Release 1.9 is **not signed off**. The sign-off command ends `SIGNOFF PASS` on t
   (32,076 and the self-test's estimate of 1,242 from its synthesis); with
   the spares it is under the sign-off goal (34,469 of 34,616). The estimate
   left out the SRAM input buffers of the 368 new test pins.
+* `fold_cone_check`: `make fold-cone-check` allows differences from release
+  1.7's synthesis only in release 1.8's fix cones, so it fails on the
+  self-test's registers; it holds for release 1.8's RTL and has not been
+  rescoped.
 * the derivative's clock skew (0.248 ns) and port skew (0.148 ns), against
   0.2 and 0.1 ns: one clock leaf in a channel comes up to 0.26 ns late on
   the routed wires. Three placements of the self-test were tried (run
