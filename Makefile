@@ -14,7 +14,8 @@
 #   make fit-time                 worst-case fit time at 8, 12 and 16 segments
 #   make clock-check              largest pix_clk register insertion of the final layout at the slow corner
 #   make lef-check [LEF=file]     the abstract LEF against release 1.4's, ANTENNA statements aside
-#   make bound-check              each grade's functional crossing and reset bounds against its pix_clk period
+#   make bound-check              each grade's functional crossing and reset bounds against its pix_clk period,
+#                                 and the held-copy bound on every ring register that the pixel side captures
 #   make select-check [SELECT_NETLIST=file] the data checks of the 16 SRAM test-port selects at both grades
 #   make status-clear-check [CLEAR_NETLIST=file] the pixel status depends on one ring_clk register, the decode flop
 #   make idle-check               with no self-test run started, outputs and SRAM pins as release 1.8's, test selects 0

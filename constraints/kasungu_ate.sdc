@@ -184,16 +184,18 @@ set_max_delay -ignore_clock_latency -from $reset_ports $crossing_bound
 # Removal and hold of an asynchronous input have no meaning; the maximum delay above keeps the path bounded
 set_false_path -hold -from $reset_ports
 
-# Ring reset into the held configuration copy
-# A ring reset clears the held copy asynchronously, and the pixel side drops a capture that met it only if the
-# clear arrived within one pix_clk period of the ring release flop (specification, section Ring slice). That path
-# is otherwise a ring_clk recovery check of 40 ns, and the timer does not time a reset's assertion through the
-# flop's clear, so the release flop's path to the copy's reset pins is bounded instead. Assertion and release
-# share its buffer tree. Shift mode drives the resets from the tester and has no handshake. Synthesis cannot name
-# these pins before mapping, so the flow leaves the bound to sign-off; on release 1.5 the path takes 1.64 ns.
+# Ring reset into the held copies
+# A ring reset clears the held configuration copy and the self-test backgrounds asynchronously, and the pixel side
+# drops a capture that met the clear only if it arrived within one pix_clk period of the ring release flop
+# (specification, sections Ring slice and Memory self-test). That path is otherwise a ring_clk recovery check of
+# 40 ns, and the timer does not time a reset's assertion through the flop's clear, so the release flop's path to
+# the copies' reset pins is bounded instead. Assertion and release share its buffer tree. Shift mode drives the
+# resets from the tester and has no handshake. Synthesis cannot name these pins before mapping, so the flow leaves
+# the bound to sign-off; on release 1.5 the path takes 1.64 ns.
 if {$sdc_mode eq "func"} {
-    set held_copy_resets [get_pins -filter "lib_pin_name == RESET_B" -of_objects \
-        [get_cells {u_ring_slice.k2* u_ring_slice.ratio* u_ring_slice.min_count* u_ring_slice.probe_bin*}]]
+    set held_copies {u_ring_slice.k2* u_ring_slice.ratio* u_ring_slice.min_count* u_ring_slice.probe_bin*}
+    lappend held_copies u_ring_slice.test_backgrounds*
+    set held_copy_resets [get_pins -filter "lib_pin_name == RESET_B" -of_objects [get_cells $held_copies]]
     set_max_delay -ignore_clock_latency -from [get_cells u_reset_control.u_ring_release.second_stage*] \
         -to $held_copy_resets $crossing_bound
 }

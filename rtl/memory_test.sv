@@ -106,15 +106,19 @@ module memory_test (
   // A ring reset toggles the request as it clears it, and its synchronizer can
   // resolve a cycle after the request's. A request therefore waits three cycles
   // before it is committed, and a ring reset seen in that time drops it and
-  // returns the state it found, results included.
-  logic was_done;
+  // returns the state it found, results included. The backgrounds are copied
+  // at the capture, since a ring reset that the pixel side sees only after the
+  // commit has cleared the ring register by then.
+  logic       was_done;
+  logic [5:0] requested_backgrounds;
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
-      state        <= STATE_IDLE;
-      hold         <= 1'b0;
-      commit_count <= '0;
-      was_done     <= 1'b0;
+      state                 <= STATE_IDLE;
+      hold                  <= 1'b0;
+      commit_count          <= '0;
+      was_done              <= 1'b0;
+      requested_backgrounds <= '0;
     end else begin
       case (state)
         STATE_WAITING: begin
@@ -137,9 +141,10 @@ module memory_test (
         end
         default: begin
           if (capture) begin
-            state        <= STATE_WAITING;
-            commit_count <= 2'd3;
-            was_done     <= state == STATE_DONE;
+            state                 <= STATE_WAITING;
+            commit_count          <= 2'd3;
+            was_done              <= state == STATE_DONE;
+            requested_backgrounds <= test_backgrounds;
           end
         end
       endcase
@@ -268,7 +273,7 @@ module memory_test (
       op_write      <= 1'b0;
     end else begin
       if (commit) begin
-        remaining <= test_backgrounds;
+        remaining <= requested_backgrounds;
       end else if (issue) begin
         remaining <= remaining_next;
       end
@@ -332,7 +337,7 @@ module memory_test (
       failure_element    <= '0;
       failure_background <= '0;
     end else if (commit) begin
-      backgrounds        <= test_backgrounds;
+      backgrounds        <= requested_backgrounds;
       fail_bits          <= '0;
       pass               <= 1'b0;
       fail               <= 1'b0;

@@ -182,6 +182,14 @@ command = "make bound-check"
 needs = ["build/synth/kasungu_ate.v"]
 says = "bound-check FAIL"
 
+# A held-copy bound that leaves out the self-test backgrounds, whose ring register the pixel side captures
+[[fault]]
+name = "held_copy_bound_without_backgrounds"
+build = "sed -i '/^ *lappend held_copies u_ring_slice.test_backgrounds/d' constraints/kasungu_ate.sdc"
+command = "make bound-check"
+needs = ["build/synth/kasungu_ate.v"]
+says = "bound-check FAIL"
+
 # Test-port select registers clocked on the rising edge, so that each select changes in its macro clock's high phase
 [[fault]]
 name = "select_on_rising_edge"
@@ -249,7 +257,7 @@ reason = "configuration held in the ring registers, taken by the pixel side on t
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring_slice.test_backgrounds"]
-reason = "self-test backgrounds held in the ring register, taken by the pixel side with the synchronized request toggle"
+reason = "self-test backgrounds held in the ring register, copied by the pixel side at the capture of the synchronized request toggle and used from that copy at the commit three cycles later; a ring reset seen in between drops the request"
 
 [[crossing]]
 scheme = "qualified"

@@ -141,7 +141,7 @@ reason = "configuration held in the ring registers, taken by the pixel side on t
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring_slice.test_backgrounds"]
-reason = "self-test backgrounds held in the ring register, taken by the pixel side with the synchronized request toggle"
+reason = "self-test backgrounds held in the ring register, copied by the pixel side at the capture of the synchronized request toggle and used from that copy at the commit three cycles later; a ring reset seen in between drops the request"
 
 [[crossing]]
 scheme = "qualified"

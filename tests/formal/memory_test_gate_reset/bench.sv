@@ -114,6 +114,7 @@ module gate_reset_proof (
     && original.u_memory_test.state              == mutant.u_memory_test.state
     && original.u_memory_test.commit_count       == mutant.u_memory_test.commit_count
     && original.u_memory_test.was_done           == mutant.u_memory_test.was_done
+    && original.u_memory_test.requested_backgrounds == mutant.u_memory_test.requested_backgrounds
     && original.u_memory_test.hold               == mutant.u_memory_test.hold
     && original.u_memory_test.pad                == mutant.u_memory_test.pad
     && original.u_memory_test.operating          == mutant.u_memory_test.operating

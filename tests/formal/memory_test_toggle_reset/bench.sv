@@ -88,6 +88,7 @@ module toggle_reset_proof (
     && original.state                      == mutant.state
     && original.commit_count               == mutant.commit_count
     && original.was_done                   == mutant.was_done
+    && original.requested_backgrounds      == mutant.requested_backgrounds
     && original.hold                       == mutant.hold
     && original.pad                        == mutant.pad
     && original.operating                  == mutant.operating
