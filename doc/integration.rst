@@ -84,10 +84,11 @@ To run it:
 
 A request waits while a frame is open or the fit engine is busy, and once
 two frames have been fitted the engine stays busy until the next frame
-start, so a run is started after a pixel reset, before the first frame. The
-SRAMs hold zeros after a run, as after the clear that follows a reset, and
-the first frame after it is accumulated from zero. A pixel reset ends a
-run. Coefficients, configuration and flag counts are kept through it.
+start, so a run is started after a pixel reset, before the first frame. A
+fit whose older set was applied already, as after an overrun frame, does
+not wait. The SRAMs hold zeros after a run, as after the clear that follows
+a reset, and the first frame after it is accumulated from zero. A pixel
+reset ends a run. Coefficients, configuration and flag counts are kept through it.
 
 ============================================ ==============================
 item                                         value

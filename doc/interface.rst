@@ -83,14 +83,18 @@ bits    field            meaning
 The second word is ``data[31:16]`` and the third ``data[15:0]``.
 
 The slice forwards every word two ``ring_clk`` cycles after it arrives, with
-``valid`` and ``first`` unchanged. For a request (``response`` clear):
+``valid`` and ``first`` unchanged. A word taken at ``ring_clk`` edge *t* is
+on the outputs from edge *t* + 1, and a read takes the register's value as
+it stands after edge *t*. For a request (``response`` clear):
 
 * with ``hop`` not 0, the header leaves with ``hop - 1`` and the data words
   unchanged,
 * with ``hop`` 0, the slice serves it. The header leaves with ``response``
-  set, ``hop`` 0 and ``error`` as below. A read replaces the data words with
-  the register's value, taken when the header arrives. A write takes its data
-  when the third word arrives and forwards the data words unchanged.
+  set, ``hop`` 0 and ``error`` as below, and clear otherwise, so an
+  ``error`` bit that a request brings is not kept. A read replaces the data
+  words with the register's value, taken when the header arrives. A write
+  takes its data when the third word arrives and forwards the data words
+  unchanged.
 
 A response (``response`` set) is forwarded unchanged. An access to an
 address not in the table, a write to a read-only register, a read-back
@@ -99,7 +103,7 @@ read-back index write while a read-back of ``pixel_status`` is busy, gets
 ``error`` set and changes nothing; a read that fails returns 0.
 
 While ``ring_rst_n`` is low, and for the two cycles of its synchronizer after
-it rises, no word is taken and ``ring_out_valid`` is low.
+it rises, no word is taken and all three ring outputs are 0.
 
 The ring side learns that the pixel side runs through a synchronizer that a
 ring reset also clears, one cycle behind the ring side's own release. In the
@@ -128,7 +132,8 @@ address  name             access reset   content
 0x01     ``k2``           rw     0x0900  k², unsigned, 8 fraction bits (bits 15:0)
 0x02     ``ratio``        rw     0x2000  rejection ratio, unsigned, 12 fraction bits (bits 15:0)
 0x03     ``min_count``    rw     16      minimum merged count for a bin to take part (bits 15:0)
-0x04     ``probe_bin``    rw     0       bin whose merged count and sum are kept (bits 7:0)
+0x04     ``probe_bin``    rw     0       bin whose merged count and sum are kept (bits 7:0); a bin at or
+                                         above ``SEGMENTS`` x 16 reads count and sum 0
 0x05     ``rb_index``     rw     0       read-back item (bits 7:0); a write starts a read-back
 0x06     ``rb_data``      r      0       the item read back
 0x07     ``rb_status``    r      0       bit 0 ``ready``, bit 1 ``error``, bit 2 ``busy``
@@ -164,7 +169,11 @@ written one, or the defaults, never a mix of them.
 
 ``ring_status`` bits: 0 ``pixel_reset_seen`` (the pixel side was in reset),
 1 ``readback_error`` (a read-back finished with ``error``), 2
-``malformed_packet``, 3 ``access_error`` (a request got ``error``).
+``malformed_packet``, 3 ``access_error`` (a request got ``error``). An event
+in the cycle of a write that clears its bit leaves the bit set. After a ring
+reset, ``pixel_reset_seen`` is set only if the pixel side is still in reset
+in the second cycle in which words are taken, so a pixel reset that ends
+while the ring side is still in reset leaves it 0.
 
 Read-back
 ---------
@@ -379,11 +388,12 @@ States and edges
 
 * At *C*, a request in the idle or done state moves the state to waiting.
   A request that is captured while the state is waiting or running is
-  ignored, so no run is ever restarted or started twice.
+  ignored, so no run is ever restarted or started twice. The state before
+  edge *C* decides, so a request captured at *D* is ignored.
 * The request is committed at edge *C* + 3, which clears ``pass``,
-  ``fail``, the fail bits and ``test_failure`` and takes the backgrounds. A
-  ring reset that the pixel side sees at *C* + 1, *C* + 2 or *C* + 3 drops
-  the request instead and returns the state to idle or done, as it was, with
+  ``fail``, the fail bits and ``test_failure``, and the run takes the
+  backgrounds captured at *C*. A ring reset that the pixel side sees at
+  *C* + 1, *C* + 2 or *C* + 3 drops the request instead and returns the state to idle or done, as it was, with
   the results kept. The ring reset clears the request toggle, which can look
   like a new request, and its synchronizer can resolve a cycle after the
   toggle's, so the three cycles keep a ring reset from ever starting a run
@@ -397,11 +407,15 @@ States and edges
   and a request made under a stream that never pauses stays waiting.
 * Once two frames have been fitted, the fit engine keeps each new fit
   waiting, and busy, until the frame start that applies the older set, so
-  it is idle only while a frame is open. A request then stays waiting
-  through pauses as well, until a pixel reset drops it. The host therefore
-  starts a run after a pixel reset, before the first frame, or in a pause
-  after the first frame. For example, with two frames each followed by a
-  pause of 6,000 cycles, a request made in the second pause never starts.
+  in a stream of fitted frames it is idle only while a frame is open. A
+  request then stays waiting through pauses as well, until a pixel reset
+  drops it. For example, with two frames each followed by a pause of 6,000
+  cycles, a request made in the second pause never starts. A fit whose
+  older set was applied already, as after an overrun frame, does not wait.
+  At 8 segments, for example, after twelve frames of 640 cycles back to
+  back and a pause of 4,500 cycles, a start written in the pause runs. The
+  host therefore starts a run after a pixel reset, before the first frame,
+  or in a pause after the first frame.
 * From *S* to the end of the run the block behaves as in the SRAM clear
   after a pixel reset. A ``tuser`` beat taken at the pins at edge *S* or
   later opens no frame, so it is not accumulated and the flag counts do not
@@ -449,7 +463,8 @@ item     bits   content
 0x6A     2      ``pass``: done, and no macro failed
 0x6A     3      ``fail``: done, and at least one macro failed
 0x6A     15:8   fail bits, bit 8 + *m* for macro *m*, set during the run by its first mismatch
-0x6A     21:16  the backgrounds taken at *C*, 0 after a pixel reset
+0x6A     21:16  the backgrounds captured at *C*, shown from the commit at *C* + 3; a request dropped in
+                the commit window leaves them as they were; 0 after a pixel reset
 0x6B     7:0    address of the first failing read
 0x6B     10:8   macro of the first failing read, the lowest number when several fail on that read
 0x6B     14:12  March element of that read (1 to 5, below)
@@ -562,7 +577,7 @@ a ``start`` write under back-to-back frames     the request waits, and ``test_st
 a ``tuser`` beat in the cycle before *S*        it opens its frame and the run waits for that frame and its fit
 a ``tuser`` beat at *S* or later, before *D*    opens no frame; beats are thresholded and leave as usual, are not
                                                 accumulated or counted, and ``outside_frame`` is set
-a ``start`` write while a run is waiting or     ignored; the run goes on with the backgrounds taken at its own *C*
+a ``start`` write while a run is waiting or     ignored; the run goes on with the backgrounds captured at its own *C*
 running
 a ``start`` write while the pixel side is in    ``error``, ``access_error`` set, nothing changes, and no run starts
 reset
@@ -573,7 +588,7 @@ waits                                           ``pixel_reset_seen`` is set, the
                                                 5:0 return to 0x3F
 ``ring_rst_n`` falling between a ``start``      the request is dropped and the state and results read as before it;
 write and edge *C*                              a fall in the cycle after *C* may drop it, and a later fall leaves the
-                                                request and its run as they are
+                                                request, its backgrounds and its run as they are
 a read-back of ``test_status`` or               returns the values before the capture edge; a capture at *D* returns
 ``test_failure`` at *D*                         running, a capture after *D* returns done and the result
 =============================================== ===================================================================

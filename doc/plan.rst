@@ -347,8 +347,9 @@ stays that way.
 The next set replaces the active one when a lane 0 ``tuser`` beat reaches the
 lookup stage, provided that the fit that wrote it has completed and this is
 at least the second frame start since the frame end that began that fit. The
-``tuser`` beat itself uses the new set. For the fit of frame ``n`` that is the
-start of frame ``n + 2``, however far apart frames are. A fit that completes
+``tuser`` beat itself, and lane 1's beat in its cycle, use the new set. For
+the fit of frame ``n`` that is the start of frame ``n + 2``, however far
+apart frames are. A fit that completes
 later applies at the first frame start after it completes.
 
 Each threshold lane looks up its beat's segment and forms, with the beat's
@@ -718,9 +719,11 @@ frame trackers refuse every frame, as in the clear after a pixel reset.
 This is why a run starts only when no frame is open, no fit start is pending
 and the engine is idle: the frame end's bank swap and fit always come
 first. Once two frames have been fitted, the engine keeps each new fit
-waiting for the frame start that applies the older set, so it is idle only
-while a frame is open. A run is therefore started after a pixel reset, or in
-a pause after the first frame, and a request under a running stream waits.
+waiting for the frame start that applies the older set, so in a stream of
+fitted frames it is idle only while a frame is open. A fit whose older set
+was applied already, as after an overrun frame, does not wait. A run is
+therefore started after a pixel reset, or in a pause after the first frame,
+and a request under a running stream waits.
 
 The controller has its own clock gate, with ``scan_en`` as its test enable,
 open while a request waits or a run is active and in the capture cycle of a
@@ -746,7 +749,12 @@ when the reset's own synchronizer resolves a cycle late. As for a
 configuration write, the controller therefore commits a captured request
 only three cycles later, and a ring reset seen in those cycles drops it and
 keeps the results of the last run. A ring reset never stops a committed
-request or a run.
+request or a run. The controller copies the backgrounds at the capture, as
+the configuration receiver stages the configuration, because a ring reset
+that the pixel side sees only after the commit has cleared the ring
+register to 0x3F by then. The ring register is therefore a held copy like
+the configuration's, and its reset pins get the same bound (section Ring
+slice).
 
 Size
 ~~~~
