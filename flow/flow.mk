@@ -36,7 +36,8 @@ endef
 
 FLOW_COMMON := flow/config.mk flow/flow.mk $(LEVEL_FILE) flow/layer_rc.tcl flow/stage_checks.tcl \
   scripts/check_floorplan.tcl $(PIN_PLAN_CSV) flow/pin_plan.tcl $(wildcard tools/flow_hooks.mk)
-FLOORPLAN_INPUTS := $(SYNTH_NETLIST) $(FLOW_SDC) flow/floorplan.tcl flow/make_tracks.tcl flow/fastroute.tcl \
+# A level's own flow constraints source the shared file, so that file is an input too
+FLOORPLAN_INPUTS := $(SYNTH_NETLIST) $(FLOW_SDC) constraints/kasungu_ate.sdc flow/floorplan.tcl flow/make_tracks.tcl flow/fastroute.tcl \
   flow/post_floorplan.tcl flow/scan_swap.tcl flow/sram_ties.tcl flow/pdn.tcl $(FLOW_COMMON)
 PLACE_INPUTS := $(FLOW_WORK)/floorplan.sha256 flow/port_registers.tcl flow/unit_regions.tcl flow/scan_stitch.tcl $(FLOW_COMMON)
 CTS_INPUTS := $(FLOW_WORK)/place.sha256 flow/pre_resize.tcl flow/spare_cells.tcl flow/clock_gates.tcl flow/post_cts.tcl flow/timing_report.tcl \
