@@ -45,9 +45,10 @@ CTS_INPUTS := $(FLOW_WORK)/place.sha256 flow/pre_resize.tcl flow/spare_cells.tcl
 GRT_INPUTS := $(FLOW_WORK)/cts.sha256 flow/sram_antennas.tcl flow/post_grt.tcl $(FLOW_COMMON)
 ROUTE_INPUTS := $(FLOW_WORK)/grt.sha256 $(FLOW_COMMON)
 ECO_INPUTS := $(FLOW_WORK)/route.sha256 flow/eco.tcl tools/pnr_eco.tcl $(FLOW_COMMON)
-FINISH_INPUTS := $(FLOW_WORK)/eco.sha256 flow/gds_pins.py $(FLOW_COMMON)
+HOLD_INPUTS := $(FLOW_WORK)/eco.sha256 flow/hold_parasitics.tcl flow/hold_eco.tcl $(FLOW_COMMON)
+FINISH_INPUTS := $(FLOW_WORK)/hold.sha256 flow/gds_pins.py $(FLOW_COMMON)
 
-.PHONY: floorplan place cts grt route eco finish gds pictures pin-plan floorplan-check FORCE
+.PHONY: floorplan place cts grt route eco hold finish gds pictures pin-plan floorplan-check FORCE
 
 # Stages
 floorplan: $(FLOW_WORK)/floorplan.def
@@ -56,6 +57,7 @@ cts: $(FLOW_WORK)/cts.def
 grt: $(FLOW_WORK)/grt.def
 route: $(FLOW_WORK)/route.def
 eco: $(FLOW_WORK)/eco.def
+hold: $(FLOW_WORK)/hold.def
 finish: $(FLOW_WORK)/final.def
 gds: finish
 pictures: $(FLOW_PICTURES)/layout.png
@@ -130,12 +132,28 @@ $(FLOW_WORK)/eco.def: $(FLOW_WORK)/eco.sha256 $(FLOW_WORK)/route.def
 	$(call flow_check,eco,$(FLOW_RESULTS)/5_2_route.odb)
 	cp $(FLOW_RESULTS)/5_2_route.odb $(FLOW_WORK)/eco.odb
 
+# Hold round on sign-off's extraction of the repaired routes
+$(FLOW_WORK)/hold.sha256: $(HOLD_INPUTS) FORCE
+	$(call flow_stamp,'$(PNR_VERSION)' THREADS=$(FLOW_THREADS) HOLD_ECO_MARGIN=$(HOLD_ECO_MARGIN))
+
+$(FLOW_WORK)/hold.def: $(FLOW_WORK)/hold.sha256 $(FLOW_WORK)/eco.def
+	rm -f $(FLOW_RESULTS)/5_3_* $(FLOW_RESULTS)/5_route.* $(FLOW_RESULTS)/6_* $(FLOW_LOGS)/5_2_hold* \
+	  $(FLOW_LOGS)/5_3_* $(FLOW_LOGS)/6_* $(FLOW_WORK)/eco.spef
+	cp $(FLOW_WORK)/eco.odb $(FLOW_RESULTS)/5_2_route.odb
+	HOLD_DEF=$(CURDIR)/$(FLOW_WORK)/eco.def HOLD_SPEF=$(CURDIR)/$(FLOW_WORK)/eco.spef \
+	  $(FLOW_RUN) OPENROAD_EXE=$(OPENROAD) run RUN_SCRIPT=$(CURDIR)/flow/hold_parasitics.tcl \
+	  RUN_LOG_NAME_STEM=5_2_hold_parasitics
+	HOLD_SPEF=$(CURDIR)/$(FLOW_WORK)/eco.spef \
+	  $(FLOW_RUN) run RUN_SCRIPT=$(CURDIR)/flow/hold_eco.tcl RUN_LOG_NAME_STEM=5_2_hold
+	$(call flow_check,hold,$(FLOW_RESULTS)/5_2_route.odb)
+	cp $(FLOW_RESULTS)/5_2_route.odb $(FLOW_WORK)/hold.odb
+
 # Fill cells, final database, netlist and GDS
 # The top's pin shapes must lie on drawn metal in the merged GDS, which gds_pins.py checks before it is copied.
 $(FLOW_WORK)/finish.sha256: $(FINISH_INPUTS) FORCE
 	$(call flow_stamp,'$(PNR_VERSION)' THREADS=$(FLOW_THREADS) '$(shell klayout -v)')
 
-$(FLOW_WORK)/final.def: $(FLOW_WORK)/finish.sha256 $(FLOW_WORK)/eco.def
+$(FLOW_WORK)/final.def: $(FLOW_WORK)/finish.sha256 $(FLOW_WORK)/hold.def
 	rm -f $(FLOW_RESULTS)/5_3_* $(FLOW_RESULTS)/5_route.* $(FLOW_RESULTS)/6_* $(FLOW_LOGS)/5_3_* $(FLOW_LOGS)/6_*
 	$(FLOW_RUN) do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 	$(FLOW_RUN) do-gds
@@ -184,7 +202,7 @@ $(FLOW_PICTURES)/final/layout.png: $(FLOW_WORK)/final.def scripts/layout_picture
 final-pictures: $(FLOW_PICTURES)/final/layout.png
 
 FLOW_TARGETS := floorplan place pictures
-FINISH_TARGETS := $(FLOW_TARGETS) cts grt route eco finish final-pictures
+FINISH_TARGETS := $(FLOW_TARGETS) cts grt route eco hold finish final-pictures
 FLOW_CLEAN := $(FLOW_WORK)
 
 all: $(FINISH_TARGETS)

@@ -45,8 +45,8 @@ PIX_CLK_X = 1357.44
 FLOW_SDC = constraints/flow_140.sdc
 
 # Setup aims of the repairs after the tree and on global and detailed routes, ns. They stand 0.10 and 0.15 ns over
-# the target of +0.90 ns at 140 MHz, as the main's stand over its target at 175 MHz. Repaired at 5.714 ns to the
-# main's aims, this layout gained about 1,600 buffers after global route and ended 468 instances over its ceiling.
+# the target of +0.90 ns at 140 MHz. Repaired at 5.714 ns to the 2.2:1 layout's aims, this layout gained about
+# 1,600 buffers after global route and ended 468 instances over its ceiling.
 SETUP_SLACK_MARGIN = 1.00
 ECO_SETUP_MARGIN = 1.05
 
