@@ -84,6 +84,15 @@ run   commit    stage reached            instances    WNS (ns)  TNS (ns)  hold (
 059   ce6c80c   release 175 MHz, PASS    34,469       +0.216    0         +0.122    0        0     2,249,921      `040 <040_release.rst>`_
 060   ce6c80c   release 1.5:1, FAIL on   33,220       +1.058    0         +0.126    0        0     2,040,764      `040 <040_release.rst>`_
                 two skew goals
+061   872e0e7   2.2:1, mended RTL        35,164       +0.170    0         +0.119    --       --    2,249,921      `041 <041_backgrounds.rst>`_
+062   8dbcee8   2.2:1, select hold left  34,821       +0.184    0         +0.124    --       --    2,249,921      `041 <041_backgrounds.rst>`_
+                to sign-off
+063   e6fb1a2   2.2:1, hold round        34,596       +0.123    0         +0.103    --       --    2,249,921      `041 <041_backgrounds.rst>`_
+064   b3b3e9e   2.2:1, small leaf cells  34,613       +0.144    0         +0.107    --       --    2,249,921      `041 <041_backgrounds.rst>`_
+065   872e0e7   1.5:1, mended RTL        33,492       +1.381    0         +0.106    --       --    2,040,764      `041 <041_backgrounds.rst>`_
+066   8dbcee8   1.5:1, inputs mended     33,396       +1.218    0         +0.082    --       --    2,040,764      `041 <041_backgrounds.rst>`_
+067   e6fb1a2   1.5:1, hold round        33,317       +1.218    0         +0.105    --       --    2,040,764      `041 <041_backgrounds.rst>`_
+068   b3b3e9e   1.5:1, small leaf cells  33,405       +1.466    0         +0.105    --       --    2,040,764      `041 <041_backgrounds.rst>`_
 ===== ========= ======================== ============ ========= ========= ========= ======== ===== ============== ================================
 
 Instances are the standard cells of the layout, ties, antenna diodes and
@@ -111,6 +120,9 @@ Runs 051 to 056 ran in the working build, with the flow settings that the
 named commit or the next one took in (run record 038). Their WNS is the
 175 MHz grade's for the 2.2:1 layout and the 140 MHz grade's for the
 derivative.
+
+Runs 061 to 068 ran in the working build on the named commit (run record
+041), with the same WNS columns as runs 051 to 056.
 
 Pictures are made from the DEF of each run by ``scripts/layout_picture.tcl``
 (``make final-pictures``) and kept in ``runs/pictures/``. Global placement slack is not listed, because the nets are not yet buffered
