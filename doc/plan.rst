@@ -711,7 +711,11 @@ the macros low at the edges before and after it. The select is forced low
 while ``scan_mode`` is 1 and whenever no run is active. The constraints hold
 it with a data check at each macro's clock pin: the select must settle before
 the rising edge and must not change within half a period after it. The
-macro model of the testbench checks the same at every change.
+macro model of the testbench checks the same at every change. The layout
+flow times only the setup of that check and leaves its hold to sign-off,
+since with ``scan_mode`` free in the flow the hold also applied to
+``scan_mode``'s path through the select's gate, which the repair then padded
+with delay cells.
 
 While the run is active the controller holds the fit engine's
 ``clear_done`` low for the front end and the flag counter, so that both
@@ -942,7 +946,8 @@ trunk          ``sg13g2_buf_16`` and ``sg13g2_buf_8`` cells at most 600 µm
                groups, built and balanced by the tree builder
 gates          each clock gate, or its copies, at the centre of the registers
                it drives
-leaves         a ``sg13g2_buf_4`` for each group of at most eight sinks
+leaves         a ``sg13g2_buf_4`` for each group of five to eight sinks, a
+               ``sg13g2_buf_2`` for a group of four or fewer
 SRAM clocks    a cell of their own for each SRAM clock pin, moved up the tree
                to arrive about 0.7 ns ahead of the registers' mean
 port registers leaves of port registers later than 0.15 ns after the mean
@@ -962,6 +967,14 @@ well under sign-off's 150 ps at the typical corner. Its input is 3.5 fF. The
 has 21 fF, and the ``sg13g2_buf_8`` has 8 fF, so with about 640 leaves the
 level above carries about 10 pF less than in release 1.3, which at 1.2 V and
 140 MHz is 2 mW. Inverters are left out of the tree for the same reason.
+
+The tree builder's clusters follow the gates and the placement, and about a
+third of the leaves clock four pins or fewer. From release 1.9.1 on those
+leaves take a ``sg13g2_buf_2`` once the tree is built and before the
+repair: such a leaf has at most half the pins of a full one, and the
+``buf_2`` half the drive of the ``buf_4``. On
+the 2.2:1 layout that resized 220 leaves and took the clock network at the
+workload from 7.05 to 6.67 mW at 140 MHz (run record 041).
 
 Trunk
 ~~~~~

@@ -151,9 +151,9 @@ first: the floorplan stage now names it among its inputs. Its layout after
 the change read hold +0.082 ns at the fast
 corner on a scan path into lane 0's accumulate branch, where the routed
 repair read +0.10 ns. On the same routes OpenROAD's extraction gives the
-capture path's second clock net 0.15 ns of delay and laypnr's 0.08 ns, with
+capture path's second clock net 0.15 ns of delay and the router's 0.08 ns, with
 the same capacitance. OpenSTA reads the path at +0.15 ns on a SPEF that
-laypnr wrote and at +0.08 ns on OpenROAD's, so the difference is the
+the router wrote and at +0.08 ns on OpenROAD's, so the difference is the
 extraction. The hold round reads that path at +0.08 ns
 as sign-off does and mends it.
 
@@ -170,10 +170,19 @@ placed instances (goal 34,528)       33,220     33,396     33,317     33,405
 ==================================== ========== ========== ========== ==========
 
 The port skew goal is now met. The clock skew goal is not: the tree builder
-and the clock stage's moves balance the tree on laypnr's parasitics, and the
+and the clock stage's moves balance the tree on the router's parasitics, and the
 extraction difference above makes sign-off see later leaves in the
 channels. That is a cause that no earlier attempt addressed, and it stays
 open with the derivative's skew (``signoff/pending``).
+
+Power during a self-test run
+----------------------------
+
+The sign-off's power and IR groups with the run's activity (``-D
+power_run=+test=memory_power``) on the kept layouts read 27.59 mW and
+0.124% of drop at 140 MHz and 34.20 mW and 0.155% at 175 MHz on the 2.2:1
+layout, and 26.99 mW and 0.114% on the derivative, against 27.9, 34.5 and
+27.2 mW in release 1.9 (run record 039).
 
 Pictures
 --------

@@ -93,6 +93,13 @@ run   commit    stage reached            instances    WNS (ns)  TNS (ns)  hold (
 066   8dbcee8   1.5:1, inputs mended     33,396       +1.218    0         +0.082    --       --    2,040,764      `041 <041_backgrounds.rst>`_
 067   e6fb1a2   1.5:1, hold round        33,317       +1.218    0         +0.105    --       --    2,040,764      `041 <041_backgrounds.rst>`_
 068   b3b3e9e   1.5:1, small leaf cells  33,405       +1.466    0         +0.105    --       --    2,040,764      `041 <041_backgrounds.rst>`_
+069   b931542   make signoff: 2.2:1 FAIL 34,613       +0.144    0         +0.107    0        0     2,249,921      `042 <042_release.rst>`_
+                on rtl and a fault,
+                1.5:1 OPEN
+070   5d8c1b6   release 140 MHz, PASS    34,613       +1.237    0         +0.107    0        0     2,249,921      `042 <042_release.rst>`_
+071   5d8c1b6   release 175 MHz, PASS    34,613       +0.144    0         +0.107    0        0     2,249,921      `042 <042_release.rst>`_
+072   5d8c1b6   release 1.5:1, FAIL on   33,405       +1.466    0         +0.105    0        0     2,040,764      `042 <042_release.rst>`_
+                clock skew
 ===== ========= ======================== ============ ========= ========= ========= ======== ===== ============== ================================
 
 Instances are the standard cells of the layout, ties, antenna diodes and
