@@ -28,8 +28,12 @@
 #                                 grades and of the 1.5:1 derivative, and the own checks of each
 #   make clean
 #
+#   make backgrounds              the 2.2:1 layout: the ECO of eco/backgrounds.mk on its base's routed database
+#   make base-equivalence [BASE_NETLIST=file] proves a netlist of that base equal to release 1.9's RTL
+#
 # The layout targets and their checks take LEVEL=NAME, the outline described in flow/levels/NAME.mk: kasungu_ate
-# (the default, built in build/) or kasungu_ate_ar15 (built in build/ar15/). Both lay out the one netlist of build/synth.
+# (the default, built in build/) or kasungu_ate_ar15 (built in build/ar15/). The derivative lays out the netlist of
+# build/synth. The 2.2:1 layout is release 1.9's, rebuilt from its RTL in build/base, with the ECO laid in.
 #
 # Each stage keeps a stamp of its inputs' content beside its results and is redone when that changes.
 # Tools and their options are in tools/ (tools/README.rst).

@@ -79,11 +79,13 @@ set_output_delay {*}$pixel_side -min 0.0 $pixel_scan_outputs
 # half a period after it, so that it changes only in the low phase. The selects are held low while scan_mode is 1,
 # so the check belongs to the functional modes. The flow takes its setup once the tree is built: with ideal clocks
 # the timer starts the select at the edge but brings the clock pin through the unbuffered port net, and at the
-# floorplan it read the hold 4.4 ns short and padded the selects with hold buffers. The flow leaves the hold to
-# sign-off. With scan_mode free there, the half-period hold also applied to scan_mode's path from its port through
-# each select's gate, which function holds at 0: the repair put ten delay cells on that net and a hold buffer after
-# lane 1's gate, 0.2 ns of that select's setup at 140 MHz (run record 041). The select register's own hold has 0.6
-# ns in hand at the fast corner without repair, since it launches half a period after the edge it is held to.
+# floorplan it read the hold 4.4 ns short and padded the selects with hold buffers. The derivative's flow leaves the
+# hold to sign-off (SELECT_HOLD_IN_FLOW = 0 in its outline description). With scan_mode free there, the half-period
+# hold also applied to scan_mode's path from its port through each select's gate, which function holds at 0: on the
+# 2.2:1 outline the repair put ten delay cells on that net and a hold buffer after lane 1's gate, 0.2 ns of that
+# select's setup at 140 MHz (run record 041). The select register's own hold has 0.6 ns in hand at the fast corner
+# without repair, since it launches half a period after the edge it is held to. The 2.2:1 layout's routed base is
+# release 1.9's, whose flow timed the hold too.
 if {$sdc_mode eq "func" || ($sdc_mode eq "flow" && [info exists ::clock_tree_built])} {
     set select_hold [expr {$pix_period / 2.0}]
     foreach macro [get_cells -filter "ref_name =~ RM_IHPSG13_2P_*" *] {
@@ -95,7 +97,7 @@ if {$sdc_mode eq "func" || ($sdc_mode eq "flow" && [info exists ::clock_tree_bui
             # The timer takes a data check's setup against the rising edge before the select's falling-edge launch,
             # which the select can never meet, so the setup moves one cycle on, to the next rising edge
             set_multicycle_path -setup 1 -through $select_pin
-            if {$sdc_mode eq "func"} {
+            if {$sdc_mode eq "func" || ([info exists ::env(SELECT_HOLD_IN_FLOW)] && $::env(SELECT_HOLD_IN_FLOW))} {
                 # Select held through the high phase after that edge
                 set_data_check -rise_from $clock_pin -to $select_pin -hold $select_hold
                 # The timer takes the hold against the rising edge a cycle before that one, which the select always

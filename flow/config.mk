@@ -116,11 +116,8 @@ export HOLD_SLACK_MARGIN = 0.1
 # The repair's timing is made to foretell sign-off's (tools/flow_hooks.mk), so setup repair keeps only a little
 # slack in hand. At 5.714 ns the aims of 0.6 and 0.95 ns that served 7.142 ns bought about 2,000 more buffers than
 # 0.15 and 0.2 ns, past the instance ceiling, and left the same paths no faster at sign-off (run record 022).
-# After the tree and on global routes the aim is 0.10 ns, 0.05 ns over the 175 MHz target: at 0.15 ns the repair
-# after global route added 568 buffers to the fit engine's paths, which sign-off then read at +0.24 ns and more,
-# behind the SRAM read path's +0.18 ns that only the clock advance sets, and the layout ended 205 instances over
-# its goal (run record 041). A level graded otherwise sets its own aims in its outline description.
-SETUP_SLACK_MARGIN ?= 0.10
+# A level graded otherwise sets its own aims in its outline description.
+SETUP_SLACK_MARGIN ?= 0.15
 export SETUP_SLACK_MARGIN
 # A weak gate that drives an SRAM input and its antenna diode ended 28% over the SRAM's slew limit after
 # detailed routing, so design repair keeps a fifth of every slew limit in hand.
@@ -146,8 +143,8 @@ export ECO_SETUP_MARGIN
 export ECO_HOLD_MARGIN = 0.1
 export ECO_LIMIT_MARGIN = 12
 
-# Hold round on sign-off's extraction: the goal of +0.10 ns at the fast corner with 10 ps in hand for the new
-# buffers' nets, which it times on estimates
+# Hold round on sign-off's extraction, for a level whose outline description sets HOLD_ROUND = 1: the goal of
+# +0.10 ns at the fast corner with 10 ps in hand for the new buffers' nets, which it times on estimates
 export HOLD_ECO_MARGIN = 0.11
 
 # Finishing

@@ -13,9 +13,17 @@ FLOW_LOGS := $(FLOW_WORK)/logs/ihp-sg13g2/kasungu_ate/base
 FLOW_REPORTS := $(FLOW_WORK)/reports/ihp-sg13g2/kasungu_ate/base
 FLOW_PICTURES := $(FLOW_WORK)/pictures
 
+# Netlist of the layout. A level whose routed database takes an ECO (LAYOUT_ECO in its outline description) is
+# laid out from the netlist of that ECO's base, and its finishing stage writes the base's files as base_final.*.
+LAYOUT_NETLIST := $(SYNTH_NETLIST)
+ROUTED_STEM := final
+ifneq ($(LAYOUT_ECO),)
+include eco/$(LAYOUT_ECO).mk
+endif
+
 FLOW_RUN = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   FLOW_HOME=$(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk LEVEL=$(LEVEL) WORK_HOME=$(CURDIR)/$(FLOW_WORK) \
-  OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(FLOW_THREADS) SYNTH_NETLIST_FILES=$(CURDIR)/$(SYNTH_NETLIST) \
+  OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(FLOW_THREADS) SYNTH_NETLIST_FILES=$(CURDIR)/$(LAYOUT_NETLIST) \
   $(PNR_FLOW_SETTINGS)
 
 # Stage checks: $(call flow_check,STAGE,ODB)
@@ -37,7 +45,7 @@ endef
 FLOW_COMMON := flow/config.mk flow/flow.mk $(LEVEL_FILE) flow/layer_rc.tcl flow/stage_checks.tcl \
   scripts/check_floorplan.tcl $(PIN_PLAN_CSV) flow/pin_plan.tcl $(wildcard tools/flow_hooks.mk)
 # A level's own flow constraints source the shared file, so that file is an input too
-FLOORPLAN_INPUTS := $(SYNTH_NETLIST) $(FLOW_SDC) constraints/kasungu_ate.sdc flow/floorplan.tcl flow/make_tracks.tcl flow/fastroute.tcl \
+FLOORPLAN_INPUTS := $(LAYOUT_NETLIST) $(FLOW_SDC) constraints/kasungu_ate.sdc flow/floorplan.tcl flow/make_tracks.tcl flow/fastroute.tcl \
   flow/post_floorplan.tcl flow/scan_swap.tcl flow/sram_ties.tcl flow/pdn.tcl $(FLOW_COMMON)
 PLACE_INPUTS := $(FLOW_WORK)/floorplan.sha256 flow/port_registers.tcl flow/unit_regions.tcl flow/scan_stitch.tcl $(FLOW_COMMON)
 CTS_INPUTS := $(FLOW_WORK)/place.sha256 flow/pre_resize.tcl flow/spare_cells.tcl flow/clock_gates.tcl flow/post_cts.tcl flow/timing_report.tcl \
@@ -68,7 +76,7 @@ $(FLOW_WORK)/floorplan.sha256: $(FLOORPLAN_INPUTS) FORCE
 $(FLOW_WORK)/floorplan.def: $(FLOW_WORK)/floorplan.sha256
 	rm -rf $(FLOW_RESULTS) $(FLOW_LOGS) $(FLOW_REPORTS)
 	mkdir -p $(FLOW_RESULTS) $(FLOW_LOGS) $(FLOW_REPORTS)
-	cp $(SYNTH_NETLIST) $(FLOW_RESULTS)/1_2_yosys.v
+	cp $(LAYOUT_NETLIST) $(FLOW_RESULTS)/1_2_yosys.v
 	cp $(FLOW_SDC) $(FLOW_RESULTS)/1_2_yosys.sdc
 	$(FLOW_RUN) do-1_synth do-floorplan
 	$(call flow_check,floorplan,$(FLOW_RESULTS)/2_floorplan.odb)
@@ -132,14 +140,15 @@ $(FLOW_WORK)/eco.def: $(FLOW_WORK)/eco.sha256 $(FLOW_WORK)/route.def
 	$(call flow_check,eco,$(FLOW_RESULTS)/5_2_route.odb)
 	cp $(FLOW_RESULTS)/5_2_route.odb $(FLOW_WORK)/eco.odb
 
-# Hold round on sign-off's extraction of the repaired routes
+# Hold round on sign-off's extraction of the repaired routes, where the outline description asks for it
 $(FLOW_WORK)/hold.sha256: $(HOLD_INPUTS) FORCE
-	$(call flow_stamp,'$(PNR_VERSION)' THREADS=$(FLOW_THREADS) HOLD_ECO_MARGIN=$(HOLD_ECO_MARGIN))
+	$(call flow_stamp,'$(PNR_VERSION)' THREADS=$(FLOW_THREADS) HOLD_ROUND=$(HOLD_ROUND) HOLD_ECO_MARGIN=$(HOLD_ECO_MARGIN))
 
 $(FLOW_WORK)/hold.def: $(FLOW_WORK)/hold.sha256 $(FLOW_WORK)/eco.def
 	rm -f $(FLOW_RESULTS)/5_3_* $(FLOW_RESULTS)/5_route.* $(FLOW_RESULTS)/6_* $(FLOW_LOGS)/5_2_hold* \
 	  $(FLOW_LOGS)/5_3_* $(FLOW_LOGS)/6_* $(FLOW_WORK)/eco.spef
 	cp $(FLOW_WORK)/eco.odb $(FLOW_RESULTS)/5_2_route.odb
+ifeq ($(HOLD_ROUND),1)
 	HOLD_DEF=$(CURDIR)/$(FLOW_WORK)/eco.def HOLD_SPEF=$(CURDIR)/$(FLOW_WORK)/eco.spef \
 	  $(FLOW_RUN) OPENROAD_EXE=$(OPENROAD) run RUN_SCRIPT=$(CURDIR)/flow/hold_parasitics.tcl \
 	  RUN_LOG_NAME_STEM=5_2_hold_parasitics
@@ -147,21 +156,25 @@ $(FLOW_WORK)/hold.def: $(FLOW_WORK)/hold.sha256 $(FLOW_WORK)/eco.def
 	  $(FLOW_RUN) run RUN_SCRIPT=$(CURDIR)/flow/hold_eco.tcl RUN_LOG_NAME_STEM=5_2_hold
 	$(call flow_check,hold,$(FLOW_RESULTS)/5_2_route.odb)
 	cp $(FLOW_RESULTS)/5_2_route.odb $(FLOW_WORK)/hold.odb
+else
+	cp $(FLOW_WORK)/eco.odb $(FLOW_WORK)/hold.odb
+	cp $(FLOW_WORK)/eco.def $(FLOW_WORK)/hold.def
+endif
 
 # Fill cells, final database, netlist and GDS
 # The top's pin shapes must lie on drawn metal in the merged GDS, which gds_pins.py checks before it is copied.
 $(FLOW_WORK)/finish.sha256: $(FINISH_INPUTS) FORCE
 	$(call flow_stamp,'$(PNR_VERSION)' THREADS=$(FLOW_THREADS) '$(shell klayout -v)')
 
-$(FLOW_WORK)/final.def: $(FLOW_WORK)/finish.sha256 $(FLOW_WORK)/hold.def
+$(FLOW_WORK)/$(ROUTED_STEM).def: $(FLOW_WORK)/finish.sha256 $(FLOW_WORK)/hold.def
 	rm -f $(FLOW_RESULTS)/5_3_* $(FLOW_RESULTS)/5_route.* $(FLOW_RESULTS)/6_* $(FLOW_LOGS)/5_3_* $(FLOW_LOGS)/6_*
 	$(FLOW_RUN) do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 	$(FLOW_RUN) do-gds
-	klayout -b -r flow/gds_pins.py -rd input=$(FLOW_RESULTS)/6_final.gds -rd output=$(FLOW_WORK)/final.gds
+	klayout -b -r flow/gds_pins.py -rd input=$(FLOW_RESULTS)/6_final.gds -rd output=$(FLOW_WORK)/$(ROUTED_STEM).gds
 	$(call flow_check,final,$(FLOW_RESULTS)/6_final.odb)
-	cp $(FLOW_RESULTS)/6_final.odb $(FLOW_WORK)/final.odb
-	cp $(FLOW_RESULTS)/6_final.v $(FLOW_WORK)/final.v
-	cp $(FLOW_RESULTS)/6_final.def $(FLOW_WORK)/final.def
+	cp $(FLOW_RESULTS)/6_final.odb $(FLOW_WORK)/$(ROUTED_STEM).odb
+	cp $(FLOW_RESULTS)/6_final.v $(FLOW_WORK)/$(ROUTED_STEM).v
+	cp $(FLOW_RESULTS)/6_final.def $(FLOW_WORK)/$(ROUTED_STEM).def
 
 # The level's pin plan, written from its outline description
 pin-plan:

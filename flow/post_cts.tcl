@@ -347,21 +347,24 @@ dict for {port entry} [read_pin_plan $::env(PIN_PLAN)] {
 # Leaf cells sized to their load
 # A buf_4 leaf is sized for eight clock pins and their wire (flow/config.mk). The tree's clusters follow the gates
 # and the placement, and about a third of the leaves clock four pins or fewer, where a buf_2 gives about the edge
-# that a full buf_4 leaf gives, for less internal power on every clock edge.
-set small_leaf [[ord::get_db] findMaster sg13g2_buf_2]
-set small_leaves 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne $::env(CTS_LEAF_BUF) || ![string match clkbuf_leaf_* [$inst getName]]} {
-    continue
+# that a full buf_4 leaf gives, for less internal power on every clock edge. The outline description sets the
+# largest such cluster (SMALL_LEAF_PINS, 0 for none).
+if {$::env(SMALL_LEAF_PINS) > 0} {
+  set small_leaf [[ord::get_db] findMaster sg13g2_buf_2]
+  set small_leaves 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $::env(CTS_LEAF_BUF) || ![string match clkbuf_leaf_* [$inst getName]]} {
+      continue
+    }
+    set sinks [llength [loads_of [[$inst findITerm X] getNet]]]
+    if {$sinks <= $::env(SMALL_LEAF_PINS)} {
+      $inst swapMaster $small_leaf
+      incr small_leaves
+    }
   }
-  set sinks [llength [loads_of [[$inst findITerm X] getNet]]]
-  if {$sinks <= 4} {
-    $inst swapMaster $small_leaf
-    incr small_leaves
-  }
+  utl::info FLW 64 "$small_leaves leaf cells of $::env(SMALL_LEAF_PINS) clock pins or fewer take sg13g2_buf_2."
+  estimate_parasitics -placement
 }
-utl::info FLW 64 "$small_leaves leaf cells of four clock pins or fewer take sg13g2_buf_2."
-estimate_parasitics -placement
 
 # Registers held through the repair
 # At 5.714 ns the repair moved 838 registers by more than 100 um, away from the leaves that the tree had built

@@ -38,6 +38,15 @@ PIX_CLK_X = 1440.00
 # Speed grades of the hand-off timing models, MHz
 VIEWS_GRADES = 140 175
 
+# Release 1.9's flow settings, from which the routed base of this layout is rebuilt (eco/backgrounds.mk): hold
+# repaired by the routed repair alone (no hold round), no buf_2 leaves, and the SRAM test selects' data checks
+# timed for hold in the flow as well as for setup
+HOLD_ROUND = 0
+SMALL_LEAF_PINS = 0
+SELECT_HOLD_IN_FLOW = 1
+# Self-test backgrounds taken at the capture, laid into the routed base as an ECO
+LAYOUT_ECO = backgrounds
+
 # Placement regions of the threshold lanes and the ring slice (flow/unit_regions.tcl), 1 on and 0 off
 UNIT_REGIONS = 1
 

@@ -59,6 +59,15 @@ VIEWS_GRADES = 140
 # the channels, over lane 1's stack and in the west column. At 0.70 the wire fell 9% and the overflow to 5 tracks.
 PLACE_DENSITY = 0.70
 
+# Hold repaired on sign-off's extraction of the routes by the hold round, which the routed repair leaves hold to
+# (run record 041)
+HOLD_ROUND = 1
+# Leaves of this many clock pins or fewer take sg13g2_buf_2 after the tree (flow/post_cts.tcl)
+SMALL_LEAF_PINS = 4
+# The SRAM test selects' data checks timed for setup alone in the flow, their hold left to sign-off's functional
+# mode (constraints/kasungu_ate.sdc)
+SELECT_HOLD_IN_FLOW = 0
+
 # Placement regions of the threshold lanes and the ring slice (flow/unit_regions.tcl), 1 on and 0 off
 UNIT_REGIONS = 1
 
