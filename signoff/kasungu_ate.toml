@@ -13,6 +13,15 @@ synth = "build/synth/kasungu_ate.v"
 def = "build/flow/final.def"
 gds = "build/flow/final.gds"
 
+# The layout is release 1.9's routed database with the self-test backgrounds' change laid in by an ECO
+# (eco/backgrounds.tcl). No cell of the base moves or goes, and the clock tree keeps its cells and places; the
+# new registers are its only new sinks.
+[frozen]
+start = "build/flow/base_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["u_memory_test.requested_backgrounds*"]
+reason = "the six registers that the ECO adds join the controller's gated clock as new sinks"
+
 # Functional mode is the main one
 [[mode]]
 name = "func"
@@ -218,11 +227,11 @@ needs = ["build/flow/floorplan.odb"]
 says = "floorplan-check FAIL"
 
 # The 2.2:1 layout's spare check fails on its placed ceiling (signoff/pending, placed_ceiling), so this fault's
-# command holds the ceiling at the layout's own count, 33,478, and the planted grid is the only change it can see.
+# command holds the ceiling at the layout's own count, 33,378, and the planted grid is the only change it can see.
 [[fault]]
 name = "spares_on_the_derivative_grid"
 build = "sed -i -e 's/^FROZEN_DIE_UM = .*/FROZEN_DIE_UM = 1767.36 1190.70/' -e 's/^SPARE_GRID_POINTS = .*/SPARE_GRID_POINTS = 55/' flow/levels/kasungu_ate.mk"
-command = "make spare-check PLACED_CEILING=33478"
+command = "make spare-check PLACED_CEILING=33378"
 needs = ["build/flow/final.def"]
 says = "spare-check FAIL"
 

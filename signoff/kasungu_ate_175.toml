@@ -13,6 +13,15 @@ synth = "build/synth/kasungu_ate.v"
 def = "build/flow/final.def"
 gds = "build/flow/final.gds"
 
+# The layout is release 1.9's routed database with the self-test backgrounds' change laid in by an ECO
+# (eco/backgrounds.tcl). No cell of the base moves or goes, and the clock tree keeps its cells and places; the
+# new registers are its only new sinks.
+[frozen]
+start = "build/flow/base_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["u_memory_test.requested_backgrounds*"]
+reason = "the six registers that the ECO adds join the controller's gated clock as new sinks"
+
 # The 175 MHz grade of the one layout that signoff/kasungu_ate.toml judges at 140 MHz
 
 # Functional mode is the main one
