@@ -241,7 +241,9 @@ for {set bit 0} {$bit < 6} {incr bit} {
     [format {u_memory_test.backgrounds\[%d\]$_DFFE_PP0P_/D} $bit]]
   set commit_pins {}
   set commit_nets {}
-  set frontier [list [list [output_net $ring_register] 0]]
+  # The ring register resets to 1, which the kit's flops give only by holding the complement, so its output
+  # carries the inverted bit (the cell's name ends in 1P for a reset value of 1)
+  set frontier [list [list [output_net $ring_register] [regexp {_DFFE?_P[PN]1} [$ring_register getName]]]]
   while {[llength $frontier] > 0} {
     lassign [lindex $frontier 0] net inverted
     set frontier [lrange $frontier 1 end]
@@ -276,8 +278,8 @@ for {set bit 0} {$bit < 6} {incr bit} {
   }
   lassign [lindex $commit_nets 0] chain_end inverted
 
-  # New register and its load multiplexer beside the commit's logic. Where the ring register reaches that logic
-  # inverted, an inverter on either side keeps the new register's polarity.
+  # New register and its load multiplexer beside the commit's logic. Where the commit's logic takes the bit
+  # inverted, an inverter on either side keeps the new register's polarity, which is the RTL's.
   set point [centre [[lindex $commit_pins 0] getInst]]
   set register [new_cell sg13g2_sdfrbpq_1 [format {u_memory_test.requested_backgrounds\[%d\]$_DFFE_PP0P_} $bit] $point]
   set multiplexer [new_cell sg13g2_mux2_1 [format backgrounds_eco_load_%d $bit] $point]
