@@ -130,9 +130,9 @@ endef
 target-check:
 	@failed=0; \
 	$(call segments_as_built,$(SYNTH_STAMP)); \
-	netlist_sum=$$(sha256sum $(SYNTH_NETLIST) 2>/dev/null | cut -d' ' -f1); \
-	if ! grep -q "^$$netlist_sum  $(SYNTH_NETLIST)$$" $(FLOW_WORK)/floorplan.sha256 2>/dev/null; then \
-	  echo "the layout was not built from $(SYNTH_NETLIST)"; failed=1; fi; \
+	netlist_sum=$$(sha256sum $(LAYOUT_NETLIST) 2>/dev/null | cut -d' ' -f1); \
+	if ! grep -q "^$$netlist_sum  $(LAYOUT_NETLIST)$$" $(FLOW_WORK)/floorplan.sha256 2>/dev/null; then \
+	  echo "the layout was not built from $(LAYOUT_NETLIST)"; failed=1; fi; \
 	\
 	$(call placed_instances,$(TARGET_DEF)); \
 	\
