@@ -227,11 +227,11 @@ needs = ["build/flow/floorplan.odb"]
 says = "floorplan-check FAIL"
 
 # The 2.2:1 layout's spare check fails on its placed ceiling (signoff/pending, placed_ceiling), so this fault's
-# command holds the ceiling at the layout's own count, 33,378, and the planted grid is the only change it can see.
+# command holds the ceiling at the layout's own count, 33,370, and the planted grid is the only change it can see.
 [[fault]]
 name = "spares_on_the_derivative_grid"
 build = "sed -i -e 's/^FROZEN_DIE_UM = .*/FROZEN_DIE_UM = 1767.36 1190.70/' -e 's/^SPARE_GRID_POINTS = .*/SPARE_GRID_POINTS = 55/' flow/levels/kasungu_ate.mk"
-command = "make spare-check PLACED_CEILING=33378"
+command = "make spare-check PLACED_CEILING=33370"
 needs = ["build/flow/final.def"]
 says = "spare-check FAIL"
 
