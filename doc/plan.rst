@@ -711,11 +711,12 @@ the macros low at the edges before and after it. The select is forced low
 while ``scan_mode`` is 1 and whenever no run is active. The constraints hold
 it with a data check at each macro's clock pin: the select must settle before
 the rising edge and must not change within half a period after it. The
-macro model of the testbench checks the same at every change. The layout
-flow times only the setup of that check and leaves its hold to sign-off,
-since with ``scan_mode`` free in the flow the hold also applied to
+macro model of the testbench checks the same at every change. The
+derivative's flow times only the setup of that check and leaves its hold to
+sign-off, since with ``scan_mode`` free in the flow the hold also applied to
 ``scan_mode``'s path through the select's gate, which the repair then padded
-with delay cells.
+with delay cells. The 2.2:1 block's layout is release 1.9's, whose flow
+timed both (section Backgrounds ECO).
 
 While the run is active the controller holds the fit engine's
 ``clear_done`` low for the front end and the flag counter, so that both
@@ -969,12 +970,14 @@ level above carries about 10 pF less than in release 1.3, which at 1.2 V and
 140 MHz is 2 mW. Inverters are left out of the tree for the same reason.
 
 The tree builder's clusters follow the gates and the placement, and about a
-third of the leaves clock four pins or fewer. From release 1.9.1 on those
+third of the leaves clock four pins or fewer. On the derivative those
 leaves take a ``sg13g2_buf_2`` once the tree is built and before the
-repair: such a leaf has at most half the pins of a full one, and the
-``buf_2`` half the drive of the ``buf_4``. On
-the 2.2:1 layout that resized 220 leaves and took the clock network at the
-workload from 7.05 to 6.67 mW at 140 MHz (run record 041).
+repair (``SMALL_LEAF_PINS`` in its outline description): such a leaf has at
+most half the pins of a full one, and the ``buf_2`` half the drive of the
+``buf_4``. On a new 2.2:1 layout of release 1.9.1 that resized 220 leaves
+and took the clock network at the workload from 7.05 to 6.67 mW at 140 MHz,
+but added about 0.1 ns of insertion (run record 041). The 2.2:1 block keeps
+release 1.9's tree, with ``buf_4`` leaves throughout.
 
 Trunk
 ~~~~~
@@ -1386,7 +1389,12 @@ which sets the period and takes the rest from the block's constraints, so
 the crossing and reset bounds follow the period), and its repairs aim at
 +1.00 ns after the tree and +1.05 ns on the routes, 0.10 and 0.15 ns above
 its target of +0.90 ns, as the 2.2:1 block's aims stand above its own at
-175 MHz. Both levels still lay out the one netlist, synthesized at 175 MHz.
+175 MHz. The derivative lays out the RTL's netlist, synthesized at
+175 MHz, and repairs hold in a round of its own after the routed repair,
+timed on the open extractor's parasitics of the routes, which sign-off uses
+(run record 041). The 2.2:1 block lays out release 1.9's netlist with
+release 1.9's settings and takes the change of release 1.9.1 as an ECO
+(section Backgrounds ECO).
 In release 1.8 the derivative's flow shared the 175 MHz constraints and
 aimed at −0.43 and −0.38 ns for the same target. On release 1.8's netlist
 the flow at its own grade came to +1.02 ns at global route with 435 fewer
@@ -1657,3 +1665,41 @@ While busy, a held 0x66 means ``rb_index`` is 0x66 as well, since every
 write in that time is refused, so only the ``rb_index`` compare is left.
 A formal proof shows the ring slice equal to release 1.7's at every output
 in every cycle from reset (``make refusal-proof``).
+
+
+Backgrounds ECO
+---------------
+
+Release 1.9.1 made the self-test controller copy the backgrounds into
+``requested_backgrounds`` at the capture that moves it from idle or done to
+waiting, and the commit take them from that copy (section Memory self-test).
+Release 1.9.2 carries that change onto release 1.9's routed 2.2:1 layout,
+whose tree, spare reach and instance count a new layout had made worse (run
+record 043). The base is rebuilt from release 1.9's RTL, which
+``eco/base_rtl.patch`` makes from ``rtl/``, with the flow settings that the
+2.2:1 outline description gives, and ``eco/backgrounds.tcl`` lays the change
+into its routed database before fill. The derivative is laid out from the RTL
+as it stands.
+
+In release 1.9's netlist each ring register bit reaches the commit's logic
+for ``remaining`` and ``backgrounds`` through a buffer chain of its own from
+the ring slice. The ring register resets to 1, so its flop holds the
+complement, and the logic takes bit 0 inverted and bits 1 to 5 true. The ECO
+moves the logic's pins from each chain to the new register and lets the
+chain feed the register's load multiplexer.
+
+=========================== ======= ===================================================
+cell                        count   use
+=========================== ======= ===================================================
+``sg13g2_sdfrbpq_1``        6       ``requested_backgrounds[5:0]``, on leaves of the
+                                    controller's gated clock, on its reset, and in scan
+                                    chain 0 in front of ``was_done``
+``sg13g2_mux2_1``           6       load at the enable, hold otherwise
+``sg13g2_xor2_1``           1       the request toggle against ``toggle_seen``
+``sg13g2_xnor2_1``          1       state idle or done
+``sg13g2_and3_1``           1       the enable, with the ring-running synchronizer
+``sg13g2_inv_1``            2       bit 0 into the register and out to the commit's logic
+=========================== ======= ===================================================
+
+No cell of the base moves, and the six registers are the clock tree's only
+new sinks, which the sign-off's ``[frozen]`` table of both grades holds.

@@ -100,6 +100,12 @@ run   commit    stage reached            instances    WNS (ns)  TNS (ns)  hold (
 071   5d8c1b6   release 175 MHz, PASS    34,613       +0.144    0         +0.107    0        0     2,249,921      `042 <042_release.rst>`_
 072   5d8c1b6   release 1.5:1, FAIL on   33,405       +1.466    0         +0.105    0        0     2,040,764      `042 <042_release.rst>`_
                 clock skew
+073   3d0d9d3   2.2:1 base rebuilt, DEF   34,469       --        --        --        --       --    2,249,921      `043 <043_backgrounds_eco.rst>`_
+                equal to release 1.9's
+074   3d0d9d3   ECO, 25 cells, slack and  34,494       +0.216    0         +0.122    --       --    2,249,921      `043 <043_backgrounds_eco.rst>`_
+                power PASS, equiv FAIL
+075   1454825   ECO, 17 cells, record     34,486       +0.216    0         +0.122    --       --    2,249,921      `043 <043_backgrounds_eco.rst>`_
+                runs, logic PASS
 ===== ========= ======================== ============ ========= ========= ========= ======== ===== ============== ================================
 
 Instances are the standard cells of the layout, ties, antenna diodes and
@@ -130,6 +136,9 @@ derivative.
 
 Runs 061 to 068 ran in the working build on the named commit (run record
 041), with the same WNS columns as runs 051 to 056.
+
+Runs 073 to 075 ran in the working build on the named commit (run record
+043), with the same WNS columns as runs 051 to 056.
 
 Pictures are made from the DEF of each run by ``scripts/layout_picture.tcl``
 (``make final-pictures``) and kept in ``runs/pictures/``. Global placement slack is not listed, because the nets are not yet buffered
