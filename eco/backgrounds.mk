@@ -58,6 +58,15 @@ ECO_LOGS := $(FLOW_WORK)/logs/ihp-sg13g2/kasungu_ate/$(ECO_VARIANT)
 ECO_REPORTS := $(FLOW_WORK)/reports/ihp-sg13g2/kasungu_ate/$(ECO_VARIANT)
 ECO_RUN = $(FLOW_RUN) FLOW_VARIANT=$(ECO_VARIANT)
 
+# Stage checks in the variant's own logs and reports: $(call eco_check,STAGE,ODB)
+define eco_check
+CHECK_STAGE=$(1) CHECK_ODB=$(CURDIR)/$(2) CHECK_DEF=$(CURDIR)/$(FLOW_WORK)/$(1).def \
+CHECK_REPORT_DIR=$(CURDIR)/$(ECO_REPORTS) \
+  $(ECO_RUN) run RUN_SCRIPT=$(CURDIR)/flow/stage_checks.tcl RUN_LOG_NAME_STEM=$(1)_checks
+CHECK_STAGE=$(1) CHECK_ODB=$(CURDIR)/$(2) CHECK_REPORT_DIR=$(CURDIR)/$(ECO_REPORTS) \
+  $(ECO_RUN) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=$(1)_targets
+endef
+
 .PHONY: backgrounds
 
 backgrounds: $(FLOW_WORK)/final.def
@@ -74,7 +83,7 @@ $(FLOW_WORK)/final.def: $(FLOW_WORK)/backgrounds.sha256 $(FLOW_WORK)/$(ROUTED_ST
 	cp $(FLOW_RESULTS)/*.sdc $(ECO_RESULTS)/
 	cp $(FLOW_WORK)/hold.odb $(ECO_RESULTS)/5_2_route.odb
 	$(ECO_RUN) run RUN_SCRIPT=$(CURDIR)/eco/backgrounds.tcl RUN_LOG_NAME_STEM=5_2_backgrounds
-	$(call flow_check,backgrounds,$(ECO_RESULTS)/5_2_route.odb)
+	$(call eco_check,backgrounds,$(ECO_RESULTS)/5_2_route.odb)
 	HOLD_DEF=$(CURDIR)/$(FLOW_WORK)/backgrounds.def HOLD_SPEF=$(CURDIR)/$(FLOW_WORK)/backgrounds.spef \
 	  $(ECO_RUN) OPENROAD_EXE=$(OPENROAD) run RUN_SCRIPT=$(CURDIR)/flow/hold_parasitics.tcl \
 	  RUN_LOG_NAME_STEM=5_2_hold_parasitics
@@ -83,7 +92,7 @@ $(FLOW_WORK)/final.def: $(FLOW_WORK)/backgrounds.sha256 $(FLOW_WORK)/$(ROUTED_ST
 	$(ECO_RUN) do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 	$(ECO_RUN) do-gds
 	klayout -b -r flow/gds_pins.py -rd input=$(ECO_RESULTS)/6_final.gds -rd output=$(FLOW_WORK)/final.gds
-	$(call flow_check,final,$(ECO_RESULTS)/6_final.odb)
+	$(call eco_check,final,$(ECO_RESULTS)/6_final.odb)
 	cp $(ECO_RESULTS)/6_final.odb $(FLOW_WORK)/final.odb
 	cp $(ECO_RESULTS)/6_final.v $(FLOW_WORK)/final.v
 	cp $(ECO_RESULTS)/6_final.def $(FLOW_WORK)/final.def

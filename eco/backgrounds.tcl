@@ -146,7 +146,40 @@ proc new_net {name} {
   return $net
 }
 
+# Source of a net through buffers and inverters: the driving cell or input port and the number of inversions
+proc source_of {net} {
+  set inversions 0
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      set ports [$net getBTerms]
+      if {[llength $ports] != 1} {
+        error "[$net getName] has no driver"
+      }
+      return [list "port [[lindex $ports 0] getName]" [expr {$inversions % 2}]]
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match sg13g2_buf_* $master]} {
+      set net [[$driver findITerm A] getNet]
+    } elseif {[string match sg13g2_inv_* $master]} {
+      set net [[$driver findITerm A] getNet]
+      incr inversions
+    } else {
+      return [list [$driver getName] [expr {$inversions % 2}]]
+    }
+  }
+}
+
 # Reset and scan enable nets of the controller's registers
+# Only nets that come from the state register's own reset, with its polarity, and from the scan_en port are taken:
+# the controller's registers without a reset have their pins on buffered tie nets, which must never be picked.
+set state_reset [source_of [[[inst_named {u_memory_test.state\[0\]}] findITerm RESET_B] getNet]]
+set scan_enable_source [list "port scan_en" 0]
 set controller_resets {}
 set controller_scan_enables {}
 foreach inst [$block getInsts] {
@@ -154,18 +187,17 @@ foreach inst [$block getInsts] {
     continue
   }
   set reset [[$inst findITerm RESET_B] getNet]
-  foreach iterm [$reset getITerms] {
-    if {[$iterm isOutputSignal] && ![string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
-      lappend controller_resets $reset
-    }
+  if {[source_of $reset] eq $state_reset} {
+    lappend controller_resets $reset
   }
   set scan_enable [$inst findITerm SCE]
-  if {$scan_enable ne "NULL" && [$scan_enable getNet] ne "NULL"} {
+  if {$scan_enable ne "NULL" && [$scan_enable getNet] ne "NULL" && [source_of [$scan_enable getNet]] eq $scan_enable_source} {
     lappend controller_scan_enables [$scan_enable getNet]
   }
 }
 set controller_resets [lsort -unique $controller_resets]
 set controller_scan_enables [lsort -unique $controller_scan_enables]
+puts "backgrounds ECO: the state register's reset comes from [lindex $state_reset 0]"
 
 # Leaves of the controller's gated clock: up from the state register's clock pin to the gate, then down its tree
 proc driver_of {net} {

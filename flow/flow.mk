@@ -171,7 +171,7 @@ $(FLOW_WORK)/$(ROUTED_STEM).def: $(FLOW_WORK)/finish.sha256 $(FLOW_WORK)/hold.de
 	$(FLOW_RUN) do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 	$(FLOW_RUN) do-gds
 	klayout -b -r flow/gds_pins.py -rd input=$(FLOW_RESULTS)/6_final.gds -rd output=$(FLOW_WORK)/$(ROUTED_STEM).gds
-	$(call flow_check,final,$(FLOW_RESULTS)/6_final.odb)
+	$(call flow_check,$(ROUTED_STEM),$(FLOW_RESULTS)/6_final.odb)
 	cp $(FLOW_RESULTS)/6_final.odb $(FLOW_WORK)/$(ROUTED_STEM).odb
 	cp $(FLOW_RESULTS)/6_final.v $(FLOW_WORK)/$(ROUTED_STEM).v
 	cp $(FLOW_RESULTS)/6_final.def $(FLOW_WORK)/$(ROUTED_STEM).def

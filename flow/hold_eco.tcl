@@ -25,6 +25,11 @@ foreach path [find_timing_paths -path_delay min -group_path_count 10000 -endpoin
                 -slack_max $margin] {
   set pin [get_property $path endpoint]
   set hold [get_property $path slack]
+  # An output port has no pin to buffer in front of; its hold is the port budget's
+  if {[llength [get_ports -quiet [get_full_name $pin]]] > 0} {
+    utl::warn FLW 53 "[get_full_name $pin]: output port at hold [format %.3f $hold] ns, left as it is"
+    continue
+  }
   set setup [get_property [lindex [find_timing_paths -to $pin -path_delay max] 0] slack]
   set buffers [expr {int(ceil(($margin - $hold) / $buffer_delay))}]
   if {$setup ne "" && $setup < $buffers * $setup_per_buffer} {
