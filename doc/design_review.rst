@@ -692,3 +692,50 @@ overrun frame; the first-failure record and its tie to the lowest macro;
 frames refused from S to D - 1 and opened at D; a second start ignored; a
 ring reset during a run and a pixel reset ending it. The reviewer did not
 run the project's testbench, synthesis, timing or layout.
+
+Review of the backgrounds ECO (release 1.9.2)
+----------------------------------------------
+
+The ECO that lays release 1.9.1's self-test change into release 1.9's 2.2:1
+layout was reviewed on its first working build by one reviewer who had no
+part in it, hunting functional differences from the RTL, wrong net choices,
+timing and scan effects, reproducibility and false statements. The findings
+were fixed before the release.
+
+====  ====================================================  ========  ========================================================  ====================================
+id    failing case                                          severity  fix                                                       covered by
+====  ====================================================  ========  ========================================================  ====================================
+E1    The ECO took every reset net of a controller          medium    A reset net is taken only if it comes through buffers     equiv and rtl of both grades; run
+      register whose own driver is not a tie cell. The                and inverters from the state register's reset with its    record 043
+      registers without a reset sit on buffered tie-high              polarity, and a scan enable net only from the scan_en
+      nets, which passed; for two new registers such a net            port.
+      was the nearest, and only its full fanout kept it
+      from being chosen, which would have held them out of
+      reset.
+E2    The README credited release figures to a make         medium    Figures name the working build's record runs until make   make signoff, run record 044
+      signoff run and run record that did not exist yet,              signoff of a clean clone ran; its DRC, LVS and faults
+      and the ECO layout had no sign-off DRC or LVS.                  are in run record 044.
+E3    The README said the constraints were release          low       The README says that only the part the flow reads         the sign-off's sdc and timing groups
+      1.9.1's, while their flow part changed (the select              changed; the functional and shift modes are unchanged.
+      check's hold under SELECT_HOLD_IN_FLOW).
+E4    The size row put a count of the sign-off's synthesis  low       Both counts are the sign-off's (25,419 and 25,357).       runs/signoff.csv, run 058
+      beside one of the flow's synthesis.
+E5    The base's final stage check wrote its DEF under the  low       The base's check takes the stage name base_final, and     a rebuild of the working build, with
+      ECO's output name final.def, and the ECO's checks               the ECO's checks run in the ECO's variant with its own    both final DEFs unchanged
+      wrote into the base's logs, so a stopped ECO could              logs and reports.
+      leave the base's DEF under the hand-off name.
+E6    The hold round counted a buffer for each endpoint     low       Output ports are reported and skipped.                    the hold round's log of the rebuild
+      short of its margin, output ports included, where no
+      buffer can be placed, and logged two buffers it
+      never added.
+====  ====================================================  ========  ========================================================  ====================================
+
+Cases that held: the enable equals a capture while idle or done, since the
+ring-running synchronizer is the inverse of ring_in_reset; bit 0 inverted
+and bits 1 to 5 true into the commit's logic; the new registers on the
+controller's gated clock, its reset and scan_en; chain 0 from 627 to 633
+flops with its ends unchanged; setup into the new registers +4.08 and +2.65
+ns at 140 and 175 MHz, hold +0.46 ns on D and +0.19 ns on the scan input at
+the fast corner, in the reviewer's timing on the sign-off's parasitics; 17
+cells added and none moved; the base's RTL equal to release 1.9's. The
+reviewer did not check DRC, LVS or metastability.

@@ -32,7 +32,8 @@ derivative keeps release 1.9.1's. ``eco/base_rtl.patch`` turns a copy of
 ``rtl/`` into release 1.9's RTL, which is synthesized into ``build/base``.
 With that netlist the flow rebuilt release 1.9's final DEF byte for byte
 (digest d5f0d2b4), and the derivative rebuilt its release 1.9.1 DEF
-(452f1763). Its synthesis equals release 1.9's netlist byte for byte.
+(452f1763). Its synthesis equals release 1.9's netlist byte for byte
+(digest 67122ef3).
 
 The change in gates
 -------------------
@@ -65,7 +66,9 @@ The hold round on OpenROAD's extraction then found no register short of
 0.11 ns; its only entries were two flag outputs at +0.103 and +0.109 ns on
 the flow's own constraints, which it does not buffer and which sign-off
 reads at the block's hold. Fill, the final database and the GDS follow in the
-flow variant ``backgrounds``. Two runs of the ECO gave the same final DEF.
+flow variant ``backgrounds``. The kept ECO gave the same final DEF
+(0cdb11b6) in the working build, again after the review's fixes below, and
+in the clean clone of run 076.
 
 The first run had the polarity of the ring register the wrong way round, so
 the new registers held the complement of the RTL's value. Sign-off's
@@ -89,6 +92,19 @@ and the logic checks pass::
             note: clock_tree: frozen.except allows 6 changes
     PASS  equiv        6 of 6 items passed, 53 s
     PASS  rtl          7 of 7 items passed, 169 s
+
+A review of the first working build (design review, section Review of the
+backgrounds ECO) found that the script took any reset net of a controller
+register not driven by a tie cell as a candidate. The controller's registers
+without a reset sit on buffered tie-high nets, and for bits 1 and 2 such a
+net lay nearer than the one chosen; only its full fanout kept it out. The
+script now takes a reset net only if it comes from the state register's
+reset through buffers and inverters with its polarity (22 nets, where the
+first run counted 30), and a scan enable net only from ``scan_en``. The
+review also moved the base's final stage check off the hand-off name
+``final.def`` and made the hold round skip output ports instead of counting
+buffers it could not place. The rebuild after these fixes gave both DEFs
+unchanged.
 
 The sign-off configurations of both grades hold the layout to its base in a
 ``[frozen]`` table: ports, pins, pin order, outline, placement and clock
