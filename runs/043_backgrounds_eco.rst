@@ -103,8 +103,11 @@ reset through buffers and inverters with its polarity (22 nets, where the
 first run counted 30), and a scan enable net only from ``scan_en``. The
 review also moved the base's final stage check off the hand-off name
 ``final.def`` and made the hold round skip output ports instead of counting
-buffers it could not place. The rebuild after these fixes gave both DEFs
-unchanged.
+buffers it could not place. The rebuild after these fixes gave both 2.2:1
+DEFs unchanged. The derivative's DEF changed only in the names of its 17
+hold-round buffers, which the round numbers and which had counted the two
+skipped ports before; every cell and wire stands where it stood (digest
+b40d7af4, against release 1.9.1's 452f1763).
 
 The sign-off configurations of both grades hold the layout to its base in a
 ``[frozen]`` table: ports, pins, pin order, outline, placement and clock
@@ -166,6 +169,12 @@ centre band and do not show at this scale.
 
 Not checked here
 ----------------
+
+The own equivalence proof of the final netlist against the RTL (``make
+equivalence NETLIST=build/flow/final.v``) ended without an answer (exit 2)
+on the kept ECO, with the 110 spare flops and the clock gates' copies
+unpaired in the reference; CI's proofs run on the placed netlists, which
+have neither.
 
 The working build's runs left out DRC, LVS and the faults; the release runs
 (run record 044) ran them. The new registers' paths were not looked at one
