@@ -139,7 +139,7 @@ says = "tm2-check FAIL"
 name = "netlist_of_other_segments"
 build = "sed -i 's/^SEGMENTS=.*/SEGMENTS=12/' build/synth/inputs.sha256"
 command = "make target-check"
-needs = ["build/synth/kasungu_ate.v", "build/flow/place.def"]
+needs = ["build/synth/kasungu_ate.v", "build/base/synth/kasungu_ate.v", "build/flow/place.def"]
 says = "target-check FAIL"
 
 [[fault]]
