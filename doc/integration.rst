@@ -4,11 +4,11 @@ Kasungu-ATE integration notes
 Kasungu-ATE is one flat hardened block in IHP SG13G2, 2241.12 µm wide and
 1035.72 µm high, and the chip places four copies of it. It holds eight SRAMs
 (``RM_IHPSG13_2P_256x16_c2_bm_bist`` and ``RM_IHPSG13_2P_256x32_c2_bm_bist``)
-and 34,613 placed instances, which count every standard cell of the layout
+and 34,486 placed instances, which count every standard cell of the layout
 (ties, antenna diodes, clock and repair buffers and spare cells included) but
-the fill cells and leave the SRAMs out. Of these, 1,135 are spare cells with
+the fill cells and leave the SRAMs out. Of these, 1,116 are spare cells with
 their ties and reset taps and the buffers that feed the taps, which leaves
-33,478 for the design itself.
+33,370 for the design itself.
 Pixels come in from the west on ``pix_clk``, at 140 MHz (7.142 ns) or
 175 MHz (5.714 ns) by speed grade, flags leave to the east eight cycles
 later, and a node of the chip's register ring on ``ring_clk`` (25 MHz) sits
@@ -17,15 +17,46 @@ the same block for a 1.5:1 slot, 1767.36 µm by 1190.70 µm and graded at
 140 MHz, has a section of its own. These notes give the chip team what we
 hand over and what the block expects from the chip.
 
-The section Release 1.9.1 gives this release's figures of both outlines,
-from run 069 (run record 042), a clean rebuild of the layouts that release
-1.9.1 keeps, and its release runs 070 to 072. The tables of the later sections keep release 1.8's
-figures from run 047 (run record 035) and ``make views-report`` on its
-views, unless they say otherwise; releases 1.9 and 1.9.1 leave their
-structure as it was, and their own figures differ as the tables in sections
-Release 1.9.1 and Release 1.9 give. The pins are those of release 1.1, fixed by a
+The section Release 1.9.2 gives this release's figures of both outlines,
+from run 076 (run record 044), a clean rebuild of both layouts and the
+sign-off of the three configurations. The tables of the later sections keep
+release 1.8's figures from run 047 (run record 035) and ``make
+views-report`` on its views, unless they say otherwise; releases 1.9 to
+1.9.2 leave their structure as it was, and their own figures differ as the
+tables in sections Release 1.9.2 to Release 1.9 give. The pins are those of release 1.1, fixed by a
 committed plan, which is the pin map below. The sections of earlier releases
 give what changed at each.
+
+Release 1.9.2
+-------------
+
+Release 1.9.2 has release 1.9.1's function. Its 2.2:1 block is release 1.9's
+layout with release 1.9.1's change to the self-test controller laid in as an
+ECO of 17 cells, and its derivative keeps release 1.9.1's layout. For the chip
+team these change:
+
+* The 2.2:1 block's timing, power and clock figures are release 1.9's again,
+  as the table below gives, and its clock insertion is release 1.9's
+  (1.390 to 1.536 ns at the slow corner on the sign-off's extraction, run 076).
+* The outline, pins, pin plans and abstracts of both outlines are
+  unchanged: each LEF equals release 1.8's but for its ANTENNA statements
+  (``make lef-check``).
+* The derivative's layout and views are release 1.9.1's but for the names
+  of 17 hold buffers in its netlist.
+
+============================== ======================= ======================= =======================
+figure                         2.2:1, 140 MHz          2.2:1, 175 MHz          1.5:1, 140 MHz
+============================== ======================= ======================= =======================
+placed instances (design)      34,486 (33,370)         one layout              33,405 (32,290)
+setup, func, slow              +1.175 ns               +0.216 ns               +1.466 ns
+setup, shift, slow             +2.974 ns               +2.974 ns               +2.814 ns
+hold, fast                     +0.122 ns               +0.122 ns               +0.105 ns
+clock skew; port skew          0.147; 0.075 ns         the same                0.244; 0.048 ns
+power at the workload          53.19 mW (clock 6.83)   65.50 mW (clock 8.51)   52.76 mW (clock 6.56)
+power during a self-test run   27.9 mW                 34.6 mW                 27.0 mW
+static IR drop, workload       0.130%                  0.160%                  0.154%
+pix_clk insertion, slow, most  1.536 ns                the same                1.819 ns
+============================== ======================= ======================= =======================
 
 Release 1.9.1
 -------------
@@ -132,13 +163,13 @@ item                                         value
 length with all six backgrounds              15,632 ``pix_clk`` cycles
 at 140 MHz; at 175 MHz                       111.7 µs; 89.3 µs
 length with *B* backgrounds                  2,560 *B* + 272 cycles
-power of a run on the 2.2:1 block, 140 MHz   27.6 mW (workload: 52.9 mW)
-the same at 175 MHz; on the derivative       34.2 mW; 27.0 mW
-static IR drop during a run                  0.11 to 0.16%
+power of a run on the 2.2:1 block, 140 MHz   27.9 mW (workload: 53.2 mW)
+the same at 175 MHz; on the derivative       34.6 mW; 27.0 mW
+static IR drop during a run                  0.11 to 0.17%
 ============================================ ==============================
 
 The power figures average the bench test of a run, 95% of which is the run
-itself (run records 039 and 041).
+itself (run records 039, 041 and 043).
 
 Faults that a run detects and locates: stuck-at cells, transition faults in
 both directions, address decoder faults, couplings between words, couplings

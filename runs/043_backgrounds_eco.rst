@@ -117,7 +117,8 @@ run gives ``cells_added`` 17 and no cell removed, resized or moved.
 Before and after
 ----------------
 
-Figures of the working build at commit 1454825: the own checks, the
+Figures of the working build at commit 1454825: the own checks (the
+insertion from ``make signoff``, run 076, below), the
 ``--record`` runs with every group but DRC, LVS and faults (runs/signoff.csv),
 and the power group with a self-test run's activity (``-D
 power_run=+test=memory_power``).
@@ -126,7 +127,7 @@ power_run=+test=memory_power``).
 figure, 2.2:1 outline                release    release    ECO
                                      1.9        1.9.1
 ==================================== ========== ========== ==========
-largest pix_clk register insertion   1.536 ns   1.633 ns   1.535 ns
+largest pix_clk register insertion   1.536 ns   1.633 ns   1.536 ns
 spare groups without a trunk net     6          9          6
 placed instances without spares      33,353     33,478     33,370
 placed instances (goal 34,616)       34,469     34,613     34,486
@@ -147,9 +148,11 @@ power during a self-test run,        27.9;      27.6;      27.9;
 ==================================== ========== ========== ==========
 
 The three figures are release 1.9's again, plus what the 17 cells add to the
-count. We held the count to release 1.9's plus the mend's own cells, which
+count. The working build's clock check first read 1.535 ns, on the
+sign-off parasitics that its folder still held from release 1.9.1's layout;
+run 076 read 1.536 ns (1.390 to 1.536 ns) on the ECO layout's own. We held the count to release 1.9's plus the mend's own cells, which
 synthesis counts at 62, and the ECO needs 17. The
-insertion stays 35 ps over the specification's 1.5 ns, the six groups stay
+insertion stays 36 ps over the specification's 1.5 ns, the six groups stay
 without a trunk net and the count stays 52 over the ceiling of 33,318, so
 the three rows stay in ``signoff/pending`` with these figures. The
 derivative keeps its release 1.9.1 layout, which was no worse there.

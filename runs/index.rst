@@ -106,6 +106,10 @@ run   commit    stage reached            instances    WNS (ns)  TNS (ns)  hold (
                 power PASS, equiv FAIL
 075   1454825   ECO, 17 cells, record     34,486       +0.216    0         +0.122    --       --    2,249,921      `043 <043_backgrounds_eco.rst>`_
                 runs, logic PASS
+076   1c174df   make signoff: 2.2:1 FAIL 34,486       +0.216    0         +0.122    0        0     2,249,921      `044 <044_release.rst>`_
+                (rtl), 1.5:1 OPEN
+077   7e533fb   release 140 MHz, PASS    34,486       +1.175    0         +0.122    0        0     2,249,921      `044 <044_release.rst>`_
+078   7e533fb   release 175 MHz, PASS    34,486       +0.216    0         +0.122    0        0     2,249,921      `044 <044_release.rst>`_
 ===== ========= ======================== ============ ========= ========= ========= ======== ===== ============== ================================
 
 Instances are the standard cells of the layout, ties, antenna diodes and

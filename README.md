@@ -15,9 +15,9 @@ comes on two outlines: the 2.2:1 block of every release, and since release
 1.8 a derivative on a 1.5:1 outline for a die that stacks the sections in
 two rows.
 
-![routed layout of release 1.9.1 on the 2.2:1 outline: the eight SRAMs in two stacks in the west half, the accumulate logic in the channels, the front end and the self-test controller in the centre band, and the fit engine, coefficient store, threshold lanes and ring slice in the east half](runs/pictures/041_layout_small.png)
+![routed layout of release 1.9.2 on the 2.2:1 outline, release 1.9's layout with the self-test backgrounds' ECO: the eight SRAMs in two stacks in the west half, the accumulate logic in the channels, the front end and the self-test controller in the centre band, and the fit engine, coefficient store, threshold lanes and ring slice in the east half](runs/pictures/043_layout_small.png)
 
-![routed layout of the 1.5:1 derivative of release 1.9.1: the same stacks one above the other against the west column, a 300 µm centre band, and the east region of 504 µm](runs/pictures/041_derivative.png)
+![routed layout of the 1.5:1 derivative of releases 1.9.1 and 1.9.2: the same stacks one above the other against the west column, a 300 µm centre band, and the east region of 504 µm](runs/pictures/041_derivative.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers
 are in [doc/interface.rst](doc/interface.rst), the review of the plan is
@@ -26,57 +26,58 @@ team are [doc/integration.rst](doc/integration.rst).
 
 ## Targets and results
 
-Release 1.9.1 is commit 5d8c1b6. It mends the memory self-test's capture of
-its backgrounds and lays both outlines out again. The sign-off command signs
-off three configurations: the 2.2:1 layout at 140 MHz
-(`signoff/kasungu_ate.toml`) and at 175 MHz (`signoff/kasungu_ate_175.toml`),
-and the derivative at 140 MHz (`signoff/kasungu_ate_ar15.toml`). Figures
-come from the release runs of commit 5d8c1b6, `signoff run ... --release`
-of each configuration (runs 070, 071 and 072) in the clone where `make
-signoff` of commit b931542 (run 069) had built everything from an empty
-`build/`, recorded in [runs/042_release.rst](runs/042_release.rst), and in
+Release 1.9.2 is commit 7e533fb. Its RTL is release 1.9.1's, with the
+memory self-test's backgrounds captured at *C*. The 2.2:1 layout is release
+1.9's routed database, rebuilt from release 1.9's RTL, with that change laid
+in as an ECO of 17 cells (`eco/`); the derivative keeps release 1.9.1's
+layout. The sign-off command signs off three configurations: the 2.2:1
+layout at 140 MHz (`signoff/kasungu_ate.toml`) and at 175 MHz
+(`signoff/kasungu_ate_175.toml`), and the derivative at 140 MHz
+(`signoff/kasungu_ate_ar15.toml`). Figures come from `make signoff` of a
+clean clone of commit 1c174df with an empty `build/` (run 076), recorded in
+[runs/044_release.rst](runs/044_release.rst), and in
 [runs/signoff.csv](runs/signoff.csv), unless the source column says
 otherwise.
 
 | target | specification | 2.2:1, 140 MHz | 2.2:1, 175 MHz | 1.5:1, 140 MHz | source |
 |---|---|---|---|---|---|
-| clock at slow_1p08V_125C | 140 MHz (7.142 ns); 175 MHz (5.714 ns) | setup +1.237 ns (func, a test select's data check), +2.471 ns (shift) | setup +0.144 ns (func), +2.471 ns (shift) | setup +1.466 ns (func), +2.814 ns (shift) | sign-off, extracted, 5% OCV |
-| hold | no violation at any corner | +0.107 ns (fast corner) | +0.107 ns | +0.105 ns | sign-off |
+| clock at slow_1p08V_125C | 140 MHz (7.142 ns); 175 MHz (5.714 ns) | setup +1.175 ns (func, a test select's data check), +2.974 ns (shift) | setup +0.216 ns (func, an SRAM read), +2.974 ns (shift) | setup +1.466 ns (func), +2.814 ns (shift) | sign-off, extracted, 5% OCV |
+| hold | no violation at any corner | +0.122 ns (fast corner) | +0.122 ns | +0.105 ns | sign-off |
 | throughput | 2 pixels a cycle | 2.0 (`bench_pixels_per_cycle`) | 2.0 | 2.0 | bench, workload run |
-| fit time | at most 9,000 cycles | 3,037 in the sustained run; worst case 3,912 at 8 segments, 5,856 at 12, 7,800 at 16 | 3,110 in the sustained run; the same worst case | 3,037; the same worst case | bench; `make fit-time` (run 069) |
+| fit time | at most 9,000 cycles | 3,037 in the sustained run; worst case 3,912 at 8 segments, 5,856 at 12, 7,800 at 16 | 3,110 in the sustained run; the same worst case | 3,037; the same worst case | bench; `make fit-time` (run 076) |
 | pixel to flag latency | fixed, at most 8 cycles | exactly 8 for every beat | the same | the same | bench, `make target-check` |
 | directed one-bin moments | bit-exact | count 32,768 and sum 8,556,412,928 exact | the same | the same | bench, `one_bin` run |
-| size | about 30,000 placed instances | 34,613 placed instances, of them 33,478 of the design and 1,135 spares, reset taps and tap feeders; 25,419 cells in synthesis | one layout | 33,405, of them 32,290 of the design | sign-off, `make spare-check` |
+| size | about 30,000 placed instances | 34,486 placed instances, of them 33,370 of the design and 1,116 spares, reset taps and tap feeders; 25,419 cells in synthesis of the RTL as the sign-off counts them, 25,357 of release 1.9's RTL under the ECO (run 058) | one layout | 33,405, of them 32,290 of the design | sign-off, `make spare-check` |
 | SEGMENTS | 8 to 16, nearest the size | 8 | 8 | 8 | run 001 |
 | outline | 53% at about 2.2:1, fixed at RTL freeze; the derivative about 1.5:1, its die at most the 2.2:1 die | core 2,220.96 x 1,013.04 µm, die 2,241.12 x 1,035.72 µm, as frozen | one layout | core 1,747.20 x 1,168.02 µm, die 1,767.36 x 1,190.70 µm, as frozen | floorplan check, sign-off goal |
 | pins | west pixels, east flags, north ring, scan and clocks | all 154 where the pin plan of release 1.1 puts them | one layout | all 154 where the derivative's frozen plan puts them | floorplan check, `make views-check` |
-| port skew | at most 0.5 ns on pix_clk | 0.074 ns (slow corner) | 0.074 ns | 0.048 ns | sign-off |
+| port skew | at most 0.5 ns on pix_clk | 0.075 ns (slow corner) | 0.075 ns | 0.048 ns | sign-off |
 | SRAMs | eight two-port | 4 x 256x16, 4 x 256x32, in two 2 x 2 stacks | one layout | the same stacks | layout |
 | routing layers | Metal1 to Metal5, grid on Metal5 and TopMetal1 | no signal above Metal5, nothing on TopMetal2 | one layout | the same | sign-off routing, `make tm2-check` |
-| static IR drop | at most 3% per rail | 0.145% at 52.9 mW | 0.178% at 65.1 mW | 0.154% at 52.8 mW | sign-off |
-| DRC, LVS | clean, no waiver | 0 markers with all 862 rules of the kit (run 069), LVS clean | the same layout | 0 markers with all 862 rules (run 069), LVS clean | sign-off; the release runs ran 590 rules, 0 markers |
-| scan | full scan, seven balanced pix_clk chains and one ring_clk chain | 624 to 629 flops and 213 on ring_clk; every chain shifts | one netlist | 626 to 628 and 213; every chain shifts | `make scan-check` on each final netlist |
+| static IR drop | at most 3% per rail | 0.130% at 53.2 mW | 0.160% at 65.5 mW | 0.154% at 52.8 mW | sign-off |
+| DRC, LVS | clean, no waiver | 0 markers with the decks of run 069 (run 076), LVS clean | the same layout | 0 markers (run 076), LVS clean | sign-off |
+| scan | full scan, seven balanced pix_clk chains and one ring_clk chain | 624 to 633 flops and 213 on ring_clk; every chain shifts | one netlist | 626 to 628 and 213; every chain shifts | `make scan-check` on each final netlist |
 | coverage | 90% of lines and branches | 99.85% lines, 98.64% branches | the same bench | the same bench | sign-off |
 | mutants | 26 of 30 all, 14 of 20 control | 30 of 30, 14 of 20 control | the same | the same | sign-off, `make mutant-proofs` |
 
-Release 1.9's own targets, which release 1.9.1 keeps, as sign-off goals of
+Release 1.9's own targets, which releases 1.9.1 and 1.9.2 keep, as sign-off goals of
 each configuration where the command measures the figure and own checks
 where it does not:
 
-| release 1.9 target | release 1.9 (runs 058 to 060) | 2.2:1 layout (runs 070, 071) | 1.5:1 derivative (run 072) | source |
+| release 1.9 target | release 1.9 (runs 058 to 060) | 2.2:1 layout (run 076) | 1.5:1 derivative (run 076) | source |
 |---|---|---|---|---|
-| setup at slow, func: 175 MHz at least +0.05 ns; 140 MHz at least +0.90 ns | +0.216; +1.175 ns; derivative +1.058 ns | +0.144; +1.237 ns | 140 MHz: +1.466 ns | sign-off goals |
-| setup at slow, shift, at least +2.0 ns; hold at fast, both modes, at least +0.10 ns | +2.974; +0.122 ns; derivative +2.629; +0.126 ns | +2.471; +0.107 ns | +2.814; +0.105 ns | sign-off goals |
-| power at the workload with no run, 175 MHz, at most 72.0 mW, clock network 8.8 mW | 65.50; 8.52 mW | 65.09; 8.32 mW | | sign-off goals |
-| power at the workload with no run, 140 MHz, at most 58.0 mW, clock network 7.0 mW | 53.19; 6.83 mW; derivative 52.99; 6.85 mW | 52.87; 6.67 mW | 52.76; 6.56 mW | sign-off goals |
-| power during a run, 140 and 175 MHz; static IR drop at that activity at most 3% per rail | 27.9 mW, 0.134%; 34.5 mW, 0.167%; derivative 27.2 mW, 0.145% | 27.6 mW, 0.124%; 34.2 mW, 0.155% | 27.0 mW, 0.114% | sign-off's power and IR with the run's activity (run record 041) |
-| sign-off clock skew at most 0.2 ns; port skew at most 0.1 ns | 0.147; 0.075 ns; derivative 0.248; 0.148 ns | 0.170; 0.074 ns | **0.244 ns, not met**; 0.048 ns | sign-off goals, `signoff/pending` |
-| largest pix_clk register insertion at slow at most 1.5 ns, and not above release 1.8's | 1.536; 1.848 ns, not met | **1.633 ns, not met**; below release 1.8's 1.717 ns | **1.819 ns, not met**; above release 1.8's 1.668 ns | `make clock-check`, `signoff/pending` |
-| spare groups with a trunk net within 150 µm | 49 of 55; 49 of 54, not met | **46 of 55, not met** | **49 of 54, not met** | `make spare-clock-check`, `signoff/pending` |
+| setup at slow, func: 175 MHz at least +0.05 ns; 140 MHz at least +0.90 ns | +0.216; +1.175 ns; derivative +1.058 ns | +0.216; +1.175 ns | 140 MHz: +1.466 ns | sign-off goals |
+| setup at slow, shift, at least +2.0 ns; hold at fast, both modes, at least +0.10 ns | +2.974; +0.122 ns; derivative +2.629; +0.126 ns | +2.974; +0.122 ns | +2.814; +0.105 ns | sign-off goals |
+| power at the workload with no run, 175 MHz, at most 72.0 mW, clock network 8.8 mW | 65.50; 8.52 mW | 65.50; 8.51 mW | | sign-off goals |
+| power at the workload with no run, 140 MHz, at most 58.0 mW, clock network 7.0 mW | 53.19; 6.83 mW; derivative 52.99; 6.85 mW | 53.19; 6.83 mW | 52.76; 6.56 mW | sign-off goals |
+| power during a run, 140 and 175 MHz; static IR drop at that activity at most 3% per rail | 27.9 mW, 0.134%; 34.5 mW, 0.167%; derivative 27.2 mW, 0.145% | 27.9 mW, 0.134%; 34.6 mW, 0.167% (run record 043) | 27.0 mW, 0.114% (run record 041) | sign-off's power and IR with the run's activity |
+| sign-off clock skew at most 0.2 ns; port skew at most 0.1 ns | 0.147; 0.075 ns; derivative 0.248; 0.148 ns | 0.147; 0.075 ns | **0.244 ns, not met**; 0.048 ns | sign-off goals, `signoff/pending` |
+| largest pix_clk register insertion at slow at most 1.5 ns, and not above release 1.8's | 1.536; 1.848 ns, not met | **1.536 ns, not met**; below release 1.8's 1.717 ns | **1.819 ns, not met**; above release 1.8's 1.668 ns | `make clock-check`, `signoff/pending` |
+| spare groups with a trunk net within 150 µm | 49 of 55; 49 of 54, not met | **49 of 55, not met** | **49 of 54, not met** | `make spare-clock-check`, `signoff/pending` |
 | self-test run length at most 20,000 cycles; every fault class detected and located in both macro sizes | 15,632 cycles; all 24 injected faults located | 15,632 cycles with six backgrounds, 2,832 with one whatever a ring reset after edge *C* + 1 does; all 24 injected faults located as predicted | one RTL | bench (`memory_runs`, `memory_faults`) |
-| static IR drop at the workload at most 3% per rail | 0.130%; 0.160%; 0.151% | 0.145%; 0.178% | 0.154% | sign-off limit |
+| static IR drop at the workload at most 3% per rail | 0.130%; 0.160%; 0.151% | 0.130%; 0.160% | 0.154% | sign-off limit |
 | outline, pins, abstract unchanged; LEF equal to release 1.8's but for ANTENNA | equal | equal | equal | `make lef-check`, `make views-check` |
-| placed instances under the raised goal | 34,469; 33,220 | 34,613 of 34,616 (without the spares **33,478 of 33,318, not met**) | 33,405 of 34,528 | sign-off goals, `make spare-check`, `signoff/pending` |
+| placed instances under the raised goal | 34,469; 33,220 | 34,486 of 34,616 (without the spares **33,370 of 33,318, not met**) | 33,405 of 34,528 | sign-off goals, `make spare-check`, `signoff/pending` |
 | coverage at least 90%; mutants with survivors tested or proved | 99.85/98.64%; 30/30, 14/20 | 99.85/98.64%; 30/30, 14/20; the six control survivors each with a formal check | the same bench | sign-off, `make mutant-proofs` |
 
 Instances are the standard cells of the layout, ties, antenna diodes and
@@ -85,38 +86,39 @@ out, as the sign-off and `make target-check` count them.
 
 ## Status
 
-Release 1.9.1 is **not signed off**. The sign-off command ends `SIGNOFF
+Release 1.9.2 is **not signed off**. The sign-off command ends `SIGNOFF
 PASS` on the 2.2:1 layout at 140 MHz and at 175 MHz in their release runs
-(runs 070 and 071), and `SIGNOFF FAIL` on the derivative's release run (run
-072) on one goal alone, its clock skew. In `make signoff` (run 069, commit
-b931542) the 2.2:1 layout's two configurations failed on the RTL-to-netlist
-check, which passed in the release runs on the same netlist, and at 140 MHz
-on one fault whose command still held release 1.9's placed count, mended in
-commit 5d8c1b6; the derivative's ended `SIGNOFF OPEN` on its clock skew.
-`make signoff` was not run again on commit 5d8c1b6. The own checks fail
-on the items below (`make clock-check`, `make spare-clock-check`, `make
+(runs 077 and 078), and `SIGNOFF OPEN` on the derivative in `make signoff`
+(run 076), on one goal alone, its clock skew. In `make signoff` the 2.2:1
+layout's two configurations failed on the RTL-to-netlist check, which ran
+beside three DRC runs for 2,939 s and passed in the release runs on the
+same netlist, and at 140 MHz on one fault whose copy lacked the base's
+netlist, mended in commit 7e533fb. `make signoff` was not run again on
+commit 7e533fb. The own checks fail on
+the items below (`make clock-check`, `make spare-clock-check`, `make
 spare-check`, `make fold-cone-check`). The open items stand in
 [signoff/pending](signoff/pending):
 
 * `clock_insertion`: the largest pix_clk register insertion at the slow
-  corner is 1.633 ns on the 2.2:1 layout and 1.819 ns on the derivative,
+  corner is 1.536 ns on the 2.2:1 layout and 1.819 ns on the derivative,
   against 1.5 ns and release 1.8's 1.717 and 1.668 ns. The gated branches
   set the tree's depth and the tree builder deepens the other branches to
-  meet its skew bound. The buf_2 leaves of release 1.9.1, which met the
-  clock network's power goal, added about 0.1 ns on the 2.2:1 layout; the
-  attempts of earlier releases stand.
-* `spare_clock_reach`: nine of the 2.2:1 layout's 55 spare groups and five
+  meet its skew bound. The 2.2:1 layout is release 1.9's tree with the ECO's
+  six registers on leaves of the controller's gated clock; the attempts of
+  earlier releases stand.
+* `spare_clock_reach`: six of the 2.2:1 layout's 55 spare groups and five
   of the derivative's 54 have no ungated pix_clk trunk net with a free pin
   within 150 µm. They stand at the die's edges and in the north-east
   corners, where the tree has no trunk. Release 1.6's three attempts (run
   record 027) stand.
-* `placed_ceiling`: the 2.2:1 layout places 33,478 instances without the
-  spares, 160 over the ceiling of 33,318 that `make spare-check` holds
-  (32,076 and the self-test's estimate of 1,242 from its synthesis); with
-  the spares it is under the sign-off goal (34,613 of 34,616). The estimate
-  left out the SRAM input buffers of the 368 test pins. The attempts of
-  release 1.9 and three of release 1.9.1 (run record 041) stand; the one
-  that came under the ceiling broke the clock power and skew goals.
+* `placed_ceiling`: the 2.2:1 layout places 33,370 instances without the
+  spares, 52 over the ceiling of 33,318 that `make spare-check` holds
+  (32,076 and the self-test's estimate of 1,242 from its synthesis):
+  release 1.9's 33,353 and the ECO's 17 cells. With the spares it is under
+  the sign-off goal (34,486 of 34,616). The estimate left out the SRAM input
+  buffers of the 368 test pins. The attempts of releases 1.9 and 1.9.1 (run
+  records 038 and 041) stand; the one that came under the ceiling broke the
+  clock power and skew goals.
 * `fold_cone_check`: `make fold-cone-check` allows differences from release
   1.7's synthesis only in release 1.8's fix cones, so it fails on the
   self-test's 203 registers; it holds for release 1.8's RTL and has not been
@@ -128,6 +130,13 @@ spare-check`, `make fold-cone-check`). The open items stand in
   the self-test were tried in release 1.9 (run record 038).
 
 Closed, with the run of each figure:
+
+* the 2.2:1 layout no worse than release 1.9's on the three items above:
+  release 1.9's routed database with the backgrounds' change as an ECO of
+  17 cells, proved equal to the RTL and to its synthesis by the sign-off's
+  equivalence checks, and held to its base by the `[frozen]` table of both
+  grades, with release 1.9's setup, hold, power, clock network and skew
+  (run record 043, run 076);
 
 * the self-test's backgrounds captured at *C*: a ring reset after edge
   *C* + 1 no longer changes them, shown by four bench trials that fail on
@@ -201,11 +210,77 @@ failing test:
   on a passing run. The sign-off runs the bench in Verilator, in two states,
   where they do not appear.
 * The flow's hold round times its own new buffers' nets on estimates, and
-  its margin holds 10 ps over the goal for them; sign-off read the kept
-  layouts at +0.107 and +0.105 ns against +0.10 ns. The router's extraction
-  and sign-off's disagree on clock wire resistance, and nothing in the flow
-  but the hold round reads sign-off's (run record 041).
-* The 2.2:1 layout's placed instances stand 3 under their goal.
+  its margin holds 10 ps over the goal for them; sign-off read the
+  derivative at +0.105 ns against +0.10 ns. The router's extraction and
+  sign-off's disagree on clock wire resistance, and nothing in the flow but
+  the hold round reads sign-off's (run record 041). The 2.2:1 layout's base
+  has no hold round, as in release 1.9, and the round after its ECO added
+  no cell.
+* The 2.2:1 layout's base is built from release 1.9's RTL, which
+  `eco/base_rtl.patch` makes from `rtl/`. CI therefore proves that base's
+  placed netlist against release 1.9's RTL and the derivative's placed
+  netlist against the RTL; the ECO's final netlist is proved against the RTL
+  only by the sign-off's equivalence checks (`equiv`, `rtl`).
+* `eco/backgrounds.tcl` finds its nets by query in release 1.9's netlist and
+  stops where that netlist differs from what it expects (one buffer chain a
+  bit, reaching that bit's two commit registers alone). It serves that base
+  only.
+* `make clock-check` reads the sign-off's parasitics from
+  `build/signoff/LEVEL` and does not check that they belong to the final
+  layout. In the working build it read those of release 1.9.1's layout
+  against the ECO layout (1.535 ns, where run 076 read 1.536 ns).
+* The own equivalence proof of the ECO's final netlist (`make equivalence
+  NETLIST=build/flow/final.v`) ends without an answer (exit 2): the 110
+  spare flops and the clock gates' copies have no partner in the reference
+  (run record 043). The own proofs run on placed netlists, before the spares
+  and the copies are added; the final netlist rests on the sign-off's
+  `equiv` and `rtl` checks.
+
+## Release 1.9.2
+
+Release 1.9.2 is commit 7e533fb. From a clean clone of commit 1c174df with
+an empty `build/`, `make signoff` (run 076) built the 2.2:1 base and its
+ECO, the derivative and the views of both outlines, and ran the sign-off of
+the three configurations and the own checks of both levels; the clone was
+then brought to 7e533fb, whose one change is a fault's needs, and the
+release runs of the 2.2:1 configurations ran there (runs 077 and 078), all
+recorded in
+[runs/044_release.rst](runs/044_release.rst); the ECO is in
+[runs/043_backgrounds_eco.rst](runs/043_backgrounds_eco.rst). Changed since
+release 1.9.1 (commit 5d8c1b6):
+
+* layout of the 2.2:1 outline: release 1.9's routed database, rebuilt from
+  release 1.9's RTL (`eco/base_rtl.patch` on a copy of `rtl/`) with release
+  1.9's flow settings, and the backgrounds' change laid in by
+  `eco/backgrounds.tcl` (`make backgrounds`): six registers, their load
+  multiplexers, the load enable and two inverters, 17 cells, with no cell of
+  the base moved. Its own checks read release 1.9's figures again: insertion
+  1.536 ns, six spare groups without a trunk net, 33,370 placed instances
+  without the spares.
+* flow: the settings that release 1.9.1 changed are now set in each outline
+  description (`HOLD_ROUND`, `SMALL_LEAF_PINS`, `SELECT_HOLD_IN_FLOW` and the
+  setup aim); the derivative keeps release 1.9.1's, and its layout differs
+  from release 1.9.1's only in the names of its 17 hold-round buffers.
+* configuration and CI: `[frozen]` on both grades of the 2.2:1 layout
+  against its base, the spare fault's ceiling at the new count; CI proves
+  the placed base netlist against release 1.9's RTL and the placed
+  derivative netlist against the RTL.
+* documents: run records 043 and 044, the specification's layout sections
+  and the integration notes' section Release 1.9.2.
+
+RTL and bench are release 1.9.1's. The constraints differ only where the
+flow reads them: the 2.2:1 base's flow times the select data check's hold,
+as release 1.9's did.
+
+| figure | release 1.9.1 (runs 070 to 072) | 2.2:1, 140 MHz (run 076) | 2.2:1, 175 MHz (run 076) | 1.5:1, 140 MHz (run 076) |
+|---|---|---|---|---|
+| placed instances | 34,613; 33,405 | 34,486 | one layout | 33,405 |
+| largest pix_clk register insertion | 1.633; 1.819 ns | 1.536 ns | the same | 1.819 ns |
+| spare groups without a trunk net | 9; 5 | 6 | the same | 5 |
+| setup, func, slow | +1.237; +0.144; +1.466 ns | +1.175 ns | +0.216 ns | +1.466 ns |
+| hold, fast | +0.107; +0.105 ns | +0.122 ns | +0.122 ns | +0.105 ns |
+| clock network at the workload | 6.67; 8.32; 6.56 mW | 6.83 mW | 8.51 mW | 6.56 mW |
+| clock skew; port skew | 0.170; 0.074 ns; derivative 0.244; 0.048 ns | 0.147; 0.075 ns | the same | 0.244; 0.048 ns |
 
 ## Release 1.9.1
 
@@ -707,6 +782,9 @@ ports and the function of release 1.9 did not change otherwise, and `make
 idle-check` still proves the block equal to release 1.8 with no run
 started.
 
+Release 1.9.2 changes no RTL: it carries release 1.9.1's change onto release
+1.9's 2.2:1 layout as an ECO.
+
 ## Building
 
 The project needs the `signoff` command (the sign-off; only `SIGNOFF PASS`
@@ -718,14 +796,19 @@ Verilator. The kit is `ihp-sg13g2` in `$PDK_ROOT`.
 
 The layout targets take `LEVEL=kasungu_ate` (the default, the 2.2:1 outline,
 built in `build/`) or `LEVEL=kasungu_ate_ar15` (the 1.5:1 derivative, built
-in `build/ar15/`); both lay out the one netlist of `build/synth`.
+in `build/ar15/`). The derivative lays out the netlist of `build/synth`. The
+2.2:1 outline lays out release 1.9's netlist, synthesized in `build/base`,
+and its finishing stage lays the backgrounds' ECO into that routed database
+(`eco/backgrounds.mk`).
 
 | command | result |
 |---|---|
-| `bash .ci/run` | the test command: locked limits, bench, coverage and mutants, the derivative's lock and design, synthesis and both outlines through global placement with their checks, the status-clear check, both grades' bounds, the idle self-test check, the select check, equivalence of the placed netlist, early sign-off of all three configurations, own checks on both placed designs, worst-case fit time, formal mutant checks |
+| `bash .ci/run` | the test command: locked limits, bench, coverage and mutants, the derivative's lock and design, synthesis and both outlines through global placement with their checks, the status-clear check, both grades' bounds, the idle self-test check, the select check, equivalence of the placed base netlist with release 1.9's RTL and of the placed derivative netlist with the RTL, early sign-off of all three configurations, own checks on both placed designs, worst-case fit time, formal mutant checks |
 | `make synth` | netlist in `build/synth` |
 | `make [LEVEL=...] layout` | floorplan and global placement with scan stitched, pictures |
-| `make [LEVEL=...] gds` | clock tree, routing, repair, the hold round, fill and GDS (`final.def`, `final.gds`, `final.v`) |
+| `make [LEVEL=...] gds` | clock tree, routing, repair, the hold round where the level has one, fill and GDS (`final.def`, `final.gds`, `final.v`); for the 2.2:1 outline the base as `base_final.*` and the ECO on it |
+| `make backgrounds` | the 2.2:1 outline's ECO on its base's routed database, the hold round, fill and GDS |
+| `make base-equivalence [BASE_NETLIST=...]` | proves a netlist of the 2.2:1 base equal to release 1.9's RTL |
 | `make [LEVEL=...] pin-plan` | the level's pin plan, written from its outline description |
 | `make [LEVEL=...] floorplan-check` | a stage's floorplan and scan targets alone |
 | `make equivalence NETLIST=...` | proves a netlist equal to the RTL |
