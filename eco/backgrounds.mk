@@ -38,7 +38,7 @@ $(BASE_SYNTH_NETLIST): $(BASE_SYNTH_STAMP) $(BASE_DIR)/rtl/.patched
 
 # Equivalence of a netlist of the base with release 1.9's RTL: make base-equivalence [BASE_NETLIST=file]
 BASE_NETLIST ?= $(BASE_SYNTH_NETLIST)
-BASE_EQUIVALENCE_WORK := $(BASE_DIR)/eqcheck/$(notdir $(basename $(BASE_NETLIST)))
+BASE_EQUIVALENCE_WORK := $(BASE_DIR)/equivalence/$(notdir $(basename $(BASE_NETLIST)))
 
 .PHONY: base-equivalence
 
