@@ -5,8 +5,8 @@ Release 1.9.2 is commit 7e533fb. ``make signoff`` ran on a clean clone of
 commit 1c174df with an empty ``build/`` (run 076). Commit 7e533fb changes
 one fault's needs and nothing that the build reads, and the release runs of
 the 2.2:1 configurations ran on the same clone after a pull (runs 077 and
-078). CI passed 18 of 18 on clean clones of 1362644 and 1c174df with an
-empty ``HOME`` (about 9 minutes).
+078). CI passed 18 of 18 on clean clones of 1362644, 1c174df and ed8bfcd with
+an empty ``HOME`` (8 to 9 minutes).
 
 Run 076: make signoff
 ---------------------
@@ -104,6 +104,11 @@ coverage, lines and branches               99.85%;      the same     the same
 mutants, all and control                   30 of 30;    the same     the same
                                            14 of 20
 ========================================== ============ ============ ============
+
+After the release, commit ed8bfcd renamed the base's equivalence work
+folder in ``eco/backgrounds.mk``, which the ECO stage's stamp covers. The
+working build redid that stage for it and wrote the same final DEF
+(0cdb11b6).
 
 Not run
 -------
